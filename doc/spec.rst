@@ -1,0 +1,475 @@
+Catamaran-CQI specification
+===========================
+
+Catamaran-CQI estimates, for each precoder hypothesis, the bit-level mutual
+information (MI) that a rank-2 near-maximum-likelihood receiver would reach on
+the measured channel, and maps it to a 4-bit channel quality indicator (CQI).
+It is one flat ASAP7 hard macro, ``cqi_engine``, clocked at 1.475 GHz (678 ps)
+at the slow corner (SS, 0.63 V, 100 C), with about 85,000 placed standard cells
+and nine SRAM macros. The ports, registers and word formats are given in the
+interface specification. This document gives the data flow, the number formats
+that make the design bit-exact against the reference model (``model/``), the
+internal interfaces between units, the memories, the clocking and the
+floorplan.
+
+Data flow
+---------
+
+Channel samples arrive one per resource block (RB) per hypothesis,
+hypothesis-major and RB ascending. Each sample passes five units in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Rate
+     - Work
+   * - QR unit
+     - ``cqi_qr``
+     - one sample per 24 cycles
+     - Unpacks four 64-bit beats, forms the Gram matrix, and computes the
+       noise-whitened R of both layer orderings with 1/r11, 1/r22 and the
+       noise rotation terms g and c.
+   * - R buffer
+     - ``cqi_rbuf``
+     - one 128-bit word per ordering per sample
+     - Four 256x128 SRAMs in two banks. The QR unit fills one bank while the
+       draw generator drains the other.
+   * - Draw generator
+     - ``cqi_draw``
+     - one draw per 32/L cycles
+     - Reads a sample once, scales R for the modulation, and forms eight draws
+       z = Rx + n from LFSR symbols and the Gaussian deviates of the noise
+       table.
+   * - Candidate lane
+     - ``cqi_lane`` (L copies)
+     - one candidate per cycle
+     - Per draw, 16 candidates of ordering A and then 16 of ordering B, folded
+       into 32 running minima; gives 16 max-log LLRs.
+   * - MI and CQI unit
+     - ``cqi_mi``
+     - four table lookups per cycle
+     - Turns LLRs into MI through the LLR-to-MI table, averages per subband and
+       per hypothesis, compares with 15 thresholds and sends the report.
+
+``cqi_apb`` (pclk domain) holds the registers, and ``cqi_ctrl`` (clk domain)
+sequences a report, captures its configuration and performs table accesses.
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``cqi_sram_256x128``, ``cqi_sram_256x64``, ``cqi_sram_256x32``,
+``cqi_clock_gate``, ``cqi_sync`` and ``cqi_reset_sync``.
+
+The number of lanes L (parameter ``LANES``) is the sizing parameter, from 3 to
+8. Lanes take draws in a fixed rotation (draw n goes to lane n mod L) and each
+draw occupies its lane for exactly 32 cycles, so a lane can take a new draw
+every 32 cycles and the block completes one draw every 32/L cycles.
+
+Rates
+~~~~~
+
+A report of N_RB RBs and N_H hypotheses holds 8 N_RB N_H draws. At L = 8 it
+takes 4 cycles a draw, so a 273-RB report over eight hypotheses (17,472 draws)
+takes about 70,000 cycles (47 us); at L = 6 it takes 93,200 cycles (63 us). A
+lane needs a new sample every 256/L cycles (32 at L = 8), and the QR unit gives
+one every 24 cycles. The MI unit reads 2m LLRs per draw (m bits per symbol)
+with four table copies, so 256QAM takes four cycles a draw, which matches
+L = 8.
+
+Number formats
+--------------
+
+Every value is an integer with an implied binary point. ``Qa.b`` is a signed
+value with b fraction bits and a + b + 1 bits in all; ``UQa.b`` is unsigned
+with a + b bits. Products and sums are exact. A rescale by 2^k rounds half up
+(``rnd(x, k) = floor((x + 2^(k-1)) / 2^k)``, an arithmetic shift after adding
+half an LSB) and then saturates to the target width (``sat``). Division rounds
+half up:
+
+``div_r(n, d) = floor((2n + d) / (2d))`` for d > 0, for either sign of n.
+
+For a negative n this equals ``-floor((2|n| + d - 1) / (2d))``, which is how a
+sign-magnitude divider produces it. Square roots round half up:
+``sqrt_r(x) = s + (x - s^2 > s)`` with ``s = floor(sqrt(x))``.
+
+Constellations
+~~~~~~~~~~~~~~
+
+A symbol of m bits (QPSK 2, 16QAM 4, 64QAM 6, 256QAM 8) has B = m/2 bits per
+dimension and M = 2^B levels per dimension. Level index i (0 to M-1) has the
+odd integer amplitude ``a = 2i - (M - 1)`` and the Gray label ``i xor (i >> 1)``.
+The unit-energy constellation is a times k_mod, with the constants below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MOD code
+     - Modulation
+     - B
+     - E (mean a^2 per complex symbol)
+     - k (UQ0.16), round(2^16 / sqrt(E))
+     - 1/k (UQ4.12), round(2^12 sqrt(E))
+   * - 0
+     - QPSK
+     - 1
+     - 2
+     - 46341
+     - 5793
+   * - 1
+     - 16QAM
+     - 2
+     - 10
+     - 20724
+     - 12953
+   * - 2
+     - 64QAM
+     - 3
+     - 42
+     - 10112
+     - 26545
+   * - 3
+     - 256QAM
+     - 4
+     - 170
+     - 5026
+     - 53405
+
+A symbol's 8-bit field carries its I label in bits [B-1:0] and its Q label in
+bits [2B-1:B]; the other bits are ignored. Slicing a real value u (in
+amplitude units) gives ``a = clamp(2 floor(u / 2) + 1, -(M-1), M-1)``.
+
+Bit positions
+~~~~~~~~~~~~~
+
+The 16 LLRs of a draw are numbered by position ``p = 8 l + 4 d + k``: layer l
+(0 for the first column of H, 1 for the second), dimension d (0 for I, 1 for
+Q) and label bit k. Only positions with k < B carry an LLR (2m of them).
+
+QR unit
+~~~~~~~
+
+Inputs: ``h[r][l]`` for antenna r = 0..3 and layer l = 0, 1, each with 12-bit
+signed I and Q, and the noise variance N (16-bit unsigned; the noise power per
+complex resource element is 16 N in units of LSB^2; N = 0 is taken as 1).
+
+.. code-block:: text
+
+   A   = sum_r |h[r][0]|^2                 D = sum_r |h[r][1]|^2
+   Br  = sum_r (h0.I h1.I + h0.Q h1.Q)     Bi = sum_r (h0.I h1.Q - h0.Q h1.I)
+   P   = min(floor(A * 2^12 / N), 2^32 - 1)
+   Q   = min(floor(D * 2^12 / N), 2^32 - 1)
+   r11A = min(sqrt_r(P), 65535)            r11B = min(sqrt_r(Q), 65535)
+   r12A = sat16(div_r(Br * 2^12, N * r11A)),  sat16(div_r(Bi * 2^12, N * r11A))
+   r12B = sat16(div_r(Br * 2^12, N * r11B)),  sat16(div_r(-Bi * 2^12, N * r11B))
+   r22A = min(sqrt_r(max(0, Q - r12A.I^2 - r12A.Q^2)), 65535)
+   r22B = min(sqrt_r(max(0, P - r12B.I^2 - r12B.Q^2)), 65535)
+   inv(x) = min(div_r(2^20, x), 65535)     for x in r11A, r22A, r11B, r22B
+   g    = sat16(div_r(r12A.I * 2^14, r11B)), sat16(div_r(r12A.Q * 2^14, r11B))
+   c    = sat16(div_r(r22A * 2^14, r11B))
+
+sat16 saturates to a signed 16-bit value. A quotient whose divisor is zero is
+defined as 0, except inv(0) = 65535. r11 and r22 are UQ8.8, r12 is Q7.8, the
+inverses are UQ4.12, and g and c are Q1.14. Ordering A takes the layers in
+their order (r11A is the first column's norm), ordering B swaps them, and
+g = r12A / r11B and c = r22A / r11B form the unitary
+G = [[conj(g), c], [c, -g]] that takes ordering A's noise into ordering B's
+basis.
+
+The R word of each ordering (128 bits, in the R buffer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Word A
+     - Word B
+   * - [15:0]
+     - r11A
+     - r11B
+   * - [31:16], [47:32]
+     - r12A I, Q
+     - r12B I, Q
+   * - [63:48]
+     - r22A
+     - r22B
+   * - [79:64]
+     - inv(r11A)
+     - inv(r11B)
+   * - [95:80]
+     - inv(r22A)
+     - inv(r22B)
+   * - [111:96]
+     - g I
+     - c
+   * - [127:112]
+     - g Q
+     - 0
+
+Draw generator
+~~~~~~~~~~~~~~
+
+Per sample and ordering o, with the report's k and 1/k:
+
+.. code-block:: text
+
+   r11'o = sat16(rnd(r11o * k, 16))      r12'o = sat16(rnd(r12o * k, 16)) (I and Q)
+   r22'o = sat16(rnd(r22o * k, 16))
+   i11'o = min(rnd(inv(r11o) * kinv, 16), 65535)     (UQ8.8)
+   i22'o = min(rnd(inv(r22o) * kinv, 16), 65535)
+
+r11', r12' and r22' are Q7.8. Per draw n (counted from 0 at the start of the
+report, over all samples and hypotheses):
+
+- Symbols. The 32-bit Galois LFSR (mask 0x80200003, loaded with SEED at
+  report start, a zero seed loaded as 1) makes 16 steps per draw. Step j takes
+  ``bit_j = s[0]`` and then ``s = (s >> 1) xor (bit_j ? 0x80200003 : 0)``. The
+  16 bits ``T = sum bit_j 2^j`` give layer 0's symbol in T[7:0] and layer 1's
+  in T[15:8]; a1 and a2 are their complex amplitudes (integers).
+- Deviates. Word ``n mod 256`` of the noise table holds n1.I, n1.Q, n2.I, n2.Q
+  in bits [15:0], [31:16], [47:32], [63:48], each Q3.12 with variance 1/2.
+- Ordering A, in Q7.8, with complex products written out in full:
+
+  .. code-block:: text
+
+     zA1 = sat16(r11'A a1 + r12'A a2 + rnd(n1, 4))
+     zA2 = sat16(r22'A a2 + rnd(n2, 4))
+
+- Ordering B sees x' = (a2, a1) and the rotated noise w = G n, computed from
+  the Q3.12 deviates and the Q1.14 terms and rounded once:
+
+  .. code-block:: text
+
+     w1.I = rnd(g.I n1.I + g.Q n1.Q + c n2.I, 18)
+     w1.Q = rnd(g.I n1.Q - g.Q n1.I + c n2.Q, 18)
+     w2.I = rnd(c n1.I - g.I n2.I + g.Q n2.Q, 18)
+     w2.Q = rnd(c n1.Q - g.I n2.Q - g.Q n2.I, 18)
+     zB1 = sat16(r11'B a2 + r12'B a1 + w1)
+     zB2 = sat16(r22'B a1 + w2)
+
+- Centres. For each ordering, the layer-2 slice is taken per dimension from
+  ``u = zo2 * i22'o`` (Q.16, amplitude units): ``centre = slice(u / 2^16)``,
+  sent as a level index.
+
+Candidate lane
+~~~~~~~~~~~~~~
+
+For each ordering, the lane forms 16 layer-2 candidates around the centre
+(cI, cQ), level indices:
+
+- QPSK: index j gives (j mod 2, (j div 2) mod 2), so the four points are
+  taken four times.
+- 16QAM: all 16 points, index ``j`` giving (j mod 4, j div 4).
+- 64QAM and 256QAM: j = 0 is (cI, cQ). For k = 0..B-1, j = 1 + k is
+  (nb_k(cI), cQ) and j = 1 + B + k is (cI, nb_k(cQ)), where nb_k(i) is the
+  level nearest to i whose label differs in bit k (the lower one on a tie).
+  The remaining 15 - 2B slots take, in order, the offsets (+1,+1), (-1,-1),
+  (+1,-1), (-1,+1), (+2,0), (-2,0), (0,+2), (0,-2), (+2,+2) from (cI, cQ),
+  each index clamped to 0..M-1.
+
+Every layer-2 bit thus sees both of its values in every draw, so no minimum of
+an enumerated layer is left at its start value. For each candidate a2 (complex
+amplitude):
+
+.. code-block:: text
+
+   t   = z1 - r12' a2                       exact, 22-bit signed per part
+   u   = sat18(t) * i11'                     per part, Q.16
+   a1  = slice(u / 2^16)                     per part
+   e1  = t - r11' a1        e2 = z2 - r22' a2    exact per part
+   metric = min(16383, rnd(sum of sat12(e)^2 over the four parts, 8))
+
+sat18 saturates to 18 bits signed and sat12 to [-2047, 2047]. The metric is
+UQ6.8. In ordering A, a1 is layer 0's symbol and a2 layer 1's; in ordering B,
+a2 is layer 0's and a1 layer 1's. Each candidate folds its metric into the
+running minimum ``min[p][v]`` for every valid position p, where v is the
+candidate's label bit at p. Every minimum starts a draw at 16383. After the
+32nd candidate, each position gives
+
+.. code-block:: text
+
+   LLR  = min[p][1] - min[p][0]             Q.8, positive favours bit 0
+   L'   = LLR if the transmitted bit at p is 0, else -LLR
+   idx  = clamp(floor((L' + 8) / 16), -256, 255) + 256
+
+so idx (9 bits) indexes the LLR in steps of 1/16 over [-16, 16). Invalid
+positions give idx 256.
+
+MI and CQI unit
+~~~~~~~~~~~~~~~
+
+The LLR-to-MI table holds 512 signed 16-bit entries, two per 32-bit word:
+entry e is in word e >> 1, in bits [15:0] for even e and [31:16] for odd e, in
+units of 2^-10. The table is programmed over APB (it is not fixed in the
+design); the model's table holds ``round(1024 (1 - log2(1 + exp(-L))))`` for
+L = (e - 256) / 16.
+
+For each valid position of each draw, the entry at idx is added to the
+subband sum and the hypothesis sum. A subband is SB consecutive RBs (SB = 4,
+8, 16 or 32); the last subband of a hypothesis may be shorter. For a sum S over
+C = 8 n_RB 2m entries (n_RB the RBs in the subband or the hypothesis):
+
+.. code-block:: text
+
+   avg = 0                                       if S < 0
+   avg = min(65535, floor((S * 2^7 + C) / (2 C)))  otherwise   (UQ0.16)
+   cqi = number of k in 0..14 with avg >= THR[k]
+
+Report order and word formats are given in the interface specification.
+
+Internal interfaces
+-------------------
+
+Every unit runs on ``clk`` (or a gated copy of it) and resets synchronously
+from ``rst_n_sync`` (active low, from ``cqi_reset_sync``). Configuration
+(``cfg_*``) is captured by ``cqi_ctrl`` at report start and holds until the
+next start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``cfg_nrb``
+     - 9
+     - ctrl, all
+     - RBs per hypothesis (1 to 273)
+   * - ``cfg_nhyp``
+     - 4
+     - ctrl, all
+     - hypotheses (1 to 8)
+   * - ``cfg_sb``
+     - 2
+     - ctrl, mi
+     - subband size code (4 << code RBs)
+   * - ``cfg_mod``
+     - 2
+     - ctrl, draw, lanes, mi
+     - MOD code
+   * - ``cfg_seed``
+     - 32
+     - ctrl, draw
+     - LFSR seed
+   * - ``cfg_thr``
+     - 15 x 16
+     - ctrl, mi
+     - CQI thresholds
+   * - ``rpt_start``
+     - 1
+     - ctrl, all
+     - one-cycle pulse, a report begins (configuration is valid)
+   * - ``rpt_flush``
+     - 1
+     - ctrl, all
+     - held for 64 cycles after a framing error; clears every pipeline's
+       valid bits and counters as a reset would, except the report output
+       register and the post-reset status logic
+   * - ``qr_valid``, ``qr_ready``, ``qr_word_a``, ``qr_word_b``, ``qr_last``
+     - 1, 1, 128, 128, 1
+     - qr, rbuf
+     - one R sample per cycle with valid and ready; last marks the report's
+       last sample
+   * - ``frame_err``
+     - 1
+     - qr, ctrl
+     - one-cycle pulse on a framing error
+   * - ``rb_avail``, ``rb_read``, ``rb_valid``, ``rb_word_a``, ``rb_word_b``
+     - 1, 1, 1, 128, 128
+     - rbuf, draw
+     - a sample is waiting; read it; the words follow one cycle after the read
+   * - ``draw_valid``, ``draw_lane``, ``draw_data``
+     - 1, 3, DRAW_W
+     - draw, lanes
+     - one draw for lane ``draw_lane``, fields as in the draw bus table
+   * - ``llr_valid``, ``llr_idx``
+     - 1, 144
+     - lanes, mi
+     - 16 9-bit LLR indices, position p in bits [9p+8:9p]
+   * - ``rpt_room``
+     - 1
+     - mi, draw
+     - the report FIFO has at least four free words; draw issue stops at a
+       draw boundary while it is low
+   * - ``lane_retire``
+     - L
+     - lanes, ctrl
+     - one cycle per candidate retired, for the performance counters
+   * - ``draw_issue``
+     - 1
+     - draw, ctrl
+     - one cycle per draw issued
+   * - ``rpt_done``, ``rpt_hyps``
+     - 1, 4
+     - mi, ctrl
+     - the status word has been queued; hypotheses completed
+   * - ``abort_status``
+     - 1
+     - ctrl, mi
+     - queue the status word of a report ended by a framing error
+   * - ``ntab_*``, ``mtab_*``
+     - 
+     - ctrl, draw and mi
+     - table port: ``we``, ``re``, ``addr`` (8), ``wdata`` (64 or 32),
+       ``rdata`` valid one cycle after ``re``. mtab writes all four copies and
+       reads copy 0. Used only while no report runs.
+
+Draw bus
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - per ordering (A then B): z1 I, z1 Q, z2 I, z2 Q, r11', r12' I,
+       r12' Q, r22', i11' (16 bits each), centre I and Q (4 bits each)
+     - 152 each
+   * - transmitted bits T[15:0]
+     - 16
+
+Ordering A occupies ``draw_data[151:0]`` in the order listed (z1 I in bits
+[15:0]), ordering B ``draw_data[303:152]``, and T ``draw_data[319:304]``, so
+DRAW_W = 320.
+
+Issue schedule and in-order results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draw n is issued at the first cycle t_n at which its sample is read, the
+report FIFO has room, t_n >= t_{n-1} + 4 and t_n >= t_{n-L} + 32. In steady
+state this gives t_n = t_{n-L} + 32, one draw every 32/L cycles. Lanes lie at
+different distances from the draw generator and the MI unit, so each lane
+waits a fixed number of cycles (``SEND_DELAY``) between its snapshot and
+putting its result on the return bus. ``SEND_DELAY`` makes the latency from
+issue to arrival at the MI unit the same constant for every lane, so results
+reach the MI unit in issue order, at least four cycles apart, and no two
+results meet on a return bus. The bench asserts the order (each result's lane
+is the previous one's plus one, modulo L).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_rbuf`` bank 0 and 1, ordering A and B (4)
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - R words
+   * - ``u_draw`` noise table (1)
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - Gaussian deviates, loaded over APB
+   * - ``u_mi`` table copies 0 to 3 (4)
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - LLR-to-MI table, APB writes all four
+
+The macros' only timing views are typical, so sign-off derates them by 10%
+and any figure resting on them is an estimate. Their behavioural model (a write
+replaces the word; read data is valid in the cycle after a read with chip
+enable, and unknown otherwise) is the project's own and is used by every
+simulation. Read data is used only in the cycle after a read.
