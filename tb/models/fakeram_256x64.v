@@ -1,0 +1,33 @@
+// Behavioural model of the fakeram_256x64 macro: a write replaces the word.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input [7:0] addr_in;
+  input we_in;
+  input [63:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [63:0] mem [0:255];
+
+  // Read data is valid only in the cycle after a read and X otherwise, so a
+  // wrapper that uses it later than that is caught in simulation.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {64{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
