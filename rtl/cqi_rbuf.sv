@@ -40,7 +40,7 @@ module cqi_rbuf (
   logic read_take;
   logic read_last;
 
-  assign qr_ready    = !bank_full[fill_bank] && !clear;
+  assign qr_ready    = !bank_full[fill_bank] && !restart;
   assign write_take  = qr_valid && qr_ready;
   assign write_close = write_take && (qr_last || write_count == 9'd255);
 
