@@ -1,0 +1,44 @@
+# Arguments: netlist, report folder, lane count, then the RTL sources.
+lassign $argv netlist reports lanes
+set sources [lrange $argv 3 end]
+file mkdir $reports
+
+set_thread_count 4
+
+# LIBRARIES
+# The slow LVT cells come first, since the first file sets the units. Only the
+# RVT sequential file follows, for the clock gate that the RTL instantiates.
+set liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $liberty/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+}
+read_liberty $liberty/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+    read_liberty $liberty/$macro.lib
+}
+
+# DFFHQx4 has no scan twin, and scan flops come from the layout's own swap.
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7_75t_L *xp*_ASAP7_75t_L DFFHQx4_* SDF* ICG*}
+
+# REGISTERS
+# Keep every register of the text, so the layout and the checks see the RTL's names.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units keep their borders in name only, so cells can be counted and guided by unit.
+set_keep_hierarchy -all -across -min_size 1000
+
+# DESIGN
+read_rtl -top cqi_engine -parameter LANES=$lanes {*}$sources
+read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints func.sdc]
+
+synthesize -effort medium
+
+# OUTPUTS
+write_netlist -flat -paths $netlist
+report_cell_usage > $reports/cells.txt
+report_design_area > $reports/area.txt
+report_checks -path_count 5 > $reports/timing.txt
+report_wns > $reports/wns.txt
+report_tns > $reports/tns.txt

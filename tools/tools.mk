@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn $(PROJECT)/tools/synth.tcl
+
+# LAYOUT
+ROUTER = /usr/local/bin/laypnr
+ROUTER_SCRIPT = $(ROUTER) -threads 4 -exit
+
+# The platform's list is repeated here because it overwrites the variable;
+# DFFHQx4 is added since it has no scan twin.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Without -o on the copied netlist and constraints the flow would redo synthesis
+# on every call.
+FLOW_RESULTS = $(BUILD)/results/asap7/cqi_engine/base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	OPENROAD_EXE=$(ROUTER) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	BUILD=$(BUILD)
+FLOW_AFTER_SYNTH = $(FLOW) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
