@@ -97,7 +97,7 @@ module cqi_qr (
     .last        (gram_last)
   );
 
-  // STAGE 2: P AND Q
+  // STAGE 2, P AND Q
   logic        done2;
   logic        take3;
   logic [4:0]  count2;
@@ -166,7 +166,7 @@ module cqi_qr (
   assign scaled_p = overflow_p ? 32'hFFFF_FFFF : quotient_p;
   assign scaled_q = overflow_q ? 32'hFFFF_FFFF : quotient_q;
 
-  // STAGE 3: R11 AND THE R12 DIVISORS
+  // STAGE 3, R11 AND R12 DIVISORS
   logic        done3;
   logic        take4;
   logic [4:0]  count3;
@@ -262,7 +262,7 @@ module cqi_qr (
   assign divisor_a = product_a_q + (increment_a_q ? 32'(s3_noise) : 32'd0);
   assign divisor_b = product_b_q + (increment_b_q ? 32'(s3_noise) : 32'd0);
 
-  // STAGE 4: R12 AND INV(R11)
+  // STAGE 4, R12 AND INV(R11)
   logic        done4;
   logic        take5;
   logic [4:0]  count4;
@@ -308,7 +308,7 @@ module cqi_qr (
     end
   end
 
-  // r12 in the order A I, A Q, B I, B Q; ordering B divides -Bi.
+  // r12 in the order A I, A Q, B I, B Q, where ordering B divides -Bi
   logic [37:0] r12_numerator [4];
   logic [31:0] r12_divisor [4];
   logic        r12_negative [4];
@@ -393,7 +393,7 @@ module cqi_qr (
     assign inverse_r11[k] = (overflow || rounded[16]) ? 16'hFFFF : rounded[15:0];
   end
 
-  // STAGE 5: R12 ENERGY AND G
+  // STAGE 5, R12 ENERGY AND G
   logic        done5;
   logic        take6;
   logic [4:0]  count5;
@@ -495,7 +495,7 @@ module cqi_qr (
     );
   end
 
-  // STAGE 6: R22
+  // STAGE 6, R22
   logic        done6;
   logic        take7;
   logic [4:0]  count6;
@@ -572,7 +572,7 @@ module cqi_qr (
   assign r22_a = root22_a + 16'(increment22_a_q);
   assign r22_b = root22_b + 16'(increment22_b_q);
 
-  // STAGE 7: INV(R22) AND C
+  // STAGE 7, INV(R22) AND C
   logic        done7;
   logic [4:0]  count7;
   logic        step7;
