@@ -1,0 +1,56 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(PROJECT)/build/flow
+LANES ?= 5
+
+include $(PROJECT)/tools/tools.mk
+
+RTL = $(wildcard $(PROJECT)/rtl/*.sv)
+NETLIST = $(BUILD)/synth/cqi_engine.v
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_LEF)/$(memory).lef)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: synth floorplan place checks clean
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(PROJECT)/constraints/cqi_engine.sdc $(PROJECT)/constraints/func.sdc $(PROJECT)/tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	cd $(PROJECT) && $(SYNTHESIZE) $@ $(BUILD)/synth/reports $(LANES) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
+	python3 $(PROJECT)/scripts/slvt_share.py $@ | tee $(BUILD)/synth/slvt.txt
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan/2_floorplan.def
+
+$(BUILD)/floorplan/floorplan.tcl: $(NETLIST) $(PROJECT)/flow/floorplan.py
+	python3 $(PROJECT)/flow/floorplan.py --netlist $(NETLIST) --out $(BUILD)/floorplan $(FLOORPLAN_ARGS) \
+		$(foreach lef,$(CELL_LEFS) $(MEMORY_LEFS),--lef $(lef))
+
+$(BUILD)/floorplan/2_floorplan.def: $(BUILD)/floorplan/floorplan.tcl $(PROJECT)/flow/config.mk $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/pdn.tcl
+	$(FLOW) synth
+	$(FLOW_AFTER_SYNTH) floorplan
+	DEF_FROM=$(FLOW_RESULTS)/2_floorplan.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
+	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $@ $(BUILD)/floorplan/2_floorplan.png
+
+# PLACEMENT
+place: $(BUILD)/place/3_place.def
+
+$(BUILD)/place/3_place.def: $(BUILD)/floorplan/2_floorplan.def $(PROJECT)/flow/scan_stitch.tcl
+	mkdir -p $(BUILD)/scan $(BUILD)/place
+	$(FLOW_AFTER_SYNTH) place
+	DEF_FROM=$(FLOW_RESULTS)/3_place.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
+	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $@ $(BUILD)/place/3_place.png
+	$(MAKE) --no-print-directory checks
+
+# CHECKS
+checks:
+	python3 $(PROJECT)/scripts/slvt_share.py $(BUILD)/place/3_place.def
+	python3 $(PROJECT)/scripts/l_utilization.py $(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/place/3_place.def
+	python3 $(PROJECT)/scripts/floorplan_targets.py --def $(BUILD)/place/3_place.def \
+		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef))
+
+clean:
+	rm -rf $(BUILD)

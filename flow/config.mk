@@ -1,0 +1,53 @@
+export DESIGN_NAME = cqi_engine
+export PLATFORM = asap7
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(PROJECT)/build/flow
+export WORK_HOME = $(BUILD)
+export NUM_CORES = 4
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/cqi_engine.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT)/constraints/flow.sdc
+export CORE_SDC_FILE = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_LEF)/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_LIB)/$(memory).lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+-include $(BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(BUILD)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(BUILD)/scan/chains.txt
+export SCAN_CHAINS = 25
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

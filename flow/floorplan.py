@@ -1,0 +1,500 @@
+#!/usr/bin/env python3
+"""Writes the L-shaped floorplan of cqi_engine from its synthesized netlist.
+
+Generated files: floorplan.mk (die and core polygons for the flow),
+floorplan.tcl (rows, keep-outs, macros, pins and placement guides) and
+floorplan.rpt (sizes, cells per unit and region densities).
+"""
+
+import argparse
+import math
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = 0.63
+NOTCH_SHARE = 0.548
+CORE_MARGIN = 1.08
+GRID = 0.54
+MACRO_HALO = 2.0
+MACRO_CHANNEL = 14.0
+CHANNEL_PIN_REACH = 30.0
+DENSITY_SPREAD = 0.05
+
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
+
+# Instance prefixes of the flat netlist, by unit
+UNIT_PATTERNS = [
+    ("lane", re.compile(r"^(g_lane|u_lane|lane)[^.]*\[(\d+)\]|^u_lane_?(\d+)")),
+    ("qr", re.compile(r"^u_qr\b")),
+    ("rbuf", re.compile(r"^u_rbuf\b|^g_rbuf")),
+    ("draw", re.compile(r"^u_draw\b")),
+    ("mi", re.compile(r"^u_mi\b|^g_mi")),
+    ("apb", re.compile(r"^u_apb\b")),
+    ("ctrl", re.compile(r"^u_ctrl\b")),
+]
+
+# Which region holds each fixed unit; lanes are shared out below
+UNIT_REGION = {
+    "qr": "corner",
+    "draw": "corner",
+    "ctrl": "corner",
+    "top": "corner",
+    "mi": "south",
+    "apb": "south",
+}
+
+SCAN_TWIN = {
+    "DFFHQNx1": "SDFHx1",
+    "DFFHQNx2": "SDFHx2",
+    "DFFHQNx3": "SDFHx3",
+    "DFFHQx4": "SDFHx4",
+}
+
+
+def snap(value, grid=GRID):
+    return round(value / grid) * grid
+
+
+def grid_floor(value, grid):
+    return math.floor(value / grid + 1e-6) * grid
+
+
+def grid_ceil(value, grid):
+    return math.ceil(value / grid - 1e-6) * grid
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return sizes
+
+
+def read_netlist(path):
+    """Instances of the top module as (master, name)."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    instances = []
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    for master, name in pattern.findall(text):
+        if master in ("module", "input", "output", "inout", "wire", "assign", "endmodule"):
+            continue
+        instances.append((master, name.lstrip("\\")))
+    return instances
+
+
+def unit_of(name):
+    for unit, pattern in UNIT_PATTERNS:
+        match = pattern.search(name)
+        if match:
+            if unit == "lane":
+                index = next(group for group in match.groups()[1:] if group is not None)
+                return f"lane{int(index)}"
+            return unit
+    return "top"
+
+
+def is_flop(master):
+    return master.startswith(("DFF", "SDF", "ASYNC_DFF"))
+
+
+def cell_kind(master):
+    return re.sub(r"_ASAP7_75t_[LRS]L?$", "", master)
+
+
+class Box:
+    def __init__(self, x0, y0, x1, y1):
+        self.x0, self.y0, self.x1, self.y1 = x0, y0, x1, y1
+
+    @property
+    def area(self):
+        return max(0.0, self.x1 - self.x0) * max(0.0, self.y1 - self.y0)
+
+    def overlap(self, other):
+        return Box(max(self.x0, other.x0), max(self.y0, other.y0),
+                   min(self.x1, other.x1), min(self.y1, other.y1)).area
+
+    def grown(self, margin):
+        return Box(self.x0 - margin, self.y0 - margin, self.x1 + margin, self.y1 + margin)
+
+    def tcl(self):
+        return f"{self.x0:.3f} {self.y0:.3f} {self.x1:.3f} {self.y1:.3f}"
+
+
+def size_outline(cell_area, macro_area):
+    """Side S of the bounding square for the utilization over the L core."""
+    needed = (cell_area + macro_area) / UTILIZATION
+    side = 50.0
+    while (side - 2 * CORE_MARGIN) ** 2 - (NOTCH_SHARE * side) ** 2 < needed:
+        side += GRID
+    return snap(side)
+
+
+def place_macros(side, notch, sizes, macros):
+    """Macro origins, orientations and sizes, from the data flow."""
+    corner = side - notch
+    core_low = CORE_MARGIN
+    core_top = side - CORE_MARGIN
+    placed = []
+
+    # R buffer: two banks along the west edge, each a facing pair across a channel
+    rbuf = sorted(name for master, name in macros if master == "fakeram_256x128")
+    width, height = sizes["fakeram_256x128"]
+    east_column = core_low + width + MACRO_CHANNEL
+    upper = grid_floor(core_top - height, ROW_HEIGHT)
+    rows = [grid_floor(upper - height, ROW_HEIGHT), upper]
+    for index, name in enumerate(rbuf):
+        bank, ordering = divmod(index, 2)
+        y = rows[bank]
+        if ordering == 0:
+            placed.append((name, "fakeram_256x128", core_low, y, "MY"))
+        else:
+            placed.append((name, "fakeram_256x128", east_column, y, "R0"))
+    rbuf_east = east_column + width
+
+    # Noise table at the corner square's centre, pins toward the R buffer
+    width, height = sizes["fakeram_256x64"]
+    for master, name in macros:
+        if master == "fakeram_256x64":
+            x = rbuf_east + MACRO_CHANNEL
+            y = max(core_low, corner / 2 - height / 2)
+            placed.append((name, master, x, y, "R0"))
+
+    # MI tables: two back-to-back pairs against the notch, past the channel pins
+    tables = sorted(name for master, name in macros if master == "fakeram7_256x32")
+    width, height = sizes["fakeram7_256x32"]
+    x = corner + CHANNEL_PIN_REACH
+    y = corner - CORE_MARGIN - height
+    for index, name in enumerate(tables):
+        pair, side_of_pair = divmod(index, 2)
+        if index and side_of_pair == 0:
+            x += MACRO_CHANNEL
+        placed.append((name, "fakeram7_256x32", x, y, "R0" if side_of_pair == 0 else "MY"))
+        x = grid_ceil(x + width, SITE_WIDTH * 2)
+
+    # Origins go down onto the site and row grid, so memories against a top edge stay inside.
+    return [(name, master, grid_floor(x, SITE_WIDTH * 2), grid_floor(y, ROW_HEIGHT), orient,
+             sizes[master]) for name, master, x, y, orient in placed]
+
+
+def region_boxes(side, notch):
+    corner = side - notch
+    low, high = CORE_MARGIN, side - CORE_MARGIN
+    inner = corner - CORE_MARGIN
+    return {
+        "corner": Box(low, low, inner, inner),
+        "west": Box(low, inner, inner, high),
+        "south": Box(inner, low, high, inner),
+    }
+
+
+def free_area(box, macro_boxes):
+    return box.area - sum(box.overlap(macro.grown(MACRO_HALO)) for macro in macro_boxes)
+
+
+def share_lanes(lanes, unit_area, regions, macro_boxes, rbuf_area_split):
+    """Assigns lanes to regions so that none stands far above the average."""
+    free = {name: free_area(box, macro_boxes) for name, box in regions.items()}
+    load = defaultdict(float)
+    for unit, area in unit_area.items():
+        if unit in UNIT_REGION:
+            load[UNIT_REGION[unit]] += area
+    for region, share in rbuf_area_split.items():
+        load[region] += unit_area.get("rbuf", 0.0) * share
+    assignment = {}
+    for lane in sorted(lanes, key=lambda name: -unit_area[name]):
+        best = min(regions, key=lambda region: (load[region] + unit_area[lane]) / free[region])
+        assignment[lane] = best
+        load[best] += unit_area[lane]
+    average = sum(load.values()) / sum(free.values())
+    density = {region: load[region] / free[region] for region in regions}
+    return assignment, density, average, free
+
+
+def guide_boxes(side, notch, regions, assignment, unit_area, macro_boxes, rbuf_east):
+    """A guide box for each unit: seeds for global placement, not fences."""
+    corner = side - notch
+    inner = corner - CORE_MARGIN
+    low, high = CORE_MARGIN, side - CORE_MARGIN
+    guides = {}
+
+    # Corner square: QR at the inner corner, draw generator and control at its centre
+    qr_side = min(inner - low, math.sqrt(unit_area.get("qr", 0.0) / 0.7) + 4)
+    guides["qr"] = Box(inner - qr_side, inner - qr_side, inner, inner)
+    centre = inner / 2
+    draw_side = min(inner - low, math.sqrt(unit_area.get("draw", 0.0) / 0.6) + 4)
+    guides["draw"] = Box(rbuf_east + 2, centre - draw_side / 2, rbuf_east + 2 + draw_side, centre + draw_side / 2)
+    guides["ctrl"] = guides["draw"]
+    guides["top"] = regions["corner"]
+    guides["rbuf"] = Box(low, regions["west"].y1 - 2 * 84.0, rbuf_east, high)
+
+    # South leg root: MI and APB over their pins
+    root_width = min(high - inner, (unit_area.get("mi", 0.0) + unit_area.get("apb", 0.0)) / (0.6 * (inner - low)) + 6)
+    guides["mi"] = Box(inner, low, inner + root_width, inner)
+    guides["apb"] = Box(inner, low, inner + root_width / 2, low + (inner - low) / 3)
+
+    # Lanes in order outward from the corner
+    by_region = defaultdict(list)
+    for lane in sorted(assignment, key=lambda name: int(name[4:])):
+        by_region[assignment[lane]].append(lane)
+    west = by_region.get("west", [])
+    if west:
+        total = sum(unit_area[lane] for lane in west)
+        y = inner
+        for lane in west:
+            height = (high - inner) * unit_area[lane] / total
+            guides[lane] = Box(rbuf_east + 2, y, inner, y + height)
+            y += height
+    south = by_region.get("south", [])
+    if south:
+        start = guides["mi"].x1
+        total = sum(unit_area[lane] for lane in south)
+        x = start
+        for lane in south:
+            width = (high - start) * unit_area[lane] / total
+            guides[lane] = Box(x, low, x + width, inner)
+            x += width
+    for lane in by_region.get("corner", []):
+        guides[lane] = Box(low, low, inner, regions["west"].y1 - 2 * 84.0 - 2)
+    return guides
+
+
+def pin_plan(side, notch):
+    """Pin order by edge: name list, edge, layer, start and pitch in um."""
+    corner = side - notch
+    chan_in = [f"s_chan_tdata[{i}]" for i in range(64)] + ["s_chan_tvalid", "s_chan_tuser", "s_chan_tlast", "s_chan_tready"]
+    half = len(chan_in) // 2
+    report = [f"m_rpt_tdata[{i}]" for i in range(32)] + ["m_rpt_tvalid", "m_rpt_tlast", "m_rpt_tready"]
+    apb = ([f"apb_paddr[{i}]" for i in range(12)] + ["apb_psel", "apb_penable", "apb_pwrite"]
+           + [f"apb_pwdata[{i}]" for i in range(32)] + [f"apb_prdata[{i}]" for i in range(32)]
+           + ["apb_pready", "apb_pslverr"])
+    clocks = ["clk", "rst_n", "pclk", "presetn"]
+    test = ["test_mode", "scan_en"]
+    for i in range(25):
+        test += [f"scan_in[{i}]", f"scan_out[{i}]"]
+    pitch = 0.576
+    return [
+        # Channel samples: the notch's bottom edge runs east from the inner corner,
+        # its west edge north from it. Both start 2 um off the corner itself.
+        (chan_in[:half], "notch_south", "M5", corner + 2.0, pitch),
+        (chan_in[half:], "notch_west", "M4", corner + 2.0, pitch),
+        # Clocks and resets south, just inside the corner square
+        (clocks, "south", "M5", corner - 12.0, 2.0),
+        # Reports then APB, south at the south leg's root
+        (report, "south", "M5", corner + 2.0, pitch),
+        (apb, "south", "M5", corner + 2.0 + len(report) * pitch + 4.0, pitch),
+        # Test ports along the west edge, low in the corner square
+        (test, "west", "M4", 6.0, 0.576),
+    ]
+
+
+def write_tcl(path, side, notch, macros, guides, assignment, pins, seed_units):
+    corner = side - notch
+    lines = []
+    out = lines.append
+    out(f"# Generated by flow/floorplan.py from the synthesized netlist; do not edit.")
+    out("")
+    out("set block [ord::get_db_block]")
+    out("set tech [ord::get_db_tech]")
+    out(f"set side {side:.3f}")
+    out(f"set corner {corner:.3f}")
+    out("")
+    out("# NOTCH KEEP-OUT")
+    out("create_blockage -region [list $corner $corner $side $side]")
+    out("foreach layer [$tech getLayers] {")
+    out("    if {[$layer getType] eq \"ROUTING\"} {")
+    out("        odb::dbObstruction_create $block $layer [ord::microns_to_dbu $corner] [ord::microns_to_dbu $corner] [ord::microns_to_dbu $side] [ord::microns_to_dbu $side]")
+    out("    }")
+    out("}")
+    out("")
+    out("# MACROS")
+    out("proc place_memory {master name x y orient} {")
+    out("    set inst [[ord::get_db_block] findInst $name]")
+    out("    if {$inst eq \"NULL\" || [[$inst getMaster] getName] ne $master} {")
+    out("        error \"floorplan: no $master named $name\"")
+    out("    }")
+    out("    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact")
+    out("    $inst setPlacementStatus FIRM")
+    out("}")
+    for name, master, x, y, orient, _ in macros:
+        out(f"place_memory {master} {{{name}}} {x:.3f} {y:.3f} {orient}")
+    out("")
+    out("# CHANNELS")
+    out("# The channels between facing memories hold their registers, so they are")
+    out("# only held to half density, which keeps room for routes at their mouths.")
+    for box in channel_boxes(macros):
+        out(f"create_blockage -region {{{box.tcl()}}} -max_density 50")
+    out("")
+    out("# PINS")
+    for names, edge, layer, start, pitch in pins:
+        out(f"# {edge}: {names[0]} to {names[-1]}")
+        for index, name in enumerate(names):
+            offset = start + index * pitch
+            if edge == "south":
+                x, y = offset, 0.0
+            elif edge == "west":
+                x, y = 0.0, offset
+            elif edge == "notch_south":
+                x, y = offset, corner
+            else:
+                x, y = corner, offset
+            out(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.024}} -placed_status")
+    out("")
+    out("# PLACEMENT GUIDES")
+    out("# Each unit's cells start in its guide box. They are placed, not fixed, so")
+    out("# global placement and repair can still move them.")
+    out("proc seed_unit {pattern box} {")
+    out("    lassign $box x0 y0 x1 y1")
+    out("    set block [ord::get_db_block]")
+    out("    foreach inst [$block getInsts] {")
+    out("        if {[$inst isBlock] || [$inst getPlacementStatus] ne \"NONE\"} continue")
+    out("        if {![regexp $pattern [$inst getName]]} continue")
+    out("        set x [expr {$x0 + rand() * ($x1 - $x0)}]")
+    out("        set y [expr {$y0 + rand() * ($y1 - $y0)}]")
+    out("        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]")
+    out("        $inst setPlacementStatus PLACED")
+    out("    }")
+    out("}")
+    out("expr {srand(1)}")
+    for unit, pattern in seed_units:
+        if unit in guides:
+            out(f"seed_unit {{{pattern}}} {{{guides[unit].tcl()}}}")
+    out("")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def channel_boxes(macros):
+    """Gaps up to one channel wide between memories that face each other."""
+    boxes = []
+    for a in macros:
+        for b in macros:
+            ax, ay, aw, ah = a[2], a[3], a[5][0], a[5][1]
+            bx, by, bw, bh = b[2], b[3], b[5][0], b[5][1]
+            gap = bx - (ax + aw)
+            if MACRO_CHANNEL - 0.5 <= gap <= MACRO_CHANNEL + 0.5:
+                y0, y1 = max(ay, by), min(ay + ah, by + bh)
+                if y1 > y0:
+                    # Inset past the halos, so the end caps of the channel rows stay outside.
+                    inset = MACRO_HALO + 1.0
+                    boxes.append(Box(ax + aw + inset, y0, bx - inset, y1))
+    return boxes
+
+
+def lane_pattern(lane_names_seen, lane):
+    index = int(lane[4:])
+    return rf"^(g_lane|u_lane|lane)[^.]*\[{index}\]|^u_lane_?{index}\."
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--max-excess", type=float, default=DENSITY_SPREAD * 100,
+                        help="points above the average density allowed in any region")
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    instances = read_netlist(args.netlist)
+
+    unit_area = defaultdict(float)
+    unit_cells = defaultdict(int)
+    unit_flops = defaultdict(int)
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = []
+    missing = set()
+    for master, name in instances:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith("fakeram"):
+            macro_area += width * height
+            macros.append((master, name))
+            continue
+        kind = cell_kind(master)
+        if kind in SCAN_TWIN:
+            width, height = sizes[master.replace(kind, SCAN_TWIN[kind])]
+        unit = unit_of(name)
+        unit_area[unit] += width * height
+        unit_cells[unit] += 1
+        unit_flops[unit] += is_flop(master)
+        cell_area += width * height
+    if missing:
+        sys.exit(f"floorplan: no LEF size for {sorted(missing)}")
+
+    side = size_outline(cell_area, macro_area)
+    notch = snap(NOTCH_SHARE * side)
+    corner = side - notch
+    placed = place_macros(side, notch, sizes, macros)
+    macro_boxes = [Box(x, y, x + w, y + h) for _, _, x, y, _, (w, h) in placed]
+    regions = region_boxes(side, notch)
+    rbuf_boxes = [box for box, item in zip(macro_boxes, placed) if item[1] == "fakeram_256x128"]
+    rbuf_low = min(box.y0 for box in rbuf_boxes)
+    rbuf_high = max(box.y1 for box in rbuf_boxes)
+    rbuf_east = max(box.x1 for box in rbuf_boxes)
+    in_corner = max(0.0, min(corner, rbuf_high) - rbuf_low) / (rbuf_high - rbuf_low)
+    split = {"corner": in_corner, "west": 1.0 - in_corner}
+
+    lanes = sorted((unit for unit in unit_area if unit.startswith("lane")), key=lambda name: int(name[4:]))
+    assignment, density, average, free = share_lanes(lanes, unit_area, regions, macro_boxes, split)
+    guides = guide_boxes(side, notch, regions, assignment, unit_area, macro_boxes, rbuf_east)
+
+    seed_units = [(lane, lane_pattern(None, lane)) for lane in lanes]
+    seed_units += [(unit, pattern.pattern) for unit, pattern in UNIT_PATTERNS if unit != "lane"]
+    seed_units.append(("top", "."))
+
+    os.makedirs(args.out, exist_ok=True)
+    die = [0, 0, side, 0, side, corner, corner, corner, corner, side, 0, side]
+    low, high, inner = CORE_MARGIN, side - CORE_MARGIN, corner - CORE_MARGIN
+    core = [low, low, high, low, high, inner, inner, inner, inner, high, low, high]
+    with open(os.path.join(args.out, "floorplan.mk"), "w") as make:
+        make.write("# Generated by flow/floorplan.py from the synthesized netlist; do not edit.\n")
+        make.write("export DIE_AREA = " + " ".join(f"{v:.3f}" for v in die) + "\n")
+        make.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
+    write_tcl(os.path.join(args.out, "floorplan.tcl"), side, notch, placed, guides, assignment,
+              pin_plan(side, notch), seed_units)
+
+    core_area = (high - low) ** 2 - (high - inner) ** 2
+    report = []
+    out = report.append
+    out(f"cells {sum(unit_cells.values())}  flops {sum(unit_flops.values())}")
+    out(f"cell area with scan flops {cell_area:.1f} um2  macro area {macro_area:.1f} um2")
+    out(f"side S {side:.3f} um  notch {notch:.3f} um  inner corner {corner:.3f} um")
+    out(f"die area {side * side - notch * notch:.1f} um2  L core {core_area:.1f} um2")
+    out(f"utilization over the L {(cell_area + macro_area) / core_area * 100:.1f} %")
+    out("")
+    out(f"{'unit':8} {'cells':>8} {'flops':>7} {'area um2':>10}")
+    for unit in sorted(unit_cells):
+        out(f"{unit:8} {unit_cells[unit]:8d} {unit_flops[unit]:7d} {unit_area[unit]:10.1f}")
+    out("")
+    out(f"{'region':8} {'free um2':>9} {'density':>8}  lanes")
+    for region in regions:
+        held = " ".join(lane for lane in lanes if assignment[lane] == region)
+        out(f"{region:8} {free[region]:9.1f} {density[region] * 100:7.1f}%  {held}")
+    out(f"average  {sum(free.values()):9.1f} {average * 100:7.1f}%")
+    worst = max(density.values()) - average
+    out(f"largest excess over the average {worst * 100:.1f} points")
+    text = "\n".join(report) + "\n"
+    open(os.path.join(args.out, "floorplan.rpt"), "w").write(text)
+    print(text, end="")
+    if worst * 100 > args.max_excess:
+        sys.exit(f"floorplan: a region stands more than {args.max_excess:g} points above the average density")
+
+
+if __name__ == "__main__":
+    main()
