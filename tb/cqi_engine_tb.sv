@@ -1,0 +1,1574 @@
+// Self-checking top-level testbench of cqi_engine, one run per +test=NAME.
+`timescale 1ns/1ps
+
+module cqi_engine_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_CONFIG      = 12'h00C;
+  localparam logic [11:0] ADDR_SEED        = 12'h010;
+  localparam logic [11:0] ADDR_THR         = 12'h040;
+  localparam logic [11:0] ADDR_TBL_ADDR    = 12'h100;
+  localparam logic [11:0] ADDR_TBL_DATA0   = 12'h104;
+  localparam logic [11:0] ADDR_TBL_DATA1   = 12'h108;
+  localparam logic [11:0] ADDR_TBL_CMD     = 12'h10C;
+  localparam logic [11:0] ADDR_RPT_STATUS  = 12'h200;
+  localparam logic [11:0] ADDR_PERF_WINDOW = 12'h204;
+  localparam logic [11:0] ADDR_PERF_DRAWS  = 12'h208;
+  localparam logic [11:0] ADDR_LANES       = 12'h20C;
+  localparam logic [11:0] ADDR_PERF_RETIRE = 12'h210;
+
+  localparam logic [31:0] ID_VALUE     = 32'h43510001;
+  localparam logic [31:0] ABORT_STATUS = 32'hF0000002;
+  localparam logic [31:0] FLAG_FRAME   = 32'h1;
+  localparam logic [31:0] FLAG_DROP    = 32'h4;
+
+  // LIMITS
+  localparam int  MAX_BEATS          = 4 * 273 * 8;
+  localparam int  MAX_WORDS          = 64;
+  localparam real PCLK_HALF_NS       = 5.0;
+  localparam real APB_DRIVE_NS       = 1.0;
+  localparam real RESET_MIN_NS       = 30.0;
+  localparam int  APB_WAIT_LIMIT     = 200;
+  localparam int  FRAME_EXTRA_BEATS  = 3;   // beats that may still be taken after a framing error
+  localparam int  READY_GRACE_CYCLES = 4;   // cycles for s_chan_tready to fall once a report has no beats left
+  localparam int  PORT_SLACK_CYCLES  = 80;  // two 32-cycle issue bursts and 16 cycles of result latency
+  localparam real EXCESS_LIMIT_PCT   = 2.0;
+
+  // PORTS
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+  logic [63:0] s_chan_tdata;
+  logic        s_chan_tvalid;
+  logic        s_chan_tready;
+  logic        s_chan_tuser;
+  logic        s_chan_tlast;
+  logic [31:0] m_rpt_tdata;
+  logic        m_rpt_tvalid;
+  logic        m_rpt_tready;
+  logic        m_rpt_tlast;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        test_mode;
+  logic        scan_en;
+  logic [24:0] scan_in;
+  logic [24:0] scan_out;
+
+  cqi_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_chan_tdata  (s_chan_tdata),
+    .s_chan_tvalid (s_chan_tvalid),
+    .s_chan_tready (s_chan_tready),
+    .s_chan_tuser  (s_chan_tuser),
+    .s_chan_tlast  (s_chan_tlast),
+    .m_rpt_tdata   (m_rpt_tdata),
+    .m_rpt_tvalid  (m_rpt_tvalid),
+    .m_rpt_tready  (m_rpt_tready),
+    .m_rpt_tlast   (m_rpt_tlast),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN STATE
+  string  test_name = "";
+  int     thresholds = 0;      // loop bounds set at run time, so that Verilator
+  int     retire_slots = 0;    // does not unroll the APB calls inside
+  int     errors = 0;
+  longint cycle = 0;
+  real    clk_half_ns = 0.339;
+  bit     checks_armed = 0;
+  int     lanes = 0;
+
+  // CLOCKS
+  initial begin
+    real period_ns;
+    clk = 1'b0;
+    period_ns = 0.678;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.1;
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // FAILURE AND PROGRESS
+  task automatic fail(input string message);
+    errors++;
+    $display("CHECK FAIL at %0t ps (clk cycle %0d): %s", $time, cycle, message);
+    $error("%s", message);
+  endtask
+
+  bit quiet = 0;
+
+  task automatic note(input string group, input string message);
+    if (!quiet) $display("check %-12s %s", group, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  real watchdog_us = 400.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  // CASE DATA
+  logic [31:0] case_config [0:16];
+  logic [63:0] case_chan [0:MAX_BEATS-1];
+  logic [63:0] case_noise [0:255];
+  logic [31:0] case_mi [0:255];
+  logic [31:0] case_expect [0:MAX_WORDS-1];
+  logic [31:0] case_count_word [0:0];
+  string       case_name = "";
+  int          case_nrb = 0;
+  int          case_nhyp = 0;
+  int          case_sb = 0;
+  int          case_beats = 0;
+  int          case_draws = 0;
+  int          case_words = 0;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "noise.hex"}, case_noise);
+    $readmemh({folder, "mitab.hex"}, case_mi);
+    $readmemh({folder, "count.hex"}, case_count_word);
+    case_name = name;
+    case_nrb = int'(case_config[0][8:0]);
+    case_nhyp = int'(case_config[0][11:9]) + 1;
+    case_sb = 4 << case_config[0][13:12];
+    case_beats = 4 * case_nrb * case_nhyp;
+    case_draws = 8 * case_nrb * case_nhyp;
+    case_words = int'(case_count_word[0]);
+    $readmemh({folder, "chan.hex"}, case_chan, 0, case_beats - 1);
+    $readmemh({folder, "expect.hex"}, case_expect, 0, case_words - 1);
+  endtask
+
+  function automatic logic [31:0] case_status();
+    return case_expect[case_words - 1];
+  endfunction
+
+  function automatic int lane_draws(input int draws, input int lane);
+    if (lane >= lanes) begin
+      return 0;
+    end
+    return (draws - lane + lanes - 1) / lanes;
+  endfunction
+
+  // The case whose registers the design holds, so that they are not written again
+  string registers_case = "";
+  bit    report_counters = 1;
+
+  // TABLE SHADOW
+  // The tables survive every reset, so words already in the design are not
+  // written again.
+  logic [63:0] noise_shadow [0:255];
+  logic [31:0] mi_shadow [0:255];
+  bit          noise_known [0:255];
+  bit          mi_known [0:255];
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      noise_shadow[i] = '0;
+      mi_shadow[i] = '0;
+      noise_known[i] = 0;
+      mi_known[i] = 0;
+    end
+  end
+
+  // APB MASTER
+  real         apb_setup_time = 0.0;
+  real         apb_done_time = 0.0;
+  real         apb_idle_time = -1.0;
+  int          apb_last_waits = 0;
+  bit          apb_check_waits = 1;
+  event        apb_setup_event;
+  event        apb_request_event;
+  event        apb_done_event;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  // One process drives the bus, so that the protocol code exists once and
+  // the many callers stay small after Verilator inlines them.
+  logic [45:0] apb_requests [$];   // {immediate, write, address, data}
+  int          apb_requested = 0;
+  int          apb_completed = 0;
+  logic [31:0] apb_result_data = '0;
+  logic        apb_result_error = 1'b0;
+
+  initial begin
+    logic [45:0] request;
+    logic [11:0] address;
+    bit          write;
+    int          waits;
+    forever begin
+      while (apb_requests.size() == 0) @(apb_request_event);
+      request = apb_requests.pop_front();
+      write = request[44];
+      address = request[43:32];
+
+      // With immediate set the setup phase starts now, not after the next
+      // pclk edge, so that it can meet the first edge after a reset.
+      if (!request[45] && $realtime != apb_idle_time) begin
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = write ? request[31:0] : 32'h0;
+      apb_setup_time = $realtime;
+      -> apb_setup_event;
+
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB %s of 0x%03h: no apb_pready after %0d cycles", write ? "write" : "read", address, waits));
+          break;
+        end
+      end
+      apb_result_data = apb_prdata;
+      apb_result_error = apb_pslverr;
+      apb_done_time = $realtime;
+      apb_last_waits = waits;
+      if (apb_check_waits && address != ADDR_CTRL && address != ADDR_TBL_CMD && waits != 1) begin
+        fail($sformatf("APB access to 0x%03h took %0d wait states, expected one", address, waits));
+      end
+      apb_completed++;
+      -> apb_done_event;
+
+      #(APB_DRIVE_NS);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_idle_time = $realtime;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit immediate, output logic [31:0] read_data, output logic error);
+    int ticket;
+    apb_requested++;
+    ticket = apb_requested;
+    if (write && address >= ADDR_CONFIG && address < ADDR_TBL_ADDR) begin
+      registers_case = "";
+    end
+    apb_requests.push_back({immediate, write, address, data});
+    -> apb_request_event;
+    while (apb_completed < ticket) @(apb_done_event);
+    read_data = apb_result_data;
+    error = apb_result_error;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1, address, data, 0, read_data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("APB write of 0x%08h to 0x%03h ended with apb_pslverr", data, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(0, address, 32'h0, 0, data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("APB read of 0x%03h ended with apb_pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string label);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", label, address, data, value));
+    end
+  endtask
+
+  task automatic apb_refused(input bit write, input logic [11:0] address, input logic [31:0] data, input string label);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(write, address, data, 0, read_data, error);
+    if (error !== 1'b1) begin
+      fail($sformatf("%s: %s of 0x%03h was not refused", label, write ? "write" : "read", address));
+    end
+    if (!write && read_data !== 32'h0) begin
+      fail($sformatf("%s: refused read of 0x%03h returned 0x%08h, expected 0", label, address, read_data));
+    end
+  endtask
+
+  // CHANNEL STREAM DRIVER
+  // Beats are {tuser, tlast, tdata}; the front one is shown until accepted.
+  logic [65:0] chan_queue [$];
+  int          chan_gap_percent = 0;
+  bit          chan_shown = 0;
+  int          chan_taken = 0;        // beats accepted since the run began
+  int          chan_window_limit = 0; // beats that may be accepted in all
+  int          chan_close_count = 0;  // count at which no more beats are due
+  longint      chan_close_cycle = -1;
+  bit          chan_window_open = 0;
+  longint      chan_last_cycle = 0;
+
+  initial begin
+    s_chan_tdata = '0;
+    s_chan_tvalid = 1'b0;
+    s_chan_tuser = 1'b0;
+    s_chan_tlast = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (!chan_shown && chan_queue.size() > 0) begin
+      if (chan_gap_percent == 0 || ($urandom % 100) >= chan_gap_percent) begin
+        chan_shown = 1;
+      end
+    end
+    if (chan_shown) begin
+      s_chan_tvalid = 1'b1;
+      s_chan_tuser = chan_queue[0][65];
+      s_chan_tlast = chan_queue[0][64];
+      s_chan_tdata = chan_queue[0][63:0];
+    end else begin
+      s_chan_tvalid = 1'b0;
+      s_chan_tuser = 1'b0;
+      s_chan_tlast = 1'b0;
+      s_chan_tdata = 64'($urandom) << 32 | 64'($urandom);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && s_chan_tvalid && s_chan_tready === 1'b1) begin
+      void'(chan_queue.pop_front());
+      chan_shown = 0;
+      chan_taken++;
+      chan_last_cycle = cycle;
+      if (!chan_window_open || chan_taken > chan_window_limit) begin
+        fail($sformatf("s_chan beat accepted with no report beat due (beat %0d, limit %0d)", chan_taken, chan_window_limit));
+      end
+      if (chan_taken == chan_close_count) begin
+        chan_close_cycle = cycle;
+      end
+    end
+    if (checks_armed && s_chan_tready === 1'b1) begin
+      if (!chan_window_open) begin
+        fail("s_chan_tready high while no report runs");
+      end else if (chan_close_cycle >= 0 && cycle > chan_close_cycle + READY_GRACE_CYCLES) begin
+        fail($sformatf("s_chan_tready still high %0d cycles after the report's beats ended", cycle - chan_close_cycle));
+      end
+    end
+  end
+
+  // Opens the window for every beat queued now; a framing error closes it early.
+  task automatic chan_open_window(input int close_after);
+    chan_close_count = chan_taken + close_after;
+    chan_window_limit = chan_close_count;
+    if (close_after < chan_queue.size()) begin
+      chan_window_limit = chan_close_count + FRAME_EXTRA_BEATS;
+    end
+    chan_close_cycle = -1;
+    chan_window_open = 1;
+  endtask
+
+  // Stream variants: beat index of an early tlast, of an extra tuser, no
+  // tlast on the last beat, no tuser on the first.
+  localparam int STREAM_NORMAL       = 0;
+  localparam int STREAM_EARLY_TLAST  = 1;
+  localparam int STREAM_EXTRA_TUSER  = 2;
+  localparam int STREAM_NO_TLAST     = 3;
+  localparam int STREAM_NO_TUSER     = 4;
+
+  task automatic chan_push_case(input int variant, input int position);
+    bit user;
+    bit last;
+    for (int i = 0; i < case_beats; i++) begin
+      user = (i == 0);
+      last = (i == case_beats - 1);
+      if (variant == STREAM_EARLY_TLAST && i == position) last = 1;
+      if (variant == STREAM_EXTRA_TUSER && i == position) user = 1;
+      if (variant == STREAM_NO_TLAST && i == case_beats - 1) last = 0;
+      if (variant == STREAM_NO_TUSER && i == 0) user = 0;
+      chan_queue.push_back({user, last, case_chan[i]});
+    end
+  endtask
+
+  task automatic chan_push_range(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      chan_queue.push_back({i == 0, i == case_beats - 1, case_chan[i]});
+    end
+  endtask
+
+  // REPORT STREAM MONITOR
+  logic [32:0] rpt_queue [$];    // {tlast, tdata}
+  longint      rpt_cycles [$];
+  bit          rpt_waiting = 0;
+  logic [32:0] rpt_held = '0;
+  bit          abort_expected = 1;
+  int          abort_words = 0;
+  int          core_resets = 0;
+  int          rpt_ready_mode = 1;
+  int          rpt_stall = 0;
+  int          rpt_boundary_stall = 0;
+
+  localparam int READY_LOW    = 0;
+  localparam int READY_HIGH   = 1;
+  localparam int READY_RANDOM = 2;
+
+  initial begin
+    m_rpt_tready = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    case (rpt_ready_mode)
+      READY_LOW: m_rpt_tready = 1'b0;
+      READY_HIGH: m_rpt_tready = 1'b1;
+      default: begin
+        if (rpt_stall > 0) begin
+          rpt_stall--;
+          m_rpt_tready = 1'b0;
+        end else begin
+          int pick;
+          pick = $urandom % 100;
+          m_rpt_tready = 1'b1;
+          if (pick < 15) begin
+            rpt_stall = 1 + $urandom % 6;
+          end else if (pick < 19) begin
+            rpt_stall = 20 + $urandom % 60;
+          end else if (pick < 20) begin
+            rpt_stall = 150 + $urandom % 250;
+          end
+        end
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed) begin
+      if (rpt_waiting && (m_rpt_tvalid !== 1'b1 || {m_rpt_tlast, m_rpt_tdata} !== rpt_held)) begin
+        fail($sformatf("m_rpt word 0x%08h changed or withdrawn before acceptance", rpt_held[31:0]));
+      end
+      if ($isunknown(m_rpt_tvalid) || (m_rpt_tvalid === 1'b1 && $isunknown({m_rpt_tlast, m_rpt_tdata}))) begin
+        fail("m_rpt_tvalid, m_rpt_tdata or m_rpt_tlast unknown");
+      end
+      if ($isunknown(s_chan_tready)) begin
+        fail("s_chan_tready unknown");
+      end
+      if (m_rpt_tvalid === 1'b1 && m_rpt_tready === 1'b1) begin
+        if (abort_expected) begin
+          if ({m_rpt_tlast, m_rpt_tdata} !== {1'b1, ABORT_STATUS}) begin
+            fail($sformatf("first report word after a core reset is 0x%08h (tlast %b), expected 0x%08h with tlast",
+                           m_rpt_tdata, m_rpt_tlast, ABORT_STATUS));
+          end
+          abort_expected = 0;
+          abort_words++;
+        end else begin
+          rpt_queue.push_back({m_rpt_tlast, m_rpt_tdata});
+          rpt_cycles.push_back(cycle);
+          if (rpt_ready_mode == READY_RANDOM && m_rpt_tdata[31:28] == 4'h1 && rpt_boundary_stall > 0) begin
+            rpt_stall = rpt_boundary_stall + $urandom % rpt_boundary_stall;
+          end
+        end
+      end
+      rpt_waiting = m_rpt_tvalid === 1'b1 && m_rpt_tready !== 1'b1;
+      rpt_held = {m_rpt_tlast, m_rpt_tdata};
+    end
+  end
+
+  // RESET MONITORS
+  always @(negedge rst_n) begin
+    core_resets++;
+    abort_expected = 1;
+    chan_window_open = 0;
+    rpt_waiting = 0;
+    if (checks_armed) begin
+      #0.001;
+      if (s_chan_tready !== 1'b0 || m_rpt_tvalid !== 1'b0) begin
+        fail("s_chan_tready or m_rpt_tvalid did not fall at once with rst_n");
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n === 1'b0 && (s_chan_tready !== 1'b0 || m_rpt_tvalid !== 1'b0)) begin
+      fail("s_chan_tready or m_rpt_tvalid high while rst_n is low");
+    end
+  end
+
+  always @(negedge presetn) begin
+    registers_case = "";
+    if (checks_armed) begin
+      #0.001;
+      if (apb_pready !== 1'b0) begin
+        fail("apb_pready did not fall at once with presetn");
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (checks_armed) begin
+      if (presetn === 1'b0 && apb_pready !== 1'b0) begin
+        fail("apb_pready high while presetn is low");
+      end
+      if (presetn === 1'b1 && $isunknown(apb_pready)) begin
+        fail("apb_pready unknown");
+      end
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown({apb_pslverr, apb_prdata})) begin
+        fail("apb_pslverr or apb_prdata unknown at the end of an access");
+      end
+    end
+  end
+
+  // WAITS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_abort_word(input string label);
+    int waited;
+    waited = 0;
+    while (abort_expected) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("%s: no ABORT status word after the core reset", label));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string label);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(ADDR_STATUS, data);
+      if ((data & mask) == value) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS stayed 0x%08h, waiting for 0x%08h under mask 0x%08h", label, data, value, mask));
+  endtask
+
+  task automatic wait_idle(input string label);
+    wait_status(32'h3, 32'h0, 4000, label);
+  endtask
+
+  task automatic pop_word(input string label, input int limit, output logic [32:0] word, output longint when, output bit ok);
+    int waited;
+    waited = 0;
+    ok = 0;
+    while (rpt_queue.size() == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no report word for %0d cycles", label, limit));
+        return;
+      end
+    end
+    word = rpt_queue.pop_front();
+    when = rpt_cycles.pop_front();
+    ok = 1;
+  endtask
+
+  // RESETS
+  task automatic pulse_core_reset(input real low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(input real low_ns);
+    presetn = 1'b0;
+    #(low_ns);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets from time 0, then the ABORT word and the lane count.
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #20;
+    checks_armed = 1;
+    #30;
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    wait_status(32'h2, 32'h0, 50, "power on");
+    wait_abort_word("power on");
+    apb_read(ADDR_LANES, lanes);
+    if (lanes < 3 || lanes > 8) begin
+      fail($sformatf("LANES reads %0d, expected 3 to 8", lanes));
+    end
+  endtask
+
+  // PROGRAMMING
+  task automatic write_table_word(input bit noise, input int index, input logic [63:0] value);
+    apb_write(ADDR_TBL_ADDR, {23'h0, noise, 8'(index)});
+    apb_write(ADDR_TBL_DATA0, value[31:0]);
+    if (noise) begin
+      apb_write(ADDR_TBL_DATA1, value[63:32]);
+    end
+    apb_write(ADDR_TBL_CMD, 32'h1);
+    if (noise) begin
+      noise_shadow[index] = value;
+      noise_known[index] = 1;
+    end else begin
+      mi_shadow[index] = value[31:0];
+      mi_known[index] = 1;
+    end
+  endtask
+
+  task automatic read_table_word(input bit noise, input int index, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_write(ADDR_TBL_ADDR, {23'h0, noise, 8'(index)});
+    apb_write(ADDR_TBL_CMD, 32'h2);
+    apb_read(ADDR_TBL_DATA0, low);
+    apb_read(ADDR_TBL_DATA1, high);
+    if (!noise && high !== 32'h0) begin
+      fail($sformatf("MI word %0d reads TBL_DATA1 as 0x%08h, expected 0", index, high));
+    end
+    value = {high, low};
+  endtask
+
+  task automatic check_table_word(input bit noise, input int index, input string label);
+    logic [63:0] value;
+    logic [63:0] expected;
+    read_table_word(noise, index, value);
+    expected = noise ? noise_shadow[index] : {32'h0, mi_shadow[index]};
+    if (value !== expected) begin
+      fail($sformatf("%s: %s word %0d reads 0x%016h, expected 0x%016h", label, noise ? "noise" : "MI",
+                     index, value, expected));
+    end
+  endtask
+
+  // Writes the words of the current case that the design does not hold yet;
+  // only the noise words that the report's draws use unless every word is asked for.
+  task automatic program_tables(input bit every_word);
+    int noise_words;
+    int written;
+    noise_words = every_word || case_draws > 256 ? 256 : case_draws;
+    written = 0;
+    for (int i = 0; i < noise_words; i++) begin
+      if (!noise_known[i] || noise_shadow[i] !== case_noise[i]) begin
+        write_table_word(1, i, case_noise[i]);
+        written++;
+      end
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (!mi_known[i] || mi_shadow[i] !== case_mi[i]) begin
+        write_table_word(0, i, {32'h0, case_mi[i]});
+        written++;
+      end
+    end
+    if (written > 0) begin
+      note("tables", $sformatf("%0d words written for case %s", written, case_name));
+    end
+  endtask
+
+  task automatic program_registers();
+    if (registers_case == case_name) begin
+      return;
+    end
+    apb_write(ADDR_CONFIG, case_config[0]);
+    apb_write(ADDR_SEED, case_config[1]);
+    for (int k = 0; k < thresholds; k++) begin
+      apb_write(ADDR_THR + 12'(4 * k), case_config[2 + k]);
+    end
+    registers_case = case_name;
+  endtask
+
+  task automatic start_report(input string label);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1, ADDR_CTRL, 32'h1, 0, read_data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("%s: START refused", label));
+    end
+  endtask
+
+  // REPORT CHECKS
+  // Takes the case's words in order; the status word carries extra flags
+  // where beats were dropped.
+  task automatic receive_report(input string label, input logic [31:0] status_flags,
+                                output longint first_cycle, output longint last_sb_cycle, output longint end_cycle);
+    logic [32:0] word;
+    logic [31:0] expected;
+    longint      when;
+    bit          ok;
+    int          limit;
+    int          mismatches;
+    limit = 40 * case_draws + 20000;
+    mismatches = 0;
+    first_cycle = 0;
+    last_sb_cycle = 0;
+    end_cycle = 0;
+    for (int i = 0; i < case_words; i++) begin
+      pop_word(label, limit, word, when, ok);
+      if (!ok) return;
+      expected = case_expect[i];
+      if (i == case_words - 1) begin
+        expected = expected | status_flags;
+      end
+      if (word[31:0] !== expected || word[32] !== (i == case_words - 1)) begin
+        fail($sformatf("%s: report word %0d is 0x%08h (tlast %b), expected 0x%08h (tlast %b)", label, i,
+                       word[31:0], word[32], expected, i == case_words - 1));
+        mismatches++;
+      end
+      if (i == 0) first_cycle = when;
+      if (word[31:28] == 4'h2) last_sb_cycle = when;
+      end_cycle = when;
+    end
+    if (mismatches == 0) begin
+      note(label, $sformatf("%0d report words match case %s", case_words, case_name));
+    end
+  endtask
+
+  // Reads the held copies after a report and checks draws and retirements.
+  task automatic check_counters(input string label, input logic [31:0] status, output int window);
+    logic [31:0] data;
+    int          draws;
+    apb_expect(ADDR_RPT_STATUS, status, {label, " RPT_STATUS"});
+    apb_read(ADDR_PERF_DRAWS, data);
+    draws = int'(data);
+    if (draws != case_draws) begin
+      fail($sformatf("%s: PERF_DRAWS %0d, expected %0d", label, draws, case_draws));
+    end
+    apb_expect(ADDR_LANES, lanes, {label, " LANES"});
+    for (int k = 0; k < retire_slots; k++) begin
+      apb_expect(ADDR_PERF_RETIRE + 12'(4 * k), 32 * lane_draws(case_draws, k), $sformatf("%s PERF_RETIRE[%0d]", label, k));
+    end
+    apb_read(ADDR_PERF_WINDOW, data);
+    window = int'(data);
+    if (window < 32 * ((case_draws - 1) / lanes) || window < 4 * (case_draws - 1)) begin
+      fail($sformatf("%s: PERF_WINDOW %0d is below the issue schedule's minimum", label, window));
+    end
+    note(label, $sformatf("counters: %0d draws, window %0d cycles, %0d lanes", draws, window, lanes));
+  endtask
+
+  function automatic real excess_pct(input int window, input int draws);
+    return (real'(window) / (real'(draws - 1) * 32.0 / real'(lanes)) - 1.0) * 100.0;
+  endfunction
+
+  // One whole report of the loaded case with the given stream settings.
+  task automatic run_report(input string label, input int ready_mode, input int gap_percent, output int window,
+                            output longint first_cycle, output longint last_sb_cycle, output longint end_cycle);
+    logic [31:0] flags;
+    program_tables(0);
+    program_registers();
+    flags = chan_queue.size() > 0 ? FLAG_DROP : 32'h0;
+    rpt_ready_mode = ready_mode;
+    chan_gap_percent = gap_percent;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size());
+    start_report(label);
+    receive_report(label, flags, first_cycle, last_sb_cycle, end_cycle);
+    wait_idle(label);
+    if (report_counters) begin
+      check_counters(label, case_status() | flags, window);
+    end
+  endtask
+
+  // Reports run in one process of their own, for the same reason as the APB master.
+  string  report_label = "";
+  int     report_ready_mode = 0;
+  int     report_gap = 0;
+  int     report_requested = 0;
+  int     report_completed = 0;
+  int     report_window = 0;
+  longint report_first = 0;
+  longint report_last_sb = 0;
+  longint report_end = 0;
+  event   report_request_event;
+  event   report_done_event;
+
+  initial begin
+    forever begin
+      while (report_requested == report_completed) @(report_request_event);
+      run_report(report_label, report_ready_mode, report_gap, report_window, report_first, report_last_sb, report_end);
+      report_completed++;
+      -> report_done_event;
+    end
+  end
+
+  task automatic run_simple(input string label, input int ready_mode, input int gap_percent);
+    report_label = label;
+    report_ready_mode = ready_mode;
+    report_gap = gap_percent;
+    report_requested++;
+    -> report_request_event;
+    while (report_completed != report_requested) @(report_done_event);
+  endtask
+
+  // Takes the words of a report cut short: a prefix of the case's words and
+  // then a status word with the given flags.
+  task automatic receive_cut_report(input string label, input logic [31:0] flags, input int min_words);
+    logic [32:0] word;
+    longint      when;
+    bit          ok;
+    int          index;
+    int          hyps;
+    hyps = 0;
+    index = 0;
+    forever begin
+      pop_word(label, 20000, word, when, ok);
+      if (!ok) return;
+      if (word[31:28] == 4'hF) break;
+      if (word[32] !== 1'b0 || index >= case_words - 1 || word[31:0] !== case_expect[index]) begin
+        fail($sformatf("%s: word %0d is 0x%08h (tlast %b), not the case's word 0x%08h", label, index, word[31:0],
+                       word[32], case_expect[index]));
+      end
+      if (word[31:28] == 4'h1) hyps++;
+      index++;
+    end
+    if (word !== {1'b1, 4'hF, 4'(hyps), 24'h0 | flags[23:0]}) begin
+      fail($sformatf("%s: status word 0x%08h (tlast %b), expected 0x%08h with tlast", label, word[31:0], word[32],
+                     {4'hF, 4'(hyps), 24'h0 | flags[23:0]}));
+    end
+    if (index < min_words) begin
+      fail($sformatf("%s: only %0d words before the status word, expected at least %0d", label, index, min_words));
+    end
+    note(label, $sformatf("%0d words as expected, then status 0x%08h", index, word[31:0]));
+  endtask
+
+  // Takes whatever words a core reset left in the queue: a prefix of the
+  // case's report, possibly complete.
+  task automatic flush_cut_words(input string label);
+    logic [32:0] word;
+    int          index;
+    index = 0;
+    while (rpt_queue.size() > 0) begin
+      word = rpt_queue.pop_front();
+      void'(rpt_cycles.pop_front());
+      if (index >= case_words || word[31:0] !== case_expect[index] || word[32] !== (index == case_words - 1)) begin
+        fail($sformatf("%s: word %0d before the reset is 0x%08h, not the case's word", label, index, word[31:0]));
+      end
+      index++;
+    end
+    note(label, $sformatf("%0d words before the reset form a prefix of the report", index));
+  endtask
+
+  function automatic int hyp0_words();
+    int count;
+    count = 0;
+    for (int i = 0; i < case_words - 1; i++) begin
+      if (case_expect[i][27:24] == 4'h0) count++;
+    end
+    return count;
+  endfunction
+
+  // RUN: WORKLOAD
+  task automatic test_workload();
+    int     window;
+    longint first_cycle;
+    longint last_sb_cycle;
+    longint end_cycle;
+    int     first_group_draw;
+    real    counter_pct;
+    real    ideal_port;
+    real    port_excess_cycles;
+    real    counter_excess_cycles;
+    real    port_pct;
+
+    load_case("workload");
+    run_simple("workload", READY_HIGH, 0);
+    window = report_window;
+    first_cycle = report_first;
+    last_sb_cycle = report_last_sb;
+    end_cycle = report_end;
+
+    if (window > int'(end_cycle - first_cycle) + 10000) begin
+      fail($sformatf("workload: PERF_WINDOW %0d longer than the report itself", window));
+    end
+    counter_pct = excess_pct(window, case_draws);
+    counter_excess_cycles = real'(window) - real'(case_draws - 1) * 32.0 / real'(lanes);
+
+    // The first and the last subband words leave the same pipeline, so
+    // their distance is the issue time of the draws between them.
+    first_group_draw = 8 * (6 * case_sb < case_nrb ? 6 * case_sb : case_nrb) - 1;
+    ideal_port = real'(case_draws - 1 - first_group_draw) * 32.0 / real'(lanes);
+    port_excess_cycles = real'(last_sb_cycle - first_cycle) - ideal_port;
+    port_pct = (real'(last_sb_cycle - first_cycle) / ideal_port - 1.0) * 100.0;
+    note("workload", $sformatf("port window %0d cycles over %0d draws, excess %0.3f%% (%0.1f cycles)",
+                               last_sb_cycle - first_cycle, case_draws - 1 - first_group_draw, port_pct,
+                               port_excess_cycles));
+    note("workload", $sformatf("counter excess %0.3f%% (%0.1f cycles)", counter_pct, counter_excess_cycles));
+    if (port_excess_cycles < -PORT_SLACK_CYCLES || port_excess_cycles > counter_excess_cycles + PORT_SLACK_CYCLES) begin
+      fail($sformatf("workload: port excess %0.1f cycles disagrees with the counters' %0.1f", port_excess_cycles,
+                     counter_excess_cycles));
+    end
+    $display("FIGURE draw_excess_pct %0.3f", counter_pct);
+    if (counter_pct > EXCESS_LIMIT_PCT) begin
+      fail($sformatf("workload: draw excess %0.3f%% above %0.1f%%", counter_pct, EXCESS_LIMIT_PCT));
+    end
+  endtask
+
+  // RUN: FULL
+  task automatic test_full();
+    load_case("full");
+    run_simple("full", READY_HIGH, 0);
+    note("full", $sformatf("draw excess %0.3f%%", excess_pct(report_window, case_draws)));
+  endtask
+
+  // RUN: MODES
+  task automatic test_modes();
+    string names [5];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order"};
+    foreach (names[i]) begin
+      load_case(names[i]);
+      run_simple(names[i], READY_HIGH, 30);
+    end
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic test_backpressure();
+    load_case("small2");
+    rpt_boundary_stall = 200;
+    run_simple("random", READY_RANDOM, 10);
+
+    // Held low through the whole report, then released.
+    program_registers();
+    rpt_ready_mode = READY_LOW;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size());
+    start_report("held");
+    wait_cycles(3000);
+    rpt_ready_mode = READY_RANDOM;
+    begin
+      longint first_cycle;
+      longint last_sb_cycle;
+      longint end_cycle;
+      int     window;
+      receive_report("held", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+      wait_idle("held");
+      check_counters("held", case_status(), window);
+    end
+
+    rpt_boundary_stall = 500;
+    run_simple("long stalls", READY_RANDOM, 20);
+  endtask
+
+  // RUN: APB
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] previous_status;
+    logic [31:0] previous_window;
+    logic [31:0] previous_draws;
+    logic [31:0] previous_retire [8];
+    logic [11:0] unmapped [9];
+    logic [11:0] read_only [7];
+    logic [63:0] value;
+    int          changed;
+
+    // Reset values, with the core still in reset
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #20;
+    checks_armed = 1;
+    #30;
+    presetn = 1'b1;
+    wait_cycles(20);
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_STATUS, 32'h2, "STATUS in core reset");
+    apb_expect(ADDR_CONFIG, 32'h0, "CONFIG reset");
+    apb_expect(ADDR_SEED, 32'h0, "SEED reset");
+    for (int k = 0; k < thresholds; k++) begin
+      apb_expect(ADDR_THR + 12'(4 * k), 32'h0, $sformatf("THR[%0d] reset", k));
+    end
+    apb_expect(ADDR_TBL_ADDR, 32'h0, "TBL_ADDR reset");
+    apb_expect(ADDR_TBL_DATA0, 32'h0, "TBL_DATA0 reset");
+    apb_expect(ADDR_TBL_DATA1, 32'h0, "TBL_DATA1 reset");
+    apb_expect(ADDR_RPT_STATUS, 32'h0, "RPT_STATUS reset");
+    apb_expect(ADDR_PERF_WINDOW, 32'h0, "PERF_WINDOW reset");
+    apb_expect(ADDR_PERF_DRAWS, 32'h0, "PERF_DRAWS reset");
+    for (int k = 0; k < retire_slots; k++) begin
+      apb_expect(ADDR_PERF_RETIRE + 12'(4 * k), 32'h0, $sformatf("PERF_RETIRE[%0d] reset", k));
+    end
+    apb_read(ADDR_LANES, lanes);
+    if (lanes < 3 || lanes > 8) begin
+      fail($sformatf("LANES reads %0d, expected 3 to 8", lanes));
+    end
+    apb_write(ADDR_CONFIG, 32'h0000_0006);
+    apb_refused(1, ADDR_CTRL, 32'h1, "START in core reset");
+    apb_refused(1, ADDR_TBL_CMD, 32'h1, "TBL_CMD in core reset");
+    note("apb", "ID, reset values and refusals while the core is in reset");
+
+    rst_n = 1'b1;
+    wait_status(32'h2, 32'h0, 50, "core reset release");
+    wait_abort_word("apb");
+
+    // Read-write registers
+    apb_write(ADDR_CONFIG, 32'h0000_F111);
+    apb_expect(ADDR_CONFIG, 32'h0000_F111, "CONFIG");
+    apb_write(ADDR_SEED, 32'hA5C3_0F96);
+    apb_expect(ADDR_SEED, 32'hA5C3_0F96, "SEED");
+    for (int k = 0; k < thresholds; k++) begin
+      apb_write(ADDR_THR + 12'(4 * k), 32'h1111 * (k + 1));
+    end
+    for (int k = 0; k < thresholds; k++) begin
+      apb_expect(ADDR_THR + 12'(4 * k), 32'h1111 * (k + 1), $sformatf("THR[%0d]", k));
+    end
+    apb_write(ADDR_TBL_ADDR, 32'h1A5);
+    apb_expect(ADDR_TBL_ADDR, 32'h1A5, "TBL_ADDR");
+    apb_write(ADDR_TBL_DATA0, 32'h1234_5678);
+    apb_expect(ADDR_TBL_DATA0, 32'h1234_5678, "TBL_DATA0");
+    apb_write(ADDR_TBL_DATA1, 32'h9ABC_DEF0);
+    apb_expect(ADDR_TBL_DATA1, 32'h9ABC_DEF0, "TBL_DATA1");
+    note("apb", "read-write registers read back");
+
+    // Read-only registers and unmapped addresses
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_RPT_STATUS, ADDR_PERF_WINDOW, ADDR_PERF_DRAWS, ADDR_LANES, ADDR_PERF_RETIRE};
+    foreach (read_only[i]) begin
+      apb_refused(1, read_only[i], 32'hFFFF_FFFF, "write to read-only register");
+    end
+    apb_refused(1, ADDR_PERF_RETIRE + 12'h1C, 32'hFFFF_FFFF, "write to read-only register");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after write");
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after write");
+    apb_expect(ADDR_RPT_STATUS, 32'h0, "RPT_STATUS after write");
+    apb_expect(ADDR_PERF_WINDOW, 32'h0, "PERF_WINDOW after write");
+    apb_expect(ADDR_PERF_DRAWS, 32'h0, "PERF_DRAWS after write");
+    apb_expect(ADDR_LANES, lanes, "LANES after write");
+    apb_expect(ADDR_PERF_RETIRE, 32'h0, "PERF_RETIRE[0] after write");
+    apb_expect(ADDR_PERF_RETIRE + 12'h1C, 32'h0, "PERF_RETIRE[7] after write");
+
+    unmapped = '{12'h014, 12'h03C, 12'h07C, 12'h0FC, 12'h110, 12'h1FC, 12'h230, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_refused(0, unmapped[i], 32'h0, "read of unmapped address");
+      apb_refused(1, unmapped[i], 32'hFFFF_FFFF, "write to unmapped address");
+    end
+    apb_expect(ADDR_CONFIG, 32'h0000_F111, "CONFIG after unmapped writes");
+    apb_expect(ADDR_SEED, 32'hA5C3_0F96, "SEED after unmapped writes");
+    apb_expect(ADDR_TBL_ADDR, 32'h1A5, "TBL_ADDR after unmapped writes");
+    apb_expect(ADDR_THR + 12'h38, 32'h1111 * 15, "THR[14] after unmapped writes");
+    note("apb", "read-only and unmapped accesses refused with no effect");
+
+    // START with an RB count out of range
+    chan_window_open = 0;
+    apb_write(ADDR_CONFIG, 32'h0000_0000);
+    apb_refused(1, ADDR_CTRL, 32'h1, "START with NRB 0");
+    apb_write(ADDR_CONFIG, 32'h0000_0112);
+    apb_refused(1, ADDR_CTRL, 32'h1, "START with NRB 274");
+    apb_write(ADDR_CONFIG, 32'h0000_01FF);
+    apb_refused(1, ADDR_CTRL, 32'h1, "START with NRB 511");
+    wait_cycles(100);
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after refused START");
+    note("apb", "START refused for NRB 0, 274 and 511");
+
+    // Full table load and readback
+    load_case("small");
+    program_tables(1);
+    for (int i = 0; i < 256; i++) begin
+      check_table_word(1, i, "noise readback");
+      check_table_word(0, i, "MI readback");
+    end
+    note("apb", "both tables read back whole");
+
+    run_simple("small", READY_HIGH, 0);
+    apb_read(ADDR_RPT_STATUS, previous_status);
+    apb_read(ADDR_PERF_WINDOW, previous_window);
+    apb_read(ADDR_PERF_DRAWS, previous_draws);
+    for (int k = 0; k < retire_slots; k++) begin
+      apb_read(ADDR_PERF_RETIRE + 12'(4 * k), previous_retire[k]);
+    end
+
+    // Second table load over the first
+    load_case("small2");
+    changed = 0;
+    for (int i = 0; i < 256; i++) begin
+      if (case_noise[i] !== noise_shadow[i]) changed++;
+    end
+    program_tables(1);
+    for (int i = 0; i < 256; i += 37) begin
+      check_table_word(1, i, "second load readback");
+      check_table_word(0, i, "second load readback");
+    end
+    note("apb", $sformatf("second table load changed %0d noise words", changed));
+
+    // Refusals and held copies while a report runs
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    chan_push_range(0, case_beats / 2);
+    chan_open_window(case_beats);
+    start_report("small2");
+    wait_cycles(400);
+    apb_expect(ADDR_STATUS, 32'h1, "STATUS while a report runs");
+    apb_expect(ADDR_RPT_STATUS, previous_status, "RPT_STATUS during report");
+    apb_expect(ADDR_PERF_WINDOW, previous_window, "PERF_WINDOW during report");
+    apb_expect(ADDR_PERF_DRAWS, previous_draws, "PERF_DRAWS during report");
+    for (int k = 0; k < retire_slots; k++) begin
+      apb_expect(ADDR_PERF_RETIRE + 12'(4 * k), previous_retire[k], $sformatf("PERF_RETIRE[%0d] during report", k));
+    end
+    apb_refused(1, ADDR_CONFIG, 32'h0000_0001, "CONFIG while BUSY");
+    apb_refused(1, ADDR_SEED, 32'h0000_0001, "SEED while BUSY");
+    apb_refused(1, ADDR_THR, 32'h0000_0001, "THR[0] while BUSY");
+    apb_refused(1, ADDR_THR + 12'h38, 32'h0000_0001, "THR[14] while BUSY");
+    apb_refused(1, ADDR_CTRL, 32'h1, "START while BUSY");
+    apb_write(ADDR_TBL_ADDR, 32'h105);
+    apb_write(ADDR_TBL_DATA0, ~noise_shadow[5][31:0]);
+    apb_write(ADDR_TBL_DATA1, ~noise_shadow[5][63:32]);
+    apb_refused(1, ADDR_TBL_CMD, 32'h1, "table write while BUSY");
+    apb_refused(1, ADDR_TBL_CMD, 32'h2, "table read while BUSY");
+    apb_expect(ADDR_TBL_DATA0, ~noise_shadow[5][31:0], "TBL_DATA0 after refused read");
+    apb_expect(ADDR_CONFIG, case_config[0], "CONFIG after refused write");
+    apb_expect(ADDR_SEED, case_config[1], "SEED after refused write");
+    apb_expect(ADDR_THR, case_config[2], "THR[0] after refused write");
+    apb_expect(ADDR_THR + 12'h38, case_config[16], "THR[14] after refused write");
+    chan_push_range(case_beats / 2, case_beats - case_beats / 2);
+    begin
+      longint first_cycle;
+      longint last_sb_cycle;
+      longint end_cycle;
+      int     window;
+      receive_report("small2", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+      wait_idle("small2");
+      check_counters("small2", case_status(), window);
+    end
+    check_table_word(1, 5, "after refused table write");
+    note("apb", "refusals while BUSY; held copies during the report");
+
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
+  // RUN: FRAMING
+  task automatic framing_case(input string label, input int variant, input int position, input int min_words);
+    logic [31:0] status;
+    rpt_ready_mode = READY_HIGH;
+    program_registers();
+    chan_push_case(variant, position);
+    if (variant == STREAM_NO_TLAST) begin
+      chan_open_window(chan_queue.size());
+    end else begin
+      chan_open_window(position + 1);
+    end
+    start_report(label);
+    receive_cut_report(label, FLAG_FRAME, min_words);
+    wait_idle(label);
+    apb_read(ADDR_RPT_STATUS, status);
+    if (status[31:28] != 4'hF || status[0] !== 1'b1) begin
+      fail($sformatf("%s: RPT_STATUS 0x%08h is no status word with FRAME", label, status));
+    end
+  endtask
+
+  task automatic test_framing();
+    load_case("small");
+    run_simple("baseline", READY_HIGH, 0);
+
+    framing_case("early tlast", STREAM_EARLY_TLAST, 13, 0);
+    run_simple("after early", READY_HIGH, 0);
+
+    framing_case("late tlast", STREAM_NO_TLAST, 0, 0);
+    run_simple("after late", READY_HIGH, 0);
+
+    framing_case("inner tuser", STREAM_EXTRA_TUSER, 9, 0);
+    run_simple("after tuser", READY_HIGH, 0);
+
+    // Beats with no tuser are dropped until the next report's first beat.
+    chan_push_case(STREAM_NO_TUSER, 0);
+    run_simple("missing tuser", READY_HIGH, 0);
+
+    // A framing error in the second hypothesis with words still queued
+    load_case("small2");
+    program_tables(0);
+    program_registers();
+    rpt_ready_mode = READY_LOW;
+    chan_push_range(0, case_beats / 2);
+    chan_open_window(case_beats / 2 + 1);
+    start_report("queued words");
+    wait_cycles(1500);
+    chan_queue.push_back({1'b0, 1'b1, case_chan[case_beats / 2]});
+    wait_cycles(200);
+    rpt_ready_mode = READY_HIGH;
+    receive_cut_report("queued words", FLAG_FRAME, hyp0_words());
+    wait_idle("queued words");
+    run_simple("after queued", READY_RANDOM, 0);
+  endtask
+
+  // RUN: RESET_CORE
+  task automatic test_reset_core();
+    logic [31:0] read_data;
+    logic        error;
+
+    load_case("small2");
+    program_tables(0);
+
+    // Mid-sample
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size());
+    start_report("mid-sample");
+    while (chan_taken < 14) @(posedge clk);
+    #0.1;
+    pulse_core_reset(RESET_MIN_NS);
+    if (chan_queue.size() == 0) begin
+      fail("mid-sample: the reset came after the last beat");
+    end
+    wait_abort_word("mid-sample");
+    flush_cut_words("mid-sample");
+    wait_idle("mid-sample");
+    wait_cycles(200);
+    note("reset_core", $sformatf("mid-sample reset with %0d beats left waiting", chan_queue.size()));
+    run_simple("after mid-sample", READY_HIGH, 0);
+
+    // While report words are sent, with tready random
+    program_registers();
+    rpt_ready_mode = READY_RANDOM;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size());
+    start_report("mid-report");
+    while (rpt_queue.size() < 2) @(posedge clk);
+    #0.2;
+    pulse_core_reset(RESET_MIN_NS);
+    rpt_ready_mode = READY_HIGH;
+    wait_abort_word("mid-report");
+    flush_cut_words("mid-report");
+    wait_idle("mid-report");
+    run_simple("after mid-report", READY_HIGH, 0);
+
+    // A long reset: CORE_RESET, refused START and table write, then the
+    // first cycle after the reset on every interface
+    rpt_ready_mode = READY_LOW;
+    chan_push_case(STREAM_NORMAL, 0);
+    @(posedge pclk);
+    #2.3;
+    rst_n = 1'b0;
+    wait_cycles(100);
+    apb_expect(ADDR_STATUS, 32'h2, "STATUS in core reset");
+    apb_refused(1, ADDR_CTRL, 32'h1, "START in core reset");
+    apb_write(ADDR_TBL_ADDR, 32'h103);
+    apb_write(ADDR_TBL_DATA0, ~noise_shadow[3][31:0]);
+    apb_write(ADDR_TBL_DATA1, ~noise_shadow[3][63:32]);
+    apb_refused(1, ADDR_TBL_CMD, 32'h1, "table write in core reset");
+    @(posedge pclk);
+    #(2 * PCLK_HALF_NS - 0.25);
+    rst_n = 1'b1;
+    rpt_ready_mode = READY_HIGH;
+    chan_open_window(chan_queue.size());
+    apb_transfer(1, ADDR_CTRL, 32'h1, 1, read_data, error);
+    if (error === 1'b1) begin
+      wait_cycles(100);
+      note("reset_core", "START in the first cycle after the reset refused, sent again");
+      apb_expect(ADDR_STATUS, 32'h0, "STATUS after refused START");
+      start_report("first cycle");
+    end else begin
+      note("reset_core", "START in the first cycle after the reset accepted");
+    end
+    wait_abort_word("first cycle");
+    begin
+      longint first_cycle;
+      longint last_sb_cycle;
+      longint end_cycle;
+      int     window;
+      receive_report("first cycle", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+      wait_idle("first cycle");
+      check_counters("first cycle", case_status(), window);
+    end
+    check_table_word(1, 3, "tables after core reset");
+    check_table_word(1, 100, "tables after core reset");
+    check_table_word(0, 200, "tables after core reset");
+    note("reset_core", "tables kept over core resets");
+  endtask
+
+  // RUN: RESET_APB
+  task automatic test_reset_apb();
+    logic [31:0] read_data;
+    logic        error;
+    longint      first_cycle;
+    longint      last_sb_cycle;
+    longint      end_cycle;
+    int          window;
+
+    load_case("small2");
+    program_tables(0);
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    chan_push_range(0, case_beats / 2);
+    chan_open_window(case_beats);
+    start_report("mid-report");
+    while (chan_taken < case_beats / 4) @(posedge clk);
+    wait_cycles(3);
+    #1.3;
+    pulse_apb_reset(RESET_MIN_NS);
+
+    // Read in the first pclk cycle after the reset
+    apb_check_waits = 0;
+    apb_transfer(0, ADDR_ID, 32'h0, 1, read_data, error);
+    apb_check_waits = 1;
+    if (error !== 1'b0 || read_data !== ID_VALUE) begin
+      fail($sformatf("first access after presetn: ID 0x%08h, pslverr %b", read_data, error));
+    end
+    note("reset_apb", $sformatf("first access after presetn took %0d wait states", apb_last_waits));
+    apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after presetn");
+    apb_expect(ADDR_SEED, 32'h0, "SEED after presetn");
+    apb_expect(ADDR_THR, 32'h0, "THR[0] after presetn");
+    apb_expect(ADDR_THR + 12'h38, 32'h0, "THR[14] after presetn");
+    apb_expect(ADDR_TBL_ADDR, 32'h0, "TBL_ADDR after presetn");
+    apb_expect(ADDR_TBL_DATA0, 32'h0, "TBL_DATA0 after presetn");
+    apb_expect(ADDR_TBL_DATA1, 32'h0, "TBL_DATA1 after presetn");
+    apb_expect(ADDR_RPT_STATUS, 32'h0, "RPT_STATUS after presetn");
+    apb_expect(ADDR_PERF_DRAWS, 32'h0, "PERF_DRAWS after presetn");
+    apb_expect(ADDR_LANES, lanes, "LANES after presetn");
+    apb_expect(ADDR_STATUS, 32'h1, "STATUS after presetn, report running");
+    note("reset_apb", "registers at reset values while the report runs on");
+
+    chan_push_range(case_beats / 2, case_beats - case_beats / 2);
+    receive_report("mid-report", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+    wait_idle("mid-report");
+    check_counters("mid-report", case_status(), window);
+    note("reset_apb", "report completed with its captured configuration");
+
+    // Write in the first cycle after the reset, then a report
+    @(posedge pclk);
+    #2.7;
+    pulse_apb_reset(RESET_MIN_NS);
+    apb_check_waits = 0;
+    apb_transfer(1, ADDR_CONFIG, case_config[0], 1, read_data, error);
+    apb_check_waits = 1;
+    if (error !== 1'b0) begin
+      fail("first write after presetn refused");
+    end
+    apb_expect(ADDR_CONFIG, case_config[0], "CONFIG written in the first cycle");
+    load_case("small");
+    run_simple("after presetn", READY_HIGH, 0);
+  endtask
+
+  // RUN: RESET_SWEEP
+  // One core reset at a given delay after the setup phase of a START or a
+  // table write, then the outcome.
+  task automatic sweep_step(input bit table_write, input real delay_ns, output bit access_done_first);
+    logic [31:0] read_data;
+    logic        error;
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    real         reset_time;
+    real         align;
+    string       label;
+
+    label = $sformatf("%s at +%0.3f ns", table_write ? "table write" : "START", delay_ns);
+    old_value = noise_shadow[5];
+    new_value = ~old_value;
+    if (table_write) begin
+      apb_write(ADDR_TBL_ADDR, 32'h105);
+      apb_write(ADDR_TBL_DATA0, new_value[31:0]);
+      apb_write(ADDR_TBL_DATA1, new_value[63:32]);
+    end else begin
+      chan_open_window(0);
+    end
+
+    fork
+      apb_transfer(1, table_write ? ADDR_TBL_CMD : ADDR_CTRL, table_write ? 32'h1 : 32'h1, 0, read_data, error);
+      begin
+        @(apb_setup_event);
+        // Keep the reset edges between clk edges to avoid a race.
+        align = apb_setup_time - real'($rtoi(apb_setup_time / clk_half_ns)) * clk_half_ns;
+        #(delay_ns + 0.5 * clk_half_ns - align + (align > 0.5 * clk_half_ns ? clk_half_ns : 0.0));
+        reset_time = $realtime;
+        pulse_core_reset(RESET_MIN_NS);
+      end
+    join
+    access_done_first = apb_done_time < reset_time;
+
+    wait_status(32'h2, 32'h0, 50, label);
+    wait_abort_word(label);
+    wait_cycles(60);
+    apb_expect(ADDR_STATUS, 32'h0, {label, ": STATUS after the reset"});
+    flush_cut_words(label);
+    chan_window_open = 0;
+
+    if (table_write) begin
+      read_table_word(1, 5, value);
+      if (value !== old_value && value !== new_value) begin
+        fail($sformatf("%s: noise word 5 reads 0x%016h, neither old nor new", label, value));
+      end
+      if (error === 1'b0 && value !== new_value) begin
+        fail($sformatf("%s: write completed without error but the word is old", label));
+      end
+      if (value !== old_value) begin
+        write_table_word(1, 5, old_value);
+      end
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    bit  done_first;
+    real step_ns;
+    int  steps;
+
+    load_case("small");
+    program_tables(0);
+    program_registers();
+    run_simple("first", READY_HIGH, 0);
+    step_ns = 2.0 * clk_half_ns;
+
+    quiet = 1;
+    report_counters = 0;
+    steps = 0;
+    done_first = 0;
+    for (real delay = 0.0; !done_first; delay += step_ns) begin
+      sweep_step(0, delay, done_first);
+      run_simple("after START reset", READY_HIGH, 0);
+      steps++;
+    end
+    quiet = 0;
+    note("reset_sweep", $sformatf("START: %0d reset phases, each followed by a correct report", steps));
+
+    quiet = 1;
+    steps = 0;
+    done_first = 0;
+    for (real delay = 0.0; !done_first; delay += step_ns) begin
+      sweep_step(1, delay, done_first);
+      run_simple("after table reset", READY_HIGH, 0);
+      steps++;
+    end
+    quiet = 0;
+    report_counters = 1;
+    run_simple("last", READY_HIGH, 0);
+    note("reset_sweep", $sformatf("table write: %0d reset phases, each word whole, each followed by a correct report", steps));
+  endtask
+
+  // RUN: RESET_BOTH
+  task automatic test_reset_both();
+    // Both resets from whatever state the design starts in
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_cycles(200);
+    #0.17;
+    checks_armed = 1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_status(32'h2, 32'h0, 50, "both resets");
+    wait_abort_word("both resets");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after both resets");
+    apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after both resets");
+    apb_expect(ADDR_RPT_STATUS, 32'h0, "RPT_STATUS after both resets");
+    apb_expect(ADDR_PERF_DRAWS, 32'h0, "PERF_DRAWS after both resets");
+    apb_read(ADDR_LANES, lanes);
+    note("reset_both", "reset values after both resets from the start state");
+
+    load_case("small");
+    run_simple("from start", READY_HIGH, 0);
+
+    // Both again in mid-report
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size());
+    start_report("mid-report");
+    while (chan_taken < 10) @(posedge clk);
+    #0.23;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_status(32'h2, 32'h0, 50, "both in mid-report");
+    wait_abort_word("both in mid-report");
+    flush_cut_words("both in mid-report");
+    wait_idle("both in mid-report");
+    apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after both resets");
+    run_simple("after both", READY_HIGH, 0);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    thresholds = 15;
+    retire_slots = 8;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload":    watchdog_us = 150.0;
+      "full":        watchdog_us = 400.0;
+      "modes":       watchdog_us = 150.0;
+      "apb":         watchdog_us = 400.0;
+      "reset_sweep": watchdog_us = 600.0;
+      default:       watchdog_us = 150.0;
+    endcase
+    $display("run %s, clk half period %0.4f ns", test_name, clk_half_ns);
+
+    if (test_name != "apb" && test_name != "reset_both") begin
+      power_on();
+    end
+    case (test_name)
+      "workload":     test_workload();
+      "full":         test_full();
+      "modes":        test_modes();
+      "backpressure": test_backpressure();
+      "apb":          test_apb();
+      "framing":      test_framing();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "reset_sweep":  test_reset_sweep();
+      "reset_both":   test_reset_both();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (rpt_queue.size() != 0) begin
+      fail($sformatf("%0d report words left over at the end", rpt_queue.size()));
+    end
+    finish_run();
+  end
+
+endmodule
