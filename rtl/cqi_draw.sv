@@ -55,34 +55,39 @@ module cqi_draw #(
   assign restart = clear || rpt_start;
 
   // MODULATION CONSTANTS
-  logic [15:0] k_scale;    // UQ0.16
-  logic [15:0] k_inverse;  // UQ4.12
-  logic [3:0]  level_top;  // M - 1
-  logic [4:0]  level_count;
+  // Taken from the configuration at report start, so that no path runs from
+  // the configuration ports into the datapath.
+  logic [15:0] k_scale;      // UQ0.16
+  logic [15:0] k_inverse;    // UQ4.12
+  logic [3:0]  level_top;    // M - 1
+  logic [4:0]  level_count;  // M
+  logic [2:0]  label_shift;  // bits per dimension
 
-  always_comb begin
-    case (cfg_mod)
-      2'd0: begin
-        k_scale   = 16'd46341;
-        k_inverse = 16'd5793;
-      end
-      2'd1: begin
-        k_scale   = 16'd20724;
-        k_inverse = 16'd12953;
-      end
-      2'd2: begin
-        k_scale   = 16'd10112;
-        k_inverse = 16'd26545;
-      end
-      default: begin
-        k_scale   = 16'd5026;
-        k_inverse = 16'd53405;
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    if (rpt_start) begin
+      case (cfg_mod)
+        2'd0: begin
+          k_scale   <= 16'd46341;
+          k_inverse <= 16'd5793;
+        end
+        2'd1: begin
+          k_scale   <= 16'd20724;
+          k_inverse <= 16'd12953;
+        end
+        2'd2: begin
+          k_scale   <= 16'd10112;
+          k_inverse <= 16'd26545;
+        end
+        default: begin
+          k_scale   <= 16'd5026;
+          k_inverse <= 16'd53405;
+        end
+      endcase
+      level_count <= 5'd2 << cfg_mod;
+      level_top   <= 4'((5'd2 << cfg_mod) - 5'd1);
+      label_shift <= {1'b0, cfg_mod} + 3'd1;
+    end
   end
-
-  assign level_count = 5'd2 << cfg_mod;
-  assign level_top   = 4'(level_count - 5'd1);
 
   // REPORT COUNTERS
   logic        active;
@@ -414,9 +419,24 @@ module cqi_draw #(
     end
   end
 
+  // Level indices are the inverse Gray code of the labels; amplitude 2i + 1 - M
+  logic signed [4:0] amplitude [4];  // layer 0 I, Q, layer 1 I, Q
+
+  for (genvar d = 0; d < 4; d++) begin : g_symbol
+    logic [7:0] symbol;
+    logic [3:0] label;
+    logic [3:0] level;
+
+    assign symbol = lfsr_bits[8*(d/2) +: 8];
+    assign label  = ((d % 2 == 1) ? 4'(symbol >> label_shift) : symbol[3:0]) & level_top;
+    assign level  = {label[3], ^label[3:2], ^label[3:1], ^label[3:0]};
+    assign amplitude[d] = {level, 1'b1} - level_count;
+  end
+
   // Draw records: entry (phase 0 to 3), rotation and centres (4 to 7), output (8 to 11)
   logic        entry_valid;
   logic        entry_tag;
+  logic [4:0]  entry_amplitude [4];
   logic        entry_last;
   logic [15:0] entry_bits;
   logic [63:0] entry_noise;
@@ -453,6 +473,9 @@ module cqi_draw #(
       entry_tag   <= enter_bank;
       entry_last  <= enter_count == 3'd7;
       entry_bits  <= lfsr_bits;
+      for (int d = 0; d < 4; d++) begin
+        entry_amplitude[d] <= amplitude[d];
+      end
       entry_noise <= noise_next;
       middle_tag  <= entry_tag;
       middle_last <= entry_last;
@@ -465,20 +488,6 @@ module cqi_draw #(
 
   assign release_go   = transfer && hold_last;
   assign release_bank = hold_tag;
-
-  // Level indices are the inverse Gray code of the labels; amplitude 2i + 1 - M
-  logic signed [4:0] amplitude [4];  // layer 0 I, Q, layer 1 I, Q
-
-  for (genvar d = 0; d < 4; d++) begin : g_symbol
-    logic [7:0] symbol;
-    logic [3:0] label;
-    logic [3:0] level;
-
-    assign symbol = entry_bits[8*(d/2) +: 8];
-    assign label  = ((d % 2 == 1) ? 4'(symbol >> ({1'b0, cfg_mod} + 3'd1)) : symbol[3:0]) & level_top;
-    assign level  = {label[3], ^label[3:2], ^label[3:1], ^label[3:0]};
-    assign amplitude[d] = {level, 1'b1} - level_count;
-  end
 
   // STAGE X: OPERANDS AND SMALL PRODUCTS
   // Parts 0 to 3 are z1 I, z1 Q, z2 I and z2 Q of a draw, one per cycle.
@@ -500,10 +509,10 @@ module cqi_draw #(
   logic signed [4:0]  a2_i;
   logic signed [4:0]  a2_q;
 
-  assign a1_i = amplitude[0];
-  assign a1_q = amplitude[1];
-  assign a2_i = amplitude[2];
-  assign a2_q = amplitude[3];
+  assign a1_i = entry_amplitude[0];
+  assign a1_q = entry_amplitude[1];
+  assign a2_i = entry_amplitude[2];
+  assign a2_q = entry_amplitude[3];
 
   // Ordering A takes x = (a1, a2), ordering B x' = (a2, a1)
   logic signed [15:0] direct_r_a;
