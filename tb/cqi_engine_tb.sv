@@ -130,7 +130,7 @@ module cqi_engine_tb;
   bit quiet = 0;
 
   task automatic note(input string group, input string message);
-    if (!quiet) $display("check %-12s %s", group, message);
+    if (!quiet) $display("check %s: %s", group, message);
   endtask
 
   task automatic finish_run();
@@ -1524,6 +1524,110 @@ module cqi_engine_tb;
     run_simple("after both", READY_HIGH, 0);
   endtask
 
+  // RUN DISPATCH
+  // Each run sits in an initial block of its own, which keeps every
+  // generated function small enough to compile quickly.
+  event test_begin;
+  event test_end;
+  bit   test_done = 0;
+
+  task automatic end_test();
+    test_done = 1;
+    -> test_end;
+  endtask
+
+  initial begin
+    @(test_begin);
+    case (test_name)
+      "workload", "full", "modes", "backpressure", "apb", "framing", "reset_core", "reset_apb", "reset_sweep",
+      "reset_both": ;
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        end_test();
+      end
+    endcase
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "full") begin
+      test_full();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "modes") begin
+      test_modes();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "apb") begin
+      test_apb();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "framing") begin
+      test_framing();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      end_test();
+    end
+  end
+
   // MAIN
   initial begin
     int seed;
@@ -1551,19 +1655,8 @@ module cqi_engine_tb;
     if (test_name != "apb" && test_name != "reset_both") begin
       power_on();
     end
-    case (test_name)
-      "workload":     test_workload();
-      "full":         test_full();
-      "modes":        test_modes();
-      "backpressure": test_backpressure();
-      "apb":          test_apb();
-      "framing":      test_framing();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_sweep":  test_reset_sweep();
-      "reset_both":   test_reset_both();
-      default:        fail($sformatf("unknown run %s", test_name));
-    endcase
+    -> test_begin;
+    while (!test_done) @(test_end);
     wait_cycles(20);
     if (rpt_queue.size() != 0) begin
       fail($sformatf("%0d report words left over at the end", rpt_queue.size()));
