@@ -166,25 +166,38 @@ module cqi_draw #(
   end
 
   // R' SCALING
+  // The kind of each field is decoded one step ahead and held in registers.
   logic        scale_out;
   logic        scale_out_last;
+  logic [3:0]  scale_index_next;
+  logic        next_signed;
+  logic        next_inverse;
+  logic        next_pass;
   logic        scale_signed;
   logic        scale_inverse;
-  logic        scale_pass;
+  logic [16:0] scale_factor;
+
+  assign scale_index_next = (scale_run && !scale_last) ? scale_index + 4'd1 : 4'd0;
 
   always_comb begin
-    scale_inverse = 1'b0;
-    scale_pass    = 1'b0;
-    scale_signed  = 1'b0;
-    case (scale_index)
-      4'(F_R12I_A), 4'(F_R12Q_A), 4'(F_R12I_B), 4'(F_R12Q_B): scale_signed = 1'b1;
-      4'(F_I11_A), 4'(F_I22_A), 4'(F_I11_B), 4'(F_I22_B):     scale_inverse = 1'b1;
+    next_inverse = 1'b0;
+    next_pass    = 1'b0;
+    next_signed  = 1'b0;
+    case (scale_index_next)
+      4'(F_R12I_A), 4'(F_R12Q_A), 4'(F_R12I_B), 4'(F_R12Q_B): next_signed = 1'b1;
+      4'(F_I11_A), 4'(F_I22_A), 4'(F_I11_B), 4'(F_I22_B):     next_inverse = 1'b1;
       4'(F_G_I), 4'(F_G_Q), 4'(F_C): begin
-        scale_signed = 1'b1;
-        scale_pass   = 1'b1;
+        next_signed = 1'b1;
+        next_pass   = 1'b1;
       end
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    scale_signed  <= next_signed;
+    scale_inverse <= next_inverse;
+    scale_factor  <= next_pass ? 17'h10000 : {1'b0, next_inverse ? k_inverse : k_scale};
   end
 
   always_ff @(posedge clk) begin
@@ -199,9 +212,7 @@ module cqi_draw #(
       end else if (scale_run && scale_last) begin
         scale_run <= 1'b0;
       end
-      if (scale_run) begin
-        scale_index <= scale_last ? 4'd0 : scale_index + 4'd1;
-      end
+      scale_index <= scale_index_next;
       scale_out      <= scale_run;
       scale_out_last <= scale_run && scale_last;
     end
@@ -211,13 +222,11 @@ module cqi_draw #(
   // two-stage path into the bank as the scaled fields.
   logic        scale_clk;
   logic [16:0] scale_operand;
-  logic [16:0] scale_factor;
   logic [25:0] scale_low;
   logic [26:0] scale_high;
   logic        scale_min;
 
   assign scale_operand = {scale_signed && raw[15], raw[15:0]};
-  assign scale_factor  = scale_pass ? 17'h10000 : {1'b0, scale_inverse ? k_inverse : k_scale};
 
   cqi_clock_gate u_gate_scale (
     .clk         (clk),
@@ -379,6 +388,7 @@ module cqi_draw #(
   logic       run;
   logic       run_clk;
   logic [1:0] phase;
+  logic [1:0] part;  // phase - 1, a copy that drives only the datapath selects
   logic       hold_valid;
   logic       out_full;
   logic       transfer;
@@ -451,12 +461,14 @@ module cqi_draw #(
   always_ff @(posedge run_clk) begin
     if (restart) begin
       phase        <= '0;
+      part         <= 2'd3;
       lfsr         <= (cfg_seed == '0) ? 32'd1 : cfg_seed;
       entry_valid  <= 1'b0;
       middle_valid <= 1'b0;
       hold_valid   <= 1'b0;
     end else begin
       phase <= phase + 2'd1;
+      part  <= phase;
       if (phase == 2'd0) begin
         entry_valid  <= enter;
         middle_valid <= entry_valid;
@@ -496,7 +508,7 @@ module cqi_draw #(
   logic signed [15:0]    r_a [4];  // r11', r12' I, r12' Q, r22'
   logic signed [15:0]    r_b [4];
 
-  assign part_x = phase - 2'd1;
+  assign part_x = part;
 
   for (genvar j = 0; j < 4; j++) begin : g_entry_fields
     assign noise_part[j] = entry_noise[16*j +: 16];
@@ -585,31 +597,29 @@ module cqi_draw #(
   logic signed [16:0] operand_gi;
   logic signed [16:0] operand_gq;
   logic signed [16:0] operand_c;
-  logic               tag_x;
+  logic signed [15:0] coefficient [3];  // g I, g Q, c
 
   always_ff @(posedge run_clk) begin
-    product_a[0] <= direct_r_a * direct_a_a;
-    product_a[1] <= r_a[1] * cross_i_a;
-    product_a[2] <= r_a[2] * cross_q_a;
-    product_b[0] <= direct_r_b * direct_a_b;
-    product_b[1] <= r_b[1] * cross_i_b;
-    product_b[2] <= r_b[2] * cross_q_b;
-    noise_a      <= 13'((17'(noise_part[part_x]) + 17'sd8) >>> 4);
-    operand_gi   <= rotate_gi;
-    operand_gq   <= rotate_gq;
-    operand_c    <= rotate_c;
-    tag_x        <= entry_tag;
+    product_a[0]   <= direct_r_a * direct_a_a;
+    product_a[1]   <= r_a[1] * cross_i_a;
+    product_a[2]   <= r_a[2] * cross_q_a;
+    product_b[0]   <= direct_r_b * direct_a_b;
+    product_b[1]   <= r_b[1] * cross_i_b;
+    product_b[2]   <= r_b[2] * cross_q_b;
+    noise_a        <= 13'((17'(noise_part[part_x]) + 17'sd8) >>> 4);
+    operand_gi     <= rotate_gi;
+    operand_gq     <= rotate_gq;
+    operand_c      <= rotate_c;
+    coefficient[0] <= bank[entry_tag][16*F_G_I +: 16];
+    coefficient[1] <= bank[entry_tag][16*F_G_Q +: 16];
+    coefficient[2] <= bank[entry_tag][16*F_C +: 16];
   end
 
   // STAGE Y: ORDERING A AND ROTATION PARTIAL PRODUCTS
-  logic signed [15:0]   coefficient [3];
   logic signed [16:0]   operand [3];
   logic signed [22:0]   sum_a;
   logic signed [15:0]   z_a_new;
 
-  assign coefficient[0] = bank[tag_x][16*F_G_I +: 16];
-  assign coefficient[1] = bank[tag_x][16*F_G_Q +: 16];
-  assign coefficient[2] = bank[tag_x][16*F_C +: 16];
   assign operand[0]     = operand_gi;
   assign operand[1]     = operand_gq;
   assign operand[2]     = operand_c;
@@ -694,7 +704,7 @@ module cqi_draw #(
   logic signed [24:0]    centre_high;
   logic signed [24:0]    centre_low;
 
-  assign centre_b     = phase == 2'd3 || phase == 2'd0;
+  assign centre_b     = part[1];
   assign centre_z     = centre_b ? z_b[0] : z_a[0];
   assign centre_scale = centre_b ? bank[middle_tag][16*F_I22_B +: 16] : bank[middle_tag][16*F_I22_A +: 16];
 
