@@ -34,10 +34,14 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
+# Repair before placement has no wires to judge and swapped half the cells to
+# faster Vt, so the floorplan stage only removes synthesis buffers.
+export REMOVE_ABC_BUFFERS = 1
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place

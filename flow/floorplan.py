@@ -286,6 +286,7 @@ def pin_plan(side, notch):
     for i in range(25):
         test += [f"scan_in[{i}]", f"scan_out[{i}]"]
     pitch = 0.576
+    south_pitch = 0.432
     return [
         # Channel samples: the notch's bottom edge runs east from the inner corner,
         # its west edge north from it. Both start 2 um off the corner itself.
@@ -294,8 +295,8 @@ def pin_plan(side, notch):
         # Clocks and resets south, just inside the corner square
         (clocks, "south", "M5", corner - 12.0, 2.0),
         # Reports then APB, south at the south leg's root
-        (report, "south", "M5", corner + 2.0, pitch),
-        (apb, "south", "M5", corner + 2.0 + len(report) * pitch + 4.0, pitch),
+        (report, "south", "M5", corner + 2.0, south_pitch),
+        (apb, "south", "M5", corner + 2.0 + len(report) * south_pitch + 4.0, south_pitch),
         # Test ports along the west edge, low in the corner square
         (test, "west", "M4", 6.0, 0.576),
     ]
@@ -351,7 +352,7 @@ def write_tcl(path, side, notch, macros, guides, assignment, pins, seed_units):
                 x, y = offset, corner
             else:
                 x, y = corner, offset
-            out(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.024}} -placed_status")
+            out(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.024}}")
     out("")
     out("# PLACEMENT GUIDES")
     out("# Each unit's cells start in its guide box. They are placed, not fixed, so")

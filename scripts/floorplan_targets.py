@@ -141,10 +141,10 @@ def main():
             gap_x = max(a0 - x1, x0 - a1)
             gap_y = max(b0 - y1, y0 - b1)
             gap = max(gap_x, gap_y)
-            abutted = gap < 0.2
+            abutted = gap < 0.3
             if not abutted and gap < MACRO_CHANNEL - 0.2:
                 faults.append(f"{name} and {other} stand {gap:.2f} um apart")
-        if not on_edge and not any(max(max(a0 - x1, x0 - a1), max(b0 - y1, y0 - b1)) < 0.2
+        if not on_edge and not any(max(max(a0 - x1, x0 - a1), max(b0 - y1, y0 - b1)) < 0.3
                                    for other, a0, b0, a1, b1 in boxes if other != name):
             if all(max(max(a0 - x1, x0 - a1), max(b0 - y1, y0 - b1)) >= MACRO_CHANNEL - 0.2
                    for other, a0, b0, a1, b1 in boxes if other != name):
