@@ -414,12 +414,9 @@ module cqi_engine_tb;
   end
 
   // Opens the window for every beat queued now; a framing error closes it early.
-  task automatic chan_open_window(input int close_after);
+  task automatic chan_open_window(input int close_after, input int extra);
     chan_close_count = chan_taken + close_after;
-    chan_window_limit = chan_close_count;
-    if (close_after < chan_queue.size()) begin
-      chan_window_limit = chan_close_count + FRAME_EXTRA_BEATS;
-    end
+    chan_window_limit = chan_close_count + extra;
     chan_close_cycle = -1;
     chan_window_open = 1;
   endtask
@@ -811,7 +808,7 @@ module cqi_engine_tb;
     rpt_ready_mode = ready_mode;
     chan_gap_percent = gap_percent;
     chan_push_case(STREAM_NORMAL, 0);
-    chan_open_window(chan_queue.size());
+    chan_open_window(chan_queue.size(), 0);
     start_report(label);
     receive_report(label, flags, first_cycle, last_sb_cycle, end_cycle);
     wait_idle(label);
@@ -981,7 +978,7 @@ module cqi_engine_tb;
     program_registers();
     rpt_ready_mode = READY_LOW;
     chan_push_case(STREAM_NORMAL, 0);
-    chan_open_window(chan_queue.size());
+    chan_open_window(chan_queue.size(), 0);
     start_report("held");
     wait_cycles(3000);
     rpt_ready_mode = READY_RANDOM;
@@ -1139,7 +1136,7 @@ module cqi_engine_tb;
     program_registers();
     rpt_ready_mode = READY_HIGH;
     chan_push_range(0, case_beats / 2);
-    chan_open_window(case_beats);
+    chan_open_window(case_beats, 0);
     start_report("small2");
     wait_cycles(400);
     apb_expect(ADDR_STATUS, 32'h1, "STATUS while a report runs");
@@ -1187,9 +1184,9 @@ module cqi_engine_tb;
     program_registers();
     chan_push_case(variant, position);
     if (variant == STREAM_NO_TLAST) begin
-      chan_open_window(chan_queue.size());
+      chan_open_window(chan_queue.size(), 0);
     end else begin
-      chan_open_window(position + 1);
+      chan_open_window(position + 1, FRAME_EXTRA_BEATS);
     end
     start_report(label);
     receive_cut_report(label, FLAG_FRAME, min_words);
@@ -1204,6 +1201,26 @@ module cqi_engine_tb;
     load_case("small");
     run_simple("baseline", READY_HIGH, 0);
 
+    // The next report's beats wait behind the last beat until START.
+    program_registers();
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(case_beats, 0);
+    start_report("back to back");
+    begin
+      longint first_cycle;
+      longint last_sb_cycle;
+      longint end_cycle;
+      int     window;
+      receive_report("back to back", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+      wait_idle("back to back");
+      wait_cycles(200);
+      chan_open_window(case_beats, 0);
+      start_report("second");
+      receive_report("second", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+      wait_idle("second");
+    end
+
     framing_case("early tlast", STREAM_EARLY_TLAST, 13, 0);
     run_simple("after early", READY_HIGH, 0);
 
@@ -1217,20 +1234,25 @@ module cqi_engine_tb;
     chan_push_case(STREAM_NO_TUSER, 0);
     run_simple("missing tuser", READY_HIGH, 0);
 
-    // A framing error in the second hypothesis with words still queued
-    load_case("small2");
+    // A framing error with words queued: the first hypothesis of the
+    // workload and the completed subbands of the second wait in the FIFO
+    // while the last beat is held back, then arrives without tlast.
+    load_case("workload");
     program_tables(0);
     program_registers();
     rpt_ready_mode = READY_LOW;
-    chan_push_range(0, case_beats / 2);
-    chan_open_window(case_beats / 2 + 1);
+    chan_push_range(0, case_beats - 1);
+    chan_open_window(case_beats, 0);
     start_report("queued words");
-    wait_cycles(1500);
-    chan_queue.push_back({1'b0, 1'b1, case_chan[case_beats / 2]});
+    while (chan_taken < case_beats - 1) @(posedge clk);
+    wait_cycles(256 * 8 * 32 / lanes + 2000);
+    chan_queue.push_back({1'b0, 1'b0, case_chan[case_beats - 1]});
     wait_cycles(200);
     rpt_ready_mode = READY_HIGH;
     receive_cut_report("queued words", FLAG_FRAME, hyp0_words());
     wait_idle("queued words");
+
+    load_case("small");
     run_simple("after queued", READY_RANDOM, 0);
   endtask
 
@@ -1246,7 +1268,7 @@ module cqi_engine_tb;
     program_registers();
     rpt_ready_mode = READY_HIGH;
     chan_push_case(STREAM_NORMAL, 0);
-    chan_open_window(chan_queue.size());
+    chan_open_window(chan_queue.size(), 0);
     start_report("mid-sample");
     while (chan_taken < 14) @(posedge clk);
     #0.1;
@@ -1265,7 +1287,7 @@ module cqi_engine_tb;
     program_registers();
     rpt_ready_mode = READY_RANDOM;
     chan_push_case(STREAM_NORMAL, 0);
-    chan_open_window(chan_queue.size());
+    chan_open_window(chan_queue.size(), 0);
     start_report("mid-report");
     while (rpt_queue.size() < 2) @(posedge clk);
     #0.2;
@@ -1294,7 +1316,7 @@ module cqi_engine_tb;
     #(2 * PCLK_HALF_NS - 0.25);
     rst_n = 1'b1;
     rpt_ready_mode = READY_HIGH;
-    chan_open_window(chan_queue.size());
+    chan_open_window(chan_queue.size(), 0);
     apb_transfer(1, ADDR_CTRL, 32'h1, 1, read_data, error);
     if (error === 1'b1) begin
       wait_cycles(100);
@@ -1334,7 +1356,7 @@ module cqi_engine_tb;
     program_registers();
     rpt_ready_mode = READY_HIGH;
     chan_push_range(0, case_beats / 2);
-    chan_open_window(case_beats);
+    chan_open_window(case_beats, 0);
     start_report("mid-report");
     while (chan_taken < case_beats / 4) @(posedge clk);
     wait_cycles(3);
@@ -1404,7 +1426,7 @@ module cqi_engine_tb;
       apb_write(ADDR_TBL_DATA0, new_value[31:0]);
       apb_write(ADDR_TBL_DATA1, new_value[63:32]);
     end else begin
-      chan_open_window(0);
+      chan_open_window(0, 0);
     end
 
     fork
@@ -1507,7 +1529,7 @@ module cqi_engine_tb;
     program_registers();
     rpt_ready_mode = READY_HIGH;
     chan_push_case(STREAM_NORMAL, 0);
-    chan_open_window(chan_queue.size());
+    chan_open_window(chan_queue.size(), 0);
     start_report("mid-report");
     while (chan_taken < 10) @(posedge clk);
     #0.23;
@@ -1643,12 +1665,10 @@ module cqi_engine_tb;
       test_name = "workload";
     end
     case (test_name)
-      "workload":    watchdog_us = 150.0;
-      "full":        watchdog_us = 400.0;
-      "modes":       watchdog_us = 150.0;
-      "apb":         watchdog_us = 400.0;
-      "reset_sweep": watchdog_us = 600.0;
-      default:       watchdog_us = 150.0;
+      "full":        watchdog_us = 500.0;
+      "apb":         watchdog_us = 800.0;
+      "reset_sweep": watchdog_us = 1000.0;
+      default:       watchdog_us = 300.0;
     endcase
     $display("run %s, clk half period %0.4f ns", test_name, clk_half_ns);
 
