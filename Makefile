@@ -48,7 +48,7 @@ $(BUILD)/place/3_place.def: $(BUILD)/floorplan/2_floorplan.def $(PROJECT)/flow/s
 # CHECKS
 checks:
 	python3 $(PROJECT)/scripts/slvt_share.py $(BUILD)/place/3_place.def
-	python3 $(PROJECT)/scripts/l_utilization.py $(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/place/3_place.def
+	python3 $(PROJECT)/scripts/l_utilization.py --max 75 $(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/place/3_place.def
 	python3 $(PROJECT)/scripts/floorplan_targets.py --def $(BUILD)/place/3_place.def \
 		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef))
 

@@ -8,7 +8,7 @@ import sys
 NOTCH_SHARE = 0.548
 CHANNEL_PIN_REACH = 30.0
 MACRO_CHANNEL = 14.0
-ROOT_REACH = 0.5
+ROOT_REACH = 75.0
 CHAINS = {"clk": 24, "pclk": 1}
 CHAIN_LENGTH = 1100
 SIGNAL_LAYERS = {f"M{i}" for i in range(1, 8)}
@@ -78,7 +78,7 @@ def read_chains(path):
             _, index, clock, _, _, length = line.split()
             chains.append({"index": int(index), "clock": clock, "length": int(length), "flops": []})
         elif line.startswith("  "):
-            chains[-1]["flops"].append(line.strip())
+            chains[-1]["flops"].append(line.strip().replace("\\", ""))
     return chains
 
 
@@ -167,7 +167,7 @@ def main():
             if name.startswith("s_chan_"):
                 ok = on_notch(layer, x, y)
             elif name.startswith(("m_rpt_", "apb_")):
-                ok = y < 0.1 and corner - 20 <= x <= corner + ROOT_REACH * notch
+                ok = y < 0.1 and corner - 20 <= x <= corner + ROOT_REACH
             elif name in ("clk", "rst_n", "pclk", "presetn"):
                 ok = y < 0.1 and corner - 30 <= x <= corner + 10
             elif name.startswith(("scan_", "test_")):
