@@ -407,7 +407,7 @@ module cqi_engine_tb;
     if (checks_armed && s_chan_tready === 1'b1) begin
       if (!chan_window_open) begin
         fail("s_chan_tready high while no report runs");
-      end else if (chan_close_cycle >= 0 && cycle > chan_close_cycle + READY_GRACE_CYCLES) begin
+      end else if (chan_close_cycle >= 0 && cycle > chan_close_cycle + longint'(READY_GRACE_CYCLES)) begin
         fail($sformatf("s_chan_tready still high %0d cycles after the report's beats ended", cycle - chan_close_cycle));
       end
     end
