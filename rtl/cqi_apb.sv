@@ -45,20 +45,14 @@ module cqi_apb #(
   logic [11:0] paddr_q;
   logic [31:0] pwdata_q;
 
+  // No reset here: a setup phase sampled at the edge that ends the reset
+  // must still count, and everything that reads these registers is reset.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      psel_q    <= 1'b0;
-      penable_q <= 1'b0;
-    end else begin
-      psel_q    <= apb_psel;
-      penable_q <= apb_penable;
-    end
-  end
-
-  always_ff @(posedge pclk) begin
-    pwrite_q <= apb_pwrite;
-    paddr_q  <= apb_paddr;
-    pwdata_q <= apb_pwdata;
+    psel_q    <= apb_psel;
+    penable_q <= apb_penable;
+    pwrite_q  <= apb_pwrite;
+    paddr_q   <= apb_paddr;
+    pwdata_q  <= apb_pwdata;
   end
 
   // SYNCHRONIZERS
