@@ -222,6 +222,7 @@ module cqi_engine_tb;
   real         apb_done_time = 0.0;
   real         apb_idle_time = -1.0;
   int          apb_last_waits = 0;
+  bit          apb_aborted = 0;
   bit          apb_check_waits = 1;
   event        apb_setup_event;
   event        apb_request_event;
@@ -270,11 +271,17 @@ module cqi_engine_tb;
 
       @(posedge pclk);
       #(APB_DRIVE_NS);
-      apb_penable = 1'b1;
+      apb_penable = presetn;
 
+      // An APB reset abandons the access, as it resets the bus master too.
+      apb_aborted = 0;
       waits = 0;
       forever begin
         @(posedge pclk);
+        if (presetn !== 1'b1) begin
+          apb_aborted = 1;
+          break;
+        end
         if (apb_pready === 1'b1) begin
           break;
         end
@@ -288,13 +295,15 @@ module cqi_engine_tb;
       apb_result_error = apb_pslverr;
       apb_done_time = $realtime;
       apb_last_waits = waits;
-      if (apb_check_waits && address != ADDR_CTRL && address != ADDR_TBL_CMD && waits != 1) begin
+      if (apb_check_waits && !apb_aborted && address != ADDR_CTRL && address != ADDR_TBL_CMD && waits != 1) begin
         fail($sformatf("APB access to 0x%03h took %0d wait states, expected one", address, waits));
       end
       apb_completed++;
       -> apb_done_event;
 
-      #(APB_DRIVE_NS);
+      if (!apb_aborted) begin
+        #(APB_DRIVE_NS);
+      end
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_idle_time = $realtime;
@@ -1342,6 +1351,82 @@ module cqi_engine_tb;
     note("reset_core", "tables kept over core resets");
   endtask
 
+  function automatic string access_name(input bit table_write);
+    return table_write ? "table write" : "START";
+  endfunction
+
+  int sweep_refused = 0;   // sweep steps whose access ended with apb_pslverr
+  int sweep_reports = 0;   // APB sweep steps after which a report ran
+
+  // One APB reset at a given delay after the setup phase of a START or a
+  // table write; a START that got through runs its report to the end.
+  task automatic apb_sweep_step(input bit table_write, input real delay_ns, output bit access_done_first);
+    logic [31:0] read_data;
+    logic        error;
+    logic [31:0] status;
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    real         reset_time;
+    string       label;
+    longint      first_cycle;
+    longint      last_sb_cycle;
+    longint      end_cycle;
+
+    label = $sformatf("presetn in %s at +%0.3f ns", access_name(table_write), delay_ns);
+    program_registers();
+    old_value = noise_shadow[5];
+    new_value = ~old_value;
+    if (table_write) begin
+      apb_write(ADDR_TBL_ADDR, 32'h105);
+      apb_write(ADDR_TBL_DATA0, new_value[31:0]);
+      apb_write(ADDR_TBL_DATA1, new_value[63:32]);
+    end else begin
+      chan_open_window(0, 0);
+    end
+
+    fork
+      apb_transfer(1, table_write ? ADDR_TBL_CMD : ADDR_CTRL, 32'h1, 0, read_data, error);
+      begin
+        @(apb_setup_event);
+        #(delay_ns + 0.13);
+        reset_time = $realtime;
+        pulse_apb_reset(RESET_MIN_NS);
+      end
+    join
+    access_done_first = !apb_aborted && apb_done_time < reset_time;
+    if (!apb_aborted && error === 1'b1) sweep_refused++;
+    wait_cycles(100);
+
+    if (table_write) begin
+      read_table_word(1, 5, value);
+      if (value !== old_value && value !== new_value) begin
+        fail($sformatf("%s: noise word 5 reads 0x%016h, neither old nor new", label, value));
+      end
+      if (access_done_first && error === 1'b0 && value !== new_value) begin
+        fail($sformatf("%s: write completed without error but the word is old", label));
+      end
+      if (value !== old_value) begin
+        write_table_word(1, 5, old_value);
+      end
+    end else begin
+      apb_read(ADDR_STATUS, status);
+      if (access_done_first && error === 1'b0 && status[0] !== 1'b1) begin
+        fail($sformatf("%s: START completed but no report runs", label));
+      end
+      if (status[0] === 1'b1) begin
+        sweep_reports++;
+        chan_push_case(STREAM_NORMAL, 0);
+        chan_open_window(case_beats, 0);
+        receive_report(label, 32'h0, first_cycle, last_sb_cycle, end_cycle);
+        wait_idle(label);
+        apb_expect(ADDR_RPT_STATUS, case_status(), {label, ": RPT_STATUS"});
+      end else begin
+        chan_window_open = 0;
+      end
+    end
+  endtask
+
   // RUN: RESET_APB
   task automatic test_reset_apb();
     logic [31:0] read_data;
@@ -1401,7 +1486,28 @@ module cqi_engine_tb;
       fail("first write after presetn refused");
     end
     apb_expect(ADDR_CONFIG, case_config[0], "CONFIG written in the first cycle");
+
+    // APB reset over the START and table-write handshakes, four steps a pclk cycle
     load_case("small");
+    program_tables(0);
+    quiet = 1;
+    for (int table_write = 0; table_write < 2; table_write++) begin
+      bit done_first;
+      int steps;
+      done_first = 0;
+      steps = 0;
+      for (real delay = 0.0; !done_first; delay += PCLK_HALF_NS / 2.0) begin
+        apb_sweep_step(table_write[0], delay, done_first);
+        steps++;
+      end
+      quiet = 0;
+      note("reset_apb", $sformatf("presetn in %0d phases of the %s handshake, %0d refused, %0d reports ran",
+                                  steps, access_name(table_write), sweep_refused, sweep_reports));
+      sweep_refused = 0;
+      sweep_reports = 0;
+      quiet = 1;
+    end
+    quiet = 0;
     run_simple("after presetn", READY_HIGH, 0);
   endtask
 
@@ -1418,7 +1524,7 @@ module cqi_engine_tb;
     real         align;
     string       label;
 
-    label = $sformatf("%s at +%0.3f ns", table_write ? "table write" : "START", delay_ns);
+    label = $sformatf("%s at +%0.3f ns", access_name(table_write), delay_ns);
     old_value = noise_shadow[5];
     new_value = ~old_value;
     if (table_write) begin
@@ -1441,6 +1547,7 @@ module cqi_engine_tb;
       end
     join
     access_done_first = apb_done_time < reset_time;
+    if (error === 1'b1) sweep_refused++;
 
     wait_status(32'h2, 32'h0, 50, label);
     wait_abort_word(label);
@@ -1476,6 +1583,7 @@ module cqi_engine_tb;
 
     quiet = 1;
     report_counters = 0;
+    sweep_refused = 0;
     steps = 0;
     done_first = 0;
     for (real delay = 0.0; !done_first; delay += step_ns) begin
@@ -1484,7 +1592,9 @@ module cqi_engine_tb;
       steps++;
     end
     quiet = 0;
-    note("reset_sweep", $sformatf("START: %0d reset phases, each followed by a correct report", steps));
+    note("reset_sweep", $sformatf("START: %0d reset phases, %0d refused, each followed by a correct report", steps,
+                                  sweep_refused));
+    sweep_refused = 0;
 
     quiet = 1;
     steps = 0;
@@ -1497,7 +1607,8 @@ module cqi_engine_tb;
     quiet = 0;
     report_counters = 1;
     run_simple("last", READY_HIGH, 0);
-    note("reset_sweep", $sformatf("table write: %0d reset phases, each word whole, each followed by a correct report", steps));
+    note("reset_sweep", $sformatf("table write: %0d reset phases, %0d refused, each word whole, each followed by a correct report",
+                                  steps, sweep_refused));
   endtask
 
   // RUN: RESET_BOTH
