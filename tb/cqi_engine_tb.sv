@@ -102,6 +102,19 @@ module cqi_engine_tb;
   bit     checks_armed = 0;
   int     lanes = 0;
 
+  // Report results, cycles of the first word, the last subband word, the
+  // status word and the START
+  string  report_label = "";
+  int     report_ready_mode = 0;
+  int     report_gap = 0;
+  int     report_requested = 0;
+  int     report_completed = 0;
+  int     report_window = 0;
+  longint report_first = 0;
+  longint report_last_sb = 0;
+  longint report_end = 0;
+  longint report_start = 0;
+
   // CLOCKS
   initial begin
     real period_ns;
@@ -372,7 +385,6 @@ module cqi_engine_tb;
   int          chan_close_count = 0;  // count at which no more beats are due
   longint      chan_close_cycle = -1;
   bit          chan_window_open = 0;
-  longint      chan_last_cycle = 0;
 
   initial begin
     s_chan_tdata = '0;
@@ -405,7 +417,6 @@ module cqi_engine_tb;
       void'(chan_queue.pop_front());
       chan_shown = 0;
       chan_taken++;
-      chan_last_cycle = cycle;
       if (!chan_window_open || chan_taken > chan_window_limit) begin
         fail($sformatf("s_chan beat accepted with no report beat due (beat %0d, limit %0d)", chan_taken, chan_window_limit));
       end
@@ -739,6 +750,7 @@ module cqi_engine_tb;
     logic [31:0] read_data;
     logic        error;
     apb_transfer(1, ADDR_CTRL, 32'h1, 0, read_data, error);
+    report_start = cycle;
     if (error !== 1'b0) begin
       fail($sformatf("%s: START refused", label));
     end
@@ -747,8 +759,7 @@ module cqi_engine_tb;
   // REPORT CHECKS
   // Takes the case's words in order; the status word carries extra flags
   // where beats were dropped.
-  task automatic receive_report(input string label, input logic [31:0] status_flags,
-                                output longint first_cycle, output longint last_sb_cycle, output longint end_cycle);
+  task automatic receive_report(input string label, input logic [31:0] status_flags);
     logic [32:0] word;
     logic [31:0] expected;
     longint      when;
@@ -757,9 +768,9 @@ module cqi_engine_tb;
     int          mismatches;
     limit = 40 * case_draws + 20000;
     mismatches = 0;
-    first_cycle = 0;
-    last_sb_cycle = 0;
-    end_cycle = 0;
+    report_first = 0;
+    report_last_sb = 0;
+    report_end = 0;
     for (int i = 0; i < case_words; i++) begin
       pop_word(label, limit, word, when, ok);
       if (!ok) return;
@@ -772,9 +783,9 @@ module cqi_engine_tb;
                        word[31:0], word[32], expected, i == case_words - 1));
         mismatches++;
       end
-      if (i == 0) first_cycle = when;
-      if (word[31:28] == 4'h2) last_sb_cycle = when;
-      end_cycle = when;
+      if (i == 0) report_first = when;
+      if (word[31:28] == 4'h2) report_last_sb = when;
+      report_end = when;
     end
     if (mismatches == 0) begin
       note(label, $sformatf("%0d report words match case %s", case_words, case_name));
@@ -782,7 +793,7 @@ module cqi_engine_tb;
   endtask
 
   // Reads the held copies after a report and checks draws and retirements.
-  task automatic check_counters(input string label, input logic [31:0] status, output int window);
+  task automatic check_counters(input string label, input logic [31:0] status);
     logic [31:0] data;
     int          draws;
     apb_expect(ADDR_RPT_STATUS, status, {label, " RPT_STATUS"});
@@ -796,11 +807,11 @@ module cqi_engine_tb;
       apb_expect(ADDR_PERF_RETIRE + 12'(4 * k), 32 * lane_draws(case_draws, k), $sformatf("%s PERF_RETIRE[%0d]", label, k));
     end
     apb_read(ADDR_PERF_WINDOW, data);
-    window = int'(data);
-    if (window < 32 * ((case_draws - 1) / lanes) || window < 4 * (case_draws - 1)) begin
-      fail($sformatf("%s: PERF_WINDOW %0d is below the issue schedule's minimum", label, window));
+    report_window = int'(data);
+    if (report_window < 32 * ((case_draws - 1) / lanes) || report_window < 4 * (case_draws - 1)) begin
+      fail($sformatf("%s: PERF_WINDOW %0d is below the issue schedule's minimum", label, report_window));
     end
-    note(label, $sformatf("counters: %0d draws, window %0d cycles, %0d lanes", draws, window, lanes));
+    note(label, $sformatf("counters: %0d draws, window %0d cycles, %0d lanes", draws, report_window, lanes));
   endtask
 
   function automatic real excess_pct(input int window, input int draws);
@@ -808,8 +819,7 @@ module cqi_engine_tb;
   endfunction
 
   // One whole report of the loaded case with the given stream settings.
-  task automatic run_report(input string label, input int ready_mode, input int gap_percent, output int window,
-                            output longint first_cycle, output longint last_sb_cycle, output longint end_cycle);
+  task automatic run_report(input string label, input int ready_mode, input int gap_percent);
     logic [31:0] flags;
     program_tables(0);
     program_registers();
@@ -819,30 +829,21 @@ module cqi_engine_tb;
     chan_push_case(STREAM_NORMAL, 0);
     chan_open_window(chan_queue.size(), 0);
     start_report(label);
-    receive_report(label, flags, first_cycle, last_sb_cycle, end_cycle);
+    receive_report(label, flags);
     wait_idle(label);
     if (report_counters) begin
-      check_counters(label, case_status() | flags, window);
+      check_counters(label, case_status() | flags);
     end
   endtask
 
   // Reports run in one process of their own, for the same reason as the APB master.
-  string  report_label = "";
-  int     report_ready_mode = 0;
-  int     report_gap = 0;
-  int     report_requested = 0;
-  int     report_completed = 0;
-  int     report_window = 0;
-  longint report_first = 0;
-  longint report_last_sb = 0;
-  longint report_end = 0;
-  event   report_request_event;
-  event   report_done_event;
+  event report_request_event;
+  event report_done_event;
 
   initial begin
     forever begin
       while (report_requested == report_completed) @(report_request_event);
-      run_report(report_label, report_ready_mode, report_gap, report_window, report_first, report_last_sb, report_end);
+      run_report(report_label, report_ready_mode, report_gap);
       report_completed++;
       -> report_done_event;
     end
@@ -919,7 +920,6 @@ module cqi_engine_tb;
     int     window;
     longint first_cycle;
     longint last_sb_cycle;
-    longint end_cycle;
     int     first_group_draw;
     real    counter_pct;
     real    ideal_port;
@@ -932,10 +932,10 @@ module cqi_engine_tb;
     window = report_window;
     first_cycle = report_first;
     last_sb_cycle = report_last_sb;
-    end_cycle = report_end;
 
-    if (window > int'(end_cycle - first_cycle) + 10000) begin
-      fail($sformatf("workload: PERF_WINDOW %0d longer than the report itself", window));
+    if (window > int'(report_end - report_start)) begin
+      fail($sformatf("workload: PERF_WINDOW %0d longer than START to status word (%0d)", window,
+                     report_end - report_start));
     end
     counter_pct = excess_pct(window, case_draws);
     counter_excess_cycles = real'(window) - real'(case_draws - 1) * 32.0 / real'(lanes);
@@ -991,15 +991,9 @@ module cqi_engine_tb;
     start_report("held");
     wait_cycles(3000);
     rpt_ready_mode = READY_RANDOM;
-    begin
-      longint first_cycle;
-      longint last_sb_cycle;
-      longint end_cycle;
-      int     window;
-      receive_report("held", 32'h0, first_cycle, last_sb_cycle, end_cycle);
-      wait_idle("held");
-      check_counters("held", case_status(), window);
-    end
+    receive_report("held", 32'h0);
+    wait_idle("held");
+    check_counters("held", case_status());
 
     rpt_boundary_stall = 500;
     run_simple("long stalls", READY_RANDOM, 20);
@@ -1007,14 +1001,12 @@ module cqi_engine_tb;
 
   // RUN: APB
   task automatic test_apb();
-    logic [31:0] data;
     logic [31:0] previous_status;
     logic [31:0] previous_window;
     logic [31:0] previous_draws;
     logic [31:0] previous_retire [8];
     logic [11:0] unmapped [9];
     logic [11:0] read_only [7];
-    logic [63:0] value;
     int          changed;
 
     // Reset values, with the core still in reset
@@ -1171,15 +1163,9 @@ module cqi_engine_tb;
     apb_expect(ADDR_THR, case_config[2], "THR[0] after refused write");
     apb_expect(ADDR_THR + 12'h38, case_config[16], "THR[14] after refused write");
     chan_push_range(case_beats / 2, case_beats - case_beats / 2);
-    begin
-      longint first_cycle;
-      longint last_sb_cycle;
-      longint end_cycle;
-      int     window;
-      receive_report("small2", 32'h0, first_cycle, last_sb_cycle, end_cycle);
-      wait_idle("small2");
-      check_counters("small2", case_status(), window);
-    end
+    receive_report("small2", 32'h0);
+    wait_idle("small2");
+    check_counters("small2", case_status());
     check_table_word(1, 5, "after refused table write");
     note("apb", "refusals while BUSY; held copies during the report");
 
@@ -1216,19 +1202,13 @@ module cqi_engine_tb;
     chan_push_case(STREAM_NORMAL, 0);
     chan_open_window(case_beats, 0);
     start_report("back to back");
-    begin
-      longint first_cycle;
-      longint last_sb_cycle;
-      longint end_cycle;
-      int     window;
-      receive_report("back to back", 32'h0, first_cycle, last_sb_cycle, end_cycle);
-      wait_idle("back to back");
-      wait_cycles(200);
-      chan_open_window(case_beats, 0);
-      start_report("second");
-      receive_report("second", 32'h0, first_cycle, last_sb_cycle, end_cycle);
-      wait_idle("second");
-    end
+    receive_report("back to back", 32'h0);
+    wait_idle("back to back");
+    wait_cycles(200);
+    chan_open_window(case_beats, 0);
+    start_report("second");
+    receive_report("second", 32'h0);
+    wait_idle("second");
 
     framing_case("early tlast", STREAM_EARLY_TLAST, 13, 0);
     run_simple("after early", READY_HIGH, 0);
@@ -1336,15 +1316,9 @@ module cqi_engine_tb;
       note("reset_core", "START in the first cycle after the reset accepted");
     end
     wait_abort_word("first cycle");
-    begin
-      longint first_cycle;
-      longint last_sb_cycle;
-      longint end_cycle;
-      int     window;
-      receive_report("first cycle", 32'h0, first_cycle, last_sb_cycle, end_cycle);
-      wait_idle("first cycle");
-      check_counters("first cycle", case_status(), window);
-    end
+    receive_report("first cycle", 32'h0);
+    wait_idle("first cycle");
+    check_counters("first cycle", case_status());
     check_table_word(1, 3, "tables after core reset");
     check_table_word(1, 100, "tables after core reset");
     check_table_word(0, 200, "tables after core reset");
@@ -1369,9 +1343,6 @@ module cqi_engine_tb;
     logic [63:0] new_value;
     real         reset_time;
     string       label;
-    longint      first_cycle;
-    longint      last_sb_cycle;
-    longint      end_cycle;
 
     label = $sformatf("presetn in %s at +%0.3f ns", access_name(table_write), delay_ns);
     program_registers();
@@ -1418,7 +1389,7 @@ module cqi_engine_tb;
         sweep_reports++;
         chan_push_case(STREAM_NORMAL, 0);
         chan_open_window(case_beats, 0);
-        receive_report(label, 32'h0, first_cycle, last_sb_cycle, end_cycle);
+        receive_report(label, 32'h0);
         wait_idle(label);
         apb_expect(ADDR_RPT_STATUS, case_status(), {label, ": RPT_STATUS"});
       end else begin
@@ -1431,9 +1402,6 @@ module cqi_engine_tb;
   task automatic test_reset_apb();
     logic [31:0] read_data;
     logic        error;
-    longint      first_cycle;
-    longint      last_sb_cycle;
-    longint      end_cycle;
     int          window;
 
     load_case("small2");
@@ -1470,9 +1438,9 @@ module cqi_engine_tb;
     note("reset_apb", "registers at reset values while the report runs on");
 
     chan_push_range(case_beats / 2, case_beats - case_beats / 2);
-    receive_report("mid-report", 32'h0, first_cycle, last_sb_cycle, end_cycle);
+    receive_report("mid-report", 32'h0);
     wait_idle("mid-report");
-    check_counters("mid-report", case_status(), window);
+    check_counters("mid-report", case_status());
     note("reset_apb", "report completed with its captured configuration");
 
     // Write in the first cycle after the reset, then a report
