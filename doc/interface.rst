@@ -181,7 +181,7 @@ ABORT or FRAME set.
 
 ``m_rpt_tvalid`` never falls before its word is accepted, and ``m_rpt_tdata``
 holds while it waits. The report FIFO holds 16 words. While it has fewer than
-four free words, draw issue stops at the next draw boundary and draws in
+eight free words, draw issue stops at the next draw boundary and draws in
 flight complete, so back-pressure of any length loses and repeats no word.
 
 Registers

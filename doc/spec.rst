@@ -388,7 +388,7 @@ next start.
    * - ``rpt_room``
      - 1
      - mi, draw
-     - the report FIFO has at least four free words; draw issue stops at a
+     - the report FIFO has at least eight free words; draw issue stops at a
        draw boundary while it is low
    * - ``lane_retire``
      - L
@@ -410,8 +410,9 @@ next start.
      - 
      - ctrl, draw and mi
      - table port: ``we``, ``re``, ``addr`` (8), ``wdata`` (64 or 32),
-       ``rdata`` valid one cycle after ``re``. mtab writes all four copies and
-       reads copy 0. Used only while no report runs.
+       ``rdata`` valid in the second cycle after ``re`` (the SRAM inputs
+       leave registers). mtab writes all four copies and reads copy 0. Used
+       only while no report runs; accesses during a report are ignored.
 
 Draw bus
 ~~~~~~~~
@@ -473,3 +474,64 @@ and any figure resting on them is an estimate. Their behavioural model (a write
 replaces the word; read data is valid in the cycle after a read with chip
 enable, and unknown otherwise) is the project's own and is used by every
 simulation. Read data is used only in the cycle after a read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Domain
+   * - ``clk``
+     - clk
+     - 0.678 ns
+     - 5.0 ns
+     - everything but the APB registers
+   * - ``pclk``
+     - pclk
+     - 10.0 ns
+     - 5.0 ns
+     - APB registers and the APB side of the crossings
+
+The clocks are asynchronous. We do not declare clock groups, because an
+asynchronous group removes every path between the clocks, including the
+bounds that keep crossing data ahead of its qualifier. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` with a hold-only false
+path instead, and the sign-off's crossing check holds its structure.
+Uncertainty is 20 ps for setup and 8 ps for hold in both modes. OCV derates
+are 5% early and late, and 10% on the SRAM macros, which have typical views
+only.
+
+Resets are ``rst_n`` (clk) and ``presetn`` (pclk), active low, asserted
+asynchronously and released through ``cqi_reset_sync``. ASAP7 scan flops have
+no asynchronous reset, so every other register resets synchronously from the
+synchronized reset. Every clock gate is enabled while its domain is in reset,
+so that gated registers see the reset. The handshake outputs
+(``s_chan_tready``, ``m_rpt_tvalid``, ``apb_pready``) are ANDed with the
+synchronized reset, so they fall as soon as the reset is asserted.
+
+The minimum reset length follows from what each reset must clear. ``rst_n``
+must be seen by the APB side, which samples the core-in-reset status through a
+two-stage synchronizer on ``pclk``, so it lasts at least three ``pclk``
+periods (30 ns). That is 44 ``clk`` cycles, well above the two synchronizer
+stages, the clock gate's one cycle of latency and the deepest pipeline that
+a synchronous reset must reach (one cycle, since every register resets
+directly). ``presetn`` clears the APB registers and request flags and lasts
+at least three ``pclk`` periods (30 ns): two synchronizer stages and one
+cycle of reset.
+
+Modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en`` are
+1, both clocks run at 200 MHz, the reset synchronizers are bypassed, and every
+clock gate is forced on through its test enable. Capture uses the functional
+timing. There are 25 muxed-scan chains, 24 on ``clk`` and 1 on ``pclk``, each
+of about 1,000 flops at most, stitched by location after global placement.
+No chain mixes clocks or ends on a synchronizer's first stage.
+
+Clock gating: one ``cqi_clock_gate`` (the kit's integrated clock gate with
+test enable) per lane, for the QR unit, the draw generator, the MI unit and
+each R-buffer bank's registers, enabled by activity. The 32 minima use a mux
+enable, not a clock gate, because their enable is the loop's own compare.
