@@ -630,7 +630,9 @@ module cqi_mi (
 
   // ROOM
   // Words that a queued event still owes count as taken, so room falls as
-  // soon as an event is accepted rather than when its words arrive.
+  // soon as an event is accepted rather than when its words arrive. Eight
+  // words stay free because draws in flight at one RB per hypothesis can
+  // still end three hypotheses after issue stops.
   assign reserved = {2'd0, owe_subband} + {2'd0, owe_wide} + {2'd0, owe_status}
                   + {2'd0, frame_pending};
 
@@ -638,7 +640,7 @@ module cqi_mi (
     if (!rst_n) begin
       rpt_room <= 1'b0;
     end else begin
-      rpt_room <= ({1'b0, fifo_count} + {3'd0, reserved}) <= 6'd12;
+      rpt_room <= ({1'b0, fifo_count} + {3'd0, reserved}) <= 6'd8;
     end
   end
 
