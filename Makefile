@@ -1,6 +1,6 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(PROJECT)/build/flow
-LANES ?= 5
+LANES ?= 3
 
 include $(PROJECT)/tools/tools.mk
 

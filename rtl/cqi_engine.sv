@@ -1,6 +1,6 @@
 // Top of the CQI engine: units, draw distribution and result return.
 module cqi_engine #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
