@@ -102,18 +102,18 @@ module cqi_engine_tb;
   bit     checks_armed = 0;
   int     lanes = 0;
 
-  // Report results, cycles of the first word, the last subband word, the
-  // status word and the START
+  // REPORT RESULTS
   string  report_label = "";
   int     report_ready_mode = 0;
   int     report_gap = 0;
   int     report_requested = 0;
   int     report_completed = 0;
   int     report_window = 0;
-  longint report_first = 0;
-  longint report_last_sb = 0;
-  longint report_end = 0;
-  longint report_start = 0;
+  longint report_first = 0;    // cycle of the first word
+  longint report_last_sb = 0;  // cycle of the last subband word
+  longint report_end = 0;      // cycle of the status word
+  longint report_start = 0;    // cycle at which START completed
+  bit     report_counters = 1;
 
   // CLOCKS
   initial begin
@@ -209,9 +209,7 @@ module cqi_engine_tb;
     return (draws - lane + lanes - 1) / lanes;
   endfunction
 
-  // The case whose registers the design holds, so that they are not written again
-  string registers_case = "";
-  bit    report_counters = 1;
+  string registers_case = "";  // case whose registers the design holds
 
   // TABLE SHADOW
   // The tables survive every reset, so words already in the design are not
@@ -376,8 +374,7 @@ module cqi_engine_tb;
   endtask
 
   // CHANNEL STREAM DRIVER
-  // Beats are {tuser, tlast, tdata}; the front one is shown until accepted.
-  logic [65:0] chan_queue [$];
+  logic [65:0] chan_queue [$];        // {tuser, tlast, tdata}, the front one shown
   int          chan_gap_percent = 0;
   bit          chan_shown = 0;
   int          chan_taken = 0;        // beats accepted since the run began
@@ -433,7 +430,7 @@ module cqi_engine_tb;
     end
   end
 
-  // Opens the window for every beat queued now; a framing error closes it early.
+  // Beats the design may take
   task automatic chan_open_window(input int close_after, input int extra);
     chan_close_count = chan_taken + close_after;
     chan_window_limit = chan_close_count + extra;
@@ -441,8 +438,7 @@ module cqi_engine_tb;
     chan_window_open = 1;
   endtask
 
-  // Stream variants: beat index of an early tlast, of an extra tuser, no
-  // tlast on the last beat, no tuser on the first.
+  // Stream variants
   localparam int STREAM_NORMAL       = 0;
   localparam int STREAM_EARLY_TLAST  = 1;
   localparam int STREAM_EXTRA_TUSER  = 2;
@@ -652,7 +648,7 @@ module cqi_engine_tb;
     presetn = 1'b1;
   endtask
 
-  // Both resets from time 0, then the ABORT word and the lane count.
+  // Power-on reset
   task automatic power_on();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -710,8 +706,7 @@ module cqi_engine_tb;
     end
   endtask
 
-  // Writes the words of the current case that the design does not hold yet;
-  // only the noise words that the report's draws use unless every word is asked for.
+  // Table load, only the words the design lacks
   task automatic program_tables(input bit every_word);
     int noise_words;
     int written;
@@ -757,8 +752,7 @@ module cqi_engine_tb;
   endtask
 
   // REPORT CHECKS
-  // Takes the case's words in order; the status word carries extra flags
-  // where beats were dropped.
+  // Report against the case
   task automatic receive_report(input string label, input logic [31:0] status_flags);
     logic [32:0] word;
     logic [31:0] expected;
@@ -792,7 +786,7 @@ module cqi_engine_tb;
     end
   endtask
 
-  // Reads the held copies after a report and checks draws and retirements.
+  // Held copies after a report
   task automatic check_counters(input string label, input logic [31:0] status);
     logic [31:0] data;
     int          draws;
@@ -818,7 +812,7 @@ module cqi_engine_tb;
     return (real'(window) / (real'(draws - 1) * 32.0 / real'(lanes)) - 1.0) * 100.0;
   endfunction
 
-  // One whole report of the loaded case with the given stream settings.
+  // One whole report
   task automatic run_report(input string label, input int ready_mode, input int gap_percent);
     logic [31:0] flags;
     program_tables(0);
@@ -858,8 +852,7 @@ module cqi_engine_tb;
     while (report_completed != report_requested) @(report_done_event);
   endtask
 
-  // Takes the words of a report cut short: a prefix of the case's words and
-  // then a status word with the given flags.
+  // Report cut short by a framing error
   task automatic receive_cut_report(input string label, input logic [31:0] flags, input int min_words);
     logic [32:0] word;
     longint      when;
@@ -889,8 +882,7 @@ module cqi_engine_tb;
     note(label, $sformatf("%0d words as expected, then status 0x%08h", index, word[31:0]));
   endtask
 
-  // Takes whatever words a core reset left in the queue: a prefix of the
-  // case's report, possibly complete.
+  // Words left by a core reset
   task automatic flush_cut_words(input string label);
     logic [32:0] word;
     int          index;
@@ -983,7 +975,7 @@ module cqi_engine_tb;
     rpt_boundary_stall = 200;
     run_simple("random", READY_RANDOM, 10);
 
-    // Held low through the whole report, then released.
+    // Tready held low
     program_registers();
     rpt_ready_mode = READY_LOW;
     chan_push_case(STREAM_NORMAL, 0);
@@ -1196,7 +1188,7 @@ module cqi_engine_tb;
     load_case("small");
     run_simple("baseline", READY_HIGH, 0);
 
-    // The next report's beats wait behind the last beat until START.
+    // Next report queued behind the last beat
     program_registers();
     chan_push_case(STREAM_NORMAL, 0);
     chan_push_case(STREAM_NORMAL, 0);
@@ -1219,7 +1211,7 @@ module cqi_engine_tb;
     framing_case("inner tuser", STREAM_EXTRA_TUSER, 9, 0);
     run_simple("after tuser", READY_HIGH, 0);
 
-    // Beats with no tuser are dropped until the next report's first beat.
+    // Beats before the first tuser
     chan_push_case(STREAM_NO_TUSER, 0);
     run_simple("missing tuser", READY_HIGH, 0);
 
@@ -1332,8 +1324,7 @@ module cqi_engine_tb;
   int sweep_refused = 0;   // sweep steps whose access ended with apb_pslverr
   int sweep_reports = 0;   // APB sweep steps after which a report ran
 
-  // One APB reset at a given delay after the setup phase of a START or a
-  // table write; a START that got through runs its report to the end.
+  // APB reset in a handshake
   task automatic apb_sweep_step(input bit table_write, input real delay_ns, output bit access_done_first);
     logic [31:0] read_data;
     logic        error;
@@ -1480,8 +1471,7 @@ module cqi_engine_tb;
   endtask
 
   // RUN: RESET_SWEEP
-  // One core reset at a given delay after the setup phase of a START or a
-  // table write, then the outcome.
+  // Core reset in a handshake
   task automatic sweep_step(input bit table_write, input real delay_ns, output bit access_done_first);
     logic [31:0] read_data;
     logic        error;
