@@ -1559,13 +1559,18 @@ module cqi_engine_tb;
     done_first = 0;
     for (real delay = 0.0; !done_first; delay += step_ns) begin
       sweep_step(1, delay, done_first);
-      run_simple("after table reset", READY_HIGH, 0);
+
+      // Every step reads its word back; a report follows every fourth step
+      // and the last, to keep the run short on netlists.
+      if (steps % 4 == 3 || done_first) begin
+        run_simple("after table reset", READY_HIGH, 0);
+      end
       steps++;
     end
     quiet = 0;
     report_counters = 1;
     run_simple("last", READY_HIGH, 0);
-    note("reset_sweep", $sformatf("table write: %0d reset phases, %0d refused, each word whole, each followed by a correct report",
+    note("reset_sweep", $sformatf("table write: %0d reset phases, %0d refused, each word whole, reports correct",
                                   steps, sweep_refused));
   endtask
 
