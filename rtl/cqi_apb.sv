@@ -298,8 +298,13 @@ module cqi_apb #(
       if (do_write && paddr_q == 12'h010) begin
         reg_seed <= pwdata_q;
       end
-      if (do_write && thr_hit) begin
-        reg_thr[16*thr_index +: 16] <= pwdata_q[15:0];
+      // Constant part-selects only: the netlist writer turns a variable
+      // part-select write into a negative-offset select that Verilator reads
+      // as zero.
+      for (int k = 0; k < 15; k++) begin
+        if (do_write && thr_hit && thr_index == 4'(k)) begin
+          reg_thr[16*k +: 16] <= pwdata_q[15:0];
+        end
       end
       if (do_write && paddr_q == 12'h100) begin
         reg_table_addr <= pwdata_q[8:0];

@@ -557,8 +557,12 @@ module cqi_mi (
       slot       <= 3'd0;
       packed_cqi <= 24'd0;
     end else if (state == COUNT && !job_wide) begin
-      slot                    <= slot + 3'd1;
-      packed_cqi[4*slot +: 4] <= above_count;
+      slot <= slot + 3'd1;
+      for (int j = 0; j < 6; j++) begin
+        if (slot == 3'(j)) begin
+          packed_cqi[4*j +: 4] <= above_count;
+        end
+      end
     end else if (state == EMIT_SUBBAND && !fifo_full) begin
       slot       <= 3'd0;
       packed_cqi <= 24'd0;
