@@ -40,7 +40,7 @@ UNIT_PATTERNS = [
 # Which region holds each fixed unit; lanes are shared out below
 UNIT_REGION = {
     "qr": "corner",
-    "draw": "corner",
+    "draw": "west",
     "ctrl": "corner",
     "top": "corner",
     "mi": "south",
@@ -165,12 +165,12 @@ def place_macros(side, notch, sizes, macros):
             placed.append((name, "fakeram_256x128", east_column, y, "R0"))
     rbuf_east = east_column + width
 
-    # Noise table at the corner square's centre, pins toward the R buffer
+    # Noise table at the top of the corner square, under the draw generator
     width, height = sizes["fakeram_256x64"]
     for master, name in macros:
         if master == "fakeram_256x64":
             x = rbuf_east + MACRO_CHANNEL
-            y = max(core_low, corner / 2 - height / 2)
+            y = max(core_low, corner - CORE_MARGIN - height - MACRO_CHANNEL / 2)
             placed.append((name, master, x, y, "R0"))
 
     # MI tables: two back-to-back pairs against the notch, past the channel pins
@@ -206,7 +206,7 @@ def free_area(box, macro_boxes):
 
 
 def share_lanes(lanes, unit_area, regions, macro_boxes, rbuf_area_split):
-    """Assigns lanes to regions so that none stands far above the average."""
+    """Puts each lane on the leg whose draw bus it taps, as the top's stage tables do."""
     free = {name: free_area(box, macro_boxes) for name, box in regions.items()}
     load = defaultdict(float)
     for unit, area in unit_area.items():
@@ -214,11 +214,14 @@ def share_lanes(lanes, unit_area, regions, macro_boxes, rbuf_area_split):
             load[UNIT_REGION[unit]] += area
     for region, share in rbuf_area_split.items():
         load[region] += unit_area.get("rbuf", 0.0) * share
+
+    # Lane 0 and the next (L - 1) / 3 take the west bus, the rest the south bus.
+    west_lanes = (len(lanes) - 1) // 3
     assignment = {}
-    for lane in sorted(lanes, key=lambda name: -unit_area[name]):
-        best = min(regions, key=lambda region: (load[region] + unit_area[lane]) / free[region])
-        assignment[lane] = best
-        load[best] += unit_area[lane]
+    for lane in lanes:
+        index = int(lane[4:])
+        assignment[lane] = "west" if index <= west_lanes else "south"
+        load[assignment[lane]] += unit_area[lane]
     average = sum(load.values()) / sum(free.values())
     density = {region: load[region] / free[region] for region in regions}
     return assignment, density, average, free
@@ -234,10 +237,11 @@ def guide_boxes(side, notch, regions, assignment, unit_area, macro_boxes, rbuf_e
     # Corner square: QR at the inner corner, draw generator and control at its centre
     qr_side = min(inner - low, math.sqrt(unit_area.get("qr", 0.0) / 0.7) + 4)
     guides["qr"] = Box(inner - qr_side, inner - qr_side, inner, inner)
-    centre = inner / 2
-    draw_side = min(inner - low, math.sqrt(unit_area.get("draw", 0.0) / 0.6) + 4)
-    guides["draw"] = Box(rbuf_east + 2, centre - draw_side / 2, rbuf_east + 2 + draw_side, centre + draw_side / 2)
-    guides["ctrl"] = guides["draw"]
+    # Draw generator at the west leg's root, beside the R buffer's channel and
+    # above the noise table, where both buses leave it
+    draw_height = unit_area.get("draw", 0.0) / (0.65 * (inner - rbuf_east - 2)) + 4
+    guides["draw"] = Box(rbuf_east + 2, inner, inner, inner + draw_height)
+    guides["ctrl"] = Box(rbuf_east + 2, low, inner - qr_side, inner - qr_side)
     guides["top"] = regions["corner"]
     guides["rbuf"] = Box(low, regions["west"].y1 - 2 * 84.0, rbuf_east, high)
 
@@ -253,9 +257,9 @@ def guide_boxes(side, notch, regions, assignment, unit_area, macro_boxes, rbuf_e
     west = by_region.get("west", [])
     if west:
         total = sum(unit_area[lane] for lane in west)
-        y = inner
+        y = guides["draw"].y1
         for lane in west:
-            height = (high - inner) * unit_area[lane] / total
+            height = (high - guides["draw"].y1) * unit_area[lane] / total
             guides[lane] = Box(rbuf_east + 2, y, inner, y + height)
             y += height
     south = by_region.get("south", [])

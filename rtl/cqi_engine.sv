@@ -32,13 +32,14 @@ module cqi_engine #(
 );
 
   // LANE PLACEMENT
-  // Lane 0 stands in the corner square, lanes 1 to WEST_LANES go up the west
-  // leg and the rest along the south leg, each numbered outward. The draw
-  // bus has a root register on each leg and one more register per lane
-  // position. Results return on one OR bus per leg to the MI unit at the
-  // south root; the west leg passes through a root register in the corner,
-  // where lane 0 joins it.
-  localparam int WEST_LANES  = (LANES - 1) / 2;
+  // Lane 0 stands at the root of the west leg, lanes 1 to WEST_LANES go up
+  // the west leg and the rest along the south leg, each numbered outward.
+  // The west leg also holds the draw generator and the R buffer, so it takes
+  // a third of the other lanes. The draw bus has a root register on each leg
+  // and one more register per lane position. Results return on one OR bus
+  // per leg to the MI unit at the south root; the west leg passes through a
+  // root register in the corner, where lane 0 joins it.
+  localparam int WEST_LANES  = (LANES - 1) / 3;
   localparam int SOUTH_LANES = LANES - 1 - WEST_LANES;
 
   function automatic logic [7:0][4:0] forward_table();
@@ -503,10 +504,23 @@ module cqi_engine #(
   localparam int LANE_LATENCY = 44;   // lane acceptance to llr_valid at SEND_DELAY 0
   localparam int ISSUE_TO_MI  = PATH_LATENCY + LANE_LATENCY;
 
+  // The check waits for a first reset, since before it the registers hold
+  // whatever state the simulation started from. Synthesis drops this flag
+  // with the assertion that reads it.
+  /* verilator lint_off PROCASSINIT */
+  logic order_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      order_armed <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
   /* verilator lint_off TICKCOUNT */
   for (genvar k = 0; k < LANES; k++) begin : g_order
     always_ff @(posedge clk) begin
-      if (rst_n_sync && !rpt_flush && $past(rst_n_sync, ISSUE_TO_MI / 2)
+      if (order_armed && rst_n_sync && !rpt_flush && $past(rst_n_sync, ISSUE_TO_MI / 2)
           && $past(draw_valid && draw_lane == 3'(k), ISSUE_TO_MI)) begin
         assert (mi_llr_valid && $past(lane_llr_valid[k], int'(RETURN_STAGES[k])));
       end
