@@ -327,8 +327,11 @@ Where requests meet
    * - Read of 0x200 to 0x22C while BUSY
      - the previous report's values
    * - Core reset during a START or TBL_CMD access
-     - the access ends with ``apb_pslverr``; no report starts; a table write
-       is done whole or not at all
+     - the access ends with ``apb_pslverr``, no report starts, and a table
+       write is done whole or not at all. A reset that begins within two
+       ``pclk`` periods of the access's end can come too late to be seen: the
+       access then ends without error, a started report is aborted (its
+       packet is cut by the ABORT word), and a table write is done whole.
    * - APB reset during a report
      - the report completes; the registers reset, and the copies are held at
        report end

@@ -12,7 +12,9 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT)/constraints/flow.sdc
 export CORE_SDC_FILE = $(SDC_FILE)
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+# LVT throughout, SLVT only where repair needs it; the plan has no RVT, which
+# repair_design otherwise picks for its smaller input pins.
+export ASAP7_USE_VT = LVT SLVT
 
 PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef

@@ -1,5 +1,5 @@
 // Simulation model of the ASAP7 integrated clock gate cell, for RTL runs only.
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   GCLK,
   ENA,
   SE,
