@@ -6,19 +6,18 @@ file mkdir $reports
 set_thread_count 4
 
 # LIBRARIES
-# The slow LVT cells come first, since the first file sets the units. Only the
-# RVT sequential file follows, for the clock gate that the RTL instantiates.
+# The slow LVT cells come first, since the first file sets the units. The
+# design is LVT throughout; SLVT enters only where the layout repairs a path.
 set liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {SEQ INVBUF SIMPLE AO OA} {
     read_liberty [glob $liberty/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
 }
-read_liberty $liberty/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
     read_liberty $liberty/$macro.lib
 }
 
 # DFFHQx4 has no scan twin, and scan flops come from the layout's own swap.
-set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7_75t_L *xp*_ASAP7_75t_L DFFHQx4_* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7_75t_L *xp*_ASAP7_75t_L DFFHQx4_* SDF* ICG*}
 
 # REGISTERS
 # Keep every register of the text, so the layout and the checks see the RTL's names.
