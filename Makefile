@@ -12,7 +12,7 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.
 MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_LEF)/$(memory).lef)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place checks clean
+.PHONY: synth floorplan place checks cts route final handoff clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -44,6 +44,15 @@ $(BUILD)/place/3_place.def: $(BUILD)/floorplan/2_floorplan.def $(PROJECT)/flow/s
 	DEF_FROM=$(FLOW_RESULTS)/3_place.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $@ $(BUILD)/place/3_place.png
 	$(MAKE) --no-print-directory checks
+
+# CLOCK TREE
+cts: $(BUILD)/cts/4_cts.def
+
+$(BUILD)/cts/4_cts.def: $(BUILD)/place/3_place.def $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl
+	mkdir -p $(BUILD)/cts
+	$(FLOW_AFTER_PLACE) cts
+	DEF_FROM=$(FLOW_RESULTS)/4_cts.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
+	STAGE_DB=$(FLOW_RESULTS)/4_cts.odb STAGE_SDC=$(FLOW_RESULTS)/4_cts.sdc $(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/cts/timing.rpt
 
 # CHECKS
 checks:

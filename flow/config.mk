@@ -53,6 +53,12 @@ export SCAN_CHAINS = 25
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
+# BUFx12f leaves, 24 sinks a cluster within 40 um, and skew bounded so that
+# the tree builder does not trade it for setup slack.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+	-max_skew 25 -apply_ndr none -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
