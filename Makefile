@@ -12,7 +12,7 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.
 MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_LEF)/$(memory).lef)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: synth floorplan place checks cts route final handoff clean
+.PHONY: synth floorplan place checks cts clean
 
 # SYNTHESIS
 synth: $(NETLIST)
