@@ -46,7 +46,6 @@ export PLACE_DENSITY = 0.70
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(BUILD)/scan/chains.txt
 export SCAN_CHAINS = 25

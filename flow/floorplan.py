@@ -2,7 +2,7 @@
 """Writes the L-shaped floorplan of cqi_engine from its synthesized netlist.
 
 Generated files: floorplan.mk (die and core polygons for the flow),
-floorplan.tcl (rows, keep-outs, macros, pins and placement guides) and
+floorplan.tcl (rows, keep-outs, macros and pins) and
 floorplan.rpt (sizes, cells per unit and region densities).
 """
 
@@ -24,6 +24,9 @@ CHANNEL_PIN_REACH = 30.0
 DENSITY_SPREAD = 0.05
 
 ROW_HEIGHT = 0.27
+TRACK_PITCH = 0.048
+TRACK_OFFSET = 0.012
+MACRO_GRID_Y = 2.16
 SITE_WIDTH = 0.054
 
 # Instance prefixes of the flat netlist, by unit
@@ -154,8 +157,8 @@ def place_macros(side, notch, sizes, macros):
     rbuf = sorted(name for master, name in macros if master == "fakeram_256x128")
     width, height = sizes["fakeram_256x128"]
     east_column = core_low + width + MACRO_CHANNEL
-    upper = grid_floor(core_top - height, ROW_HEIGHT)
-    rows = [grid_floor(upper - height, ROW_HEIGHT), upper]
+    upper = grid_floor(core_top - height, MACRO_GRID_Y)
+    rows = [grid_floor(upper - height, MACRO_GRID_Y), upper]
     for index, name in enumerate(rbuf):
         bank, ordering = divmod(index, 2)
         y = rows[bank]
@@ -185,8 +188,9 @@ def place_macros(side, notch, sizes, macros):
         placed.append((name, "fakeram7_256x32", x, y, "R0" if side_of_pair == 0 else "MY"))
         x = grid_ceil(x + width, SITE_WIDTH * 2)
 
-    # Origins go down onto the site and row grid, so memories against a top edge stay inside.
-    return [(name, master, grid_floor(x, SITE_WIDTH * 2), grid_floor(y, ROW_HEIGHT), orient,
+    # Origins go down onto the site grid, and in y onto the common multiple of
+    # the rows and the M4 tracks, so the memories' M4 pins sit on tracks.
+    return [(name, master, grid_floor(x, SITE_WIDTH * 2), grid_floor(y, MACRO_GRID_Y), orient,
              sizes[master]) for name, master, x, y, orient in placed]
 
 
@@ -227,55 +231,6 @@ def share_lanes(lanes, unit_area, regions, macro_boxes, rbuf_area_split):
     return assignment, density, average, free
 
 
-def guide_boxes(side, notch, regions, assignment, unit_area, macro_boxes, rbuf_east):
-    """A guide box for each unit: seeds for global placement, not fences."""
-    corner = side - notch
-    inner = corner - CORE_MARGIN
-    low, high = CORE_MARGIN, side - CORE_MARGIN
-    guides = {}
-
-    # Corner square: QR at the inner corner, draw generator and control at its centre
-    qr_side = min(inner - low, math.sqrt(unit_area.get("qr", 0.0) / 0.7) + 4)
-    guides["qr"] = Box(inner - qr_side, inner - qr_side, inner, inner)
-    # Draw generator at the west leg's root, beside the R buffer's channel and
-    # above the noise table, where both buses leave it
-    draw_height = unit_area.get("draw", 0.0) / (0.65 * (inner - rbuf_east - 2)) + 4
-    guides["draw"] = Box(rbuf_east + 2, inner, inner, inner + draw_height)
-    guides["ctrl"] = Box(rbuf_east + 2, low, inner - qr_side, inner - qr_side)
-    guides["top"] = regions["corner"]
-    guides["rbuf"] = Box(low, regions["west"].y1 - 2 * 84.0, rbuf_east, high)
-
-    # South leg root: MI and APB over their pins
-    root_width = min(high - inner, (unit_area.get("mi", 0.0) + unit_area.get("apb", 0.0)) / (0.6 * (inner - low)) + 6)
-    guides["mi"] = Box(inner, low, inner + root_width, inner)
-    guides["apb"] = Box(inner, low, inner + root_width / 2, low + (inner - low) / 3)
-
-    # Lanes in order outward from the corner
-    by_region = defaultdict(list)
-    for lane in sorted(assignment, key=lambda name: int(name[4:])):
-        by_region[assignment[lane]].append(lane)
-    west = by_region.get("west", [])
-    if west:
-        total = sum(unit_area[lane] for lane in west)
-        y = guides["draw"].y1
-        for lane in west:
-            height = (high - guides["draw"].y1) * unit_area[lane] / total
-            guides[lane] = Box(rbuf_east + 2, y, inner, y + height)
-            y += height
-    south = by_region.get("south", [])
-    if south:
-        start = guides["mi"].x1
-        total = sum(unit_area[lane] for lane in south)
-        x = start
-        for lane in south:
-            width = (high - start) * unit_area[lane] / total
-            guides[lane] = Box(x, low, x + width, inner)
-            x += width
-    for lane in by_region.get("corner", []):
-        guides[lane] = Box(low, low, inner, regions["west"].y1 - 2 * 84.0 - 2)
-    return guides
-
-
 def pin_plan(side, notch):
     """Pin order by edge: name list, edge, layer, start and pitch in um."""
     corner = side - notch
@@ -306,7 +261,7 @@ def pin_plan(side, notch):
     ]
 
 
-def write_tcl(path, side, notch, macros, guides, assignment, pins, seed_units):
+def write_tcl(path, side, notch, macros, pins):
     corner = side - notch
     lines = []
     out = lines.append
@@ -347,7 +302,8 @@ def write_tcl(path, side, notch, macros, guides, assignment, pins, seed_units):
     for names, edge, layer, start, pitch in pins:
         out(f"# {edge}: {names[0]} to {names[-1]}")
         for index, name in enumerate(names):
-            offset = start + index * pitch
+            # On the pin layer's tracks, or the router finds no access point
+            offset = TRACK_OFFSET + round((start + index * pitch - TRACK_OFFSET) / TRACK_PITCH) * TRACK_PITCH
             if edge == "south":
                 x, y = offset, 0.0
             elif edge == "west":
@@ -357,26 +313,6 @@ def write_tcl(path, side, notch, macros, guides, assignment, pins, seed_units):
             else:
                 x, y = corner, offset
             out(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.024}}")
-    out("")
-    out("# PLACEMENT GUIDES")
-    out("# Each unit's cells start in its guide box. They are placed, not fixed, so")
-    out("# global placement and repair can still move them.")
-    out("proc seed_unit {pattern box} {")
-    out("    lassign $box x0 y0 x1 y1")
-    out("    set block [ord::get_db_block]")
-    out("    foreach inst [$block getInsts] {")
-    out("        if {[$inst isBlock] || [$inst getPlacementStatus] ne \"NONE\"} continue")
-    out("        if {![regexp $pattern [$inst getName]]} continue")
-    out("        set x [expr {$x0 + rand() * ($x1 - $x0)}]")
-    out("        set y [expr {$y0 + rand() * ($y1 - $y0)}]")
-    out("        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]")
-    out("        $inst setPlacementStatus PLACED")
-    out("    }")
-    out("}")
-    out("expr {srand(1)}")
-    for unit, pattern in seed_units:
-        if unit in guides:
-            out(f"seed_unit {{{pattern}}} {{{guides[unit].tcl()}}}")
     out("")
     open(path, "w").write("\n".join(lines) + "\n")
 
@@ -396,11 +332,6 @@ def channel_boxes(macros):
                     inset = MACRO_HALO + 1.0
                     boxes.append(Box(ax + aw + inset, y0, bx - inset, y1))
     return boxes
-
-
-def lane_pattern(lane_names_seen, lane):
-    index = int(lane[4:])
-    return rf"^(g_lane|u_lane|lane)[^.]*\[{index}\]|^u_lane_?{index}\."
 
 
 def main():
@@ -457,11 +388,7 @@ def main():
 
     lanes = sorted((unit for unit in unit_area if unit.startswith("lane")), key=lambda name: int(name[4:]))
     assignment, density, average, free = share_lanes(lanes, unit_area, regions, macro_boxes, split)
-    guides = guide_boxes(side, notch, regions, assignment, unit_area, macro_boxes, rbuf_east)
 
-    seed_units = [(lane, lane_pattern(None, lane)) for lane in lanes]
-    seed_units += [(unit, pattern.pattern) for unit, pattern in UNIT_PATTERNS if unit != "lane"]
-    seed_units.append(("top", "."))
 
     os.makedirs(args.out, exist_ok=True)
     die = [0, 0, side, 0, side, corner, corner, corner, corner, side, 0, side]
@@ -471,8 +398,7 @@ def main():
         make.write("# Generated by flow/floorplan.py from the synthesized netlist; do not edit.\n")
         make.write("export DIE_AREA = " + " ".join(f"{v:.3f}" for v in die) + "\n")
         make.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
-    write_tcl(os.path.join(args.out, "floorplan.tcl"), side, notch, placed, guides, assignment,
-              pin_plan(side, notch), seed_units)
+    write_tcl(os.path.join(args.out, "floorplan.tcl"), side, notch, placed, pin_plan(side, notch))
 
     core_area = (high - low) ** 2 - (high - inner) ** 2
     report = []
