@@ -20,6 +20,16 @@ CASES = {
     "small": (6, 1, 0, 1, 0x5EED0007, 1, 17),
     "small2": (8, 2, 0, 0, 0, 2, 18),
     "order": (64, 1, 0, 3, 0x5EED0009, 1, 19),
+    "narrow": (1, 8, 0, 2, 0x5EED000A, 1, 20),
+    "single": (20, 3, 3, 0, 0x5EED000B, 1, 21),
+}
+
+KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
+
+# Cases with other special samples, rank-one and near-zero channels among them
+CASE_KINDS = {
+    "narrow": ["tiny", "parallel", "plain", "rotated", "tiny", "plain", "parallel", "rotated"],
+    "single": KINDS + ["tiny", "parallel", "rotated"],
 }
 
 # Square-root spacing puts more CQI steps at low MI, unlike the default table
@@ -54,11 +64,20 @@ def special_sample(kind, rng):
         h = [[(2047, -2048), (-2048, 2047)] if r % 2 else [(-2048, -2048), (2047, 2047)]
              for r in range(4)]
         noise = 1
+    elif kind == "tiny":
+        # Unit values on one antenna keep N r11 below 128
+        cells = [(int(rng.choice([-1, 1])), 0), (0, int(rng.choice([-1, 1])))]
+        h = [[cells[0], cells[1]] if r == 0 else [(0, 0), (0, 0)] for r in range(4)]
+        noise = int(rng.integers(0, 2))
+    elif kind == "parallel":
+        h = [[h[r][0], h[r][0]] for r in range(4)]
+    elif kind == "rotated":
+        h = [[h[r][0], (-h[r][0][1], h[r][0][0])] for r in range(4)]
     return h, noise
 
 
 def samples(name, nrb, nhyp, sb, rng):
-    kinds = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
+    kinds = CASE_KINDS.get(name, KINDS)
     stream = []
     for hyp in range(nhyp):
         specials = {}
