@@ -555,6 +555,21 @@ module cqi_engine_tb;
     end
   end
 
+  // The release passes two synchronizer stages, so m_rpt_tvalid is still low
+  // after the first clk edge. A release that meets a clk edge is skipped,
+  // because that edge may count as the first.
+  always @(posedge rst_n) begin
+    real phase;
+    phase = $realtime - real'($rtoi($realtime / (2.0 * clk_half_ns))) * 2.0 * clk_half_ns;
+    if (checks_armed && test_mode === 1'b0 && (phase < clk_half_ns - 0.002 || phase > clk_half_ns + 0.002)) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n === 1'b1 && m_rpt_tvalid !== 1'b0) begin
+        fail("m_rpt_tvalid rose at the first clk edge after rst_n, ahead of the two synchronizer stages");
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (checks_armed && rst_n === 1'b0 && (s_chan_tready !== 1'b0 || m_rpt_tvalid !== 1'b0)) begin
       fail("s_chan_tready or m_rpt_tvalid high while rst_n is low");
@@ -961,8 +976,8 @@ module cqi_engine_tb;
 
   // RUN: MODES
   task automatic test_modes();
-    string names [5];
-    names = '{"qpsk", "qam16", "qam64", "qam256", "order"};
+    string names [7];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_simple(names[i], READY_HIGH, 30);
@@ -970,25 +985,33 @@ module cqi_engine_tb;
   endtask
 
   // RUN: BACKPRESSURE
-  task automatic test_backpressure();
-    load_case("small2");
-    rpt_boundary_stall = 200;
-    run_simple("random", READY_RANDOM, 10);
-
-    // Tready held low
+  // Tready held low over the whole report, then random
+  task automatic held_report(input string label);
+    program_tables(0);
     program_registers();
     rpt_ready_mode = READY_LOW;
     chan_push_case(STREAM_NORMAL, 0);
     chan_open_window(chan_queue.size(), 0);
-    start_report("held");
+    start_report(label);
     wait_cycles(3000);
     rpt_ready_mode = READY_RANDOM;
-    receive_report("held", 32'h0);
-    wait_idle("held");
-    check_counters("held", case_status());
+    receive_report(label, 32'h0);
+    wait_idle(label);
+    check_counters(label, case_status());
+  endtask
+
+  task automatic test_backpressure();
+    load_case("small2");
+    rpt_boundary_stall = 200;
+    run_simple("random", READY_RANDOM, 10);
+    held_report("held");
 
     rpt_boundary_stall = 500;
     run_simple("long stalls", READY_RANDOM, 20);
+
+    // One RB per hypothesis: the report outgrows the FIFO while issue stops
+    load_case("narrow");
+    held_report("narrow held");
   endtask
 
   // RUN: APB
@@ -1082,6 +1105,15 @@ module cqi_engine_tb;
     apb_expect(ADDR_TBL_ADDR, 32'h1A5, "TBL_ADDR after unmapped writes");
     apb_expect(ADDR_THR + 12'h38, 32'h1111 * 15, "THR[14] after unmapped writes");
     note("apb", "read-only and unmapped accesses refused with no effect");
+
+    // Command values with no action
+    apb_write(ADDR_CTRL, 32'h0000_0000);
+    apb_refused(1, ADDR_TBL_CMD, 32'h0000_0003, "TBL_CMD 3");
+    wait_cycles(100);
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after CTRL 0 and TBL_CMD 3");
+    apb_expect(ADDR_TBL_DATA0, 32'h1234_5678, "TBL_DATA0 after TBL_CMD 3");
+    apb_expect(ADDR_TBL_DATA1, 32'h9ABC_DEF0, "TBL_DATA1 after TBL_CMD 3");
+    note("apb", "CTRL 0 starts nothing, TBL_CMD 3 refused");
 
     // START with an RB count out of range
     chan_window_open = 0;
@@ -1184,6 +1216,37 @@ module cqi_engine_tb;
     end
   endtask
 
+  // In steady issue every lane holds a draw, so the flush cuts one draw
+  // short in each lane, and none loses more than the two it can hold.
+  task automatic check_cut_counters(input string label);
+    logic [31:0] data;
+    int          draws;
+    int          retired;
+    int          share;
+    string       counts;
+    counts = "";
+    apb_read(ADDR_PERF_DRAWS, data);
+    draws = int'(data);
+    if (draws == 0 || draws >= case_draws) begin
+      fail($sformatf("%s: PERF_DRAWS %0d, expected between 1 and %0d", label, draws, case_draws - 1));
+    end
+    for (int k = 0; k < retire_slots; k++) begin
+      apb_read(ADDR_PERF_RETIRE + 12'(4 * k), data);
+      retired = int'(data);
+      share = 32 * lane_draws(draws, k);
+      if (k < lanes) begin
+        counts = {counts, $sformatf(" %0d/%0d", retired, share)};
+      end
+      if (k >= lanes && retired != 0) begin
+        fail($sformatf("%s: PERF_RETIRE[%0d] is %0d for an absent lane", label, k, retired));
+      end else if (k < lanes && (retired >= share || retired < share - 64)) begin
+        fail($sformatf("%s: lane %0d retired %0d candidates of %0d draws, expected %0d to %0d", label, k, retired,
+                       lane_draws(draws, k), share - 64, share - 1));
+      end
+    end
+    note(label, $sformatf("%0d draws issued, candidates retired of those issued per lane:%s", draws, counts));
+  endtask
+
   task automatic test_framing();
     load_case("small");
     run_simple("baseline", READY_HIGH, 0);
@@ -1232,6 +1295,10 @@ module cqi_engine_tb;
     rpt_ready_mode = READY_HIGH;
     receive_cut_report("queued words", FLAG_FRAME, hyp0_words());
     wait_idle("queued words");
+
+    // A framing error once the first R bank drains and draws issue steadily
+    framing_case("lanes busy", STREAM_EARLY_TLAST, 4 * 330 + 2, 0);
+    check_cut_counters("lanes busy");
 
     load_case("small");
     run_simple("after queued", READY_RANDOM, 0);
@@ -1618,6 +1685,22 @@ module cqi_engine_tb;
     wait_idle("both in mid-report");
     apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after both resets");
     run_simple("after both", READY_HIGH, 0);
+
+    // Test mode passes rst_n around its synchronizer
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(negedge clk);
+    #0.05;
+    rst_n = 1'b1;
+    #0.05;
+    if (m_rpt_tvalid !== 1'b1) begin
+      fail("m_rpt_tvalid did not rise with rst_n in test mode");
+    end
+    wait_abort_word("test mode");
+    test_mode = 1'b0;
+    note("reset_both", "test_mode releases the core with rst_n, before any clk edge");
+    run_simple("after test mode", READY_HIGH, 0);
   endtask
 
   // RUN DISPATCH
