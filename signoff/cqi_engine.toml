@@ -34,3 +34,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cqi_apb"
+text = ["end else if (request_done && request_command == COMMAND_START) begin"]
+reason = "acknowledge and core_busy rise on the same clk edge and cross in identical two-flop synchronizers, so core_busy_seen, which takes priority, is already high when a START completes. The branch keeps BUSY set only when the busy synchronizer resolves a pclk cycle after the acknowledge one, which a zero-delay simulation never shows."
+
+[[coverage.exclude]]
+module = "cqi_ctrl"
+text = ["default: state <= IDLE;"]
+reason = "the state register leaves reset at IDLE and every transition leads to one of the six named codes, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "cqi_draw"
+text = ["scale_result = (scale_rounded > 19'sd65535) ? 16'hFFFF : scale_rounded[15:0];"]
+reason = "inv(r) is at most 65535 and 1/k at most 53405, so rnd(inv(r) * 1/k, 16) is at most 53404 and i11' and i22' never saturate"
+
+[[coverage.exclude]]
+module = "cqi_draw"
+text = ["end else if (scale_rounded < -19'sd32768) begin"]
+reason = "a signed field times k, which is at most 46341, stays above -23171 after the shift by 16, and g and c pass through unchanged from 16 bits, so no scaled field falls below -32768"
+
+[[coverage.exclude]]
+module = "cqi_lane"
+text = ["assign slice_high = (i11_q >= 16'(half_levels))"]
+reason = "inv(r11) is at least 16 because r11 is at most 65535, so i11' is at least 1, 3, 6 and 13 for QPSK to 256QAM, never below half the level count (1, 2, 4 and 8)"
+
+[[coverage.exclude]]
+module = "cqi_lane"
+text = ["if (s3_over_i)", "if (s3_over_q)"]
+reason = "r12' is at most k/2 in magnitude, so |t| is at most 32768 + k (M - 1), which is 108,158 at the largest (256QAM) and inside the 18-bit range that the overflow test guards"
+
+[[coverage.exclude]]
+module = "cqi_mi"
+text = ["end else if (owe_wide) begin"]
+reason = "owe_wide is set only together with owe_subband at a hypothesis end, and owe_subband clears only in EMIT_SUBBAND, after job_wide is set, so COUNT of a subband job never finds owe_wide without owe_subband"
+
+[[coverage.exclude]]
+module = "cqi_mi"
+text = ["if (!fifo_full) begin"]
+reason = "draw issue stops while fewer than eight of the 16 FIFO words are free, counting the words owed by accepted events, and the draws still in flight can end at most three hypotheses, seven words with the status word, so the FIFO is never full while the state machine emits"
+
+[[coverage.exclude]]
+module = "cqi_rbuf"
+text = ["end else if (!drain_here) begin"]
+reason = "the final else, a draining bank with a read under way and none taken, is exactly where the bank's clock gate enable (update) is low, so the block never runs in it"
