@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.70
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(BUILD)/floorplan/anchors.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(BUILD)/scan/chains.txt
 export SCAN_CHAINS = 25
@@ -62,3 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route.tcl
+# Fillers only: decap cells carry M1 inside them, and they go in after the
+# wires, where that M1 can break spacing to the router's pin access.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -4,6 +4,14 @@
 # so it drives no other flop and never ends a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# ANCHORS
+# The lane registers held during global placement move freely from here on.
+foreach inst [$block getInsts] {
+    if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {8 * $dbu}]
 
