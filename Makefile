@@ -17,7 +17,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(PROJECT)/constraints/cqi_engine.sdc $(PROJECT)/constraints/func.sdc $(PROJECT)/tools/synth.tcl
+$(NETLIST): $(RTL) $(PROJECT)/constraints/cqi_engine.sdc $(PROJECT)/constraints/synth.sdc $(PROJECT)/tools/synth.tcl
 	mkdir -p $(BUILD)/synth
 	cd $(PROJECT) && $(SYNTHESIZE) $@ $(BUILD)/synth/reports $(LANES) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
 	python3 $(PROJECT)/scripts/slvt_share.py $@ | tee $(BUILD)/synth/slvt.txt

@@ -58,9 +58,11 @@ set_input_delay {*}$core_clock -min 0 [get_ports m_rpt_tready]
 # APB
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$apb_clock -max 4500 $apb_inputs
+# Shift runs APB at 5 ns, so it keeps half of that period outside the block.
+set apb_budget [dict get {func 4500 flow 4500 shift 2500} $sdc_mode]
+set_input_delay {*}$apb_clock -max $apb_budget $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
-set_output_delay {*}$apb_clock -max 4500 $apb_outputs
+set_output_delay {*}$apb_clock -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # SCAN

@@ -28,6 +28,46 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# PORTS
+# Every port is driven by a BUFx4 and loads 2 fF, as the constraints set.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+# Scan ports get a fifth of their clock's period outside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1356]
+output_ns = [0.0, 0.1356]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# In shift the functional interfaces keep their budgets, except APB, which gets
+# half the 5 ns shift period.
+[[timing.port]]
+name = "s_chan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "m_rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
