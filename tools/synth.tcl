@@ -30,9 +30,9 @@ set_keep_hierarchy -all -across -min_size 1000
 
 # DESIGN
 read_rtl -top cqi_engine -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints func.sdc]
+read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints synth.sdc]
 
-synthesize -effort medium
+synthesize -effort high
 
 # OUTPUTS
 write_netlist -flat -paths $netlist
