@@ -21,3 +21,7 @@ FLOW_AFTER_SYNTH = $(FLOW) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2
 FLOW_AFTER_PLACE = $(FLOW_AFTER_SYNTH) -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.sdc
 FLOW_AFTER_CTS = $(FLOW_AFTER_PLACE) -o $(FLOW_RESULTS)/4_cts.odb -o $(FLOW_RESULTS)/4_cts.sdc
 FLOW_AFTER_ROUTE = $(FLOW_AFTER_CTS) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RESULTS)/5_route.sdc
+
+# OWN CHECKS
+FOUR_STATE = $(PROJECT)/tools/four_state.sh
+EQUIVALENCE = $(PROJECT)/tools/equiv.sh
