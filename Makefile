@@ -63,3 +63,35 @@ checks:
 
 clean:
 	rm -rf $(BUILD)
+
+# OWN CHECKS
+# LAYOUT_DB and SKEW_DEF default to placement. After routing, point them at
+# the final database and DEF, and SKEW_SPEF at its parasitics.
+LAYOUT_DB ?= $(FLOW_RESULTS)/3_place.odb
+LAYOUT_NETLIST = $(BUILD)/checks/$(basename $(notdir $(LAYOUT_DB))).v
+SKEW_DEF ?= $(BUILD)/place/3_place.def
+SKEW_SPEF ?=
+TIMER = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: scan-shift four-state equiv skew
+
+$(LAYOUT_NETLIST): $(LAYOUT_DB)
+	mkdir -p $(BUILD)/checks
+	NETLIST_FROM=$< NETLIST_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/scripts/write_netlist.tcl
+
+scan-shift: $(LAYOUT_NETLIST)
+	python3 $(PROJECT)/scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --chains $(BUILD)/scan/chains.txt \
+		--out $(BUILD)/checks/scan_shift
+
+four-state: $(NETLIST)
+	$(FOUR_STATE) $(BUILD)/checks/four_state $(NETLIST) $(wildcard $(LAYOUT_NETLIST))
+
+equiv: $(NETLIST) $(LAYOUT_NETLIST)
+	$(EQUIVALENCE) $(BUILD)/checks/equiv $(LANES) $(NETLIST) $(LAYOUT_NETLIST) $(RTL)
+
+skew:
+	mkdir -p $(BUILD)/checks
+	for corner in SS FF; do \
+		cd $(PROJECT) && SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner \
+			SKEW_REPORT=$(BUILD)/checks/skew_$$corner.txt $(TIMER) $(PROJECT)/scripts/clock_skew.tcl || exit 1; \
+	done
