@@ -586,6 +586,26 @@ module cqi_engine_tb;
     end
   end
 
+  // presetn passes two synchronizer stages too, and apb_pready leaves the
+  // response register, so an access waiting at the release sees apb_pready
+  // no earlier than the third pclk edge.
+  real pclk_rise_time = -100.0;
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(posedge presetn) begin
+    real since;
+    since = $realtime - pclk_rise_time;
+    if (checks_armed && test_mode === 1'b0 && since > 0.002 && since < 2.0 * PCLK_HALF_NS - 0.002) begin
+      @(posedge pclk);
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      if (presetn === 1'b1 && apb_pready !== 1'b0) begin
+        fail("apb_pready rose at the second pclk edge after presetn, ahead of the two synchronizer stages");
+      end
+    end
+  end
+
   always @(posedge pclk) begin
     if (checks_armed) begin
       if (presetn === 1'b0 && apb_pready !== 1'b0) begin
