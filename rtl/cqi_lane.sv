@@ -738,7 +738,8 @@ module cqi_lane #(
 
   // LLR INDICES
   logic              snap_q;
-  logic [15:0][8:0]  snapshot_q;
+  logic [15:0][14:0] snapshot_q;   // LLR of the transmitted bit per position
+  logic [15:0][8:0]  index;
 
   always_ff @(posedge gclk) begin
     if (clear)
@@ -747,32 +748,34 @@ module cqi_lane #(
       snap_q <= s8_valid && s8_last;
   end
 
+  // The snapshot holds the LLR itself, and its rounding and clamping to the
+  // table index run on the way out, so the fold's minima feed only a subtract.
   for (genvar p = 0; p < 16; p++) begin : g_index
-    logic signed [14:0] llr;       // LLR of the transmitted bit, positive when it is right
+    logic signed [14:0] llr;       // positive when the transmitted bit is right
     // verilator lint_off UNUSEDSIGNAL
     logic signed [15:0] rounded;
     // verilator lint_on UNUSEDSIGNAL
     logic signed [11:0] step;
-    logic        [8:0]  index;
 
-    assign llr     = tx_q[p] ? 15'(minimum_q[2 * p]) - 15'(minimum_q[2 * p + 1]) : 15'(minimum_q[2 * p + 1]) - 15'(minimum_q[2 * p]);
-    assign rounded = 16'(llr) + 16'sd8;
+    assign llr = tx_q[p] ? 15'(minimum_q[2 * p]) - 15'(minimum_q[2 * p + 1]) : 15'(minimum_q[2 * p + 1]) - 15'(minimum_q[2 * p]);
+
+    always_ff @(posedge gclk) begin
+      if (snap_q)
+        snapshot_q[p] <= llr;
+    end
+
+    assign rounded = 16'(signed'(snapshot_q[p])) + 16'sd8;
     assign step    = rounded[15:4];
 
     always_comb begin
       if ((p % 4) >= int'(bits_per_dim))
-        index = 9'd256;
+        index[p] = 9'd256;
       else if (step < -12'sd256)
-        index = 9'd0;
+        index[p] = 9'd0;
       else if (step > 12'sd255)
-        index = 9'd511;
+        index[p] = 9'd511;
       else
-        index = {~step[8], step[7:0]};
-    end
-
-    always_ff @(posedge gclk) begin
-      if (snap_q)
-        snapshot_q[p] <= index;
+        index[p] = {~step[8], step[7:0]};
     end
   end
 
@@ -814,7 +817,7 @@ module cqi_lane #(
       llr_idx   <= 144'd0;
     end else begin
       llr_valid <= send;
-      llr_idx   <= send ? snapshot_q : 144'd0;
+      llr_idx   <= send ? index : 144'd0;
     end
   end
 
