@@ -12,6 +12,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Without -o on the copied netlist and constraints the flow would redo synthesis
 # on every call.
 FLOW_RESULTS = $(BUILD)/results/asap7/cqi_engine/base
+FLOW_REPORTS = $(BUILD)/reports/asap7/cqi_engine/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	OPENROAD_EXE=$(ROUTER) \
