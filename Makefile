@@ -11,8 +11,9 @@ TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_LEF)/$(memory).lef)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts clean
+.PHONY: synth floorplan place checks cts route clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -53,6 +54,19 @@ $(BUILD)/cts/4_cts.def: $(BUILD)/place/3_place.def $(PROJECT)/flow/cts.tcl $(PRO
 	$(FLOW_AFTER_PLACE) cts
 	DEF_FROM=$(FLOW_RESULTS)/4_cts.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
 	STAGE_DB=$(FLOW_RESULTS)/4_cts.odb STAGE_SDC=$(FLOW_RESULTS)/4_cts.sdc $(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/cts/timing.rpt
+
+# ROUTING
+route: $(BUILD)/route/5_route.def
+
+$(BUILD)/route/5_route.def: $(BUILD)/cts/4_cts.def $(PROJECT)/flow/route.tcl $(PROJECT)/flow/route_report.tcl
+	mkdir -p $(BUILD)/route
+	$(FLOW_AFTER_CTS) route
+	DEF_FROM=$(FLOW_RESULTS)/5_route.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
+	STAGE_DB=$(FLOW_RESULTS)/5_route.odb STAGE_SDC=$(FLOW_RESULTS)/5_route.sdc STAGE_PARASITICS=extracted \
+		$(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/route/timing.rpt
+	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $@ $(BUILD)/route/5_route.png
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$@ PICTURE_FILE=$(BUILD)/route/congestion.png \
+		PICTURE_REPORT=$(FLOW_REPORTS)/congestion_post_repair_timing.rpt $(MARKER_PICTURE) $(PROJECT)/flow/congestion_picture.tcl
 
 # CHECKS
 checks:

@@ -66,6 +66,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_report.tcl
 # Fillers only: decap cells carry M1 inside them, and they go in after the
 # wires, where that M1 can break spacing to the router's pin access.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -20,7 +20,11 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARASITICS) : "placement"}]
 if {$parasitics eq "extracted"} {
+    # The timer takes extracted values only through a SPEF.
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef [file rootname $::env(STAGE_DB)]_report.spef
+    write_spef $spef
+    read_spef $spef
 } elseif {$parasitics eq "global"} {
     read_guides $::env(STAGE_GUIDES)
     estimate_parasitics -global_routing
