@@ -144,7 +144,11 @@ module cqi_apb #(
     write_legal = 1'b0;
     read_value = 32'd0;
     if (thr_hit) begin
-      read_value = {16'd0, reg_thr[16*thr_index +: 16]};
+      for (int k = 0; k < 15; k++) begin
+        if (thr_index == 4'(k)) begin
+          read_value = {16'd0, reg_thr[16*k +: 16]};
+        end
+      end
       write_legal = 1'b1;
     end else if (retire_hit) begin
       read_value = {12'd0, retire_value};

@@ -763,7 +763,19 @@ module cqi_draw #(
   logic [4:0]           lane_wait [LANES];
   logic [1:0]           gap_wait;
 
-  assign issue_go = active && out_full && rpt_room && gap_wait == '0 && lane_wait[lane_next] == '0;
+  logic next_lane_free;
+
+  // Only the lanes that exist are looked at, so no read runs past the table.
+  always_comb begin
+    next_lane_free = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_next == LANE_BITS'(l) && lane_wait[l] == '0) begin
+        next_lane_free = 1'b1;
+      end
+    end
+  end
+
+  assign issue_go = active && out_full && rpt_room && gap_wait == '0 && next_lane_free;
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -147,7 +147,7 @@ module cqi_rbuf (
 
   cqi_clock_gate u_gate_wdata (
     .clk         (clk),
-    .enable      (write_take),
+    .enable      (write_take || !rst_n),
     .test_enable (scan_en),
     .gclk        (wdata_clk)
   );
