@@ -13,7 +13,7 @@ MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts route clean
+.PHONY: synth floorplan place checks cts route final handoff clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -67,6 +67,36 @@ $(BUILD)/route/5_route.def: $(BUILD)/cts/4_cts.def $(PROJECT)/flow/route.tcl $(P
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $@ $(BUILD)/route/5_route.png
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$@ PICTURE_FILE=$(BUILD)/route/congestion.png \
 		PICTURE_REPORT=$(FLOW_REPORTS)/congestion_post_repair_timing.rpt $(MARKER_PICTURE) $(PROJECT)/flow/congestion_picture.tcl
+
+# FINISH
+final: $(BUILD)/final/6_final.png
+
+$(BUILD)/final/6_final.png: $(BUILD)/route/5_route.def $(PROJECT)/flow/final.tcl
+	mkdir -p $(BUILD)/final
+	$(FLOW_AFTER_ROUTE) finish
+	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE_PARASITICS=extracted \
+		$(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/final/timing.rpt
+	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def $@
+
+# HAND-OFF VIEWS
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(HANDOFF)/cqi_engine_ff.lib
+
+$(HANDOFF)/cqi_engine_ff.lib: $(BUILD)/final/6_final.png $(PROJECT)/flow/handoff.tcl $(PROJECT)/flow/abstract.py $(PROJECT)/constraints/cqi_engine.sdc
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/cqi_engine.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/cqi_engine.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/cqi_engine.spef
+	{ echo "set sdc_mode func"; sed '/set_driving_cell/d' $(PROJECT)/constraints/cqi_engine.sdc; } > $(HANDOFF)/views.sdc
+	cd $(PROJECT) && for job in "slow views" "fast views" "slow func" "slow shift"; do \
+		set -- $$job; \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$1 HANDOFF_MODE=$$2 HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+			$(ROUTER_SCRIPT) $(PROJECT)/flow/handoff.tcl > $(HANDOFF)/$$1_$$2.log 2>&1 || exit 1; \
+	done
+	python3 $(PROJECT)/flow/abstract.py --lef $(HANDOFF)/bounding_box.lef --def $(FLOW_RESULTS)/6_final.def \
+		--out $(HANDOFF)/cqi_engine.lef
+	rm $(HANDOFF)/views.sdc $(HANDOFF)/bounding_box.lef
 
 # CHECKS
 checks:

@@ -70,3 +70,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_report.tcl
 # Fillers only: decap cells carry M1 inside them, and they go in after the
 # wires, where that M1 can break spacing to the router's pin access.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final.tcl
+# The platform ships no layout for the memories, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
