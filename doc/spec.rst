@@ -443,8 +443,9 @@ waits a fixed number of cycles (``SEND_DELAY``) between its snapshot and
 putting its result on the return bus. ``SEND_DELAY`` makes the latency from
 issue to arrival at the MI unit the same constant for every lane, so results
 reach the MI unit in issue order, at least four cycles apart, and no two
-results meet on a return bus. The bench asserts the order (each result's lane
-is the previous one's plus one, modulo L).
+results meet on a return bus. An assertion in the top checks in every
+simulation that each draw reaches the MI unit from its own lane exactly that
+constant time after issue.
 
 Memories
 --------
@@ -535,3 +536,58 @@ Clock gating: one ``cqi_clock_gate`` (the kit's integrated clock gate with
 test enable) per lane, for the QR unit, the draw generator, the MI unit and
 each R-buffer bank's registers, enabled by activity. The 32 minima use a mux
 enable, not a clock gate, because their enable is the loop's own compare.
+
+Floorplan
+---------
+
+The bounding box is a square of side S with the north-east notch of side
+0.548 S (30% of the box) cut away for the channel estimator. Rows exist only
+in the L, and the notch carries a placement blockage and a routing
+obstruction on every layer. S is computed from the synthesized netlist, with
+its flops at scan-flop size, for 63% utilization over the L core (cells and
+macros over the L). At three lanes the synthesized netlist has 77,411 cells
+(15,673 flops) and 12,133 um2 of cells at scan size, with 7,725 um2 of
+macros, which gives S = 216.0 um, a notch of 118.26 um, the inner corner at
+97.74 um, a bounding-box area of 46,656 um2, an L die of 32,671 um2 and an L
+core of 31,742 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+   * - corner square (x, y < 97.74 um)
+     - the control unit, the lower end of the R buffer and the noise table,
+       and the distribution registers at the legs' roots
+   * - west edge
+     - the four 256x128 macros as two facing pairs (outer column MY, inner
+       column R0) with a 14 um channel for their registers, from y = 45.4 um
+       to the top
+   * - west leg, east of the R buffer
+     - the draw generator at the leg's root and lane 0 beyond it
+   * - south leg
+     - the MI and CQI unit with its four 256x32 macros (hung from the notch's
+       bottom edge) and the APB block at the root, then lanes 1 and 2
+       outward
+
+The floorplan script reports each region's density from the synthesized area
+per unit. At three lanes the corner square, west leg and south leg stand at
+55.4, 59.9 and 53.6% against an average of 56.0%, within the 5-point limit.
+The lanes are alike and share their buses, so each lane's capture and minima
+registers are held in the lane's planned box during global placement; the
+other units are placed by connectivity. Memories stand in R0 or MY, on the
+core edge or 14 um apart, with 2 um halos, half-density blockages in the
+channels, and origins on a 2.16 um grid in y so that their M4 pins lie on
+tracks. Pins lie on their layer's tracks: the channel samples on the notch's
+two inner edges starting 2 um from the inner corner, reports and APB on the
+south edge east of the corner, clocks and resets on the south edge 12 um west
+of the corner, and the test ports on the west edge.
+
+Power uses M1 and M2 follow-pin rails, M5 and M6 straps, narrow M7 straps
+that join M6 to M8, and M8 and M9 straps over the whole L, with the supply
+pins on M9. Signals route on M1 to M7.
+
+The clock trees are rooted at the L's centroid (clk) and at the APB registers
+(pclk). The SRAM clock pins hang on an earlier tap through a buffer each, so
+they lead their launching registers by at least 35 ps at FF; the tree's
+trunk has a double-width, double-spacing rule.
