@@ -209,8 +209,9 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - CTRL
      - WO
      - 0
-     - [0] START (write 1). Refused while BUSY, while the core is in reset, or
-       when CONFIG holds NRB outside 1 to 273.
+     - [0] START (write 1; a write with bit 0 clear does nothing). Refused
+       while BUSY, while the core is in reset, or when CONFIG holds NRB outside
+       1 to 273. CTRL and TBL_CMD read as 0.
    * - 0x008
      - STATUS
      - RO
@@ -253,7 +254,8 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - 0
      - 1 writes TBL_DATA to the table at TBL_ADDR (the MI table into all four
        copies); 2 reads it into TBL_DATA0 and TBL_DATA1 (an MI word reads
-       TBL_DATA1 as 0). Refused while BUSY or while the core is in reset.
+       TBL_DATA1 as 0); 0 does nothing, and any other value is refused.
+       Refused while BUSY or while the core is in reset.
    * - 0x200
      - RPT_STATUS
      - RO
