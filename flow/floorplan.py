@@ -28,6 +28,7 @@ TRACK_PITCH = 0.048
 TRACK_OFFSET = 0.012
 MACRO_GRID_Y = 2.16
 ANCHOR_DENSITY = 0.6
+NOTCH_CLEARANCE = 0.2
 SITE_WIDTH = 0.054
 
 # Instance prefixes of the flat netlist, by unit
@@ -344,10 +345,13 @@ def write_tcl(path, side, notch, macros, pins):
     out(f"set corner {corner:.3f}")
     out("")
     out("# NOTCH KEEP-OUT")
+    out("# The routing obstruction stands back from the notch's edges, where the")
+    out("# channel pins reach half their width into it and would short to it.")
+    out(f"set keep_out [expr {{$corner + {NOTCH_CLEARANCE}}}]")
     out("create_blockage -region [list $corner $corner $side $side]")
     out("foreach layer [$tech getLayers] {")
     out("    if {[$layer getType] eq \"ROUTING\"} {")
-    out("        odb::dbObstruction_create $block $layer [ord::microns_to_dbu $corner] [ord::microns_to_dbu $corner] [ord::microns_to_dbu $side] [ord::microns_to_dbu $side]")
+    out("        odb::dbObstruction_create $block $layer [ord::microns_to_dbu $keep_out] [ord::microns_to_dbu $keep_out] [ord::microns_to_dbu $side] [ord::microns_to_dbu $side]")
     out("    }")
     out("}")
     out("")

@@ -6,6 +6,8 @@ import re
 import sys
 
 NOTCH_SHARE = 0.548
+# The routing obstruction may stand this far back from the notch's edges
+NOTCH_CLEARANCE = 0.2 + 1e-3
 CHANNEL_PIN_REACH = 30.0
 MACRO_CHANNEL = 14.0
 ROOT_REACH = 75.0
@@ -113,7 +115,8 @@ def main():
                for x0, y0, x1, y1 in place_blocks):
         faults.append("no placement blockage covers the notch")
     blocked = {layer for layer, x0, y0, x1, y1 in layer_blocks
-               if x0 <= corner + 1e-3 and y0 <= corner + 1e-3 and x1 >= side - 1e-3 and y1 >= side - 1e-3}
+               if x0 <= corner + NOTCH_CLEARANCE and y0 <= corner + NOTCH_CLEARANCE
+               and x1 >= side - 1e-3 and y1 >= side - 1e-3}
     for layer in sorted(SIGNAL_LAYERS | {"M8", "M9"}):
         if layer not in blocked:
             faults.append(f"no routing blockage over the notch on {layer}")
