@@ -139,3 +139,12 @@ skew:
 		cd $(PROJECT) && SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner \
 			SKEW_REPORT=$(BUILD)/checks/skew_$$corner.txt $(TIMER) $(PROJECT)/scripts/clock_skew.tcl || exit 1; \
 	done
+
+# MODEL AND CONTINUOUS INTEGRATION
+.PHONY: model ci
+
+model:
+	cd $(PROJECT) && python3 model/check_model.py
+
+ci:
+	CI_BUILD=$(PROJECT)/build/ci $(PROJECT)/scripts/ci.sh

@@ -1,10 +1,14 @@
 include = "signoff/cqi_engine.limits.toml"
 design = "design.json"
 
+# The layout build folder; another run is judged with -D build=build/NAME.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/cqi_engine/base/1_2_yosys.v"
-def = "build/flow/results/asap7/cqi_engine/base/6_final.def"
-gds = "build/flow/results/asap7/cqi_engine/base/6_final.gds"
+synth = "$build/synth/cqi_engine.v"
+def = "$build/final/6_final.def"
+gds = "$build/results/asap7/cqi_engine/base/6_final.gds"
 
 # MODES
 [[mode]]
