@@ -67,6 +67,9 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_report.tcl
+# The flow drops HOLD_SLACK_MARGIN after global routing, so the repair after
+# detailed routing reads the same margin under a name of its own.
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # LVT fillers without decap; the platform appends the SLVT fillers and decap
 # cells to the list all the same. Placed after the wires, those 2,072 decaps
 # left the router's check of the final layout clean.
