@@ -17,6 +17,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	OPENROAD_EXE=$(ROUTER) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl \
 	BUILD=$(BUILD)
 FLOW_AFTER_SYNTH = $(FLOW) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_AFTER_PLACE = $(FLOW_AFTER_SYNTH) -o $(FLOW_RESULTS)/3_place.odb -o $(FLOW_RESULTS)/3_place.sdc
