@@ -1,7 +1,7 @@
 # REPAIR ON EXTRACTED PARASITICS
 # Late nets are routed again on faster layers and their paths repaired on
 # extracted values, hold included. On the first routed layout this took setup
-# at SS from -92.6 to -21.0 ps in 92 s; the worst paths there crossed the
+# at SS from -92.6 to -26.1 ps in about 90 s; the worst paths there crossed the
 # eastern memory column several times.
 if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
