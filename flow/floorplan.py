@@ -29,6 +29,7 @@ TRACK_OFFSET = 0.012
 MACRO_GRID_Y = 2.16
 ANCHOR_DENSITY = 0.6
 NOTCH_CLEARANCE = 0.2
+PIN_SIZE = 0.024
 SITE_WIDTH = 0.054
 
 # Instance prefixes of the flat netlist, by unit
@@ -383,11 +384,13 @@ def write_tcl(path, side, notch, macros, pins):
                 x, y = offset, 0.0
             elif edge == "west":
                 x, y = 0.0, offset
+            # The router takes the notch as an obstruction, so pins on its
+            # edges stand wholly inside the die, with one side on the edge.
             elif edge == "notch_south":
-                x, y = offset, corner
+                x, y = offset, corner - PIN_SIZE / 2
             else:
-                x, y = corner, offset
-            out(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{0.024 0.024}}")
+                x, y = corner - PIN_SIZE / 2, offset
+            out(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{{PIN_SIZE} {PIN_SIZE}}}")
     out("")
     open(path, "w").write("\n".join(lines) + "\n")
 
