@@ -13,7 +13,7 @@ MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts route final handoff clean
+.PHONY: synth floorplan place checks cts route eco final handoff clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -68,11 +68,25 @@ $(BUILD)/route/5_route.def: $(BUILD)/cts/4_cts.def $(PROJECT)/flow/route.tcl $(P
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$@ PICTURE_FILE=$(BUILD)/route/congestion.png \
 		PICTURE_REPORT=$(FLOW_REPORTS)/congestion_post_repair_timing.rpt $(MARKER_PICTURE) $(PROJECT)/flow/congestion_picture.tcl
 
+# TIMING ECO
+eco: $(BUILD)/eco/5_eco.def
+
+$(BUILD)/eco/5_eco.def: $(BUILD)/route/5_route.def $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/route.tcl $(PROJECT)/constraints/cqi_engine.sdc
+	mkdir -p $(BUILD)/eco
+	cd $(PROJECT) && ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route_report.spef ECO_DIR=$(BUILD)/eco \
+		DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ROUTER_SCRIPT) $(PROJECT)/flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+		|| (tail -20 $(BUILD)/eco/eco.log; false)
+
 # FINISH
+# The finishing stage starts from the repaired database, which takes the
+# routed one's place; the routed one is kept beside it.
 final: $(BUILD)/final/6_final.png
 
-$(BUILD)/final/6_final.png: $(BUILD)/route/5_route.def $(PROJECT)/flow/final.tcl
+$(BUILD)/final/6_final.png: $(BUILD)/eco/5_eco.def $(PROJECT)/flow/final.tcl
 	mkdir -p $(BUILD)/final
+	test -f $(FLOW_RESULTS)/5_route_unrepaired.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unrepaired.odb
+	cp $(BUILD)/eco/5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_AFTER_ROUTE) finish
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE_PARASITICS=extracted \
 		$(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/final/timing.rpt
