@@ -73,7 +73,7 @@ eco: $(BUILD)/eco/5_eco.def
 
 $(BUILD)/eco/5_eco.def: $(BUILD)/route/5_route.def $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/route.tcl $(PROJECT)/constraints/cqi_engine.sdc
 	mkdir -p $(BUILD)/eco
-	cd $(PROJECT) && ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route_report.spef ECO_DIR=$(BUILD)/eco \
+	cd $(PROJECT) && ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_DEF=$(BUILD)/route/5_route.def ECO_SPEF=$(FLOW_RESULTS)/5_route_report.spef ECO_DIR=$(BUILD)/eco \
 		DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ROUTER_SCRIPT) $(PROJECT)/flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
 		|| (tail -20 $(BUILD)/eco/eco.log; false)
 

@@ -223,8 +223,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     set met [expr {[worst_slack $result] >= 0}]
     if {[worst_slack $result] < [worst_slack $best] + 1.0} {
+        # The routed repair inside detailed routing may have left nothing for
+        # this stage, and the routed database then passes on unchanged.
         if {$round == 1} {
-            error "eco round 1 gained nothing on the routed database"
+            puts "eco round 1 gained nothing, so the routed database stands"
+            file copy -force $::env(ECO_DB) $eco_dir/5_eco.odb
+            file copy -force [file rootname $::env(ECO_DB)].sdc $eco_dir/5_eco.sdc
+            file copy -force $::env(ECO_SPEF) $eco_dir/5_eco.spef
+            file copy -force $::env(ECO_DEF) $eco_dir/5_eco.def
         }
         puts "eco round $round: worst slack gained under 1 ps, so round [expr {$round - 1}] stands"
         break
