@@ -7,7 +7,7 @@ build = "build/flow"
 
 [files]
 synth = "$build/synth/cqi_engine.v"
-def = "$build/final/6_final.def"
+def = "$build/results/asap7/cqi_engine/base/6_final.def"
 gds = "$build/results/asap7/cqi_engine/base/6_final.gds"
 
 # MODES
