@@ -110,6 +110,46 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 85,567
      - 20,892 (design)
      - `lane-anchors`
+   * - int9
+     - route
+     - -115.2
+     - -1.07
+     - -9.5
+     - 0
+     - 136
+     - 86,662 (cts)
+     - 12,451 (cts)
+     - `routing`
+   * - int10
+     - route
+     - -65.7
+     - -0.82
+     - +7.3
+     - 0
+     - 68
+     - -
+     - -
+     - `routing`
+   * - int11
+     - final
+     - -37.4
+     - -2.24
+     - +10.1
+     - 0
+     - 136
+     - 87,435
+     - 13,088
+     - `routing`
+   * - int12
+     - route
+     - -
+     - -
+     - -
+     - 0
+     - 705
+     - -
+     - -
+     - `routing`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs.

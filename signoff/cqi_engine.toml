@@ -72,6 +72,43 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
+reason = "the clk reset synchronizer: cleared at once by rst_n and released by its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
+reason = "the pclk reset synchronizer: cleared at once by presetn and released by its two stages"
+
+# Asserting a reset clears the synchronizer at once, and its output reaches the
+# registers' synchronous reset inputs, the clock gates' enables and the
+# handshake outputs without waiting for a clock; that is the specified
+# assertion. The release always comes through the two stages.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "reset assertion through the synchronizer's clear into synchronous resets, gate enables and the forced-low handshake outputs; release is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.handover_ack", "u_ctrl.acknowledge", "u_ctrl.core_busy", "u_ctrl.handover_request", "u_ctrl.core_in_reset"]
+reason = "the four-phase request and acknowledge of START and table accesses, the report hand-over pair, and the core's busy and in-reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_command", "u_apb.reg_config", "u_apb.reg_seed", "u_apb.reg_thr", "u_apb.reg_table_addr", "u_apb.reg_table_data"]
+reason = "held by the APB side while its request is high; the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.held_status", "u_ctrl.held_window", "u_ctrl.held_draws", "u_ctrl.held_retire", "u_ctrl.table_read_data"]
+reason = "held by the core from report end, or from a table read, until the APB side has taken them after the synchronized hand-over request or acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
