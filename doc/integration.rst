@@ -9,8 +9,9 @@ power, clock and time the macro.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed
-database.
+``make handoff`` builds the views into ``build/<run>/handoff/`` from the
+finished database. The layout is not signed off yet: setup at SS misses by
+26.4 ps (see the README), so the SS view carries that miss.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,8 @@ database.
      - cells and macros merged
    * - Abstract
      - ``cqi_engine.lef``
-     - L-shaped, with the notch as an obstruction-free cut-out
+     - the bounding square, blocked on every layer over the L's two
+       rectangles only, so the notch stays free for the estimator
    * - Netlist
      - ``cqi_engine.v``
      - final, with scan chains stitched
@@ -36,7 +38,10 @@ database.
      - from the sign-off extraction
    * - Constraints
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
-     - the block's own constraints by mode
+     - the block's own constraints by mode, as read
+
+The SRAMs have no layout in the platform, so they are empty cells in the GDS
+and black boxes in the sign-off's layout checks.
 
 Placement and pins
 ------------------
@@ -57,3 +62,12 @@ registers, so the top must balance its own launch and capture registers for
 these ports against that arrival, which the timing views carry. Both clocks
 must run while either reset is low, and each reset must stay low for at least
 30 ns.
+
+Power
+-----
+
+The supply pins are ten M9 shapes per rail over the L. On the workload the
+block draws 66.9 mW at SS timing and TT power (43.6 mW of it the SRAMs' own
+figures), and the static drop inside the block is 1.87% of 0.63 V, fed at
+those pins. The top's own drop adds to this, so the top must keep its share
+under the 3% that the block's supply allows in all.

@@ -591,3 +591,14 @@ The clock trees are rooted at the L's centroid (clk) and at the APB registers
 (pclk). The SRAM clock pins hang on an earlier tap through a buffer each, so
 they lead their launching registers by at least 35 ps at FF; the tree's
 trunk has a double-width, double-spacing rule.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e36c97a``, with three lanes. Its synthesized
+netlist has 77,411 cells (15,673 flops), and the routed layout 87,435 cells
+without fill, decap and taps. The outline that 63% utilization over the L
+gives is a bounding square of S = 216.0 um (46,656 um2) with a notch of
+118.26 um, an L die of 32,671 um2 and an L core of 31,742 um2. From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
