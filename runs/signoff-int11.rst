@@ -43,6 +43,17 @@ Diagnosis and fixes
 - slack. This is the open setup miss of ``signoff/pending``, in the QR
   unit's bit-serial dividers and in lane 1.
 
+Second run
+----------
+
+With the crossings listed, a second whole run with ``--record`` wrote
+``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN cqi_engine (not signed off): 27 passed; open: slack;
+         not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Figures
 -------
 

@@ -31,7 +31,7 @@ run.
 | Starting utilization | 63% over the L | 62.6% at the floorplan, 65.6% routed | met |
 | Static IR drop | within 3% per rail | 1.87% (13.1 mV) at 66.9 mW on the workload (sign-off; SRAM power as the specification's per-macro figures, an estimate) | met |
 | Requirement 7, draw excess | at most 2% over 32/L cycles per draw | -0.03% on RTL (`bench`, run workload); the same run passes on the synthesized and final netlists (`gatesim`), and it fails above 2% | met |
-| Sign-off | SIGNOFF PASS | 29 of 30 checks pass; slack fails (row above) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack open (row above), 6 not applicable | open |
 
 The design is **not signed off**: setup at SS misses by 26.4 ps. What is
 still open stands in `signoff/pending`, each row with its figure and cause.
