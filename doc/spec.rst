@@ -543,13 +543,15 @@ Floorplan
 The bounding box is a square of side S with the north-east notch of side
 0.548 S (30% of the box) cut away for the channel estimator. Rows exist only
 in the L, and the notch carries a placement blockage and a routing
-obstruction on every layer. S is computed from the synthesized netlist, with
-its flops at scan-flop size, for 63% utilization over the L core (cells and
-macros over the L). At three lanes the synthesized netlist has 77,411 cells
+obstruction on every layer. S was computed at RTL freeze from the synthesized
+netlist, with its flops at scan-flop size, for 63% utilization over the L
+core (cells and macros over the L). The frozen netlist had 77,411 cells
 (15,673 flops) and 12,133 um2 of cells at scan size, with 7,725 um2 of
-macros, which gives S = 216.0 um, a notch of 118.26 um, the inner corner at
+macros, which gave S = 216.0 um, a notch of 118.26 um, the inner corner at
 97.74 um, a bounding-box area of 46,656 um2, an L die of 32,671 um2 and an L
-core of 31,742 um2.
+core of 31,742 um2. These figures are now fixed: the floorplan script takes
+them as given, so an RTL change moves the utilization and never the outline,
+and the floorplan check fails on any other outline.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +600,8 @@ RTL freeze
 The RTL is frozen at commit ``e36c97a``, with three lanes. Its synthesized
 netlist has 77,411 cells (15,673 flops), and the routed layout 87,435 cells
 without fill, decap and taps. The outline that 63% utilization over the L
-gives is a bounding square of S = 216.0 um (46,656 um2) with a notch of
-118.26 um, an L die of 32,671 um2 and an L core of 31,742 um2. From here on
+gave is a bounding square of S = 216.0 um (46,656 um2) with a notch of
+118.26 um, an L die of 32,671 um2 and an L core of 31,742 um2, and it is held
+from here on. From here on
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the L-shaped floorplan of cqi_engine from its synthesized netlist.
+"""Writes the L-shaped floorplan of cqi_engine in its fixed outline.
 
 Generated files: floorplan.mk (die and core polygons for the flow),
 floorplan.tcl (rows, keep-outs, macros and pins) and
@@ -14,8 +14,9 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 0.63
-NOTCH_SHARE = 0.548
+# Outline fixed at RTL freeze (63% starting utilization over the L)
+SIDE = 216.0
+NOTCH = 118.26
 CORE_MARGIN = 1.08
 GRID = 0.54
 MACRO_HALO = 2.0
@@ -138,15 +139,6 @@ class Box:
 
     def tcl(self):
         return f"{self.x0:.3f} {self.y0:.3f} {self.x1:.3f} {self.y1:.3f}"
-
-
-def size_outline(cell_area, macro_area):
-    """Side S of the bounding square for the utilization over the L core."""
-    needed = (cell_area + macro_area) / UTILIZATION
-    side = 50.0
-    while (side - 2 * CORE_MARGIN) ** 2 - (NOTCH_SHARE * side) ** 2 < needed:
-        side += GRID
-    return snap(side)
 
 
 def place_macros(side, notch, sizes, macros):
@@ -451,8 +443,8 @@ def main():
     if missing:
         sys.exit(f"floorplan: no LEF size for {sorted(missing)}")
 
-    side = size_outline(cell_area, macro_area)
-    notch = snap(NOTCH_SHARE * side)
+    side = SIDE
+    notch = NOTCH
     corner = side - notch
     placed = place_macros(side, notch, sizes, macros)
     macro_boxes = [Box(x, y, x + w, y + h) for _, _, x, y, _, (w, h) in placed]

@@ -5,7 +5,9 @@ import argparse
 import re
 import sys
 
-NOTCH_SHARE = 0.548
+# Outline fixed at RTL freeze
+SIDE = 216.0
+NOTCH = 118.26
 # The routing obstruction may stand this far back from the notch's edges
 NOTCH_CLEARANCE = 0.2 + 1e-3
 CHANNEL_PIN_REACH = 30.0
@@ -101,8 +103,9 @@ def main():
     faults = []
 
     # OUTLINE AND KEEP-OUTS
-    if abs(notch / side - NOTCH_SHARE) > 0.01:
-        faults.append(f"notch is {notch / side:.3f} of the side, not {NOTCH_SHARE}")
+    expected = [(0, 0), (0, SIDE), (SIDE - NOTCH, SIDE), (SIDE - NOTCH, SIDE - NOTCH), (SIDE, SIDE - NOTCH), (SIDE, 0)]
+    if sorted(outline) != sorted((round(x, 3), round(y, 3)) for x, y in expected):
+        faults.append(f"outline {outline} is not the fixed L of side {SIDE} um and notch {NOTCH} um")
     for x, y, length in rows:
         if y + 0.27 > corner + 1e-3 and x + length > corner + 1e-3:
             faults.append(f"row at ({x:.2f}, {y:.2f}) reaches into the notch")

@@ -55,3 +55,10 @@ macro_mw.fakeram7_256x32 = 0.4
 [[goal]]
 figure = "bench_draw_excess_pct"
 max = 2.0
+
+# OUTLINE
+# Fixed at RTL freeze: the L's bounding square of 216.0 um, from 63% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 46655
+max = 46657
