@@ -117,3 +117,33 @@ What we would change next: the QR unit's dividers (a faster subtract in the
 restoring step, or the quotient digits split over two registers), the QR unit
 kept out of the memory channel, and a denser M8 and M9 mesh if sign-off's
 drop check confirms the flow's estimate.
+
+Router markers at the notch
+---------------------------
+
+The 136 markers of int11 were read from the router's marker report: each of
+the 68 channel pins has a short and an end-of-line spacing on its own layer
+(M5 on the notch's bottom edge, M4 on its west edge) against an obstruction
+whose edge is the notch's edge (x or y = 97.74 um). The DEF's own routing
+obstruction starts 0.2 um further out, so it is not the one. The database
+describes the outline as a polygon and covers everything outside it with a
+reserved obstruction on every layer, and the router counts that as metal. A
+pin that lies wholly inside the die with one side on the notch's edge still
+touches it, and the router warns so itself (DRT-9950: "violations lie between
+ports or fixed metal and a notch of the die ... No wire mends them").
+
+Two checks on int11 show that the markers come from that description and not
+from the layout:
+
+- The router's check alone (``tools/notch_markers.tcl``) on the routed
+  database gives 136 markers as it stands, and 0 once the 30 reserved
+  obstructions outside the L are removed, with every wire unchanged.
+- The kit's DRC deck on a 30 um clip of the final GDS round the inner corner
+  (``scripts/notch_drc.py``) gives no marker within 0.1 um of the notch's two
+  inner edges. It was seen to fail on a copy with a stray M4 bar 10 nm from
+  the pin of ``s_chan_tdata[34]`` (two M4.S.2 markers). The clip's other
+  markers are the clip's cut edges and the rules that stock blocks break too.
+
+The pins stay on the notch's edges, since the channel estimator abuts there.
+The row ``flow_route_drc`` in the pending list now gives the router as the
+cause.
