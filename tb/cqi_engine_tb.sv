@@ -593,6 +593,10 @@ module cqi_engine_tb;
 
   always @(posedge pclk) pclk_rise_time = $realtime;
 
+  real clk_rise_time = -100.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
   always @(posedge presetn) begin
     real since;
     since = $realtime - pclk_rise_time;
@@ -1324,6 +1328,58 @@ module cqi_engine_tb;
     run_simple("after queued", READY_RANDOM, 0);
   endtask
 
+  // EARLY START AFTER A CORE RESET
+  // rst_n is released lead clk cycles ahead of the last clk edge before a
+  // pclk edge, once the minimum low time has passed. The edge is one that
+  // follows its last clk edge by less than a quarter clk period, so that a
+  // START after it reaches the core as few clk cycles after the reset as
+  // the synchronizers allow.
+  task automatic release_core_before_pclk(input int lead, input real hold_end, output real edge_time);
+    real period;
+    real last_clk;
+    real gap;
+    real release_time;
+    int  tries;
+    period = 2.0 * clk_half_ns;
+    tries = 0;
+    forever begin
+      @(posedge pclk);
+      tries++;
+      edge_time = $realtime + 2.0 * PCLK_HALF_NS;
+      last_clk = clk_rise_time + real'($rtoi((edge_time - clk_rise_time) / period)) * period;
+      if (last_clk > edge_time - 0.03) last_clk -= period;
+      gap = edge_time - last_clk;
+      release_time = last_clk - (real'(lead) + 0.5) * period;
+      if (release_time >= hold_end && release_time > $realtime && (gap < 0.25 * period || tries > 16)) break;
+    end
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+  endtask
+
+  // Core reset of the running report, then START in the pclk cycle after
+  // that edge, with the case queued again
+  task automatic reset_and_start(input string label, input int lead, output bit accepted);
+    logic [31:0] read_data;
+    logic        error;
+    real         hold_end;
+    real         edge_time;
+    hold_end = $realtime + RESET_MIN_NS;
+    rst_n = 1'b0;
+    flush_cut_words(label);
+    chan_queue.delete();
+    chan_shown = 0;
+    release_core_before_pclk(lead, hold_end, edge_time);
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size(), 0);
+    #(edge_time + APB_DRIVE_NS - $realtime);
+    apb_transfer(1, ADDR_CTRL, 32'h1, 1, read_data, error);
+    accepted = error !== 1'b1;
+    if (!accepted) begin
+      chan_window_open = 0;
+    end
+    wait_abort_word(label);
+  endtask
+
   // RUN: RESET_CORE
   task automatic test_reset_core();
     logic [31:0] read_data;
@@ -1402,6 +1458,67 @@ module cqi_engine_tb;
     check_table_word(1, 100, "tables after core reset");
     check_table_word(0, 200, "tables after core reset");
     note("reset_core", "tables kept over core resets");
+
+    // Core reset in each cycle of a 32-cycle draw period while draws issue,
+    // once three hypotheses have sent their words, each followed by the
+    // earliest START that the APB side takes. A draw cut by the reset must
+    // not reach the next report. The lead is first raised from 0 to the
+    // least at which that START is accepted.
+    load_case("narrow");
+    program_tables(0);
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    chan_queue.delete();
+    chan_shown = 0;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size(), 0);
+    start_report("draw period");
+    quiet = 1;
+    begin
+      int lead;
+      int refused;
+      int waited;
+      bit accepted;
+      lead = 0;
+      refused = 0;
+      accepted = 0;
+      while (!accepted && lead < 12) begin
+        wait_cycles(20);
+        #(clk_half_ns / 2.0);
+        reset_and_start($sformatf("release %0d cycles ahead", lead), lead, accepted);
+        if (!accepted) lead++;
+      end
+      if (!accepted) begin
+        fail("draw period: no START accepted right after a core reset");
+      end
+      for (int offset = 0; accepted && offset < 32; offset++) begin
+        waited = 0;
+        while (rpt_queue.size() < 6 && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (rpt_queue.size() < 6) begin
+          fail($sformatf("draw period: no report words before reset %0d", offset));
+          break;
+        end
+        wait_cycles(offset);
+        #(clk_half_ns / 2.0);
+        reset_and_start($sformatf("reset %0d cycles after the sixth word", offset), lead, accepted);
+        if (!accepted) begin
+          refused++;
+          wait_cycles(100);
+          chan_open_window(chan_queue.size(), 0);
+          start_report("draw period");
+          accepted = 1;
+        end
+      end
+      quiet = 0;
+      receive_report("draw period", 32'h0);
+      wait_idle("draw period");
+      check_counters("draw period", case_status());
+      note("reset_core", $sformatf("core reset in 32 cycles of draw issue, release %0d clk cycles ahead, %0d START refused",
+                                   lead, refused));
+    end
   endtask
 
   function automatic string access_name(input bit table_write);
