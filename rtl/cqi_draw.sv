@@ -389,6 +389,7 @@ module cqi_draw #(
   logic       run_clk;
   logic [1:0] phase;
   logic [1:0] part;  // phase - 1, a copy that drives only the datapath selects
+  logic       centre_b;  // part[1], a copy for the centre select alone
   logic       hold_valid;
   logic       out_full;
   logic       transfer;
@@ -462,13 +463,15 @@ module cqi_draw #(
     if (restart) begin
       phase        <= '0;
       part         <= 2'd3;
+      centre_b     <= 1'b1;
       lfsr         <= (cfg_seed == '0) ? 32'd1 : cfg_seed;
       entry_valid  <= 1'b0;
       middle_valid <= 1'b0;
       hold_valid   <= 1'b0;
     end else begin
-      phase <= phase + 2'd1;
-      part  <= phase;
+      phase    <= phase + 2'd1;
+      part     <= phase;
+      centre_b <= phase[1];
       if (phase == 2'd0) begin
         entry_valid  <= enter;
         middle_valid <= entry_valid;
@@ -505,15 +508,29 @@ module cqi_draw #(
   // Parts 0 to 3 are z1 I, z1 Q, z2 I and z2 Q of a draw, one per cycle.
   logic [1:0]            part_x;
   logic signed [15:0]    noise_part [4];
-  logic signed [15:0]    r_a [4];  // r11', r12' I, r12' Q, r22'
-  logic signed [15:0]    r_b [4];
 
   assign part_x = part;
 
   for (genvar j = 0; j < 4; j++) begin : g_entry_fields
     assign noise_part[j] = entry_noise[16*j +: 16];
-    assign r_a[j]        = bank[entry_tag][16*(F_R11_A + j) +: 16];
-    assign r_b[j]        = bank[entry_tag][16*(F_R11_B + j) +: 16];
+  end
+
+  // The multiplier operands are selected a cycle ahead, for the part and the
+  // draw record that the next edge brings, so that the products start at
+  // registers. An entered draw's bank is full, so it does not shift meanwhile.
+  logic [1:0]            part_ahead;
+  logic                  tag_ahead;
+  logic signed [4:0]     amplitude_ahead [4];
+  logic signed [15:0]    r_a [4];  // r11', r12' I, r12' Q, r22'
+  logic signed [15:0]    r_b [4];
+
+  assign part_ahead = phase;
+  assign tag_ahead  = (phase == 2'd0) ? enter_bank : entry_tag;
+
+  for (genvar j = 0; j < 4; j++) begin : g_ahead_fields
+    assign amplitude_ahead[j] = (phase == 2'd0) ? amplitude[j] : entry_amplitude[j];
+    assign r_a[j]             = bank[tag_ahead][16*(F_R11_A + j) +: 16];
+    assign r_b[j]             = bank[tag_ahead][16*(F_R11_B + j) +: 16];
   end
 
   logic signed [4:0]  a1_i;
@@ -521,72 +538,115 @@ module cqi_draw #(
   logic signed [4:0]  a2_i;
   logic signed [4:0]  a2_q;
 
-  assign a1_i = entry_amplitude[0];
-  assign a1_q = entry_amplitude[1];
-  assign a2_i = entry_amplitude[2];
-  assign a2_q = entry_amplitude[3];
+  assign a1_i = amplitude_ahead[0];
+  assign a1_q = amplitude_ahead[1];
+  assign a2_i = amplitude_ahead[2];
+  assign a2_q = amplitude_ahead[3];
 
   // Ordering A takes x = (a1, a2), ordering B x' = (a2, a1)
+  logic signed [15:0] direct_r_a_next;
+  logic signed [15:0] direct_r_b_next;
+  logic signed [4:0]  direct_a_a_next;
+  logic signed [4:0]  direct_a_b_next;
+  logic signed [4:0]  cross_i_a_next;
+  logic signed [4:0]  cross_i_b_next;
+  logic signed [4:0]  cross_q_a_next;
+  logic signed [4:0]  cross_q_b_next;
+
+  assign direct_r_a_next = part_ahead[1] ? r_a[F_R22_A - F_R11_A] : r_a[0];
+  assign direct_r_b_next = part_ahead[1] ? r_b[F_R22_B - F_R11_B] : r_b[0];
+
+  always_comb begin
+    case (part_ahead)
+      2'd0: begin
+        direct_a_a_next = a1_i;
+        direct_a_b_next = a2_i;
+        cross_i_a_next  = a2_i;
+        cross_i_b_next  = a1_i;
+        cross_q_a_next  = -a2_q;
+        cross_q_b_next  = -a1_q;
+      end
+      2'd1: begin
+        direct_a_a_next = a1_q;
+        direct_a_b_next = a2_q;
+        cross_i_a_next  = a2_q;
+        cross_i_b_next  = a1_q;
+        cross_q_a_next  = a2_i;
+        cross_q_b_next  = a1_i;
+      end
+      2'd2: begin
+        direct_a_a_next = a2_i;
+        direct_a_b_next = a1_i;
+        cross_i_a_next  = '0;
+        cross_i_b_next  = '0;
+        cross_q_a_next  = '0;
+        cross_q_b_next  = '0;
+      end
+      default: begin
+        direct_a_a_next = a2_q;
+        direct_a_b_next = a1_q;
+        cross_i_a_next  = '0;
+        cross_i_b_next  = '0;
+        cross_q_a_next  = '0;
+        cross_q_b_next  = '0;
+      end
+    endcase
+  end
+
   logic signed [15:0] direct_r_a;
   logic signed [15:0] direct_r_b;
+  logic signed [15:0] cross_r_i_a;
+  logic signed [15:0] cross_r_q_a;
+  logic signed [15:0] cross_r_i_b;
+  logic signed [15:0] cross_r_q_b;
   logic signed [4:0]  direct_a_a;
   logic signed [4:0]  direct_a_b;
   logic signed [4:0]  cross_i_a;
   logic signed [4:0]  cross_i_b;
   logic signed [4:0]  cross_q_a;
   logic signed [4:0]  cross_q_b;
+
+  always_ff @(posedge run_clk) begin
+    direct_r_a  <= direct_r_a_next;
+    direct_r_b  <= direct_r_b_next;
+    cross_r_i_a <= r_a[1];
+    cross_r_q_a <= r_a[2];
+    cross_r_i_b <= r_b[1];
+    cross_r_q_b <= r_b[2];
+    direct_a_a  <= direct_a_a_next;
+    direct_a_b  <= direct_a_b_next;
+    cross_i_a   <= cross_i_a_next;
+    cross_i_b   <= cross_i_b_next;
+    cross_q_a   <= cross_q_a_next;
+    cross_q_b   <= cross_q_b_next;
+  end
+
+  // Rotation operands
   logic signed [16:0] rotate_gi;
   logic signed [16:0] rotate_gq;
   logic signed [16:0] rotate_c;
 
-  assign direct_r_a = part_x[1] ? r_a[F_R22_A - F_R11_A] : r_a[0];
-  assign direct_r_b = part_x[1] ? r_b[F_R22_B - F_R11_B] : r_b[0];
-
   always_comb begin
     case (part_x)
       2'd0: begin
-        direct_a_a = a1_i;
-        direct_a_b = a2_i;
-        cross_i_a  = a2_i;
-        cross_i_b  = a1_i;
-        cross_q_a  = -a2_q;
-        cross_q_b  = -a1_q;
-        rotate_gi  = 17'(noise_part[0]);
-        rotate_gq  = 17'(noise_part[1]);
-        rotate_c   = 17'(noise_part[2]);
+        rotate_gi = 17'(noise_part[0]);
+        rotate_gq = 17'(noise_part[1]);
+        rotate_c  = 17'(noise_part[2]);
       end
       2'd1: begin
-        direct_a_a = a1_q;
-        direct_a_b = a2_q;
-        cross_i_a  = a2_q;
-        cross_i_b  = a1_q;
-        cross_q_a  = a2_i;
-        cross_q_b  = a1_i;
-        rotate_gi  = 17'(noise_part[1]);
-        rotate_gq  = -17'(noise_part[0]);
-        rotate_c   = 17'(noise_part[3]);
+        rotate_gi = 17'(noise_part[1]);
+        rotate_gq = -17'(noise_part[0]);
+        rotate_c  = 17'(noise_part[3]);
       end
       2'd2: begin
-        direct_a_a = a2_i;
-        direct_a_b = a1_i;
-        cross_i_a  = '0;
-        cross_i_b  = '0;
-        cross_q_a  = '0;
-        cross_q_b  = '0;
-        rotate_gi  = -17'(noise_part[2]);
-        rotate_gq  = 17'(noise_part[3]);
-        rotate_c   = 17'(noise_part[0]);
+        rotate_gi = -17'(noise_part[2]);
+        rotate_gq = 17'(noise_part[3]);
+        rotate_c  = 17'(noise_part[0]);
       end
       default: begin
-        direct_a_a = a2_q;
-        direct_a_b = a1_q;
-        cross_i_a  = '0;
-        cross_i_b  = '0;
-        cross_q_a  = '0;
-        cross_q_b  = '0;
-        rotate_gi  = -17'(noise_part[3]);
-        rotate_gq  = -17'(noise_part[2]);
-        rotate_c   = 17'(noise_part[1]);
+        rotate_gi = -17'(noise_part[3]);
+        rotate_gq = -17'(noise_part[2]);
+        rotate_c  = 17'(noise_part[1]);
       end
     endcase
   end
@@ -601,11 +661,11 @@ module cqi_draw #(
 
   always_ff @(posedge run_clk) begin
     product_a[0]   <= direct_r_a * direct_a_a;
-    product_a[1]   <= r_a[1] * cross_i_a;
-    product_a[2]   <= r_a[2] * cross_q_a;
+    product_a[1]   <= cross_r_i_a * cross_i_a;
+    product_a[2]   <= cross_r_q_a * cross_q_a;
     product_b[0]   <= direct_r_b * direct_a_b;
-    product_b[1]   <= r_b[1] * cross_i_b;
-    product_b[2]   <= r_b[2] * cross_q_b;
+    product_b[1]   <= cross_r_i_b * cross_i_b;
+    product_b[2]   <= cross_r_q_b * cross_q_b;
     noise_a        <= 13'((17'(noise_part[part_x]) + 17'sd8) >>> 4);
     operand_gi     <= rotate_gi;
     operand_gq     <= rotate_gq;
@@ -697,16 +757,24 @@ module cqi_draw #(
   end
 
   // STAGE C: LAYER-2 CENTRES
-  // Items 0 to 3 are z2 I and Q of ordering A, then of ordering B.
-  logic                  centre_b;
+  // Items 0 to 3 are z2 I and Q of ordering A, then of ordering B. The scale is
+  // selected a cycle ahead, as the operands of stage X are.
+  logic                  middle_tag_ahead;
   logic signed [15:0]    centre_z;
   logic [15:0]           centre_scale;
   logic signed [24:0]    centre_high;
   logic signed [24:0]    centre_low;
 
-  assign centre_b     = part[1];
-  assign centre_z     = centre_b ? z_b[0] : z_a[0];
-  assign centre_scale = centre_b ? bank[middle_tag][16*F_I22_B +: 16] : bank[middle_tag][16*F_I22_A +: 16];
+  assign middle_tag_ahead = (phase == 2'd0) ? entry_tag : middle_tag;
+  assign centre_z         = centre_b ? z_b[0] : z_a[0];
+
+  always_ff @(posedge run_clk) begin
+    if (phase[1]) begin
+      centre_scale <= bank[middle_tag_ahead][16*F_I22_B +: 16];
+    end else begin
+      centre_scale <= bank[middle_tag_ahead][16*F_I22_A +: 16];
+    end
+  end
 
   always_ff @(posedge run_clk) begin
     centre_high <= centre_z * $signed({1'b0, centre_scale[15:8]});

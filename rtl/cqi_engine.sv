@@ -90,20 +90,23 @@ module cqi_engine #(
 
   // RESETS
   logic rst_n_sync;
+  logic rst_n_gate;
   logic presetn_sync;
 
   cqi_reset_sync u_clk_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_sync)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_sync),
+    .rst_n_gate (rst_n_gate)
   );
 
   cqi_reset_sync u_pclk_reset_sync (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (presetn_sync)
+    .clk        (pclk),
+    .rst_n_in   (presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (presetn_sync),
+    .rst_n_gate ()
   );
 
   assign scan_out = 25'd0;
@@ -252,6 +255,7 @@ module cqi_engine #(
   cqi_qr u_qr (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .rst_n_gate    (rst_n_gate),
     .scan_en       (scan_en),
     .rpt_start     (rpt_start),
     .rpt_flush     (rpt_flush),
@@ -272,7 +276,7 @@ module cqi_engine #(
   );
 
   cqi_rbuf u_rbuf (
-    .clk       (clk),
+    .clk        (clk),
     .rst_n     (rst_n_sync),
     .scan_en   (scan_en),
     .rpt_start (rpt_start),
@@ -532,6 +536,7 @@ module cqi_engine #(
   cqi_mi u_mi (
     .clk          (clk),
     .rst_n        (rst_n_sync),
+    .rst_n_gate   (rst_n_gate),
     .scan_en      (scan_en),
     .rpt_start    (rpt_start),
     .rpt_flush    (rpt_flush),

@@ -2,6 +2,7 @@
 module cqi_mi (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_gate,   // rst_n, for gating outputs
   input  logic         scan_en,
   input  logic         rpt_start,
   input  logic         rpt_flush,
@@ -652,6 +653,7 @@ module cqi_mi (
   cqi_mi_fifo u_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_n_gate   (rst_n_gate),
     .push         (push),
     .push_data    (push_data),
     .push_last    (push_last),

@@ -2,6 +2,7 @@
 module cqi_mi_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_gate,   // rst_n, for gating outputs
   input  logic        push,
   input  logic [31:0] push_data,
   input  logic        push_last,
@@ -85,6 +86,6 @@ module cqi_mi_fifo (
     end
   end
 
-  assign m_rpt_tvalid = out_valid && rst_n;
+  assign m_rpt_tvalid = out_valid && rst_n_gate;
 
 endmodule

@@ -2,6 +2,7 @@
 module cqi_qr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_gate,   // rst_n, for gating outputs
   input  logic         scan_en,
   input  logic         rpt_start,
   input  logic         rpt_flush,
@@ -47,6 +48,7 @@ module cqi_qr (
     .clk           (clk),
     .gclk          (gclk),
     .rst_n         (rst_n),
+    .rst_n_gate    (rst_n_gate),
     .rpt_start     (rpt_start),
     .rpt_flush     (rpt_flush),
     .cfg_nrb       (cfg_nrb),

@@ -3,6 +3,7 @@ module cqi_qr_input (
   input  logic        clk,
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        rst_n_gate,   // rst_n, for gating outputs
   input  logic        rpt_start,
   input  logic        rpt_flush,
   input  logic [8:0]  cfg_nrb,
@@ -50,7 +51,7 @@ module cqi_qr_input (
     end
   end
 
-  assign s_chan_tready = ready_q && rst_n;
+  assign s_chan_tready = ready_q && rst_n_gate;
 
   // FRAMING
   logic        seeking_q;      // after START, before the first beat

@@ -3,7 +3,8 @@ module cqi_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_gate  // rst_n_out, for gating outputs
 );
 
   logic stage1;
@@ -22,5 +23,9 @@ module cqi_reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+  // The same value as rst_n_out, since rst_n_in clears stage2, but written so
+  // that a gated output sees stage2 through a single gate.
+  assign rst_n_gate = stage2 || (test_mode && rst_n_in);
 
 endmodule
