@@ -27,3 +27,14 @@ FLOW_AFTER_ROUTE = $(FLOW_AFTER_CTS) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RE
 # OWN CHECKS
 FOUR_STATE = $(PROJECT)/tools/four_state.sh
 EQUIVALENCE = $(PROJECT)/tools/equiv.sh
+
+# HAND-OFF VIEWS
+# The router's timer takes the inputs of one gate that carry the same signal
+# as switching together, where OpenSTA times them one by one. The views are
+# written the second way, as the block's own timing and the block above see it.
+VIEWS_TIMING_SETTINGS = set_joint_inputs 0
+
+# ESTIMATES
+# Placement and global-route estimates take the extraction rules, through the
+# flow's hook for layer parasitics and in the stage reports alike.
+export LAYER_PARASITICS_FILE = $(PROJECT)/tools/estimate_rules.tcl
