@@ -559,25 +559,33 @@ and the floorplan check fails on any other outline.
    * - Region
      - Holds
    * - corner square (x, y < 97.74 um)
-     - the control unit, the lower end of the R buffer and the noise table,
-       and the distribution registers at the legs' roots
+     - the QR unit's lower half at its north-east, the draw generator with
+       its noise table at its foot, the control unit, the APB block and the
+       lower end of the R buffer
    * - west edge
      - the four 256x128 macros as two facing pairs (outer column MY, inner
        column R0) with a 14 um channel for their registers, from y = 45.4 um
        to the top
    * - west leg, east of the R buffer
-     - the draw generator at the leg's root and lane 0 beyond it
+     - the QR unit's upper half at the leg's root, beside the notch's west
+       pins, and lane 0 beyond it
    * - south leg
      - the MI and CQI unit with its four 256x32 macros (hung from the notch's
-       bottom edge) and the APB block at the root, then lanes 1 and 2
-       outward
+       bottom edge), the draw generator's reach towards the south lanes, then
+       lanes 1 and 2 outward
 
-The floorplan script reports each region's density from the synthesized area
-per unit. At three lanes the corner square, west leg and south leg stand at
-55.4, 59.9 and 53.6% against an average of 56.0%, within the 5-point limit.
-The lanes are alike and share their buses, so each lane's capture and minima
-registers are held in the lane's planned box during global placement; the
-other units are placed by connectivity. Memories stand in R0 or MY, on the
+The QR unit has a region of its own: every QR cell is placed inside a box
+east of the R buffer that it writes, beside the notch's west pins and across
+the inner corner's row, sized for 60% of its free area. The floorplan script
+reports each region's planned density from the synthesized area per unit,
+with the QR unit counted by its box's share in each region, the draw
+generator 60% in the corner square and 40% in the south leg, and the top's
+distribution registers half at each leg's root. For the netlist of int13 the
+corner square, west leg and south leg stand at 56.0, 54.3 and 60.1% against
+an average of 57.2%, within the 5-point limit. The lanes are alike and share
+their buses, so each lane's capture and minima registers are held in the
+lane's planned box during global placement; the other units are placed by
+connectivity. Memories stand in R0 or MY, on the
 core edge or 14 um apart, with 2 um halos, half-density blockages in the
 channels, and origins on a 2.16 um grid in y so that their M4 pins lie on
 tracks. Pins lie on their layer's tracks: the channel samples on the notch's
@@ -587,7 +595,9 @@ of the corner, and the test ports on the west edge.
 
 Power uses M1 and M2 follow-pin rails, M5 and M6 straps, narrow M7 straps
 that join M6 to M8, and M8 and M9 straps over the whole L, with the supply
-pins on M9. Signals route on M1 to M7.
+pins on M9. The memories get M5 straps of their own at half the core pitch
+over their M4 supply bars, so that the narrow MI tables are fed by three
+straps and not one. Signals route on M1 to M7.
 
 The clock trees are rooted at the L's centroid (clk) and at the APB registers
 (pclk). The SRAM clock pins hang on an earlier tap through a buffer each, so
@@ -605,3 +615,19 @@ gave is a bounding square of S = 216.0 um (46,656 um2) with a notch of
 from here on. From here on
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``570cb1a``
+     - ``s_chan_tready`` and ``m_rpt_tvalid`` are gated by the core reset
+       synchronizer's second stage through one gate; the draw generator
+       registers its multiplier operands one cycle ahead, from the next phase
+     - synthesis timing report: the core clock was out of reach by 105 ps on
+       those paths, so every other path was built to a looser aim, and the
+       routed layout int11 missed setup by 26.4 ps in the QR dividers

@@ -1,8 +1,3 @@
-# CLOCK WIRES
-# Clock nets are routed on M4 to M7, so their estimate takes M5's values
-# rather than the platform's blended 51 ohm/um.
-set_wire_rc -clock -layer M5
-
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own. Their
 # clock pins leave the clock net here and go back on an earlier tap of the

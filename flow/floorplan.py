@@ -46,12 +46,9 @@ UNIT_PATTERNS = [
 
 # Which region holds each fixed unit; lanes are shared out below
 UNIT_REGION = {
-    "qr": "corner",
-    "draw": "west",
     "ctrl": "corner",
-    "top": "corner",
     "mi": "south",
-    "apb": "south",
+    "apb": "corner",
 }
 
 SCAN_TWIN = {
@@ -163,12 +160,13 @@ def place_macros(side, notch, sizes, macros):
             placed.append((name, "fakeram_256x128", east_column, y, "R0"))
     rbuf_east = east_column + width
 
-    # Noise table at the top of the corner square, under the draw generator
+    # Noise table at the foot of the corner square, in the draw generator and
+    # below the QR unit, which stands across the inner corner's row
     width, height = sizes["fakeram_256x64"]
     for master, name in macros:
         if master == "fakeram_256x64":
             x = rbuf_east + MACRO_CHANNEL
-            y = max(core_low, corner - CORE_MARGIN - height - MACRO_CHANNEL / 2)
+            y = grid_ceil(core_low, MACRO_GRID_Y)
             placed.append((name, master, x, y, "R0"))
 
     # MI tables: two back-to-back pairs against the notch, past the channel pins
@@ -204,15 +202,16 @@ def free_area(box, macro_boxes):
     return box.area - sum(box.overlap(macro.grown(MACRO_HALO)) for macro in macro_boxes)
 
 
-def share_lanes(lanes, unit_area, regions, macro_boxes, rbuf_area_split):
+def share_lanes(lanes, unit_area, regions, macro_boxes, splits):
     """Puts each lane on the leg whose draw bus it taps, as the top's stage tables do."""
     free = {name: free_area(box, macro_boxes) for name, box in regions.items()}
     load = defaultdict(float)
     for unit, area in unit_area.items():
         if unit in UNIT_REGION:
             load[UNIT_REGION[unit]] += area
-    for region, share in rbuf_area_split.items():
-        load[region] += unit_area.get("rbuf", 0.0) * share
+    for unit, split in splits.items():
+        for region, share in split.items():
+            load[region] += unit_area.get(unit, 0.0) * share
 
     # Lane 0 and the next (L - 1) / 3 take the west bus, the rest the south bus.
     west_lanes = (len(lanes) - 1) // 3
@@ -226,24 +225,49 @@ def share_lanes(lanes, unit_area, regions, macro_boxes, rbuf_area_split):
     return assignment, density, average, free
 
 
-def lane_boxes(side, notch, assignment, unit_area, macro_boxes, rbuf_east):
-    """Planned box of each lane: west lanes down from the leg's far end, south
-    lanes west from its far end, each sized for ANCHOR_DENSITY of its free area."""
+def qr_boxes(side, notch, unit_area, macro_boxes, rbuf_east):
+    """The QR unit's box: east of the R buffer that it writes, beside the
+    notch's west pins, grown up and down from the inner corner's row."""
     corner = side - notch
     inner = corner - CORE_MARGIN
     low, high = CORE_MARGIN, side - CORE_MARGIN
+    west_edge = rbuf_east + MACRO_HALO
+
+    def free(box):
+        return box.area - sum(box.overlap(macro.grown(MACRO_HALO)) for macro in macro_boxes)
+
+    bottom = top = corner
+    while free(Box(west_edge, bottom, inner, top)) * ANCHOR_DENSITY < unit_area["qr"]:
+        bottom = max(low, bottom - ROW_HEIGHT)
+        top = min(high, top + ROW_HEIGHT)
+    return [Box(west_edge, bottom, inner, top)]
+
+
+def lane_boxes(side, notch, assignment, unit_area, macro_boxes, rbuf_east):
+    """Planned boxes of the QR unit and of each lane.
+
+    The QR unit stands across the inner corner's row, beside the notch's west
+    pins and east of the R buffer that it writes. West lanes run down from the
+    west leg's far end towards it, and south lanes west from the south leg's
+    far end. Each box is sized for ANCHOR_DENSITY of its free area."""
+    corner = side - notch
+    inner = corner - CORE_MARGIN
+    low, high = CORE_MARGIN, side - CORE_MARGIN
+    west_edge = rbuf_east + MACRO_HALO
     boxes = {}
 
     def free(box):
         return box.area - sum(box.overlap(macro.grown(MACRO_HALO)) for macro in macro_boxes)
 
-    ordered = sorted(assignment, key=lambda name: int(name[4:]))
+    boxes["qr"] = qr_boxes(side, notch, unit_area, macro_boxes, rbuf_east)
+
+    ordered = sorted((unit for unit in assignment), key=lambda name: int(name[4:]))
     top = high
     for lane in reversed([lane for lane in ordered if assignment[lane] == "west"]):
         bottom = top
-        while bottom > inner and free(Box(rbuf_east + 2, bottom, inner, top)) * ANCHOR_DENSITY < unit_area[lane]:
+        while bottom > boxes["qr"][0].y1 and free(Box(west_edge, bottom, inner, top)) * ANCHOR_DENSITY < unit_area[lane]:
             bottom -= ROW_HEIGHT
-        boxes[lane] = Box(rbuf_east + 2, bottom, inner, top)
+        boxes[lane] = Box(west_edge, bottom, inner, top)
         top = bottom
     east = high
     for lane in reversed([lane for lane in ordered if assignment[lane] == "south"]):
@@ -255,7 +279,14 @@ def lane_boxes(side, notch, assignment, unit_area, macro_boxes, rbuf_east):
     return boxes
 
 
-def write_anchors(path, boxes):
+# Registers held during global placement, and cells kept in a region, by unit
+ANCHORED = {
+    "lane": r"^g_lane\\?\[@\\?\]\.u_lane\.(draw_q|minimum_q)",
+    "qr": r"^u_qr\.",
+}
+
+
+def write_anchors(path, boxes, regions=None):
     lines = ["# Generated by flow/floorplan.py from the synthesized netlist; do not edit.", ""]
     out = lines.append
     out("# LANE ANCHORS")
@@ -263,19 +294,18 @@ def write_anchors(path, boxes):
     out("# mixes them. Each lane's capture and minima registers are held on a")
     out("# lattice in the lane's box during global placement, and the rest of the")
     out("# lane gathers round them; the hold is released after global placement.")
-    out("proc anchor_lane {index box} {")
+    out("proc anchor_unit {label pattern box} {")
     out("    lassign $box x0 y0 x1 y1")
     out("    set block [ord::get_db_block]")
-    out(r"    set pattern [string map [list @ $index] {^g_lane\\?\[@\\?\]\.u_lane\.(draw_q|minimum_q)}]")
     out("    set held {}")
     out("    foreach inst [$block getInsts] {")
-    out("        set name [$inst getName]")
-    out("        if {[regexp $pattern $name]} {")
+    out("        set master [$inst getMaster]")
+    out("        if {[$master isSequential] && ![$master isBlock] && [regexp $pattern [$inst getName]]} {")
     out("            lappend held $inst")
     out("        }")
     out("    }")
     out("    set count [llength $held]")
-    out("    if {$count == 0} { error \"anchors: no registers of lane $index\" }")
+    out("    if {$count == 0} { error \"anchors: no registers of $label\" }")
     out("    set columns [expr {int(ceil(sqrt($count * ($x1 - $x0) / ($y1 - $y0))))}]")
     out("    set rows [expr {int(ceil(double($count) / $columns))}]")
     out("    set step_x [expr {($x1 - $x0) / $columns}]")
@@ -288,10 +318,38 @@ def write_anchors(path, boxes):
     out("        $inst setPlacementStatus FIRM")
     out("        incr k")
     out("    }")
-    out("    puts \"anchors: lane $index, $count registers in $box\"")
+    out("    puts \"anchors: $label, $count registers in $box\"")
     out("}")
-    for lane, box in sorted(boxes.items()):
-        out(f"anchor_lane {lane[4:]} {{{box.tcl()}}}")
+    for unit, box in sorted(boxes.items()):
+        pattern = ANCHORED["lane"].replace("@", unit[4:])
+        out(f"anchor_unit {unit} {{{pattern}}} {{{box.tcl()}}}")
+    if regions:
+        out("")
+        out("# UNIT REGIONS")
+        out("# The placer draws the QR unit towards the R buffer's channel, away from")
+        out("# the channel pins. Its cells are kept in its planned boxes and placed")
+        out("# there by their own connections; other logic may share the boxes.")
+        out("proc region_unit {label pattern boxes} {")
+        out("    set block [ord::get_db_block]")
+        out("    set region [odb::dbRegion_create $block ${label}_region]")
+        out("    $region setRegionType INCLUSIVE")
+        out("    foreach box $boxes {")
+        out("        lassign $box x0 y0 x1 y1")
+        out("        odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]")
+        out("    }")
+        out("    set group [odb::dbGroup_create $region ${label}_group]")
+        out("    set count 0")
+        out("    foreach inst [$block getInsts] {")
+        out("        if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {")
+        out("            $group addInst $inst")
+        out("            incr count")
+        out("        }")
+        out("    }")
+        out("    puts \"regions: $label, $count cells in $boxes\"")
+        out("}")
+        for unit, box in sorted(regions.items()):
+            listed = " ".join(f"{{{part.tcl()}}}" for part in (box if isinstance(box, list) else [box]))
+            out(f"region_unit {unit} {{{ANCHORED[unit]}}} {{{listed}}}")
     out("")
     open(path, "w").write("\n".join(lines) + "\n")
 
@@ -454,10 +512,20 @@ def main():
     rbuf_high = max(box.y1 for box in rbuf_boxes)
     rbuf_east = max(box.x1 for box in rbuf_boxes)
     in_corner = max(0.0, min(corner, rbuf_high) - rbuf_low) / (rbuf_high - rbuf_low)
-    split = {"corner": in_corner, "west": 1.0 - in_corner}
+    qr_box = qr_boxes(side, notch, unit_area, macro_boxes, rbuf_east)[0]
+    qr_below = free_area(Box(qr_box.x0, qr_box.y0, qr_box.x1, corner), macro_boxes) / free_area(qr_box, macro_boxes)
+    splits = {
+        "rbuf": {"corner": in_corner, "west": 1.0 - in_corner},
+        "qr": {"corner": qr_below, "west": 1.0 - qr_below},
+        # The draw generator stands round its noise table at the foot of the
+        # corner square and reaches east towards the south lanes; the top's
+        # distribution registers stand at the roots of both legs.
+        "draw": {"corner": 0.6, "south": 0.4},
+        "top": {"corner": 0.5, "west": 0.5},
+    }
 
     lanes = sorted((unit for unit in unit_area if unit.startswith("lane")), key=lambda name: int(name[4:]))
-    assignment, density, average, free = share_lanes(lanes, unit_area, regions, macro_boxes, split)
+    assignment, density, average, free = share_lanes(lanes, unit_area, regions, macro_boxes, splits)
 
 
     os.makedirs(args.out, exist_ok=True)
@@ -469,8 +537,10 @@ def main():
         make.write("export DIE_AREA = " + " ".join(f"{v:.3f}" for v in die) + "\n")
         make.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
     write_tcl(os.path.join(args.out, "floorplan.tcl"), side, notch, placed, pin_plan(side, notch))
+    boxes = lane_boxes(side, notch, assignment, unit_area, macro_boxes, rbuf_east)
     write_anchors(os.path.join(args.out, "anchors.tcl"),
-                  lane_boxes(side, notch, assignment, unit_area, macro_boxes, rbuf_east))
+                  {unit: box for unit, box in boxes.items() if unit.startswith("lane")},
+                  {unit: box for unit, box in boxes.items() if not unit.startswith("lane")})
 
     core_area = (high - low) ** 2 - (high - inner) ** 2
     report = []

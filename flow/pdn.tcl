@@ -25,6 +25,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MEMORIES
-# The memories carry their supplies on M4, reached by the M5 straps above them.
-define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
+# The memories carry their supplies on M4. They get M5 straps of their own at
+# half the core pitch, because at the core pitch an MI table gets only one or
+# two. A 2 um halo cut the core straps away from the first rail beside a memory.
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -16,8 +16,13 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+# The stage's own estimate: the flow's wire values, or the extraction rules
+# where the flow gives them.
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
 set parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARASITICS) : "placement"}]
 if {$parasitics eq "extracted"} {
     # The timer takes extracted values only through a SPEF.

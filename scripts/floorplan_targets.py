@@ -53,6 +53,44 @@ def read_def(path):
     return side, points, rows, components, pins, layer_blocks, place_blocks
 
 
+def wiring_in_notch(path, corner):
+    """Nets whose routed points lie in the notch; None if the DEF has no wiring."""
+    units = None
+    routed = False
+    inside = []
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    section = None
+    net = None
+    with open(path) as stream:
+        for line in stream:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS") or line.startswith("SPECIALNETS"):
+                section = line.split()[0]
+                continue
+            if line.startswith("END NETS") or line.startswith("END SPECIALNETS"):
+                section = None
+                continue
+            if section is None:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                net = words[1]
+            if "ROUTED" not in line and "NEW" not in line:
+                continue
+            if "ROUTED" in line:
+                routed = True
+            limit = corner * units + 1
+            x = y = None
+            for first, second in point.findall(line):
+                x = x if first == "*" else float(first)
+                y = y if second == "*" else float(second)
+                if x is not None and y is not None and x > limit and y > limit:
+                    inside.append(net)
+                    break
+    return inside if routed else None
+
+
 def lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -117,12 +155,18 @@ def main():
     if not any(x0 <= corner + 1e-3 and y0 <= corner + 1e-3 and x1 >= side - 1e-3 and y1 >= side - 1e-3
                for x0, y0, x1, y1 in place_blocks):
         faults.append("no placement blockage covers the notch")
-    blocked = {layer for layer, x0, y0, x1, y1 in layer_blocks
-               if x0 <= corner + NOTCH_CLEARANCE and y0 <= corner + NOTCH_CLEARANCE
-               and x1 >= side - 1e-3 and y1 >= side - 1e-3}
-    for layer in sorted(SIGNAL_LAYERS | {"M8", "M9"}):
-        if layer not in blocked:
-            faults.append(f"no routing blockage over the notch on {layer}")
+    # The flow's last stage removes the routing blockages, so a routed DEF is
+    # held to having no wire or via in the notch instead.
+    inside = wiring_in_notch(args.def_path, corner)
+    if inside is None:
+        blocked = {layer for layer, x0, y0, x1, y1 in layer_blocks
+                   if x0 <= corner + NOTCH_CLEARANCE and y0 <= corner + NOTCH_CLEARANCE
+                   and x1 >= side - 1e-3 and y1 >= side - 1e-3}
+        for layer in sorted(SIGNAL_LAYERS | {"M8", "M9"}):
+            if layer not in blocked:
+                faults.append(f"no routing blockage over the notch on {layer}")
+    elif inside:
+        faults.append(f"{len(inside)} wires or vias in the notch, first of net {inside[0]}")
 
     # MACROS
     macros = [item for item in components if item[1].startswith("fakeram")]
