@@ -94,6 +94,7 @@ $(BUILD)/final/6_final.png: $(BUILD)/eco/5_eco.def $(PROJECT)/flow/final.tcl
 
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
+VIEWS_SDC = { echo "set sdc_mode func"; sed '/set_driving_cell/d' $(PROJECT)/constraints/cqi_engine.sdc; }
 
 handoff: $(HANDOFF)/cqi_engine_ff.lib
 
@@ -102,10 +103,11 @@ $(HANDOFF)/cqi_engine_ff.lib: $(BUILD)/final/6_final.png $(PROJECT)/flow/handoff
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/cqi_engine.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/cqi_engine.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/cqi_engine.spef
-	{ echo "set sdc_mode func"; sed '/set_driving_cell/d' $(PROJECT)/constraints/cqi_engine.sdc; } > $(HANDOFF)/views.sdc
+	$(VIEWS_SDC) > $(HANDOFF)/views.sdc
 	cd $(PROJECT) && for job in "slow views" "fast views" "slow func" "slow shift"; do \
 		set -- $$job; \
 		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$1 HANDOFF_MODE=$$2 HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+			HANDOFF_TIMING_SETTINGS='$(VIEWS_TIMING_SETTINGS)' \
 			$(ROUTER_SCRIPT) $(PROJECT)/flow/handoff.tcl > $(HANDOFF)/$$1_$$2.log 2>&1 || exit 1; \
 	done
 	python3 $(PROJECT)/flow/abstract.py --lef $(HANDOFF)/bounding_box.lef --def $(FLOW_RESULTS)/6_final.def \
@@ -153,6 +155,94 @@ skew:
 		cd $(PROJECT) && SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner \
 			SKEW_REPORT=$(BUILD)/checks/skew_$$corner.txt $(TIMER) $(PROJECT)/scripts/clock_skew.tcl || exit 1; \
 	done
+
+# CLOCK TREE AND ESTIMATES
+# Insertion delay and skew of clk by leg of the L on the final layout, and the
+# estimate after the tree against extraction for the worst routed paths.
+ROUTED_DB = $(firstword $(wildcard $(FLOW_RESULTS)/5_route_unrepaired.odb) $(FLOW_RESULTS)/5_route.odb)
+
+.PHONY: clock-legs correlation
+
+clock-legs:
+	mkdir -p $(BUILD)/checks
+	cd $(PROJECT) && LEGS_DEF=$(FLOW_RESULTS)/6_final.def LEGS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		LEGS_REPORT=$(BUILD)/checks/clock_legs_SS.txt $(TIMER) $(PROJECT)/scripts/clock_legs.tcl
+
+correlation:
+	python3 $(PROJECT)/scripts/estimate_correlation.py --timer "$(ROUTER_SCRIPT)" \
+		--routed-db $(ROUTED_DB) --routed-sdc $(FLOW_RESULTS)/5_route.sdc --spef $(FLOW_RESULTS)/5_route_report.spef \
+		--cts-db $(FLOW_RESULTS)/4_cts.odb --cts-sdc $(FLOW_RESULTS)/4_cts.sdc \
+		--estimate-tcl $(LAYER_PARASITICS_FILE) --same-netlist --out $(BUILD)/correlation
+
+# HAND-OFF VIEW CHECKS
+# The abstract against the final DEF, and each corner's timing view against
+# the block's own timing on the hand-off netlist and parasitics.
+VIEWS_CHECKS = $(BUILD)/checks/views
+VIEWS_TIMER = sta -no_init -no_splash -threads 4 -exit
+
+.PHONY: check-views check-views-lef check-views-SS check-views-FF check-views-selftest
+
+check-views:
+	$(MAKE) --no-print-directory -k check-views-lef check-views-SS check-views-FF
+
+check-views-lef:
+	python3 $(PROJECT)/scripts/check_lef.py --lef $(HANDOFF)/cqi_engine.lef --def $(FLOW_RESULTS)/6_final.def
+
+$(VIEWS_CHECKS)/views.sdc: $(PROJECT)/constraints/cqi_engine.sdc
+	mkdir -p $(VIEWS_CHECKS)
+	$(VIEWS_SDC) > $@
+
+check-views-SS check-views-FF: check-views-%: $(VIEWS_CHECKS)/views.sdc
+	cd $(PROJECT) && python3 scripts/check_liberty.py --corner $* --lib $(HANDOFF)/cqi_engine_$(subst S,s,$(subst F,f,$*)).lib \
+		--netlist $(HANDOFF)/cqi_engine.v --spef $(HANDOFF)/cqi_engine.spef --sdc $< --timer "$(VIEWS_TIMER)" \
+		--timing $(VIEWS_CHECKS)/arcs_$*.csv --report $(VIEWS_CHECKS)/compare_$*.txt
+
+# Each check is run once more on a copy with one pin moved or one arc 5 ps
+# off, against the block arcs that check-views measured, and must fail there.
+check-views-selftest:
+	python3 $(PROJECT)/scripts/views_selftest.py --lef $(HANDOFF)/cqi_engine.lef --def $(FLOW_RESULTS)/6_final.def \
+		--lib $(HANDOFF)/cqi_engine_ss.lib --sdc $(VIEWS_CHECKS)/views.sdc --timing $(VIEWS_CHECKS)/arcs_SS.csv \
+		--out $(VIEWS_CHECKS)/selftest
+
+# CHECKS ON THE FINAL LAYOUT
+FINAL_SETTINGS = LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SKEW_DEF=$(FLOW_RESULTS)/6_final.def \
+	SKEW_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+.PHONY: layout-netlist final-scan-shift final-four-state final-equiv final-skew final-slvt final-utilization final-floorplan
+
+layout-netlist: $(LAYOUT_NETLIST)
+
+final-scan-shift final-equiv final-skew:
+	$(MAKE) --no-print-directory $(subst final-,,$@) $(FINAL_SETTINGS)
+
+final-four-state:
+	$(MAKE) --no-print-directory layout-netlist four-state $(FINAL_SETTINGS)
+
+final-slvt:
+	python3 $(PROJECT)/scripts/slvt_share.py $(FLOW_RESULTS)/6_final.def
+
+final-utilization:
+	python3 $(PROJECT)/scripts/l_utilization.py --max 75 $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def
+
+final-floorplan:
+	python3 $(PROJECT)/scripts/floorplan_targets.py --def $(FLOW_RESULTS)/6_final.def \
+		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef))
+
+# SIGN-OFF
+# Rebuilds to the hand-off views in its own folder, runs the sign-off command
+# on it and then every own check on the final layout. make signoff RECORD=1
+# writes the run's figures to the runs table.
+SIGNOFF_BUILD ?= $(PROJECT)/build/signoff
+SIGNOFF_OPTIONS = $(if $(filter 1,$(RECORD)),--record)
+# Named apart from MAKE, so that make -n prints the driver line without
+# running it and the sign-off command behind it.
+SIGNOFF_MAKE = $(MAKE)
+
+.PHONY: signoff
+
+signoff:
+	cd $(PROJECT) && bash scripts/signoff.sh "$(SIGNOFF_MAKE) --no-print-directory -C $(PROJECT) BUILD=$(abspath $(SIGNOFF_BUILD)) LANES=$(LANES)" \
+		$(abspath $(SIGNOFF_BUILD)) $(patsubst $(PROJECT)/%,%,$(abspath $(SIGNOFF_BUILD))) $(SIGNOFF_OPTIONS)
 
 # MODEL AND CONTINUOUS INTEGRATION
 .PHONY: model ci

@@ -27,8 +27,12 @@ if {$::env(HANDOFF_MODE) ne "views"} {
 
 # TIMING MODEL
 # The constraints leave out set_driving_cell, which the model would otherwise
-# count into every arc from the clock port.
+# count into every arc from the clock port. The model is of the functional
+# mode only (test_mode and scan_en held low), so shift is not modelled.
 read_sdc $handoff/views.sdc
+if {[info exists ::env(HANDOFF_TIMING_SETTINGS)]} {
+    eval $::env(HANDOFF_TIMING_SETTINGS)
+}
 set name cqi_engine_[string tolower $tag]
 write_timing_model -library_name $name $handoff/$name.lib
 report_worst_slack -max -digits 1
