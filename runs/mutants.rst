@@ -1,0 +1,67 @@
+Mutant survivors
+================
+
+The sign-off mutant check on the RTL of int11 left one survivor of 30 in the
+design and two of 20 in control. Each got a closer look: one now fails a new
+check in the bench, and the other two cannot change anything at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 11 (design)
+     - lane 0's west issue bit ``west_valid[1]`` keeps its value through a
+       core reset
+     - caught by run ``reset_core``, part "draw period"
+   * - 98 (control)
+     - the QR rounding stage ``g_g[1]`` loads ``zero_q`` while its capture
+       enable is low
+     - equivalent
+   * - 110 (control)
+     - lane 1's south flush bit ``south_flush[1]`` keeps its value through a
+       core reset
+     - equivalent
+
+Mutant 11. If a core reset comes in the cycle after a draw is issued, lane 0
+starts a draw that does not exist once the reset ends, and its result reaches
+the MI unit 49 cycles later. The earliest START that the APB side accepts
+reaches the MI unit at cycle 48, so the stray draw is counted as the new
+report's first draw and every later word shifts. The new part of
+``reset_core`` runs the ``narrow`` case, finds how late ``rst_n`` can be
+released ahead of a ``pclk`` edge and still have the next START accepted (two
+``clk`` cycles), and then applies a minimum-length core reset in each of 32
+cycles of steady draw issue, each followed by that earliest START. Two of the
+32 offsets catch the mutant ("word 4 before the reset is 0x2200000d, not the
+case's word"). The catch rests on a lead of one cycle: if the path from APB
+to the MI unit ever gets a cycle slower, this mutant can no longer be seen.
+The run takes 92 us of simulated time instead of 62.
+
+Mutant 98. ``zero_q`` takes ``s5_r11_b == 0``. ``s5_r11_b`` is loaded only
+when a sample enters stage 5, and the next sample cannot enter until this one
+moves on, so it is constant while the sample waits. The mutant loads the same
+value on each of the 16 cycles before the capture and after it, and the value
+is read only when the sample moves to stage 6, after the capture. Both
+versions hold the same value there, and a reset or flush empties the stage
+first.
+
+Mutant 110. It matters only if a core reset comes during the 64-cycle flush
+after a framing error. The reset clears the lane taps ``south_flush[2]`` and
+``[3]``, and after it lanes 1 and 2 each see one more cycle of flush while
+idle, since no draw can reach them within two cycles of a reset. The extra
+flush writes what the reset already wrote, plus one extra gated clock edge
+that reloads data registers which are overwritten before any valid candidate
+reads them. In a copy of the RTL with that register's reset removed, a reset
+20 cycles into a flush left every port equal to the original over 9,100
+cycles, and the full bench passed on the copy.
+
+Figures (``signoff run --only mutants`` and ``--only bench,coverage`` on the
+bench with the new part): 30 of 30 design mutants caught, 18 of 20 in control
+(the two above), bench 14 of 14, coverage 99.94% of lines and 99.73% of
+branches.
+
+Not covered: the bench runs in Verilator for sign-off. In the simulator the
+run ``reset_both`` fails in its test-mode part ("after test mode: report word
+0 is 0xf0000002"), with the new bench and with the one before it; it is listed
+as a miss in the run table.
