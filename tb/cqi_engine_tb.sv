@@ -1780,6 +1780,7 @@ module cqi_engine_tb;
 
   // RUN: RESET_BOTH
   task automatic test_reset_both();
+    longint released;
     // Both resets from whatever state the design starts in
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -1830,11 +1831,18 @@ module cqi_engine_tb;
     @(negedge clk);
     #0.05;
     rst_n = 1'b1;
+    released = cycle;
     #0.05;
     if (m_rpt_tvalid !== 1'b1) begin
       fail("m_rpt_tvalid did not rise with rst_n in test mode");
     end
     wait_abort_word("test mode");
+
+    // Leave test mode at a falling edge, once two rising edges have passed the
+    // release. Before that the synchronizer's second stage is still low, and at
+    // a rising edge the core's flops race test_mode, so the core could be reset
+    // again and send a second ABORT word.
+    do @(negedge clk); while (cycle < released + 2);
     test_mode = 1'b0;
     note("reset_both", "test_mode releases the core with rst_n, before any clk edge");
     run_simple("after test mode", READY_HIGH, 0);
