@@ -61,7 +61,15 @@ bench with the new part): 30 of 30 design mutants caught, 18 of 20 in control
 (the two above), bench 14 of 14, coverage 99.94% of lines and 99.73% of
 branches.
 
-Not covered: the bench runs in Verilator for sign-off. In the simulator the
-run ``reset_both`` fails in its test-mode part ("after test mode: report word
-0 is 0xf0000002"), with the new bench and with the one before it; it is listed
-as a miss in the run table.
+The bench also runs in the simulator of the project's four-state check. There
+the run ``reset_both`` failed in its test-mode part ("after test mode: report
+word 0 is 0xf0000002"), with this bench and the one before it. The bench
+dropped ``test_mode`` in the time step in which the reset synchronizer's
+second stage updates, so whether the core's registers saw one more reset
+depended on the order in which the simulator evaluated them; the simulator
+took the reset and Verilator did not. A copy that drops ``test_mode`` half a
+cycle earlier fails the same way in both, so the check after test mode does
+catch a second reset. The bench now drops ``test_mode`` at a falling edge two
+clock edges after the release, and all ten runs pass in both simulators
+(``reset_both`` at seeds 1 to 8), with bench 14 of 14 and the same mutant
+figures in sign-off.
