@@ -207,7 +207,11 @@ def liberty_arcs(path, external_load):
             else:
                 raise ValueError(f"pin {name}: arc {kind} from {clock} is not read")
             for edge, table_kind in tables.items():
+                # A check on one edge only, such as a reset's release, has one
+                # table; an arc that the block has and the view lacks fails below.
                 found = timing.find(table_kind)
+                if not found:
+                    continue
                 if len(found) != 1:
                     raise ValueError(f"pin {name}: {kind} has {len(found)} {table_kind} tables")
                 key = (name, clock, arc, edge)

@@ -52,6 +52,11 @@ proc worst_end {args} {
         if {[get_ports -quiet [get_full_name [get_property $end endpoint]]] ne ""} {
             continue
         }
+        # A reset's max delay also ends at the gate that test mode holds shut,
+        # which no clock captures.
+        if {[clock_name [get_property $end endpoint_clock]] eq ""} {
+            continue
+        }
         if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
             set worst $end
         }
@@ -113,6 +118,9 @@ foreach port [get_ports -filter "direction == input" *] {
                 # It is timed as a synchronous input of the clock of its
                 # registers, with that max delay lifted.
                 set end [worst_end -${edge}_from $port -path_delay max]
+                if {$end eq ""} {
+                    set end [worst_end -${edge}_from $port -path_delay min]
+                }
                 set clock [clock_name [get_property $end endpoint_clock]]
                 lappend resets $name $clock
                 continue
