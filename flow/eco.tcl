@@ -20,7 +20,6 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 source [file join [file dirname [info script]] route.tcl]
 
@@ -75,6 +74,37 @@ proc worst_slack {summary} {
     expr {min([dict get $summary slow max], [dict get $summary fast max], [dict get $summary slow min], [dict get $summary fast min])}
 }
 
+# Scan outputs are joined to their chains after the flow has buffered the
+# ports, so an output whose net also feeds logic gets its buffer here,
+# beside the port.
+proc buffer_outputs {block master} {
+    set count 0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} continue
+        set name [string map {[ _ ] {}} [$port getName]]
+        set inst [odb::dbInst_create $block $master ${name}_port_buffer]
+        set port_net [odb::dbNet_create $block ${name}_port]
+        $port disconnect
+        $port connect $port_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+        set box [$port getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        puts "eco: port buffer on [$port getName], whose net feeds $loads cell inputs"
+        incr count
+    }
+    return $count
+}
+
 # START
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
@@ -103,6 +133,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     set before [cell_state $block]
     global_route -start_incremental
+    set port_buffers 0
+    if {$round == 1} {
+        set port_buffers [buffer_outputs $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]]
+    }
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
@@ -221,8 +255,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts [format "eco round %d: %d router violations, %d antenna violations, %d s, peak %d MB" \
         $round $violations $antenna_violations [expr {[clock seconds] - $round_start}] [expr {$peak_kilobytes / 1024}]]
 
+    # A round that buffered ports is kept for them, whatever its slack.
     set met [expr {[worst_slack $result] >= 0}]
-    if {[worst_slack $result] < [worst_slack $best] + 1.0} {
+    if {[worst_slack $result] < [worst_slack $best] + 1.0 && $port_buffers == 0} {
         # The routed repair inside detailed routing may have left nothing for
         # this stage, and the routed database then passes on unchanged.
         if {$round == 1} {

@@ -78,6 +78,8 @@ foreach memory $::memory_clock_pins {
     puts [format "memory clock: %s at %.1f ps, %.1f ps ahead of %s" $name $memory_arrival [expr {$launch_arrival - $memory_arrival}] $launch_pin]
 }
 
+source [file join [file dirname [info script]] scan_ends.tcl]
+
 repair_timing_helper
 detailed_placement
 

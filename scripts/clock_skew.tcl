@@ -78,13 +78,16 @@ proc clock_pin {cell} {
     return [lindex $pins 0]
 }
 
+# Scan ports count too, traced past the scan enable's case analysis, since
+# they carry budgets in the functional mode as well.
 set registers [dict create]
-foreach port [get_ports {s_chan_* m_rpt_* apb_*}] {
+foreach port [get_ports {s_chan_* m_rpt_* apb_* scan_in* scan_out*}] {
     set name [get_full_name $port]
+    set arcs [expr {[string match scan_* $name] ? "all" : "enabled"}]
     if {[get_property $port direction] eq "input"} {
-        set ends [get_fanout -from $port -endpoints_only -flat -only_cells -trace_arcs enabled]
+        set ends [get_fanout -from $port -endpoints_only -flat -only_cells -trace_arcs $arcs]
     } else {
-        set ends [get_fanin -to $port -startpoints_only -flat -only_cells -trace_arcs enabled]
+        set ends [get_fanin -to $port -startpoints_only -flat -only_cells -trace_arcs $arcs]
     }
     foreach cell $ends {
         set pin [clock_pin $cell]
