@@ -150,6 +150,92 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - -
      - -
      - `routing`
+   * - exD, exE, exF, exG
+     - cts
+     - -16.7 to -324.1
+     - -0.2 to -63.5
+     - +1.1 to +8.3
+     - -
+     - -
+     - -
+     - -
+     - `qr-placement`
+   * - int13
+     - final
+     - +1.9
+     - 0
+     - +10.0
+     - 0
+     - 136
+     - 89,162
+     - 13,541
+     - `qr-placement`
+   * - int14
+     - route
+     - -
+     - -
+     - -
+     - 0
+     - 1,097
+     - -
+     - -
+     - `qr-placement`
+   * - int15
+     - final
+     - -41.0
+     - -0.67
+     - +10.0
+     - 0
+     - 136
+     - 89,192
+     - 13,539
+     - `clock-tree`
+   * - int16
+     - final
+     - +1.9
+     - 0
+     - +10.0
+     - 0
+     - 136
+     - 89,165
+     - 13,541
+     - `clock-tree`
+   * - int17
+     - final
+     - +3.9
+     - 0
+     - +10.0
+     - 0
+     - 136
+     - 89,075
+     - 13,525
+     - `clock-tree`
+   * - int18
+     - final
+     - +4.0
+     - 0
+     - +9.4
+     - 0
+     - 136
+     - 88,784
+     - 13,503
+     - `clock-tree`
+   * - int19
+     - final
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     - 136
+     - 88,432
+     - 13,477
+     - `signoff-int19`
 
 "Design" area is the flow's own figure after the tree, which counts the
-SRAMs.
+SRAMs. From int13 on, timing is the flow's own report on the extracted final
+layout, after the ECO stage. The 136 markers of every routed run are the
+notch markers (run record Routing, section Router markers at the notch).
+int15 had port buffers on the scan outputs added at stitching, which moved
+placement and lost 41 ps in lane 1 after routing; int16 instead adds them in
+the ECO stage on int13's routed database, and int17 to int19 try chain ends
+for the port skew limit (run record Clock tree of clk).
