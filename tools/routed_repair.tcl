@@ -6,5 +6,5 @@
 if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -all_gains -more_rounds \
+repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -all_gains -more_rounds \
     -extract_args "-ext_model_file $::env(RCX_RULES)"
