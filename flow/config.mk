@@ -70,6 +70,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_report.tcl
 # The flow drops HOLD_SLACK_MARGIN after global routing, so the repair after
 # detailed routing reads the same margin under a name of its own.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Setup repair on the routed layout aims 5 ps past zero: sign-off's extraction
+# read setup 0.9 ps worse than the flow's on int19, where the repair aimed at 0.
+export ROUTE_SETUP_MARGIN = 5
 # LVT fillers without decap; the platform appends the SLVT fillers and decap
 # cells to the list all the same. Placed after the wires, those 2,072 decaps
 # left the router's check of the final layout clean.

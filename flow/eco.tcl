@@ -19,6 +19,10 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+# The router's own repair settings for this stage, if the make include gives any.
+if {[info exists ::env(ECO_SETTINGS)]} {
+    eval $::env(ECO_SETTINGS)
+}
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 source [file join [file dirname [info script]] route.tcl]
@@ -120,6 +124,7 @@ report_summary "routed" $start
 # twice the cells meant twice the nets to route again.
 set setup_margin 30
 set hold_margin 2
+set setup_guard 3.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
     DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
@@ -256,7 +261,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         $round $violations $antenna_violations [expr {[clock seconds] - $round_start}] [expr {$peak_kilobytes / 1024}]]
 
     # A round that buffered ports is kept for them, whatever its slack.
-    set met [expr {[worst_slack $result] >= 0}]
+    # Sign-off's extraction read setup 0.9 ps worse than this stage's on
+    # int19, so setup counts as met with a guard in hand.
+    set met [expr {[worst_slack $result] >= 0 && [dict get $result slow max] >= $setup_guard}]
     if {[worst_slack $result] < [worst_slack $best] + 1.0 && $port_buffers == 0} {
         # The routed repair inside detailed routing may have left nothing for
         # this stage, and the routed database then passes on unchanged.
