@@ -1,73 +1,704 @@
 Integration notes
 =================
 
-``cqi_engine`` is one flat ASAP7 hard macro. The modem top instantiates it
-once, beside the channel estimator, which fills the notch at the north-east
-of the macro's bounding square. This note gives what the top needs to place,
-power, clock and time the macro.
+``cqi_engine`` is one flat ASAP7 hard macro with an L-shaped outline. The
+modem top instantiates it once, beside the channel estimator, which fills the
+notch at the north-east of the block's bounding square and abuts the channel
+sample pins on the notch's two inner edges. Reports and APB leave on the
+south edge towards the DSP fabric.
+
+The figures here come from release 1.0, the layout that ``make signoff``
+built from a clean checkout of commit ``153c8cd`` (build rel1, the same
+final DEF, byte for byte, as run int20), and from the whole sign-off run in
+it, which gives SIGNOFF PASS. Each table names the run that made it.
 
 Views
 -----
 
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
-finished database. The layout is not signed off yet: setup at SS misses by
-26.4 ps (see the README), so the SS view carries that miss.
+final database. The views of rel1 are the ones described here.
 
 .. list-table::
    :header-rows: 1
+   :widths: 15 30 55
 
    * - View
      - File
-     - Notes
+     - Contents
    * - Layout
      - ``cqi_engine.gds``
-     - cells and macros merged
+     - the final layout with the standard cells merged, and the nine SRAMs
+       as empty cells (see Merging the memories)
    * - Abstract
      - ``cqi_engine.lef``
-     - the bounding square, blocked on every layer over the L's two
-       rectangles only, so the notch stays free for the estimator
+     - the bounding square (216 by 216 um, origin at its south-west corner),
+       the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with scan chains stitched
+     - final, with the scan chains stitched, 88,433 cells and 9 SRAMs, and
+       no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
-     - one corner per session, written from a constraint file without
+     - functional mode only, one corner each (SS at 0.63 V and 100 C, FF at
+       0.77 V and 0 C), written from the block's constraints without their
        driving cells
    * - Parasitics
      - ``cqi_engine.spef``
-     - from the sign-off extraction
+     - the flow's extraction of the final layout
    * - Constraints
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
-     - the block's own constraints by mode, as read
+     - the block's own constraints of each mode, as the timer read them
 
-The SRAMs have no layout in the platform, so they are empty cells in the GDS
-and black boxes in the sign-off's layout checks.
+``make check-views`` holds the views to the final layout. On rel1 the
+abstract, read back, has the final DEF's size, pin names, layers and
+positions, a free notch, an obstruction over the L on M1 to M7 and the
+supplies on M9. Every setup, hold and clock-to-output arc of the Liberty
+views lies within 1 ps or 1% of the block's own timing on the same netlist
+and parasitics, with the largest difference 1.01 ps at SS (1% of a 517 ps
+clock-to-output) and 0.56 ps at FF.
 
-Placement and pins
-------------------
+Outline and keep-out
+--------------------
 
-Channel sample pins lie on the notch's two inner edges, within 30 um of the
-inner corner, so the estimator abuts them. Report and APB pins lie on the
-south edge at the root of the south leg, toward the DSP fabric. Clock and
-reset pins lie on the south edge near the corner region, and test pins on
-the west edge. Signals use M1 to M7; M8 and M9 carry power, and the supply
-pins are on M9.
+The outline is the bounding square with its north-east notch cut away. Its
+sizes were fixed at RTL freeze from 63% utilization over the L and are
+derived in the specification (section Floorplan). The views assume the block
+placed in R0, so that the notch lies at the north-east.
 
-Clocks and resets
------------------
+.. list-table:: Outline of rel1 (um)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - bounding square, side S
+     - 216.0, from (0, 0) to (216.0, 216.0)
+   * - notch, side 0.548 S
+     - 118.26, from (97.74, 97.74) to (216.0, 216.0)
+   * - inner corner
+     - (97.74, 97.74)
+   * - outline vertices, counterclockwise
+     - (0, 0), (216.0, 0), (216.0, 97.74), (97.74, 97.74), (97.74, 216.0),
+       (0, 216.0)
+   * - L area
+     - 32,671 um2 (46,656 um2 less the notch's 13,985 um2)
+   * - core
+     - 1.08 inside the outline, so the core's inner corner is at
+       (96.66, 96.66)
+
+The abstract blocks every layer, from the base layers to M9, over the L's two
+rectangles, (0, 0) to (216.0, 97.74) and (0, 97.74) to (97.74, 216.0). The
+notch is free on every layer. The block holds no cell, wire or via in the
+notch (the project's floorplan check fails a routed layout with a single
+wire there), and
+its own metal meets the notch's edges only at the 68 channel pins.
+
+The top must hold this keep-out round the notch:
+
+- Within 0.2 um of the notch's two inner edges the top draws no metal of its
+  own, on any layer, except the wire that lands on each channel pin. That is
+  the clearance that the block's routing obstruction kept from those edges
+  during layout.
+- Each landing wire meets its pin straight on, on the pin's layer and track:
+  M5 running north from the notch's south edge, M4 running east from its
+  west edge. Neighbouring pins are 0.576 um apart, 12 tracks of 0.048 um.
+- Over the L the top draws nothing on any layer, except where its wires land
+  on the block's pins. The supply connects at the M9 pins' ends (see Power
+  grid).
+
+The block's router marks each channel pin twice against the die's own
+description of the notch, and the kit's DRC deck on a clip of int11's final
+layout round the inner corner found nothing at those pins (run record Routing to GDS,
+section Router markers at the notch). The top's DRC is the first check of
+these pins with real metal in the notch.
+
+Pins
+----
+
+Every signal pin is a 0.024 um square on M4 or M5, centred on one of its
+layer's tracks (pitch 0.048 um, offset 0.012 um). The tables give each pin's
+centre along its edge. Pins on the south and west edges straddle the edge.
+Pins on the notch's edges stand wholly inside the die with one side on the
+edge, so their centres are 0.012 um inside it (x or y = 97.728 um). The
+tables are generated by ``scripts/pin_tables.py`` from rel1's final DEF, and
+the script fails on a DEF without a PINS section.
+
+Clocks and resets stand on the south edge 12 um west of the inner corner,
+reports and APB on the south edge east of it, and the test ports low on the
+west edge.
+
+.. list-table:: South edge (y = 0.000 um), west to east, 120 pins, rel1
+   :header-rows: 1
+   :widths: 50 10 25 15
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Pitch (um)
+   * - ``clk``
+     - M5
+     - 85.740
+     -
+   * - ``rst_n``
+     - M5
+     - 87.756
+     -
+   * - ``pclk``
+     - M5
+     - 89.724
+     -
+   * - ``presetn``
+     - M5
+     - 91.740
+     -
+   * - ``m_rpt_tdata[0] to [31]``
+     - M5
+     - 99.756 to 113.148
+     - 0.432
+   * - ``m_rpt_tvalid``
+     - M5
+     - 113.580
+     -
+   * - ``m_rpt_tlast``
+     - M5
+     - 114.012
+     -
+   * - ``m_rpt_tready``
+     - M5
+     - 114.444
+     -
+   * - ``apb_paddr[0] to [11]``
+     - M5
+     - 118.860 to 123.612
+     - 0.432
+   * - ``apb_psel``
+     - M5
+     - 124.044
+     -
+   * - ``apb_penable``
+     - M5
+     - 124.476
+     -
+   * - ``apb_pwrite``
+     - M5
+     - 124.908
+     -
+   * - ``apb_pwdata[0] to [31]``
+     - M5
+     - 125.340 to 138.732
+     - 0.432
+   * - ``apb_prdata[0] to [31]``
+     - M5
+     - 139.164 to 152.556
+     - 0.432
+   * - ``apb_pready``
+     - M5
+     - 152.988
+     -
+   * - ``apb_pslverr``
+     - M5
+     - 153.420
+     -
+
+The channel samples take the notch's two inner edges, each run starting
+2 um from the inner corner and ending 21.0 um from it, well inside the 30 um
+that the floorplan keeps for them. ``s_chan_tdata[0]`` to ``[33]`` run east
+along the notch's south edge. ``s_chan_tdata[34]`` to ``[63]``, then
+``s_chan_tvalid``, ``s_chan_tuser``, ``s_chan_tlast`` and ``s_chan_tready``,
+run north along its west edge. The estimator's pin order must follow.
+
+.. list-table:: Notch's south edge (y = 97.740 um), west to east, 34 pins, rel1
+   :header-rows: 1
+   :widths: 50 10 25 15
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Pitch (um)
+   * - ``s_chan_tdata[0] to [33]``
+     - M5
+     - 99.756 to 118.764
+     - 0.576
+
+.. list-table:: Notch's west edge (x = 97.740 um), south to north, 34 pins, rel1
+   :header-rows: 1
+   :widths: 50 10 25 15
+
+   * - Pins
+     - Layer
+     - y (um)
+     - Pitch (um)
+   * - ``s_chan_tdata[34] to [63]``
+     - M4
+     - 99.756 to 116.460
+     - 0.576
+   * - ``s_chan_tvalid``
+     - M4
+     - 117.036
+     -
+   * - ``s_chan_tuser``
+     - M4
+     - 117.612
+     -
+   * - ``s_chan_tlast``
+     - M4
+     - 118.188
+     -
+   * - ``s_chan_tready``
+     - M4
+     - 118.764
+     -
+
+On the west edge ``scan_in[i]`` and ``scan_out[i]`` alternate, each bus at
+twice the pin pitch.
+
+.. list-table:: West edge (x = 0.000 um), south to north, 52 pins, rel1
+   :header-rows: 1
+   :widths: 50 10 25 15
+
+   * - Pins
+     - Layer
+     - y (um)
+     - Pitch (um)
+   * - ``test_mode``
+     - M4
+     - 6.012
+     -
+   * - ``scan_en``
+     - M4
+     - 6.588
+     -
+   * - ``scan_in[0] to [24]``
+     - M4
+     - 7.164 to 34.812
+     - 1.152
+   * - ``scan_out[0] to [24]``
+     - M4
+     - 7.740 to 35.388
+     - 1.152
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its grid
+has M1 and M2 follow-pin rails, M5 and M6 straps at 5.4 um, narrow M7 straps
+under the M9 ones, and M8 and M9 straps 1.6 um wide at a pitch of 21.6 um
+with 1.6 um between a ``VDD`` strap and its ``VSS`` neighbour (specification,
+section Floorplan). The supply pins are the M9 straps, ten a rail, which run
+north to south. Five pairs cross the corner square and the west leg, and
+five cross the south leg and end 1.0 um short of the notch.
+
+.. list-table:: Supply pins, rel1
+   :header-rows: 1
+   :widths: 10 8 8 10 24 12 28
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres (um)
+     - Pitch (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9
+     - 5
+     - 1.600
+     - x = 116.280 to 202.680
+     - 21.600
+     - y = 1.071 to 96.740
+   * - ``VDD``
+     - M9
+     - 5
+     - 1.600
+     - x = 8.280 to 94.680
+     - 21.600
+     - y = 1.071 to 214.929
+   * - ``VSS``
+     - M9
+     - 5
+     - 1.600
+     - x = 113.080 to 199.480
+     - 21.600
+     - y = 1.071 to 96.740
+   * - ``VSS``
+     - M9
+     - 5
+     - 1.600
+     - x = 5.080 to 91.480
+     - 21.600
+     - y = 1.071 to 214.929
+
+The M8 straps run east to west at the same pitch. They are not pins, since
+the abstract blocks M8 over the L, and are given so that the top's own M8
+and M9 straps beside the block can run in line with the block's.
+
+.. list-table:: M8 straps of rel1
+   :header-rows: 1
+
+   * - Net
+     - Centres, y (um)
+     - Pitch (um)
+     - Extent, x (um)
+   * - ``VDD``
+     - 8.28 to 94.68 (5)
+     - 21.6
+     - 5.896 to 203.48
+   * - ``VSS``
+     - 5.08 to 91.48 (5)
+     - 21.6
+     - 4.28 to 200.28
+   * - ``VDD``
+     - 116.28 to 202.68 (5)
+     - 21.6
+     - 5.896 to 95.48
+   * - ``VSS``
+     - 113.08 to 199.48 (5)
+     - 21.6
+     - 4.28 to 92.28
+
+The top feeds the block at the ends of its M9 pins, which lie at y = 1.071 um
+near the south edge for all ten pairs, at y = 214.929 um near the north edge
+of the west leg, and at y = 96.740 um under the notch for the south leg's
+five pairs. Its own M9 straps continue the block's on the same centres.
+
+.. list-table:: Static drop inside the block, sign-off of rel1
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.7 V
+     - Limit
+     - Left for the top
+   * - ``VDD``
+     - 10.8 mV
+     - 1.54%
+     - 3%
+     - 1.46% (10.2 mV)
+   * - ``VSS``
+     - 10.5 mV
+     - 1.50%
+     - 3%
+     - 1.50% (10.5 mV)
+
+Sign-off's ir check solves the grid statically under the workload's power at
+TT, with ideal supplies at the ten M9 pin shapes of each rail, so the figures
+are the drop inside the block counted from its pins. The drops of the two
+levels add, so the top's own drop up to the block's pins must stay within
+what is left of the 3%.
+
+Clocks
+------
 
 ``clk`` and ``pclk`` are asynchronous and need no balancing against each
-other. The port budgets count from the mean clock arrival at the block's
-registers, so the top must balance its own launch and capture registers for
-these ports against that arrival, which the timing views carry. Both clocks
-must run while either reset is low, and each reset must stay low for at least
-30 ns.
+other. The port budgets below count from the mean clock arrival at the
+block's port registers. The top therefore balances the registers that launch
+into and capture from these ports to the arrival at the block's clock pin
+plus the mean insertion delay below. Any difference adds to or takes from
+the budget one for one.
+
+The figures are the project's own skew check on rel1's final layout with
+its extracted parasitics, over every register that captures from or
+launches to a port (scan ports included). Late arrivals carry the 5% late
+derate of the constraints and early ones the 5% early derate.
+
+.. list-table:: Clock insertion delay at the port registers, rel1 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean, late
+     - Spread, late
+     - Mean, early
+     - Spread, early
+   * - ``clk``
+     - SS
+     - 160
+     - 344.2
+     - 15.7
+     - 298.2
+     - 16.2
+   * - ``clk``
+     - FF
+     - 160
+     - 216.2
+     - 14.1
+     - 188.8
+     - 13.9
+   * - ``pclk``
+     - SS
+     - 84
+     - 146.3
+     - 1.7
+     - 125.7
+     - 1.5
+   * - ``pclk``
+     - FF
+     - 84
+     - 89.6
+     - 2.1
+     - 77.6
+     - 1.7
+
+The spread is the largest distance of one register from the mean, against a
+limit of 30 ps. On ``clk`` the latest port registers are the channel input
+registers of ``s_chan_tdata[48]`` to ``[63]``, up to 15.7 ps after the mean
+at SS. The Liberty views carry the whole tree as the clock pins' minimum and
+maximum clock tree paths (155 to 375 ps for ``clk`` at SS at the smallest
+input slew, rising edge), which include the SRAM clock pins that the tree
+feeds early on purpose. The top balances to the port register means above,
+not to those bounds.
+
+Sign-off's clock check of rel1, which holds the port registers' skew
+to its own limit, passed all 16 items (largest 19.1 ps of 33.9 ps at SS).
+
+Resets
+------
+
+``rst_n`` (``clk``) and ``presetn`` (``pclk``) are active low, asserted
+asynchronously and released through the block's own two-stage
+synchronizers, so the top needs no synchronizer of its own. Each reset must
+stay low for at least 30 ns (three ``pclk`` periods), and both clocks must
+run while either reset is low (interface specification, section Resets, and
+specification, section Clocks, resets and modes). The block bounds the
+reset's path from its pin to the synchronizers to one core period itself,
+so the top's reset net carries no port budget.
+
+Port budgets
+------------
+
+A budget is the time that a path may spend outside the block, counted from
+the mean clock arrival at the block's port registers. An input must reach
+its pin within the budget after the launching edge and must not change
+before that edge. An output's path through the top, up to and including its
+capture register's setup, must fit in the budget before the next edge, and
+the top's hold at capture must be met with 0 ps outside the block. The
+figures are those of the block's constraints and of the specification's
+limits (core clock 678 ps, APB 10 ns, both clocks 5 ns in shift).
+
+.. list-table:: Port budgets outside the block, maximum (minimum 0 for every port)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional
+     - Shift
+   * - ``s_chan_tdata``, ``s_chan_tvalid``, ``s_chan_tuser``,
+       ``s_chan_tlast`` (in), ``s_chan_tready`` (out)
+     - ``clk``
+     - 270 ps
+     - 270 ps
+   * - ``m_rpt_tdata``, ``m_rpt_tvalid``, ``m_rpt_tlast`` (out),
+       ``m_rpt_tready`` (in)
+     - ``clk``
+     - 340 ps
+     - 340 ps
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata`` (in), ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr`` (out)
+     - ``pclk``
+     - 4.5 ns
+     - 2.5 ns
+   * - ``scan_in[0]`` to ``[23]``, ``scan_out[0]`` to ``[23]``
+     - ``clk``
+     - 135.6 ps
+     - 1.0 ns
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - ``pclk``
+     - 2.0 ns
+     - 1.0 ns
+
+The block was timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 2.0 fF. The Liberty views leave the driver out, so
+the top's own drivers and loads count through the views' tables.
+``m_rpt_tready`` is the one input that is not registered at its pin, since
+it enables the report output register in the same cycle (interface
+specification, section Ports).
+
+In rel1 sign-off's constraint check found these budgets in the block's
+constraints (21 of 21 items), and its slack check timed them at SS, TT and FF
+in both modes, with the extracted parasitics and 5% OCV. Every port path
+meets its budget. The one miss of that check is inside lane 1 (see the top
+of this note).
+
+Scan
+----
+
+The block has full muxed scan. In shift the top sets the ports as below
+(specification, section Clocks, resets and modes).
+
+.. list-table:: Shift mode, rel1
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``test_mode``
+     - 1, static through the test, which bypasses the reset synchronizers
+   * - ``scan_en``
+     - 1 while shifting and 0 at capture, which forces every clock gate on
+       while shifting
+   * - ``clk``, ``pclk``
+     - 200 MHz (5.0 ns) each
+   * - chains 0 to 23, ``clk``
+     - 635 flops each, and each chain inverts, so ``scan_out[i]`` gives the
+       complement of the bit shifted in
+   * - chain 24, ``pclk``
+     - 572 flops, not inverting
+   * - flops on chains
+     - 15,812
+   * - capture
+     - functional timing
+
+The chain lengths and inversions are from the project's scan shift check on
+rel1's final netlist, which passed through all 25 chains at 200 MHz.
+
+The Liberty views model the functional mode only (``test_mode`` and
+``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
+top times scan flat. It reads the block's netlist and parasitics under its
+instance and applies the block's shift constraints as written
+(``cqi_engine_shift.sdc``), at SS and FF. Where the top only needs the
+block's boundary, it meets the shift column of the port budgets above, which
+the block's own shift timing holds (sign-off's slack check of rel1, shift mode at
+SS, TT and FF). Both test ports are constants in each of
+the block's modes, so the change of ``scan_en`` between shift and capture is
+timed by the top's own test constraints and by nothing in the block.
 
 Power
 -----
 
-The supply pins are ten M9 shapes per rail over the L. On the workload the
-block draws 66.9 mW at SS timing and TT power (43.6 mW of it the SRAMs' own
-figures), and the static drop inside the block is 1.87% of 0.63 V, fed at
-those pins. The top's own drop adds to this, so the top must keep its share
-under the 3% that the block's supply allows in all.
+Sign-off's power check of rel1 passed (4 of 4 items). It takes the
+activity of the testbench's workload run (a 273-RB report over two
+hypotheses, the run that measures the throughput) and the TT libraries in the
+functional mode. Its total adds the per-macro figures of the specification's
+limits (1.1 mW per 256x128, 0.7 mW per 256x64 and 0.4 mW per 256x32 macro)
+to the Liberty power of the cells and SRAMs.
+
+.. list-table:: Power on the workload at TT, sign-off of rel1 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - internal
+     - 52.54
+   * - switching
+     - 6.67
+   * - leakage
+     - 1.33
+   * - cells and SRAMs, from Liberty
+     - 60.54
+   * - SRAMs, per-macro figures
+     - 6.70
+   * - total
+     - 67.24
+   * - of which SRAMs (estimate)
+     - 43.60
+
+Standby leakage at TT (0.7 V, 25 C) was computed with the timer on rel1's
+final netlist and parasitics and the platform's TT libraries
+(``scripts/leakage.tcl``), instance by instance and summed by the cell name's
+threshold-voltage suffix. No activity is set, so each cell's leakage is its
+average over input states. The block holds no RVT cells.
+
+.. list-table:: Standby leakage at TT, rel1
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Leakage (uW)
+   * - LVT (``_L``)
+     - 83,228
+     - 92.9
+   * - SLVT (``_SL``)
+     - 5,205
+     - 41.2
+   * - standard cells
+     - 88,433
+     - 134.2
+   * - SRAMs (estimate)
+     - 9
+     - 1,160.1
+
+SLVT cells are 5.9% of the cells and 31% of the cells' leakage. The SRAM
+figure is 128.9 uW a macro, the same for all three sizes, from their
+typical-only views.
+
+Estimates
+---------
+
+The SRAMs' only timing and power views are typical, so these figures are
+estimates:
+
+- the SRAMs' share of the workload power, and so the total
+- the static drop, whose SRAM currents come from that power
+- the SRAM leakage above
+- setup and hold on paths that start or end at an SRAM, at SS and FF, where
+  the typical view is derated by 10% (specification, section Clocks, resets
+  and modes), and the views' minimum period, which includes those paths.
+
+The port budgets, the port register insertion delays and the standard cells'
+leakage do not rest on the SRAM views.
+
+Merging the memories
+--------------------
+
+The platform has no layout for the three SRAM macros, so the block's GDS
+holds each as an empty cell of the macro's name, placed and oriented. The
+top must merge the memories' layouts into its GDS under exactly these cell
+names, each with its origin at the south-west corner of the macro's LEF size
+box, as the LEF's foreign origin (0, 0) gives. The GDS database unit is
+0.00025 um, that of the kit's cell libraries. Sign-off's layout checks take
+the memories as black boxes with their LEF pins (LVS of rel1), so the
+top's checks are the first to see them drawn.
+
+.. list-table:: Memories in rel1 (origins at the south-west corner of the placed macro, um)
+   :header-rows: 1
+
+   * - Cell
+     - Size
+     - Instance
+     - Origin
+     - Orientation
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``u_rbuf.u_sram0_a.u_ram``
+     - (1.080, 45.360)
+     - MY
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``u_rbuf.u_sram0_b.u_ram``
+     - (31.752, 45.360)
+     - R0
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``u_rbuf.u_sram1_a.u_ram``
+     - (1.080, 129.600)
+     - MY
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``u_rbuf.u_sram1_b.u_ram``
+     - (31.752, 129.600)
+     - R0
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``u_draw.u_noise.u_ram``
+     - (62.424, 2.160)
+     - R0
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - ``u_mi.g_table[0].u_table.u_ram``
+     - (127.656, 54.000)
+     - R0
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - ``u_mi.g_table[1].u_table.u_ram``
+     - (136.188, 54.000)
+     - MY
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - ``u_mi.g_table[2].u_table.u_ram``
+     - (158.544, 54.000)
+     - R0
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - ``u_mi.g_table[3].u_table.u_ram``
+     - (167.076, 54.000)
+     - MY
