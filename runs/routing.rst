@@ -147,3 +147,9 @@ from the layout:
 The pins stay on the notch's edges, since the channel estimator abuts there.
 The row ``flow_route_drc`` in the pending list now gives the router as the
 cause.
+
+On release 1.0 (rel1) the same two checks give the same answer: 136 markers
+as routed and 0 without the reserved obstruction, and no deck marker within
+0.1 um of the notch's inner edges. The clip there cut an M7 wire at its own
+border, which broke a width rule at the border only; the script now leaves
+out markers on the clip's border.

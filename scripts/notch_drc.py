@@ -54,7 +54,10 @@ for item in database.each_item():
             continue
         beside_west = abs(shape.right - args.corner) < 0.1 and shape.bottom > args.corner - 0.1
         beside_south = abs(shape.top - args.corner) < 0.1 and shape.left > args.corner - 0.1
-        if beside_west or beside_south:
+        # Metal cut by the clip's own border breaks width rules there.
+        on_border = min(abs(shape.left - low), abs(shape.right - high), abs(shape.bottom - low),
+                        abs(shape.top - high)) < 0.01
+        if (beside_west or beside_south) and not on_border:
             at_notch.append(f"{rule} {shape}")
         break
 print(f"notch drc: {total} markers in the clip, {len(at_notch)} at the notch's inner edges")
