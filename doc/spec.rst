@@ -631,3 +631,15 @@ Changes after the freeze:
      - synthesis timing report: the core clock was out of reach by 105 ps on
        those paths, so every other path was built to a looser aim, and the
        routed layout int11 missed setup by 26.4 ps in the QR dividers
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout that ``make signoff`` builds from commit
+``153c8cd``. Its synthesized netlist has 78,595 cells (15,816 flops), and the
+routed layout 88,433 cells without fill, decap and taps, 5.9% of them SLVT,
+at 66.3% utilization over the L. Setup at SS has +1.9 ps of slack, hold at FF
++8.0 ps, the port registers of ``clk`` spread 19.1 ps at SS, the static drop
+is 1.54% on VDD and 1.50% on VSS, and the workload takes 67.2 mW, of which
+43.6 mW are the SRAMs (an estimate, from typical-only views). The sign-off
+command gives SIGNOFF PASS.

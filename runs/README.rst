@@ -230,12 +230,34 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 88,432
      - 13,477
      - `signoff-int19`
+   * - int20
+     - final
+     - +5.4
+     - 0
+     - +10.0
+     - 0
+     - 136
+     - 88,433
+     - 13,330
+     - `signoff-rel1`
+   * - rel1 (make signoff, 153c8cd)
+     - final
+     - +1.9 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 136
+     - 88,433
+     - 13,330
+     - `signoff-rel1`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the
-notch markers (run record Routing, section Router markers at the notch).
+notch markers (run record Routing to GDS, section Router markers at the notch).
 int15 had port buffers on the scan outputs added at stitching, which moved
 placement and lost 41 ps in lane 1 after routing; int16 instead adds them in
 the ECO stage on int13's routed database, and int17 to int19 try chain ends
-for the port skew limit (run record Clock tree of clk).
+for the port skew limit (run record Clock tree of clk). int20 takes int19's
+tree and routes with a 5 ps setup margin; rel1 is the same layout, rebuilt by
+``make signoff`` from a clean checkout, and its timing is sign-off's.

@@ -6,42 +6,56 @@ transmissions over the measured channel, runs a candidate search in both layer
 orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.475 GHz (678 ps) at
-SS with nine SRAM macros and three candidate lanes. It is not signed off yet:
-the table below says what is met and what is open.
+SS with nine SRAM macros and three candidate lanes.
+This is release 1.0, signed off: `make signoff` on a clean checkout of commit
+`153c8cd` gives SIGNOFF PASS and every own check passes.
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
 ## Targets and results
 
-Figures are from the routed layout of run int11 (`runs/routing.rst`), built
-from the frozen RTL (commit `e36c97a`, see the specification's RTL freeze section) with `make route eco final handoff LANES=3`, and judged
-by `signoff run signoff/cqi_engine.toml -D build=build/int11` (the whole
-run, recorded in `runs/signoff-int11.rst`), except where a row names another
-run.
+Figures are from release 1.0: `make signoff RECORD=1` on a clean checkout of
+commit `153c8cd` (build rel1, whose final DEF is byte for byte that of run
+int20), with the whole `signoff run` in it (SIGNOFF PASS, 28 checks pass, 6 not
+applicable) and the project's own checks on the final layout. The run record
+is "Sign-off of release 1.0" in `runs/`, and `runs/signoff.csv`, which the
+sign-off command writes under `--record`, holds the figures it recorded.
 
-| Target | Required | Measured | Status |
+| Target | Required | Measured (rel1) | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup | 678 ps, 20 ps uncertainty, 5% OCV | worst slack -26.4 ps, 168 of 32,135 endpoints, TNS -0.93 ns (sign-off, func, SS) | open |
-| Hold at SS and FF, every mode | >= 0 | met (sign-off) | met |
-| APB clock | 100 MHz, asynchronous | met (sign-off) | met |
-| Port budgets | 270 ps channel, 340 ps report, 4.5 ns APB | constraints check passes; slack as above | met |
-| Port register skew | within 30 ps of the mean | 12.6 ps at FF, 16.8 ps at SS (clk) | met |
-| SLVT share | at most 25% of cells | 13.1% (87,435 cells) | met |
-| Placed cells | about 85,000 | 87,435 without fill and taps | met |
-| Starting utilization | 63% over the L | 62.6% at the floorplan, 65.6% routed | met |
-| Static IR drop | within 3% per rail | 1.87% (13.1 mV) at 66.9 mW on the workload (sign-off; SRAM power as the specification's per-macro figures, an estimate) | met |
-| Requirement 7, draw excess | at most 2% over 32/L cycles per draw | -0.03% on RTL (`bench`, run workload); the same run passes on the synthesized and final netlists (`gatesim`), and it fails above 2% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack open (row above), 6 not applicable | open |
+| Core clock at SS (0.63 V, 100 C), setup | 678 ps, 20 ps uncertainty, 5% OCV | worst slack +1.9 ps, func; +155.7 ps at FF; shift +2.16 ns | met |
+| Hold at SS and FF, every mode | >= 0, 8 ps uncertainty | +8.0 ps at FF, +12.1 ps at SS | met |
+| APB clock | 100 MHz, asynchronous | met (sign-off, both modes) | met |
+| Port budgets | 270 ps channel, 340 ps report, 4.5 ns APB | met (sign-off slack and constraint checks) | met |
+| Port register skew | 5% of the period (sign-off); 30 ps (own check) | 19.1 ps at SS, 19.0 ps at FF (sign-off); 16.2 and 14.1 ps (own) | met |
+| SLVT share | at most 25% of cells | 5.9% (5,205 of 88,433) | met |
+| Placed cells | about 85,000 | 88,433 without fill and taps (78,595 synthesized) | met |
+| Outline | fixed L, 216.0 um square, 118.26 um notch | die area 46,656 um2 (goal 46,655 to 46,657) | met |
+| Utilization over the L | 63% at RTL freeze | 66.3% routed (own check; sign-off counts 46.4% of the bounding core) | met |
+| Static IR drop | within 3% per rail | 1.54% on VDD, 1.50% on VSS (10.8 and 10.5 mV) at 67.2 mW on the workload (SRAM power an estimate) | met |
+| Requirement 7, draw excess | at most 2% over 32/L cycles per draw | -0.029% on the RTL (`bench`) and -0.029% on the final netlist (`gatesim`, run workload) | met |
+| Mutants and coverage | survivors get tests | 30 of 30 caught; 18 of 20 in control, the other 2 shown equivalent (run record Mutant survivors); 99.94% lines, 99.73% branches | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
 
-The design is **not signed off**: setup at SS misses by 26.4 ps. What is
-still open stands in `signoff/pending`, each row with its figure and cause.
+Own checks on the final layout of rel1 (`make signoff`): scan shift through
+all 25 chains of the final netlist, the four-state reset check of the RTL, the
+synthesized and the final netlist, equivalence of the final netlist with the
+RTL, port register skew at SS and FF, SLVT share, utilization over the L, the
+floorplan and scan targets, and the LEF and Liberty views against the final
+layout, all pass.
 
-The project's own checks on int11: scan shift through all 25 chains of the
-final netlist passes, the four-state reset check of the RTL and netlists
-passes, the routed netlist is proved equal to the RTL (scan held off), and
-the clock skew at the port registers is 16.8 ps at SS and 12.6 ps at FF.
-The router also leaves 136 markers between the channel pins and the notch,
-which sign-off's routing check does not see (`runs/routing.rst`).
+What stays open, each in `signoff/pending` or a run record with its reason:
+
+- The router leaves 136 markers between the 68 channel pins and the notch,
+  because it counts the outside of a non-rectangular die as an obstruction
+  that each pin on the notch's edge touches. The kit's DRC deck finds none
+  there and sign-off's routing and DRC checks pass (`flow_route_drc`, a tool
+  row; run record Routing to GDS, section Router markers at the notch).
+- The clock tree keeps 343 ps of mean insertion at SS; three trials for less
+  divergent latency did not gain (run record Clock tree of clk).
+- Every SRAM figure rests on typical-only views and is an estimate, and
+  sign-off adds the specification's per-macro power on top of the views' own
+  (run record Static IR drop of int11).
 
 ## Layout of the repository
 
@@ -64,7 +78,7 @@ which sign-off's routing check does not see (`runs/routing.rst`).
 The tools needed are the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, Verilator,
 Yosys, OpenROAD with OpenROAD-flow-scripts at `$FLOW_HOME` and the ASAP7
-platform, and Python 3 with NumPy.
+platform, and Python 3 with NumPy and, for the view checks, the KLayout module.
 
 The test command, which `.ci/run` calls on every landing, is
 
@@ -78,10 +92,22 @@ that `signoff/pending` does not list; the sign-off command's early check on
 the placed design; and the equivalence check of the routed netlist against the
 RTL. The last line counts the steps that passed and failed.
 
+The whole sign-off, from a clean checkout, is
+
+    make signoff RECORD=1
+
+It rebuilds synthesis, layout, the ECO stage, finishing and the hand-off views
+in `build/signoff` (`SIGNOFF_BUILD=` moves it), runs `signoff run` on that
+build, then every own check on the final layout, and prints one line a check;
+it fails where any one fails. It took about 40 minutes for release 1.0.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make handoff` (GDS, L-shaped LEF,
 netlist, SPEF, SDC by mode, Liberty at SS and FF, in `build/.../handoff/`),
-`make checks`, `make model`, and the project's own checks beside sign-off:
-`make scan-shift`, `make four-state`, `make equiv` and `make skew`. The whole
-sign-off is `signoff run signoff/cqi_engine.toml -D build=build/NAME`. Set `BUILD=` to a
-folder of your own; `build/` is meant to be a link to a cache folder.
+`make check-views` and `make check-views-selftest` (the views against the
+final layout, and the same checks on views with a moved pin, an obstruction in
+the notch and an arc 5 ps off), `make checks`, `make model`, `make clock-legs`,
+`make correlation`, and the project's own checks beside sign-off:
+`make scan-shift`, `make four-state`, `make equiv` and `make skew`. Set
+`BUILD=` to a folder of your own; `build/` is meant to be a link to a cache
+folder. The views are built, never committed.
