@@ -89,6 +89,16 @@ Own checks
    views_liberty_FF       PASS  LIBERTY PASS: 939 arcs at FF within 1 ps or 1%, largest difference 0.56 ps
    signoff: 13 of 13 checks pass, 0 fail
 
+Release bars
+------------
+
+``signoff run signoff/cqi_engine.toml --release -D build=build/signoff`` then
+ran once on the same build, in the same checkout, after ``make signoff``. It
+took 58 minutes beside other work and compared the recorded figures as well::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS cqi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What closed setup
 -----------------
 

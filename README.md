@@ -8,7 +8,8 @@ and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.475 GHz (678 ps) at
 SS with nine SRAM macros and three candidate lanes.
 This is release 1.0, signed off: `make signoff` on a clean checkout of commit
-`153c8cd` gives SIGNOFF PASS and every own check passes.
+`153c8cd` gives SIGNOFF PASS and every own check passes, and the sign-off
+command's release bars (`--release`) pass on the same build.
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
