@@ -47,7 +47,7 @@ on the flow's analysis.
 Cause of the difference
 -----------------------
 
-We repeated the flow's analysis on a copy of int11's final layout (run h_ir)
+We repeated the flow's analysis on a copy of int11's final layout (run ir1)
 and then changed one input at a time.
 
 .. list-table::
@@ -61,15 +61,15 @@ and then changed one input at a time.
      - 299 mW vectorless, SS 0.63 V
      - 61.1 mV, 9.70%
      - 58.3 mV, 9.25%
-   * - flow's settings repeated (h_ir)
+   * - flow's settings repeated (ir1)
      - 299 mW vectorless, SS 0.63 V
      - 59.6 mV, 9.45%
      - 57.8 mV, 9.17%
-   * - flow's settings, workload power (h_ir)
+   * - flow's settings, workload power (ir1)
      - 66.9 mW, 0.70 V
      - 16.2 mV, 2.31%
      - 16.1 mV, 2.30%
-   * - flow's settings, SRAMs at the requirement's figures alone (h_ir)
+   * - flow's settings, SRAMs at the specification's figures alone (ir1)
      - 30.0 mW, 0.70 V
      - 6.9 mV, 0.98%
      - 6.3 mV, 0.90%
@@ -85,13 +85,13 @@ analysis comes within 3 mV of sign-off's on the same grid. That rest was not
 traced. It is not the M8 and M9 resistance, which is lower in the flow (0.34
 and 0.36 ohm/sq against 0.401), and with sign-off's values there the flow
 gives 16.3 mV. The flow's figure is therefore a screening bound on a much
-higher power, and the sign-off figure is the one that the requirement judges.
+higher power, and the sign-off figure is the one that the specification judges.
 
 Weak spots
 ----------
 
 Both maps were read for their worst instances and 21.6 um bins. The flow's
-vectorless worst (59.6 mV in h_ir) lies in the draw generator at (102.8,
+vectorless worst (59.6 mV in ir1) lies in the draw generator at (102.8,
 25.1), where the default activity gives 12 mW in one bin against 0.3 mW on
 the workload.
 
@@ -135,12 +135,12 @@ memory, which then had no via up over 27 um. The change stays within
 Each MI table then gets three straps (165 vias to M4, 24 up to M6), the
 straps stay clear of the memories' pins at both edges, and the grid build
 reports no missing via. The grid was rebuilt on a copy of int11's final
-layout, with placement and signal wires left as they were (run h_ir).
+layout, with placement and signal wires left as they were (run ir1).
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid (run h_ir), flow's analysis
+   * - Grid (run ir1), flow's analysis
      - Workload, VDD
      - Workload, VSS
      - Worst MI table
@@ -161,7 +161,7 @@ layout, with placement and signal wires left as they were (run h_ir).
      - 10.8 mV
      - not run
 
-Sign-off's drop check on a copy of int11 with this grid (run h_ir, the grid
+Sign-off's drop check on a copy of int11 with this grid (run ir1, the grid
 rebuilt in the DEF, the netlist and GDS unchanged) passed the grid check and
 gave:
 
@@ -181,7 +181,7 @@ gave:
      - 13.1 mV, 1.87%
      - 12.9 mV, 1.84%
      - 13.1 mV (table 2)
-   * - memory straps at 2.7 um, 1 um halo (h_ir)
+   * - memory straps at 2.7 um, 1 um halo (ir1)
      - 10.8 mV, 1.55%
      - 10.5 mV, 1.50%
      - 10.8 mV (table 3)
@@ -194,16 +194,15 @@ the draw generator's activity and not the grid.
 Straps of their own on M6 over the memories were tried as well and cut the
 memories off the grid where no core M7 strap crossed them.
 
+The fix has been in the flow since int13. On release 1.0 (rel1), placed and
+routed with the new straps, sign-off's grid, drop, routing and DRC checks
+pass, with 10.8 mV (1.54%) on VDD and 10.5 mV (1.50%) on VSS, both at the
+MI tables.
+
 Not checked
 -----------
-
-- The new straps were laid over int11's routed layout: no placement, routing
-  or DRC has been run with them. They take twice the M5 tracks over the
-  memories, where the global router had already been short of M6 tracks.
-- Sign-off ran only its grid and drop checks on the fixed grid, and the GDS
-  of that copy is int11's, without the new straps.
 - The SRAM power rests on typical-only, abstract memory views, so every
-  figure here is an estimate. Sign-off adds the requirement's per-macro power
-  to Liberty's, which makes the SRAMs 6.5 times the requirement's 6.7 mW.
+  figure here is an estimate. Sign-off adds the specification's per-macro power
+  to Liberty's, which makes the SRAMs 6.5 times the specification's 6.7 mW.
 - Current density was not judged, and the drop of the parent's grid above
   the M9 pins is not included.

@@ -94,7 +94,7 @@ Release bars
 
 ``signoff run signoff/cqi_engine.toml --release -D build=build/signoff`` then
 ran once on the same build, in the same checkout, after ``make signoff``. It
-took 58 minutes beside other work and compared the recorded figures as well::
+took 56 minutes beside other work and compared the recorded figures as well::
 
    PASS  record       16 of 16 items passed
    SIGNOFF PASS cqi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
