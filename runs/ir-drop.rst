@@ -26,7 +26,7 @@ Assumptions
        netlist without cell delays (no glitches)
    * - SRAM power
      - Liberty's internal power, about 4.1 mW per macro at the clock rate
-     - Liberty's, plus the requirement's 1.1, 0.7 and 0.4 mW per macro on top
+     - Liberty's, plus the specification's 1.1, 0.7 and 0.4 mW per macro on top
    * - Corner and supply
      - SS, 0.63 V
      - TT, 0.70 V
