@@ -34,7 +34,7 @@ sign-off command writes under `--record`, holds the figures it recorded.
 | Outline | fixed L, 216.0 um square, 118.26 um notch | die area 46,656 um2 (goal 46,655 to 46,657) | met |
 | Utilization over the L | 63% at RTL freeze | 66.3% routed (own check; sign-off counts 46.4% of the bounding core) | met |
 | Static IR drop | within 3% per rail | 1.54% on VDD, 1.50% on VSS (10.8 and 10.5 mV) at 67.2 mW on the workload (SRAM power an estimate) | met |
-| Requirement 7, draw excess | at most 2% over 32/L cycles per draw | -0.029% on the RTL (`bench`) and -0.029% on the final netlist (`gatesim`, run workload) | met |
+| Throughput, draw excess | at most 2% over 32/L cycles per draw | -0.029% on the RTL (`bench`) and -0.029% on the final netlist (`gatesim`, run workload) | met |
 | Mutants and coverage | survivors get tests | 30 of 30 caught; 18 of 20 in control, the other 2 shown equivalent (run record Mutant survivors); 99.94% lines, 99.73% branches | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
 
