@@ -161,18 +161,47 @@ skew:
 # estimate after the tree against extraction for the worst routed paths.
 ROUTED_DB = $(firstword $(wildcard $(FLOW_RESULTS)/5_route_unrepaired.odb) $(FLOW_RESULTS)/5_route.odb)
 
-.PHONY: clock-legs correlation
+.PHONY: clock-legs clock-network correlation
 
 clock-legs:
 	mkdir -p $(BUILD)/checks
 	cd $(PROJECT) && LEGS_DEF=$(FLOW_RESULTS)/6_final.def LEGS_SPEF=$(FLOW_RESULTS)/6_final.spef \
 		LEGS_REPORT=$(BUILD)/checks/clock_legs_SS.txt $(TIMER) $(PROJECT)/scripts/clock_legs.tcl
 
+# The clock network by leg, level and gate at SS and FF, the latency below the
+# shared part of the 200 worst setup paths, and the clock power at TT on the
+# workload's pin activities, which sign-off's power check annotates for the
+# same layout (NETWORK_ACTIVITY).
+NETWORK_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+NETWORK_NAME ?= $(notdir $(BUILD))
+NETWORK_TABLES = $(BUILD)/checks/clock_network
+
+clock-network:
+	mkdir -p $(NETWORK_TABLES)
+	cd $(PROJECT) && for job in "SS 200 -" "FF 0 -" "TT 0 $(NETWORK_ACTIVITY)"; do \
+		set -- $$job; \
+		NETWORK_DEF=$(FLOW_RESULTS)/6_final.def NETWORK_SPEF=$(FLOW_RESULTS)/6_final.spef NETWORK_OUT=$(NETWORK_TABLES) \
+			NETWORK_CORNER=$$1 NETWORK_PATHS=$$2 NETWORK_ACTIVITY=$$(test "$$3" = - || echo $$3) \
+			$(TIMER) $(PROJECT)/scripts/clock_network.tcl > $(NETWORK_TABLES)/$$1.log 2>&1 \
+			|| { tail -n 5 $(NETWORK_TABLES)/$$1.log; exit 1; }; \
+	done
+	python3 $(PROJECT)/scripts/clock_network.py --tables $(NETWORK_TABLES) --name $(NETWORK_NAME) \
+		--report $(BUILD)/checks/clock_network.txt --json $(BUILD)/checks/clock_network.json
+
 correlation:
 	python3 $(PROJECT)/scripts/estimate_correlation.py --timer "$(ROUTER_SCRIPT)" \
 		--routed-db $(ROUTED_DB) --routed-sdc $(FLOW_RESULTS)/5_route.sdc --spef $(FLOW_RESULTS)/5_route_report.spef \
 		--cts-db $(FLOW_RESULTS)/4_cts.odb --cts-sdc $(FLOW_RESULTS)/4_cts.sdc \
 		--estimate-tcl $(LAYER_PARASITICS_FILE) --same-netlist --out $(BUILD)/correlation
+
+# ROUTING USAGE
+# Nets per g-cell in the global router's guides over the free tracks, one
+# picture per layer pair, beside the routed layout's picture.
+.PHONY: usage-map
+
+usage-map:
+	python3 $(PROJECT)/scripts/usage_map.py --guides $(FLOW_RESULTS)/route.guide --def $(BUILD)/route/5_route.def \
+		--tech-lef $(TECH_LEF) $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(BUILD)/route --name $(notdir $(BUILD))
 
 # HAND-OFF VIEW CHECKS
 # The abstract against the final DEF, and each corner's timing view against
