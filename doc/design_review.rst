@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. A second
-reading of the plan added four cases (rows 14 to 17). Each row gives the
+Before design work, each kind of failure was worked through concrete cases
+against the requirements and the plan alone: the case is stated with its
+numbers, and the plan either handles it or the row gives the fix. A second
+pass over the plan added four cases (rows 14 to 17). Each row gives the
 failing case, its severity, the fix in the design, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
