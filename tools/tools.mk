@@ -9,6 +9,16 @@ ROUTER_SCRIPT = $(ROUTER) -threads 4 -exit
 # DFFHQx4 is added since it has no scan twin.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# CLOCK TREE
+# SLVT buffers, 24 sinks a cluster within 40 um, and a leaf slew of 42 ps in
+# place of the libraries' 36 ps, which saves leaf power. At 50 ps the tree
+# took 13% less power again, but a lane register's clock-to-output grew from
+# 69 to 73 ps and its setup time by 8 ps, on the paths that set the period.
+# Skew is bounded so that the builder does not trade it for setup slack.
+CLOCK_TREE_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+	-root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+	-max_skew 25 -max_slew 42 -apply_ndr none -repair_clock_nets
+
 # Without -o on the copied netlist and constraints the flow would redo synthesis
 # on every call.
 FLOW_RESULTS = $(BUILD)/results/asap7/cqi_engine/base
@@ -17,6 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	OPENROAD_EXE=$(ROUTER) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	CTS_ARGS='$(CLOCK_TREE_ARGS)' \
 	POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl \
 	BUILD=$(BUILD)
 FLOW_AFTER_SYNTH = $(FLOW) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
