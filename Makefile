@@ -49,7 +49,8 @@ $(BUILD)/place/3_place.def: $(BUILD)/floorplan/2_floorplan.def $(PROJECT)/flow/s
 # CLOCK TREE
 cts: $(BUILD)/cts/4_cts.def
 
-$(BUILD)/cts/4_cts.def: $(BUILD)/place/3_place.def $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/scan_ends.tcl
+$(BUILD)/cts/4_cts.def: $(BUILD)/place/3_place.def $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/gate_clones.tcl \
+		$(PROJECT)/flow/memory_clock.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/scan_ends.tcl
 	mkdir -p $(BUILD)/cts
 	$(FLOW_AFTER_PLACE) cts
 	DEF_FROM=$(FLOW_RESULTS)/4_cts.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl

@@ -54,15 +54,22 @@ export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
-# BUFx12f leaves, 24 sinks a cluster within 40 um, and skew bounded so that
-# the tree builder does not trade it for setup slack.
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-	-max_skew 25 -apply_ndr none -repair_clock_nets
+# Every clock gate becomes an SLVT ICGx4, and a gate with more registers than
+# GATE_CLONE_REGISTERS is split by location (only the QR unit's, in halves).
+# The root is an SLVT BUFx16f. The tree builder's own options, SLVT buffers
+# with a relaxed leaf slew among them, are in the tools' make include.
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export GATE_CLONE_REGISTERS = 2000
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree and at global routing aims 5 ps past zero. At
+# 15 the repair at global routing was taken back whole, and the routed layout
+# missed by 53 ps (int22). The repair can also be taken back at 5 with another
+# tree (int23), so the last setup margin comes from the timing ECO.
+export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route.tcl
@@ -70,9 +77,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_report.tcl
 # The flow drops HOLD_SLACK_MARGIN after global routing, so the repair after
 # detailed routing reads the same margin under a name of its own.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-# Setup repair on the routed layout aims 5 ps past zero: sign-off's extraction
-# read setup 0.9 ps worse than the flow's on int19, where the repair aimed at 0.
-export ROUTE_SETUP_MARGIN = 5
+# Setup repair on the routed layout aims 14 ps past zero: release 1.1 holds
+# 10 ps at sign-off, whose extraction read setup 0.9 ps worse than the flow's
+# on int19.
+export ROUTE_SETUP_MARGIN = 14
 # LVT fillers without decap; the platform appends the SLVT fillers and decap
 # cells to the list all the same. Placed after the wires, those 2,072 decaps
 # left the router's check of the final layout clean.

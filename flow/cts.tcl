@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] gate_clones.tcl]
+
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own. Their
 # clock pins leave the clock net here and go back on an earlier tap of the
@@ -54,9 +56,8 @@ proc sink_centre {net_name} {
 }
 
 foreach {clock centre} [list clk [placeable_centroid] pclk [sink_centre pclk]] {
-    set root [insert_buffer -net $clock -buffer_cell BUFx16f_ASAP7_75t_L -location $centre \
+    set root [insert_buffer -net $clock -buffer_cell $::env(CLOCK_ROOT_CELL) -location $centre \
         -buffer_name ${clock}_root -net_name ${clock}_tree]
     set_dont_touch $root
     puts "clock tree: $clock root [get_full_name $root] at $centre"
 }
-

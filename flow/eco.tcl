@@ -109,6 +109,41 @@ proc buffer_outputs {block master} {
     return $count
 }
 
+# Registers that capture short of the setup aim and launch with room to
+# spare take their clock from a delay buffer on their leaf net. The lane
+# minima of lane 1 miss by up to 15 ps, while their own outputs keep 25 ps or
+# more (int24), and a data path there no longer shortens under repair.
+proc useful_skew {aim buffer_cell largest_shift} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach pin [get_pins -hierarchical */D] {
+        set capture [get_property $pin slack_max]
+        if {![string is double -strict $capture] || $capture >= $aim} continue
+        set inst [get_cells -of_objects $pin]
+        set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+        if {[llength $outputs] != 1} continue
+        set launch [get_property $outputs slack_max]
+        # The register's output paths keep the aim after the largest shift
+        # that one buffer gives.
+        if {![string is double -strict $launch] || $launch - $largest_shift < $aim} continue
+        set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+        if {[llength $clock_pin] != 1} continue
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        dict lappend leaves $net [get_full_name $clock_pin]
+    }
+    set count 0
+    dict for {net pins} $leaves {
+        set index $::useful_skew_count
+        insert_buffer -load_pins $pins -buffer_cell $buffer_cell \
+            -buffer_name useful_skew_$index -net_name useful_skew_net_$index
+        puts "eco: useful skew buffer $index on $net for [llength $pins] registers"
+        incr ::useful_skew_count
+        incr count
+    }
+    return $count
+}
+set ::useful_skew_count 0
+
 # START
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
@@ -124,10 +159,10 @@ report_summary "routed" $start
 # twice the cells meant twice the nets to route again.
 set setup_margin 30
 set hold_margin 2
-set setup_guard 3.0
+set setup_guard 11.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
     DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 5}]
 set best $start
 
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -142,6 +177,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$round == 1} {
         set port_buffers [buffer_outputs $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]]
     }
+    # A register still short after a round may take a second buffer.
+    set skew_buffers [useful_skew [expr {$setup_guard + 4.0}] BUFx2_ASAP7_75t_L 30.0]
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
@@ -262,7 +299,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # A round that buffered ports is kept for them, whatever its slack.
     # Sign-off's extraction read setup 0.9 ps worse than this stage's on
-    # int19, so setup counts as met with a guard in hand.
+    # int19, so setup counts as met with the 10 ps of release 1.1 and a guard.
     set met [expr {[worst_slack $result] >= 0 && [dict get $result slow max] >= $setup_guard}]
     if {[worst_slack $result] < [worst_slack $best] + 1.0 && $port_buffers == 0} {
         # The routed repair inside detailed routing may have left nothing for

@@ -16,6 +16,21 @@ proc memory_lead {name} {
     return [expr {$launch_arrival - [fast_arrival $name/clk]}]
 }
 
+# Taps stay below the root's output: a memory's wire across the die on the
+# trunk or the root's net slowed every register (release 1.0, where five of
+# the nine hung there).
+proc below_root {net} {
+    set first 1
+    while {[set upstream [upstream_net $net]] ne {}} {
+        lassign $upstream net driver_pin
+        if {[string match clk_root* $driver_pin]} {
+            return [expr {!$first}]
+        }
+        set first 0
+    }
+    return 0
+}
+
 # Each memory gets a buffer at its clock pin, so a tap high in the tree sees
 # one small input and not the wire across the memory's edge. Candidates run
 # up from the earliest launching register's leaf net, ungated nets only, and
@@ -48,6 +63,7 @@ foreach memory $::memory_clock_pins {
     set net [[$block findITerm $launch_pin] getNet]
     set best {}
     while {$net ne {}} {
+        if {![below_root $net]} break
         if {![is_gated $net]} {
             $buffer_input connect $net
             set lead [memory_lead $name]
@@ -92,7 +108,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set drives_register 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set load [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ![string match BUF* $load] && ![string match INV* $load]} {
             set drives_register 1
             break
         }

@@ -27,7 +27,13 @@ proc read_chains {path} {
 }
 
 set block [ord::get_db_block]
-set chains [read_chains $::env(SCAN_CHAIN_FILE)]
+# The chains as stitched are kept beside the file, so that a tree built again
+# starts from them and not from the ends that an earlier tree chose.
+set placed_chains "[file rootname $::env(SCAN_CHAIN_FILE)]_placed.txt"
+if {![file exists $placed_chains]} {
+    file copy $::env(SCAN_CHAIN_FILE) $placed_chains
+}
+set chains [read_chains $placed_chains]
 
 # The mean late arrival of the core clock's registers at the slow corner
 set arrivals {}

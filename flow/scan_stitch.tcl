@@ -140,6 +140,8 @@ foreach item $chains {
     incr index
 }
 close $file
+# The tree stage keeps its own copy of the chains as stitched (scan_ends.tcl).
+file delete -force "[file rootname $::env(SCAN_CHAIN_FILE)]_placed.txt"
 
 # SCAN ENABLE TREE
 # Leaves drive 32 consecutive flops of a chain, which lie close together; a

@@ -51,6 +51,13 @@ status=$?
 verdict=$(grep -o 'SIGNOFF [A-Z]*' "$logs/signoff.log" | tail -n 1)
 judge signoff "$status" "^SIGNOFF PASS" "${verdict:-no verdict}"
 
+# CLOCK NETWORK
+# The tree by leg, level and gate, and its power on the workload's activity
+# that the sign-off run annotated.
+run clock_network $make_command clock-network NETWORK_ACTIVITY="$build/signoff/activity/activity.tcl" NETWORK_NAME="$build_name"
+judge clock_network $? "clock network without the sinks' pins" \
+    "$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1])); print("insertion %s ps at SS, tree %s mW at TT" % (f["insertion_SS_ps"], f["clock_network_mW"]))' "$build/checks/clock_network.json" 2>/dev/null)"
+
 # OWN CHECKS
 run scan_shift $make_command final-scan-shift
 judge scan_shift $? "^SCAN PASS" "$(grep -o 'SCAN [A-Z]*: .*' "$logs/scan_shift.log" | tail -n 1)"
