@@ -204,6 +204,16 @@ usage-map:
 	python3 $(PROJECT)/scripts/usage_map.py --guides $(FLOW_RESULTS)/route.guide --def $(BUILD)/route/5_route.def \
 		--tech-lef $(TECH_LEF) $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(BUILD)/route --name $(notdir $(BUILD))
 
+# CLOCK TREE PICTURE
+# The routed nets of clk on the final layout as trunk, gated branches and
+# leaves, with the clock gates and the root buffer marked.
+.PHONY: clock-picture
+
+clock-picture:
+	python3 $(PROJECT)/scripts/clock_picture.py --def $(FLOW_RESULTS)/6_final.def \
+		--stages $(BUILD)/checks/clock_network/stages_SS.tsv --tech-lef $(TECH_LEF) \
+		$(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(BUILD)/final/clock_tree.png --name $(notdir $(BUILD))
+
 # HAND-OFF VIEW CHECKS
 # The abstract against the final DEF, and each corner's timing view against
 # the block's own timing on the hand-off netlist and parasitics.

@@ -7,10 +7,28 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 1.0, the layout that ``make signoff``
-built from a clean checkout of commit ``153c8cd`` (build rel1, the same
-final DEF, byte for byte, as run int20), and from the whole sign-off run in
-it, which gives SIGNOFF PASS. Each table names the run that made it.
+The figures here come from release 1.1, the layout that ``make signoff``
+built from a clean checkout of commit ``d8f9192`` (build rel11), and from the
+whole sign-off run in it, which gives SIGNOFF PASS. Release 1.1 changes only
+the clock network of release 1.0 (commit ``153c8cd``, build rel1). Outline,
+pins and supply grid are the same, so their tables still name rel1; the pin
+geometry of rel11's DEF is identical, only the nets behind the scan outputs
+differ. Each table names the run that made it.
+
+Changes for the top against release 1.0
+---------------------------------------
+
+- The mean insertion delay of ``clk`` at the port registers falls from 344.2
+  to 248.5 ps at SS (late) and from 216.2 to 161.7 ps at FF. The top's tree
+  for the registers that face the block's ports must be rebalanced to the
+  new figures of the clock table below.
+- The clock tree paths of the Liberty views change with it (``clk`` at SS,
+  smallest input slew: 168 to 271 ps, against 155 to 375 ps).
+- ``pclk`` moves by under 35 ps at SS (112.7 ps late, against 146.3).
+- Workload power falls from 67.2 to 66.5 mW. The drop on the supply pins
+  stays at 1.54%.
+- Nothing else the top sees changes: outline, keep-out, pins, grid, port
+  budgets, resets and shift settings are as in release 1.0.
 
 Views
 -----
@@ -395,12 +413,12 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel1's final layout with
+The figures are the project's own skew check on rel11's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate.
 
-.. list-table:: Clock insertion delay at the port registers, rel1 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel11 (ps)
    :header-rows: 1
 
    * - Clock
@@ -413,43 +431,45 @@ derate of the constraints and early ones the 5% early derate.
    * - ``clk``
      - SS
      - 160
-     - 344.2
+     - 248.5
+     - 17.1
+     - 214.7
      - 15.7
-     - 298.2
-     - 16.2
    * - ``clk``
      - FF
      - 160
-     - 216.2
-     - 14.1
-     - 188.8
-     - 13.9
+     - 161.7
+     - 18.1
+     - 140.6
+     - 15.4
    * - ``pclk``
      - SS
      - 84
-     - 146.3
-     - 1.7
-     - 125.7
-     - 1.5
+     - 112.7
+     - 2.6
+     - 96.5
+     - 2.3
    * - ``pclk``
      - FF
      - 84
-     - 89.6
-     - 2.1
-     - 77.6
-     - 1.7
+     - 74.1
+     - 3.2
+     - 64.2
+     - 2.8
 
 The spread is the largest distance of one register from the mean, against a
 limit of 30 ps. On ``clk`` the latest port registers are the channel input
-registers of ``s_chan_tdata[48]`` to ``[63]``, up to 15.7 ps after the mean
+registers of ``s_chan_tdata[27]`` to ``[46]``, up to 16.8 ps after the mean
 at SS. The Liberty views carry the whole tree as the clock pins' minimum and
-maximum clock tree paths (155 to 375 ps for ``clk`` at SS at the smallest
+maximum clock tree paths (168 to 271 ps for ``clk`` at SS at the smallest
 input slew, rising edge), which include the SRAM clock pins that the tree
 feeds early on purpose. The top balances to the port register means above,
-not to those bounds.
+not to those bounds. Inside the block, the mean insertion of ``clk`` over
+all 15,242 registers is 245.0 ps at SS and 161.6 ps at FF (run record Clock
+network of release 1.1).
 
-Sign-off's clock check of rel1, which holds the port registers' skew
-to its own limit, passed all 16 items (largest 19.1 ps of 33.9 ps at SS).
+Sign-off's clock check of rel11, which holds the port registers' skew to its
+own limit, passed (largest 19.7 ps of 33.9 ps at SS).
 
 Resets
 ------

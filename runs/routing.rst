@@ -145,7 +145,7 @@ from the layout:
   markers are the clip's cut edges and the rules that stock blocks break too.
 
 The pins stay on the notch's edges, since the channel estimator abuts there.
-The row ``flow_route_drc`` in the pending list now gives the router as the
+The row ``flow_route_drc`` (``flow_final_drc`` from release 1.1, when the CI gate moved to the final layout) in the pending list now gives the router as the
 cause.
 
 On release 1.0 (rel1) the same two checks give the same answer: 136 markers

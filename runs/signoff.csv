@@ -1,15 +1,15 @@
 name,figure,value
 cqi_engine,bench_draw_excess_pct,-0.029
-cqi_engine,cell_area_um2,13330.2
+cqi_engine,cell_area_um2,13193.4
 cqi_engine,core_area_um2,45727.5
 cqi_engine,die_area_um2,46656
-cqi_engine,excepted_endpoints,6498
+cqi_engine,excepted_endpoints,6500
 cqi_engine,exceptions,13
-cqi_engine,hold_slack_ns,0.00803
+cqi_engine,hold_slack_ns,0.006341
 cqi_engine,max_delays_ns,42.254
 cqi_engine,period_ns,0.678
-cqi_engine,power_mw,67.2383
-cqi_engine,setup_slack_ns,0.001877
+cqi_engine,power_mw,66.5046
+cqi_engine,setup_slack_ns,0.013845
 cqi_engine,synth_cells,78595
-cqi_engine,timed_endpoints,65036
-cqi_engine,wire_length_um,699516
+cqi_engine,timed_endpoints,65038
+cqi_engine,wire_length_um,698505
