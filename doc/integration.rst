@@ -34,7 +34,7 @@ Views
 -----
 
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
-final database. The views of rel1 are the ones described here.
+final database. The views of rel11 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ final database. The views of rel1 are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 88,433 cells and 9 SRAMs, and
+     - final, with the scan chains stitched, 87,599 cells and 9 SRAMs, and
        no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -67,7 +67,9 @@ final database. The views of rel1 are the ones described here.
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
      - the block's own constraints of each mode, as the timer read them
 
-``make check-views`` holds the views to the final layout. On rel1 the
+``make check-views`` holds the views to the final layout. On rel11 every
+arc lies within 0.54 ps at SS and 0.45 ps at FF, and the abstract passes
+the same six checks. On rel1 the
 abstract, read back, has the final DEF's size, pin names, layers and
 positions, a free notch, an obstruction over the L on M1 to M7 and the
 supplies on M9. Every setup, hold and clock-to-output arc of the Liberty
@@ -584,6 +586,13 @@ timed by the top's own test constraints and by nothing in the block.
 
 Power
 -----
+
+Sign-off's power check of rel11 gives 66.50 mW on the workload: 52.05 mW
+internal, 6.40 mW switching and 1.36 mW leakage, with the SRAMs at 43.60 mW
+(an estimate), and the clock at 6.16 mW against 6.89 mW in rel1. The tables
+below are rel1's, which rel11 changes only in its clock network; the standby
+leakage was not computed again for rel11, whose 928 clock tree cells are
+SLVT (8.2% of the cells are SLVT, against 5.9%).
 
 Sign-off's power check of rel1 passed (4 of 4 items). It takes the
 activity of the testbench's workload run (a 273-RB report over two

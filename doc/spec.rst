@@ -600,9 +600,13 @@ over their M4 supply bars, so that the narrow MI tables are fed by three
 straps and not one. Signals route on M1 to M7.
 
 The clock trees are rooted at the L's centroid (clk) and at the APB registers
-(pclk). The SRAM clock pins hang on an earlier tap through a buffer each, so
-they lead their launching registers by at least 35 ps at FF; the tree's
-trunk has a double-width, double-spacing rule.
+(pclk). Their buffers and the clock gates are SLVT, and the QR unit's gate is
+split in two, one for each half of its registers. The SRAM clock pins hang on
+an earlier tap through a buffer each, below the root's own net, and lead
+their launching registers at FF; hold cells cover the rest of their input
+hold. The tree's trunk has a double-width, double-spacing rule. The timing
+ECO may delay the clock of a register that captures short of its setup aim
+while its own outputs have room, with one buffer on its leaf net.
 
 RTL freeze
 ----------
@@ -643,3 +647,14 @@ at 66.3% utilization over the L. Setup at SS has +1.9 ps of slack, hold at FF
 is 1.54% on VDD and 1.50% on VSS, and the workload takes 67.2 mW, of which
 43.6 mW are the SRAMs (an estimate, from typical-only views). The sign-off
 command gives SIGNOFF PASS.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout that ``make signoff`` builds from commit
+``d8f9192``, the netlist and placement of release 1.0 with a new clock
+network. The mean insertion of ``clk`` at its registers is 245.0 ps at SS
+(343.3 ps in 1.0), setup at SS has +13.8 ps of slack and hold at FF +6.3 ps,
+the clock network without the registers' pins takes 3.79 mW at TT (4.51 mW),
+and the workload 66.5 mW. The routed layout has 87,599 cells, 8.2% of them
+SLVT. The sign-off command gives SIGNOFF PASS.

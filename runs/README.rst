@@ -251,6 +251,67 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 13,330
      - `signoff-rel1`
 
+   * - int21a to int21n
+     - cts
+     - see record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock-network`
+   * - int22
+     - final
+     - -53.3
+     - -2.06
+     - +10.1
+     - 0
+     - 136
+     - -
+     - -
+     - `clock-network`
+   * - int23
+     - final
+     - -72.9
+     - -
+     - +10.0
+     - 0
+     - 136
+     - -
+     - -
+     - `clock-network`
+   * - int24
+     - final
+     - -4.3
+     - -0.007
+     - +10.0
+     - 0
+     - 136
+     - -
+     - -
+     - `clock-network`
+   * - int27 (int24 routed, ECO with useful skew)
+     - final
+     - +10.5
+     - 0
+     - +6.6
+     - 0
+     - 136
+     - -
+     - -
+     - `clock-network`
+   * - rel11 (make signoff, d8f9192)
+     - final
+     - +13.8 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 136
+     - 87,599
+     - 13,193
+     - `clock-network`
+
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the
@@ -261,3 +322,6 @@ the ECO stage on int13's routed database, and int17 to int19 try chain ends
 for the port skew limit (run record Clock tree of clk). int20 takes int19's
 tree and routes with a 5 ps setup margin; rel1 is the same layout, rebuilt by
 ``make signoff`` from a clean checkout, and its timing is sign-off's.
+int21a to int21n rebuild the clock tree on int20's placement and are judged
+after the tree; int22 to int24 route three of them, and int27 and rel11 add
+the ECO's useful skew (run record Clock network of release 1.1).
