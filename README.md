@@ -10,7 +10,8 @@ SS with nine SRAM macros and three candidate lanes.
 This is release 1.1: `make signoff` on a clean checkout of commit `d8f9192`
 gives SIGNOFF PASS, and every own check passes but the project's own
 equivalence proof, which ended inconclusive (sign-off's own proofs pass; see
-below). Release 1.1 rebuilds the clock network of release 1.0 on the same
+below), and the sign-off command's release bars (`--release`) pass on the
+same build. Release 1.1 rebuilds the clock network of release 1.0 on the same
 netlist and placement.
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
