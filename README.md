@@ -73,6 +73,9 @@ What stays open, each in `signoff/pending` with its reason:
   check reads 0 violations and the kit's DRC deck finds none there (a tool
   row; run record Routing to GDS, section Router markers at the notch).
 - Every SRAM figure rests on typical-only views and is an estimate.
+- CI took 36.5 minutes on a clean clone of `9f12bb9` (5 passed, 1 pending,
+  0 failed), over its 30-minute aim: the inconclusive equivalence proof runs
+  for about 15 of them.
 
 ## Layout of the repository
 
