@@ -1,6 +1,7 @@
 #!/bin/sh
 # Arguments: work folder, lane count, the flow's synthesized netlist, the
-# layout netlist, then the RTL sources.
+# layout netlist, then the RTL sources. The synthesized netlist is proved
+# against the RTL, and the layout netlist against the synthesized one.
 set -u
 mkdir -p "$1" || exit 1
 work=$(cd "$1" && pwd -P)
@@ -56,61 +57,90 @@ else
 fi
 cp "$flow_netlist" "$work/synth/in/cqi_engine.v"
 
-# REFERENCES
-# The layout drives the scan outputs, which the RTL ties low.
+# REFERENCE
 gatesyn ref --top cqi_engine -G LANES="$lanes" $lib_options -o "$work/synth/in/ref.v" \
     --findings "$work/synth/in/findings.txt" "$@" > "$work/synth/ref.log" 2>&1 || fail "reference, see $work/synth/ref.log"
-gatesyn ref --top cqi_engine -G LANES="$lanes" $lib_options --remove-port scan_out -o "$work/layout/in/ref.v" \
-    --findings "$work/layout/in/findings.txt" "$@" > "$work/layout/ref.log" 2>&1 || fail "reference, see $work/layout/ref.log"
 
-# LAYOUT NETLIST
-# scan_out becomes an inner wire, and tap, fill and decap cells, which have
-# no function, go.
-perl -0pe 's/,\s*scan_out\s*\)/)/; s/^(\s*)output (\[\d+:\d+\] )?scan_out;/$1wire $2scan_out;/m; s/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);\n//mg' \
-    "$layout_netlist" > "$work/layout/in/cqi_engine.v" || fail "cannot copy $layout_netlist"
-grep -q "wire \[24:0\] scan_out;" "$work/layout/in/cqi_engine.v" || fail "$layout_netlist has no scan_out port to take off"
-cp -r "$work/synth/in/stages" "$work/layout/in/stages"
+# LAYOUT NETLIST AGAINST THE SYNTHESIZED NETLIST
+# The layout netlist is proved against the flow's synthesized netlist, register
+# by register, and that netlist against the RTL, so the two proofs chain. A
+# direct proof of the layout netlist against the RTL found no relation between
+# the registers once the layout split a clock gate into copies, each with a
+# latch of its own where the reference has one. The layout drives the scan
+# outputs, which the synthesized netlist ties low, so scan_out becomes an
+# inner wire in both; tap, fill and decap cells, which have no function, go.
+take_off_scan_out() {
+    perl -0pe 's/,\s*scan_out\s*\)/)/; s/^(\s*)output (\[\d+:\d+\] )?scan_out;/$1wire $2scan_out;/m; s/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\);\n//mg' \
+        "$1" > "$2" || fail "cannot copy $1"
+    grep -q "wire \[24:0\] scan_out;" "$2" || fail "$1 has no scan_out port to take off"
+}
+take_off_scan_out "$flow_netlist" "$work/layout/in/synth.v"
+take_off_scan_out "$layout_netlist" "$work/layout/in/cqi_engine.v"
+grep -q 'generated-by' "$work/synth/in/ref.v.boxes" || fail "the reference wrote no box list"
+cp "$work/synth/in/ref.v.boxes" "$work/layout/in/boxes.v"
 
 # JOBS
-# The findings name reads past the end of arrays, whose x the netlist may fill
-# with any value, so the reference's x is taken as free. Two clocks need the
-# control rule off, which leaves glitches and crossings unchecked.
-write_job() {
-    cat > "$1/job.yaml" <<EOF
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/cqi_engine.v', 'in/ref.v.boxes']
+# The synthesized netlist is proved against the reference with free registers
+# and the stages as hints. The findings name reads past the end of arrays,
+# whose x the netlist may fill with any value, so the reference's x is taken
+# as free. The layout proof pairs the registers one to one and holds scan_en
+# and test_mode at 0. The copies of a clock gate are taken to power up alike:
+# their latches are open in the clock's first low phase and share one enable
+# net, so they agree before the first rising edge. Two clocks need the control
+# rule off, which leaves glitches and crossings unchecked.
+common_keys() {
+    cat <<EOF
 verilog_design1_top: 'cqi_engine'
 verilog_design2_top: 'cqi_engine'
 liberty_files: [$lib_list]
-mode: replace
-golden_x: dont_care
-coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
-hints: ['in/stages']
 budget_wall_s: 1800
 threads: 4
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-$2
 EOF
 }
-write_job "$work/synth" ""
-write_job "$work/layout" "constants: {scan_en: 0, test_mode: 0}"
+{
+    cat <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/cqi_engine.v', 'in/ref.v.boxes']
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+hints: ['in/stages']
+EOF
+    common_keys
+} > "$work/synth/job.yaml"
+{
+    cat <<EOF
+input_paths:
+  - ['in/synth.v', 'in/boxes.v']
+  - ['in/cqi_engine.v', 'in/boxes.v']
+registers: paired
+cloned_gates: allow
+constants: {scan_en: 0, test_mode: 0}
+EOF
+    common_keys
+} > "$work/layout/job.yaml"
 
 # PROOFS
 failures=0
 for stage in synth layout; do
+    case $stage in
+        synth) claim="synthesized netlist against the RTL" ;;
+        layout) claim="layout netlist against the synthesized netlist" ;;
+    esac
     (cd "$work/$stage" && eqcheck --config job.yaml > run.log 2>&1)
     status=$?
-    verdict=$(grep -o 'Verdict: [A-Z]*' "$work/$stage/run.log" | tail -n 1)
+    verdict=$(grep -o 'Verdict: .*' "$work/$stage/run.log" | tail -n 1)
     if [ $status -eq 0 ]; then
-        echo "$stage netlist: pass ($verdict)"
+        echo "$claim: pass ($verdict)"
     else
-        echo "$stage netlist: FAIL, exit $status (${verdict:-no verdict}, see $work/$stage/run.log)"
+        echo "$claim: FAIL, exit $status (${verdict:-no verdict}, see $work/$stage/run.log)"
         failures=$((failures + 1))
     fi
 done
-[ $failures -eq 0 ] || fail "$failures of 2 netlists not proved"
+[ $failures -eq 0 ] || fail "$failures of 2 proofs not made"
 echo "EQUIV PASS"

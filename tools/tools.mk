@@ -38,6 +38,7 @@ FLOW_AFTER_ROUTE = $(FLOW_AFTER_CTS) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RE
 # OWN CHECKS
 FOUR_STATE = $(PROJECT)/tools/four_state.sh
 EQUIVALENCE = $(PROJECT)/tools/equiv.sh
+EQUIVALENCE_SELFTEST = $(PROJECT)/tools/equiv_selftest.sh
 
 # HAND-OFF VIEWS
 # The router's timer takes the inputs of one gate that carry the same signal
