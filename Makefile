@@ -134,7 +134,7 @@ SKEW_DEF ?= $(BUILD)/place/3_place.def
 SKEW_SPEF ?=
 TIMER = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: scan-shift four-state equiv skew
+.PHONY: scan-shift four-state equiv equiv-selftest skew
 
 $(LAYOUT_NETLIST): $(LAYOUT_DB)
 	mkdir -p $(BUILD)/checks
@@ -149,6 +149,10 @@ four-state: $(NETLIST)
 
 equiv: $(NETLIST) $(LAYOUT_NETLIST)
 	$(EQUIVALENCE) $(BUILD)/checks/equiv $(LANES) $(NETLIST) $(LAYOUT_NETLIST) $(RTL)
+
+# The layout proof of the last equiv run, on a copy with one fault.
+equiv-selftest:
+	$(EQUIVALENCE_SELFTEST) $(BUILD)/checks/equiv
 
 skew:
 	mkdir -p $(BUILD)/checks

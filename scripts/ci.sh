@@ -63,7 +63,8 @@ step final_gate python3 scripts/flow_gate.py --stage final --report "$build/fina
     --route-log "$build/logs/asap7/cqi_engine/base/5_2_route.log"
 step early signoff run signoff/cqi_engine.toml --early "$build/place/3_place.def" -j 4 \
     --out "$build/signoff_early"
-listed_step own_equiv equiv make equiv BUILD="$build" LAYOUT_DB="$results/6_final.odb"
+step equiv make equiv BUILD="$build" LAYOUT_DB="$results/6_final.odb"
+step equiv_selftest make equiv-selftest BUILD="$build"
 
 echo "ci: signoff_function"
 if wait "$function_job"; then

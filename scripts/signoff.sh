@@ -70,8 +70,13 @@ runs=$(grep -c '^[a-z0-9]*, latches [a-z]*: pass' "$logs/four_state.log")
 [ "$status" -ne 0 ] || [ "$runs" -eq 6 ] || status=1
 judge four_state "$status" "^FOUR STATE PASS" "$runs of 6 runs pass (RTL, synthesized and final netlists)"
 
+# The synthesized netlist against the RTL, and the final netlist against the
+# synthesized one; then the second proof on a copy with one fault, which has
+# to fail.
 run equiv $make_command final-equiv
-judge equiv $? "^EQUIV PASS" "$(grep -o '^layout netlist: .*' "$logs/equiv.log" | tail -n 1)"
+judge equiv $? "^EQUIV PASS" "$(grep -c ': pass (Verdict: EQUIVALENT' "$logs/equiv.log") of 2 proofs equivalent"
+run equiv_selftest $make_command equiv-selftest
+judge equiv_selftest $? "^EQUIV SELFTEST PASS" "$(grep -o '^layout proof on the faulty copy: .*' "$logs/equiv_selftest.log" | tail -n 1)"
 
 run skew $make_command final-skew
 status=$?
