@@ -13,7 +13,7 @@ MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts route eco final handoff clean
+.PHONY: synth floorplan place checks cts route eco recovery final handoff clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -78,15 +78,27 @@ $(BUILD)/eco/5_eco.def: $(BUILD)/route/5_route.def $(PROJECT)/flow/eco.tcl $(PRO
 		DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ROUTER_SCRIPT) $(PROJECT)/flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
 		|| (tail -20 $(BUILD)/eco/eco.log; false)
 
+# CLOCK LEAF RECOVERY
+# SLVT leaf buffers of the clock tree whose registers keep their margins
+# become their LVT twins, of the same footprint, on the repaired database
+# and its parasitics.
+recovery: $(BUILD)/recovery/5_recovery.def
+
+$(BUILD)/recovery/5_recovery.def: $(BUILD)/eco/5_eco.def $(PROJECT)/flow/leaf_recovery.tcl $(PROJECT)/constraints/cqi_engine.sdc
+	mkdir -p $(BUILD)/recovery
+	cd $(PROJECT) && RECOVERY_DB=$(BUILD)/eco/5_eco.odb RECOVERY_SPEF=$(BUILD)/eco/5_eco.spef RECOVERY_DIR=$(BUILD)/recovery \
+		$(ROUTER_SCRIPT) $(PROJECT)/flow/leaf_recovery.tcl > $(BUILD)/recovery/recovery.log 2>&1 \
+		|| (tail -20 $(BUILD)/recovery/recovery.log; false)
+
 # FINISH
 # The finishing stage starts from the repaired database, which takes the
 # routed one's place; the routed one is kept beside it.
 final: $(BUILD)/final/6_final.png
 
-$(BUILD)/final/6_final.png: $(BUILD)/eco/5_eco.def $(PROJECT)/flow/final.tcl
+$(BUILD)/final/6_final.png: $(BUILD)/recovery/5_recovery.def $(PROJECT)/flow/final.tcl
 	mkdir -p $(BUILD)/final
 	test -f $(FLOW_RESULTS)/5_route_unrepaired.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unrepaired.odb
-	cp $(BUILD)/eco/5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/recovery/5_recovery.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(BUILD)/eco/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_AFTER_ROUTE) finish
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE_PARASITICS=extracted \
