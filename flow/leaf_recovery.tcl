@@ -121,6 +121,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
 }
 set leaves {}
+set port_leaves 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_SL$} $master -> size]} continue
@@ -135,9 +136,14 @@ foreach inst [$block getInsts] {
         set load [$iterm getInst]
         set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
         if {[$load isBlock] || $pin eq "" || ![get_property $pin is_register_clock]
-            || [string match ICG* [[$load getMaster] getName]]
-            || [dict exists $port_registers [$load getName]]} {
+            || [string match ICG* [[$load getMaster] getName]]} {
             set leaf 0
+            break
+        }
+        # The timer's names, not the database's, which escape brackets.
+        if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+            set leaf 0
+            incr port_leaves
             break
         }
         lappend registers [$load getName]
@@ -151,7 +157,7 @@ foreach inst [$block getInsts] {
 }
 # Ungated leaves first, the larger cells first among them.
 set leaves [lsort -integer -index 0 [lsort -integer -index 1 $leaves]]
-puts "recovery: [llength $leaves] leaves are candidates, $clk_registers registers on clk"
+puts "recovery: [llength $leaves] leaves are candidates, $port_leaves leaves of port registers kept, $clk_registers registers on clk"
 
 # SWAPS
 proc pin_slacks {registers} {
