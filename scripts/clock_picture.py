@@ -25,7 +25,7 @@ MAP_PIXELS = 1300
 MARGIN = 30
 LINE_HEIGHT = 22
 TITLE_HEIGHT = 64
-LEGEND_HEIGHT = 84
+LEGEND_HEIGHT = 120
 
 BACKGROUND = (228, 228, 228)
 DIE = (255, 255, 255)
@@ -36,7 +36,10 @@ INK = (0, 0, 0)
 
 # Name, colour and line width in pixels, in drawing order so that the trunk
 # lies on top of the thousands of leaf wires.
-CLASSES = (("leaf", (150, 205, 150), 1), ("gated", (30, 100, 215), 2), ("trunk", (200, 20, 30), 3))
+# A leaf driven by an LVT buffer (useful skew, or a leaf that the recovery
+# stage swapped) is drawn apart from the SLVT leaves.
+CLASSES = (("leaf", (150, 205, 150), 1), ("leaf_lvt", (230, 150, 40), 1), ("gated", (30, 100, 215), 2),
+           ("trunk", (200, 20, 30), 3))
 GATE_COLOUR = (230, 0, 200)
 ROOT_COLOUR = (255, 170, 0)
 PORT_COLOUR = (200, 20, 30)
@@ -252,7 +255,8 @@ def classify(nets, stages, components, macros, clock_ports):
                  f"but its net {net['name']} has {len(sinks)} sinks")
 
         if tree_sinks < len(sinks):
-            kind = "leaf"
+            lvt = driver != "port" and stages[driver]["master"].endswith("_ASAP7_75t_L")
+            kind = "leaf_lvt" if lvt else "leaf"
         elif driver != "port" and (stages[driver]["gate"] or stages[driver]["master"].startswith("ICG")):
             kind = "gated"
         else:
@@ -354,6 +358,9 @@ def picture(path, title_lines, design, macros, classes, stages, legend):
         canvas[row + 7 - width // 2:row + 7 - width // 2 + width, position:position + 40] = colour
         draw_text(canvas, position + 50, row, legend[kind])
         position += 50 + 12 * len(legend[kind]) + 40
+    # The markers take a second row.
+    row += LINE_HEIGHT + 12
+    position = left
     draw_square(canvas, position + 7, row + 7, GATE_SIZE, GATE_COLOUR, INK)
     draw_text(canvas, position + 20, row, legend["gate"])
     position += 20 + 12 * len(legend["gate"]) + 40
@@ -415,15 +422,16 @@ def main():
     counts = {kind: len(nets) for kind, nets in classes.items()}
 
     title = [f"{args.name}  clock tree of {CLOCK}, final layout",
-             f"trunk nets {counts['trunk']}   gated branch nets {counts['gated']}   leaf nets {counts['leaf']}   "
+             f"trunk nets {counts['trunk']}   gated branch nets {counts['gated']}   "
+             f"leaf nets {counts['leaf'] + counts['leaf_lvt']} ({counts['leaf_lvt']} LVT)   "
              f"clock gates {len(gates)}   wire {length:,.0f} um"]
     legend = {"trunk": f"trunk ({counts['trunk']})", "gated": f"gated branch ({counts['gated']})",
-              "leaf": f"leaf ({counts['leaf']})", "gate": f"clock gate ({len(gates)})", "root": "root buffer"}
+              "leaf": f"SLVT leaf ({counts['leaf']})", "leaf_lvt": f"LVT leaf ({counts['leaf_lvt']})", "gate": f"clock gate ({len(gates)})", "root": "root buffer"}
     picture(args.out, title, design, macros, classes, stages, legend)
 
     root = stages[roots[0]]
     print(f"clock_picture: {CLOCK} nets: trunk {counts['trunk']}, gated branch {counts['gated']}, "
-          f"leaf {counts['leaf']}; clock gates {len(gates)}; wire {length:.1f} um; memories {memories}")
+          f"leaf {counts['leaf']}, LVT leaf {counts['leaf_lvt']}; clock gates {len(gates)}; wire {length:.1f} um; memories {memories}")
     print(f"clock_picture: root {roots[0]} at ({root['x_um']:.2f}, {root['y_um']:.2f}) um")
     print(f"clock_picture: {args.out}")
 
