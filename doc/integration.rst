@@ -8,24 +8,24 @@ sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
 The figures here come from release 1.1, the layout that ``make signoff``
-built from a clean checkout of commit ``d8f9192`` (build rel11), and from the
+built from a clean checkout of commit ``60b9434`` (build rel11b), and from the
 whole sign-off run in it, which gives SIGNOFF PASS. Release 1.1 changes only
 the clock network of release 1.0 (commit ``153c8cd``, build rel1). Outline,
 pins and supply grid are the same, so their tables still name rel1; the pin
-geometry of rel11's DEF is identical, only the nets behind the scan outputs
+geometry of rel11b's DEF is identical, only the nets behind the scan outputs
 differ. Each table names the run that made it.
 
 Changes for the top against release 1.0
 ---------------------------------------
 
 - The mean insertion delay of ``clk`` at the port registers falls from 344.2
-  to 248.5 ps at SS (late) and from 216.2 to 161.7 ps at FF. The top's tree
+  to 248.4 ps at SS (late) and from 216.2 to 161.6 ps at FF. The top's tree
   for the registers that face the block's ports must be rebalanced to the
   new figures of the clock table below.
 - The clock tree paths of the Liberty views change with it (``clk`` at SS,
-  smallest input slew: 168 to 271 ps, against 155 to 375 ps).
+  smallest input slew: 168 to 277 ps, against 155 to 375 ps).
 - ``pclk`` moves by under 35 ps at SS (112.7 ps late, against 146.3).
-- Workload power falls from 67.2 to 66.5 mW. The drop on the supply pins
+- Workload power falls from 67.2 to 66.3 mW. The drop on the supply pins
   stays at 1.54%.
 - Nothing else the top sees changes: outline, keep-out, pins, grid, port
   budgets, resets and shift settings are as in release 1.0.
@@ -34,7 +34,7 @@ Views
 -----
 
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
-final database. The views of rel11 are the ones described here.
+final database. The views of rel11b are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ final database. The views of rel11 are the ones described here.
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
      - the block's own constraints of each mode, as the timer read them
 
-``make check-views`` holds the views to the final layout. On rel11 every
+``make check-views`` holds the views to the final layout. On rel11b every
 arc lies within 0.54 ps at SS and 0.45 ps at FF, and the abstract passes
 the same six checks. On rel1 the
 abstract, read back, has the final DEF's size, pin names, layers and
@@ -415,12 +415,12 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel11's final layout with
+The figures are the project's own skew check on rel11b's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate.
 
-.. list-table:: Clock insertion delay at the port registers, rel11 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel11b (ps)
    :header-rows: 1
 
    * - Clock
@@ -433,17 +433,17 @@ derate of the constraints and early ones the 5% early derate.
    * - ``clk``
      - SS
      - 160
-     - 248.5
-     - 17.1
-     - 214.7
+     - 248.4
+     - 17.2
+     - 214.5
      - 15.7
    * - ``clk``
      - FF
      - 160
-     - 161.7
-     - 18.1
-     - 140.6
-     - 15.4
+     - 161.6
+     - 18.2
+     - 140.5
+     - 15.5
    * - ``pclk``
      - SS
      - 84
@@ -463,15 +463,16 @@ The spread is the largest distance of one register from the mean, against a
 limit of 30 ps. On ``clk`` the latest port registers are the channel input
 registers of ``s_chan_tdata[27]`` to ``[46]``, up to 16.8 ps after the mean
 at SS. The Liberty views carry the whole tree as the clock pins' minimum and
-maximum clock tree paths (168 to 271 ps for ``clk`` at SS at the smallest
+maximum clock tree paths (168 to 277 ps for ``clk`` at SS at the smallest
 input slew, rising edge), which include the SRAM clock pins that the tree
 feeds early on purpose. The top balances to the port register means above,
 not to those bounds. Inside the block, the mean insertion of ``clk`` over
-all 15,242 registers is 245.0 ps at SS and 161.6 ps at FF (run record Clock
-network of release 1.1).
+all 15,242 registers is 248.4 ps at SS and 162.9 ps at FF (run record Clock
+network of release 1.1). The leaf recovery stage keeps the port registers'
+leaves SLVT, so that their spread does not move.
 
-Sign-off's clock check of rel11, which holds the port registers' skew to its
-own limit, passed (largest 19.7 ps of 33.9 ps at SS).
+Sign-off's clock check of rel11b, which holds the port registers' skew to its
+own limit, passed (largest 18.9 ps of 33.9 ps at SS).
 
 Resets
 ------
@@ -587,12 +588,12 @@ timed by the top's own test constraints and by nothing in the block.
 Power
 -----
 
-Sign-off's power check of rel11 gives 66.50 mW on the workload: 52.05 mW
-internal, 6.40 mW switching and 1.36 mW leakage, with the SRAMs at 43.60 mW
-(an estimate), and the clock at 6.16 mW against 6.89 mW in rel1. The tables
-below are rel1's, which rel11 changes only in its clock network; the standby
-leakage was not computed again for rel11, whose 928 clock tree cells are
-SLVT (8.2% of the cells are SLVT, against 5.9%).
+Sign-off's power check of rel11b gives 66.29 mW on the workload: 51.85 mW
+internal, 6.39 mW switching and 1.35 mW leakage, with the SRAMs at 43.60 mW
+(an estimate), and the clock at 5.93 mW against 6.89 mW in rel1. The tables
+below are rel1's, which rel11b changes only in its clock network; the standby
+leakage was not computed again for rel11b, 536 of whose 928 clock tree cells
+are SLVT (7.8% of the cells are SLVT, against 5.9%).
 
 Sign-off's power check of rel1 passed (4 of 4 items). It takes the
 activity of the testbench's workload run (a 273-RB report over two

@@ -606,7 +606,12 @@ an earlier tap through a buffer each, below the root's own net, and lead
 their launching registers at FF; hold cells cover the rest of their input
 hold. The tree's trunk has a double-width, double-spacing rule. The timing
 ECO may delay the clock of a register that captures short of its setup aim
-while its own outputs have room, with one buffer on its leaf net.
+while its own outputs have room, with one buffer on its leaf net. After the
+ECO, the leaf recovery stage turns SLVT leaf buffers of ``clk`` into their
+LVT twins of the same footprint, leaves that no clock gate covers first,
+where every pin of the leaf's registers keeps the ECO's setup guard (11 ps)
+and 2 ps of hold; leaves of port registers stay SLVT, and the swaps stop when
+the registers' mean insertion at SS has gained 3.5 ps.
 
 RTL freeze
 ----------
@@ -652,9 +657,10 @@ Release 1.1
 -----------
 
 Release 1.1 is the layout that ``make signoff`` builds from commit
-``d8f9192``, the netlist and placement of release 1.0 with a new clock
-network. The mean insertion of ``clk`` at its registers is 245.0 ps at SS
-(343.3 ps in 1.0), setup at SS has +13.8 ps of slack and hold at FF +6.3 ps,
-the clock network without the registers' pins takes 3.79 mW at TT (4.51 mW),
-and the workload 66.5 mW. The routed layout has 87,599 cells, 8.2% of them
-SLVT. The sign-off command gives SIGNOFF PASS.
+``60b9434`` (build rel11b), the netlist and placement of release 1.0 with a
+new clock network. The mean insertion of ``clk`` at its registers is 248.4 ps
+at SS (343.3 ps in 1.0), setup at SS has +14.0 ps of slack and hold at FF
++6.3 ps, the clock network without the registers' pins takes 3.56 mW at TT
+(4.51 mW, -21.1%), and the workload 66.3 mW. The routed layout has 87,599
+cells, 7.8% of them SLVT. The sign-off command gives SIGNOFF PASS, and every
+own check passes.

@@ -311,6 +311,26 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 87,599
      - 13,193
      - `clock-network`
+   * - rt (rel11's ECO database, leaf recovery)
+     - final
+     - +14.0 (sign-off, first rt)
+     - 0
+     - +6.3 (sign-off, first rt)
+     - 0
+     - 136
+     - 87,599
+     - 13,193
+     - `clock-network`
+   * - rel11b (make signoff, 60b9434)
+     - final
+     - +14.0 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 136
+     - 87,599
+     - 13,193
+     - `clock-network`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
@@ -324,4 +344,6 @@ tree and routes with a 5 ps setup margin; rel1 is the same layout, rebuilt by
 ``make signoff`` from a clean checkout, and its timing is sign-off's.
 int21a to int21n rebuild the clock tree on int20's placement and are judged
 after the tree; int22 to int24 route three of them, and int27 and rel11 add
-the ECO's useful skew (run record Clock network of release 1.1).
+the ECO's useful skew; rt adds the leaf recovery stage on rel11's repaired
+database, and rel11b, the release, builds it all again (run record Clock
+network of release 1.1).

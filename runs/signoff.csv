@@ -8,8 +8,8 @@ cqi_engine,exceptions,13
 cqi_engine,hold_slack_ns,0.006341
 cqi_engine,max_delays_ns,42.254
 cqi_engine,period_ns,0.678
-cqi_engine,power_mw,66.5046
-cqi_engine,setup_slack_ns,0.013845
+cqi_engine,power_mw,66.2949
+cqi_engine,setup_slack_ns,0.014021
 cqi_engine,synth_cells,78595
 cqi_engine,timed_endpoints,65038
 cqi_engine,wire_length_um,698505
