@@ -72,6 +72,9 @@ Closed in release 1.1 (run record Clock network of release 1.1):
   clock gate had a copy; the final netlist is now proved against the
   synthesized one with the registers paired, and the copies of a clock gate
   taken to power up alike, which the verdict names.
+- CI time: `.ci/run` with an empty environment on a clean clone of `3d763b1`
+  took 17.0 minutes (7 passed, 0 pending, 0 failed), within its 30-minute
+  aim; the equivalence proofs now take about 3 minutes of it.
 
 What stays open, each in `signoff/pending` with its reason:
 
@@ -81,7 +84,6 @@ What stays open, each in `signoff/pending` with its reason:
   check reads 0 violations and the kit's DRC deck finds none there (a tool
   row; run record Routing to GDS, section Router markers at the notch).
 - Every SRAM figure rests on typical-only views and is an estimate.
-- CI_LINE
 
 ## Layout of the repository
 
