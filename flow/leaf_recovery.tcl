@@ -114,9 +114,11 @@ proc gated {inst} {
 }
 
 set clk_registers 0
+# Spare flops have a tied clock pin and no clock.
 foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock]
-        && [get_full_name [get_property $pin clocks]] eq "clk"} {
+    set clocks [get_property $pin clocks]
+    if {[get_property $pin is_register_clock] && [llength $clocks]
+        && [get_full_name $clocks] eq "clk"} {
         incr clk_registers
     }
 }

@@ -1,7 +1,8 @@
 # SCAN STITCH
 # Chains follow a serpentine through the placed flops: 24 on clk and one on pclk.
 # A synchronizer's first stage (meta) is always followed by its own second stage,
-# so it drives no other flop and never ends a chain.
+# so it drives no other flop and never ends a chain. Spare flops, which have a
+# tied clock, stay out wherever they are inserted.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -48,9 +49,14 @@ proc serpentine {insts band} {
 # FLOPS BY CLOCK
 set domains [dict create clk {} pclk {}]
 set second_stage {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        incr spare_flops
+        continue
+    }
     if {[regexp {^(.*)\.q(\$|\[|$)} $name -> prefix]} {
         dict set second_stage $prefix $inst
         continue
@@ -188,4 +194,5 @@ for {set i 0} {$i < [llength $leaves]} {incr i 16} {
 
 set lengths [lmap item $chains {llength [lindex $item 1]}]
 puts "scan stitch: [llength $chains] chains, lengths [lsort -integer $lengths]"
+puts "scan stitch: $spare_flops spare flops left out"
 puts "scan stitch: scan_en tree of $middles middle and [llength $leaves] leaf buffers"

@@ -96,6 +96,37 @@ foreach port [get_ports {s_chan_* m_rpt_* apb_* scan_in* scan_out*}] {
         }
     }
 }
+
+# SPARE FLOPS
+# Their clock and inputs are tied and their outputs open, so none is on a
+# port path; one that were found there would still be dropped.
+set spare_flops 0
+set untied_spares 0
+foreach cell [get_cells -quiet spare_*] {
+    set pin [clock_pin $cell]
+    if {$pin eq ""} {
+        continue
+    }
+    incr spare_flops
+    set tied 0
+    foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set tied [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]
+        }
+    }
+    if {!$tied} {
+        incr untied_spares
+    }
+    dict unset registers [get_full_name $pin]
+}
+if {$untied_spares} {
+    set spare_line "spare flops: $spare_flops, $untied_spares without a tied clock, not counted"
+} else {
+    set spare_line "spare flops: $spare_flops, tied clock, not counted"
+}
 if {[dict size $registers] == 0} {
     fail "no port registers found"
 }
@@ -157,11 +188,13 @@ foreach row [lsort -index 2 -real -decreasing $rows] {
 if {$report_file ne ""} {
     set file [open $report_file w]
     puts $file [join $lines \n]
+    puts $file $spare_line
     puts $file ""
     puts $file [join $detail \n]
     close $file
 }
 puts [join $lines \n]
+puts $spare_line
 if {$ideal} {
     puts "note: clocks are ideal, so the spread shows no tree"
 }

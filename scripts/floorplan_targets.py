@@ -131,6 +131,9 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--max-utilization", type=float, default=75.0)
+    parser.add_argument("--left-out", action="append", default=[], help="flop kept off the chains, by name")
+    parser.add_argument("--used", action="append", default=[], help="spare flop put to work, by name")
+    parser.add_argument("--changes", help="change record of a metal-only ECO: its used spare flops and freed flops")
     args = parser.parse_args()
 
     side, outline, rows, components, pins, layer_blocks, place_blocks = read_def(args.def_path)
@@ -259,13 +262,40 @@ def main():
             if flop in seen:
                 faults.append(f"{flop} stands in two chains")
             seen.add(flop)
-    scan_flops = {name for name, master, *_ in components if master.startswith("SDFH")}
-    if scan_flops != seen:
-        faults.append(f"{len(scan_flops - seen)} scan flops in no chain, {len(seen - scan_flops)} chain entries not in the layout")
+    # Spare flops have their scan pins and clock tied and stay off the chains
+    # until an ECO puts one to work.
+    flops = {name for name, master, *_ in components if master.startswith("SDFH")}
+    spare_flops = {name for name in flops if name.startswith("spare_")}
+    if args.changes:
+        for line in open(args.changes):
+            words = line.split()
+            if len(words) >= 3 and words[0] == "used" and words[2] == "flop":
+                args.used.append(words[1])
+            elif len(words) >= 3 and words[0] == "freed" and words[2] == "flop":
+                args.left_out.append(words[1])
+    used = {name.replace("\\", "") for name in args.used}
+    left_out = {name.replace("\\", "") for name in args.left_out}
+    for name in sorted(used - spare_flops):
+        faults.append(f"--used {name} is no spare flop of the layout")
+    for name in sorted(left_out - flops):
+        faults.append(f"--left-out {name} is no flop of the layout")
+    outside = (spare_flops - used) | left_out
+    for name in sorted(outside & seen):
+        faults.append(f"{name} is left out of the scan target but stands in a chain")
+    for name in sorted(used & spare_flops - seen):
+        faults.append(f"used spare flop {name} is in no chain")
+    missing = flops - outside - used - seen
+    if missing or seen - flops:
+        faults.append(f"{len(missing)} scan flops in no chain, {len(seen - flops)} chain entries not in the layout")
 
     print(f"side {side:.2f} um, notch {notch:.2f} um, {len(macros)} memories, {len(pins)} pins, "
           f"{len(chains)} chains of {min(len(c['flops']) for c in chains) if chains else 0} to "
           f"{max(len(c['flops']) for c in chains) if chains else 0} flops")
+    print(f"{len(spare_flops - used)} spare flops left out of the scan target")
+    if left_out:
+        print(f"{len(left_out)} flops left out by name: {', '.join(sorted(left_out))}")
+    if used:
+        print(f"{len(used)} used spare flops in the scan target: {', '.join(sorted(used))}")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:

@@ -49,16 +49,21 @@ def main():
     margin = min(rows) - min(y for _, y in die)
     core = core_area(die, margin)
     start, end = text.index("\nCOMPONENTS"), text.index("END COMPONENTS")
-    cells = macros = 0.0
-    for master in re.findall(r"^\s*-\s+\S+\s+(\w+)", text[start:end], re.M):
+    cells = macros = spares = 0.0
+    spare_count = 0
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\w+)", text[start:end], re.M):
         if master not in sizes:
             sys.exit(f"l_utilization: no LEF size for {master}")
         if master.startswith("fakeram"):
             macros += sizes[master]
         elif not PHYSICAL.match(master):
             cells += sizes[master]
+            if name.startswith("spare_"):
+                spares += sizes[master]
+                spare_count += 1
     utilization = 100.0 * (cells + macros) / core
     print(f"cells {cells:.1f} um2  macros {macros:.1f} um2  L core {core:.1f} um2  utilization over the L {utilization:.1f} %")
+    print(f"spare cells {spare_count}  area {spares:.1f} um2 (counted in the cells)  {100.0 * spares / core:.2f} % of the L core")
     if args.max is not None and utilization > args.max:
         sys.exit(f"l_utilization: {utilization:.1f} % is over {args.max:g} %")
 

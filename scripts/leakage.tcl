@@ -21,6 +21,8 @@ foreach group {LVT SLVT RVT SRAM} {
     set leakage($group) 0.0
     set count($group) 0
 }
+set spare_leakage 0.0
+set spare_count 0
 foreach inst [get_cells *] {
     set cell [get_property $inst ref_name]
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell -> suffix]} {
@@ -33,6 +35,10 @@ foreach inst [get_cells *] {
     set power [sta::instance_power $inst $scene]
     set leakage($group) [expr {$leakage($group) + [lindex $power 2]}]
     incr count($group)
+    if {[string match spare_* [get_name $inst]]} {
+        set spare_leakage [expr {$spare_leakage + [lindex $power 2]}]
+        incr spare_count
+    }
 }
 
 set cells_total 0.0
@@ -44,3 +50,4 @@ foreach group {LVT SLVT RVT SRAM} {
     }
 }
 puts [format "%-6s %8s %12.2f" cells "" [expr {$cells_total * 1e6}]]
+puts [format "%-6s %8d %12.2f" spares $spare_count [expr {$spare_leakage * 1e6}]]
