@@ -36,10 +36,17 @@ $(BUILD)/floorplan/2_floorplan.def: $(BUILD)/floorplan/floorplan.tcl $(PROJECT)/
 	DEF_FROM=$(FLOW_RESULTS)/2_floorplan.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $@ $(BUILD)/floorplan/2_floorplan.png
 
+# SPARE CELLS
+# Groups planned on the floorplan's rows, inserted after detailed placement.
+$(BUILD)/spares/spares.tcl: $(BUILD)/floorplan/2_floorplan.def $(PROJECT)/flow/spare_plan.py $(PROJECT)/flow/spare_group.txt
+	python3 $(PROJECT)/flow/spare_plan.py --def $< --group $(PROJECT)/flow/spare_group.txt --out $(BUILD)/spares \
+		$(foreach lef,$(CELL_LEFS) $(MEMORY_LEFS),--lef $(lef))
+
 # PLACEMENT
 place: $(BUILD)/place/3_place.def
 
-$(BUILD)/place/3_place.def: $(BUILD)/floorplan/2_floorplan.def $(PROJECT)/flow/scan_stitch.tcl
+$(BUILD)/place/3_place.def: $(BUILD)/floorplan/2_floorplan.def $(BUILD)/spares/spares.tcl $(PROJECT)/flow/scan_stitch.tcl \
+		$(PROJECT)/flow/spares.tcl
 	mkdir -p $(BUILD)/scan $(BUILD)/place
 	$(FLOW_AFTER_SYNTH) place
 	DEF_FROM=$(FLOW_RESULTS)/3_place.odb DEF_TO=$@ $(ROUTER_SCRIPT) $(PROJECT)/flow/write_def.tcl
@@ -105,6 +112,42 @@ $(BUILD)/final/6_final.png: $(BUILD)/recovery/5_recovery.def $(PROJECT)/flow/fin
 		$(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/final/timing.rpt
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def $@
 
+# METAL-ONLY ECO
+# A change on a copy of a finished base: BASE names the base's build folder and
+# CHANGE the change file. Spares are rewired and the touched nets routed again
+# on the base's final database; the finishing steps then write the copy's
+# database, DEF, netlist, SPEF and GDS. The base's final DEF stays in start/
+# for sign-off's frozen check.
+BASE ?=
+CHANGE ?=
+BASE_RESULTS = $(BASE)/results/asap7/cqi_engine/base
+METAL_ECO = $(BUILD)/metal_eco
+
+.PHONY: metal-eco rehearsal-change
+
+metal-eco:
+	test -f $(BASE_RESULTS)/6_final.odb && test -f $(CHANGE)
+	rm -rf $(BUILD)
+	mkdir -p $(BUILD)/start $(METAL_ECO)
+	cp -a $(BASE)/synth $(BASE)/floorplan $(BASE)/spares $(BASE)/scan $(BASE)/objects $(BASE)/results $(BUILD)/
+	mkdir -p $(BUILD)/logs/asap7/cqi_engine/base $(BUILD)/reports/asap7/cqi_engine/base
+	cp $(BASE_RESULTS)/6_final.def $(BUILD)/start/6_final.def
+	cp $(CHANGE) $(METAL_ECO)/change.txt
+	cd $(PROJECT) && METAL_ECO_DB=$(BASE_RESULTS)/6_final.odb METAL_ECO_CHANGE=$(METAL_ECO)/change.txt \
+		METAL_ECO_DIR=$(METAL_ECO) METAL_ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb METAL_ECO_CHAINS=$(BUILD)/scan/chains.txt \
+		SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
+		$(ROUTER_SCRIPT) $(PROJECT)/flow/metal_eco.tcl > $(METAL_ECO)/metal_eco.log 2>&1 || (tail -20 $(METAL_ECO)/metal_eco.log; false)
+	rm -f $(FLOW_RESULTS)/6_final.*
+	$(FLOW_AFTER_ROUTE) -o $(FLOW_RESULTS)/6_1_fill.odb -o $(FLOW_RESULTS)/6_1_fill.sdc do-6_report do-gds
+	mkdir -p $(BUILD)/final
+	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def $(BUILD)/final/6_final.png
+
+# The rehearsal's change, generated from a finished base.
+rehearsal-change:
+	cd $(PROJECT) && REHEARSAL_DB=$(FLOW_RESULTS)/6_final.odb REHEARSAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		REHEARSAL_CHANGE=$(CHANGE) SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
+		$(ROUTER_SCRIPT) $(PROJECT)/scripts/rehearsal_change.tcl
+
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
 VIEWS_SDC = { echo "set sdc_mode func"; sed '/set_driving_cell/d' $(PROJECT)/constraints/cqi_engine.sdc; }
@@ -129,6 +172,7 @@ $(HANDOFF)/cqi_engine_ff.lib: $(BUILD)/final/6_final.png $(PROJECT)/flow/handoff
 
 # CHECKS
 checks:
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(BUILD)/place/3_place.def
 	python3 $(PROJECT)/scripts/slvt_share.py $(BUILD)/place/3_place.def
 	python3 $(PROJECT)/scripts/l_utilization.py --max 75 $(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/place/3_place.def
 	python3 $(PROJECT)/scripts/floorplan_targets.py --def $(BUILD)/place/3_place.def \
@@ -159,10 +203,10 @@ scan-shift: $(LAYOUT_NETLIST)
 four-state: $(NETLIST)
 	$(FOUR_STATE) $(BUILD)/checks/four_state $(NETLIST) $(wildcard $(LAYOUT_NETLIST))
 
-equiv: $(NETLIST) $(LAYOUT_NETLIST)
-	$(EQUIVALENCE) $(BUILD)/checks/equiv $(LANES) $(NETLIST) $(LAYOUT_NETLIST) $(RTL)
+equiv: $(NETLIST)
+	$(EQUIVALENCE) $(BUILD)/checks/equiv $(LANES) $(NETLIST) $(RTL)
 
-# The layout proof of the last equiv run, on a copy with one fault.
+# The proof of the last equiv run, on a copy with one fault.
 equiv-selftest:
 	$(EQUIVALENCE_SELFTEST) $(BUILD)/checks/equiv
 
@@ -172,6 +216,29 @@ skew:
 		cd $(PROJECT) && SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner \
 			SKEW_REPORT=$(BUILD)/checks/skew_$$corner.txt $(TIMER) $(PROJECT)/scripts/clock_skew.tcl || exit 1; \
 	done
+
+# SPARE CELLS
+# Count, ties, scan and reach of the spare cells, on the final DEF unless
+# SPARE_DEF names another; after a metal-only change SPARE_CHANGES names its
+# change record. The self-test plants three faults, each in a copy.
+SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARE_CHANGES ?=
+SPARE_CHECK_ARGS = $(foreach lef,$(CELL_LEFS) $(MEMORY_LEFS),--lef $(lef)) --group $(PROJECT)/flow/spare_group.txt \
+	--chains $(BUILD)/scan/chains.txt --reach 25 --min-pct 1 --max-pct 2
+
+.PHONY: spare-check spare-check-selftest spare-picture
+
+spare-check:
+	mkdir -p $(BUILD)/checks
+	python3 $(PROJECT)/scripts/spare_check.py --def $(SPARE_DEF) $(SPARE_CHECK_ARGS) --table $(BUILD)/checks/spares.tsv \
+		$(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
+
+spare-check-selftest:
+	python3 $(PROJECT)/scripts/spare_check_selftest.py --def $(SPARE_DEF) $(SPARE_CHECK_ARGS) --out $(BUILD)/checks/spare_selftest
+
+spare-picture:
+	python3 $(PROJECT)/scripts/spare_picture.py --def $(FLOW_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
+		$(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(BUILD)/final/spare_groups.png --name $(notdir $(BUILD))
 
 # CLOCK TREE AND ESTIMATES
 # Insertion delay and skew of clk by leg of the L on the final layout, and the
@@ -220,6 +287,18 @@ usage-map:
 	python3 $(PROJECT)/scripts/usage_map.py --guides $(FLOW_RESULTS)/route.guide --def $(BUILD)/route/5_route.def \
 		--tech-lef $(TECH_LEF) $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(BUILD)/route --name $(notdir $(BUILD))
 
+# STANDBY LEAKAGE
+# Leakage at TT by threshold voltage on the final netlist and parasitics, with
+# the spare cells' share.
+.PHONY: leakage
+
+leakage:
+	mkdir -p $(BUILD)/checks
+	PLATFORM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(FLOW_RESULTS)/6_final.spef \
+		sta -no_init -no_splash -exit $(PROJECT)/scripts/leakage.tcl > $(BUILD)/checks/leakage.log 2>&1 \
+		|| (tail -5 $(BUILD)/checks/leakage.log; false)
+	grep -A6 '^group' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
+
 # CLOCK TREE PICTURE
 # The routed nets of clk on the final layout as trunk, gated branches and
 # leaves, with the clock gates and the root buffer marked.
@@ -264,11 +343,11 @@ check-views-selftest:
 FINAL_SETTINGS = LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb SKEW_DEF=$(FLOW_RESULTS)/6_final.def \
 	SKEW_SPEF=$(FLOW_RESULTS)/6_final.spef
 
-.PHONY: layout-netlist final-scan-shift final-four-state final-equiv final-skew final-slvt final-utilization final-floorplan
+.PHONY: layout-netlist final-scan-shift final-four-state final-skew final-slvt final-utilization final-floorplan
 
 layout-netlist: $(LAYOUT_NETLIST)
 
-final-scan-shift final-equiv final-skew:
+final-scan-shift final-skew:
 	$(MAKE) --no-print-directory $(subst final-,,$@) $(FINAL_SETTINGS)
 
 final-four-state:
@@ -282,7 +361,8 @@ final-utilization:
 
 final-floorplan:
 	python3 $(PROJECT)/scripts/floorplan_targets.py --def $(FLOW_RESULTS)/6_final.def \
-		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef))
+		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) \
+		$(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
 
 # SIGN-OFF
 # Rebuilds to the hand-off views in its own folder, runs the sign-off command

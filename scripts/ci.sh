@@ -7,7 +7,6 @@ project=$PWD
 build=${CI_BUILD:-$project/build/ci}
 rm -rf "$build"
 mkdir -p "$build"
-results=$build/results/asap7/cqi_engine/base
 passed=0
 pending=0
 failed=0
@@ -46,14 +45,58 @@ listed_step() {
     fi
 }
 
+# Background steps run beside the layout on cores of their own; each is
+# judged when it is collected.
+background() {
+    local name=$1
+    shift
+    echo "ci: $name started"
+    "$@" > "$build/$name.log" 2>&1 &
+    eval "job_$name=$!"
+}
+
+collect() {
+    local name=$1 job
+    eval "job=\$job_$name"
+    echo "ci: $name"
+    if wait "$job"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED"
+    fi
+    tail -12 "$build/$name.log"
+}
+
+# Under --only the verdict is SIGNOFF PARTIAL even where a check is only open,
+# so a step of the sign-off command also needs each check's own PASS line.
+signoff_only() {
+    local config=$1 checks=$2 out=$3 output status check
+    shift 3
+    output=$(signoff run "$config" --only "$checks" -j 4 --out "$out" "$@" 2>&1)
+    status=$?
+    echo "$output"
+    [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL ' <<< "$output" || return 1
+    for check in ${checks//,/ }; do
+        grep -q "^PASS  *$check " <<< "$output" || return 1
+    done
+}
+
 # FUNCTION
-# The sign-off command's lock, design, bench, mutant and coverage checks run
-# beside the layout, on four cores of their own.
-signoff run signoff/cqi_engine.toml --only lock,design,bench,mutants,coverage -j 4 \
-    --out "$build/signoff_function" > "$build/signoff_function.log" 2>&1 &
-function_job=$!
+background signoff_function signoff run signoff/cqi_engine.toml --only lock,design,bench,mutants,coverage -j 4 \
+    --out "$build/signoff_function"
 
 step model python3 model/check_model.py
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL, then that proof on a copy with one
+# fault, which takes about a quarter of an hour, beside the layout.
+step synth make synth BUILD="$build"
+equivalence() {
+    make equiv BUILD="$build" && make equiv-selftest BUILD="$build"
+}
+background equivalence equivalence
 
 # LAYOUT
 # The last setup margin comes from the timing ECO, so the gate reads the
@@ -63,18 +106,21 @@ step final_gate python3 scripts/flow_gate.py --stage final --report "$build/fina
     --route-log "$build/logs/asap7/cqi_engine/base/5_2_route.log"
 step early signoff run signoff/cqi_engine.toml --early "$build/place/3_place.def" -j 4 \
     --out "$build/signoff_early"
-step equiv make equiv BUILD="$build" LAYOUT_DB="$results/6_final.odb"
-step equiv_selftest make equiv-selftest BUILD="$build"
+step spares make spare-check BUILD="$build"
 
-echo "ci: signoff_function"
-if wait "$function_job"; then
-    passed=$((passed + 1))
-    echo "ci: signoff_function passed"
-else
-    failed=$((failed + 1))
-    echo "ci: signoff_function FAILED"
-fi
-tail -12 "$build/signoff_function.log"
+# The sign-off command's proof of the final netlist against the synthesized one.
+relative=${build#"$project"/}
+step signoff_equiv signoff_only signoff/cqi_engine.toml equiv "$build/signoff_equiv" -D build="$relative"
+
+# METAL-ONLY ECO REHEARSAL
+# The rehearsal's change on a copy of this build, routed, then judged by the
+# sign-off command's frozen check against this build's final DEF.
+step rehearsal make metal-eco BASE="$build" BUILD="$build-rehearsal" CHANGE=runs/rehearsal_change.txt
+step rehearsal_frozen signoff_only signoff/cqi_engine_rehearsal.toml frozen "$build/signoff_frozen" \
+    -D build="$relative-rehearsal"
+
+collect equivalence
+collect signoff_function
 
 echo "$passed passed, $pending pending, $failed failed"
 [ "$failed" -eq 0 ]

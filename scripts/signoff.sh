@@ -70,13 +70,12 @@ runs=$(grep -c '^[a-z0-9]*, latches [a-z]*: pass' "$logs/four_state.log")
 [ "$status" -ne 0 ] || [ "$runs" -eq 6 ] || status=1
 judge four_state "$status" "^FOUR STATE PASS" "$runs of 6 runs pass (RTL, synthesized and final netlists)"
 
-# The synthesized netlist against the RTL, and the final netlist against the
-# synthesized one; then the second proof on a copy with one fault, which has
-# to fail.
-run equiv $make_command final-equiv
-judge equiv $? "^EQUIV PASS" "$(grep -c ': pass (Verdict: EQUIVALENT' "$logs/equiv.log") of 2 proofs equivalent"
+# The synthesized netlist against the RTL; then that proof on a copy with one
+# fault, which has to fail.
+run equiv $make_command equiv
+judge equiv $? "^EQUIV PASS" "$(grep -c ': pass (Verdict: EQUIVALENT' "$logs/equiv.log") of 1 proof equivalent"
 run equiv_selftest $make_command equiv-selftest
-judge equiv_selftest $? "^EQUIV SELFTEST PASS" "$(grep -o '^layout proof on the faulty copy: .*' "$logs/equiv_selftest.log" | tail -n 1)"
+judge equiv_selftest $? "^EQUIV SELFTEST PASS" "$(grep -o '^proof on the faulty copy: .*' "$logs/equiv_selftest.log" | tail -n 1)"
 
 run skew $make_command final-skew
 status=$?
@@ -96,6 +95,18 @@ judge l_utilization $? "utilization over the L" "$(grep -o 'utilization over the
 
 run floorplan $make_command final-floorplan
 judge floorplan $? "^floorplan and scan targets met" "$(grep -o '^side .*' "$logs/floorplan.log" | tail -n 1)"
+
+# SPARE CELLS
+# Count, ties, scan and reach on the final DEF; then the same check on three
+# copies with a planted fault each, which have to fail.
+run spares $make_command spare-check
+judge spares $? "^SPARE PASS" "$(grep -o '^SPARE [A-Z]*: .*' "$logs/spares.log" | tail -n 1)"
+run spares_selftest $make_command spare-check-selftest
+judge spares_selftest $? "^SPARE SELFTEST PASS" "$(grep -o '^SPARE SELFTEST [A-Z]*' "$logs/spares_selftest.log" | tail -n 1)"
+
+# Standby leakage at TT, a report that no limit judges.
+run leakage $make_command leakage
+judge leakage $? "^spares " "$(awk '$1 == "cells" {cells = $2} $1 == "spares" {spares = $3} END {if (cells) printf "cells %s uW, of which spares %s uW", cells, spares}' "$build/checks/leakage.txt" 2>/dev/null)"
 
 # HAND-OFF VIEWS
 run views_lef $make_command check-views-lef
