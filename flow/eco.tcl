@@ -273,6 +273,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set antenna_violations [check_antennas -report_file $eco_dir/5_eco_antennas_$round.log]
 
     # FILL
+    # The half-density blockages of the memory channels have served the
+    # placement by now, and fill must reach under them: a spare cell in a
+    # channel meets the row's taps only through fill.
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0 && [$blockage getInstance] eq "NULL"} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
     filler_placement $fill_cells
     global_connect
     check_placement
