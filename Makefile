@@ -123,7 +123,7 @@ CHANGE ?=
 BASE_RESULTS = $(BASE)/results/asap7/cqi_engine/base
 METAL_ECO = $(BUILD)/metal_eco
 
-.PHONY: metal-eco rehearsal-change
+.PHONY: metal-eco rehearsal-change route-changes
 
 metal-eco:
 	test -f $(BASE_RESULTS)/6_final.odb && test -f $(CHANGE)
@@ -141,6 +141,12 @@ metal-eco:
 	$(FLOW_AFTER_ROUTE) -o $(FLOW_RESULTS)/6_1_fill.odb -o $(FLOW_RESULTS)/6_1_fill.sdc do-6_report do-gds
 	mkdir -p $(BUILD)/final
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def $(BUILD)/final/6_final.png
+
+# Nets that the router wired anew in a metal-only ECO build, with their wire
+# by layer before and after.
+route-changes:
+	python3 $(PROJECT)/scripts/route_changes.py --before $(BUILD)/start/6_final.def --after $(FLOW_RESULTS)/6_final.def \
+		| tee $(METAL_ECO)/route_changes.txt | head -n 12
 
 # The rehearsal's change, generated from a finished base.
 rehearsal-change:
