@@ -134,7 +134,7 @@ metal-eco:
 	cp $(BASE_RESULTS)/6_final.def $(BUILD)/start/6_final.def
 	cp $(CHANGE) $(METAL_ECO)/change.txt
 	cd $(PROJECT) && METAL_ECO_DB=$(BASE_RESULTS)/6_final.odb METAL_ECO_CHANGE=$(METAL_ECO)/change.txt \
-		METAL_ECO_DIR=$(METAL_ECO) METAL_ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb METAL_ECO_CHAINS=$(BUILD)/scan/chains.txt \
+		METAL_ECO_DIR=$(METAL_ECO) METAL_ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb \
 		SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
 		$(ROUTER_SCRIPT) $(PROJECT)/flow/metal_eco.tcl > $(METAL_ECO)/metal_eco.log 2>&1 || (tail -20 $(METAL_ECO)/metal_eco.log; false)
 	rm -f $(FLOW_RESULTS)/6_final.*

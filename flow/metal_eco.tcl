@@ -142,10 +142,9 @@ proc take_spare {kind x y} {
     return [list $best [expr {$best_distance / double($::dbu)}]]
 }
 
-proc tie_off {inst} {
+proc tie_off {inst {nearest ""}} {
     lassign [centre $inst] x y
-    set nearest ""
-    foreach tie $::ties {
+    foreach tie [expr {$nearest eq "" ? $::ties : {}}] {
         lassign [centre $tie] tx ty
         set distance [expr {abs($tx - $x) + abs($ty - $y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
@@ -208,8 +207,7 @@ proc add_gate {name kind connections {near {}}} {
         touch $net
         $iterm connect $net
     }
-    lappend ::record [format "used %s %s for %s, %.2f um away" [$spare getName] $kind $name $distance]
-    return $spare
+    return [list $spare $distance]
 }
 
 proc cut {net iterm} {
@@ -224,9 +222,9 @@ proc cut {net iterm} {
 # One edit a line:
 #   gate NAME KIND PIN=NET ...   a new gate on the nearest free spare of KIND
 #   cut NET CELL/PIN             the pin leaves the net
-#   move CELL                    the cell's function goes to the nearest free
-#                                spare of its kind, and the cell is tied and
-#                                becomes a spare
+#   move CELL                    the cell's function and name go to the
+#                                nearest free spare of its kind, and the cell
+#                                is tied and becomes that spare
 #   buffer NET [CELL/PIN ...]    a spare buffer on the net, driving the named
 #                                loads or every load
 set change_file [open $::env(METAL_ECO_CHANGE)]
@@ -243,7 +241,8 @@ foreach line [split [read $change_file] \n] {
                 lassign [split $pair =] pin net
                 lappend connections $pin [find_net $net]
             }
-            add_gate $name $kind $connections
+            lassign [add_gate $name $kind $connections] spare distance
+            lappend record [format "used %s %s for %s, %.2f um away" [$spare getName] $kind $name $distance]
         }
         cut {
             cut [find_net [lindex $words 1]] [pin_of [lindex $words 2]]
@@ -260,9 +259,27 @@ foreach line [split [read $change_file] \n] {
                 lappend connections [[$iterm getMTerm] getName] $net
                 cut $net $iterm
             }
-            add_gate [$cell getName] $kind $connections [centre $cell]
-            tie_off $cell
-            lappend record "freed [$cell getName] $kind"
+            lassign [add_gate [$cell getName] $kind $connections [centre $cell]] spare distance
+
+            # The freed cell hangs on the tie of the spare's group, and the two
+            # trade names and status, so that the function keeps its names
+            # (registers above all, which the equivalence checks pair by name
+            # and the scan chains list) and the freed cell stands as the spare
+            # of that name.
+            regexp {^spare_(g[0-9]+)_} [$spare getName] -> group
+            tie_off $cell [$block findInst spare_${group}_tie]
+            set cell_name [$cell getName]
+            set spare_name [$spare getName]
+            set cell_status [$cell getPlacementStatus]
+            $cell setDoNotTouch 0
+            $cell rename metal_eco_swap
+            $spare rename $cell_name
+            $cell rename $spare_name
+            $spare setPlacementStatus $cell_status
+            $cell setPlacementStatus FIRM
+            $cell setDoNotTouch 1
+            lappend record [format "# moved %s (%s) %.2f um to the sites of %s, whose name the freed cell takes" \
+                $cell_name $kind $distance $spare_name]
         }
         buffer {
             set net [find_net [lindex $words 1]]
@@ -277,7 +294,8 @@ foreach line [split [read $change_file] \n] {
                 cut $net $iterm
                 $iterm connect $buffered
             }
-            set spare [add_gate "buffer on [$net getName]" buf_x2 [list A $net Y $buffered]]
+            lassign [add_gate "buffer on [$net getName]" buf_x2 [list A $net Y $buffered]] spare distance
+            lappend record [format "used %s buf_x2 for a buffer on %s, %.2f um away" [$spare getName] [$net getName] $distance]
             touch $buffered
         }
         default {
@@ -287,29 +305,6 @@ foreach line [split [read $change_file] \n] {
     incr edits
 }
 close $change_file
-
-# SCAN CHAINS
-# A register that moves to a spare flop hands it its place in the chain.
-if {[info exists ::env(METAL_ECO_CHAINS)]} {
-    set renamed {}
-    foreach line $record {
-        if {[regexp {^used (\S+) flop for (\S+),} $line -> spare register]} {
-            dict set renamed $register $spare
-        }
-    }
-    set chains_file [open $::env(METAL_ECO_CHAINS)]
-    set lines [split [string trimright [read $chains_file] \n] \n]
-    close $chains_file
-    set chains_file [open $::env(METAL_ECO_CHAINS) w]
-    foreach line $lines {
-        set name [string trim $line]
-        if {[string match "  *" $line] && [dict exists $renamed $name]} {
-            set line "  [dict get $renamed $name]"
-        }
-        puts $chains_file $line
-    }
-    close $chains_file
-}
 
 foreach tie $ties {
     [[$tie findITerm L] getNet] setDoNotTouch 1
