@@ -146,7 +146,8 @@ metal-eco:
 # by layer before and after.
 route-changes:
 	python3 $(PROJECT)/scripts/route_changes.py --before $(BUILD)/start/6_final.def --after $(FLOW_RESULTS)/6_final.def \
-		| tee $(METAL_ECO)/route_changes.txt | head -n 12
+		> $(METAL_ECO)/route_changes.txt
+	head -n 10 $(METAL_ECO)/route_changes.txt
 
 # The rehearsal's change, generated from a finished base.
 rehearsal-change:
