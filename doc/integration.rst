@@ -7,13 +7,29 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 1.1, the layout that ``make signoff``
-built from a clean checkout of commit ``60b9434`` (build rel11b), and from the
-whole sign-off run in it, which gives SIGNOFF PASS. Release 1.1 changes only
-the clock network of release 1.0 (commit ``153c8cd``, build rel1). Outline,
-pins and supply grid are the same, so their tables still name rel1; the pin
-geometry of rel11b's DEF is identical, only the nets behind the scan outputs
-differ. Each table names the run that made it.
+The figures here come from release 1.2, the layout that ``make signoff``
+built from a clean checkout of commit ``cded0ce`` (build rel12), and from the
+whole sign-off run in it, which gives SIGNOFF PASS. Release 1.2 keeps the RTL
+of releases 1.0 and 1.1 and adds spare cells to the base layers. Outline, pins
+and supply grid are those of release 1.0, so their tables still name rel1.
+Each table names the run that made it.
+
+Changes for the top against release 1.1
+---------------------------------------
+
+- The pins, the outline, the keep-out and the abstract do not change: the
+  LEF view of rel12 is byte for byte that of release 1.1 built again
+  (base11), and the pin shapes of the two final DEFs are the same.
+- The block carries 1,342 spare cells in 61 groups (section Spare cells). The
+  netlist view has 89,666 cells, of which 1,342 are spares, against 87,599.
+- The mean insertion delay of ``clk`` at the port registers falls from 248.4
+  to 241.2 ps at SS (late), stays at 161.5 ps at FF, and the port registers'
+  spread falls from 17.2 to 9.9 ps at SS. The top's tree for the registers
+  that face the block's ports moves with it at SS (clock table below).
+- Workload power is 66.25 mW against 66.29 mW. The drop on the supply pins
+  stays at 1.54%. Standby leakage of the cells falls from 149.7 to 132.4 uW,
+  since fewer cells are SLVT.
+- Port budgets, resets and shift settings do not change.
 
 Changes for the top against release 1.0
 ---------------------------------------
@@ -34,7 +50,7 @@ Views
 -----
 
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
-final database. The views of rel11b are the ones described here.
+final database. The views of rel12 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +69,7 @@ final database. The views of rel11b are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 87,599 cells and 9 SRAMs, and
+     - final, with the scan chains stitched, 89,666 cells (1,342 of them spares) and 9 SRAMs, and
        no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -67,9 +83,9 @@ final database. The views of rel11b are the ones described here.
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
      - the block's own constraints of each mode, as the timer read them
 
-``make check-views`` holds the views to the final layout. On rel11b every
-arc lies within 0.54 ps at SS and 0.45 ps at FF, and the abstract passes
-the same six checks. On rel1 the
+``make check-views`` holds the views to the final layout. On rel12 every
+arc lies within 0.49 ps at SS and 0.43 ps at FF (939 arcs at each), and the
+abstract passes the same six checks. On rel1 the
 abstract, read back, has the final DEF's size, pin names, layers and
 positions, a free notch, an obstruction over the L on M1 to M7 and the
 supplies on M9. Every setup, hold and clock-to-output arc of the Liberty
@@ -415,12 +431,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel11b's final layout with
+The figures are the project's own skew check on rel12's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
-derate of the constraints and early ones the 5% early derate.
+derate of the constraints and early ones the 5% early derate. The spare flops
+have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel11b (ps)
+.. list-table:: Clock insertion delay at the port registers, rel12 (ps)
    :header-rows: 1
 
    * - Clock
@@ -432,47 +449,46 @@ derate of the constraints and early ones the 5% early derate.
      - Spread, early
    * - ``clk``
      - SS
-     - 160
-     - 248.4
-     - 17.2
-     - 214.5
-     - 15.7
+     - 161
+     - 241.2
+     - 9.9
+     - 207.7
+     - 8.8
    * - ``clk``
      - FF
-     - 160
-     - 161.6
-     - 18.2
-     - 140.5
-     - 15.5
+     - 161
+     - 161.5
+     - 8.7
+     - 140.2
+     - 7.9
    * - ``pclk``
      - SS
      - 84
-     - 112.7
-     - 2.6
-     - 96.5
-     - 2.3
+     - 102.7
+     - 0.8
+     - 87.4
+     - 0.6
    * - ``pclk``
      - FF
      - 84
-     - 74.1
-     - 3.2
-     - 64.2
-     - 2.8
+     - 67.0
+     - 1.1
+     - 57.8
+     - 0.8
 
 The spread is the largest distance of one register from the mean, against a
 limit of 30 ps. On ``clk`` the latest port registers are the channel input
-registers of ``s_chan_tdata[27]`` to ``[46]``, up to 16.8 ps after the mean
-at SS. The Liberty views carry the whole tree as the clock pins' minimum and
-maximum clock tree paths (168 to 277 ps for ``clk`` at SS at the smallest
-input slew, rising edge), which include the SRAM clock pins that the tree
-feeds early on purpose. The top balances to the port register means above,
-not to those bounds. Inside the block, the mean insertion of ``clk`` over
-all 15,242 registers is 248.4 ps at SS and 162.9 ps at FF (run record Clock
-network of release 1.1). The leaf recovery stage keeps the port registers'
-leaves SLVT, so that their spread does not move.
+registers of ``s_chan_tdata[54]`` to ``[59]``, 9.9 ps after the mean at SS.
+The Liberty views carry the whole tree as the clock pins' minimum and maximum
+clock tree paths, which include the SRAM clock pins that the tree feeds early
+on purpose. The top balances to the port register means above, not to those
+bounds. Inside the block, the mean insertion of ``clk`` over all 15,242
+registers is 245.9 ps at SS and 162.5 ps at FF (clock network report of
+rel12, beside the run record Spare cells of release 1.2). The leaf recovery stage keeps the port
+registers' leaves SLVT, so that their spread does not move.
 
-Sign-off's clock check of rel11b, which holds the port registers' skew to its
-own limit, passed (largest 18.9 ps of 33.9 ps at SS).
+Sign-off's clock check of rel12, which holds the port registers' skew to its
+own limit, passed (largest 11.7 ps of 33.9 ps at SS).
 
 Resets
 ------
@@ -585,15 +601,54 @@ SS, TT and FF). Both test ports are constants in each of
 the block's modes, so the change of ``scan_en`` between shift and capture is
 timed by the top's own test constraints and by nothing in the block.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 61 spare-cell groups, 1,342 cells in all,
+spread over the whole L so that every cell of the function has a spare of
+each kind within 25 um (specification, section Spare cells and metal-only
+ECO). A group holds 22 LVT cells: INVx1 (2), INVx4, BUFx2 (2), BUFx4, NAND2x1
+(2), NOR2x1 (2), AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2, FAx1,
+MAJx2, SDFHx1, TIEHIx1, TIELOx1 and the group's own tie cell. There is no
+spare clock gate.
+
+- The groups are named ``spare_gNN_<kind>_<index>``, with the tie cell
+  ``spare_gNN_tie`` on net ``spare_gNN_tie_low``. They are fixed and tied:
+  every input low, every output open, and the spare flops' clocks tied, so
+  they draw no clock power and sit on no scan chain.
+- The run record Spare cells of release 1.2 has a picture of the groups, and
+  the spare check's table (``make spare-check``, ``checks/spares.tsv``) gives
+  each group's place and the unit round it: the draw generator 12, lane 0 11,
+  lane 2 10, the QR unit 9, lane 1 8, the R buffer 4, the MI unit 4, the APB
+  block 2 and the control unit 1.
+- The netlist view holds the spares like any other cell. The top sees no pin
+  or arc of theirs, and their leakage is in the power figures below.
+
+A change of function after the base layers are frozen is made in metal only:
+
+1. Write the change as edits (specification, section Spare cells and
+   metal-only ECO): new gates of a spare kind, pins cut from nets, cells
+   moved to a spare, or buffers.
+2. ``make metal-eco BASE=build/<base> CHANGE=<file> BUILD=build/<eco>``
+   maps each new gate onto the nearest free spare of its kind, routes the
+   touched nets again, and writes the database, DEF, GDS, netlist and SPEF.
+   The change record in ``metal_eco/change_record.txt`` names the spares
+   used, the cells freed and the nets touched.
+3. Resynthesize the changed RTL for the sign-off command's equiv check, and
+   run ``signoff run signoff/cqi_engine_rehearsal.toml -D build=build/<eco>``,
+   whose frozen check holds the base layers, pins and outline to the base.
+4. A spare flop put to work takes a leaf of the clock tree near it; its skew
+   against the other registers of that leaf and the scan chain it joins are
+   judged by the sign-off run and the project's scan shift check.
+
 Power
 -----
 
-Sign-off's power check of rel11b gives 66.29 mW on the workload: 51.85 mW
-internal, 6.39 mW switching and 1.35 mW leakage, with the SRAMs at 43.60 mW
-(an estimate), and the clock at 5.93 mW against 6.89 mW in rel1. The tables
-below are rel1's, which rel11b changes only in its clock network; the standby
-leakage was not computed again for rel11b, 536 of whose 928 clock tree cells
-are SLVT (7.8% of the cells are SLVT, against 5.9%).
+Sign-off's power check of rel12 gives 66.25 mW on the workload: 51.93 mW
+internal, 6.29 mW switching and 1.33 mW leakage, with the SRAMs at 43.59 mW
+(an estimate), and the clock at 5.98 mW. Release 1.1 (rel11b) gave 66.29 mW
+and 5.93 mW. The spare cells never switch, so their share is their leakage
+alone. The workload table below is rel1's.
 
 Sign-off's power check of rel1 passed (4 of 4 items). It takes the
 activity of the testbench's workload run (a 273-RB report over two
@@ -622,33 +677,53 @@ to the Liberty power of the cells and SRAMs.
    * - of which SRAMs (estimate)
      - 43.60
 
-Standby leakage at TT (0.7 V, 25 C) was computed with the timer on rel1's
-final netlist and parasitics and the platform's TT libraries
-(``scripts/leakage.tcl``), instance by instance and summed by the cell name's
-threshold-voltage suffix. No activity is set, so each cell's leakage is its
-average over input states. The block holds no RVT cells.
+Standby leakage at TT (0.7 V, 25 C) is computed with the timer on the final
+netlist and parasitics and the platform's TT libraries (``make leakage``),
+instance by instance and summed by the cell name's threshold-voltage suffix,
+with the spare cells' share apart. No activity is set, so each cell's leakage
+is its average over input states. The block holds no RVT cells. base11 is
+release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
 
-.. list-table:: Standby leakage at TT, rel1
+.. list-table:: Standby leakage at TT (uW)
    :header-rows: 1
 
    * - Group
-     - Cells
-     - Leakage (uW)
-   * - LVT (``_L``)
+     - rel1 (1.0)
+     - base11 (1.1)
+     - rel12 (1.2)
+   * - LVT cells
      - 83,228
+     - 80,778
+     - 85,733
+   * - LVT leakage
      - 92.9
-   * - SLVT (``_SL``)
+     - 89.0
+     - 93.3
+   * - SLVT cells
      - 5,205
+     - 6,821
+     - 3,933
+   * - SLVT leakage
      - 41.2
+     - 60.7
+     - 39.0
    * - standard cells
-     - 88,433
      - 134.2
+     - 149.7
+     - 132.4
+   * - of which spares (1,342, LVT)
+     - -
+     - -
+     - 1.5
    * - SRAMs (estimate)
-     - 9
+     - 1,160.1
+     - 1,160.1
      - 1,160.1
 
-SLVT cells are 5.9% of the cells and 31% of the cells' leakage. The SRAM
-figure is 128.9 uW a macro, the same for all three sizes, from their
+In rel12 SLVT cells are 4.4% of the cells and 29% of the cells' leakage,
+against 7.8% and 41% in release 1.1, whose clock tree and repairs used more
+of them. The spares add 1.1% to the cells' leakage. The SRAM figure is
+128.9 uW a macro, the same for all three sizes, from their
 typical-only views.
 
 Estimates

@@ -584,8 +584,9 @@ distribution registers half at each leg's root. For the netlist of int13 the
 corner square, west leg and south leg stand at 56.0, 54.3 and 60.1% against
 an average of 57.2%, within the 5-point limit. The lanes are alike and share
 their buses, so each lane's capture and minima registers are held in the
-lane's planned box during global placement; the other units are placed by
-connectivity. Memories stand in R0 or MY, on the
+lane's planned box during global placement, on the part of it beside the
+memories (lane 1's box reaches over the MI memories, and its anchors keep
+below them); the other units are placed by connectivity. Memories stand in R0 or MY, on the
 core edge or 14 um apart, with 2 um halos, half-density blockages in the
 channels, and origins on a 2.16 um grid in y so that their M4 pins lie on
 tracks. Pins lie on their layer's tracks: the channel samples on the notch's
@@ -612,6 +613,152 @@ LVT twins of the same footprint, leaves that no clock gate covers first,
 where every pin of the leaf's registers keeps the ECO's setup guard (11 ps)
 and 2 ps of hold; leaves of port registers stay SLVT, and the swaps stop when
 the registers' mean insertion at SS has gained 3.5 ps.
+
+Spare cells and metal-only ECO
+------------------------------
+
+From release 1.2 the base layers carry spare-cell groups, so that a late
+change of function or a timing fix found after the base layers are frozen can
+be made in metal only. A late change in this block would most likely touch a
+comparator or a mux in a lane, an adder in the MI unit, control in the QR unit
+or the APB block, or add a register or two, and the groups hold the cells for
+that.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell (LVT)
+     - Count
+     - Reason
+   * - ``inv_x1``
+     - INVx1
+     - 2
+     - polarity fixes, and the netlist's most common cell
+   * - ``inv_x4``
+     - INVx4
+     - 1
+     - a long or heavily loaded net, a slow edge
+   * - ``buf_x2``
+     - BUFx2
+     - 2
+     - hold fixes, isolating a load
+   * - ``buf_x4``
+     - BUFx4
+     - 1
+     - splitting a fanout, a far load
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - any gating term of the QR and APB control
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - enables and priority, the netlist's AO21 and OA21 family
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+     - a 2:1 mux with an inverter, the lanes' selects and the report muxes
+   * - ``xor2``, ``xnor2``
+     - XOR2x2, XNOR2x2
+     - 1 each
+     - the lanes' comparators, a sign, a parity
+   * - ``fa``, ``maj``
+     - FAx1, MAJx2
+     - 1 each
+     - an adder bit or a carry in the MI unit
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - a pipeline or state bit, of the design's own scan flop
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - a constant changed
+   * - group tie
+     - TIELOx1
+     - 1
+     - holds every input of the group low
+
+No clock gate is kept spare. A new gated branch could not be balanced with
+the rest of the tree in metal only, so an enable that a change adds goes on a
+spare flop's D through an AOI22 and an inverter.
+
+Count and places:
+
+- The 61 groups hold 1,342 cells, 1.5% of the placed cells (22 a group).
+- The groups stand on a diagonal lattice of 21.2 um pitch over the rows, so
+  that every standard cell of the function has a spare of each kind within
+  25 um (Manhattan, centre to centre). That reach is binding and the spare
+  check measures it on the final layout.
+- The lattice offset is the one that needs the fewest groups. A group whose
+  lattice point falls in a crowded channel of the routing usage map (south of
+  the MI memories, and round the notch's inner corner) moves to the nearest
+  place outside it within 4 um. Where the reach allows no such move, the
+  group stays: one group south of the MI memories, one south of the notch
+  and two west of it, where the channel pins' input registers lie within
+  30 um of the corner.
+- Every region of the L has groups, and each group serves the logic round it:
+  the QR region at the inner corner, the R buffer's write path in the memory
+  channel, the draw generator, each lane, the MI and report logic, and the
+  APB block. The spare check lists the unit that each group serves.
+
+Ties and scan:
+
+- Every input of a group, a spare flop's D, SI, SE and clock included, goes
+  to the group's one tie cell, and every output stays open. The tied clock
+  draws no clock power and keeps the flops off the clock tree.
+- Spare flops are on no scan chain. The scan stitcher and the floorplan and
+  scan targets check leave out exactly the ``spare_*`` flops and print how
+  many they left out.
+- A change that uses a spare flop joins its clock pin to the leaf net of a
+  register nearby, and its SI and SE to the chain at the place of a register
+  that the change frees, or after a flop nearby. Until then the spare cells'
+  own faults are untestable, which the fault count of a test program must
+  leave out (1,342 cells with about 3,900 pins).
+
+Protection and the point of entry:
+
+- The spares are named ``spare_*``, fixed in place and marked dont_touch. The
+  clock tree builder never sees the tied clocks. Repair, the timing ECO and
+  leaf recovery change no dont_touch cell, and fill goes round fixed cells.
+- They go in after detailed placement, each cell on the free sites nearest
+  its planned place (within 8 rows and 4 um), or where the logic leaves no
+  room there, on its planned sites, with the cells it covers legalized
+  round it. The clock tree, every repair and routing then see them, and no
+  other cell moves. Inserted after global placement, they made legalization
+  move the logic round them, and inserted before it, they changed global
+  placement itself: both cost setup slack (run record Spare cells of
+  release 1.2).
+- The structure check of the sign-off command judges the block's ports, not
+  a cell's pins. The spares' tied inputs and open outputs give it no finding,
+  and an ``[[allow]]`` entry that names them fails as a name that matches no
+  finding, so the configuration has none.
+
+Metal-only ECO:
+
+- ``make metal-eco BASE=<base build> CHANGE=<file> BUILD=<new build>`` takes
+  the base's final database and a change, maps each new gate onto the nearest
+  free spare of its kind, rewires, routes the touched nets again with the
+  fill in place, and writes the database, DEF, netlist, SPEF and GDS. Every
+  cell keeps its master and place, so the layers below the first metal do not
+  change.
+- A change is a list of edits, one a line: ``gate NAME KIND PIN=NET ...`` (a
+  new gate), ``cut NET CELL/PIN``, ``move CELL`` (the cell's function goes to
+  a spare of its kind, and the cell is tied and becomes a spare) and
+  ``buffer NET [CELL/PIN ...]``. A free spare is any cell of a spare kind
+  whose inputs all hang on a group's tie net and whose outputs are open, so a
+  freed cell serves the next change.
+- A moved cell and its spare trade names: the function keeps its names, so a
+  moved register stays paired in the equivalence checks and keeps its place
+  in the scan chain, and the freed cell, tied to the spare's group, becomes
+  the spare of that name.
+- The stage writes a change record with the moves, the spares used by new
+  gates and buffers, and the nets touched.
+- An ECO build is judged by ``signoff/cqi_engine_rehearsal.toml``, which
+  includes the base's configuration and limits and adds ``[frozen]`` with the
+  base's final DEF as start, keeping the base layers, the pins and the
+  outline.
 
 RTL freeze
 ----------
@@ -664,3 +811,17 @@ at SS (343.3 ps in 1.0), setup at SS has +14.0 ps of slack and hold at FF
 (4.51 mW, -21.1%), and the workload 66.3 mW. The routed layout has 87,599
 cells, 7.8% of them SLVT. The sign-off command gives SIGNOFF PASS, and every
 own check passes.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout that ``make signoff`` builds from commit
+``cded0ce`` (build rel12): the netlist of release 1.1 with 61 spare-cell
+groups (1,342 cells, 1.5% of the placed cells) in its base layers, and the
+lane anchors kept off the memories. Setup at SS has +24.4 ps of slack and hold
+at FF +6.0 ps, the mean insertion of ``clk`` at its registers is 245.9 ps at
+SS, the clock network without the registers' pins takes 3.60 mW at TT, and
+the workload 66.25 mW. The routed layout has 89,666 cells, 4.4% of them SLVT.
+The sign-off command gives SIGNOFF PASS, and every own check passes. The
+metal-only ECO stage was rehearsed on a copy of it (run record Metal-only ECO
+rehearsal).

@@ -331,6 +331,96 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 87,599
      - 13,193
      - `clock-network`
+   * - base11 (90b5d00 again)
+     - final
+     - +10.6
+     - 0
+     - +6.6
+     - 0
+     - 136
+     - 87,599
+     - 13,193
+     - `spare-cells`
+   * - sp1 (spares after global placement, freed)
+     - final
+     - +12.3
+     - 0
+     - +6.9
+     - 0
+     - 136
+     - 87,920 + 1,342
+     - -
+     - `spare-cells`
+   * - sp2 (spares fixed after global placement)
+     - final
+     - -43.5
+     - -0.3
+     - +3.6
+     - 0
+     - 136
+     - 87,810 + 1,342
+     - -
+     - `spare-cells`
+   * - sp3 (spares fixed before global placement)
+     - final
+     - -247.0
+     - -13.7
+     - +2.6
+     - 0
+     - 136
+     - -
+     - -
+     - `spare-cells`
+   * - sp4 (spares after detailed placement)
+     - eco
+     - -37.0
+     - -0.3
+     - +5.5
+     - 0
+     - 136
+     - -
+     - -
+     - `spare-cells`
+   * - sp5 (sp4 and anchors off the memories)
+     - final
+     - +24.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `spare-cells`
+   * - sp5b (sp5 with the channels filled)
+     - final
+     - +22.1
+     - 0
+     - +8.9
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `spare-cells`
+   * - rel12 (make signoff, cded0ce)
+     - final
+     - +24.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `spare-cells`
+   * - reh12 (rehearsal on rel12)
+     - final
+     - +24.4 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `metal-eco-rehearsal`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
@@ -347,3 +437,9 @@ after the tree; int22 to int24 route three of them, and int27 and rel11 add
 the ECO's useful skew; rt adds the leaf recovery stage on rel11's repaired
 database, and rel11b, the release, builds it all again (run record Clock
 network of release 1.1).
+base11 builds release 1.1 again; sp1 to sp5b add the spare cells in
+different ways, sp5 also keeps the lane anchors off the memories, and rel12,
+the release, builds sp5b again from a clean checkout (run record Spare cells
+of release 1.2). reh12 is the metal-only ECO rehearsal on a copy of rel12
+(run record Metal-only ECO rehearsal). Cells of the spare builds are the
+function's and the spares'.

@@ -1,15 +1,29 @@
 name,figure,value
 cqi_engine,bench_draw_excess_pct,-0.029
-cqi_engine,cell_area_um2,13193.4
+cqi_engine,cell_area_um2,13390
 cqi_engine,core_area_um2,45727.5
 cqi_engine,die_area_um2,46656
 cqi_engine,excepted_endpoints,6500
 cqi_engine,exceptions,13
-cqi_engine,hold_slack_ns,0.006341
+cqi_engine,hold_slack_ns,0.00602
 cqi_engine,max_delays_ns,42.254
 cqi_engine,period_ns,0.678
-cqi_engine,power_mw,66.2949
-cqi_engine,setup_slack_ns,0.014021
+cqi_engine,power_mw,66.2511
+cqi_engine,setup_slack_ns,0.024412
 cqi_engine,synth_cells,78595
 cqi_engine,timed_endpoints,65038
-cqi_engine,wire_length_um,698505
+cqi_engine,wire_length_um,653257
+cqi_engine-rehearsal,bench_draw_excess_pct,-0.029
+cqi_engine-rehearsal,cell_area_um2,13390
+cqi_engine-rehearsal,core_area_um2,45727.5
+cqi_engine-rehearsal,die_area_um2,46656
+cqi_engine-rehearsal,excepted_endpoints,6500
+cqi_engine-rehearsal,exceptions,13
+cqi_engine-rehearsal,hold_slack_ns,0.005889
+cqi_engine-rehearsal,max_delays_ns,42.254
+cqi_engine-rehearsal,period_ns,0.678
+cqi_engine-rehearsal,power_mw,66.2517
+cqi_engine-rehearsal,setup_slack_ns,0.024399
+cqi_engine-rehearsal,synth_cells,78595
+cqi_engine-rehearsal,timed_endpoints,65038
+cqi_engine-rehearsal,wire_length_um,653281
