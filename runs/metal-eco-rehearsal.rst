@@ -5,7 +5,9 @@ The metal-only ECO stage (specification, section Spare cells and metal-only
 ECO) was rehearsed on a copy of release 1.2. reh12 is
 ``make metal-eco BASE=<rel12> CHANGE=runs/rehearsal_change.txt``, judged by
 the whole ``signoff run signoff/cqi_engine_rehearsal.toml -D
-build=build/reh12 --record``. It is not released.
+build=build/reh12 --record``. It is not released. The base is built by the
+release commit ``cded0ce``; the stage as rehearsed, which trades the names of
+a moved cell and its spare, is that of commit ``15655ce``.
 
 The change
 ----------
