@@ -708,9 +708,10 @@ Ties and scan:
 - Every input of a group, a spare flop's D, SI, SE and clock included, goes
   to the group's one tie cell, and every output stays open. The tied clock
   draws no clock power and keeps the flops off the clock tree.
-- Spare flops are on no scan chain. The scan stitcher and the floorplan and
-  scan targets check leave out exactly the ``spare_*`` flops and print how
-  many they left out.
+- Spare flops are on no scan chain. The floorplan and scan targets check
+  leaves out exactly the ``spare_*`` flops and prints how many (61). The scan
+  stitcher runs after global placement, before the spares exist, and leaves
+  out any ``spare_*`` flop that it finds, with the count in its log.
 - A change that uses a spare flop joins its clock pin to the leaf net of a
   register nearby, and its SI and SE to the chain at the place of a register
   that the change frees, or after a flop nearby. Until then the spare cells'
