@@ -132,3 +132,98 @@ covers it. Bench runs are named by their ``+test`` argument.
      - After every core reset the first word is an ABORT status word with
        tlast, which ends the cut packet.
      - ``reset_core``
+
+Release 1.3: CQI cap
+--------------------
+
+The change request of release 1.3 (CQI_CAP in CONFIG and revision 2 of ID,
+made in metal only on the base of release 1.2) was reviewed against the
+interface specification and this specification alone, by working the cap,
+the register accesses, each reset, the crossing, scan, clocks, equivalence
+and the spares' reach through concrete cases. The rows give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18. A spare flop that takes a register's name is a cell gone and a
+       cell added wherever cells are paired by name, so a frozen check of
+       the base layers that pairs by name would fail on each of the eight
+       new registers.
+     - high
+     - None needed in the design: sign-off's base_layers item compares
+       masters, places and orientations, and counts the renames as
+       cells_added and cells_removed. Both are held to exactly 8 by goals
+       of the change's configuration.
+     - sign-off frozen on the change (base_layers, pins, outline) and its
+       goals on cells_added, cells_removed and cells_moved
+   * - 19. The spare plan's recipe for a new register (an AOI22 and an
+       inverter on the flop's D) has no reset term: after presetn a
+       CONFIG bit 16 written as 1 would still read 1, and with only QN the
+       flop could end up holding the inverse of the register.
+     - medium
+     - Each new register's D is its exact next state, reset and enable
+       included, as an OAI22 of the inverted terms; the flop holds the
+       register's value and QN its inverse. The specification says so.
+     - sign-off equiv (next states, resets); ``cap_config`` (presetn
+       between the CONFIG write and START)
+   * - 20. Read as min(field, k) for every k, the bench rule expects all
+       CQIs at 0 for k = 0, where a cap of 0 means no cap, and RTL that
+       drops the test for 0 would pass it.
+     - medium
+     - The rule holds for k = 1 to 15; at k = 0 the expected report is the
+       case's own. Every sweep starts with the case uncapped.
+     - ``cap`` (uncapped run of each case, and caps on both sides of its
+       CQIs)
+   * - 21. A small set of caps can miss a comparison fault that shows only at
+       count = cap + 1 with an even cap (cap 6 and a CQI of 7).
+     - medium
+     - The bench sweeps caps below, at and above each case's CQIs (1 to 15
+       over CQIs 0 to 15); every pair of count and cap is covered by the
+       proofs instead, and the model is checked at all 16 caps.
+     - sign-off equiv of the final netlist against the patched RTL's
+       netlist; own proof of that netlist against the patched RTL; model
+       check cqi_cap
+   * - 22. Reports alone do not show a missing read-back gate or a missed ID
+       edit.
+     - medium
+     - Directed register tests: each bit of CONFIG [31:16] written alone
+       and read back, a refused write while BUSY, presetn clearing the
+       field, and ID with its revision.
+     - ``cap_config``
+   * - 23. The new registers lengthen four scan chains, so a test program of
+       1.2 no longer fits, though the interface says ports are unchanged.
+     - medium
+     - The interface's changes from 1.2 say that the chains grow and the
+       test program must be made again; the ECO stage rewrites the chain
+       description, and the spare check reports the spares left.
+     - own scan shift on the change's layout; floorplan and scan targets
+   * - 24. The cap sits on the count of thresholds passed, whose paths to the
+       wideband CQI register and the subband packing have only 88 to 133 ps
+       of slack in the base; seven cells of compare and select there would
+       miss the clock by about 300 ps.
+     - medium
+     - Measured on the base before the change was written. The comparison
+       is split on the last count bit, the muxes sit beside the loads, and
+       the 28 capture registers take their clock one spare buffer later
+       (55 ps at SS), which what they drive can afford (over 300 ps of
+       slack). Their scan stretch is reordered so that one link enters it,
+       and that link has hold buffers (run record Functional ECO of
+       release 1.3).
+     - sign-off timing of the change; own skew check
+   * - 25. The leaf rule would allow a leaf behind a clock gate, on which a
+       new core register would miss START while the gate is off.
+     - low
+     - New registers join leaves of the ungated ``clk`` and ``pclk`` trees
+       only, never a port register's leaf or a net that the timing ECO
+       split.
+     - sign-off equiv (clocks and edges of every register)
+   * - 26. The register table listed ID and CONFIG twice at one address with
+       one row unlabelled.
+     - low
+     - The rows are labelled "release 1.2" and "from release 1.3".
+     - none (document)

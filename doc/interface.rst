@@ -174,6 +174,9 @@ sends the status word with ``m_rpt_tlast``. A hypothesis of NRB RBs has
      - hypotheses completed
      - [2] DROP, [1] ABORT, [0] FRAME, other bits 0
 
+From release 1.3 each CQI in the subband and wideband words is the mapped CQI
+capped by CQI_CAP (see Registers).
+
 After every core reset, the first word sent is a status word with ABORT and
 ``m_rpt_tlast`` (0xF0000002), so that a receiver can end a packet that the
 reset cut short. A receiver discards any packet ended by a status word with
@@ -201,10 +204,15 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - Reset
      - Fields
    * - 0x000
-     - ID
+     - ID, release 1.2
      - RO
      - 0x43510001
-     - identification
+     - identification: [31:16] 0x4351, [15:0] revision (1)
+   * - 0x000
+     - ID, from release 1.3
+     - RO
+     - 0x43510002
+     - identification: [31:16] 0x4351, [15:0] revision (2)
    * - 0x004
      - CTRL
      - WO
@@ -218,11 +226,16 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - 0x2
      - [0] BUSY (a report runs or its result is not yet held), [1] CORE_RESET
    * - 0x00C
-     - CONFIG
+     - CONFIG, release 1.2
      - RW
      - 0
      - [8:0] NRB, [11:9] NHYP - 1, [13:12] SB code (4, 8, 16, 32 RBs),
        [15:14] MOD code. Refused while BUSY.
+   * - 0x00C
+     - CONFIG, from release 1.3
+     - RW
+     - 0
+     - as above, and [19:16] CQI_CAP. Refused while BUSY.
    * - 0x010
      - SEED
      - RW
@@ -282,6 +295,16 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - 0
      - candidates retired by lane k (0 for k >= L)
 
+Bits that a register does not list read as 0, and writes to them are
+ignored.
+
+CQI_CAP (from release 1.3) is taken by the core at START with the other
+CONFIG fields and holds for that report. With CQI_CAP = 0 every CQI is
+reported as mapped. With CQI_CAP = k (1 to 15) every subband CQI and the
+wideband CQI of the report are min(mapped CQI, k). The cap changes neither
+the wideband MI field nor the status word, nor the number, order and timing
+of the words.
+
 A write to a read-only register, and any access to an address not listed,
 ends with ``apb_pslverr`` and reads 0. Registers 0x200 to 0x22C are copies
 that the core hands over when a report ends; BUSY falls only once they are
@@ -308,13 +331,33 @@ two-stage synchronizers. Both clocks must run while either reset is low.
        tables keep their contents, and a table write in flight is either done
        whole or not at all. After the reset the core acts on a request only once
        it has seen it low, and the first report word is the ABORT status word.
+       The core's copies of the CONFIG fields (CQI_CAP included) are cleared,
+       and the next START takes them again from CONFIG, which the core
+       reset leaves as it is.
        Incoming beats are dropped up to the next ``s_chan_tuser`` after START.
    * - ``presetn``
      - 30 ns (three ``pclk`` periods)
-     - Returns every register to its reset value and ``apb_pready`` stays low
+     - Returns every register to its reset value (CQI_CAP included) and ``apb_pready`` stays low
        until the reset has ended. A running report continues to its end with
        the configuration that it captured, and its copies are held when it
        ends. A table write not yet acknowledged is dropped.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 adds one field and a revision, and changes nothing else at the
+ports or registers:
+
+- CONFIG bits [19:16] hold CQI_CAP, which caps the reported CQI. Before 1.3
+  these bits read as 0 and ignored writes, and in 1.3 a CONFIG write with
+  them at 0 acts as in 1.2.
+- ID reads 0x43510002. Its low half is the revision, 2 from release 1.3.
+- Ports, port timing, throughput, reset behaviour and every other register
+  are as in release 1.2.
+- The scan chains of the new registers are longer: the ``pclk`` chain
+  (24) by four flops and four of the ``clk`` chains by one each, so a test
+  program of release 1.2 must be generated again from the chain description
+  of release 1.3.
 
 Where requests meet
 -------------------
@@ -325,7 +368,14 @@ Where requests meet
    * - Case
      - Outcome
    * - CONFIG, SEED, THR, START or TBL_CMD write while BUSY
-     - refused (``apb_pslverr``); the report is unaffected
+     - refused (``apb_pslverr``); the report is unaffected, and a running
+       report keeps the CQI_CAP that its START took
+   * - CONFIG write, then ``presetn`` alone, then START
+     - CONFIG, CQI_CAP included, reads 0 after the reset, so START is refused
+       (NRB 0) until CONFIG is written again
+   * - CONFIG write, then ``rst_n`` alone, then START
+     - CONFIG keeps its value, and the report after START is capped by the
+       CQI_CAP written before the reset
    * - Read of 0x200 to 0x22C while BUSY
      - the previous report's values
    * - Core reset during a START or TBL_CMD access

@@ -312,8 +312,12 @@ C = 8 n_RB 2m entries (n_RB the RBs in the subband or the hypothesis):
    avg = 0                                       if S < 0
    avg = min(65535, floor((S * 2^7 + C) / (2 C)))  otherwise   (UQ0.16)
    cqi = number of k in 0..14 with avg >= THR[k]
+   cqi = min(cqi, cap)                           if cap != 0 (from release 1.3)
 
-Report order and word formats are given in the interface specification.
+cap is CQI_CAP, taken at START. It caps each subband CQI and the wideband CQI
+at one point, the count of thresholds passed, ahead of the subband packing and
+the wideband CQI register. Report order and word formats are given in the
+interface specification.
 
 Internal interfaces
 -------------------
@@ -354,6 +358,10 @@ next start.
      - 15 x 16
      - ctrl, mi
      - CQI thresholds
+   * - ``cfg_cap``
+     - 4
+     - ctrl, mi
+     - CQI cap, 0 for none (from release 1.3)
    * - ``rpt_start``
      - 1
      - ctrl, all
@@ -681,8 +689,11 @@ that.
      - holds every input of the group low
 
 No clock gate is kept spare. A new gated branch could not be balanced with
-the rest of the tree in metal only, so an enable that a change adds goes on a
-spare flop's D through an AOI22 and an inverter.
+the rest of the tree in metal only, so a new register's enable and reset are
+built from spare gates ahead of the flop's D (a mux of its own output and the
+new value, as an OAI22 or an AOI22 with inverters). The spare flop has no
+reset and only QN, so the gates give exactly the next state of the register
+in the RTL, and the flop holds the register's value, not its inverse.
 
 Count and places:
 
@@ -760,6 +771,91 @@ Metal-only ECO:
   includes the base's configuration and limits and adds ``[frozen]`` with the
   base's final DEF as start, keeping the base layers, the pins and the
   outline.
+
+CQI cap: the functional ECO of release 1.3
+------------------------------------------
+
+Release 1.3 adds CQI_CAP to CONFIG and the revision 2 to ID (interface
+specification, section Changes from release 1.2), as a change of function
+made in metal only on the base layers of release 1.2.
+
+How it is built:
+
+- The RTL, the model and the testbench of release 1.2 stay as they are, so
+  that ``make`` still builds the 1.2 database. The change stands in ``eco/``
+  as patches to the RTL, the model and the testbench, which ``make cap-eco``
+  applies to a copy in the build folder.
+- The copy is synthesized with the project's synthesis script. Its netlist is
+  the reference of the change, and its register names are the ones that the
+  new registers take.
+- Before the change is applied, the rebuilt base is compared with a
+  committed fingerprint of the 1.2 base layers (every cell and fill cell of
+  the final DEF with its master, place and orientation), and any difference
+  stops the build.
+- The change file (``eco/cap_change.txt``) is written by hand from the base
+  netlist and the copy's netlist, in steps, and the metal-only ECO stage
+  maps it onto free spares of the base. Every cell keeps its master, place
+  and orientation, and so does the fill.
+
+Logic:
+
+- Four registers in the APB block, ``u_apb.reg_config[19:16]``, on ``pclk``,
+  loaded and cleared as the other CONFIG bits, and read back at bits [19:16]
+  of CONFIG.
+- Four registers in the control unit, ``u_ctrl.cfg_cap_gap[3:0]``, on
+  ``clk`` without a clock gate, taken at START with the other ``cfg_*``
+  fields and cleared by the core reset. They hold the cap as its distance
+  below 15 (``~CQI_CAP``, and 0 for a CQI_CAP of 0), so a cleared copy caps
+  nothing and the MI unit's limit ``~cfg_cap_gap`` needs no test for 0.
+  They cross from ``pclk`` as the other CONFIG bits do: held while the
+  request is high and sampled after the synchronized request.
+- In the MI unit the count of thresholds passed becomes
+  ``(count > limit) ? limit : count`` ahead of both of its loads (the
+  wideband CQI register and the subband packing).
+- ID bit 0 falls and bit 1 rises in the read path of address 0x000.
+
+Timing of the count:
+
+- In the base the count reaches its 28 loads with 88 to 133 ps of slack at
+  SS, less than a compare and select takes. The comparison is split on the
+  count's last bit (bit 2 of the adders), so that bit passes two gates,
+  the selects are driven once to the two spare groups beside the loads, and
+  each mux drives its seven loads through an x4 cell.
+- The 28 registers that take the capped count (``cqi`` and
+  ``packed_cqi``) are clocked through one spare buffer off their leaf,
+  55 ps later at SS. What they drive, the report FIFO, has over 300 ps of
+  slack, and hold into them keeps its margin at FF (33 ps in the base).
+- Their stretch of scan chain 0 is reordered so that the 28 form one run
+  (``packed_cqi[0]`` moves there from chain 2), and the one link into the run
+  has two spare buffers for hold in shift.
+
+Scan and clocks of the new registers:
+
+- Each new register goes on a spare flop, which takes the register's name.
+  Its clock pin joins a leaf net of the clock tree of its own clock within
+  reach of it: a leaf of the ungated ``clk`` or ``pclk`` tree as the clock
+  tree builder made it, behind no clock gate, never the leaf of a port
+  register and never a net that the timing ECO split. Its SI and SE join a
+  chain of its own
+  clock between two neighbouring registers, so the chains grow by the new
+  registers and the chain description is rewritten to match.
+
+Spares after a change:
+
+- The 25 um reach is the bar of the base as built. A change uses spares, and
+  then some cells are farther than 25 um from a free spare of the used
+  kinds. After a change the spare check keeps its bars on ties, scan, names
+  and complete groups for the spares still free, checks that each used spare
+  is wired as the change record says, and reports for each kind the worst
+  reach left, with the cells beyond 25 um.
+
+The testbench of the change:
+
+- The patched testbench reuses the cases of release 1.2. For a cap k of 1 to
+  15 it derives the expected words from a case's expected report: each 4-bit
+  CQI field of a subband word, and bits [23:20] of a wideband word, become
+  min(field, k), and every other word and bit is left as it is. For k = 0 the
+  expected report is the case's own.
 
 RTL freeze
 ----------
