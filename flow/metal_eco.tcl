@@ -112,6 +112,8 @@ global_route -start_incremental
 # EDITS
 set touched {}
 set record {}
+set used {}
+set unstitched {}
 
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -120,18 +122,22 @@ proc touch {net} {
     }
 }
 
-proc take_spare {kind x y} {
+proc take_spare {kind x y {named ""}} {
     if {![dict exists $::free $kind] || ![llength [dict get $::free $kind]]} {
         error "metal eco: no free spare of kind $kind"
     }
     set best ""
     foreach inst [dict get $::free $kind] {
+        if {$named ne "" && [$inst getName] ne $named} continue
         lassign [centre $inst] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "metal eco: $named is no free spare of kind $kind"
     }
     dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
     $best setDoNotTouch 0
@@ -184,8 +190,10 @@ proc find_net {name} {
 
 # A new gate takes the nearest free spare of its kind to the pins that its
 # nets already reach.
-proc add_gate {name kind connections {near {}}} {
-    if {$near eq ""} {
+proc add_gate {name kind connections {near {}} {named ""}} {
+    if {$near eq "" && $named ne ""} {
+        set near {0 0}
+    } elseif {$near eq ""} {
         set sx 0
         set sy 0
         set count 0
@@ -200,7 +208,8 @@ proc add_gate {name kind connections {near {}}} {
         if {$count == 0} { error "metal eco: gate $name reaches no placed pin" }
         set near [list [expr {$sx / $count}] [expr {$sy / $count}]]
     }
-    lassign [take_spare $kind {*}$near] spare distance
+    lassign [take_spare $kind {*}$near $named] spare distance
+    dict set ::used [$spare getName] [list $kind $name]
     foreach {pin net} $connections {
         set iterm [$spare findITerm $pin]
         if {$iterm eq "NULL"} { error "metal eco: [[$spare getMaster] getName] has no pin $pin" }
@@ -218,6 +227,105 @@ proc cut {net iterm} {
     $iterm disconnect
 }
 
+proc connect_pin {net iterm} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    touch $net
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
+# Gate and register lines: PIN=NET pairs, and at=SPARE for a named spare.
+proc gate_words {words} {
+    set connections {}
+    set named ""
+    foreach pair $words {
+        lassign [split $pair =] pin net
+        if {$pin eq "at"} {
+            set named $net
+        } else {
+            lappend connections $pin [find_net $net]
+        }
+    }
+    list $connections $named
+}
+
+# SCAN CHAINS
+# The chain description of the base, which scan edits rewrite for the copy.
+# Names stay as the database spells them, brackets escaped.
+set chains {}
+set chain_header {}
+if {[info exists ::env(METAL_ECO_CHAINS)]} {
+    set chain_file [open $::env(METAL_ECO_CHAINS)]
+    foreach line [split [read $chain_file] \n] {
+        if {[string match "chain *" $line]} {
+            lappend chains [list [lrange $line 1 4] {}]
+        } elseif {[string match "  *" $line]} {
+            set last [lindex $chains end]
+            lset chains end 1 [concat [lindex $last 1] [list [string trim $line]]]
+        } elseif {$line ne ""} {
+            lappend chain_header $line
+        }
+    }
+    close $chain_file
+}
+
+# CELL goes into the chain of FLOP right after it: it takes the scan input
+# that FLOP's successor had and drives that successor's SI from its own QN,
+# and it shares the successor's scan enable.
+proc stitch {cell flop} {
+    set index -1
+    foreach chain $::chains {
+        incr index
+        set position [lsearch -exact [lindex $chain 1] $flop]
+        if {$position >= 0} break
+    }
+    if {$position < 0} { error "metal eco: $flop is on no chain" }
+    set flops [lindex $::chains $index 1]
+    if {$position == [llength $flops] - 1} { error "metal eco: $flop ends its chain" }
+    set next [lindex $flops [expr {$position + 1}]]
+    set cell_inst [$::block findInst $cell]
+    set next_inst [$::block findInst $next]
+    if {$cell_inst eq "NULL" || $next_inst eq "NULL"} { error "metal eco: no cell $cell or $next" }
+    set output [[$cell_inst findITerm QN] getNet]
+    if {$output eq "NULL"} { error "metal eco: $cell/QN drives no net yet" }
+    set next_si [$next_inst findITerm SI]
+    set chain_net [$next_si getNet]
+    connect_pin $chain_net [$cell_inst findITerm SI]
+    connect_pin [[$next_inst findITerm SE] getNet] [$cell_inst findITerm SE]
+    connect_pin $output $next_si
+    lset ::chains $index 1 [linsert $flops [expr {$position + 1}] $cell]
+    dict unset ::unstitched $cell
+    lappend ::record "scan $cell chain [lindex $::chains $index 0 0] after $flop before $next"
+}
+
+# CELL leaves its chain: its successor takes the scan input that CELL had.
+# The cell must join a chain again later in the change.
+proc unstitch {cell} {
+    set index -1
+    foreach chain $::chains {
+        incr index
+        set position [lsearch -exact [lindex $chain 1] $cell]
+        if {$position >= 0} break
+    }
+    if {$position < 0} { error "metal eco: $cell is on no chain" }
+    set flops [lindex $::chains $index 1]
+    if {$position == 0 || $position == [llength $flops] - 1} { error "metal eco: $cell ends its chain" }
+    set next [lindex $flops [expr {$position + 1}]]
+    set cell_inst [$::block findInst $cell]
+    set next_inst [$::block findInst $next]
+    connect_pin [[$cell_inst findITerm SI] getNet] [$next_inst findITerm SI]
+    lset ::chains $index 1 [lreplace $flops $position $position]
+    dict set ::unstitched $cell 1
+    lappend ::record "unscan $cell chain [lindex $::chains $index 0 0] before $next"
+}
+
 # CHANGE
 # One edit a line:
 #   gate NAME KIND PIN=NET ...   a new gate on the nearest free spare of KIND
@@ -226,23 +334,54 @@ proc cut {net iterm} {
 #                                nearest free spare of its kind, and the cell
 #                                is tied and becomes that spare
 #   buffer NET [CELL/PIN ...]    a spare buffer on the net, driving the named
-#                                loads or every load
+#                                loads or every load (buf_x2 unless at= names
+#                                a spare of another kind)
+#   net NAME                     a new net, for the outputs of new gates
+#   register NAME PIN=NET ...    a new register on a spare flop, which takes
+#                                its name
+#   connect NET CELL/PIN         the pin leaves its net and joins NET
+#   scan CELL after FLOP         CELL joins FLOP's chain right after it
+#   unscan CELL                  CELL leaves its chain, to join it elsewhere
+# A gate or register line may name its spare with at=SPARE.
 set change_file [open $::env(METAL_ECO_CHANGE)]
 set edits 0
-foreach line [split [read $change_file] \n] {
+# A line that ends in a backslash goes on in the next one.
+foreach line [split [regsub -all {\\\n} [read $change_file] " "] \n] {
     set line [string trim [lindex [split $line #] 0]]
     if {$line eq ""} continue
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
         gate {
             lassign $words - name kind
-            set connections {}
-            foreach pair [lrange $words 3 end] {
-                lassign [split $pair =] pin net
-                lappend connections $pin [find_net $net]
-            }
-            lassign [add_gate $name $kind $connections] spare distance
-            lappend record [format "used %s %s for %s, %.2f um away" [$spare getName] $kind $name $distance]
+            lassign [gate_words [lrange $words 3 end]] connections named
+            lassign [add_gate $name $kind $connections {} $named] spare distance
+        }
+        register {
+            set name [lindex $words 1]
+            if {[$block findInst $name] ne "NULL"} { error "metal eco: a cell named $name exists" }
+            lassign [gate_words [lrange $words 2 end]] connections named
+            lassign [add_gate $name flop $connections {} $named] spare distance
+            set spare_name [$spare getName]
+            $spare rename $name
+            dict set used $spare_name [list flop $name register]
+        }
+        net {
+            set name [lindex $words 1]
+            if {[$block findNet $name] ne "NULL"} { error "metal eco: net $name exists" }
+            touch [odb::dbNet_create $block $name]
+        }
+        connect {
+            connect_pin [find_net [lindex $words 1]] [pin_of [lindex $words 2]]
+        }
+        scan {
+            if {[lindex $words 2] ne "after" || [llength $words] != 4} { error "metal eco: bad scan edit '$line'" }
+            if {![llength $chains]} { error "metal eco: scan edit without METAL_ECO_CHAINS" }
+            stitch [lindex $words 1] [lindex $words 3]
+        }
+        unscan {
+            if {[llength $words] != 2} { error "metal eco: bad unscan edit '$line'" }
+            if {![llength $chains]} { error "metal eco: unscan edit without METAL_ECO_CHAINS" }
+            unstitch [lindex $words 1]
         }
         cut {
             cut [find_net [lindex $words 1]] [pin_of [lindex $words 2]]
@@ -278,24 +417,45 @@ foreach line [split [read $change_file] \n] {
             $spare setPlacementStatus $cell_status
             $cell setPlacementStatus FIRM
             $cell setDoNotTouch 1
+            dict unset used $spare_name
             lappend record [format "# moved %s (%s) %.2f um to the sites of %s, whose name the freed cell takes" \
                 $cell_name $kind $distance $spare_name]
         }
         buffer {
             set net [find_net [lindex $words 1]]
-            set loads [lmap text [lrange $words 2 end] { pin_of $text }]
+            set named ""
+            set loads {}
+            foreach text [lrange $words 2 end] {
+                if {[string match at=* $text]} {
+                    set named [string range $text 3 end]
+                } else {
+                    lappend loads [pin_of $text]
+                }
+            }
             if {![llength $loads]} {
                 foreach iterm [$net getITerms] {
                     if {[$iterm isInputSignal]} { lappend loads $iterm }
                 }
             }
+            set kind buf_x2
+            if {$named ne ""} {
+                set spare [$block findInst $named]
+                if {$spare eq "NULL"} { error "metal eco: no spare $named" }
+                set kind [kind_of [[$spare getMaster] getName]]
+            }
+
+            # A buffer in a clock net drives a clock net of its own.
             set buffered [odb::dbNet_create $block eco_buffered_[$net getName]]
+            $buffered setSigType [$net getSigType]
             foreach iterm $loads {
+                set inst [$iterm getInst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
                 cut $net $iterm
                 $iterm connect $buffered
+                $inst setDoNotTouch $held
             }
-            lassign [add_gate "buffer on [$net getName]" buf_x2 [list A $net Y $buffered]] spare distance
-            lappend record [format "used %s buf_x2 for a buffer on %s, %.2f um away" [$spare getName] [$net getName] $distance]
+            lassign [add_gate "buffer on [$net getName]" $kind [list A $net Y $buffered] {} $named] spare distance
             touch $buffered
         }
         default {
@@ -305,6 +465,9 @@ foreach line [split [read $change_file] \n] {
     incr edits
 }
 close $change_file
+if {[dict size $unstitched]} {
+    error "metal eco: [join [dict keys $unstitched]] left on no chain"
+}
 
 foreach tie $ties {
     [[$tie findITerm L] getNet] setDoNotTouch 1
@@ -333,14 +496,45 @@ set antenna_violations [check_antennas -report_file $out/metal_eco_antennas.log]
 global_connect
 
 # RECORD
+# Each spare that a new gate, buffer or register took, with its pins as wired.
 set file [open $out/change_record.txt w]
 puts $file "# change [file tail $::env(METAL_ECO_CHANGE)], $edits edits"
 foreach line $record {
     puts $file $line
 }
+foreach spare_name [lsort [dict keys $used]] {
+    lassign [dict get $used $spare_name] kind name role
+    set inst [$block findInst [expr {$role eq "register" ? $name : $spare_name}]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        lappend pins "[$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+    if {$role eq "register"} {
+        puts $file "used $spare_name $kind as $name: [join $pins]"
+    } else {
+        puts $file "used $spare_name $kind for $name: [join $pins]"
+    }
+}
 foreach name [lsort [dict keys $touched]] {
     puts $file "net $name"
 }
 close $file
+if {[info exists ::env(METAL_ECO_CHAINS_OUT)] && [llength $chains]} {
+    set file [open $::env(METAL_ECO_CHAINS_OUT) w]
+    foreach line $chain_header {
+        puts $file $line
+    }
+    foreach chain $chains {
+        lassign $chain fields flops
+        puts $file "chain [join $fields] [llength $flops]"
+        foreach flop $flops {
+            puts $file "  $flop"
+        }
+    }
+    close $file
+}
 puts "metal eco: $violations router violations, $antenna_violations antenna violations"
 write_db $::env(METAL_ECO_OUT)
