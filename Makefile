@@ -135,10 +135,12 @@ metal-eco:
 	cp $(CHANGE) $(METAL_ECO)/change.txt
 	cd $(PROJECT) && METAL_ECO_DB=$(BASE_RESULTS)/6_final.odb METAL_ECO_CHANGE=$(METAL_ECO)/change.txt \
 		METAL_ECO_DIR=$(METAL_ECO) METAL_ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb \
+		METAL_ECO_CHAINS=$(BASE)/scan/chains.txt METAL_ECO_CHAINS_OUT=$(BUILD)/scan/chains.txt \
 		SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
 		$(ROUTER_SCRIPT) $(PROJECT)/flow/metal_eco.tcl > $(METAL_ECO)/metal_eco.log 2>&1 || (tail -20 $(METAL_ECO)/metal_eco.log; false)
 	rm -f $(FLOW_RESULTS)/6_final.*
 	$(FLOW_AFTER_ROUTE) -o $(FLOW_RESULTS)/6_1_fill.odb -o $(FLOW_RESULTS)/6_1_fill.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	mkdir -p $(BUILD)/final
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def $(BUILD)/final/6_final.png
 
@@ -154,6 +156,74 @@ rehearsal-change:
 	cd $(PROJECT) && REHEARSAL_DB=$(FLOW_RESULTS)/6_final.odb REHEARSAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
 		REHEARSAL_CHANGE=$(CHANGE) SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
 		$(ROUTER_SCRIPT) $(PROJECT)/scripts/rehearsal_change.tcl
+
+# CQI CAP (RELEASE 1.3)
+# The functional ECO on the base in BUILD, built in its cap/ folder. The base
+# must match the fingerprint of release 1.2's base layers. The patches in eco/
+# go on a copy of the RTL, bench, model and design description, the copy is
+# synthesized with the project's script, and the change goes on the base's
+# final database in metal only; the views follow.
+CAP = $(BUILD)/cap
+BASE_FINGERPRINT = $(PROJECT)/eco/base_rel12.fingerprint
+
+.PHONY: base-fingerprint cap-eco cap-layout cap-copy cap-synth
+
+base-fingerprint:
+	python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def --check $(BASE_FINGERPRINT)
+
+cap-eco: cap-layout
+	$(MAKE) --no-print-directory handoff BUILD=$(CAP)
+
+cap-layout: base-fingerprint
+	$(MAKE) --no-print-directory metal-eco BASE=$(BUILD) CHANGE=$(PROJECT)/eco/cap_change.txt BUILD=$(CAP)
+	$(MAKE) --no-print-directory cap-copy cap-synth BUILD=$(CAP)
+
+# In a change's build folder: the patched copy and its design description.
+cap-copy:
+	rm -rf $(BUILD)/copy
+	mkdir -p $(BUILD)/copy
+	cp -r $(PROJECT)/rtl $(PROJECT)/tb $(PROJECT)/model $(PROJECT)/design.json $(BUILD)/copy/
+	for patch in $(sort $(wildcard $(PROJECT)/eco/*.patch)); do patch -p1 -s -d $(BUILD)/copy < $$patch || exit 1; done
+	python3 $(PROJECT)/scripts/copy_design.py --copy $(BUILD)/copy --root $(PROJECT) --out $(BUILD)/design.json
+
+cap-synth:
+	rm -rf $(BUILD)/synth/reports
+	mkdir -p $(BUILD)/synth
+	cd $(PROJECT) && $(SYNTHESIZE) $(NETLIST) $(BUILD)/synth/reports $(LANES) $(BUILD)/copy/rtl/*.sv > $(BUILD)/synth/synth.log 2>&1 \
+		|| (tail -20 $(BUILD)/synth/synth.log; false)
+	python3 $(PROJECT)/scripts/slvt_share.py $(NETLIST) | tee $(BUILD)/synth/slvt.txt
+
+# The fingerprint check on a copy of the base's DEF with one planted fault at
+# a time, each of which has to be caught.
+base-fingerprint-selftest:
+	python3 $(PROJECT)/scripts/base_fingerprint_selftest.py --def $(FLOW_RESULTS)/6_final.def \
+		--fingerprint $(BASE_FINGERPRINT) --out $(BUILD)/checks/fingerprint_selftest
+
+# The change's GDS against the base's, layer by layer; no layer below the
+# first metal may differ. The self-test plants a shape on a front-end layer
+# and one on M3.
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+MASK_BASE_NAME = release 1.2 base layers, rebuilt in $(notdir $(BUILD))
+
+.PHONY: base-fingerprint-selftest mask-compare mask-compare-selftest cap-picture
+
+mask-compare:
+	mkdir -p $(CAP)/checks
+	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare.py --base $(FLOW_RESULTS)/6_final.gds --base-name "$(MASK_BASE_NAME)" \
+		--new $(CAP)/results/asap7/cqi_engine/base/6_final.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--report $(CAP)/checks/masks.txt
+
+mask-compare-selftest:
+	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(FLOW_RESULTS)/6_final.gds \
+		--out $(CAP)/checks/mask_selftest
+
+# The spares that the change used and the nets that it routed again, over the
+# change's final layout.
+cap-picture:
+	python3 $(PROJECT)/scripts/spare_picture.py --def $(CAP)/results/asap7/cqi_engine/base/6_final.def \
+		--tech-lef $(TECH_LEF) $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(CAP)/final/cap_eco.png \
+		--name $(notdir $(BUILD))/cap --changes $(CAP)/metal_eco/change_record.txt \
+		--routes $(CAP)/metal_eco/route_changes.txt
 
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
@@ -227,21 +297,25 @@ skew:
 # SPARE CELLS
 # Count, ties, scan and reach of the spare cells, on the final DEF unless
 # SPARE_DEF names another; after a metal-only change SPARE_CHANGES names its
-# change record. The self-test plants three faults, each in a copy.
+# change record, and the base's final DEF in start/ gives the used spares'
+# places. The self-test plants three faults, each in a copy, and after a
+# change three more in the wiring, the chains and the record.
 SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
 SPARE_CHANGES ?=
 SPARE_CHECK_ARGS = $(foreach lef,$(CELL_LEFS) $(MEMORY_LEFS),--lef $(lef)) --group $(PROJECT)/flow/spare_group.txt \
 	--chains $(BUILD)/scan/chains.txt --reach 25 --min-pct 1 --max-pct 2
+SPARE_CHANGE_ARGS = $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES) --base $(BUILD)/start/6_final.def)
 
 .PHONY: spare-check spare-check-selftest spare-picture
 
 spare-check:
 	mkdir -p $(BUILD)/checks
 	python3 $(PROJECT)/scripts/spare_check.py --def $(SPARE_DEF) $(SPARE_CHECK_ARGS) --table $(BUILD)/checks/spares.tsv \
-		$(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
+		$(SPARE_CHANGE_ARGS)
 
 spare-check-selftest:
-	python3 $(PROJECT)/scripts/spare_check_selftest.py --def $(SPARE_DEF) $(SPARE_CHECK_ARGS) --out $(BUILD)/checks/spare_selftest
+	python3 $(PROJECT)/scripts/spare_check_selftest.py --def $(SPARE_DEF) $(SPARE_CHECK_ARGS) $(SPARE_CHANGE_ARGS) \
+		--out $(BUILD)/checks/spare_selftest
 
 spare-picture:
 	python3 $(PROJECT)/scripts/spare_picture.py --def $(FLOW_RESULTS)/6_final.def --tech-lef $(TECH_LEF) \

@@ -266,13 +266,21 @@ def main():
     # until an ECO puts one to work.
     flops = {name for name, master, *_ in components if master.startswith("SDFH")}
     spare_flops = {name for name in flops if name.startswith("spare_")}
+    registers = []
     if args.changes:
         for line in open(args.changes):
             words = line.split()
-            if len(words) >= 3 and words[0] == "used" and words[2] == "flop":
+            if len(words) >= 5 and words[0] == "used" and words[2] == "flop" and words[3] == "as":
+                # the spare took a new register's name
+                registers.append(words[4].rstrip(":").replace("\\", ""))
+            elif len(words) >= 3 and words[0] == "used" and words[2] == "flop":
                 args.used.append(words[1])
             elif len(words) >= 3 and words[0] == "freed" and words[2] == "flop":
                 args.left_out.append(words[1])
+    for name in sorted(set(registers) - flops):
+        faults.append(f"new register {name} is no flop of the layout")
+    for name in sorted(set(registers) & flops - seen):
+        faults.append(f"new register {name} is in no chain")
     used = {name.replace("\\", "") for name in args.used}
     left_out = {name.replace("\\", "") for name in args.left_out}
     for name in sorted(used - spare_flops):
@@ -296,6 +304,8 @@ def main():
         print(f"{len(left_out)} flops left out by name: {', '.join(sorted(left_out))}")
     if used:
         print(f"{len(used)} used spare flops in the scan target: {', '.join(sorted(used))}")
+    if registers:
+        print(f"{len(registers)} spare flops made new registers, in the scan target: {', '.join(sorted(registers))}")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
