@@ -187,7 +187,7 @@ gate eco_cap_select_n_far buf_x4 at=spare_g01_buf_x4_0 A=eco_cap_select_n Y=eco_
 # MI: CAPPED COUNT
 # capped = select ? K' : count, bit by bit, in the two groups beside the
 # count's loads. The select travels there once, strongly driven, and each
-# mux drives its seven loads through a x4 buffer or inverter. The far copies
+# mux drives its seven loads through a buffer or an x4 inverter. The far copies
 # of c0, c2 and c3 come through buffers, so that the long wire stays off the
 # inverters that feed the comparison; the group's XOR2 with one input low
 # stands in for a third buffer.
@@ -214,7 +214,7 @@ gate eco_cap_count1_n oai22 at=spare_g00_oai22_0 A1=eco_cap_select A2=net1640 B1
 gate eco_cap_count1 inv_x4 at=spare_g00_inv_x4_0 A=eco_cap_count1_n Y=eco_cap_count1
 gate eco_cap_count_n2 inv_x1 at=spare_g06_inv_x1_0 A=eco_count_far2 Y=eco_cap_count_n2
 gate eco_cap_count2_raw aoi22 at=spare_g06_aoi22_0 A1=eco_cap_select_n_far A2=eco_cap_count_n2 B1=eco_cap_select B2=eco_cap_limit_n2 Y=eco_cap_count2_raw
-gate eco_cap_count2 buf_x4 at=spare_g06_buf_x4_0 A=eco_cap_count2_raw Y=eco_cap_count2
+gate eco_cap_count2 buf_x2 at=spare_g06_buf_x2_1 A=eco_cap_count2_raw Y=eco_cap_count2
 gate eco_cap_count3_n oai22 at=spare_g06_oai22_0 A1=eco_cap_select A2=eco_count_far3 B1=eco_cap_select_n_far B2=eco_cap_limit3 Y=eco_cap_count3_n
 gate eco_cap_count3 inv_x4 at=spare_g06_inv_x4_0 A=eco_cap_count3_n Y=eco_cap_count3
 
@@ -256,9 +256,10 @@ connect eco_cap_count3 u_mi._4680_/A2
 
 # MI: CAPTURE CLOCK
 # The registers that take the capped count (cqi and packed_cqi) are clocked
-# one spare buffer later than the leaves of the MI clock gate, which gives
+# two spare buffers later than the leaves of the MI clock gate, which gives
 # the count its time back: what they drive (the report FIFO) has over 300 ps
-# of slack. They gather on leaf 10 first.
+# of slack. They gather on leaf 10 first; an x4 buffer drives the 28 within
+# the clock slew limit, and an x2 buffer ahead of it adds its delay.
 connect clknet_leaf_10_u_mi__0712_ u_mi.cqi\[2\]$_DFFE_PP_/CLK
 connect clknet_leaf_10_u_mi__0712_ u_mi.cqi\[3\]$_DFFE_PP_/CLK
 connect clknet_leaf_10_u_mi__0712_ u_mi.packed_cqi\[0\]$_DFFE_PP_/CLK
@@ -271,7 +272,7 @@ connect clknet_leaf_10_u_mi__0712_ u_mi.packed_cqi\[10\]$_DFFE_PP_/CLK
 connect clknet_leaf_10_u_mi__0712_ u_mi.packed_cqi\[18\]$_DFFE_PP_/CLK
 connect clknet_leaf_10_u_mi__0712_ u_mi.packed_cqi\[19\]$_DFFE_PP_/CLK
 connect clknet_leaf_10_u_mi__0712_ u_mi.packed_cqi\[23\]$_DFFE_PP_/CLK
-buffer clknet_leaf_10_u_mi__0712_ at=spare_g06_buf_x2_0 \
+buffer clknet_leaf_10_u_mi__0712_ at=spare_g06_buf_x4_0 \
     u_mi.cqi\[0\]$_DFFE_PP_/CLK u_mi.cqi\[1\]$_DFFE_PP_/CLK u_mi.cqi\[2\]$_DFFE_PP_/CLK u_mi.cqi\[3\]$_DFFE_PP_/CLK \
     u_mi.packed_cqi\[0\]$_DFFE_PP_/CLK u_mi.packed_cqi\[1\]$_DFFE_PP_/CLK u_mi.packed_cqi\[2\]$_DFFE_PP_/CLK \
     u_mi.packed_cqi\[3\]$_DFFE_PP_/CLK u_mi.packed_cqi\[4\]$_DFFE_PP_/CLK u_mi.packed_cqi\[5\]$_DFFE_PP_/CLK \
@@ -281,6 +282,7 @@ buffer clknet_leaf_10_u_mi__0712_ at=spare_g06_buf_x2_0 \
     u_mi.packed_cqi\[15\]$_DFFE_PP_/CLK u_mi.packed_cqi\[16\]$_DFFE_PP_/CLK u_mi.packed_cqi\[17\]$_DFFE_PP_/CLK \
     u_mi.packed_cqi\[18\]$_DFFE_PP_/CLK u_mi.packed_cqi\[19\]$_DFFE_PP_/CLK u_mi.packed_cqi\[20\]$_DFFE_PP_/CLK \
     u_mi.packed_cqi\[21\]$_DFFE_PP_/CLK u_mi.packed_cqi\[22\]$_DFFE_PP_/CLK u_mi.packed_cqi\[23\]$_DFFE_PP_/CLK
+buffer clknet_leaf_10_u_mi__0712_ at=spare_g06_buf_x2_0 spare_g06_buf_x4_0/A
 
 # MI: SCAN ORDER OF THE CAPTURE REGISTERS
 # The later clock would break hold on every scan input that comes from a

@@ -445,7 +445,11 @@ foreach line [split [regsub -all {\\\n} [read $change_file] " "] \n] {
             }
 
             # A buffer in a clock net drives a clock net of its own.
-            set buffered [odb::dbNet_create $block eco_buffered_[$net getName]]
+            set buffered_name eco_buffered_[$net getName]
+            for {set copy 1} {[$block findNet $buffered_name] ne "NULL"} {incr copy} {
+                set buffered_name eco_buffered_[$net getName]_$copy
+            }
+            set buffered [odb::dbNet_create $block $buffered_name]
             $buffered setSigType [$net getSigType]
             foreach iterm $loads {
                 set inst [$iterm getInst]
