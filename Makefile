@@ -172,7 +172,7 @@ base-fingerprint:
 	python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def --check $(BASE_FINGERPRINT)
 
 cap-eco: cap-layout
-	$(MAKE) --no-print-directory handoff BUILD=$(CAP)
+	$(MAKE) --no-print-directory views BUILD=$(CAP)
 
 cap-layout: base-fingerprint
 	$(MAKE) --no-print-directory metal-eco BASE=$(BUILD) CHANGE=$(PROJECT)/eco/cap_change.txt BUILD=$(CAP)
@@ -205,7 +205,16 @@ base-fingerprint-selftest:
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 MASK_BASE_NAME = release 1.2 base layers, rebuilt in $(notdir $(BUILD))
 
-.PHONY: base-fingerprint-selftest mask-compare mask-compare-selftest cap-picture
+.PHONY: base-fingerprint-selftest mask-compare mask-compare-selftest cap-picture liberty-diff
+
+# The change's timing views against the base's, arc by arc, for the
+# integration notes.
+liberty-diff:
+	mkdir -p $(CAP)/checks
+	for corner in ss ff; do \
+		python3 $(PROJECT)/scripts/liberty_diff.py --old $(HANDOFF)/cqi_engine_$$corner.lib \
+			--new $(CAP)/handoff/cqi_engine_$$corner.lib --report $(CAP)/checks/liberty_diff_$$corner.txt || exit 1; \
+	done
 
 mask-compare:
 	mkdir -p $(CAP)/checks
@@ -232,6 +241,14 @@ VIEWS_SDC = { echo "set sdc_mode func"; sed '/set_driving_cell/d' $(PROJECT)/con
 handoff: $(HANDOFF)/cqi_engine_ff.lib
 
 $(HANDOFF)/cqi_engine_ff.lib: $(BUILD)/final/6_final.png $(PROJECT)/flow/handoff.tcl $(PROJECT)/flow/abstract.py $(PROJECT)/constraints/cqi_engine.sdc
+	$(MAKE) --no-print-directory views
+
+# The views of the final database as it stands, without remaking the stages
+# before it: a metal-only ECO build has the netlist of its change in synth/,
+# which is newer than every stage of the base that it copied.
+.PHONY: views
+
+views:
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/cqi_engine.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/cqi_engine.v

@@ -40,13 +40,22 @@ run() {
 }
 
 # BUILD
+# The base from this commit to its hand-off views, then the CQI cap on it in
+# metal only: the base is held to the fingerprint of release 1.2's base
+# layers before the change goes on, and the change gets views of its own.
+cap=$build/cap
+cap_make="$make_command BUILD=$cap"
 run build $make_command handoff
-judge build $? "" "$(ls "$build"/handoff/cqi_engine.gds "$build"/handoff/cqi_engine.lef \
-    "$build"/handoff/cqi_engine_ss.lib "$build"/handoff/cqi_engine_ff.lib 2>/dev/null | wc -l) of 4 views written"
+judge build $? "" "$(ls "$build"/handoff/cqi_engine.lef "$build"/results/asap7/cqi_engine/base/6_final.def 2>/dev/null | wc -l) of 2 base files written"
+run cap_eco $make_command cap-eco
+judge cap_eco $? "^base fingerprint: " "$(grep -o '^base fingerprint: .*' "$logs/cap_eco.log" | tail -n 1); $(grep -o 'metal eco: [0-9]* edits.*' "$cap/metal_eco/metal_eco.log" 2>/dev/null)"
+run fingerprint_selftest $make_command base-fingerprint-selftest
+judge fingerprint_selftest $? "^BASE FINGERPRINT SELFTEST PASS" "$(grep -o '^BASE FINGERPRINT SELFTEST [A-Z]*.*' "$logs/fingerprint_selftest.log" | tail -n 1)"
 
 # SIGN-OFF COMMAND
+# The change's configuration, with the base's final DEF as the frozen start.
 # Only SIGNOFF PASS counts: an open item is still a failure of the run.
-run signoff signoff run signoff/cqi_engine.toml -D build="$build_name" --out "$build/signoff" "$@"
+run signoff signoff run signoff/cqi_engine_cap.toml -D change="$build_name/cap" --out "$cap/signoff" "$@"
 status=$?
 verdict=$(grep -o 'SIGNOFF [A-Z]*' "$logs/signoff.log" | tail -n 1)
 judge signoff "$status" "^SIGNOFF PASS" "${verdict:-no verdict}"
@@ -54,69 +63,94 @@ judge signoff "$status" "^SIGNOFF PASS" "${verdict:-no verdict}"
 # CLOCK NETWORK
 # The tree by leg, level and gate, and its power on the workload's activity
 # that the sign-off run annotated.
-run clock_network $make_command clock-network NETWORK_ACTIVITY="$build/signoff/activity/activity.tcl" NETWORK_NAME="$build_name"
+run clock_network $cap_make clock-network NETWORK_ACTIVITY="$cap/signoff/activity/activity.tcl" NETWORK_NAME="$build_name/cap"
 judge clock_network $? "clock network without the sinks' pins" \
-    "$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1])); print("insertion %s ps at SS, tree %s mW at TT" % (f["insertion_SS_ps"], f["clock_network_mW"]))' "$build/checks/clock_network.json" 2>/dev/null)"
+    "$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1])); print("insertion %s ps at SS, tree %s mW at TT" % (f["insertion_SS_ps"], f["clock_network_mW"]))' "$cap/checks/clock_network.json" 2>/dev/null)"
 
 # OWN CHECKS
-run scan_shift $make_command final-scan-shift
+# Every one on the change's final layout, its chains and its patched RTL.
+run scan_shift $cap_make final-scan-shift
 judge scan_shift $? "^SCAN PASS" "$(grep -o 'SCAN [A-Z]*: .*' "$logs/scan_shift.log" | tail -n 1)"
 
-# The runs are the RTL, the synthesized netlist (netlist1) and the final
-# netlist (netlist2), each with its clock gate latches unknown and closed.
-run four_state $make_command final-four-state
+# The runs are the patched RTL, the change's synthesized netlist (netlist1)
+# and its final netlist (netlist2), each with its clock gate latches unknown
+# and closed.
+run four_state env RTL_DIR="$cap/copy/rtl" $cap_make final-four-state
 status=$?
 runs=$(grep -c '^[a-z0-9]*, latches [a-z]*: pass' "$logs/four_state.log")
 [ "$status" -ne 0 ] || [ "$runs" -eq 6 ] || status=1
-judge four_state "$status" "^FOUR STATE PASS" "$runs of 6 runs pass (RTL, synthesized and final netlists)"
+judge four_state "$status" "^FOUR STATE PASS" "$runs of 6 runs pass (patched RTL, synthesized and final netlists)"
 
-# The synthesized netlist against the RTL; then that proof on a copy with one
-# fault, which has to fail.
-run equiv $make_command equiv
+# The change's synthesized netlist against the patched RTL; then that proof
+# on a copy with one fault, which has to fail.
+run equiv $cap_make equiv RTL="$cap/copy/rtl/*.sv"
 judge equiv $? "^EQUIV PASS" "$(grep -c ': pass (Verdict: EQUIVALENT' "$logs/equiv.log") of 1 proof equivalent"
-run equiv_selftest $make_command equiv-selftest
+run equiv_selftest $cap_make equiv-selftest
 judge equiv_selftest $? "^EQUIV SELFTEST PASS" "$(grep -o '^proof on the faulty copy: .*' "$logs/equiv_selftest.log" | tail -n 1)"
 
-run skew $make_command final-skew
+run skew $cap_make final-skew
 status=$?
 for corner in SS FF; do
     spread=$(awk -v corner=$corner '$2 == corner && $3 ~ /late|early/ { if ($8 > worst) worst = $8; limit = $9 } END { if (limit) printf "largest spread %.1f ps (limit %.1f)", worst, limit }' \
-        "$build/checks/skew_$corner.txt" 2>/dev/null)
+        "$cap/checks/skew_$corner.txt" 2>/dev/null)
     grep -q "^SKEW PASS: .* at $corner" "$logs/skew.log" && corner_status=0 || corner_status=1
     cp "$logs/skew.log" "$logs/skew_$corner.log"
     judge "skew_$corner" "$corner_status" "^SKEW PASS" "$spread"
 done
 
-run slvt_share $make_command final-slvt
+run slvt_share $cap_make final-slvt
 judge slvt_share $? "SLVT share" "$(grep -o 'SLVT share .*' "$logs/slvt_share.log" | tail -n 1)"
 
-run l_utilization $make_command final-utilization
+run l_utilization $cap_make final-utilization
 judge l_utilization $? "utilization over the L" "$(grep -o 'utilization over the L .*' "$logs/l_utilization.log" | tail -n 1)"
 
-run floorplan $make_command final-floorplan
+changes=$cap/metal_eco/change_record.txt
+run floorplan $cap_make final-floorplan SPARE_CHANGES="$changes"
 judge floorplan $? "^floorplan and scan targets met" "$(grep -o '^side .*' "$logs/floorplan.log" | tail -n 1)"
 
 # SPARE CELLS
-# Count, ties, scan and reach on the final DEF; then the same check on three
-# copies with a planted fault each, which have to fail.
-run spares $make_command spare-check
-judge spares $? "^SPARE PASS" "$(grep -o '^SPARE [A-Z]*: .*' "$logs/spares.log" | tail -n 1)"
-run spares_selftest $make_command spare-check-selftest
+# The after-change form: ties, scan, names and complete groups of the free
+# spares, each used spare wired as the change record says, and the reach
+# left by kind; then the same check on copies with a planted fault each.
+run spares $cap_make spare-check SPARE_CHANGES="$changes"
+judge spares $? "^SPARE PASS" "$(grep -o '^SPARE [A-Z]*: [^;]*' "$logs/spares.log" | tail -n 1)"
+run spares_selftest $cap_make spare-check-selftest SPARE_CHANGES="$changes"
 judge spares_selftest $? "^SPARE SELFTEST PASS" "$(grep -o '^SPARE SELFTEST [A-Z]*' "$logs/spares_selftest.log" | tail -n 1)"
 
 # Standby leakage at TT, a report that no limit judges.
-run leakage $make_command leakage
-judge leakage $? "^spares " "$(awk '$1 == "cells" {cells = $2} $1 == "spares" {spares = $3} END {if (cells) printf "cells %s uW, of which spares %s uW", cells, spares}' "$build/checks/leakage.txt" 2>/dev/null)"
+run leakage $cap_make leakage
+judge leakage $? "^spares " "$(awk '$1 == "cells" {cells = $2} $1 == "spares" {spares = $3} END {if (cells) printf "cells %s uW, of which spares %s uW", cells, spares}' "$cap/checks/leakage.txt" 2>/dev/null)"
 
 # HAND-OFF VIEWS
-run views_lef $make_command check-views-lef
+run views_lef $cap_make check-views-lef
 judge views_lef $? "^LEF PASS" "$(grep -o '^LEF [A-Z]*: .*' "$logs/views_lef.log" | tail -n 1)"
+run views_lef_base cmp "$build/handoff/cqi_engine.lef" "$cap/handoff/cqi_engine.lef"
+judge views_lef_base $? "" "the change's LEF is byte-identical to the base's"
 
 for corner in SS FF; do
-    run "views_liberty_$corner" $make_command "check-views-$corner"
+    run "views_liberty_$corner" $cap_make "check-views-$corner"
     judge "views_liberty_$corner" $? "^LIBERTY PASS" \
         "$(grep -o '^LIBERTY [A-Z]*: .*' "$logs/views_liberty_$corner.log" | tail -n 1)"
 done
+
+# The change's Liberty views against the base's, arc by arc, a report that
+# no limit judges.
+run liberty_diff $make_command liberty-diff
+judge liberty_diff $? "^LIBERTY DIFF: " "$(grep -o '^LIBERTY DIFF: .*' "$logs/liberty_diff.log" | tr '\n' ' ')"
+
+# MASKS
+# The change's GDS against the base's, layer by layer, and that comparison on
+# copies with a planted shape.
+run masks $make_command mask-compare
+judge masks $? "^masks: " "$(grep -o '^masks: .*' "$logs/masks.log" | tail -n 1)"
+run masks_selftest $make_command mask-compare-selftest
+judge masks_selftest $? "^MASK COMPARE SELFTEST PASS" "$(grep -o '^MASK COMPARE SELFTEST [A-Z]*.*' "$logs/masks_selftest.log" | tail -n 1)"
+
+# The nets routed again and the picture of the change, for the run record.
+run route_changes $cap_make route-changes
+judge route_changes $? "^nets rerouted" "$(grep -o '^nets rerouted.*' "$cap/metal_eco/route_changes.txt" 2>/dev/null)"
+run cap_picture $make_command cap-picture
+judge cap_picture $? "" "$(ls "$cap/final/cap_eco.png" 2>/dev/null)"
 
 # SUMMARY
 failed=0

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+
+
+def fail(message):
+    print(f"LIBERTY DIFF FAIL: {message}")
+    sys.exit(1)
+
+
+TOKEN = re.compile(r'\s*(?:(\{)|(\})|([A-Za-z_][\w.]*)\s*\(([^)]*)\)\s*(\{|;)?|([A-Za-z_][\w.]*)\s*:\s*("[^"]*"|[^;]*);)', re.S)
+
+
+# Liberty as nested groups: (name, arguments, attributes, subgroups)
+def parse(text, path):
+    root = ("file", "", {}, [])
+    stack = [root]
+    position = 0
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    while True:
+        match = TOKEN.match(text, position)
+        if not match or match.end() == position:
+            if text[position:].strip():
+                fail(f"{path}: unread text at offset {position}: {text[position:position + 60]!r}")
+            break
+        position = match.end()
+        opening, closing, name, arguments, ending, attribute, value = match.groups()
+        if closing:
+            if len(stack) == 1:
+                fail(f"{path}: a brace closes nothing at offset {position}")
+            stack.pop()
+        elif name and ending == "{":
+            group = (name, arguments.strip().strip('"'), {}, [])
+            stack[-1][3].append(group)
+            stack.append(group)
+        elif name:
+            stack[-1][2][name] = arguments
+        elif attribute:
+            stack[-1][2][attribute] = value.strip().strip('"')
+        elif opening:
+            fail(f"{path}: a brace opens no group at offset {position}")
+    if len(stack) != 1:
+        fail(f"{path}: {len(stack) - 1} groups left open")
+    return root
+
+
+def walk(group, name):
+    for child in group[3]:
+        if child[0] == name:
+            yield child
+        yield from walk(child, name)
+
+
+# Arcs by pin, related pin and timing type, each with its tables' values in ps
+def read_arcs(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    arcs = {}
+    for pin in walk(parse(text, path), "pin"):
+        for timing in pin[3]:
+            if timing[0] != "timing":
+                continue
+            # the clock tree's own arcs have no related pin
+            related = timing[2].get("related_pin", "-")
+            # early and late arcs of a pair stand apart by their sdf_cond
+            kind = timing[2].get("timing_type", "combinational")
+            if "sdf_cond" in timing[2]:
+                kind += " " + timing[2]["sdf_cond"]
+            key = (pin[1], related, kind)
+            tables = {}
+            for table in timing[3]:
+                if table[0] in TABLES:
+                    numbers = re.findall(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?", table[2].get("values", ""))
+                    if not numbers:
+                        fail(f"{path}: table {table[0]} of arc {key} has no values")
+                    tables[table[0]] = [float(number) for number in numbers]
+            if not tables:
+                fail(f"{path}: arc {key} has no delay or constraint table")
+            if key in arcs:
+                fail(f"{path}: arc {key} twice")
+            arcs[key] = tables
+    if not arcs:
+        fail(f"{path}: no timing arcs")
+    return arcs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="the earlier release's Liberty view")
+    parser.add_argument("--new", required=True, help="the new release's view of the same corner")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--top", type=int, default=15, help="arcs listed in the report")
+    args = parser.parse_args()
+
+    old = read_arcs(args.old)
+    new = read_arcs(args.new)
+    if set(old) != set(new):
+        gone = sorted(set(old) - set(new))[:5]
+        added = sorted(set(new) - set(old))[:5]
+        fail(f"the arcs differ: {len(set(old) - set(new))} gone (such as {gone}), "
+             f"{len(set(new) - set(old))} new (such as {added})")
+    rows = []
+    for key in sorted(old):
+        if set(old[key]) != set(new[key]):
+            fail(f"arc {key} has tables {sorted(old[key])} before and {sorted(new[key])} after")
+        worst = 0.0
+        for table, values in old[key].items():
+            if len(values) != len(new[key][table]):
+                fail(f"arc {key} table {table} has {len(values)} values before and {len(new[key][table])} after")
+            worst = max([worst] + [abs(a - b) for a, b in zip(values, new[key][table])])
+        rows.append((worst, key))
+    rows.sort(reverse=True)
+    changed = [row for row in rows if row[0] > 0]
+    with open(args.report, "w") as report:
+        report.write(f"old\t{args.old}\nnew\t{args.new}\n")
+        report.write(f"arcs\t{len(rows)}\nchanged\t{len(changed)}\nlargest_ps\t{rows[0][0]:.2f}\n")
+        report.write("difference_ps\tpin\trelated_pin\ttiming_type\n")
+        for worst, (pin, related, kind) in rows[:args.top]:
+            report.write(f"{worst:.2f}\t{pin}\t{related}\t{kind}\n")
+    print(f"LIBERTY DIFF: {len(rows)} arcs, {len(changed)} differ, largest {rows[0][0]:.2f} ps "
+          f"({rows[0][1][0]} from {rows[0][1][1]}, {rows[0][1][2]})")
+
+
+if __name__ == "__main__":
+    main()
