@@ -298,14 +298,17 @@ unscan u_mi.u_divider.average\[9\]$_DFFE_PP_
 unscan u_mi.u_divider.average\[11\]$_DFFE_PP_
 unscan u_mi.u_divider.average\[8\]$_DFFE_PP_
 unscan u_mi.packed_cqi\[0\]$_DFFE_PP_
-scan u_mi.u_fifo.out_valid$_DFFE_PP_ after u_mi.hyps_done\[0\]$_DFFE_PP_
-scan u_mi.slot\[1\]$_DFFE_PP_ after u_mi.u_fifo.out_valid$_DFFE_PP_
+scan u_mi.slot\[1\]$_DFFE_PP_ after u_mi.hyps_done\[0\]$_DFFE_PP_
 scan u_mi.slot\[2\]$_DFFE_PP_ after u_mi.slot\[1\]$_DFFE_PP_
 scan u_mi.slot\[0\]$_DFFE_PP_ after u_mi.slot\[2\]$_DFFE_PP_
 scan u_mi.u_divider.average\[9\]$_DFFE_PP_ after u_mi.slot\[0\]$_DFFE_PP_
 scan u_mi.u_divider.average\[11\]$_DFFE_PP_ after u_mi.u_divider.average\[9\]$_DFFE_PP_
 scan u_mi.u_divider.average\[8\]$_DFFE_PP_ after u_mi.u_divider.average\[11\]$_DFFE_PP_
 scan u_mi.packed_cqi\[0\]$_DFFE_PP_ after u_mi.packed_cqi\[6\]$_DFFE_PP_
+# out_valid drives m_rpt_tvalid, so its link keeps the base's hold buffer
+# (hold10306, net9661), and the port register's own output net stays as
+# routed.
+scan u_mi.u_fifo.out_valid$_DFFE_PP_ after u_mi.hyps_done\[0\]$_DFFE_PP_ via net9661
 buffer u_mi._0033_ at=spare_g00_buf_x2_0 u_mi.packed_cqi\[16\]$_DFFE_PP_/SI
 buffer eco_buffered_u_mi._0033_ at=spare_g00_buf_x2_1 u_mi.packed_cqi\[16\]$_DFFE_PP_/SI
 
@@ -314,6 +317,12 @@ buffer eco_buffered_u_mi._0033_ at=spare_g00_buf_x2_1 u_mi.packed_cqi\[16\]$_DFF
 # registers; the gap registers lie 20 to 60 um away, so they take it through
 # a spare x4 buffer, which keeps the inverter's slew within the limit.
 buffer u_ctrl._0559_ at=spare_g21_buf_x4_0 spare_g20_oai22_0/B1 spare_g21_oai22_0/B1 spare_g22_oai22_0/B1 spare_g23_oai22_0/B1
+
+# CONTROL: LONG STATIC NETS
+# gap[1] sits 80 um from the MI groups that read it, and reg_config[19] as far
+# from the gap register that takes it: x4 buffers keep their slew in limit.
+buffer eco_cap_limit1 at=spare_g23_buf_x4_0 spare_g01_maj_0/B spare_g00_oai22_0/B2
+buffer eco_reg_config_n19 at=spare_g02_buf_x4_0 spare_g20_inv_x1_0/A spare_g23_nand2_1/B
 
 # CONTROL: HOLD ON THE NEW SCAN LINKS
 # The gap registers hang on clock leaves some way off, so their clock comes a

@@ -278,8 +278,9 @@ if {[info exists ::env(METAL_ECO_CHAINS)]} {
 
 # CELL goes into the chain of FLOP right after it: it takes the scan input
 # that FLOP's successor had and drives that successor's SI from its own QN,
-# and it shares the successor's scan enable.
-proc stitch {cell flop} {
+# or from VIA, a net that a buffer drives from that QN, and it shares the
+# successor's scan enable.
+proc stitch {cell flop {via ""}} {
     set index -1
     foreach chain $::chains {
         incr index
@@ -299,6 +300,9 @@ proc stitch {cell flop} {
     set chain_net [$next_si getNet]
     connect_pin $chain_net [$cell_inst findITerm SI]
     connect_pin [[$next_inst findITerm SE] getNet] [$cell_inst findITerm SE]
+    if {$via ne ""} {
+        set output [find_net $via]
+    }
     connect_pin $output $next_si
     lset ::chains $index 1 [linsert $flops [expr {$position + 1}] $cell]
     dict unset ::unstitched $cell
@@ -340,7 +344,7 @@ proc unstitch {cell} {
 #   register NAME PIN=NET ...    a new register on a spare flop, which takes
 #                                its name
 #   connect NET CELL/PIN         the pin leaves its net and joins NET
-#   scan CELL after FLOP         CELL joins FLOP's chain right after it
+#   scan CELL after FLOP [via NET]  CELL joins FLOP's chain right after it
 #   unscan CELL                  CELL leaves its chain, to join it elsewhere
 # A gate or register line may name its spare with at=SPARE.
 set change_file [open $::env(METAL_ECO_CHANGE)]
@@ -374,9 +378,12 @@ foreach line [split [regsub -all {\\\n} [read $change_file] " "] \n] {
             connect_pin [find_net [lindex $words 1]] [pin_of [lindex $words 2]]
         }
         scan {
-            if {[lindex $words 2] ne "after" || [llength $words] != 4} { error "metal eco: bad scan edit '$line'" }
+            if {[lindex $words 2] ne "after" || !([llength $words] == 4
+                    || ([llength $words] == 6 && [lindex $words 4] eq "via"))} {
+                error "metal eco: bad scan edit '$line'"
+            }
             if {![llength $chains]} { error "metal eco: scan edit without METAL_ECO_CHAINS" }
-            stitch [lindex $words 1] [lindex $words 3]
+            stitch [lindex $words 1] [lindex $words 3] [lindex $words 5]
         }
         unscan {
             if {[llength $words] != 2} { error "metal eco: bad unscan edit '$line'" }

@@ -55,14 +55,74 @@ def walk(group, name):
         yield from walk(child, name)
 
 
+def numbers(text):
+    return [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?", text or "")]
+
+
+# A table as its variables' names, their index points and the values, the
+# second variable varying fastest
+class Table:
+    def __init__(self, variables, indices, values, where):
+        self.variables = variables
+        self.indices = indices
+        self.values = values
+        size = 1
+        for index in indices:
+            size *= len(index)
+        if size != len(values) or not values:
+            fail(f"{where}: {len(values)} values for index sizes {[len(index) for index in indices]}")
+
+    def at(self, point):
+        # linear between index points, and beyond the ends along the last step
+        def bracket(index, x):
+            if len(index) == 1:
+                return 0, 0, 0.0
+            low = max(0, min(len(index) - 2, sum(value <= x for value in index) - 1))
+            return low, low + 1, (x - index[low]) / (index[low + 1] - index[low])
+        if len(self.indices) == 0:
+            return self.values[0]
+        if len(self.indices) == 1:
+            low, high, weight = bracket(self.indices[0], point[0])
+            return self.values[low] + weight * (self.values[high] - self.values[low])
+        width = len(self.indices[1])
+        low1, high1, weight1 = bracket(self.indices[0], point[0])
+        low2, high2, weight2 = bracket(self.indices[1], point[1])
+        def value(i, j):
+            return self.values[i * width + j]
+        near = value(low1, low2) + weight2 * (value(low1, high2) - value(low1, low2))
+        far = value(high1, low2) + weight2 * (value(high1, high2) - value(high1, low2))
+        return near + weight1 * (far - near)
+
+    def points(self):
+        if len(self.indices) == 0:
+            return [()]
+        if len(self.indices) == 1:
+            return [(x,) for x in self.indices[0]]
+        return [(x, y) for x in self.indices[0] for y in self.indices[1]]
+
+
+# The largest difference of two tables of one arc, each read at the other's
+# index points
+def table_difference(old, new, where):
+    if old.variables != new.variables:
+        fail(f"{where}: variables {old.variables} before and {new.variables} after")
+    return max([abs(old.at(point) - new.at(point)) for point in old.points() + new.points()])
+
+
 # Arcs by pin, related pin and timing type, each with its tables' values in ps
 def read_arcs(path):
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"{path}: {error.strerror}")
+    library = parse(text, path)
+    templates = {}
+    for template in walk(library, "lu_table_template"):
+        variables = [template[2][name] for name in ("variable_1", "variable_2") if name in template[2]]
+        indices = [numbers(template[2][name]) for name in ("index_1", "index_2") if name in template[2]]
+        templates[template[1]] = (variables, indices)
     arcs = {}
-    for pin in walk(parse(text, path), "pin"):
+    for pin in walk(library, "pin"):
         for timing in pin[3]:
             if timing[0] != "timing":
                 continue
@@ -76,10 +136,16 @@ def read_arcs(path):
             tables = {}
             for table in timing[3]:
                 if table[0] in TABLES:
-                    numbers = re.findall(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?", table[2].get("values", ""))
-                    if not numbers:
-                        fail(f"{path}: table {table[0]} of arc {key} has no values")
-                    tables[table[0]] = [float(number) for number in numbers]
+                    where = f"{path}: table {table[0]} of arc {key}"
+                    if table[1] == "scalar":
+                        variables, indices = [], []
+                    elif table[1] in templates:
+                        variables, indices = templates[table[1]]
+                    else:
+                        fail(f"{where}: no template {table[1]}")
+                    indices = [numbers(table[2][name]) if name in table[2] else index
+                               for name, index in zip(("index_1", "index_2"), indices)]
+                    tables[table[0]] = Table(variables, indices, numbers(table[2].get("values")), where)
             if not tables:
                 fail(f"{path}: arc {key} has no delay or constraint table")
             if key in arcs:
@@ -110,10 +176,8 @@ def main():
         if set(old[key]) != set(new[key]):
             fail(f"arc {key} has tables {sorted(old[key])} before and {sorted(new[key])} after")
         worst = 0.0
-        for table, values in old[key].items():
-            if len(values) != len(new[key][table]):
-                fail(f"arc {key} table {table} has {len(values)} values before and {len(new[key][table])} after")
-            worst = max([worst] + [abs(a - b) for a, b in zip(values, new[key][table])])
+        for table in old[key]:
+            worst = max(worst, table_difference(old[key][table], new[key][table], f"arc {key} table {table}"))
         rows.append((worst, key))
     rows.sort(reverse=True)
     changed = [row for row in rows if row[0] > 0]
