@@ -148,7 +148,10 @@ scan u_ctrl.cfg_cap_gap\[3\]$_DFFE_PP_ after u_draw.raw\[132\]$_DFF_P_
 # X = t3 | B & E and Y = E | B & p3, with B the carry into bit 2,
 # t3 = c3 & ~K'3, p3 = c3 | ~K'3 and E = majority(c3, ~K'3, ~K'2). The gates
 # sit beside the adders and load only their inverters: an adder's own output
-# slows badly under a second load.
+# slows badly under a second load. No spare tie cell is used, since one that
+# the base's netlist leaves out would count as an added cell: E's AOI22 takes
+# its static term twice, and Y's OAI22 takes its low input from the group's
+# own tie.
 net eco_cap_limit_n0
 net eco_cap_limit_n2
 net eco_cap_limit_n3
@@ -159,27 +162,23 @@ net eco_cap_carry_n2
 net eco_cap_e_n
 net eco_cap_t3_n
 net eco_cap_p3_n
-net eco_cap_tie_high
-net eco_cap_tie_low
 net eco_cap_x
 net eco_cap_y
 net eco_cap_select_n
 net eco_cap_select
 net eco_cap_select_n_far
-gate eco_cap_limit_n0 inv_x1 at=spare_g01_inv_x1_0 A=eco_cap_limit0 Y=eco_cap_limit_n0
-gate eco_cap_limit_n3 inv_x1 at=spare_g01_inv_x1_1 A=eco_cap_limit3 Y=eco_cap_limit_n3
+gate eco_cap_limit_n0 inv_x1 at=spare_g13_inv_x1_1 A=eco_cap_limit0 Y=eco_cap_limit_n0
+gate eco_cap_limit_n3 inv_x1 at=spare_g07_inv_x1_1 A=eco_cap_limit3 Y=eco_cap_limit_n3
 gate eco_cap_limit_n2 inv_x4 at=spare_g07_inv_x4_0 A=eco_cap_limit2 Y=eco_cap_limit_n2
 gate eco_cap_upper_or nand2 at=spare_g07_nand2_1 A=eco_cap_limit3 B=eco_cap_limit2 Y=eco_cap_upper_or
 gate eco_cap_upper_and nor2 at=spare_g01_nor2_0 A=eco_cap_limit3 B=eco_cap_limit2 Y=eco_cap_upper_and
-gate eco_cap_tie_high tiehi at=spare_g01_tiehi_0 H=eco_cap_tie_high
-gate eco_cap_tie_low tielo at=spare_g01_tielo_0 L=eco_cap_tie_low
 gate eco_cap_carry_n0 nand2 at=spare_g01_nand2_0 A=u_mi._0937_ B=eco_cap_limit_n0 Y=eco_cap_carry_n0
 gate eco_cap_carry_n2 maj at=spare_g01_maj_0 A=net1639 B=eco_cap_limit1 C=eco_cap_carry_n0 Y=eco_cap_carry_n2
-gate eco_cap_e_n aoi22 at=spare_g01_aoi22_0 A1=u_mi._0948_ A2=eco_cap_upper_or B1=eco_cap_upper_and B2=eco_cap_tie_high Y=eco_cap_e_n
+gate eco_cap_e_n aoi22 at=spare_g01_aoi22_0 A1=u_mi._0948_ A2=eco_cap_upper_or B1=eco_cap_upper_and B2=eco_cap_upper_and Y=eco_cap_e_n
 gate eco_cap_t3_n nand2 at=spare_g01_nand2_1 A=u_mi._0948_ B=eco_cap_limit_n3 Y=eco_cap_t3_n
 gate eco_cap_p3_n nor2 at=spare_g01_nor2_1 A=u_mi._0948_ B=eco_cap_limit_n3 Y=eco_cap_p3_n
 gate eco_cap_x oai21 at=spare_g01_oai21_0 A1=eco_cap_carry_n2 A2=eco_cap_e_n B=eco_cap_t3_n Y=eco_cap_x
-gate eco_cap_y oai22 at=spare_g01_oai22_0 A1=eco_cap_carry_n2 A2=eco_cap_p3_n B1=eco_cap_e_n B2=eco_cap_tie_low Y=eco_cap_y
+gate eco_cap_y oai22 at=spare_g01_oai22_0 A1=eco_cap_carry_n2 A2=eco_cap_p3_n B1=eco_cap_e_n B2=spare_g01_tie_low Y=eco_cap_y
 gate eco_cap_select_n aoi21 at=spare_g01_aoi21_0 A1=u_mi._0949_ A2=eco_cap_y B=eco_cap_x Y=eco_cap_select_n
 gate eco_cap_select inv_x4 at=spare_g01_inv_x4_0 A=eco_cap_select_n Y=eco_cap_select
 gate eco_cap_select_n_far buf_x4 at=spare_g01_buf_x4_0 A=eco_cap_select_n Y=eco_cap_select_n_far
@@ -188,10 +187,8 @@ gate eco_cap_select_n_far buf_x4 at=spare_g01_buf_x4_0 A=eco_cap_select_n Y=eco_
 # capped = select ? K' : count, bit by bit, in the two groups beside the
 # count's loads. The select travels there once, strongly driven, and each
 # mux drives its seven loads through a buffer or an x4 inverter. The far copies
-# of c0, c2 and c3 come through buffers, so that the long wire stays off the
-# inverters that feed the comparison; the group's XOR2 with one input low
-# stands in for a third buffer.
-net eco_count_far0
+# of c2 and c3 come through buffers and that of c0 through an inverter, so
+# that the long wire stays off the inverters that feed the comparison.
 net eco_count_far2
 net eco_count_far3
 net eco_cap_count0
@@ -206,8 +203,7 @@ net eco_cap_count_n0
 net eco_cap_count_n2
 gate eco_count_far2 buf_x2 at=spare_g01_buf_x2_0 A=u_mi._0949_ Y=eco_count_far2
 gate eco_count_far3 buf_x2 at=spare_g01_buf_x2_1 A=u_mi._0948_ Y=eco_count_far3
-gate eco_count_far0 xor2 at=spare_g01_xor2_0 A=u_mi._0937_ B=eco_cap_tie_low Y=eco_count_far0
-gate eco_cap_count_n0 inv_x1 at=spare_g00_inv_x1_0 A=eco_count_far0 Y=eco_cap_count_n0
+gate eco_cap_count_n0 inv_x1 at=spare_g01_inv_x1_0 A=u_mi._0937_ Y=eco_cap_count_n0
 gate eco_cap_count0_raw aoi22 at=spare_g00_aoi22_0 A1=eco_cap_select_n_far A2=eco_cap_count_n0 B1=eco_cap_select B2=eco_cap_limit_n0 Y=eco_cap_count0_raw
 gate eco_cap_count0 buf_x4 at=spare_g00_buf_x4_0 A=eco_cap_count0_raw Y=eco_cap_count0
 gate eco_cap_count1_n oai22 at=spare_g00_oai22_0 A1=eco_cap_select A2=net1640 B1=eco_cap_select_n_far B2=eco_cap_limit1 Y=eco_cap_count1_n
