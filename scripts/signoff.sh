@@ -124,8 +124,10 @@ judge leakage $? "^spares " "$(awk '$1 == "cells" {cells = $2} $1 == "spares" {s
 # HAND-OFF VIEWS
 run views_lef $cap_make check-views-lef
 judge views_lef $? "^LEF PASS" "$(grep -o '^LEF [A-Z]*: .*' "$logs/views_lef.log" | tail -n 1)"
-run views_lef_base cmp "$build/handoff/cqi_engine.lef" "$cap/handoff/cqi_engine.lef"
-judge views_lef_base $? "" "the change's LEF is byte-identical to the base's"
+# cmp prints nothing when the files are equal, so the step prints its own line.
+run views_lef_base sh -c 'cmp "$1" "$2" && echo "LEF byte-identical to the base"' - \
+    "$build/handoff/cqi_engine.lef" "$cap/handoff/cqi_engine.lef"
+judge views_lef_base $? "^LEF byte-identical" "the change's LEF is byte-identical to the base's"
 
 for corner in SS FF; do
     run "views_liberty_$corner" $cap_make "check-views-$corner"
