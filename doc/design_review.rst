@@ -209,8 +209,8 @@ and the spares' reach through concrete cases. The rows give what it found.
      - medium
      - Measured on the base before the change was written. The comparison
        is split on the last count bit, the muxes sit beside the loads, and
-       the 28 capture registers take their clock one spare buffer later
-       (55 ps at SS), which what they drive can afford (over 300 ps of
+       the 28 capture registers take their clock two spare buffers later
+       (63 ps at SS), which what they drive can afford (over 300 ps of
        slack). Their scan stretch is reordered so that one link enters it,
        and that link has hold buffers (run record Functional ECO of
        release 1.3).

@@ -7,12 +7,62 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 1.2, the layout that ``make signoff``
-built from a clean checkout of commit ``cded0ce`` (build rel12), and from the
-whole sign-off run in it, which gives SIGNOFF PASS. Release 1.2 keeps the RTL
-of releases 1.0 and 1.1 and adds spare cells to the base layers. Outline, pins
-and supply grid are those of release 1.0, so their tables still name rel1.
-Each table names the run that made it.
+The figures here come from release 1.3, the layout that ``make signoff``
+built from a clean checkout of commit ``0cfde67`` (build rel13b): release
+1.2's base, built again and checked against the fingerprint of 1.2's base
+layers, with the CQI cap put on it in metal only, and the whole sign-off of
+the change's configuration, which gives SIGNOFF PASS. Outline, pins and
+supply grid are those of release 1.0, so their tables still name rel1. Each
+table names the run that made it.
+
+Changes for the top against release 1.2
+---------------------------------------
+
+- **Function.** CONFIG bits [19:16] are CQI_CAP (RW, reset 0, refused while
+  BUSY like the rest of CONFIG, taken at START). With CQI_CAP = k in 1 to
+  15, every subband and wideband CQI of a report is min(mapped CQI, k); 0
+  leaves the CQI as mapped. ID reads 0x43510002, revision 2 in its low half.
+  Nothing else the firmware or the streams see changes (interface
+  specification, section Changes from release 1.2).
+- **Pins and abstract.** Unchanged: the LEF view of rel13b is byte for byte
+  that of release 1.2's base built in the same run, and the frozen check
+  finds 0 changes on pins and outline.
+- **Masks.** Only M2 to M7 and V1 to V6 differ from release 1.2 (12 layers);
+  M1 and every layer below it, V7, M8, V8 and M9 are the same (mask
+  comparison of the two GDS views, run record Functional ECO of release 1.3).
+  The base layers of 1.2 serve 1.3 unchanged.
+- **Netlist.** The same 89,666 cells: 81 spares now do the change's work, 8
+  spare flops of them renamed to the new registers ``u_apb.reg_config[16..19]``
+  and ``u_ctrl.cfg_cap_gap[0..3]``. The ``pclk`` chain 24 grows from 572
+  to 576 flops with the CONFIG bits, chains 9, 10 and 14 take the core's
+  copies (636, 637, 636), and one capture register moved from chain 2 (634)
+  to chain 0 (636). Chains 0, 2, 9 and 14 now have an even length and no
+  longer invert (section Scan): the test program's chain description, the
+  build's ``scan/chains.txt``, changes with them. Shift settings and ports
+  do not change.
+- **Liberty.** 480 arcs at each corner, 429 of them at SS within 1 ps of
+  1.2's. The larger differences (SS, FF):
+
+  - ``pclk`` minimum period +65.3, +38.9 ps and ``presetn`` setup to
+    ``pclk`` +51.3, +18.0 ps: the new CONFIG bits' paths, far inside the
+    10 ns APB period;
+  - ``clk`` maximum clock tree path +45.5, +16.1 ps (minimum tree path
+    +0.1 ps at SS) and minimum pulse width +26.7, +2.8 ps: the 28 capture
+    registers of the CQI now take their clock 63 ps later at SS (useful
+    skew); the port registers do not move (clock table below);
+  - clock-to-output of ``m_rpt_tdata[29]`` +5.3, +2.5 ps, ``apb_pready``
+    +5.1, +2.7 ps and ``apb_prdata[23]`` +3.1, +1.4 ps: neighbouring nets
+    routed again. The port budgets still pass at sign-off.
+- **Figures that moved.** Setup at SS +24.4 to +17.1 ps inside the block;
+  hold at FF +6.0 to +6.1 ps; workload power 66.25 to 66.27 mW; clock
+  network at TT 3.601 to 3.606 mW; mean insertion of ``clk`` over all
+  registers 245.9 to 246.2 ps at SS; port register spread 9.9 to 9.7 ps at
+  SS; standby leakage 132.4 to 132.34 uW. The drop stays at 1.54%.
+- **Spares left.** 1,200 of the 1,342 spares are free, every group still has
+  its tie, and the free spare flops stay out of the chains. Round the 11
+  groups that the change used, cells now lie up to 69.4 um from a free spare
+  of some kinds (section Spare cells).
+- Port budgets, resets and the shift settings do not change.
 
 Changes for the top against release 1.1
 ---------------------------------------
@@ -50,7 +100,8 @@ Views
 -----
 
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
-final database. The views of rel12 are the ones described here.
+final database; ``make views`` writes them for the CQI cap's layout in
+``build/<run>/cap/handoff/``. The views of rel13b are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +120,8 @@ final database. The views of rel12 are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 89,666 cells (1,342 of them spares) and 9 SRAMs, and
+     - final, with the scan chains stitched, 89,666 cells (1,342 of them
+       spares, 81 of those used by the CQI cap) and 9 SRAMs, and
        no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -83,9 +135,9 @@ final database. The views of rel12 are the ones described here.
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
      - the block's own constraints of each mode, as the timer read them
 
-``make check-views`` holds the views to the final layout. On rel12 every
-arc lies within 0.49 ps at SS and 0.43 ps at FF (939 arcs at each), and the
-abstract passes the same six checks. On rel1 the
+``make check-views`` holds the views to the final layout. On rel13b every
+arc lies within 0.48 ps at SS and 0.44 ps at FF (939 arcs at each), and the
+abstract passes the same six checks (rel12: 0.49 and 0.43 ps). On rel1 the
 abstract, read back, has the final DEF's size, pin names, layers and
 positions, a free notch, an obstruction over the L on M1 to M7 and the
 supplies on M9. Every setup, hold and clock-to-output arc of the Liberty
@@ -431,13 +483,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel12's final layout with
+The figures are the project's own skew check on rel13b's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate. The spare flops
 have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel12 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel13b (ps)
    :header-rows: 1
 
    * - Clock
@@ -450,45 +502,49 @@ have tied clocks and are not counted.
    * - ``clk``
      - SS
      - 161
-     - 241.2
-     - 9.9
-     - 207.7
-     - 8.8
+     - 241.5
+     - 9.7
+     - 207.9
+     - 8.6
    * - ``clk``
      - FF
      - 161
-     - 161.5
-     - 8.7
-     - 140.2
-     - 7.9
+     - 161.7
+     - 8.6
+     - 140.4
+     - 7.8
    * - ``pclk``
      - SS
      - 84
-     - 102.7
-     - 0.8
-     - 87.4
-     - 0.6
+     - 102.9
+     - 1.0
+     - 87.5
+     - 0.9
    * - ``pclk``
      - FF
      - 84
-     - 67.0
+     - 67.1
      - 1.1
-     - 57.8
+     - 57.9
      - 0.8
 
 The spread is the largest distance of one register from the mean, against a
 limit of 30 ps. On ``clk`` the latest port registers are the channel input
-registers of ``s_chan_tdata[54]`` to ``[59]``, 9.9 ps after the mean at SS.
+registers of ``s_chan_tdata[54]`` to ``[59]``, 9.7 ps after the mean at SS
+(9.9 ps in rel12).
 The Liberty views carry the whole tree as the clock pins' minimum and maximum
 clock tree paths, which include the SRAM clock pins that the tree feeds early
 on purpose. The top balances to the port register means above, not to those
-bounds. Inside the block, the mean insertion of ``clk`` over all 15,242
-registers is 245.9 ps at SS and 162.5 ps at FF (clock network report of
-rel12, beside the run record Spare cells of release 1.2). The leaf recovery stage keeps the port
+bounds. Inside the block, the mean insertion of ``clk`` over all 15,246
+registers is 246.2 ps at SS and 162.6 ps at FF (clock network report of
+rel13b; 245.9 and 162.5 ps over 15,242 in rel12). The 28 capture registers
+of the CQI take their clock through two spare buffers, 63 ps later at SS
+than their leaf (useful skew, run record Functional ECO of release 1.3); no
+port register is among them. The leaf recovery stage keeps the port
 registers' leaves SLVT, so that their spread does not move.
 
-Sign-off's clock check of rel12, which holds the port registers' skew to its
-own limit, passed (largest 11.7 ps of 33.9 ps at SS).
+Sign-off's clock check of rel13b, which holds the port registers' skew to its
+own limit, passed (largest 11.5 ps of 33.9 ps at SS; 11.7 ps in rel12).
 
 Resets
 ------
@@ -565,7 +621,7 @@ Scan
 The block has full muxed scan. In shift the top sets the ports as below
 (specification, section Clocks, resets and modes).
 
-.. list-table:: Shift mode, rel1
+.. list-table:: Shift mode, rel13b
    :header-rows: 1
 
    * - Setting
@@ -577,18 +633,31 @@ The block has full muxed scan. In shift the top sets the ports as below
        while shifting
    * - ``clk``, ``pclk``
      - 200 MHz (5.0 ns) each
-   * - chains 0 to 23, ``clk``
-     - 635 flops each, and each chain inverts, so ``scan_out[i]`` gives the
-       complement of the bit shifted in
+   * - chains 1, 3 to 8, 11 to 13 and 15 to 23, ``clk``
+     - 635 flops each; each inverts, so ``scan_out[i]`` gives the complement
+       of the bit shifted in
+   * - chain 10, ``clk``
+     - 637 flops, inverting
+   * - chains 0, 9 and 14, ``clk``
+     - 636 flops each, not inverting
+   * - chain 2, ``clk``
+     - 634 flops, not inverting
    * - chain 24, ``pclk``
-     - 572 flops, not inverting
+     - 576 flops, not inverting
    * - flops on chains
-     - 15,812
+     - 15,820
    * - capture
      - functional timing
 
 The chain lengths and inversions are from the project's scan shift check on
-rel1's final netlist, which passed through all 25 chains at 200 MHz.
+rel13b's final netlist, which passed through all 25 chains at 200 MHz. Every
+stage is an SDFHx1, whose QN inverts, so a chain inverts when its length is
+odd. **Against release 1.2** the CQI cap's registers lengthened chains 9, 10,
+14 and 24 and moved one register from chain 2 to chain 0, so chains 0, 2, 9
+and 14, which inverted in 1.2 with 635 flops each, no longer invert, and the
+test program's chain description and expected patterns change with them
+(the build's ``scan/chains.txt`` lists every chain's flops in order). Chain
+10 still inverts with 637 flops.
 
 The Liberty views model the functional mode only (``test_mode`` and
 ``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
@@ -623,11 +692,20 @@ spare clock gate.
   block 2 and the control unit 1.
 - The netlist view holds the spares like any other cell. The top sees no pin
   or arc of theirs, and their leakage is in the power figures below.
+- Release 1.3 uses 81 of them in 11 groups for the CQI cap: 8 flops as
+  registers, 14 INVx1, 5 INVx4, 8 BUFx2, 6 BUFx4, 14 NAND2, 5 NOR2, 1 AOI21,
+  5 OAI21, 3 AOI22, 11 OAI22 and 1 MAJ. 1,200 remain free, tied and off the
+  chains. The 25 um reach binds the base as built: after the change the
+  worst reach left is 69.4 um to a free OAI22, 54.2 um to an OAI21 and
+  53.1 um to a BUFx2, and 15,378 cells lie beyond 25 um of a free spare of
+  some kind, round ``u_apb``, ``u_ctrl`` and ``u_mi`` (the spare check's
+  after-change table; run record Functional ECO of release 1.3).
 
 A change of function after the base layers are frozen is made in metal only:
 
 1. Write the change as edits (specification, section Spare cells and
-   metal-only ECO): new gates of a spare kind, pins cut from nets, cells
+   metal-only ECO): new gates of a spare kind, new registers on spare flops
+   with their clock leaf and place in a chain, pins cut from nets, cells
    moved to a spare, or buffers.
 2. ``make metal-eco BASE=build/<base> CHANGE=<file> BUILD=build/<eco>``
    maps each new gate onto the nearest free spare of its kind, routes the
@@ -635,8 +713,12 @@ A change of function after the base layers are frozen is made in metal only:
    The change record in ``metal_eco/change_record.txt`` names the spares
    used, the cells freed and the nets touched.
 3. Resynthesize the changed RTL for the sign-off command's equiv check, and
-   run ``signoff run signoff/cqi_engine_rehearsal.toml -D build=build/<eco>``,
-   whose frozen check holds the base layers, pins and outline to the base.
+   run a sign-off configuration with a ``[frozen]`` table, as
+   ``signoff/cqi_engine_rehearsal.toml`` (same function) or
+   ``signoff/cqi_engine_cap.toml`` (the CQI cap, with its patched RTL and
+   netlist) do, whose frozen check holds the base layers, pins and outline
+   to the base. ``make cap-eco`` does all of this for the CQI cap, from the
+   patches in ``eco/``.
 4. A spare flop put to work takes a leaf of the clock tree near it; its skew
    against the other registers of that leaf and the scan chain it joins are
    judged by the sign-off run and the project's scan shift check.

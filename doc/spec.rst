@@ -822,12 +822,19 @@ Timing of the count:
   the selects are driven once to the two spare groups beside the loads, and
   each mux drives its seven loads through an x4 cell.
 - The 28 registers that take the capped count (``cqi`` and
-  ``packed_cqi``) are clocked through one spare buffer off their leaf,
-  55 ps later at SS. What they drive, the report FIFO, has over 300 ps of
-  slack, and hold into them keeps its margin at FF (33 ps in the base).
+  ``packed_cqi``) are clocked through two spare buffers off their leaf (a
+  BUFx2 into a BUFx4, which keeps their clock slew within 60 ps at TT),
+  63 ps later at SS. What they drive, the report FIFO, has over 300 ps of
+  slack, and hold into them keeps 12 ps at FF of the 33 ps that the base
+  had.
 - Their stretch of scan chain 0 is reordered so that the 28 form one run
   (``packed_cqi[0]`` moves there from chain 2), and the one link into the run
-  has two spare buffers for hold in shift.
+  has two spare buffers for hold in shift. The link out of ``out_valid``,
+  which drives ``m_rpt_tvalid``, keeps the base's hold buffer, so that the
+  port register's own output net is not routed again.
+- No spare tie cell is used: the base's netlist leaves out a tie cell whose
+  output is open, so a used one would count as an added cell in the frozen
+  check. A gate input that must be low takes its group's own tie.
 
 Scan and clocks of the new registers:
 
@@ -838,7 +845,11 @@ Scan and clocks of the new registers:
   register and never a net that the timing ECO split. Its SI and SE join a
   chain of its own
   clock between two neighbouring registers, so the chains grow by the new
-  registers and the chain description is rewritten to match.
+  registers and the chain description is rewritten to match. Every stage is
+  an SDFHx1, whose QN inverts, so a chain whose length changes from odd to
+  even stops inverting: in release 1.3 chains 0, 2, 9 and 14 (636, 634, 636
+  and 636 flops) no longer invert, chain 10 (637) still does, and chain 24
+  (576) still does not. The test program takes the new description.
 
 Spares after a change:
 
@@ -922,3 +933,18 @@ the workload 66.25 mW. The routed layout has 89,666 cells, 4.4% of them SLVT.
 The sign-off command gives SIGNOFF PASS, and every own check passes. The
 metal-only ECO stage was rehearsed on a copy of it (run record Metal-only ECO
 rehearsal).
+
+Release 1.3
+-----------
+
+Release 1.3 is the layout that ``make signoff`` builds from commit
+``0cfde67`` (build rel13b): release 1.2's base layers, built again and
+matched to the committed fingerprint of 1.2's, with CQI_CAP and revision 2 of
+ID made on 81 of its spares in metal only (section CQI cap: the functional ECO of release
+release 1.3 above). Only M2 to M7 and V1 to V6 differ from 1.2's masks, and
+the LEF view is 1.2's byte for byte. Setup at SS has +17.1 ps of slack and
+hold at FF +6.1 ps, the mean insertion of ``clk`` at its registers is
+246.2 ps at SS, the clock network without the registers' pins takes
+3.606 mW at TT, and the workload 66.27 mW. The sign-off command gives
+SIGNOFF PASS on the change's configuration with the frozen check judged, and
+every own check passes.

@@ -421,6 +421,96 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 88,324 + 1,342
      - 13,390
      - `metal-eco-rehearsal`
+   * - cap1 (CQI cap, ripple compare)
+     - metal ECO
+     - -303
+     - 0
+     - -
+     - 0
+     - -
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - cap2 (split on c2, cap != 0 in the limit)
+     - metal ECO
+     - -168
+     - 0
+     - -
+     - 0
+     - -
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - cap3 (the core keeps ~cap)
+     - metal ECO
+     - -112
+     - 0
+     - -
+     - 0
+     - -
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - cap4 (cap3, capture clock one BUFx2 later)
+     - metal ECO
+     - +15.0 (sign-off +17.2)
+     - 0
+     - +8.9
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - cap5 (BUFx2 into BUFx4, spare tie cells)
+     - metal ECO
+     - +10.5 (sign-off +16.0)
+     - 0
+     - +8.3
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - cap6 (no spare tie cell, x4 buffers on far nets)
+     - metal ECO
+     - +10.0
+     - 0
+     - +8.8
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - rel13 (make signoff, e910bfc)
+     - metal ECO
+     - +17.1 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - rel13b (make signoff, 0cfde67)
+     - metal ECO
+     - +17.1 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `functional-eco-1.3`
+   * - reh13 (rehearsal on rel12, extended stage)
+     - metal ECO
+     - +24.4 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 136
+     - 88,324 + 1,342
+     - 13,390
+     - `metal-eco-rehearsal`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
@@ -443,3 +533,16 @@ the release, builds sp5b again from a clean checkout (run record Spare cells
 of release 1.2). reh12 is the metal-only ECO rehearsal on a copy of rel12
 (run record Metal-only ECO rehearsal). Cells of the spare builds are the
 function's and the spares'.
+cap1 to cap6 put the CQI cap of release 1.3 on a copy of the rebuilt base
+with the metal-only ECO stage, each from the base's final database with a
+revised change file; their setup and hold are the stage's report on the
+extracted layout, and sign-off's where named. cap1 to cap3 were stopped at
+the stage report and have no DRC figure. cap4 failed sign-off's clocks check
+(87 ps of clock slew at TT on the capture registers) and its electrical
+check, and cap5 its electrical check and the frozen goal on added cells.
+rel13 builds cap6 from a clean checkout with ``make signoff RECORD=1``, and
+rel13b, the release, does so again on the commit that mends the own LEF
+comparison's step (run record Functional ECO of release 1.3). reh13 runs the
+rehearsal's change again on a copy of rel12 with the ECO stage as extended
+for the cap. Cells of the cap builds count the spares that the change used
+among the 1,342.

@@ -13,6 +13,20 @@ cqi_engine,setup_slack_ns,0.024412
 cqi_engine,synth_cells,78595
 cqi_engine,timed_endpoints,65038
 cqi_engine,wire_length_um,653257
+cqi_engine-cap,bench_draw_excess_pct,-0.029
+cqi_engine-cap,cell_area_um2,13390
+cqi_engine-cap,core_area_um2,45727.5
+cqi_engine-cap,die_area_um2,46656
+cqi_engine-cap,excepted_endpoints,6540
+cqi_engine-cap,exceptions,13
+cqi_engine-cap,hold_slack_ns,0.006053
+cqi_engine-cap,max_delays_ns,42.254
+cqi_engine-cap,period_ns,0.678
+cqi_engine-cap,power_mw,66.267
+cqi_engine-cap,setup_slack_ns,0.01708
+cqi_engine-cap,synth_cells,77829
+cqi_engine-cap,timed_endpoints,65070
+cqi_engine-cap,wire_length_um,655525
 cqi_engine-rehearsal,bench_draw_excess_pct,-0.029
 cqi_engine-rehearsal,cell_area_um2,13390
 cqi_engine-rehearsal,core_area_um2,45727.5

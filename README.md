@@ -7,12 +7,13 @@ orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.475 GHz (678 ps) at
 SS with nine SRAM macros and three candidate lanes.
-This is release 1.2: `make signoff` on a clean checkout of commit `cded0ce`
-gives SIGNOFF PASS and every own check passes, and the sign-off command's
-release bars (`--release`) pass on the same build. Release 1.2 keeps the RTL
-and the function of release 1.1 and adds 61 groups of spare cells to the base
-layers, with a scripted metal-only ECO stage that was rehearsed on a copy of
-the release.
+This is release 1.3: `make signoff` on a clean checkout of commit `0cfde67`
+gives SIGNOFF PASS for the change's configuration and every own check
+passes, and the sign-off command's release bars (`--release`) pass on the
+same build. Release 1.3 adds CQI_CAP to CONFIG, which caps the reported CQI,
+and revision 2 of ID, made in metal only on the base layers of release 1.2:
+the rebuilt base matches a committed fingerprint of 1.2's, 81 spare cells
+take the change, and only M2 to M7 and their vias differ from 1.2's masks.
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
@@ -20,86 +21,113 @@ the release.
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
+| 1.3 | `0cfde67` | CQI cap in metal only on 1.2's base; setup +17.1 ps, hold +6.1 ps at FF; 66.3 mW; drop 1.54%; 81 spares used, 1,200 free; masks M2 to M7 and V1 to V6 changed | `git checkout 0cfde67 && make signoff` |
 | 1.2 | `cded0ce` | setup +24.4 ps, hold +6.0 ps at FF; clk insertion 245.9 ps (own report); 66.3 mW; clock network 3.60 mW at TT; drop 1.54%; 89,666 cells with 1,342 spares; SLVT 4.4% | `git checkout cded0ce && make signoff` |
 | 1.1 | `60b9434` | setup +14.0 ps, hold +6.3 ps at FF; clk insertion 248.4 ps (own report); 66.3 mW; clock network 3.56 mW at TT; drop 1.54%; 87,599 cells; SLVT 7.8% | `git checkout 60b9434 && make signoff` |
 | 1.0 | `153c8cd` | setup +1.9 ps, hold +8.0 ps at FF; clk insertion 343.3 ps; 67.2 mW; clock network 4.51 mW; drop 1.54%; 88,433 cells; SLVT 5.9% | `git checkout 153c8cd && make signoff` |
 
 ## Targets and results
 
-Figures are from release 1.2: `make signoff RECORD=1` on a clean checkout of
-commit `cded0ce` (build rel12), with the whole `signoff run` in it (SIGNOFF
-PASS, 28 checks pass, 6 not applicable) and the project's own checks on the
-final layout. The run records are "Spare cells of release 1.2" and
-"Metal-only ECO rehearsal" in `runs/`, and for the checks that 1.2 did not
-change, "Clock network of release 1.1" and "Sign-off of release 1.0";
-`runs/signoff.csv`, which the sign-off command writes under `--record`, holds
-the figures it recorded.
+Figures are from release 1.3: `make signoff RECORD=1` on a clean checkout of
+commit `0cfde67` (build rel13b), which rebuilds release 1.2's base, checks it
+against the committed fingerprint of 1.2's base layers, puts the CQI cap on
+it in metal only and runs the whole `signoff run signoff/cqi_engine_cap.toml`
+(SIGNOFF PASS, 29 checks pass, 5 not applicable, frozen judged) and the
+project's own checks on the change's final layout. The run record is
+"Functional ECO of release 1.3" in `runs/`; for the base, "Spare cells of
+release 1.2", "Metal-only ECO rehearsal", "Clock network of release 1.1" and
+"Sign-off of release 1.0". `runs/signoff.csv`, which the sign-off command
+writes under `--record`, holds the figures it recorded, the base's rows
+(`cqi_engine`, release 1.2) and the change's (`cqi_engine-cap`).
 
-| Target | Required | Measured (rel12) | Status |
+Targets of release 1.3:
+
+| Target | Required | Measured (rel13b) | Status |
 |---|---|---|---|
-| Spare cells | 1% to 2% of placed cells, complete groups, every kind within 25 um of every function cell | 61 groups, 1,342 cells, 1.50%; worst reach 24.19 um (own check) | met |
-| Core clock at SS (0.63 V, 100 C), setup | 678 ps, 20 ps uncertainty, 5% OCV; at least +10 ps | worst slack +24.4 ps, func; +155.9 ps at FF | met |
-| Hold at SS and FF, every mode | >= 0, 8 ps uncertainty | +6.0 ps at FF, +22.6 ps at SS | met |
-| Mean insertion of clk at SS | at most 250 ps | 245.9 ps (own report; 248.4 ps in 1.1) | met |
-| Clock network power at TT | at most 3.611 mW, without the registers' pins | 3.601 mW (own report; 3.561 mW in 1.1) | met |
-| Workload power | at most 66.62 mW | 66.25 mW (66.29 mW in 1.1) | met |
-| APB clock | 100 MHz, asynchronous | met (sign-off, both modes) | met |
-| Port budgets | 270 ps channel, 340 ps report, 4.5 ns APB | met (sign-off slack and constraint checks) | met |
-| Port register skew | 5% of the period (sign-off); 30 ps (own check) | 11.7 ps (sign-off); 9.9 ps at SS, 8.7 ps at FF (own) | met |
-| SLVT share | at most 25% of cells | 4.4% (4.5% without the spares) | met |
-| Placed cells | about 85,000 | 89,666 without fill and taps, 1,342 of them spares (78,595 synthesized) | met |
+| Sign-off of the change's configuration | SIGNOFF PASS; frozen judged; base layers, pins and outline unchanged | SIGNOFF PASS (29 pass); frozen: 0 changes on base layers, pins and outline; cells added 8 and removed 8, the 8 spare flops renamed as registers; moved 0, resized 0; 167 nets routed again; `--release` passes (30) | met |
+| equiv: final netlist against the patched RTL's netlist | complete proof, no undecided point | sign-off equiv passes (6 of 6), 15,824 registers paired | met |
+| Own proof: patched RTL's netlist against the patched RTL | passes; the faulty-input run ends as required | EQUIV PASS; faulty copy names `west_ret_idx[0][10]` (exit 2) | met |
+| Scan shift | every chain, the new registers in theirs | 25 chains, 15,820 flops (8 new), 737 cycles | met |
+| Setup at SS | at least +10 ps | +17.1 ps (1.2: +24.4 ps) | met |
+| Hold, every corner and mode | at least 0 | +6.1 ps at FF, +22.6 ps at SS | met |
+| Changed masks | layer by layer against 1.2's base; none below M1 | M2 to M7 and V1 to V6 differ (12 layers); M1 and all below it the same | met |
+| Spares | used, free and worst reach left by kind | 81 used in 11 groups, 1,200 free; worst reach left 69.44 um (OAI22), per kind in the run record | reported |
+| Base | rebuilt base matches 1.2's fingerprint before the change | 394,868 components match | met |
+| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the change's layout; LEF byte-identical to 1.2's | LEF checks pass and LEF byte-identical to the base's; Liberty within 0.48 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
+
+1.2's other figures, held on the change:
+
+| Target | Required | Measured (rel13b) | Status |
+|---|---|---|---|
+| Mean insertion of clk at SS | at most 250 ps | 246.2 ps (own report; 245.9 ps in 1.2) | met |
+| Clock network power at TT | at most 3.611 mW, without the registers' pins | 3.606 mW (own report; 3.601 mW in 1.2) | met |
+| Port register skew | 5% of the period (sign-off); 30 ps (own check) | 11.5 ps (sign-off); 9.7 ps at SS, 8.6 ps at FF (own); clocks check passes | met |
+| Workload power | at most 66.62 mW | 66.27 mW (66.25 mW in 1.2) | met |
+| Static IR drop | within 3% per rail | 1.54% (10.8 mV) (SRAM power an estimate) | met |
+| SLVT share | at most 25% of cells | 4.39% | met |
 | Outline | fixed L, 216.0 um square, 118.26 um notch | die area 46,656 um2 (goal 46,655 to 46,657) | met |
-| Utilization over the L | 63% at RTL freeze | 66.5% routed, spares included (own check) | reported |
-| Static IR drop | within 3% per rail | 1.54% (10.8 mV) at 66.3 mW on the workload (SRAM power an estimate) | met |
-| Throughput, draw excess | at most 2% over 32/L cycles per draw | -0.029% on the RTL and on the final netlist | met |
-| Standby leakage at TT | reported against 1.1 | 132.4 uW in the cells, 1.5 uW of it in the spares; 149.7 uW in 1.1 (own report) | reported |
-| Mutants and coverage | survivors get tests | 30 of 30 caught, 18 of 20 in control (2 shown equivalent); 99.94% lines, 99.73% branches | met |
-| Metal-only ECO rehearsal | whole sign-off with frozen judged, scan shift through the rewired chain | reh12: SIGNOFF PASS (29 pass), frozen 0 changes on base layers, pins and outline; scan shift passes; setup +24.4 ps, hold +5.9 ps | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+| Throughput, draw excess | at most 2% over 32/L cycles per draw | -0.029% on the patched RTL and on the final netlist | met |
+| Core clock, APB clock, port budgets | 678 ps at SS, 100 MHz APB, 270/340 ps and 4.5 ns budgets | met (sign-off slack, constraint and clocks checks) | met |
+| Placed cells | about 85,000 | 89,666 without fill and taps, 1,342 of them spares | met |
+| Utilization over the L | 63% at RTL freeze | 66.5% (own check) | reported |
+| Standby leakage at TT | reported | 132.34 uW in the cells, 1.46 uW of it in the spares (132.4 in 1.2) | reported |
+| Mutants and coverage | survivors get tests | 30 of 30 caught, 18 of 20 in control (2 shown equivalent); 99.94% lines, 99.73% branches, on the patched RTL | met |
+| Metal-only ECO rehearsal, extended stage | whole sign-off passes, frozen judged | reh13 on a copy of rel12: SIGNOFF PASS (30 pass), frozen 0 changes on base layers, pins and outline, 116 nets routed again; scan shift and spare check pass; setup +24.4 ps, hold +5.9 ps, as reh12 | met |
 
-Own checks on the final layout of rel12 (`make signoff`): the clock network
-report, scan shift through all 25 chains, the four-state reset check of the
-RTL, the synthesized and the final netlist, the equivalence proof of the
-synthesized netlist against the RTL and its run on a netlist with one fault,
-port register skew at SS and FF, SLVT share, utilization over the L, the
-floorplan and scan targets, the spare check and its three planted faults, the
-leakage report, and the LEF and Liberty views against the final layout:
-18 of 18 pass.
+Own checks on the change's final layout (`make signoff`): the fingerprint of
+the rebuilt base and its self-test, the clock network report, scan shift
+through all 25 chains, the four-state reset check of the patched RTL, its
+synthesized netlist and the final netlist, the equivalence proof of the
+patched RTL's netlist against the patched RTL and its run on a netlist with
+one fault, port register skew at SS and FF, SLVT share, utilization over the
+L, the floorplan and scan targets, the spare check in its after-change form
+and its planted faults, the leakage report, the LEF and Liberty views against
+the final layout, the LEF against the base's, the Liberty difference and the
+mask comparison against the base and its self-test, the rerouted nets and the
+spare picture: 26 of 26 pass.
 
-The sign-off command's rtl check leaves 1,348 of 48,317 compare points of the
-final netlist, mostly the lanes' `s1_*` products, to its random runs; the
-project's proof of the synthesized netlist against the RTL covers them by
-proof, and the sign-off command's equiv check proves the final netlist
-against the synthesized one with no point undecided.
+The sign-off command's rtl check leaves about 1,350 of its compare points,
+mostly the lanes' `s1_*` products, to its random runs; the project's proof of
+the synthesized netlist against the RTL covers them by proof, and the
+sign-off command's equiv check proves the final netlist against the
+synthesized one with no point undecided.
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- Spare cells and the metal-only ECO stage (run records Spare cells of
-  release 1.2 and Metal-only ECO rehearsal).
-- Lane 1's minima chain, which crossed the MI memories three times: the lane
-  anchors now keep off the memories, which took setup from +10.6 ps (release
-  1.1 rebuilt) to +24.4 ps at sign-off and the routed wire from 698.5 to
-  653.3 mm.
-- The project's own layout equivalence proof is gone: the sign-off command's
-  equiv check makes that proof. CI runs that check on its build.
-- `signoff run --release` on rel12: SIGNOFF PASS (29 checks pass).
-- CI: `.ci/run` with an empty environment on a clean clone of `ee5d29f`
-  took 26.3 minutes (11 passed, 0 pending, 0 failed), within its 30-minute
-  aim, with `signoff run --release` running beside it. It includes the
-  rehearsal through routing and the frozen check.
+- CQI_CAP in CONFIG[19:16] and revision 2 of ID (interface specification,
+  section Changes from release 1.2; design review, section Release 1.3),
+  made in metal only on 81 spares of release 1.2's base, with its own
+  sign-off configuration (`signoff/cqi_engine_cap.toml`) and the patches in
+  `eco/`. `make` still rebuilds release 1.2's database.
+- The metal-only ECO stage takes gates and registers onto named spares,
+  joins a spare flop to a clock leaf and a scan chain, and reorders a
+  chain's stretch; the 1.2 rehearsal passes with the extended stage (reh13).
+- The spare check has an after-change form; the base fingerprint, the mask
+  comparison and the Liberty difference are new own checks, each with a
+  self-test or a planted fault.
+- CI runs the CQI cap in the rehearsal's place. `.ci/run` on a clean clone
+  of `e910bfc` passed 17 of 17 steps in 20.4 minutes (ci13b); the run on
+  the release's documentation commit is in the run table of `runs/`.
 
-What stays open, each in `signoff/pending` with its reason:
+What stays open, each in `signoff/pending` with its reason where it has a
+row:
 
-- `flow_final_drc`: the router leaves 136 markers between the 68 channel pins
-  and the notch, because it counts the outside of a non-rectangular die as an
-  obstruction that each pin on the notch's edge touches. Sign-off's routing
-  check reads 0 violations and the kit's DRC deck finds none there (a tool
-  row; run record Routing to GDS, section Router markers at the notch).
-  Tried again on rel12: the router's check still gives 136 markers.
+- `flow_final_drc` (tool row): the router leaves 136 markers between the 68
+  channel pins and the notch, because it counts the outside of a
+  non-rectangular die as an obstruction that each pin on the notch's edge
+  touches. Sign-off's routing and drc checks read 0 violations and the kit's
+  DRC deck finds none there (run record Routing to GDS, section Router
+  markers at the notch). Tried again on the change (rel13): the router's
+  check still gives 136 markers.
 - Every SRAM figure rests on typical-only views and is an estimate.
+- After the change, 15,378 cells lie farther than 25 um from a free spare of
+  some kind, worst 69.44 um to an OAI22; the 25 um bar binds the base as
+  built (specification, section Spare cells and metal-only ECO).
+- The useful skew on the 28 capture registers raises sign-off's clk skew
+  from 47.9 to 85.9 ps; the clocks check passes, and the top sees it in the
+  Liberty view's clock tree arcs.
 - The spares need no `[[allow]]` entry: the structure check judges the
-  block's ports, and an entry naming `spare_*` fails as matching no finding
-  (specification, section Spare cells and metal-only ECO).
+  block's ports, and an entry naming `spare_*` fails as matching no finding.
 
 ## Layout of the repository
 
@@ -128,30 +156,52 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the model's self-checks; the sign-off command on the lock, the design
-description, the testbench, mutants and coverage; synthesis, then beside the
-layout the equivalence proof of the synthesized netlist against the RTL and
-its run on a netlist with one fault; the full-size flow through the timing
-ECO and finishing, with the floorplan, scan and spare targets after placement;
-a gate that fails on negative slack of the final layout or router markers that
-`signoff/pending` does not list; the sign-off command's early check on the
-placed design; the spare check on the final layout; the sign-off command's
-equiv check of the final netlist against the synthesized one; and the
-metal-only ECO rehearsal's change on a copy of the build, through routing and
-the sign-off command's frozen check. A step whose failure `signoff/pending`
+It runs the model's self-checks and those of the CQI cap's patched model; the
+sign-off command on the lock, the design description, the testbench, mutants
+and coverage, for the release and, beside it, for the CQI cap's patched copy;
+synthesis, then beside the layout the equivalence proof of the synthesized
+netlist against the RTL and its run on a netlist with one fault; the
+full-size flow through the timing ECO and finishing, with the floorplan, scan
+and spare targets after placement; a gate that fails on negative slack of the
+final layout or router markers that `signoff/pending` does not list; the
+sign-off command's early check on the placed design; the spare check on the
+final layout; the sign-off command's equiv check of the final netlist against
+the synthesized one; and the CQI cap on that build through routing (the
+fingerprint check of the base first), with the sign-off command's frozen and
+equiv checks on it, the spare check's after-change form, the floorplan and
+scan targets and the mask comparison. A step whose failure `signoff/pending`
 lists by its key counts as pending. The last line counts the steps that
-passed, were pending and failed.
+passed, were pending and failed. The CQI cap's views, the rest of its
+sign-off (timing, power, drop, DRC, LVS, gate-level runs and the rest) and
+its own checks beyond those are left to `make signoff`.
 
 The whole sign-off, from a clean checkout, is
 
     make signoff RECORD=1
 
 It rebuilds synthesis, layout, the ECO stage, finishing and the hand-off views
-in `build/signoff` (`SIGNOFF_BUILD=` moves it), runs `signoff run` on that
-build, then every own check on the final layout, and prints one line a check;
-it fails where any one fails. It took about 40 minutes for release 1.0,
-48 for release 1.1 (rel11b) and 69 for release 1.2 (rel12), a quarter of an
+in `build/signoff` (`SIGNOFF_BUILD=` moves it), then the CQI cap on it in
+`build/signoff/cap` (`make cap-eco`), runs `signoff run
+signoff/cqi_engine_cap.toml` on the change, then every own check on the
+change's final layout, and prints one line a check; it fails where any one
+fails. Release 1.2 is judged by its own commit. It took about 40 minutes for release 1.0,
+48 for release 1.1 (rel11b), 69 for release 1.2 (rel12) and 67 for release
+1.3 (rel13), base and change together, a quarter of an
 hour of it in the equivalence proof's run on a netlist with one fault.
+
+The CQI cap of release 1.3 on a finished base in `BUILD` is
+
+    make cap-eco BUILD=build/<base>
+
+which checks the base against the fingerprint of release 1.2's base layers
+(`eco/base_rel12.fingerprint`, written by `scripts/base_fingerprint.py`),
+applies the change (`eco/cap_change.txt`) in metal only, applies the patches
+in `eco/` to a copy of the RTL, bench, model and design description,
+synthesizes the copy and writes the change's views, all in
+`build/<base>/cap` (`make cap-layout` stops before the views). `signoff run
+signoff/cqi_engine_cap.toml -D change=build/<base>/cap` judges it.
+`make mask-compare`, `make liberty-diff` and `make cap-picture` compare its
+GDS and Liberty views with the base's and draw the spares that it used.
 
 A metal-only change on a finished base is
 
