@@ -33,7 +33,8 @@ commit `0cfde67` (build rel13b), which rebuilds release 1.2's base, checks it
 against the committed fingerprint of 1.2's base layers, puts the CQI cap on
 it in metal only and runs the whole `signoff run signoff/cqi_engine_cap.toml`
 (SIGNOFF PASS, 29 checks pass, 5 not applicable, frozen judged) and the
-project's own checks on the change's final layout. The run record is
+project's own checks on the change's final layout; `signoff run --release` on
+the same build gives SIGNOFF PASS (30 checks pass). The run record is
 "Functional ECO of release 1.3" in `runs/`; for the base, "Spare cells of
 release 1.2", "Metal-only ECO rehearsal", "Clock network of release 1.1" and
 "Sign-off of release 1.0". `runs/signoff.csv`, which the sign-off command
@@ -105,9 +106,11 @@ Closed in release 1.3:
 - The spare check has an after-change form; the base fingerprint, the mask
   comparison and the Liberty difference are new own checks, each with a
   self-test or a planted fault.
-- CI runs the CQI cap in the rehearsal's place. `.ci/run` on a clean clone
-  of `e910bfc` passed 17 of 17 steps in 20.4 minutes (ci13b); the run on
-  the release's documentation commit is in the run table of `runs/`.
+- CI runs the CQI cap in the rehearsal's place. `.ci/run` with an empty
+  HOME on a clean clone of `3c73efb` (the release's documentation) took
+  24.6 minutes, with `signoff run --release` running beside it for its first
+  14: 17 passed, 0 pending, 0 failed (ci13c); on `e910bfc` it took 20.4
+  minutes (ci13b).
 
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
@@ -117,8 +120,9 @@ row:
   non-rectangular die as an obstruction that each pin on the notch's edge
   touches. Sign-off's routing and drc checks read 0 violations and the kit's
   DRC deck finds none there (run record Routing to GDS, section Router
-  markers at the notch). Tried again on the change (rel13): the router's
-  check still gives 136 markers.
+  markers at the notch). Tried again on the change's metal-only route
+  (rel13 and rel13b): the router's check still gives 136 markers, 68 shorts
+  and 68 end-of-line spacings.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - After the change, 15,378 cells lie farther than 25 um from a free spare of
   some kind, worst 69.44 um to an OAI22; the 25 um bar binds the base as
