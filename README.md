@@ -155,6 +155,9 @@ The tools needed are the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, Verilator,
 Yosys, OpenROAD with OpenROAD-flow-scripts at `$FLOW_HOME` and the ASAP7
 platform, and Python 3 with NumPy and, for the view checks, the KLayout module.
+`.ci/run` stops at once, and fails, where `FLOW_HOME` is unset or names no
+folder with the ASAP7 platform (a clean clone run with no environment at all
+failed in 12 of 17 steps on it, ci13c's first attempt).
 
 The test command, which `.ci/run` calls on every landing, is
 
