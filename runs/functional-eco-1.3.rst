@@ -75,6 +75,28 @@ wired, and the spare check's after-change form found every one wired so.
    :width: 640
    :alt: the spares used and the nets routed again by the CQI cap on rel13
 
+Used spares by name
+-------------------
+
+The change record names each spare that the change used, with its pins as
+wired; by group, the 81 are (each name is ``spare_<group>_<kind>_<index>``):
+
+.. code-block:: text
+
+   g00 aoi22_0 buf_x2_0 buf_x2_1 buf_x4_0 inv_x4_0 oai22_0
+   g01 aoi21_0 aoi22_0 buf_x2_0 buf_x2_1 buf_x4_0 inv_x1_0 inv_x4_0 maj_0
+       nand2_0 nand2_1 nor2_0 nor2_1 oai21_0 oai22_0
+   g02 buf_x4_0 flop_0 inv_x1_0 nand2_0 oai21_0 oai22_0
+   g06 aoi22_0 buf_x2_0 buf_x2_1 buf_x4_0 inv_x1_0 inv_x4_0 oai22_0
+   g07 flop_0 inv_x1_0 inv_x1_1 inv_x4_0 nand2_0 nand2_1 oai21_0 oai22_0
+   g13 flop_0 inv_x1_0 inv_x1_1 nand2_0 oai21_0 oai22_0
+   g14 flop_0 inv_x1_0 inv_x1_1 inv_x4_0 nand2_0 nand2_1 nor2_0 nor2_1
+       oai21_0 oai22_0
+   g20 flop_0 inv_x1_0 nand2_0 oai22_0
+   g21 buf_x2_0 buf_x4_0 flop_0 inv_x1_0 nand2_0 oai22_0
+   g22 buf_x2_0 flop_0 inv_x1_0 inv_x1_1 nand2_0 nand2_1 nor2_0 oai22_0
+   g23 buf_x4_0 flop_0 inv_x1_0 nand2_0 nand2_1 oai22_0
+
 Timing
 ------
 
