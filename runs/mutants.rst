@@ -73,3 +73,54 @@ catch a second reset. The bench now drops ``test_mode`` at a falling edge two
 clock edges after the release, and all ten runs pass in both simulators
 (``reset_both`` at seeds 1 to 8), with bench 14 of 14 and the same mutant
 figures in sign-off.
+
+Review draws of release 1.3
+---------------------------
+
+The sign-off command's mutant check on the CQI cap's patched copy passed with
+its own draw on rel13b (30 of 30 design mutants, 18 of 20 in control, the
+two control survivors above). Two further draws for review, ``signoff run
+signoff/cqi_engine_cap.toml --only mutants --seed 2`` and ``--seed 3`` on the
+same build, left survivors that are not yet examined in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, mutant
+     - Change
+     - Status
+   * - seed 2, 90 (control)
+     - the QR divider's ``first_q`` stays set while it steps, so the
+       overflow flag is taken again at every step
+     - open: it differs only where the quotient overflows with a non-zero
+       noise and the last partial remainder falls below the noise, which no
+       case reaches
+   * - seed 2, 93 (control)
+     - a core reset or flush leaves lane 0's issue wait counter as it was
+     - open: the counter runs out within 31 cycles of the clear, and we
+       expect every first draw after a clear to come later than that, but
+       the bound was not shown
+   * - seed 3, 9 (design)
+     - bit 4 of the MI average reads 0 in the threshold compare
+     - open
+   * - seed 3, 12 (design)
+     - the QR input stage's running flag takes ``error`` inverted
+     - open
+   * - seed 3, 15 (design)
+     - a lane clock gate's test enable is stuck at 1
+     - open
+   * - seed 3, 27 (design)
+     - bit 1 of a draw rotation term is stuck at 1
+     - open
+   * - seed 3, 95 (control)
+     - the draw generator's entry flag on restart
+     - open
+   * - seed 3, 97 (control)
+     - the MI unit's pipeline busy flag with the issue term stuck at 1
+     - open
+
+Seed 3 caught 26 of 30 design mutants (86.7%, against the bar of 85%) and
+18 of 20 in control; seed 2 caught 30 of 30 and 18 of 20. Every survivor lies
+in logic that release 1.2 already had, none in the cap, so the release bench
+of 1.2 most likely shares these gaps; it is locked, and tests for them go
+into the patched bench.

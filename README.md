@@ -109,8 +109,9 @@ Closed in release 1.3:
 - CI runs the CQI cap in the rehearsal's place. `.ci/run` with an empty
   HOME on a clean clone of `3c73efb` (the release's documentation) took
   24.6 minutes, with `signoff run --release` running beside it for its first
-  14: 17 passed, 0 pending, 0 failed (ci13c); on `e910bfc` it took 20.4
-  minutes (ci13b).
+  14: 17 passed, 0 pending, 0 failed (ci13c). On `fe1f473`, which adds
+  the check on `FLOW_HOME`, it took 20.5 minutes with the same result
+  (ci13d).
 
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
@@ -132,6 +133,13 @@ row:
   Liberty view's clock tree arcs.
 - The spares need no `[[allow]]` entry: the structure check judges the
   block's ports, and an entry naming `spare_*` fails as matching no finding.
+- Two review draws of the sign-off command's mutant check on the patched
+  copy (`--only mutants --seed 2` and `--seed 3` on rel13b) left survivors
+  that the release's draw did not: 2 of 20 control mutants (seed 2), and 4
+  of 30 design and 2 of 20 control mutants (seed 3, 86.7%, just above the
+  85% bar). All eight lie in 1.2's logic, none in the cap. Each needs a
+  better test in the patched bench or a shown equivalence (run record
+  Mutant survivors, section Review draws of release 1.3).
 
 ## Layout of the repository
 
