@@ -867,6 +867,16 @@ The testbench of the change:
   CQI field of a subband word, and bits [23:20] of a wideband word, become
   min(field, k), and every other word and bit is left as it is. For k = 0 the
   expected report is the case's own.
+- After release 1.3 the cap run gained two checks, for survivors of the
+  mutant check's review draws. The ``single`` case, whose hypotheses are one
+  subband each, runs twice more with its 15 thresholds at the reported
+  wideband MI of each hypothesis, from two below it to two above, the groups
+  turned between the runs. Every CQI is then the count of thresholds at or
+  below the MI, so the expected words come from the case's own MI fields.
+  And where the first sample's four beats are offered back to back before
+  START, they must be taken on four consecutive cycles, since
+  ``s_chan_tready`` falls inside a report only between samples (interface
+  specification, section Channel samples).
 
 RTL freeze
 ----------

@@ -52,7 +52,36 @@ diff -ruN a/tb/cqi_engine_tb.sv b/tb/cqi_engine_tb.sv
    function automatic int lane_draws(input int draws, input int lane);
      if (lane >= lanes) begin
        return 0;
-@@ -1848,6 +1883,157 @@
+@@ -430,6 +465,28 @@
+     end
+   end
+ 
++  // First sample of a report
++  // Within a report tready falls only between samples, so the first sample's
++  // beats, offered back to back, are taken on four consecutive cycles.
++  bit     first_sample_check = 0;
++  longint first_beat_cycle = 0;
++  int     first_sample_beats = 4;
++
++  always @(posedge clk) begin
++    if (checks_armed && s_chan_tvalid && s_chan_tready === 1'b1) begin
++      if (s_chan_tuser) begin
++        first_beat_cycle = cycle;
++        first_sample_beats = 1;
++      end else if (first_sample_beats < 4) begin
++        if (first_sample_check && cycle != first_beat_cycle + longint'(first_sample_beats)) begin
++          fail($sformatf("first sample's beat %0d taken %0d cycles after its first beat, expected %0d",
++                         first_sample_beats, cycle - first_beat_cycle, first_sample_beats));
++        end
++        first_sample_beats++;
++      end
++    end
++  end
++
+   // Beats the design may take
+   task automatic chan_open_window(input int close_after, input int extra);
+     chan_close_count = chan_taken + close_after;
+@@ -1848,6 +1905,207 @@
      run_simple("after test mode", READY_HIGH, 0);
    endtask
  
@@ -85,6 +114,50 @@ diff -ruN a/tb/cqi_engine_tb.sv b/tb/cqi_engine_tb.sv
 +    note("cap", $sformatf("%s: capped reports match, words changed by each cap:%s", name, changed));
 +  endtask
 +
++  // Five thresholds on each hypothesis's wideband MI, from two below to two
++  // above it, the groups turned by the rotation. Every hypothesis of the case
++  // is one subband, whose CQI is then the same count of thresholds passed as
++  // the wideband CQI.
++  task automatic threshold_edges(input string name, input int rotation);
++    int mi [8];
++    int hyp;
++    int threshold;
++    int count;
++    string counts;
++    load_case(name);
++    if (case_nrb > case_sb) begin
++      fail($sformatf("%s: %0d RBs in subbands of %0d, expected one subband a hypothesis", name, case_nrb, case_sb));
++      return;
++    end
++    for (int i = 0; i < case_words - 1; i++) begin
++      if (case_expect[i][31:28] == 4'h1) mi[case_expect[i][27:24]] = int'(case_expect[i][15:0]);
++    end
++    for (int k = 0; k < 15; k++) begin
++      threshold = mi[(k / 5 + rotation) % case_nhyp] - 2 + k % 5;
++      if (threshold < 0) threshold = 0;
++      if (threshold > 65535) threshold = 65535;
++      case_config[2 + k] = 32'(threshold);
++    end
++
++    counts = "";
++    for (int i = 0; i < case_words - 1; i++) begin
++      hyp = int'(case_expect[i][27:24]);
++      count = 0;
++      for (int k = 0; k < 15; k++) begin
++        if (mi[hyp] >= int'(case_config[2 + k])) count++;
++      end
++      if (case_expect[i][31:28] == 4'h2) begin
++        case_expect[i][3:0] = 4'(count);
++      end else begin
++        case_expect[i][23:20] = 4'(count);
++        counts = {counts, $sformatf(" %0d:%0d", hyp, count)};
++      end
++    end
++    case_name = $sformatf("%s thresholds, rotation %0d", name, rotation);
++    run_simple(case_name, READY_HIGH, 0);
++    note("cap", $sformatf("%s: CQI counted against thresholds at the MI, hypothesis:CQI%s", case_name, counts));
++  endtask
++
 +  task automatic test_cap();
 +    logic [31:0] value;
 +
@@ -114,6 +187,8 @@ diff -ruN a/tb/cqi_engine_tb.sv b/tb/cqi_engine_tb.sv
 +    // The cases run in this order because they share one noise table, so
 +    // each loads only the words that the last one did not need.
 +
++    first_sample_check = 1;
++
 +    // small: subbands 9 and 1, wideband 6
 +    cap_sweep("small", 16'b0000_0110_1110_0010);
 +
@@ -125,6 +200,10 @@ diff -ruN a/tb/cqi_engine_tb.sv b/tb/cqi_engine_tb.sv
 +
 +    // qpsk: subbands 6, 9, 10, 11, 13, 14 and 15, wideband 12 and 13
 +    cap_sweep("qpsk", 16'b0011_0100_0100_0000);
++
++    // single: one subband a hypothesis, MI of 0xA6AC, 0xC451 and 0x9973
++    threshold_edges("single", 0);
++    threshold_edges("single", 1);
 +  endtask
 +
 +  // RUN: CAP_CONFIG
@@ -210,7 +289,7 @@ diff -ruN a/tb/cqi_engine_tb.sv b/tb/cqi_engine_tb.sv
    // RUN DISPATCH
    // Each run sits in an initial block of its own, which keeps every
    // generated function small enough to compile quickly.
-@@ -1864,7 +2050,7 @@
+@@ -1864,7 +2122,7 @@
      @(test_begin);
      case (test_name)
        "workload", "full", "modes", "backpressure", "apb", "framing", "reset_core", "reset_apb", "reset_sweep",
@@ -219,7 +298,7 @@ diff -ruN a/tb/cqi_engine_tb.sv b/tb/cqi_engine_tb.sv
        default: begin
          fail($sformatf("unknown run %s", test_name));
          end_test();
-@@ -1951,6 +2137,22 @@
+@@ -1951,6 +2209,22 @@
        end_test();
      end
    end

@@ -81,46 +81,68 @@ The sign-off command's mutant check on the CQI cap's patched copy passed with
 its own draw on rel13b (30 of 30 design mutants, 18 of 20 in control, the
 two control survivors above). Two further draws for review, ``signoff run
 signoff/cqi_engine_cap.toml --only mutants --seed 2`` and ``--seed 3`` on the
-same build, left survivors that are not yet examined in full:
+same build, left eight survivors, all in logic that release 1.2 already had.
+The release bench of 1.2 is locked, so the new checks went into the patched
+bench's cap run, after the release (specification, section CQI cap: the
+functional ECO of release 1.3).
 
 .. list-table::
    :header-rows: 1
 
    * - Draw, mutant
      - Change
-     - Status
+     - Outcome
+   * - seed 3, 9 (design)
+     - bit 4 of the MI average reads 0 in the threshold compare
+     - caught by the new threshold check: "single thresholds, rotation 0:
+       report word 2 is 0x2100000c (tlast 0), expected 0x2100000d"
+   * - seed 3, 12 (design)
+     - the QR input stage's running flag takes ``error`` inverted, so
+       ``s_chan_tready`` drops for a cycle after a report's first beat
+     - caught by the new first-sample check: "first sample's beat 2 taken 3
+       cycles after its first beat, expected 2"
+   * - seed 2, 93 (control)
+     - a core reset or flush leaves lane 0's issue wait counter as it was
+     - equivalent: the counter holds at most 31 cycles and runs down once
+       the clear ends, while a draw can issue only after a new START has
+       crossed the APB access and both synchronizers and its first sample
+       has passed the QR unit; over all 12 bench runs the shortest gap from
+       a clear to the next issue was 326 cycles
+   * - seed 3, 95 (control)
+     - the draw generator's entry flag is inverted on every tick but a
+       restart
+     - equivalent: it is read only at phase 0, and between two such reads
+       it is inverted exactly four times
+   * - seed 3, 15 (design) and 97 (control)
+     - the MI unit's clock gate is held on (test enable stuck at 1, or the
+       busy term stuck at 1)
+     - equivalent: while the gate's enable is low every register on that
+       clock reloads its own value, since a table write comes only with the
+       table enable and the average divider is idle with ``done`` low
+       whenever the MI state machine is idle
    * - seed 2, 90 (control)
      - the QR divider's ``first_q`` stays set while it steps, so the
        overflow flag is taken again at every step
-     - open: it differs only where the quotient overflows with a non-zero
-       noise and the last partial remainder falls below the noise, which no
-       case reaches
-   * - seed 2, 93 (control)
-     - a core reset or flush leaves lane 0's issue wait counter as it was
-     - open: the counter runs out within 31 cycles of the clear, and we
-       expect every first draw after a clear to come later than that, but
-       the bound was not shown
-   * - seed 3, 9 (design)
-     - bit 4 of the MI average reads 0 in the threshold compare
-     - open
-   * - seed 3, 12 (design)
-     - the QR input stage's running flag takes ``error`` inverted
-     - open
-   * - seed 3, 15 (design)
-     - a lane clock gate's test enable is stuck at 1
-     - open
+     - open: it differs only where the quotient saturates with a non-zero
+       noise and the last partial remainder wraps below the noise (0.1 to
+       0.3% of such inputs in a model of the divider, from a noise of 4 up,
+       each leaving the quotient at 0xFFF0_0000 or more); a test needs a
+       generated case with such a sample and the model's report
    * - seed 3, 27 (design)
-     - bit 1 of a draw rotation term is stuck at 1
-     - open
-   * - seed 3, 95 (control)
-     - the draw generator's entry flag on restart
-     - open
-   * - seed 3, 97 (control)
-     - the MI unit's pipeline busy flag with the issue term stuck at 1
-     - open
+     - bit 1 of the g.Q rotation product is stuck at 1
+     - open: it changes the rotated noise only about once in 2^18 parts, and
+       the special channels of the cases never reach that window; a test
+       needs a generated case whose draw sums fall in it
 
-Seed 3 caught 26 of 30 design mutants (86.7%, against the bar of 85%) and
-18 of 20 in control; seed 2 caught 30 of 30 and 18 of 20. Every survivor lies
-in logic that release 1.2 already had, none in the cap, so the release bench
-of 1.2 most likely shares these gaps; it is locked, and tests for them go
-into the patched bench.
+The equivalences are argued by hand from the mutated line and the
+specification, not proved by a tool. The first-sample check reads the
+interface's sentence that ``s_chan_tready`` may fall between samples as the
+only place it may fall inside a report.
+
+Each new check was seen to fail on its mutant alone (the mutated design with
+``+signoff_mutant=N``). With them, seed 3 catches 28 of 30 design mutants
+(26 before) and 18 of 20 in control, and seed 2 30 of 30 and 18 of 20, as
+before. The sign-off command's design, bench, coverage, gatesim and mutants
+checks pass with the new bench on rel13b's change (its own draw: 30 of 30
+and 18 of 20; coverage 99.94% of lines and 99.73% of branches; the
+gate-level runs on the synthesized and final netlists 24 of 24).

@@ -134,12 +134,16 @@ row:
 - The spares need no `[[allow]]` entry: the structure check judges the
   block's ports, and an entry naming `spare_*` fails as matching no finding.
 - Two review draws of the sign-off command's mutant check on the patched
-  copy (`--only mutants --seed 2` and `--seed 3` on rel13b) left survivors
-  that the release's draw did not: 2 of 20 control mutants (seed 2), and 4
-  of 30 design and 2 of 20 control mutants (seed 3, 86.7%, just above the
-  85% bar). All eight lie in 1.2's logic, none in the cap. Each needs a
-  better test in the patched bench or a shown equivalence (run record
-  Mutant survivors, section Review draws of release 1.3).
+  copy (`--only mutants --seed 2` and `--seed 3` on rel13b) left eight
+  survivors that the release's draw did not, all in 1.2's logic. After the
+  release the patched bench's cap run gained two checks, which catch two of
+  them; four are argued equivalent by hand, and two (a divider overflow
+  corner and one draw rotation bit) stay open, since their tests need newly
+  generated cases (run record Mutant survivors, section Review draws of
+  release 1.3). The release commit's bench is the one signed off; the
+  current bench was judged by the sign-off command's design, bench,
+  mutants, coverage and gatesim checks on rel13b's change: all pass, with bench 16 of 16, the gate-level runs 24
+  of 24 and mutants 30 of 30 and 18 of 20.
 
 ## Layout of the repository
 
