@@ -384,11 +384,12 @@ def config_fields(config):
         "nhyp": ((config >> 9) & 7) + 1,
         "sb": 4 << ((config >> 12) & 3),
         "mod": (config >> 14) & 3,
+        "cap": (config >> 16) & 0xF,
     }
 
 
-def make_config(nrb, nhyp, sb_code, mod):
-    return nrb | (nhyp - 1) << 9 | sb_code << 12 | mod << 14
+def make_config(nrb, nhyp, sb_code, mod, cap=0):
+    return nrb | (nhyp - 1) << 9 | sb_code << 12 | mod << 14 | cap << 16
 
 
 def average(total, count):
@@ -397,8 +398,9 @@ def average(total, count):
     return min(65535, (total * 128 + count) // (2 * count))
 
 
-def cqi(avg, thresholds):
-    return sum(avg >= thr for thr in thresholds)
+def cqi(avg, thresholds, cap=0):
+    mapped = sum(avg >= thr for thr in thresholds)
+    return min(mapped, cap) if cap else mapped
 
 
 def sample_draws(config, seed, beats):
@@ -436,14 +438,14 @@ def report(config, beats, noise_words, mi_words):
         codes = []
         for s in range(subbands):
             count = per_rb * (min(nrb, (s + 1) * sb) - s * sb)
-            codes.append(cqi(average(sums[hyp][s], count), thresholds))
+            codes.append(cqi(average(sums[hyp][s], count), thresholds, fields["cap"]))
         for w in range(-(-subbands // 6)):
             word = 0x2 << 28 | hyp << 24
             for j, code in enumerate(codes[6 * w:6 * w + 6]):
                 word |= code << (4 * j)
             words.append(word)
         wide = average(sum(sums[hyp]), per_rb * nrb)
-        words.append(0x1 << 28 | hyp << 24 | cqi(wide, thresholds) << 20 | wide)
+        words.append(0x1 << 28 | hyp << 24 | cqi(wide, thresholds, fields["cap"]) << 20 | wide)
 
     words.append(0xF << 28 | fields["nhyp"] << 24)
     return words

@@ -14,7 +14,7 @@ module cqi_apb #(
   output logic                  apb_pslverr,
   output logic                  request,
   output logic [1:0]            request_command,
-  output logic [15:0]           reg_config,
+  output logic [19:0]           reg_config,
   output logic [31:0]           reg_seed,
   output logic [239:0]          reg_thr,            // THR[k] in bits [16k+15:16k]
   output logic [8:0]            reg_table_addr,
@@ -31,7 +31,7 @@ module cqi_apb #(
   input  logic [20*LANES-1:0]   held_retire
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4351_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4351_0002;
   localparam logic [8:0]  NRB_MAX  = 9'd273;
 
   localparam logic [1:0] COMMAND_START = 2'd0;
@@ -158,7 +158,7 @@ module cqi_apb #(
         12'h004: write_legal = 1'b1;
         12'h008: read_value = {30'd0, core_reset_seen, busy};
         12'h00C: begin
-          read_value = {16'd0, reg_config};
+          read_value = {12'd0, reg_config};
           write_legal = 1'b1;
         end
         12'h010: begin
@@ -289,7 +289,7 @@ module cqi_apb #(
 
   always_ff @(posedge pclk) begin
     if (held_clear) begin
-      reg_config      <= 16'd0;
+      reg_config      <= 20'd0;
       reg_seed        <= 32'd0;
       reg_thr         <= 240'd0;
       reg_table_addr  <= 9'd0;
@@ -297,7 +297,7 @@ module cqi_apb #(
       request_command <= COMMAND_START;
     end else if (rst_n) begin
       if (do_write && paddr_q == 12'h00C) begin
-        reg_config <= pwdata_q[15:0];
+        reg_config <= pwdata_q[19:0];
       end
       if (do_write && paddr_q == 12'h010) begin
         reg_seed <= pwdata_q;

@@ -6,7 +6,7 @@ module cqi_ctrl #(
   input  logic                  rst_n,
   input  logic                  request,            // pclk domain
   input  logic [1:0]            request_command,    // pclk domain, held while request is high
-  input  logic [15:0]           reg_config,
+  input  logic [19:0]           reg_config,
   input  logic [31:0]           reg_seed,
   input  logic [239:0]          reg_thr,
   input  logic [8:0]            reg_table_addr,
@@ -27,6 +27,7 @@ module cqi_ctrl #(
   output logic [1:0]            cfg_mod,
   output logic [31:0]           cfg_seed,
   output logic [239:0]          cfg_thr,
+  output logic [3:0]            cfg_cap_gap,        // 15 minus the largest CQI reported
   output logic                  rpt_start,
   output logic                  rpt_flush,
   output logic                  abort_status,
@@ -200,15 +201,17 @@ module cqi_ctrl #(
   // CONFIGURATION
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_nrb  <= 9'd0;
-      cfg_nhyp <= 4'd0;
-      cfg_sb   <= 2'd0;
-      cfg_mod  <= 2'd0;
+      cfg_nrb     <= 9'd0;
+      cfg_nhyp    <= 4'd0;
+      cfg_sb      <= 2'd0;
+      cfg_mod     <= 2'd0;
+      cfg_cap_gap <= 4'd0;
     end else if (accept && request_command == COMMAND_START) begin
-      cfg_nrb  <= reg_config[8:0];
-      cfg_nhyp <= {1'b0, reg_config[11:9]} + 4'd1;
-      cfg_sb   <= reg_config[13:12];
-      cfg_mod  <= reg_config[15:14];
+      cfg_nrb     <= reg_config[8:0];
+      cfg_nhyp    <= {1'b0, reg_config[11:9]} + 4'd1;
+      cfg_sb      <= reg_config[13:12];
+      cfg_mod     <= reg_config[15:14];
+      cfg_cap_gap <= (reg_config[19:16] == 4'd0) ? 4'd0 : ~reg_config[19:16];
     end
   end
 

@@ -114,7 +114,7 @@ module cqi_engine #(
   // APB AND CONTROL
   logic                request;
   logic [1:0]          request_command;
-  logic [15:0]         reg_config;
+  logic [19:0]         reg_config;
   logic [31:0]         reg_seed;
   logic [239:0]        reg_thr;
   logic [8:0]          reg_table_addr;
@@ -136,6 +136,7 @@ module cqi_engine #(
   logic [1:0]          cfg_mod;
   logic [31:0]         cfg_seed;
   logic [239:0]        cfg_thr;
+  logic [3:0]          cfg_cap_gap;
   logic                rpt_start;
   logic                rpt_flush;
   logic                abort_status;
@@ -218,6 +219,7 @@ module cqi_engine #(
     .cfg_mod          (cfg_mod),
     .cfg_seed         (cfg_seed),
     .cfg_thr          (cfg_thr),
+    .cfg_cap_gap      (cfg_cap_gap),
     .rpt_start        (rpt_start),
     .rpt_flush        (rpt_flush),
     .abort_status     (abort_status),
@@ -547,6 +549,7 @@ module cqi_engine #(
     .cfg_sb       (cfg_sb),
     .cfg_mod      (cfg_mod),
     .cfg_thr      (cfg_thr),
+    .cfg_cap_gap  (cfg_cap_gap),
     .llr_valid    (mi_llr_valid),
     .llr_idx      (mi_llr_idx),
     .rpt_room     (rpt_room),

@@ -13,6 +13,7 @@ module cqi_mi (
   input  logic [1:0]   cfg_sb,
   input  logic [1:0]   cfg_mod,
   input  logic [239:0] cfg_thr,      // THR[k] in bits [16k+15:16k]
+  input  logic [3:0]   cfg_cap_gap,  // 15 minus the largest CQI reported
   input  logic         llr_valid,
   input  logic [143:0] llr_idx,
   output logic         rpt_room,
@@ -417,6 +418,8 @@ module cqi_mi (
   logic [3:0]  cqi;
   logic [14:0] above;
   logic [3:0]  above_count;
+  logic [3:0]  cqi_limit;
+  logic [3:0]  capped_count;
   logic [8:0]  job_rbs;
   logic [10:0] job_weight;
   logic [10:0] weight;
@@ -456,6 +459,12 @@ module cqi_mi (
       above_count = above_count + {3'd0, above[k]};
     end
   end
+
+  // CQI CAP
+  // The core keeps the cap as its distance below 15, so that a cleared copy
+  // caps nothing and the limit needs no test for a cap of 0.
+  assign cqi_limit    = ~cfg_cap_gap;
+  assign capped_count = (above_count > cqi_limit) ? cqi_limit : above_count;
 
   assign emit_request = state == EMIT_SUBBAND || state == EMIT_WIDE || state == EMIT_STATUS;
   assign fsm_push     = emit_request && !fifo_full;
@@ -548,7 +557,7 @@ module cqi_mi (
 
   always_ff @(posedge gclk) begin
     if (state == COUNT) begin
-      cqi <= above_count;
+      cqi <= capped_count;
     end
   end
 
@@ -561,7 +570,7 @@ module cqi_mi (
       slot <= slot + 3'd1;
       for (int j = 0; j < 6; j++) begin
         if (slot == 3'(j)) begin
-          packed_cqi[4*j +: 4] <= above_count;
+          packed_cqi[4*j +: 4] <= capped_count;
         end
       end
     end else if (state == EMIT_SUBBAND && !fifo_full) begin
