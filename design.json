@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.678,
-      "target_ns": 0.678
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "pclk",

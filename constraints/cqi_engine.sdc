@@ -2,7 +2,7 @@
 # flow is func with test_mode and scan_en left free, so that shift paths get hold repair.
 
 # CLOCKS
-set clk_period  [dict get {func 678 flow 678 shift 5000} $sdc_mode]
+set clk_period  [dict get {func 625 flow 625 shift 5000} $sdc_mode]
 set pclk_period [dict get {func 10000 flow 10000 shift 5000} $sdc_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -66,16 +66,19 @@ set_output_delay {*}$apb_clock -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # SCAN
-# A fifth of each chain's clock period outside the block, in every mode.
+# The core chains keep 135.6 ps outside the block in func, a fifth of the
+# 678 ps period of the earlier releases, so that the top's scan budget stays
+# as it was. Shift and the pclk chain take a fifth of their clock's period.
+set scan_budget [dict get {func 135.6 flow 135.6 shift 1000} $sdc_mode]
 set core_chains {}
 for {set i 0} {$i < 24} {incr i} {
     lappend core_chains $i
 }
 set core_scan_in [get_ports [lmap i $core_chains {string cat scan_in \[ $i \]}]]
 set core_scan_out [get_ports [lmap i $core_chains {string cat scan_out \[ $i \]}]]
-set_input_delay {*}$core_clock -max [expr {0.2 * $clk_period}] $core_scan_in
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max [expr {0.2 * $clk_period}] $core_scan_out
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$apb_clock -max [expr {0.2 * $pclk_period}] [get_ports {scan_in[24]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[24]}]

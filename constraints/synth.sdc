@@ -16,5 +16,5 @@ set_input_delay -clock clk_ports -max 270 $chan_inputs
 set_output_delay -clock clk_ports -max 270 [get_ports s_chan_tready]
 set_output_delay -clock clk_ports -max 340 $report_outputs
 set_input_delay -clock clk_ports -max 340 [get_ports m_rpt_tready]
-set_input_delay -clock clk_ports -max [expr {0.2 * $clk_period}] $core_scan_in
-set_output_delay -clock clk_ports -max [expr {0.2 * $clk_period}] $core_scan_out
+set_input_delay -clock clk_ports -max $scan_budget $core_scan_in
+set_output_delay -clock clk_ports -max $scan_budget $core_scan_out
