@@ -36,5 +36,5 @@ if {[info exists ::env(TRIAGE_SPEF)] && $::env(TRIAGE_SPEF) ne ""} {
 # Every setup endpoint of clk below the threshold, worst path each.
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $::env(TRIAGE_SLACK) -format end -digits 1 > $::env(TRIAGE_OUT)
+if {![info exists ::env(TRIAGE_PATHS)]} {report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(TRIAGE_SLACK) -format end -digits 1 > $::env(TRIAGE_OUT)}
