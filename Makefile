@@ -462,6 +462,23 @@ final-floorplan:
 		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) \
 		$(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
 
+# LEF AGAINST RELEASE 1.3
+# The hand-off LEF's outline and pins must equal those of release 1.3, which
+# are held in a committed extract of its LEF. Obstruction differences are
+# listed by layer and not judged. The self-test plants a moved pin, a renamed
+# pin and a changed outline, each in a copy, and every one must fail.
+LEF_REFERENCE = $(PROJECT)/flow/lef_release13.txt
+
+.PHONY: lef-compare lef-compare-selftest
+
+lef-compare:
+	python3 $(PROJECT)/scripts/lef_compare.py compare --lef $(HANDOFF)/cqi_engine.lef --reference $(LEF_REFERENCE) \
+		--report $(BUILD)/checks/lef_compare.txt
+
+lef-compare-selftest:
+	python3 $(PROJECT)/scripts/lef_compare_selftest.py --lef $(HANDOFF)/cqi_engine.lef --tech-lef $(TECH_LEF) \
+		--out $(BUILD)/checks/lef_compare_selftest
+
 # SIGN-OFF
 # Rebuilds to the hand-off views in its own folder, runs the sign-off command
 # on it and then every own check on the final layout. make signoff RECORD=1
