@@ -387,7 +387,7 @@ usage-map:
 
 # STANDBY LEAKAGE
 # Leakage at TT by threshold voltage on the final netlist and parasitics, with
-# the spare cells' share.
+# the spare cells' share, then by unit with the part in SLVT cells.
 .PHONY: leakage
 
 leakage:
@@ -395,7 +395,8 @@ leakage:
 	PLATFORM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(FLOW_RESULTS)/6_final.spef \
 		sta -no_init -no_splash -exit $(PROJECT)/scripts/leakage.tcl > $(BUILD)/checks/leakage.log 2>&1 \
 		|| (tail -5 $(BUILD)/checks/leakage.log; false)
-	grep -A6 '^group' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
+	sed -n '/^group/,$$p' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
+	grep -q '^unit' $(BUILD)/checks/leakage.txt
 
 # CLOCK TREE PICTURE
 # The routed nets of clk on the final layout as trunk, gated branches and
