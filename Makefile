@@ -387,7 +387,7 @@ usage-map:
 
 # STANDBY LEAKAGE
 # Leakage at TT by threshold voltage on the final netlist and parasitics, with
-# the spare cells' share.
+# the spare cells' share, then by unit with the part in SLVT cells.
 .PHONY: leakage
 
 leakage:
@@ -395,7 +395,8 @@ leakage:
 	PLATFORM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(FLOW_RESULTS)/6_final.spef \
 		sta -no_init -no_splash -exit $(PROJECT)/scripts/leakage.tcl > $(BUILD)/checks/leakage.log 2>&1 \
 		|| (tail -5 $(BUILD)/checks/leakage.log; false)
-	grep -A6 '^group' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
+	sed -n '/^group/,$$p' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
+	grep -q '^unit' $(BUILD)/checks/leakage.txt
 
 # CLOCK TREE PICTURE
 # The routed nets of clk on the final layout as trunk, gated branches and
@@ -461,6 +462,23 @@ final-floorplan:
 	python3 $(PROJECT)/scripts/floorplan_targets.py --def $(FLOW_RESULTS)/6_final.def \
 		--chains $(BUILD)/scan/chains.txt --config $(PROJECT)/flow/config.mk $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) \
 		$(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
+
+# LEF AGAINST RELEASE 1.3
+# The hand-off LEF's outline and pins must equal those of release 1.3, which
+# are held in a committed extract of its LEF. Obstruction differences are
+# listed by layer and not judged. The self-test plants a moved pin, a renamed
+# pin and a changed outline, each in a copy, and every one must fail.
+LEF_REFERENCE = $(PROJECT)/flow/lef_release13.txt
+
+.PHONY: lef-compare lef-compare-selftest
+
+lef-compare:
+	python3 $(PROJECT)/scripts/lef_compare.py compare --lef $(HANDOFF)/cqi_engine.lef --reference $(LEF_REFERENCE) \
+		--report $(BUILD)/checks/lef_compare.txt
+
+lef-compare-selftest:
+	python3 $(PROJECT)/scripts/lef_compare_selftest.py --lef $(HANDOFF)/cqi_engine.lef --tech-lef $(TECH_LEF) \
+		--out $(BUILD)/checks/lef_compare_selftest
 
 # SIGN-OFF
 # Rebuilds to the hand-off views in its own folder, runs the sign-off command
