@@ -13,7 +13,7 @@ MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts route eco recovery final handoff clean
+.PHONY: synth floorplan place checks cts route eco recovery vt-recovery final handoff clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -97,15 +97,27 @@ $(BUILD)/recovery/5_recovery.def: $(BUILD)/eco/5_eco.def $(PROJECT)/flow/leaf_re
 		$(ROUTER_SCRIPT) $(PROJECT)/flow/leaf_recovery.tcl > $(BUILD)/recovery/recovery.log 2>&1 \
 		|| (tail -20 $(BUILD)/recovery/recovery.log; false)
 
+# THRESHOLD VOLTAGE RECOVERY
+# SLVT logic cells whose paths keep the routed repair's setup aim become their
+# LVT twins, of the same footprint, on the recovered database.
+vt-recovery: $(BUILD)/vt_recovery/5_vt_recovery.def
+
+$(BUILD)/vt_recovery/5_vt_recovery.def: $(BUILD)/recovery/5_recovery.def $(PROJECT)/flow/vt_recovery.tcl $(PROJECT)/constraints/cqi_engine.sdc
+	mkdir -p $(BUILD)/vt_recovery
+	cd $(PROJECT) && VT_RECOVERY_DB=$(BUILD)/recovery/5_recovery.odb VT_RECOVERY_SPEF=$(BUILD)/eco/5_eco.spef \
+		VT_RECOVERY_DIR=$(BUILD)/vt_recovery VT_RECOVERY_SETUP_GUARD=$(ROUTE_SETUP_MARGIN) \
+		$(ROUTER_SCRIPT) $(PROJECT)/flow/vt_recovery.tcl > $(BUILD)/vt_recovery/vt_recovery.log 2>&1 \
+		|| (tail -20 $(BUILD)/vt_recovery/vt_recovery.log; false)
+
 # FINISH
 # The finishing stage starts from the repaired database, which takes the
 # routed one's place; the routed one is kept beside it.
 final: $(BUILD)/final/6_final.png
 
-$(BUILD)/final/6_final.png: $(BUILD)/recovery/5_recovery.def $(PROJECT)/flow/final.tcl
+$(BUILD)/final/6_final.png: $(BUILD)/vt_recovery/5_vt_recovery.def $(PROJECT)/flow/final.tcl
 	mkdir -p $(BUILD)/final
 	test -f $(FLOW_RESULTS)/5_route_unrepaired.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unrepaired.odb
-	cp $(BUILD)/recovery/5_recovery.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/vt_recovery/5_vt_recovery.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(BUILD)/eco/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_AFTER_ROUTE) finish
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE_PARASITICS=extracted \
