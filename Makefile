@@ -153,9 +153,57 @@ route-changes:
 
 # The rehearsal's change, generated from a finished base.
 rehearsal-change:
+	test -n "$(CHANGE)"
+	mkdir -p $(dir $(abspath $(CHANGE)))
 	cd $(PROJECT) && REHEARSAL_DB=$(FLOW_RESULTS)/6_final.odb REHEARSAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		REHEARSAL_CHANGE=$(CHANGE) SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
+		REHEARSAL_CHANGE=$(abspath $(CHANGE)) SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
 		$(ROUTER_SCRIPT) $(PROJECT)/scripts/rehearsal_change.tcl
+
+# BASE FINGERPRINT
+# Cells, fill and taps of the final DEF in BUILD by name, master, place and
+# orientation, written to its checks/ folder. Where BASE_FINGERPRINT names a
+# committed fingerprint, the DEF must match it as well. The self-test checks
+# the DEF against the fingerprint just written, then copies with one planted
+# fault each, every one of which must fail.
+BASE_FINGERPRINT ?=
+FINGERPRINT = $(BUILD)/checks/base.fingerprint
+FINAL_DEF_NAME = $(patsubst $(PROJECT)/%,%,$(abspath $(FLOW_RESULTS)/6_final.def))
+
+.PHONY: base-fingerprint base-fingerprint-selftest
+
+base-fingerprint:
+	mkdir -p $(BUILD)/checks
+	cd $(PROJECT) && python3 scripts/base_fingerprint.py --def $(FINAL_DEF_NAME) --write $(FINGERPRINT) \
+		--name $(notdir $(abspath $(BUILD)))
+	$(if $(BASE_FINGERPRINT),python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def \
+		--check $(abspath $(BASE_FINGERPRINT)))
+
+base-fingerprint-selftest:
+	python3 $(PROJECT)/scripts/base_fingerprint_selftest.py --def $(FLOW_RESULTS)/6_final.def \
+		--fingerprint $(FINGERPRINT) --out $(BUILD)/checks/fingerprint_selftest
+
+# MASKS
+# A metal-only ECO build's GDS against its base's, layer by layer, with BASE
+# and BUILD as make metal-eco takes them; no layer below the first metal may
+# differ. The self-test plants one shape in each copy of the base's GDS, on a
+# front-end layer, inside a leaf cell, on a layer outside the map and on M3,
+# and only the M3 copy may pass.
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+MASK_BASE_NAME ?= final layout of $(patsubst $(PROJECT)/%,%,$(abspath $(BASE)))
+
+.PHONY: mask-compare mask-compare-selftest
+
+mask-compare:
+	test -n "$(BASE)"
+	mkdir -p $(BUILD)/checks
+	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare.py --base $(BASE_RESULTS)/6_final.gds --base-name "$(MASK_BASE_NAME)" \
+		--new $(FLOW_RESULTS)/6_final.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--report $(BUILD)/checks/masks.txt
+
+mask-compare-selftest:
+	test -n "$(BASE)"
+	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(BASE_RESULTS)/6_final.gds \
+		--out $(BUILD)/checks/mask_selftest
 
 # CQI CAP (RELEASE 1.3)
 # The functional ECO on the base in BUILD, built in its cap/ folder. The base
@@ -164,17 +212,13 @@ rehearsal-change:
 # synthesized with the project's script, and the change goes on the base's
 # final database in metal only; the views follow.
 CAP = $(BUILD)/cap
-BASE_FINGERPRINT = $(PROJECT)/eco/base_rel12.fingerprint
 
-.PHONY: base-fingerprint cap-eco cap-layout cap-copy cap-synth
-
-base-fingerprint:
-	python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def --check $(BASE_FINGERPRINT)
+.PHONY: cap-eco cap-layout cap-copy cap-synth
 
 cap-eco: cap-layout
 	$(MAKE) --no-print-directory views BUILD=$(CAP)
 
-cap-layout: base-fingerprint
+cap-layout:
 	$(MAKE) --no-print-directory metal-eco BASE=$(BUILD) CHANGE=$(PROJECT)/eco/cap_change.txt BUILD=$(CAP)
 	$(MAKE) --no-print-directory cap-copy cap-synth BUILD=$(CAP)
 
@@ -193,19 +237,7 @@ cap-synth:
 		|| (tail -20 $(BUILD)/synth/synth.log; false)
 	python3 $(PROJECT)/scripts/slvt_share.py $(NETLIST) | tee $(BUILD)/synth/slvt.txt
 
-# The fingerprint check on a copy of the base's DEF with one planted fault at
-# a time, each of which has to be caught.
-base-fingerprint-selftest:
-	python3 $(PROJECT)/scripts/base_fingerprint_selftest.py --def $(FLOW_RESULTS)/6_final.def \
-		--fingerprint $(BASE_FINGERPRINT) --out $(BUILD)/checks/fingerprint_selftest
-
-# The change's GDS against the base's, layer by layer; no layer below the
-# first metal may differ. The self-test plants a shape on a front-end layer
-# and one on M3.
-KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
-MASK_BASE_NAME = release 1.2 base layers, rebuilt in $(notdir $(BUILD))
-
-.PHONY: base-fingerprint-selftest mask-compare mask-compare-selftest cap-picture liberty-diff
+.PHONY: cap-picture liberty-diff
 
 # The change's timing views against the base's, arc by arc, for the
 # integration notes.
@@ -215,16 +247,6 @@ liberty-diff:
 		python3 $(PROJECT)/scripts/liberty_diff.py --old $(HANDOFF)/cqi_engine_$$corner.lib \
 			--new $(CAP)/handoff/cqi_engine_$$corner.lib --report $(CAP)/checks/liberty_diff_$$corner.txt || exit 1; \
 	done
-
-mask-compare:
-	mkdir -p $(CAP)/checks
-	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare.py --base $(FLOW_RESULTS)/6_final.gds --base-name "$(MASK_BASE_NAME)" \
-		--new $(CAP)/results/asap7/cqi_engine/base/6_final.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		--report $(CAP)/checks/masks.txt
-
-mask-compare-selftest:
-	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(FLOW_RESULTS)/6_final.gds \
-		--out $(CAP)/checks/mask_selftest
 
 # The spares that the change used and the nets that it routed again, over the
 # change's final layout.

@@ -14,22 +14,8 @@ reason = "a metal-only change on the finished base: every cell keeps its master 
 # moved to. The structure check judges the block's ports, not a cell's pins,
 # so neither kind has a finding for an [[allow]] entry to list, and an entry
 # that matches no finding fails (specification, section Spare cells and
-# metal-only ECO). The freed cells, each now a spare, and the cells whose
-# function they held:
-#   spare_g58_inv_x1_0       g_lane[0].u_lane._16353_
-#   spare_g13_inv_x4_0       rebuffer508
-#   spare_g02_buf_x2_0       input84
-#   spare_g25_buf_x4_0       scan_en_mid_13
-#   spare_g32_nand2_1        _07161_
-#   spare_g24_nor2_1         u_mi._3821_
-#   spare_g18_aoi21_0        g_lane[2].u_lane._22818_
-#   spare_g43_oai21_0        u_qr._19013_
-#   spare_g14_aoi22_0        g_lane[1].u_lane._21111_
-#   spare_g35_oai22_0        u_qr.u_input._0643_
-#   spare_g15_xor2_0         g_lane[1].u_lane._21984_
-#   spare_g10_xnor2_0        g_lane[2].u_lane._22091_
-#   spare_g58_fa_0           g_lane[0].u_lane._14104_
-#   spare_g55_maj_0          g_lane[0].u_lane._22263_
-#   spare_g09_flop_0         g_lane[1].u_lane.draw_q[260]$_DFFE_PP_
-#   spare_g01_tiehi_0        u_pclk_reset_sync.stage1$_DFF_PN0__45
-#   spare_g50_tielo_0        u_rbuf.wdata_b[125]$_DFF_P__39
+# metal-only ECO). The cells differ with every synthesis, so none are named
+# here: make rehearsal-change writes the ones that it moves to the change
+# file, and the metal-only ECO stage pairs each freed cell with its spare in
+# the ECO build's change record (metal_eco/change_record.txt, the lines that
+# begin with '# moved').
