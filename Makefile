@@ -205,57 +205,6 @@ mask-compare-selftest:
 	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(BASE_RESULTS)/6_final.gds \
 		--out $(BUILD)/checks/mask_selftest
 
-# CQI CAP (RELEASE 1.3)
-# The functional ECO on the base in BUILD, built in its cap/ folder. The base
-# must match the fingerprint of release 1.2's base layers. The patches in eco/
-# go on a copy of the RTL, bench, model and design description, the copy is
-# synthesized with the project's script, and the change goes on the base's
-# final database in metal only; the views follow.
-CAP = $(BUILD)/cap
-
-.PHONY: cap-eco cap-layout cap-copy cap-synth
-
-cap-eco: cap-layout
-	$(MAKE) --no-print-directory views BUILD=$(CAP)
-
-cap-layout:
-	$(MAKE) --no-print-directory metal-eco BASE=$(BUILD) CHANGE=$(PROJECT)/eco/cap_change.txt BUILD=$(CAP)
-	$(MAKE) --no-print-directory cap-copy cap-synth BUILD=$(CAP)
-
-# In a change's build folder: the patched copy and its design description.
-cap-copy:
-	rm -rf $(BUILD)/copy
-	mkdir -p $(BUILD)/copy
-	cp -r $(PROJECT)/rtl $(PROJECT)/tb $(PROJECT)/model $(PROJECT)/design.json $(BUILD)/copy/
-	for patch in $(sort $(wildcard $(PROJECT)/eco/*.patch)); do patch -p1 -s -d $(BUILD)/copy < $$patch || exit 1; done
-	python3 $(PROJECT)/scripts/copy_design.py --copy $(BUILD)/copy --root $(PROJECT) --out $(BUILD)/design.json
-
-cap-synth:
-	rm -rf $(BUILD)/synth/reports
-	mkdir -p $(BUILD)/synth
-	cd $(PROJECT) && $(SYNTHESIZE) $(NETLIST) $(BUILD)/synth/reports $(LANES) $(BUILD)/copy/rtl/*.sv > $(BUILD)/synth/synth.log 2>&1 \
-		|| (tail -20 $(BUILD)/synth/synth.log; false)
-	python3 $(PROJECT)/scripts/slvt_share.py $(NETLIST) | tee $(BUILD)/synth/slvt.txt
-
-.PHONY: cap-picture liberty-diff
-
-# The change's timing views against the base's, arc by arc, for the
-# integration notes.
-liberty-diff:
-	mkdir -p $(CAP)/checks
-	for corner in ss ff; do \
-		python3 $(PROJECT)/scripts/liberty_diff.py --old $(HANDOFF)/cqi_engine_$$corner.lib \
-			--new $(CAP)/handoff/cqi_engine_$$corner.lib --report $(CAP)/checks/liberty_diff_$$corner.txt || exit 1; \
-	done
-
-# The spares that the change used and the nets that it routed again, over the
-# change's final layout.
-cap-picture:
-	python3 $(PROJECT)/scripts/spare_picture.py --def $(CAP)/results/asap7/cqi_engine/base/6_final.def \
-		--tech-lef $(TECH_LEF) $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(CAP)/final/cap_eco.png \
-		--name $(notdir $(BUILD))/cap --changes $(CAP)/metal_eco/change_record.txt \
-		--routes $(CAP)/metal_eco/route_changes.txt
-
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
 VIEWS_SDC = { echo "set sdc_mode func"; sed '/set_driving_cell/d' $(PROJECT)/constraints/cqi_engine.sdc; }
@@ -266,8 +215,8 @@ $(HANDOFF)/cqi_engine_ff.lib: $(BUILD)/final/6_final.png $(PROJECT)/flow/handoff
 	$(MAKE) --no-print-directory views
 
 # The views of the final database as it stands, without remaking the stages
-# before it: a metal-only ECO build has the netlist of its change in synth/,
-# which is newer than every stage of the base that it copied.
+# before it. A metal-only ECO build holds only the results that it copied
+# from its base, so make handoff there would run the whole flow again.
 .PHONY: views
 
 views:
