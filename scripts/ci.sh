@@ -84,17 +84,11 @@ signoff_only() {
 }
 
 # FUNCTION
-# The release's RTL and bench, and the patched copy of the CQI cap with its
-# bench, side by side on cores of their own.
 relative=${build#"$project"/}
 background signoff_function signoff run signoff/cqi_engine.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out "$build/signoff_function"
-step cap_copy make cap-copy BUILD="$build/cap_function"
-background cap_function signoff_only signoff/cqi_engine_cap.toml design,bench,mutants,coverage "$build/signoff_cap_function" \
-    -D change="$relative/cap_function"
 
 step model python3 model/check_model.py
-step cap_model python3 "$build/cap_function/copy/model/check_model.py"
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL, then that proof on a copy with one
@@ -118,22 +112,21 @@ step spares make spare-check BUILD="$build"
 # The sign-off command's proof of the final netlist against the synthesized one.
 background signoff_equiv signoff_only signoff/cqi_engine.toml equiv "$build/signoff_equiv" -D build="$relative"
 
-# CQI CAP
-# The functional ECO of release 1.3 on this build, through routing: the base
-# held to the fingerprint of 1.2's base layers, the change in metal only, and
-# then the sign-off command's frozen check of the base layers and its proof
-# of the change's final netlist against the patched RTL's.
-step cap_layout make cap-layout BUILD="$build"
-step cap_frozen_equiv signoff_only signoff/cqi_engine_cap.toml frozen,equiv "$build/signoff_cap" \
-    -D change="$relative/cap"
-changes=$build/cap/metal_eco/change_record.txt
-step cap_spares make spare-check BUILD="$build/cap" SPARE_CHANGES="$changes"
-step cap_floorplan make final-floorplan BUILD="$build/cap" SPARE_CHANGES="$changes"
-step cap_masks make mask-compare BUILD="$build"
+# METAL-ONLY ECO REHEARSAL
+# The rehearsal's change is written from this build, since the cell names
+# change with every synthesis, and goes on a copy of it through routing. The
+# sign-off command then holds the copy's base layers to this build's final
+# DEF and proves its final netlist against the synthesized one.
+rehearsal=$build/rehearsal
+change=$build/checks/rehearsal_change.txt
+step rehearsal_change make rehearsal-change BUILD="$build" CHANGE="$change"
+step rehearsal make metal-eco BASE="$build" BUILD="$rehearsal" CHANGE="$change"
+step rehearsal_frozen_equiv signoff_only signoff/cqi_engine_rehearsal.toml frozen,equiv "$build/signoff_rehearsal" \
+    -D build="$relative/rehearsal"
+step rehearsal_spares make spare-check BUILD="$rehearsal" SPARE_CHANGES="$rehearsal/metal_eco/change_record.txt"
 
 collect signoff_equiv
 collect equivalence
-collect cap_function
 collect signoff_function
 
 echo "$passed passed, $pending pending, $failed failed"
