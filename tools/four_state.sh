@@ -4,12 +4,11 @@ set -u
 out=$1
 shift
 project=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${RTL_DIR:-$project/rtl}
 mkdir -p "$out"
 failures=0
 
 # FILE LISTS
-ls "$rtl"/*.sv > "$out/rtl.f" || exit 1
+ls "$project"/rtl/*.sv > "$out/rtl.f" || exit 1
 designs=rtl
 if [ $# -gt 0 ]; then
     python3 "$project/scripts/cell_models.py" "$out/cells.v" || exit 1
@@ -34,7 +33,7 @@ for design in $designs; do
     for latches in unknown closed; do
         log=$out/$design.$latches.log
         timeout 300 poppy sim -f "$out/$design.f" --top four_state_tb --seed 1 \
-            +period_ns=0.678 +${latches}_gates > "$log" 2>&1
+            +period_ns=0.625 +${latches}_gates > "$log" 2>&1
         status=$?
         if [ $status -eq 0 ] && grep -q '^FOUR STATE PASS' "$log"; then
             echo "$design, latches $latches: pass"
