@@ -324,8 +324,11 @@ clock-legs:
 # The clock network by leg, level and gate at SS and FF, the latency below the
 # shared part of the 200 worst setup paths, and the clock power at TT on the
 # workload's pin activities, which sign-off's power check annotates for the
-# same layout (NETWORK_ACTIVITY).
+# same layout (NETWORK_ACTIVITY). The mean insertion of clk at SS and the
+# network's power at TT, without the sinks' pins, are held to the targets.
 NETWORK_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+NETWORK_MAX_INSERTION_PS = 250
+NETWORK_MAX_POWER_MW = 3.92
 NETWORK_NAME ?= $(notdir $(BUILD))
 NETWORK_TABLES = $(BUILD)/checks/clock_network
 
@@ -339,7 +342,8 @@ clock-network:
 			|| { tail -n 5 $(NETWORK_TABLES)/$$1.log; exit 1; }; \
 	done
 	python3 $(PROJECT)/scripts/clock_network.py --tables $(NETWORK_TABLES) --name $(NETWORK_NAME) \
-		--report $(BUILD)/checks/clock_network.txt --json $(BUILD)/checks/clock_network.json
+		--report $(BUILD)/checks/clock_network.txt --json $(BUILD)/checks/clock_network.json \
+		--max-insertion-ps $(NETWORK_MAX_INSERTION_PS) --max-power-mw $(NETWORK_MAX_POWER_MW)
 
 correlation:
 	python3 $(PROJECT)/scripts/estimate_correlation.py --timer "$(ROUTER_SCRIPT)" \

@@ -3,7 +3,8 @@
 
 Reads stages, sinks and gates at SS and FF, the worst setup paths at SS and
 the power at TT from one folder, and writes the report as text, with the main
-figures also as JSON. Any table that is missing or empty fails the run.
+figures also as JSON. Any table that is missing or empty fails the run, and so
+does a figure above a limit that is given.
 """
 import argparse
 import csv
@@ -49,6 +50,8 @@ def main():
     parser.add_argument("--name", required=True, help="run name shown in the report")
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--json", required=True, type=Path)
+    parser.add_argument("--max-insertion-ps", type=float, help="limit on the mean insertion of clk at its registers at SS")
+    parser.add_argument("--max-power-mw", type=float, help="limit on the clock network's power at TT, without the sinks' pins")
     args = parser.parse_args()
 
     stages = {corner: table(args.tables, f"stages_{corner}.tsv") for corner in ("SS", "FF")}
@@ -80,7 +83,8 @@ def main():
             fail(f"no clk sinks in {key}")
         lines.append(f"{key:<16}{len(group['SS']):>7}{mean(group['SS']):>10.1f}{min(group['SS']):>9.1f}{max(group['SS']):>9.1f}"
                      f"{mean(group['FF']):>10.1f}{min(group['FF']):>9.1f}{max(group['FF']):>9.1f}{mean(group['levels']):>8.2f}")
-    figures["insertion_SS_ps"] = round(mean(groups["registers"]["SS"]), 1)
+    insertion = mean(groups["registers"]["SS"])
+    figures["insertion_SS_ps"] = round(insertion, 1)
     figures["insertion_FF_ps"] = round(mean(groups["registers"]["FF"]), 1)
     figures["skew_SS_ps"] = round(max(groups["registers"]["SS"]) - min(groups["registers"]["SS"]), 1)
     figures["tree_levels_mean"] = round(mean(groups["registers"]["levels"]), 2)
@@ -172,9 +176,31 @@ def main():
     figures["clock_network_mW"] = round(network, 3)
     figures["sink_pins_mW"] = round(sum(v for (c, k, p), v in sums.items() if k == "sink pins") * 1e3, 3)
 
+    # LIMITS
+    judged = []
+    misses = []
+    if args.max_insertion_ps is not None:
+        text = f"mean insertion of clk at SS {insertion:.1f} ps (at most {args.max_insertion_ps:g})"
+        judged.append(text)
+        if insertion > args.max_insertion_ps:
+            misses.append(text)
+    if args.max_power_mw is not None:
+        text = f"clock network at TT {network:.3f} mW (at most {args.max_power_mw:g})"
+        judged.append(text)
+        if network > args.max_power_mw:
+            misses.append(text)
+    if judged:
+        lines.append("")
+        if misses:
+            lines.append("CLOCK NETWORK FAIL: over the limit: " + ", ".join(misses))
+        else:
+            lines.append("CLOCK NETWORK PASS: " + ", ".join(judged))
+
     args.report.write_text("\n".join(lines) + "\n")
     args.json.write_text(json.dumps(figures, indent=1) + "\n")
     print("\n".join(lines))
+    if misses:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
