@@ -439,8 +439,9 @@ final-floorplan:
 
 # SIGN-OFF
 # Rebuilds to the hand-off views in its own folder, runs the sign-off command
-# on it and then every own check on the final layout. make signoff RECORD=1
-# writes the run's figures to the runs table.
+# on it and then every own check on the final layout, and beside those the
+# metal-only ECO rehearsal on a copy of it with its own whole sign-off run.
+# make signoff RECORD=1 writes the base's figures to the runs table.
 SIGNOFF_BUILD ?= $(PROJECT)/build/signoff
 SIGNOFF_OPTIONS = $(if $(filter 1,$(RECORD)),--record)
 # Named apart from MAKE, so that make -n prints the driver line without

@@ -9,6 +9,7 @@ build_name=$3
 shift 3
 logs=$build/signoff_checks
 mkdir -p "$logs"
+rm -f "$logs"/*.status
 names=()
 results=()
 figures=()
@@ -19,7 +20,7 @@ record() {
     names+=("$1")
     results+=("$2")
     figures+=("$3")
-    printf '%-22s %-4s  %s\n' "$1" "$2" "$3"
+    printf '%-26s %-4s  %s\n' "$1" "$2" "$3"
 }
 
 judge() {
@@ -39,120 +40,160 @@ run() {
     "$@" > "$logs/$name.log" 2>&1
 }
 
+# A step of the background chain keeps its exit status beside its log, to be
+# judged when the chain is collected.
+kept() {
+    local name=$1 status
+    shift
+    "$@" > "$logs/$name.log" 2>&1
+    status=$?
+    echo "$status" > "$logs/$name.status"
+    return "$status"
+}
+
+judge_kept() {
+    local name=$1 marker=$2 figure=$3
+    if [ -f "$logs/$name.status" ]; then
+        judge "$name" "$(cat "$logs/$name.status")" "$marker" "$figure"
+    else
+        record "$name" FAIL "not run, an earlier step of the rehearsal failed"
+    fi
+}
+
 # BUILD
-# The base from this commit to its hand-off views, then the CQI cap on it in
-# metal only: the base is held to the fingerprint of release 1.2's base
-# layers before the change goes on, and the change gets views of its own.
-cap=$build/cap
-cap_make="$make_command BUILD=$cap"
 run build $make_command handoff
-judge build $? "" "$(ls "$build"/handoff/cqi_engine.lef "$build"/results/asap7/cqi_engine/base/6_final.def 2>/dev/null | wc -l) of 2 base files written"
-run cap_eco $make_command cap-eco
-judge cap_eco $? "^base fingerprint: " "$(grep -o '^base fingerprint: .*' "$logs/cap_eco.log" | tail -n 1); $(grep -o 'metal eco: [0-9]* edits.*' "$cap/metal_eco/metal_eco.log" 2>/dev/null)"
-run fingerprint_selftest $make_command base-fingerprint-selftest
-judge fingerprint_selftest $? "^BASE FINGERPRINT SELFTEST PASS" "$(grep -o '^BASE FINGERPRINT SELFTEST [A-Z]*.*' "$logs/fingerprint_selftest.log" | tail -n 1)"
+status=$?
+views=$(ls "$build"/handoff/cqi_engine.gds "$build"/handoff/cqi_engine.lef \
+    "$build"/handoff/cqi_engine_ss.lib "$build"/handoff/cqi_engine_ff.lib 2>/dev/null | wc -l)
+[ "$status" -ne 0 ] || [ "$views" -eq 4 ] || status=1
+judge build "$status" "" "$views of 4 views written"
 
 # SIGN-OFF COMMAND
-# The change's configuration, with the base's final DEF as the frozen start.
 # Only SIGNOFF PASS counts: an open item is still a failure of the run.
-run signoff signoff run signoff/cqi_engine_cap.toml -D change="$build_name/cap" --out "$cap/signoff" "$@"
+run signoff signoff run signoff/cqi_engine.toml -D build="$build_name" --out "$build/signoff" "$@"
 status=$?
 verdict=$(grep -o 'SIGNOFF [A-Z]*' "$logs/signoff.log" | tail -n 1)
 judge signoff "$status" "^SIGNOFF PASS" "${verdict:-no verdict}"
 
+# METAL-ONLY ECO REHEARSAL
+# The change is written from this base, since the cell names follow its
+# synthesis, and goes on a copy of it in rehearsal/. Only one whole sign-off
+# run may go at a time, so the rehearsal's starts after the base's and runs
+# beside the own checks below on 4 threads; the chain is judged at the end.
+rehearsal=$build/rehearsal
+change=$build/checks/rehearsal_change.txt
+changes=$rehearsal/metal_eco/change_record.txt
+rehearsal_make="$make_command BUILD=$rehearsal"
+rehearsal_chain() {
+    kept rehearsal_change $make_command rehearsal-change CHANGE="$change" || return
+    kept rehearsal_eco $make_command metal-eco BASE="$build" BUILD="$rehearsal" CHANGE="$change" || return
+    kept rehearsal_signoff signoff run signoff/cqi_engine_rehearsal.toml -D build="$build_name/rehearsal" -j 4 \
+        --out "$rehearsal/signoff"
+    kept rehearsal_spares $rehearsal_make spare-check SPARE_CHANGES="$changes"
+    kept rehearsal_masks $make_command mask-compare BASE="$build" BUILD="$rehearsal"
+    kept rehearsal_masks_selftest $make_command mask-compare-selftest BASE="$build" BUILD="$rehearsal"
+}
+rehearsal_chain &
+rehearsal_job=$!
+
 # CLOCK NETWORK
 # The tree by leg, level and gate, and its power on the workload's activity
-# that the sign-off run annotated.
-run clock_network $cap_make clock-network NETWORK_ACTIVITY="$cap/signoff/activity/activity.tcl" NETWORK_NAME="$build_name/cap"
-judge clock_network $? "clock network without the sinks' pins" \
-    "$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1])); print("insertion %s ps at SS, tree %s mW at TT" % (f["insertion_SS_ps"], f["clock_network_mW"]))' "$cap/checks/clock_network.json" 2>/dev/null)"
+# that the sign-off run annotated, held to the insertion and power targets.
+run clock_network $make_command clock-network NETWORK_ACTIVITY="$build/signoff/activity/activity.tcl" NETWORK_NAME="$build_name"
+judge clock_network $? "^CLOCK NETWORK PASS" \
+    "$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1])); print("insertion %s ps at SS, tree %s mW at TT" % (f["insertion_SS_ps"], f["clock_network_mW"]))' "$build/checks/clock_network.json" 2>/dev/null)"
 
 # OWN CHECKS
-# Every one on the change's final layout, its chains and its patched RTL.
-run scan_shift $cap_make final-scan-shift
+run scan_shift $make_command final-scan-shift
 judge scan_shift $? "^SCAN PASS" "$(grep -o 'SCAN [A-Z]*: .*' "$logs/scan_shift.log" | tail -n 1)"
 
-# The runs are the patched RTL, the change's synthesized netlist (netlist1)
-# and its final netlist (netlist2), each with its clock gate latches unknown
-# and closed.
-run four_state env RTL_DIR="$cap/copy/rtl" $cap_make final-four-state
+# The runs are the RTL, the synthesized netlist (netlist1) and the final
+# netlist (netlist2), each with its clock gate latches unknown and closed.
+run four_state $make_command final-four-state
 status=$?
 runs=$(grep -c '^[a-z0-9]*, latches [a-z]*: pass' "$logs/four_state.log")
 [ "$status" -ne 0 ] || [ "$runs" -eq 6 ] || status=1
-judge four_state "$status" "^FOUR STATE PASS" "$runs of 6 runs pass (patched RTL, synthesized and final netlists)"
+judge four_state "$status" "^FOUR STATE PASS" "$runs of 6 runs pass (RTL, synthesized and final netlists)"
 
-# The change's synthesized netlist against the patched RTL; then that proof
-# on a copy with one fault, which has to fail.
-run equiv $cap_make equiv RTL="$cap/copy/rtl/*.sv"
+# The synthesized netlist against the RTL; then that proof on a copy with one
+# fault, which has to fail.
+run equiv $make_command equiv
 judge equiv $? "^EQUIV PASS" "$(grep -c ': pass (Verdict: EQUIVALENT' "$logs/equiv.log") of 1 proof equivalent"
-run equiv_selftest $cap_make equiv-selftest
+run equiv_selftest $make_command equiv-selftest
 judge equiv_selftest $? "^EQUIV SELFTEST PASS" "$(grep -o '^proof on the faulty copy: .*' "$logs/equiv_selftest.log" | tail -n 1)"
 
-run skew $cap_make final-skew
+run skew $make_command final-skew
 status=$?
 for corner in SS FF; do
     spread=$(awk -v corner=$corner '$2 == corner && $3 ~ /late|early/ { if ($8 > worst) worst = $8; limit = $9 } END { if (limit) printf "largest spread %.1f ps (limit %.1f)", worst, limit }' \
-        "$cap/checks/skew_$corner.txt" 2>/dev/null)
+        "$build/checks/skew_$corner.txt" 2>/dev/null)
     grep -q "^SKEW PASS: .* at $corner" "$logs/skew.log" && corner_status=0 || corner_status=1
     cp "$logs/skew.log" "$logs/skew_$corner.log"
     judge "skew_$corner" "$corner_status" "^SKEW PASS" "$spread"
 done
 
-run slvt_share $cap_make final-slvt
+run slvt_share $make_command final-slvt
 judge slvt_share $? "SLVT share" "$(grep -o 'SLVT share .*' "$logs/slvt_share.log" | tail -n 1)"
 
-run l_utilization $cap_make final-utilization
+run l_utilization $make_command final-utilization
 judge l_utilization $? "utilization over the L" "$(grep -o 'utilization over the L .*' "$logs/l_utilization.log" | tail -n 1)"
 
-changes=$cap/metal_eco/change_record.txt
-run floorplan $cap_make final-floorplan SPARE_CHANGES="$changes"
+run floorplan $make_command final-floorplan
 judge floorplan $? "^floorplan and scan targets met" "$(grep -o '^side .*' "$logs/floorplan.log" | tail -n 1)"
 
 # SPARE CELLS
-# The after-change form: ties, scan, names and complete groups of the free
-# spares, each used spare wired as the change record says, and the reach
-# left by kind; then the same check on copies with a planted fault each.
-run spares $cap_make spare-check SPARE_CHANGES="$changes"
-judge spares $? "^SPARE PASS" "$(grep -o '^SPARE [A-Z]*: [^;]*' "$logs/spares.log" | tail -n 1)"
-run spares_selftest $cap_make spare-check-selftest SPARE_CHANGES="$changes"
+# Count, ties, scan and reach on the final DEF; then the same check on three
+# copies with a planted fault each, which have to fail.
+run spares $make_command spare-check
+judge spares $? "^SPARE PASS" "$(grep -o '^SPARE [A-Z]*: .*' "$logs/spares.log" | tail -n 1)"
+run spares_selftest $make_command spare-check-selftest
 judge spares_selftest $? "^SPARE SELFTEST PASS" "$(grep -o '^SPARE SELFTEST [A-Z]*' "$logs/spares_selftest.log" | tail -n 1)"
 
 # Standby leakage at TT, a report that no limit judges.
-run leakage $cap_make leakage
-judge leakage $? "^spares " "$(awk '$1 == "cells" {cells = $2} $1 == "spares" {spares = $3} END {if (cells) printf "cells %s uW, of which spares %s uW", cells, spares}' "$cap/checks/leakage.txt" 2>/dev/null)"
+run leakage $make_command leakage
+judge leakage $? "^spares " "$(awk '$1 == "cells" {cells = $2} $1 == "spares" {spares = $3} END {if (cells) printf "cells %s uW, of which spares %s uW", cells, spares}' "$build/checks/leakage.txt" 2>/dev/null)"
 
 # HAND-OFF VIEWS
-run views_lef $cap_make check-views-lef
+run views_lef $make_command check-views-lef
 judge views_lef $? "^LEF PASS" "$(grep -o '^LEF [A-Z]*: .*' "$logs/views_lef.log" | tail -n 1)"
-# cmp prints nothing when the files are equal, so the step prints its own line.
-run views_lef_base sh -c 'cmp "$1" "$2" && echo "LEF byte-identical to the base"' - \
-    "$build/handoff/cqi_engine.lef" "$cap/handoff/cqi_engine.lef"
-judge views_lef_base $? "^LEF byte-identical" "the change's LEF is byte-identical to the base's"
 
 for corner in SS FF; do
-    run "views_liberty_$corner" $cap_make "check-views-$corner"
+    run "views_liberty_$corner" $make_command "check-views-$corner"
     judge "views_liberty_$corner" $? "^LIBERTY PASS" \
         "$(grep -o '^LIBERTY [A-Z]*: .*' "$logs/views_liberty_$corner.log" | tail -n 1)"
 done
 
-# The change's Liberty views against the base's, arc by arc, a report that
-# no limit judges.
-run liberty_diff $make_command liberty-diff
-judge liberty_diff $? "^LIBERTY DIFF: " "$(grep -o '^LIBERTY DIFF: .*' "$logs/liberty_diff.log" | tr '\n' ' ')"
+# BASE FINGERPRINT
+# The fingerprint of this base, which a later metal-only change is checked
+# against, and the check on copies of the final DEF with a planted fault each.
+run fingerprint $make_command base-fingerprint
+judge fingerprint $? "^base fingerprint: " "$(grep -o '^base fingerprint: .*' "$logs/fingerprint.log" | tail -n 1)"
+run fingerprint_selftest $make_command base-fingerprint-selftest
+judge fingerprint_selftest $? "^BASE FINGERPRINT SELFTEST PASS" \
+    "$(grep -o '^BASE FINGERPRINT SELFTEST [A-Z]*.*' "$logs/fingerprint_selftest.log" | tail -n 1)"
 
-# MASKS
-# The change's GDS against the base's, layer by layer, and that comparison on
-# copies with a planted shape.
-run masks $make_command mask-compare
-judge masks $? "^masks: " "$(grep -o '^masks: .*' "$logs/masks.log" | tail -n 1)"
-run masks_selftest $make_command mask-compare-selftest
-judge masks_selftest $? "^MASK COMPARE SELFTEST PASS" "$(grep -o '^MASK COMPARE SELFTEST [A-Z]*.*' "$logs/masks_selftest.log" | tail -n 1)"
+# LEF AGAINST RELEASE 1.3
+# The hand-off LEF against release 1.3's, pin by pin.
+run lef_release13 $make_command lef-compare
+judge lef_release13 $? "^LEF COMPARE PASS" "$(grep -o '^LEF COMPARE [A-Z]*.*' "$logs/lef_release13.log" | tail -n 1)"
 
-# The nets routed again and the picture of the change, for the run record.
-run route_changes $cap_make route-changes
-judge route_changes $? "^nets rerouted" "$(grep -o '^nets rerouted.*' "$cap/metal_eco/route_changes.txt" 2>/dev/null)"
-run cap_picture $make_command cap-picture
-judge cap_picture $? "" "$(ls "$cap/final/cap_eco.png" 2>/dev/null)"
+# REHEARSAL RESULTS
+# The whole sign-off of the copy must pass with its frozen check judged, not
+# left out, and the after-change spare check and the mask comparison must
+# pass against this base.
+wait "$rehearsal_job"
+judge_kept rehearsal_change "^rehearsal change: " "$(grep -o '^rehearsal change: .*' "$logs/rehearsal_change.log" 2>/dev/null | tail -n 1)"
+judge_kept rehearsal_eco "" "$(grep -o 'metal eco: [0-9]* edits.*' "$rehearsal/metal_eco/metal_eco.log" 2>/dev/null | tail -n 1)"
+frozen=$(grep -o '^[A-Z/]*  *frozen .*' "$logs/rehearsal_signoff.log" 2>/dev/null | tail -n 1 | tr -s ' ')
+verdict=$(grep -o 'SIGNOFF [A-Z]*' "$logs/rehearsal_signoff.log" 2>/dev/null | tail -n 1)
+if [ -f "$logs/rehearsal_signoff.status" ] && ! grep -q '^PASS  *frozen ' "$logs/rehearsal_signoff.log"; then
+    echo 1 > "$logs/rehearsal_signoff.status"
+fi
+judge_kept rehearsal_signoff "^SIGNOFF PASS" "${verdict:-no verdict}; ${frozen:-frozen not judged}"
+judge_kept rehearsal_spares "^SPARE PASS" "$(grep -o '^SPARE [A-Z]*: [^;]*' "$logs/rehearsal_spares.log" 2>/dev/null | tail -n 1)"
+judge_kept rehearsal_masks "^masks: " "$(grep -o '^masks: .*' "$logs/rehearsal_masks.log" 2>/dev/null | tail -n 1)"
+judge_kept rehearsal_masks_selftest "^MASK COMPARE SELFTEST PASS" \
+    "$(grep -o '^MASK COMPARE SELFTEST [A-Z]*.*' "$logs/rehearsal_masks_selftest.log" 2>/dev/null | tail -n 1)"
 
 # SUMMARY
 failed=0
