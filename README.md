@@ -175,52 +175,49 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the model's self-checks and those of the CQI cap's patched model; the
-sign-off command on the lock, the design description, the testbench, mutants
-and coverage, for the release and, beside it, for the CQI cap's patched copy;
-synthesis, then beside the layout the equivalence proof of the synthesized
-netlist against the RTL and its run on a netlist with one fault; the
-full-size flow through the timing ECO and finishing, with the floorplan, scan
-and spare targets after placement; a gate that fails on negative slack of the
-final layout or router markers that `signoff/pending` does not list; the
-sign-off command's early check on the placed design; the spare check on the
-final layout; the sign-off command's equiv check of the final netlist against
-the synthesized one; and the CQI cap on that build through routing (the
-fingerprint check of the base first), with the sign-off command's frozen and
-equiv checks on it, the spare check's after-change form, the floorplan and
-scan targets and the mask comparison. A step whose failure `signoff/pending`
-lists by its key counts as pending. The last line counts the steps that
-passed, were pending and failed. The CQI cap's views, the rest of its
-sign-off (timing, power, drop, DRC, LVS, gate-level runs and the rest) and
-its own checks beyond those are left to `make signoff`.
+It runs the model's self-checks; the sign-off command on the lock, the design
+description, the testbench, mutants and coverage; synthesis, then beside the
+layout the equivalence proof of the synthesized netlist against the RTL and
+its run on a netlist with one fault; the full-size flow through the timing
+ECO and finishing, with the floorplan, scan and spare targets after
+placement; a gate that fails on negative slack of the final layout or router
+markers that `signoff/pending` does not list; the sign-off command's early
+check on the placed design; the spare check on the final layout; the
+sign-off command's equiv check of the final netlist against the synthesized
+one; and the metal-only ECO rehearsal on that build. The rehearsal's change
+is written from the build (`make rehearsal-change`), because the cell names
+follow each synthesis, and goes on a copy of it through routing
+(`make metal-eco`), which the sign-off command's frozen and equiv checks and
+the spare check's after-change form then judge. A step whose failure
+`signoff/pending` lists by its key counts as pending. The last line counts
+the steps that passed, were pending and failed. The rest of the rehearsal's
+sign-off is left to `make signoff`.
 
 The whole sign-off, from a clean checkout, is
 
     make signoff RECORD=1
 
 It rebuilds synthesis, layout, the ECO stage, finishing and the hand-off views
-in `build/signoff` (`SIGNOFF_BUILD=` moves it), then the CQI cap on it in
-`build/signoff/cap` (`make cap-eco`), runs `signoff run
-signoff/cqi_engine_cap.toml` on the change, then every own check on the
-change's final layout, and prints one line a check; it fails where any one
-fails. Release 1.2 is judged by its own commit. It took about 40 minutes for release 1.0,
-48 for release 1.1 (rel11b), 69 for release 1.2 (rel12) and 67 for release
-1.3 (rel13), base and change together, a quarter of an
-hour of it in the equivalence proof's run on a netlist with one fault.
+in `build/signoff` (`SIGNOFF_BUILD=` moves it), runs `signoff run
+signoff/cqi_engine.toml` on them, then every own check on the final layout:
+the clock network report against its insertion and power targets, scan
+shift, the four-state reset check of the RTL and both netlists, the
+equivalence proof and its faulty-input run, port register skew at SS and FF,
+SLVT share, utilization over the L, the floorplan and scan targets, the spare
+check and its planted faults, the leakage report, the LEF and Liberty views
+against the layout, the base's fingerprint and its self-test, and the LEF
+against release 1.3's (`make lef-compare`). Once the base's sign-off run has
+finished, the metal-only ECO rehearsal runs beside those checks: its change
+written from this base, the change on a copy in `build/signoff/rehearsal`,
+the whole `signoff run signoff/cqi_engine_rehearsal.toml` on it (it must
+pass with its frozen check judged), the spare check's after-change form and
+the mask comparison against the base with its self-test. The driver prints
+one line a check and fails where any one fails. It took about 40 minutes for
+release 1.0, 48 for release 1.1 (rel11b), 69 for release 1.2 (rel12) and 67
+for release 1.3 (rel13, base and change together), a quarter of an hour of it
+in the equivalence proof's run on a netlist with one fault.
 
-The CQI cap of release 1.3 on a finished base in `BUILD` is
-
-    make cap-eco BUILD=build/<base>
-
-which checks the base against the fingerprint of release 1.2's base layers
-(`eco/base_rel12.fingerprint`, written by `scripts/base_fingerprint.py`),
-applies the change (`eco/cap_change.txt`) in metal only, applies the patches
-in `eco/` to a copy of the RTL, bench, model and design description,
-synthesizes the copy and writes the change's views, all in
-`build/<base>/cap` (`make cap-layout` stops before the views). `signoff run
-signoff/cqi_engine_cap.toml -D change=build/<base>/cap` judges it.
-`make mask-compare`, `make liberty-diff` and `make cap-picture` compare its
-GDS and Liberty views with the base's and draw the spares that it used.
+An older release is judged by its own commit (`git checkout <commit> && make signoff`), and such a rebuild now fails only its lock check, because the locked bench is release 2.0's.
 
 A metal-only change on a finished base is
 
@@ -232,7 +229,16 @@ build=build/<eco>` judges it against the base (specification, section Spare
 cells and metal-only ECO). `make rehearsal-change BUILD=build/<base>
 CHANGE=<file>` writes the rehearsal's change for a base, and
 `make route-changes BUILD=build/<eco>` lists the nets that the router wired
-anew.
+anew. `make mask-compare BASE=build/<base> BUILD=build/<eco>` compares the
+ECO build's GDS with the base's layer by layer and fails where a layer below
+M1 differs, and `make mask-compare-selftest` with the same folders plants
+shapes in copies of the base's GDS. `make base-fingerprint BUILD=build/<base>`
+writes the fingerprint of a base's final placement to its `checks/` folder
+and, where `BASE_FINGERPRINT=` names a committed fingerprint, checks the base
+against it; `make base-fingerprint-selftest` runs that check on copies with
+planted faults. `runs/rehearsal_change.txt` is the change of release 1.2's
+rehearsal, kept as its record; it names cells of 1.2's netlist and is no
+longer applied.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make recovery` (the clock leaf recovery after the ECO), `make final`, `make handoff` (GDS, L-shaped LEF,
