@@ -165,86 +165,57 @@ route-changes:
 
 # The rehearsal's change, generated from a finished base.
 rehearsal-change:
+	test -n "$(CHANGE)"
+	mkdir -p $(dir $(abspath $(CHANGE)))
 	cd $(PROJECT) && REHEARSAL_DB=$(FLOW_RESULTS)/6_final.odb REHEARSAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		REHEARSAL_CHANGE=$(CHANGE) SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
+		REHEARSAL_CHANGE=$(abspath $(CHANGE)) SPARE_GROUP_FILE=$(PROJECT)/flow/spare_group.txt \
 		$(ROUTER_SCRIPT) $(PROJECT)/scripts/rehearsal_change.tcl
 
-# CQI CAP (RELEASE 1.3)
-# The functional ECO on the base in BUILD, built in its cap/ folder. The base
-# must match the fingerprint of release 1.2's base layers. The patches in eco/
-# go on a copy of the RTL, bench, model and design description, the copy is
-# synthesized with the project's script, and the change goes on the base's
-# final database in metal only; the views follow.
-CAP = $(BUILD)/cap
-BASE_FINGERPRINT = $(PROJECT)/eco/base_rel12.fingerprint
+# BASE FINGERPRINT
+# Cells, fill and taps of the final DEF in BUILD by name, master, place and
+# orientation, written to its checks/ folder. Where BASE_FINGERPRINT names a
+# committed fingerprint, the DEF must match it as well. The self-test checks
+# the DEF against the fingerprint just written, then copies with one planted
+# fault each, every one of which must fail.
+BASE_FINGERPRINT ?=
+FINGERPRINT = $(BUILD)/checks/base.fingerprint
+FINAL_DEF_NAME = $(patsubst $(PROJECT)/%,%,$(abspath $(FLOW_RESULTS)/6_final.def))
 
-.PHONY: base-fingerprint cap-eco cap-layout cap-copy cap-synth
+.PHONY: base-fingerprint base-fingerprint-selftest
 
 base-fingerprint:
-	python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def --check $(BASE_FINGERPRINT)
+	mkdir -p $(BUILD)/checks
+	cd $(PROJECT) && python3 scripts/base_fingerprint.py --def $(FINAL_DEF_NAME) --write $(FINGERPRINT) \
+		--name $(notdir $(abspath $(BUILD)))
+	$(if $(BASE_FINGERPRINT),python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def \
+		--check $(abspath $(BASE_FINGERPRINT)))
 
-cap-eco: cap-layout
-	$(MAKE) --no-print-directory views BUILD=$(CAP)
-
-cap-layout: base-fingerprint
-	$(MAKE) --no-print-directory metal-eco BASE=$(BUILD) CHANGE=$(PROJECT)/eco/cap_change.txt BUILD=$(CAP)
-	$(MAKE) --no-print-directory cap-copy cap-synth BUILD=$(CAP)
-
-# In a change's build folder: the patched copy and its design description.
-cap-copy:
-	rm -rf $(BUILD)/copy
-	mkdir -p $(BUILD)/copy
-	cp -r $(PROJECT)/rtl $(PROJECT)/tb $(PROJECT)/model $(PROJECT)/design.json $(BUILD)/copy/
-	for patch in $(sort $(wildcard $(PROJECT)/eco/*.patch)); do patch -p1 -s -d $(BUILD)/copy < $$patch || exit 1; done
-	python3 $(PROJECT)/scripts/copy_design.py --copy $(BUILD)/copy --root $(PROJECT) --out $(BUILD)/design.json
-
-cap-synth:
-	rm -rf $(BUILD)/synth/reports
-	mkdir -p $(BUILD)/synth
-	cd $(PROJECT) && $(SYNTHESIZE) $(NETLIST) $(BUILD)/synth/reports $(LANES) $(BUILD)/copy/rtl/*.sv > $(BUILD)/synth/synth.log 2>&1 \
-		|| (tail -20 $(BUILD)/synth/synth.log; false)
-	python3 $(PROJECT)/scripts/slvt_share.py $(NETLIST) | tee $(BUILD)/synth/slvt.txt
-
-# The fingerprint check on a copy of the base's DEF with one planted fault at
-# a time, each of which has to be caught.
 base-fingerprint-selftest:
 	python3 $(PROJECT)/scripts/base_fingerprint_selftest.py --def $(FLOW_RESULTS)/6_final.def \
-		--fingerprint $(BASE_FINGERPRINT) --out $(BUILD)/checks/fingerprint_selftest
+		--fingerprint $(FINGERPRINT) --out $(BUILD)/checks/fingerprint_selftest
 
-# The change's GDS against the base's, layer by layer; no layer below the
-# first metal may differ. The self-test plants a shape on a front-end layer
-# and one on M3.
+# MASKS
+# A metal-only ECO build's GDS against its base's, layer by layer, with BASE
+# and BUILD as make metal-eco takes them; no layer below the first metal may
+# differ. The self-test plants one shape in each copy of the base's GDS, on a
+# front-end layer, inside a leaf cell, on a layer outside the map and on M3,
+# and only the M3 copy may pass.
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
-MASK_BASE_NAME = release 1.2 base layers, rebuilt in $(notdir $(BUILD))
+MASK_BASE_NAME ?= final layout of $(patsubst $(PROJECT)/%,%,$(abspath $(BASE)))
 
-.PHONY: base-fingerprint-selftest mask-compare mask-compare-selftest cap-picture liberty-diff
-
-# The change's timing views against the base's, arc by arc, for the
-# integration notes.
-liberty-diff:
-	mkdir -p $(CAP)/checks
-	for corner in ss ff; do \
-		python3 $(PROJECT)/scripts/liberty_diff.py --old $(HANDOFF)/cqi_engine_$$corner.lib \
-			--new $(CAP)/handoff/cqi_engine_$$corner.lib --report $(CAP)/checks/liberty_diff_$$corner.txt || exit 1; \
-	done
+.PHONY: mask-compare mask-compare-selftest
 
 mask-compare:
-	mkdir -p $(CAP)/checks
-	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare.py --base $(FLOW_RESULTS)/6_final.gds --base-name "$(MASK_BASE_NAME)" \
-		--new $(CAP)/results/asap7/cqi_engine/base/6_final.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		--report $(CAP)/checks/masks.txt
+	test -n "$(BASE)"
+	mkdir -p $(BUILD)/checks
+	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare.py --base $(BASE_RESULTS)/6_final.gds --base-name "$(MASK_BASE_NAME)" \
+		--new $(FLOW_RESULTS)/6_final.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--report $(BUILD)/checks/masks.txt
 
 mask-compare-selftest:
-	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(FLOW_RESULTS)/6_final.gds \
-		--out $(CAP)/checks/mask_selftest
-
-# The spares that the change used and the nets that it routed again, over the
-# change's final layout.
-cap-picture:
-	python3 $(PROJECT)/scripts/spare_picture.py --def $(CAP)/results/asap7/cqi_engine/base/6_final.def \
-		--tech-lef $(TECH_LEF) $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --out $(CAP)/final/cap_eco.png \
-		--name $(notdir $(BUILD))/cap --changes $(CAP)/metal_eco/change_record.txt \
-		--routes $(CAP)/metal_eco/route_changes.txt
+	test -n "$(BASE)"
+	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(BASE_RESULTS)/6_final.gds \
+		--out $(BUILD)/checks/mask_selftest
 
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
@@ -256,8 +227,8 @@ $(HANDOFF)/cqi_engine_ff.lib: $(BUILD)/final/6_final.png $(PROJECT)/flow/handoff
 	$(MAKE) --no-print-directory views
 
 # The views of the final database as it stands, without remaking the stages
-# before it: a metal-only ECO build has the netlist of its change in synth/,
-# which is newer than every stage of the base that it copied.
+# before it. A metal-only ECO build holds only the results that it copied
+# from its base, so make handoff there would run the whole flow again.
 .PHONY: views
 
 views:
@@ -365,8 +336,11 @@ clock-legs:
 # The clock network by leg, level and gate at SS and FF, the latency below the
 # shared part of the 200 worst setup paths, and the clock power at TT on the
 # workload's pin activities, which sign-off's power check annotates for the
-# same layout (NETWORK_ACTIVITY).
+# same layout (NETWORK_ACTIVITY). The mean insertion of clk at SS and the
+# network's power at TT, without the sinks' pins, are held to the targets.
 NETWORK_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+NETWORK_MAX_INSERTION_PS = 250
+NETWORK_MAX_POWER_MW = 3.92
 NETWORK_NAME ?= $(notdir $(BUILD))
 NETWORK_TABLES = $(BUILD)/checks/clock_network
 
@@ -380,7 +354,8 @@ clock-network:
 			|| { tail -n 5 $(NETWORK_TABLES)/$$1.log; exit 1; }; \
 	done
 	python3 $(PROJECT)/scripts/clock_network.py --tables $(NETWORK_TABLES) --name $(NETWORK_NAME) \
-		--report $(BUILD)/checks/clock_network.txt --json $(BUILD)/checks/clock_network.json
+		--report $(BUILD)/checks/clock_network.txt --json $(BUILD)/checks/clock_network.json \
+		--max-insertion-ps $(NETWORK_MAX_INSERTION_PS) --max-power-mw $(NETWORK_MAX_POWER_MW)
 
 correlation:
 	python3 $(PROJECT)/scripts/estimate_correlation.py --timer "$(ROUTER_SCRIPT)" \
@@ -494,8 +469,9 @@ lef-compare-selftest:
 
 # SIGN-OFF
 # Rebuilds to the hand-off views in its own folder, runs the sign-off command
-# on it and then every own check on the final layout. make signoff RECORD=1
-# writes the run's figures to the runs table.
+# on it and then every own check on the final layout, and beside those the
+# metal-only ECO rehearsal on a copy of it with its own whole sign-off run.
+# make signoff RECORD=1 writes the base's figures to the runs table.
 SIGNOFF_BUILD ?= $(PROJECT)/build/signoff
 SIGNOFF_OPTIONS = $(if $(filter 1,$(RECORD)),--record)
 # Named apart from MAKE, so that make -n prints the driver line without
