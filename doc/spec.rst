@@ -4,8 +4,10 @@ Catamaran-CQI specification
 Catamaran-CQI estimates, for each precoder hypothesis, the bit-level mutual
 information (MI) that a rank-2 near-maximum-likelihood receiver would reach on
 the measured channel, and maps it to a 4-bit channel quality indicator (CQI).
-It is one flat ASAP7 hard macro, ``cqi_engine``, clocked at 1.475 GHz (678 ps)
-at the slow corner (SS, 0.63 V, 100 C), with about 85,000 placed standard cells
+It is one flat ASAP7 hard macro, ``cqi_engine``, clocked at 1.6 GHz (625 ps)
+at the slow corner (SS, 0.63 V, 100 C) from release 2.0 and at 1.475 GHz
+(678 ps) before it (section Speed grade of release 2.0), with about 85,000
+placed standard cells
 and nine SRAM macros. The ports, registers and word formats are given in the
 interface specification. This document gives the data flow, the number formats
 that make the design bit-exact against the reference model (``model/``), the
@@ -497,7 +499,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - clk
-     - 0.678 ns
+     - 0.625 ns
      - 5.0 ns
      - everything but the APB registers
    * - ``pclk``
@@ -526,7 +528,7 @@ synchronized reset, so they fall as soon as the reset is asserted.
 The minimum reset length follows from what each reset must clear. ``rst_n``
 must be seen by the APB side, which samples the core-in-reset status through a
 two-stage synchronizer on ``pclk``, so it lasts at least three ``pclk``
-periods (30 ns). That is 44 ``clk`` cycles, well above the two synchronizer
+periods (30 ns). That is 48 ``clk`` cycles, well above the two synchronizer
 stages, the clock gate's one cycle of latency and the deepest pipeline that
 a synchronous reset must reach (one cycle, since every register resets
 directly). ``presetn`` clears the APB registers and request flags and lasts
@@ -877,6 +879,195 @@ The testbench of the change:
   START, they must be taken on four consecutive cycles, since
   ``s_chan_tready`` falls inside a report only between samples (interface
   specification, section Channel samples).
+
+Speed grade of release 2.0
+--------------------------
+
+From release 2.0, ``clk`` runs at 625 ps (1.6 GHz) at SS in func, and the
+block is signed off there. The top may clock it at 678 ps or at 625 ps. The
+port budgets are absolute figures, so the top sees the same port timing at
+either clock. The function is release 1.3's, now in the RTL, the model and
+the testbench, and the outline and pins are release 1.3's.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register-to-register stage at SS keeps the following share of the period.
+The flop figures span a scan flop with a light load (SDFHx2 at 2 fF, 28 ps of
+setup behind a sharp edge) and a weak one (SDFHx1 at 8 fF, 56 ps of setup
+behind a 230 ps slew). The clock's OCV is the 5% late and early derates on
+the leaf path below the common part of the tree, about 120 ps on each side,
+less what the reconvergence credit gives back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 678 ps
+     - 625 ps
+   * - Period
+     - 678
+     - 625
+   * - Setup uncertainty
+     - -20
+     - -20
+   * - Clock OCV below the common tree
+     - -12
+     - -12
+   * - Clock to output of the launching flop
+     - -72 to -99
+     - -72 to -99
+   * - Setup of the capturing flop
+     - -28 to -56
+     - -28 to -56
+   * - Logic, with the 5% late derate
+     - 491 to 546
+     - 438 to 493
+   * - Logic at SS without the derate
+     - 468 to 520
+     - 417 to 470
+
+Every stage loses 53 ps of logic, about a tenth. The lane's minima loop (one
+compare against the running minimum and one select, requirement 3 of the
+requirements) must fit in a single stage at 625 ps, with no stall and no
+multicycle path.
+
+Paths near the edge at 678 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table counts the setup endpoints of ``clk`` that were within 60 ps of
+the edge at 678 ps, by path class, with the worst slack of each class. The
+1.2 figures are from its sign-off layout and parasitics (build rel12), the
+1.3 figures from the CQI cap's final layout with the flow's extraction
+(build rel13b), both timed at SS in func by ``scripts/endpoint_slack.tcl``
+and grouped by ``scripts/path_groups.py --classes``. Each class gets the fix
+that was planned for it and the place where that fix sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.2 endpoints, worst (ps)
+     - 1.3 endpoints, worst (ps)
+     - Planned fix
+     - Where
+   * - Lane metric pipeline (``s0`` to ``s8``)
+     - 473, +27.7
+     - 535, +23.1
+     - Stronger and faster cells on the adders' carry outputs. Each stage
+       is one add or compare level, and the lanes keep their placement
+       guides.
+     - Vt and size
+   * - Lane minima loops (``minimum_q``)
+     - 30, +36.5
+     - 43, +29.1
+     - The loop is already one compare and one select, so it stays as
+       written. The metric's fanout to the 32 compares is buffered and the
+       select is sized, and each loop stays inside its lane's guide.
+     - Vt and size, placement
+   * - Lane snapshot (``snapshot_q``)
+     - 113, +33.4
+     - 139, +28.3
+     - The snapshot takes the minima's next value at a draw's end, so it
+       ends the same compare and select as the loop and takes the same fix.
+     - Vt and size
+   * - QR square roots and squares
+     - 19, +24.4
+     - 29, +22.3
+     - Sizing of the remainder and square adders. The QR unit keeps its
+       region at the inner corner.
+     - Vt and size
+   * - QR Gram products, dividers and other stages
+     - 179, +34.2
+     - 220, +30.7
+     - As above.
+     - Vt and size
+   * - Draw rotation, scaling, centres, received vector and control
+     - 214, +31.9
+     - 229, +26.3
+     - Sizing of the rotation products and their sums.
+     - Vt and size
+   * - MI sums, division and compare
+     - 20, +38.4
+     - 52, +10.1
+     - In 1.3 the cap's compare was added behind the count in spare gates
+       and took the worst path (``u_mi.above`` to the packed CQI). From 2.0
+       synthesis maps the count and the cap together from the RTL.
+     - RTL (the cap in the source), Vt and size
+   * - R buffer control
+     - 10, +44.0
+     - 12, +36.0
+     - Sizing of the bank select and address logic.
+     - Vt and size
+   * - MI report FIFO and ``m_rpt_tready``
+     - 2, +51.3
+     - 3, +49.3
+     - The report output registers stay at their south-edge pins, and the
+       load enable from ``m_rpt_tready`` is buffered to them.
+     - Placement, Vt and size
+   * - Registers whose neighbours have room
+     - \-
+     - \-
+     - Useful skew in the timing ECO, one buffer on a register's leaf net,
+       as in release 1.1.
+     - Clock
+
+No RTL change is planned beyond the cap. A stage added anywhere would have to
+keep the interface specification's timing and the draw rate of requirement 7,
+and the locked testbench must pass unchanged. Repair takes SLVT cells
+wherever a path falls short at the stage where it runs, and many of those
+paths have slack again once the layout is routed. The threshold voltage
+recovery stage therefore turns SLVT logic cells back into their LVT twins
+wherever every path through the cell keeps the routed repair's setup aim
+(14 ps at SS) and 2 ps of hold at FF. This keeps SLVT to the paths that need
+it, since an SLVT cell leaks about ten times as much as its LVT twin.
+
+Bounds that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - 678 ps
+     - 625 ps
+   * - Arrival of ``rst_n`` and ``presetn`` at their synchronizers
+     - 678 ps
+     - 625 ps
+   * - ``rst_n`` to ``s_chan_tready``
+     - 948 ps
+     - 895 ps
+   * - ``rst_n`` to ``m_rpt_tvalid``
+     - 1,018 ps
+     - 965 ps
+   * - Each crossing between ``clk`` and ``pclk``, both ways
+     - 678 ps
+     - 625 ps
+   * - Shortest ``rst_n`` pulse (three ``pclk`` periods)
+     - 44 ``clk`` cycles
+     - 48 ``clk`` cycles
+
+The other figures do not move. ``presetn`` to ``apb_pready`` stays 14.5 ns.
+The channel and report budgets stay 270 ps and 340 ps, and APB stays 4.5 ns.
+The core scan ports keep 135.6 ps outside the block in func, a fifth of
+678 ps, as an absolute figure. This keeps the top's scan budget as it was,
+whereas a fifth of 625 ps would be 125 ps. Shift stays at 200 MHz.
+
+Power and clock targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Workload power at most 72.6 mW. Release 1.2's 66.25 mW is 51.93 mW of
+  internal power, 6.29 mW of switching, 1.33 mW of leakage and 6.70 mW of
+  fixed SRAM figures. The first two scale with the clock, which gives
+  58.22 x 678/625 + 1.33 + 6.70 = 71.19 mW, and the bar is 2% above that.
+  Any leakage that SLVT adds counts against it.
+- Clock network power at TT without the registers' pins at most 3.92 mW.
+  This is release 1.1's 3.611 mW scaled by 678/625.
+- Mean insertion of ``clk`` at its registers at SS at most 250 ps, and port
+  register skew at most 30 ps, as before.
+- SLVT at most 25% of the cells, the requirements' limit for standby
+  leakage, reported by unit. Standby leakage at TT is reported by unit and
+  by Vt.
 
 RTL freeze
 ----------
