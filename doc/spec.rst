@@ -781,6 +781,12 @@ Release 1.3 adds CQI_CAP to CONFIG and the revision 2 to ID (interface
 specification, section Changes from release 1.2), as a change of function
 made in metal only on the base layers of release 1.2.
 
+From release 2.0 the cap stands in the RTL, the model and the testbench, and
+a new synthesis builds it with the rest. The patches, the change file, the
+fingerprint of 1.2's base and the change's sign-off configuration described
+below stay at release 1.3's commit (``0cfde67``), which still builds the
+change.
+
 How it is built:
 
 - The RTL, the model and the testbench of release 1.2 stay as they are, so

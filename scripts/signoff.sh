@@ -176,6 +176,9 @@ judge fingerprint_selftest $? "^BASE FINGERPRINT SELFTEST PASS" \
 # The hand-off LEF against release 1.3's, pin by pin.
 run lef_release13 $make_command lef-compare
 judge lef_release13 $? "^LEF COMPARE PASS" "$(grep -o '^LEF COMPARE [A-Z]*.*' "$logs/lef_release13.log" | tail -n 1)"
+run lef_release13_selftest $make_command lef-compare-selftest
+judge lef_release13_selftest $? "^LEF COMPARE SELFTEST PASS" \
+    "$(grep -o '^LEF COMPARE SELFTEST [A-Z]*.*' "$logs/lef_release13_selftest.log" | tail -n 1)"
 
 # REHEARSAL RESULTS
 # The whole sign-off of the copy must pass with its frozen check judged, not
