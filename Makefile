@@ -117,13 +117,15 @@ $(BUILD)/vt_recovery/5_vt_recovery.def: $(BUILD)/recovery/5_recovery.def $(PROJE
 
 # FINISH
 # The finishing stage starts from the repaired database, which takes the
-# routed one's place; the routed one is kept beside it.
+# routed one's place; the routed one is kept beside it. The flow takes the
+# routed database as older than its own results, so those are removed first.
 final: $(BUILD)/final/6_final.png
 
 $(BUILD)/final/6_final.png: $(BUILD)/vt_recovery/5_vt_recovery.def $(PROJECT)/flow/final.tcl
 	mkdir -p $(BUILD)/final
 	test -f $(FLOW_RESULTS)/5_route_unrepaired.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unrepaired.odb
 	cp $(BUILD)/vt_recovery/5_vt_recovery.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
 	cp $(BUILD)/eco/5_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_AFTER_ROUTE) finish
 	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc STAGE_PARASITICS=extracted \
