@@ -13,7 +13,7 @@ MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts route eco recovery vt-recovery final handoff clean
+.PHONY: synth floorplan place checks cts route eco recovery vt-recovery final handoff liberty-diff clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -224,6 +224,17 @@ mask-compare-selftest:
 	test -n "$(BASE)"
 	$(KLAYOUT_PYTHON) $(PROJECT)/scripts/mask_compare_selftest.py --base $(BASE_RESULTS)/6_final.gds \
 		--out $(BUILD)/checks/mask_selftest
+
+# LIBERTY AGAINST AN EARLIER BUILD
+# The hand-off timing views against those of the build in BASE, arc by arc,
+# for the integration notes.
+liberty-diff:
+	test -f $(BASE)/handoff/cqi_engine_ss.lib
+	mkdir -p $(BUILD)/checks
+	for corner in ss ff; do \
+		python3 $(PROJECT)/scripts/liberty_diff.py --old $(BASE)/handoff/cqi_engine_$$corner.lib \
+			--new $(HANDOFF)/cqi_engine_$$corner.lib --report $(BUILD)/checks/liberty_diff_$$corner.txt || exit 1; \
+	done
 
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff

@@ -102,11 +102,18 @@ class Table:
 
 
 # The largest difference of two tables of one arc, each read at the other's
-# index points
+# index points inside both tables' ranges: views written with other index
+# points (another load or slew range) are compared where both were
+# characterized, never on an extrapolation.
 def table_difference(old, new, where):
     if old.variables != new.variables:
         fail(f"{where}: variables {old.variables} before and {new.variables} after")
-    return max([abs(old.at(point) - new.at(point)) for point in old.points() + new.points()])
+    def inside(point):
+        return all(max(a[0], b[0]) <= x <= min(a[-1], b[-1]) for x, a, b in zip(point, old.indices, new.indices))
+    points = [point for point in old.points() + new.points() if inside(point)]
+    if not points:
+        fail(f"{where}: the two tables' index ranges do not overlap")
+    return max([abs(old.at(point) - new.at(point)) for point in points])
 
 
 # Arcs by pin, related pin and timing type, each with its tables' values in ps
@@ -175,18 +182,24 @@ def main():
     for key in sorted(old):
         if set(old[key]) != set(new[key]):
             fail(f"arc {key} has tables {sorted(old[key])} before and {sorted(new[key])} after")
-        worst = 0.0
+        worst = {"delay": 0.0, "transition": 0.0, "constraint": 0.0}
         for table in old[key]:
-            worst = max(worst, table_difference(old[key][table], new[key][table], f"arc {key} table {table}"))
-        rows.append((worst, key))
-    rows.sort(reverse=True)
+            part = "transition" if "transition" in table else "constraint" if "constraint" in table else "delay"
+            difference = table_difference(old[key][table], new[key][table], f"arc {key} table {table}")
+            worst[part] = max(worst[part], difference)
+        rows.append((max(worst.values()), key, worst))
+    rows.sort(key=lambda row: (row[0], row[1]), reverse=True)
     changed = [row for row in rows if row[0] > 0]
     with open(args.report, "w") as report:
         report.write(f"old\t{args.old}\nnew\t{args.new}\n")
         report.write(f"arcs\t{len(rows)}\nchanged\t{len(changed)}\nlargest_ps\t{rows[0][0]:.2f}\n")
-        report.write("difference_ps\tpin\trelated_pin\ttiming_type\n")
-        for worst, (pin, related, kind) in rows[:args.top]:
-            report.write(f"{worst:.2f}\t{pin}\t{related}\t{kind}\n")
+        for part in ("delay", "transition", "constraint"):
+            largest = max(rows, key=lambda row: row[2][part])
+            report.write(f"largest_{part}_ps\t{largest[2][part]:.2f}\t{largest[1][0]}\t{largest[1][1]}\t{largest[1][2]}\n")
+        report.write("difference_ps\tdelay_ps\ttransition_ps\tconstraint_ps\tpin\trelated_pin\ttiming_type\n")
+        for worst, (pin, related, kind), parts in rows[:args.top]:
+            report.write(f"{worst:.2f}\t{parts['delay']:.2f}\t{parts['transition']:.2f}\t{parts['constraint']:.2f}"
+                         f"\t{pin}\t{related}\t{kind}\n")
     print(f"LIBERTY DIFF: {len(rows)} arcs, {len(changed)} differ, largest {rows[0][0]:.2f} ps "
           f"({rows[0][1][0]} from {rows[0][1][1]}, {rows[0][1][2]})")
 

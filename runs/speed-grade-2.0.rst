@@ -1,0 +1,367 @@
+Speed grade of release 2.0
+==========================
+
+Release 2.0 builds ``cqi_engine`` anew at 625 ps (1.6 GHz) at SS, with
+release 1.3's function in the RTL and the outline and pins of 1.3. The plan
+is the specification's section Speed grade of release 2.0. ``make signoff
+RECORD=1`` on a clean checkout of XXCOMMIT (build rel20) is the release run.
+Its figures are below unless another run is named.
+
+Functional baseline
+-------------------
+
+Commit ``b9b0829`` applies release 1.3's four patches to ``rtl/``,
+``model/``, ``tb/`` and ``design.json`` and changes nothing else, so ``tb/``
+is the locked bench byte for byte. The sign-off command's lock, design,
+bench, mutants and coverage checks ran on it at 678 ps before any speed work
+(``signoff run --only lock,design,bench,mutants,coverage``, build fold_so):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 27 s
+   PASS  coverage     13 of 13 items passed, 28 s
+   PASS  mutants      2 of 2 items passed, 290 s
+   figures: bench_draw_excess_pct=-0.029
+
+The mutant draw caught 30 of 30 design mutants (one more was equivalent and
+one set aside) and 18 of 20 control mutants. The two control survivors, 98
+and 110, are release 1.2's and are argued equivalent in the run record Mutant
+survivors. No RTL change followed, so the draw of the release run is the same
+RTL text.
+
+Synthesis at 625 ps
+-------------------
+
+The same synthesis script at 625 ps gives 79,411 cells (15,824 registers),
+against 78,604 at 678 ps for the same function (rel13b's patched copy was not
+synthesized in the base; 1.2's netlist has 78,604 cells). Synthesis reports
+the clock missed by 37 ps on its estimate of the layout, on the draw
+generator's rotation products (``u_draw.operand_gi`` to
+``u_draw.rotate_high``), where at 678 ps it was 4 ps short. It maps LVT only,
+so the layout's repair, which may use SLVT, has room that the estimate does
+not count.
+
+Paths at the first placement
+----------------------------
+
+The first run at 625 ps (t625a) went from synthesis to the final layout with
+no change to the flow. At placement, with ideal clocks and placement
+parasitics, scan flops, clock gates, OCV and uncertainty in, 41 setup
+endpoints of ``clk`` were short (``scripts/endpoint_slack.tcl`` and
+``scripts/path_groups.py --classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints short
+     - Worst (ps)
+     - Cause
+   * - Lane metric pipeline
+     - 25
+     - -114.4
+     - ``s2_t_i`` and ``s5_r11_i`` of lane 0: an FAx1 at the end of a carry
+       chain drives 5.9 fF with a 228 ps slew (158 ps of delay), and the
+       capturing SDFHx1 needs 56 ps of setup behind that slew
+   * - R buffer control
+     - 16
+     - -46.9
+     - bank 1's chip enable and address: twelve levels from bank 0's write
+       enable, through an INVx1 that drives 15.9 fF (141 ps slew)
+
+Both are sizing, not depth: the lane's worst path has eleven cells in
+457 ps before the weak last stage. The repair after the tree fixed both
+classes with stronger and SLVT cells, and after the tree the worst slack was
++9.3 ps, after global routing +16.7 ps (extracted) and after the timing ECO
++23.9 ps.
+
+The first routed layout
+-----------------------
+
+t625a met every target at once. The sign-off command's slack, clocks,
+electrical, sdc, power and ir checks on it passed (build t625a_so):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 383 s
+   PASS  slack        42 of 42 items passed, 385 s
+   PASS  power        4 of 4 items passed, 718 s
+   PASS  clocks       16 of 16 items passed, 803 s
+   PASS  sdc          21 of 21 items passed, 804 s
+   PASS  ir           2 of 2 items passed, 895 s
+   figures: power_mw=70.759 period_ns=0.625 setup_slack_ns=0.021005 hold_slack_ns=0.007147
+
+It took that timing with 12.71% of its cells in SLVT, three times 1.2's
+4.39%, and its standby leakage at TT was 181.98 uW against 1.2's 132.35 uW.
+The clock network took 3.871 mW at TT, 1.3% under its 3.92 mW bar, with a
+mean insertion of 234.7 ps at SS.
+
+Fixes and their causes
+----------------------
+
+**No RTL change.** Every path class met with at least 24 ps at t625a's
+final layout (flow extraction), the minima loops with 36.3 ps, so none of the
+planned RTL fixes was needed and the RTL stays release 1.3's patched copy.
+The loop is one compare and one select: its worst path at t625a runs from
+``s8_metric[0]`` through the buffered metric fanout (53 loads), seven levels
+of compare and the select (15 loads) to ``minimum_q[255]``, 457 ps of logic
+with the flop's clock to output.
+
+**SLVT only where a path needs it.** Repair takes SLVT cells wherever a path
+falls short at the stage where it runs, and by routing many of those paths
+had slack again. In t625a the lanes and the draw generator held 15% to 18%
+SLVT, the repair buffers 39%. The new threshold voltage recovery stage
+(``flow/vt_recovery.tcl``) turns SLVT logic cells into their LVT twins, of
+the same footprint, wherever every path through the cell keeps the routed
+repair's setup aim of 14 ps at SS and 2 ps of hold at FF. It goes from the
+most slack to the least in batches of 200, puts back a cell whose swap took a
+path below the aim, and then puts back swapped cells whose added input load
+slows a neighbour's path. On t625b it took:
+
+.. code-block:: text
+
+   vt recovery: start, setup SS 19.2 ps, hold FF 7.1, hold SS 21.7, SLVT 11200 of 90701 cells
+   vt recovery: 10980 SLVT logic cells are candidates, 220 clock cells kept
+   vt recovery: 8368 cells swapped to LVT, 2612 refused, 0 restored
+   vt recovery: end, setup SS 14.0 ps, hold FF 7.1, hold SS 21.7, SLVT 2832 of 90701 cells (3.12 %, from 12.35 %)
+
+**Clock power.** At 625 ps the tree switches 8% faster than at 678 ps, and
+t625a left the clock network 1.3% under its bar. The leaf recovery stage
+turns SLVT leaf buffers of ``clk`` into their LVT twins until the registers'
+mean insertion at SS has gained its budget. With 15 ps of room under the
+250 ps bar, the budget went from 3.5 to 7 ps: 698 leaves swapped instead of
+371, setup at SS +26.3 to +19.2 ps and hold at FF +9.8 to +7.1 ps before the
+Vt recovery.
+
+**A stale final layout.** t625b was first built from a copy of t625a's
+folder, and its finishing stage kept t625a's final layout, since the flow
+takes the routed database as older than its own results. ``make final`` now
+removes them first. The release run starts from an empty folder and was not
+affected.
+
+Before and after by path class
+------------------------------
+
+Worst setup slack at SS in func, in ps, of each class at 625 ps. 1.3 is
+rel13b's final layout timed at 625 ps, the first placement t625a's with
+ideal clocks, and the others the final layouts with the flow's extraction
+(``scripts/endpoint_slack.tcl``). rel20's final layout is byte for byte
+t625b's (same DEF checksum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.3 at 625 ps
+     - t625a placement
+     - t625a final
+     - rel20 final
+   * - Lane metric pipeline
+     - -29.9 (452 short)
+     - -114.4 (25 short)
+     - +28.1
+     - +14.0
+   * - Lane minima loops
+     - -23.9 (33)
+     - met
+     - +36.3
+     - +14.9
+   * - Lane snapshot
+     - -24.7 (107)
+     - met
+     - +30.2
+     - +14.0
+   * - QR square roots and squares
+     - -30.7 (16)
+     - met
+     - +30.8
+     - +14.7
+   * - QR Gram products
+     - -22.3 (62)
+     - met
+     - +32.5
+     - +14.5
+   * - QR dividers
+     - -20.5 (73)
+     - met
+     - +28.4
+     - +14.3
+   * - QR other stages
+     - -19.9 (28)
+     - met
+     - +37.4
+     - +14.9
+   * - Draw rotation and scaling
+     - -26.7 (159)
+     - met
+     - +30.5
+     - +14.1
+   * - Draw centres and received vector
+     - -22.6 (47)
+     - met
+     - +33.0
+     - +14.1
+   * - Draw control
+     - -3.5 (1)
+     - met
+     - +42.6
+     - +14.6
+   * - MI sums, division and compare
+     - -42.9 (47)
+     - met
+     - +32.6
+     - +15.7
+   * - MI report FIFO and ``m_rpt_tready``
+     - -3.7 (1)
+     - met
+     - +24.1
+     - +10.9
+   * - R buffer control
+     - -17.0 (10)
+     - -46.9 (16)
+     - met above +60
+     - +18.9
+   * - SLVT share of the cells
+     - 4.39%
+     - 11.36%
+     - 12.71%
+     - 3.12%
+
+The Vt recovery spends each class's margin down to the aim: the classes now
+end within 1 ps of 14 ps, the report FIFO's port paths at 10.9 ps, since
+their budget counts from the mean clock arrival at the port registers, which
+the triage's func constraints and the flow's constraints place differently.
+
+SLVT and leakage by unit
+------------------------
+
+SLVT share of each unit's cells and standby leakage at TT (``make leakage``,
+``scripts/slvt_share.py``). 1.2 is rel12's base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SLVT 1.2
+     - SLVT t625a
+     - SLVT rel20
+     - Leakage 1.2 (uW)
+     - Leakage t625a (uW)
+     - Leakage rel20 (uW)
+   * - QR unit
+     - 3.25%
+     - 8.71%
+     - 2.36%
+     - 17.21
+     - 21.72
+     - 16.58
+   * - R buffer
+     - 3.65%
+     - 6.88%
+     - 1.33%
+     - 1.54
+     - 1.79
+     - 1.39
+   * - Draw generator
+     - 5.01%
+     - 17.79%
+     - 3.89%
+     - 18.45
+     - 29.19
+     - 17.95
+   * - Lane 0
+     - 4.16%
+     - 16.39%
+     - 4.10%
+     - 16.37
+     - 25.52
+     - 16.32
+   * - Lane 1
+     - 4.46%
+     - 15.31%
+     - 3.94%
+     - 16.07
+     - 24.53
+     - 16.03
+   * - Lane 2
+     - 3.55%
+     - 14.95%
+     - 3.99%
+     - 15.63
+     - 24.01
+     - 16.01
+   * - MI unit
+     - 1.54%
+     - 3.52%
+     - 0.75%
+     - 6.55
+     - 7.29
+     - 6.31
+   * - APB and control
+     - 5.32%
+     - 4.85%
+     - 0.08%
+     - 6.72
+     - 6.33
+     - 4.82
+   * - Clock tree
+     - 58.41%
+     - 58.24%
+     - 22.31%
+     - 13.16
+     - 13.26
+     - 7.34
+   * - Other flow cells (repair, hold, ports, scan enable)
+     - 4.92%
+     - 11.64%
+     - 2.33%
+     - 13.16
+     - 20.42
+     - 12.43
+   * - Top level and spares
+     - 0.36%
+     - 1.72%
+     - 0.36%
+     - 7.48
+     - 7.92
+     - 7.55
+   * - All cells
+     - 4.39%
+     - 12.71%
+     - 3.12%
+     - 132.35
+     - 181.98
+     - 122.74
+
+What each class of fix cost in leakage: the repair at 625 ps with its SLVT
+took the cells from 132.35 uW (1.2) to 181.98 uW (t625a, +49.6 uW for 8.3
+points of SLVT share, about 6 uW a point). The two recovery stages together
+gave back 59.2 uW, 5.9 uW of it in the clock tree's leaves (13.26 to
+7.34 uW) and the rest in the logic, so rel20's cells leak 122.74 uW, 9.6 uW
+under 1.2's, with 3.12% SLVT. The SRAMs' 1,160 uW is
+an estimate from typical-only views.
+
+Release run
+-----------
+
+XXRELEASE
+
+Pictures
+--------
+
+XXPICTURES
+
+What failed or went unchecked
+-----------------------------
+
+- The planned RTL and placement fixes of the specification's table were not
+  needed and were not tried: every class met at the first routed layout.
+- The path classes' figures at 678 ps for 1.3 come from the flow's
+  extraction of rel13b, not from sign-off's; sign-off read that layout 7 ps
+  better at its worst path (+17.1 ps at 678 ps against +10.1 ps here).
+- The triage times the final layouts with the flow's extraction in func; the
+  sign-off command's own extraction reads setup a few ps worse (t625a: +21.0
+  against +23.9 ps).
+- SRAM figures rest on typical-only views and are estimates.
