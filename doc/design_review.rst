@@ -227,3 +227,173 @@ and the spares' reach through concrete cases. The rows give what it found.
      - low
      - The rows are labelled "release 1.2" and "from release 1.3".
      - none (document)
+
+Release 2.0: speed grade
+------------------------
+
+The speed grade of release 2.0 (``clk`` at 625 ps at SS, section Speed grade
+of release 2.0 above) was reviewed against the requirements, the interface
+specification and the rest of this specification, with its constraints,
+sign-off goals, the threshold voltage recovery and the 7 ps budget of the
+leaf recovery. We worked the stage budget, the ports, the crossings and
+resets, the memories, the clock and power bars and the minima loops through
+concrete cases. Layout figures are from t625a, the first full layout at
+625 ps (its stage reports, its leaf recovery log and its sign-off timing and
+power), and from OpenSTA reads of t625a's final layout with the sign-off's
+parasitics and with the flow's, one corner a session, with the constraints
+sourced as sign-off sources them. The rows give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27. At 625 ps the report handshake sets the period, not a lane. In
+       t625a's sign-off timing, ``m_rpt_tready`` to
+       ``u_mi.u_fifo.out_valid`` is the worst setup path at SS, TT and FF
+       (+21.0 ps at SS) and 44 of the port's endpoints are under 80 ps,
+       where the plan's table expects three at about +49 ps at 678 ps. Of
+       the 265 ps that the port has inside the block (625 - 340 - 20), the
+       clock takes 35.6 ps, because the budget counts from the late
+       arrival at the register nearest the mean insertion (235.7 ps) and
+       the port register captures early (200.1 ps) with no reconvergence
+       credit. The stage
+       budget allows 12 ps for this. Setup takes 22.3 ps, and of the
+       186.1 ps path 49.7 ps are hold buffers: ``hold10144`` (24.6 ps) on
+       the port's net ahead of the worst paths, and ``hold7953`` (25.1 ps)
+       at ``out_valid``. FF hold on the paths through ``hold10144`` is
+       +28.0 ps or more.
+     - medium
+     - The stage budget gets a row for ``m_rpt_tready``: 265 ps, of which
+       36 ps of clock, 22 ps of setup and 207 ps of path. The timing ECO
+       takes hold buffers out of the fanout of ``m_rpt_tready`` wherever
+       FF hold keeps the routed repair's 10 ps hold aim without them. Without
+       ``hold10144`` (12.3 ps at FF) FF hold on those paths is about
+       +15.7 ps, and each path through it gains about 24 ps at SS.
+     - sign-off setup at SS, TT and FF and hold at FF on the
+       ``m_rpt_tready`` paths
+   * - 28. The port budgets count from the mean insertion of all registers
+       of ``clk``. The leaf recovery raises that mean and leaves the port
+       registers' leaves as they are, so every input port path loses about
+       the added insertion at sign-off. No flow stage after the ECO shows
+       it: the leaf recovery picks its reference register before its swaps,
+       and the final stage report times with the ECO's written constraints.
+       On t625a (3.5 ps of budget) the mean rose from 215.1 to 218.2 ps at
+       SS with the flow's parasitics, and the final report gives
+       ``m_rpt_tready`` to ``out_valid`` +26.3 ps where sign-off gives
+       +21.0 ps. At 7 ps the mean moves about twice as far, on the class of
+       row 27.
+     - medium
+     - The leaf recovery reads the constraints again after its swaps and
+       takes back swaps, the last first, while an input port path is under
+       the ECO's setup guard (11 ps). The final stage report sources the
+       mode's constraints on the final layout instead of the ECO's copy.
+     - sign-off setup at SS on the input ports, against the final stage
+       report
+   * - 29. The table puts the lane snapshot with the minima loop, as the
+       same compare and select. ``snapshot_q`` takes the difference of two
+       registered minima, chosen by the transmitted bit, one cycle after
+       the last candidate. On t625a its worst path runs from
+       ``minimum_q[1]`` through 16 cells of subtract and select to
+       ``snapshot_q[13]``, and this was the flow's worst path (+23.9 ps in
+       the final stage report, +44.1 ps with sign-off's parasitics). The
+       fix planned for the class, the metric's fanout buffered and the
+       loop's select sized, touches none of it.
+     - low
+     - The table lists the snapshot as an adder class whose fix is Vt and
+       size on the subtract.
+     - none (document); sign-off setup of the snapshot class
+   * - 30. The memories' clock pins are to lead their launching registers
+       at FF (row 12 asks for at least 35 ps). t625a's final stage report
+       gives 31.0 ps at the noise table, 15.7 to 19.3 ps at the MI tables,
+       12.1 and 5.3 ps at R-buffer bank 0, and -8.2 and -1.2 ps at bank 1
+       (``u_rbuf.u_sram1_a`` and ``u_sram1_b``), whose clocks arrive after
+       their address registers' clocks. Bank 1's 50 ps input hold rests on
+       58 hold buffers in series with its input pins, and it is the
+       tightest macro hold at sign-off (+8.1 ps at ``u_sram1_b``
+       ``addr_in[2]``).
+     - low
+     - The specification gives each memory's lead as the final stage
+       report measures it and says that bank 1 relies on hold cells. The
+       final stage report fails where a memory's clock arrives after its
+       launching registers' clocks at FF, and bank 1's tap moves up the
+       tree until it passes. No macro path is under 80 ps of setup at SS,
+       so a larger lead costs nothing there.
+     - FF hold at sign-off on the macro pins; the memory clock lines of the
+       final stage report
+   * - 31. The bounds table gives the shortest ``rst_n`` pulse at 678 ps as
+       44 ``clk`` cycles, which is 29.8 ns and short of the three ``pclk``
+       periods (30 ns) that the same row names. The top may still clock the
+       block at 678 ps.
+     - low
+     - 45 cycles (30.5 ns) at 678 ps. The 48 cycles at 625 ps are exact.
+     - none (document); the testbench holds each reset for 30.0 ns
+   * - 32. At 625 ps the testbench's half period is 312.5 ps, which its
+       1 ps precision makes 313 ps, so the workload runs ``clk`` at 626 ps
+       (sign-off's power check says so on t625a). The power that the
+       72.6 mW bar judges is then low by 0.16% of its clock-scaled part,
+       0.10 mW.
+     - low
+     - None in the locked testbench. The run record gives the workload
+       power scaled to 625 ps as well (70.86 mW on t625a against the
+       measured 70.76 mW), which keeps 1.7 mW under the bar.
+     - sign-off power; the run record of the power run
+   * - 33. The interface specification still gives ``clk`` as 1.475 GHz
+       (678 ps), and the integration notes count the port budgets from the
+       mean clock arrival at the port registers, while the constraints and
+       sign-off count from the mean at every register of ``clk``. On t625a
+       at SS these are 216.65 ps (113 channel and report port registers)
+       and 219.07 ps, and the leaf recovery widens the gap by what it adds.
+     - low
+     - The interface gives ``clk`` as up to 1.6 GHz (625 ps) at SS. The
+       integration notes count the budgets from the mean arrival at every
+       ``clk`` register, as the constraints do, and quote the limits of
+       release 2.0.
+     - none (document)
+
+Checked and found sound:
+
+- The stage budget's arithmetic (438 to 493 ps of logic at 625 ps, 417 to
+  470 ps without the derate) and its 53 ps loss against 678 ps.
+- The minima loops of requirement 3. Each minimum is one compare against
+  its own register and one select, in one cycle, and the constraints hold
+  no multicycle path. On t625a the worst ``minimum_q`` endpoint keeps
+  +41.2 ps at SS at sign-off.
+- The other ports. The channel inputs are registered at their pins
+  (+127 ps with the flow's parasitics), ``m_rpt_tvalid`` keeps +79.6 ps at
+  SS at sign-off, and no scan port path is under 80 ps in func. The
+  135.6 ps that the constraints keep for the core scan ports meets the
+  configuration's scan entry.
+- The crossings at 625 ps. The worst, ``u_apb.request_command[1]`` to
+  ``u_ctrl.table_read``, takes 438.8 of its 601.7 ps.
+- The resets. ``rst_n`` reaches its synchronizer with +609 ps of recovery
+  slack, and the testbench holds each reset for 30.0 ns, the interface's
+  minimum and 48 cycles at 625 ps.
+- The memory paths with their 10% derate. Read data leaves a macro 239.8 ps
+  after its clock at SS, and no setup endpoint at or from a macro is under
+  80 ps. The macros' minimum period keeps 468 ps.
+- The power bar: 58.22 x 678/625 + 1.33 + 6.70 = 71.19 mW, and 72.6 mW with
+  2%. t625a takes 70.76 mW (55.94 internal, 6.72 switching, 1.40 leakage and
+  6.70 fixed).
+- The clock bar: 3.611 x 678/625 = 3.917 mW. The 3.611 mW is the limit of
+  releases 1.1 to 1.3 (20% under release 1.0's 4.514 mW), not a measured
+  figure. t625a's clock network takes 3.871 mW.
+- The leaf budget against insertion and port register skew. t625a used
+  3.5 ps and reached 234.7 ps, so 7 ps gives about 238.2 ps against 250 ps.
+  Its port registers lie within 14.3 ps of the mean at SS at sign-off, so
+  the further 3.5 ps leaves about 17.8 ps against 30 ps (own check) and
+  31.25 ps (sign-off).
+- The threshold voltage recovery against sign-off's extraction and hold at
+  FF. At SS, sign-off's parasitics read setup at most 1.7 ps worse than the
+  flow's at any of t625a's 2,516 endpoints under 80 ps (4.4 ps better on
+  average), well inside the 14 ps guard. An LVT twin only slows the data
+  path, and the stage leaves every cell on a clock net alone (all 926 clock
+  nets of t625a are marked as clock nets). FF hold reads up to 7.8 ps worse
+  at sign-off, but never more than 4.2 ps worse where the flow reads under
+  20 ps. The 1,383 register endpoints under 80 ps that read more than
+  2 ps worse keep at least 9.97 ps at sign-off, more than one leaf swap
+  takes (at most 11.7 ps at SS in t625a's leaf recovery, about 7.7 ps at
+  FF, where insertion is 0.66 of that at SS).
