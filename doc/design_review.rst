@@ -267,12 +267,15 @@ sourced as sign-off sources them. The rows give what it found.
        at ``out_valid``. FF hold on the paths through ``hold10144`` is
        +28.0 ps or more.
      - medium
-     - The stage budget gets a row for ``m_rpt_tready``: 265 ps, of which
-       36 ps of clock, 22 ps of setup and 207 ps of path. The timing ECO
-       takes hold buffers out of the fanout of ``m_rpt_tready`` wherever
-       FF hold keeps the routed repair's 10 ps hold aim without them. Without
-       ``hold10144`` (12.3 ps at FF) FF hold on those paths is about
-       +15.7 ps, and each path through it gains about 24 ps at SS.
+     - The stage budget has a row for ``m_rpt_tready``: 265 ps, of which
+       36 ps of clock, 22 ps of setup and 207 ps of path. Taking hold
+       buffers out of the fanout of ``m_rpt_tready`` where FF hold keeps
+       the 10 ps aim without them (``hold10144`` alone would leave about
+       +15.7 ps of FF hold and give about 24 ps at SS) was not done in
+       release 2.0: the threshold voltage recovery spends every class's
+       slack down to the same 14 ps aim, so the gain would go into fewer
+       SLVT cells, not into the block's margin. It stays open for the next
+       base release.
      - sign-off setup at SS, TT and FF and hold at FF on the
        ``m_rpt_tready`` paths
    * - 28. The port budgets count from the mean insertion of all registers
@@ -287,10 +290,12 @@ sourced as sign-off sources them. The rows give what it found.
        +21.0 ps. At 7 ps the mean moves about twice as far, on the class of
        row 27.
      - medium
-     - The leaf recovery reads the constraints again after its swaps and
-       takes back swaps, the last first, while an input port path is under
-       the ECO's setup guard (11 ps). The final stage report sources the
-       mode's constraints on the final layout instead of the ECO's copy.
+     - The threshold voltage recovery, which follows the leaf recovery,
+       sources the constraints afresh, so it holds the input ports to its
+       14 ps aim against the raised mean. In rel20 the flow reads +14.0 ps
+       and sign-off +12.5 ps at SS. A final stage report that sources the
+       mode's constraints instead of the ECO's copy was not made in release
+       2.0 and stays open.
      - sign-off setup at SS on the input ports, against the final stage
        report
    * - 29. The table puts the lane snapshot with the minima loop, as the
@@ -316,12 +321,14 @@ sourced as sign-off sources them. The rows give what it found.
        tightest macro hold at sign-off (+8.1 ps at ``u_sram1_b``
        ``addr_in[2]``).
      - low
-     - The specification gives each memory's lead as the final stage
-       report measures it and says that bank 1 relies on hold cells. The
-       final stage report fails where a memory's clock arrives after its
-       launching registers' clocks at FF, and bank 1's tap moves up the
-       tree until it passes. No macro path is under 80 ps of setup at SS,
-       so a larger lead costs nothing there.
+     - The specification gives each memory's lead as t625a's final stage
+       report measures it and says that bank 1 relies on hold cells. A
+       check that fails where a memory's clock arrives after its launching
+       registers' clocks at FF, and moving bank 1's tap up the tree until it
+       passes, were not done in release 2.0: they change the clock tree,
+       and sign-off's hold at the macro pins passes (+8.1 ps at
+       ``u_sram1_b`` on t625a). They stay open. No macro path is under 80 ps
+       of setup at SS, so a larger lead would cost nothing there.
      - FF hold at sign-off on the macro pins; the memory clock lines of the
        final stage report
    * - 31. The bounds table gives the shortest ``rst_n`` pulse at 678 ps as

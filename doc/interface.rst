@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.475 GHz (678 ps)
+     - core clock, up to 1.6 GHz (625 ps) at SS from release 2.0, 1.475 GHz (678 ps) before
    * - ``rst_n``
      - in
      - 1

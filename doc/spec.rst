@@ -528,7 +528,7 @@ synchronized reset, so they fall as soon as the reset is asserted.
 The minimum reset length follows from what each reset must clear. ``rst_n``
 must be seen by the APB side, which samples the core-in-reset status through a
 two-stage synchronizer on ``pclk``, so it lasts at least three ``pclk``
-periods (30 ns). That is 48 ``clk`` cycles, well above the two synchronizer
+periods (30 ns). That is 48 ``clk`` cycles at 625 ps (45 at 678 ps), well above the two synchronizer
 stages, the clock gate's one cycle of latency and the deepest pipeline that
 a synchronous reset must reach (one cycle, since every register resets
 directly). ``presetn`` clears the APB registers and request flags and lasts
@@ -613,9 +613,13 @@ straps and not one. Signals route on M1 to M7.
 The clock trees are rooted at the L's centroid (clk) and at the APB registers
 (pclk). Their buffers and the clock gates are SLVT, and the QR unit's gate is
 split in two, one for each half of its registers. The SRAM clock pins hang on
-an earlier tap through a buffer each, below the root's own net, and lead
+an earlier tap through a buffer each, below the root's own net, to lead
 their launching registers at FF; hold cells cover the rest of their input
-hold. The tree's trunk has a double-width, double-spacing rule. The timing
+hold. At 625 ps the lead falls short of the 35 ps that the plan asks for:
+t625a's final stage report gives 31.0 ps at the noise table, 15.7 to
+19.3 ps at the MI tables, 12.1 and 5.3 ps at R-buffer bank 0, and -8.2 and
+-1.2 ps at bank 1, whose 50 ps of input hold therefore rests on hold cells
+(58 of them), with +8.1 ps of hold at sign-off. The tree's trunk has a double-width, double-spacing rule. The timing
 ECO may delay the clock of a register that captures short of its setup aim
 while its own outputs have room, with one buffer on its leaf net. After the
 ECO, the leaf recovery stage turns SLVT leaf buffers of ``clk`` into their
@@ -933,6 +937,13 @@ less what the reconvergence credit gives back.
      - 468 to 520
      - 417 to 470
 
+The report handshake is a stage of its own. ``m_rpt_tready`` drives the
+load enable of the report output register directly, and its budget counts
+from the mean clock arrival at every ``clk`` register. Of its 265 ps inside
+the block (625 - 340 - 20), the clock takes about 36 ps on t625a, since the
+port register captures early while the budget counts from the late mean,
+and setup 22 ps, which leaves 207 ps of path.
+
 Every stage loses 53 ps of logic, about a tenth. The lane's minima loop (one
 compare against the running minimum and one select, requirement 3 of the
 requirements) must fit in a single stage at 625 ps, with no stall and no
@@ -974,8 +985,9 @@ that was planned for it and the place where that fix sits.
    * - Lane snapshot (``snapshot_q``)
      - 113, +33.4
      - 139, +28.3
-     - The snapshot takes the minima's next value at a draw's end, so it
-       ends the same compare and select as the loop and takes the same fix.
+     - The snapshot takes the difference of two registered minima, chosen
+       by the transmitted bit, a cycle after a draw's last candidate: a
+       15-bit subtract and select of 16 cells, sized like the other adders.
      - Vt and size
    * - QR square roots and squares
      - 19, +24.4
@@ -1050,7 +1062,7 @@ Bounds that follow the period
      - 678 ps
      - 625 ps
    * - Shortest ``rst_n`` pulse (three ``pclk`` periods)
-     - 44 ``clk`` cycles
+     - 45 ``clk`` cycles
      - 48 ``clk`` cycles
 
 The other figures do not move. ``presetn`` to ``apb_pready`` stays 14.5 ns.
