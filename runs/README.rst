@@ -511,6 +511,56 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 88,324 + 1,342
      - 13,390
      - `metal-eco-rehearsal`
+   * - t625a (625 ps, first run)
+     - place
+     - -114.4
+     - -1.4
+     - \-
+     - \-
+     - \-
+     - 81,827 + 1,342
+     - 12,854
+     - `speed-grade-2.0`
+   * - t625a
+     - final
+     - +21.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 1 track
+     - 136
+     - 89,359 + 1,342
+     - 13,542
+     - `speed-grade-2.0`
+   * - t625b (Vt recovery, 7 ps leaf budget)
+     - final
+     - +14.0
+     - 0
+     - +7.1
+     - 1 track
+     - 136
+     - 89,359 + 1,342
+     - 13,542
+     - `speed-grade-2.0`
+   * - rel20 (make signoff, @COMMIT@)
+     - final
+     - +12.5 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 1 track
+     - 136
+     - 89,359 + 1,342
+     - 13,542
+     - `speed-grade-2.0`
+   * - reh20 (rehearsal on rel20)
+     - metal ECO
+     - @REH_SETUP@
+     - 0
+     - @REH_HOLD@
+     - 1 track
+     - 136
+     - 89,359 + 1,342
+     - 13,542
+     - `speed-grade-2.0`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
@@ -546,3 +596,13 @@ comparison's step (run record Functional ECO of release 1.3). reh13 runs the
 rehearsal's change again on a copy of rel12 with the ECO stage as extended
 for the cap. Cells of the cap builds count the spares that the change used
 among the 1,342.
+t625a is the first run at 625 ps, from synthesis with the flow of release
+1.3 and the constraints at 625 ps; its final row's timing is the sign-off
+command's slack check on it. t625b adds the threshold voltage recovery stage
+and the clock leaf recovery's 7 ps budget, and rel20, the release, builds it
+again from a clean checkout (its final DEF is byte for byte t625b's). reh20
+is the rehearsal's change written from rel20 and put on a copy of it. The
+global router of these runs, as of rel12, ends with one track of overflow on
+one g-cell edge, which detailed routing clears (sign-off's routing check
+reads 0 violations).
+

@@ -343,6 +343,33 @@ gave back 59.2 uW, 5.9 uW of it in the clock tree's leaves (13.26 to
 under 1.2's, with 3.12% SLVT. The SRAMs' 1,160 uW is
 an estimate from typical-only views.
 
+Mutants
+-------
+
+The release run's draw is the baseline's (the RTL text did not change), but
+it runs the bench at 625 ps. It caught 29 of 30 design mutants (bar 26) and
+18 of 20 control mutants (bar 14). The control survivors are 98 and 110, as
+before. The new survivor is design mutant 11:
+
+.. code-block:: text
+
+   survivor 11 (all): rtl/cqi_engine.sv:353: g_lane[0].u_lane.rst_n stuck at 1 in 'west_valid[s] <= 1'b0', in the logic of west_valid
+
+At 678 ps the same mutant failed ``reset_core``:
+
+.. code-block:: text
+
+   CHECK FAIL at 75655000 ps (clk cycle 111586): reset 4 cycles after the sixth word: word 4 before the reset is 0x2200000d, not the case's word
+
+At 625 ps the same run ended ``BENCH PASS``. The mutant is not equivalent,
+since the 678 ps run shows a wrong report word, so we list it as a weakness.
+We did not trace why the 625 ps run misses it; the clocks' phases against
+``pclk`` and the cycles at which the bench's resets land differ between the
+two periods. A check that would catch it at any period is a core reset
+asserted while a draw is on the west leg (``west_valid`` set), with the
+report words before and after it compared word by word; the bench can take
+it when it is locked again.
+
 Release run
 -----------
 

@@ -343,9 +343,13 @@ def read_guides(path, layer_index):
     return np.array(rows, dtype=np.int64), nets, skipped
 
 
-def gcell_size(guides, origin):
-    sizes = np.concatenate([guides[:, 4] - guides[:, 2], guides[:, 5] - guides[:, 3],
-                            guides[:, 2] - origin[0], guides[:, 3] - origin[1]])
+def gcell_size(guides, die):
+    # The last row and column of g-cells stretch to the die's edge, so a
+    # guide that ends there says nothing of the step.
+    inner_x = guides[:, 4] < die[2]
+    inner_y = guides[:, 5] < die[3]
+    sizes = np.concatenate([guides[inner_x, 4] - guides[inner_x, 2], guides[inner_y, 5] - guides[inner_y, 3],
+                            guides[:, 2] - die[0], guides[:, 3] - die[1]])
     return int(np.gcd.reduce(np.abs(sizes)))
 
 
@@ -612,7 +616,7 @@ def main():
     die = (min(xs), min(ys), max(xs), max(ys))
     if guides[:, 2].min() < die[0] or guides[:, 3].min() < die[1] or guides[:, 4].max() > die[2] or guides[:, 5].max() > die[3]:
         fail("guides reach outside the die; are the guides and the DEF from the same build?")
-    size = gcell_size(guides, die[:2])
+    size = gcell_size(guides, die)
     for axis, step in design["grid_steps"].items():
         if step != size:
             fail(f"g-cell of the guides ({size}) differs from the DEF GCELLGRID {axis} step ({step})")
