@@ -7,6 +7,7 @@ make_command=$1
 build=$2
 build_name=$3
 shift 3
+options=("$@")
 logs=$build/signoff_checks
 mkdir -p "$logs"
 rm -f "$logs"/*.status
@@ -88,7 +89,7 @@ rehearsal_chain() {
     kept rehearsal_change $make_command rehearsal-change CHANGE="$change" || return
     kept rehearsal_eco $make_command metal-eco BASE="$build" BUILD="$rehearsal" CHANGE="$change" || return
     kept rehearsal_signoff signoff run signoff/cqi_engine_rehearsal.toml -D build="$build_name/rehearsal" -j 4 \
-        --out "$rehearsal/signoff"
+        --out "$rehearsal/signoff" "${options[@]}"
     kept rehearsal_spares $rehearsal_make spare-check SPARE_CHANGES="$changes"
     kept rehearsal_masks $make_command mask-compare BASE="$build" BUILD="$rehearsal"
     kept rehearsal_masks_selftest $make_command mask-compare-selftest BASE="$build" BUILD="$rehearsal"
