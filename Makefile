@@ -184,7 +184,10 @@ rehearsal-change:
 # orientation, written to its checks/ folder. Where BASE_FINGERPRINT names a
 # committed fingerprint, the DEF must match it as well. The self-test checks
 # the DEF against the fingerprint just written, then copies with one planted
-# fault each, every one of which must fail.
+# fault each, every one of which must fail. eco/base_rel20.fingerprint is
+# release 2.0's base, written by the release run (rel20): a later metal-only
+# change sets BASE_FINGERPRINT to it, so that its rebuilt base is held to
+# 2.0's masks before the change goes on.
 BASE_FINGERPRINT ?=
 FINGERPRINT = $(BUILD)/checks/base.fingerprint
 FINAL_DEF_NAME = $(patsubst $(PROJECT)/%,%,$(abspath $(FLOW_RESULTS)/6_final.def))
