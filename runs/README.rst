@@ -541,7 +541,7 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 89,359 + 1,342
      - 13,542
      - `speed-grade-2.0`
-   * - rel20 (make signoff, @COMMIT@)
+   * - rel20 (make signoff, d4d7f22)
      - final
      - +12.5 (sign-off)
      - 0

@@ -4,7 +4,7 @@ Speed grade of release 2.0
 Release 2.0 builds ``cqi_engine`` anew at 625 ps (1.6 GHz) at SS, with
 release 1.3's function in the RTL and the outline and pins of 1.3. The plan
 is the specification's section Speed grade of release 2.0. ``make signoff
-RECORD=1`` on a clean checkout of XXCOMMIT (build rel20) is the release run.
+RECORD=1`` on a clean checkout of ``d4d7f22`` (build rel20) is the release run.
 Its figures are below unless another run is named.
 
 Functional baseline
@@ -373,12 +373,83 @@ it when it is locked again.
 Release run
 -----------
 
-XXRELEASE
+``make signoff RECORD=1`` on a clean checkout of ``d4d7f22`` (build rel20)
+took 88 minutes. The flow from synthesis to the hand-off views took 8 of
+them, and its final DEF is byte for byte t625b's. The sign-off command's run
+on it:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  slack        42 of 42 items passed, 298 s
+   PASS  lvs          7 of 7 items passed, 397 s
+   PASS  clocks       16 of 16 items passed, 658 s
+   PASS  power        4 of 4 items passed, 791 s
+   PASS  drc          3 of 3 items passed, 1144 s
+   PASS  ir           2 of 2 items passed, 1156 s
+   PASS  gatesim      24 of 24 items passed, 1212 s
+   PASS  mutants      2 of 2 items passed, 1215 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: bench_draw_excess_pct=-0.029 synth_cells=79402 die_area_um2=46656 core_area_um2=45728 cell_area_um2=13542 wire_length_um=6.6412e+05 power_mw=70.518 period_ns=0.625 setup_slack_ns=0.012546 hold_slack_ns=0.00689 timed_endpoints=65070 exceptions=13 excepted_endpoints=6540 max_delays_ns=42.095
+   SIGNOFF PASS cqi_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +12.5 ps against the flow's +14.0 ps, and hold +6.9 ps at FF.
+Power is 55.79 mW internal, 6.71 mW switching, 1.32 mW leakage and 6.70 mW
+of fixed SRAM figures, 70.52 mW in all. The testbench's half period of
+312.5 ps is taken as 313 ps at its 1 ps precision, so the workload ran
+``clk`` at 626 ps; scaled to 625 ps, the internal and switching parts give
+70.62 mW, still 2.0 mW under the 72.6 mW bar.
+
+Own checks, one line each (``scripts/signoff.sh``): the clock network
+(insertion 238.1 ps at SS, 3.773 mW at TT), scan shift (25 chains, 15,820
+flops, 736 cycles), the four-state check (6 of 6 runs), the equivalence
+proof and its faulty-input run (exit 2, ``west_ret_idx[0][18]``), port
+register skew (11.8 ps at SS, 12.4 ps at FF), SLVT share (3.12%),
+utilization over the L (67.0%), the floorplan and scan targets, the spare
+check (1,342 spares in 61 groups, 1.48% of 90,710 placed cells, worst reach
+23.98 um) and its planted faults, the leakage report (122.74 uW), the LEF and
+Liberty views (within 0.55 ps at SS and 0.44 ps at FF over 939 arcs), the
+base's fingerprint (379,733 components) and its self-test, the LEF against
+release 1.3's (outline and 242 pins identical, obstructions identical on all
+20 layers) and its self-test, and the rehearsal: its change written from
+rel20 (17 cells moved, a buffer on one net), the metal-only route (18 edits,
+71 nets touched), the after-change spare check and the mask comparison (M2
+to M7 and V1 to V6 differ, nothing below M1) with its self-test. 27 of 28
+passed. The rehearsal's whole sign-off failed one check:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 323 s
+   FAIL  record       13 of 16 items passed, 0 s
+           fail excepted_endpoints: 6540, recorded as 6500 (within 0.02)
+           fail period_ns: 0.625, recorded as 0.678 (within 0.0136)
+           fail power_mw: 70.518, recorded as 66.252 (within 1.33)
+   SIGNOFF FAIL cqi_engine-rehearsal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its record check compared 2.0's rehearsal with the figures recorded for
+1.2's, since the driver recorded only the base. The driver now passes
+``--record`` to the rehearsal's run as well (``bfea409``), and the
+rehearsal's sign-off was run again with ``--record`` on the same build:
+XXREH_RECORD
 
 Pictures
 --------
 
-XXPICTURES
+.. image:: pictures/final_rel20.png
+   :width: 640
+   :alt: rel20's final layout
+
+.. image:: pictures/usage_M2-M3_rel20.png
+   :width: 640
+   :alt: global route usage of rel20 on M2 and M3
+
+Global route usage of rel20 (``scripts/usage_map.py``), g-cells above 80%
+and 100% of their free tracks, the worse layer of each pair: M2 and M3
+11.3% and 1.5%, M4 and M5 1.3% and 0.0%, M6 and M7 2.0% and 0.0%. The
+crowded M2 and M3 g-cells lie in the west leg beside the R buffer and at the
+notch's inner corner. The M4 to M7
+pictures are ``usage_M4-M5_rel20.png`` and ``usage_M6-M7_rel20.png``.
 
 What failed or went unchecked
 -----------------------------

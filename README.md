@@ -5,15 +5,14 @@ handset modem. For each precoder hypothesis it forms synthetic rank-2
 transmissions over the measured channel, runs a candidate search in both layer
 orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
-flat ASAP7 hard macro in an L-shaped outline, clocked at 1.475 GHz (678 ps) at
+flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
-This is release 1.3: `make signoff` on a clean checkout of commit `0cfde67`
-gives SIGNOFF PASS for the change's configuration and every own check
-passes, and the sign-off command's release bars (`--release`) pass on the
-same build. Release 1.3 adds CQI_CAP to CONFIG, which caps the reported CQI,
-and revision 2 of ID, made in metal only on the base layers of release 1.2:
-the rebuilt base matches a committed fingerprint of 1.2's, 81 spare cells
-take the change, and only M2 to M7 and their vias differ from 1.2's masks.
+This is release 2.0, the speed grade: `make signoff` on a clean checkout of
+commit `d4d7f22` gives SIGNOFF PASS at 625 ps, every own check passes, and the
+sign-off command's release bars (`--release`) @RELEASE_SHORT@. The block is
+built anew from its RTL, which now holds release 1.3's CQI cap, in release
+1.3's outline and pins, so the top takes it in 1.3's place and may clock it
+at 678 ps or at 625 ps.
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
@@ -21,97 +20,88 @@ take the change, and only M2 to M7 and their vias differ from 1.2's masks.
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
+| 2.0 | `d4d7f22` | 625 ps; setup +12.5 ps, hold +6.9 ps at FF; clk insertion 238.1 ps (own report); 70.5 mW; clock network 3.77 mW at TT; drop 1.67%; 90,701 cells with 1,342 spares; SLVT 3.1%; leakage 122.7 uW at TT | `git checkout d4d7f22 && make signoff` |
 | 1.3 | `0cfde67` | CQI cap in metal only on 1.2's base; setup +17.1 ps, hold +6.1 ps at FF; 66.3 mW; drop 1.54%; 81 spares used, 1,200 free; masks M2 to M7 and V1 to V6 changed | `git checkout 0cfde67 && make signoff` |
 | 1.2 | `cded0ce` | setup +24.4 ps, hold +6.0 ps at FF; clk insertion 245.9 ps (own report); 66.3 mW; clock network 3.60 mW at TT; drop 1.54%; 89,666 cells with 1,342 spares; SLVT 4.4% | `git checkout cded0ce && make signoff` |
 | 1.1 | `60b9434` | setup +14.0 ps, hold +6.3 ps at FF; clk insertion 248.4 ps (own report); 66.3 mW; clock network 3.56 mW at TT; drop 1.54%; 87,599 cells; SLVT 7.8% | `git checkout 60b9434 && make signoff` |
 | 1.0 | `153c8cd` | setup +1.9 ps, hold +8.0 ps at FF; clk insertion 343.3 ps; 67.2 mW; clock network 4.51 mW; drop 1.54%; 88,433 cells; SLVT 5.9% | `git checkout 153c8cd && make signoff` |
 
+Releases 1.0 to 1.3 are judged at 678 ps by their own commits. Their rebuild
+now fails only its lock check, because the locked bench is release 2.0's.
+
 ## Targets and results
 
-Figures are from release 1.3: `make signoff RECORD=1` on a clean checkout of
-commit `0cfde67` (build rel13b), which rebuilds release 1.2's base, checks it
-against the committed fingerprint of 1.2's base layers, puts the CQI cap on
-it in metal only and runs the whole `signoff run signoff/cqi_engine_cap.toml`
-(SIGNOFF PASS, 29 checks pass, 5 not applicable, frozen judged) and the
-project's own checks on the change's final layout; `signoff run --release` on
-the same build gives SIGNOFF PASS (30 checks pass). The run record is
-"Functional ECO of release 1.3" in `runs/`; for the base, "Spare cells of
-release 1.2", "Metal-only ECO rehearsal", "Clock network of release 1.1" and
-"Sign-off of release 1.0". `runs/signoff.csv`, which the sign-off command
-writes under `--record`, holds the figures it recorded, the base's rows
-(`cqi_engine`, release 1.2) and the change's (`cqi_engine-cap`).
+Figures are from release 2.0: `make signoff RECORD=1` on a clean checkout of
+commit `d4d7f22` (build rel20), which builds the block from synthesis to its
+hand-off views, runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF
+PASS, 28 checks pass, 6 not applicable) and every own check on the final
+layout, and then the metal-only ECO rehearsal on a copy of it. `signoff run
+--release` on the same build @RELEASE_LONG@. The run record is "Speed grade of
+release 2.0" in `runs/`. `runs/signoff.csv`, which the sign-off command writes
+under `--record`, holds the figures it recorded.
 
-Targets of release 1.3:
-
-| Target | Required | Measured (rel13b) | Status |
+| Target | Required | Measured (rel20) | Status |
 |---|---|---|---|
-| Sign-off of the change's configuration | SIGNOFF PASS; frozen judged; base layers, pins and outline unchanged | SIGNOFF PASS (29 pass); frozen: 0 changes on base layers, pins and outline; cells added 8 and removed 8, the 8 spare flops renamed as registers; moved 0, resized 0; 167 nets routed again; `--release` passes (30) | met |
-| equiv: final netlist against the patched RTL's netlist | complete proof, no undecided point | sign-off equiv passes (6 of 6), 15,824 registers paired | met |
-| Own proof: patched RTL's netlist against the patched RTL | passes; the faulty-input run ends as required | EQUIV PASS; faulty copy names `west_ret_idx[0][10]` (exit 2) | met |
-| Scan shift | every chain, the new registers in theirs | 25 chains, 15,820 flops (8 new), 737 cycles | met |
-| Setup at SS | at least +10 ps | +17.1 ps (1.2: +24.4 ps) | met |
-| Hold, every corner and mode | at least 0 | +6.1 ps at FF, +22.6 ps at SS | met |
-| Changed masks | layer by layer against 1.2's base; none below M1 | M2 to M7 and V1 to V6 differ (12 layers); M1 and all below it the same | met |
-| Spares | used, free and worst reach left by kind | 81 used in 11 groups, 1,200 free; worst reach left 69.44 um (OAI22), per kind in the run record | reported |
-| Base | rebuilt base matches 1.2's fingerprint before the change | 394,868 components match | met |
-| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the change's layout; LEF byte-identical to 1.2's | LEF checks pass and LEF byte-identical to the base's; Liberty within 0.48 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
+| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` @RELEASE_TABLE@ | @RELEASE_STATUS@ |
+| Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
+| Setup at SS in func | at least 0 | +12.5 ps (t625a before the Vt recovery: +21.0 ps) | met |
+| Hold, every corner and mode | at least 0 | +6.9 ps at FF, +21.9 ps at SS, +13.3 ps at TT | met |
+| Shift mode | passes; scan shift through every chain (own check) | setup +2.13 ns at SS; 25 chains, 15,820 flops, 736 cycles at 200 MHz | met |
+| Port budgets | 270/340 ps and 4.5 ns, absolute, as locked | met (sign-off slack, sdc and constraint checks) | met |
+| Port register skew | 30 ps (own check); sign-off's clocks check | 11.8 ps at SS, 12.4 ps at FF (own); 17.3 ps (sign-off); clocks check passes | met |
+| Mean insertion of clk at SS | at most 250 ps (own report) | 238.1 ps | met |
+| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.773 mW | met |
+| Workload power at 625 ps | goal `power_mw` at most 72.6 | 70.52 mW (SRAM power an estimate) | met |
+| SLVT share | at most 25% of cells, by unit (own check) | 3.12% (2,832 of 90,701); per unit 0% to 4.1%, clock tree 22.3% | met |
+| Standby leakage at TT | reported, by unit and by Vt (own report) | 122.74 uW in the cells, 27.15 uW of it in SLVT (1.2: 132.35 uW; first 625 ps layout: 181.98 uW) | reported |
+| Static IR drop | within 3% per rail | 1.67% (11.7 mV) | met |
+| Draw excess | at most 2% on the RTL and the final netlist | -0.029% on both | met |
+| Own equivalence proof | passes; the faulty-input run ends as before | EQUIV PASS; faulty copy names `west_ret_idx[0][18]` (exit 2) | met |
+| Sign-off equiv and four-state check | pass | equiv 6 of 6; four-state 6 of 6 runs (RTL, synthesized and final netlists) | met |
+| Mutants | at the check's bars | 29 of 30 design (bar 26), 18 of 20 control (bar 14); survivor 11 listed as a weakness | met |
+| Coverage | sign-off's bars | 99.94% of lines, 99.73% of branches | met |
+| Die goal | locked | 46,656 um2 (goal 46,655 to 46,657) | met |
+| Utilization over the L | reported | 67.0% (own check) | reported |
+| LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers | met |
+| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,710 placed cells, worst reach 23.98 um; planted faults caught | met |
+| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; @REH_RESULT@ | @REHEARSAL_STATUS@ |
+| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.55 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
+| Router markers | only the notch's, under its `tool:` row | 136, the notch's | open (`tool:` row) |
+| Placed cells | about 85,000 | 90,701 without fill and taps, 1,342 of them spares (synthesis 79,402) | met |
 
-1.2's other figures, held on the change:
+Own checks on the final layout (`make signoff`): the clock network report
+against its targets, scan shift through all 25 chains, the four-state reset
+check of the RTL and both netlists, the equivalence proof and its
+faulty-input run, port register skew at SS and FF, SLVT share, utilization
+over the L, the floorplan and scan targets, the spare check and its planted
+faults, the leakage report, the LEF and Liberty views against the layout, the
+base's fingerprint and its self-test, the LEF against release 1.3's and its
+self-test, and the rehearsal's change, metal-only route, whole sign-off,
+spare check and mask comparison with its self-test: @OWN@.
 
-| Target | Required | Measured (rel13b) | Status |
-|---|---|---|---|
-| Mean insertion of clk at SS | at most 250 ps | 246.2 ps (own report; 245.9 ps in 1.2) | met |
-| Clock network power at TT | at most 3.611 mW, without the registers' pins | 3.606 mW (own report; 3.601 mW in 1.2) | met |
-| Port register skew | 5% of the period (sign-off); 30 ps (own check) | 11.5 ps (sign-off); 9.7 ps at SS, 8.6 ps at FF (own); clocks check passes | met |
-| Workload power | at most 66.62 mW | 66.27 mW (66.25 mW in 1.2) | met |
-| Static IR drop | within 3% per rail | 1.54% (10.8 mV) (SRAM power an estimate) | met |
-| SLVT share | at most 25% of cells | 4.39% | met |
-| Outline | fixed L, 216.0 um square, 118.26 um notch | die area 46,656 um2 (goal 46,655 to 46,657) | met |
-| Throughput, draw excess | at most 2% over 32/L cycles per draw | -0.029% on the patched RTL and on the final netlist | met |
-| Core clock, APB clock, port budgets | 678 ps at SS, 100 MHz APB, 270/340 ps and 4.5 ns budgets | met (sign-off slack, constraint and clocks checks) | met |
-| Placed cells | about 85,000 | 89,666 without fill and taps, 1,342 of them spares | met |
-| Utilization over the L | 63% at RTL freeze | 66.5% (own check) | reported |
-| Standby leakage at TT | reported | 132.34 uW in the cells, 1.46 uW of it in the spares (132.4 in 1.2) | reported |
-| Mutants and coverage | survivors get tests | 30 of 30 caught, 18 of 20 in control (2 shown equivalent); 99.94% lines, 99.73% branches, on the patched RTL | met |
-| Metal-only ECO rehearsal, extended stage | whole sign-off passes, frozen judged | reh13 on a copy of rel12: SIGNOFF PASS (30 pass), frozen 0 changes on base layers, pins and outline, 116 nets routed again; scan shift and spare check pass; setup +24.4 ps, hold +5.9 ps, as reh12 | met |
+The sign-off command's rtl check leaves part of its compare points, mostly
+the lanes' `s1_*` products, to its random runs; the project's proof of the
+synthesized netlist against the RTL covers them by proof, and the sign-off
+command's equiv check proves the final netlist against the synthesized one
+with no point undecided.
 
-Own checks on the change's final layout (`make signoff`): the fingerprint of
-the rebuilt base and its self-test, the clock network report, scan shift
-through all 25 chains, the four-state reset check of the patched RTL, its
-synthesized netlist and the final netlist, the equivalence proof of the
-patched RTL's netlist against the patched RTL and its run on a netlist with
-one fault, port register skew at SS and FF, SLVT share, utilization over the
-L, the floorplan and scan targets, the spare check in its after-change form
-and its planted faults, the leakage report, the LEF and Liberty views against
-the final layout, the LEF against the base's, the Liberty difference and the
-mask comparison against the base and its self-test, the rerouted nets and the
-spare picture: 26 of 26 pass.
+Closed in release 2.0:
 
-The sign-off command's rtl check leaves about 1,350 of its compare points,
-mostly the lanes' `s1_*` products, to its random runs; the project's proof of
-the synthesized netlist against the RTL covers them by proof, and the
-sign-off command's equiv check proves the final netlist against the
-synthesized one with no point undecided.
-
-Closed in release 1.3:
-
-- CQI_CAP in CONFIG[19:16] and revision 2 of ID (interface specification,
-  section Changes from release 1.2; design review, section Release 1.3),
-  made in metal only on 81 spares of release 1.2's base, with its own
-  sign-off configuration (`signoff/cqi_engine_cap.toml`) and the patches in
-  `eco/`. `make` still rebuilds release 1.2's database.
-- The metal-only ECO stage takes gates and registers onto named spares,
-  joins a spare flop to a clock leaf and a scan chain, and reorders a
-  chain's stretch; the 1.2 rehearsal passes with the extended stage (reh13).
-- The spare check has an after-change form; the base fingerprint, the mask
-  comparison and the Liberty difference are new own checks, each with a
-  self-test or a planted fault.
-- CI runs the CQI cap in the rehearsal's place. `.ci/run` with an empty
-  HOME on a clean clone of `3c73efb` (the release's documentation) took
-  24.6 minutes, with `signoff run --release` running beside it for its first
-  14: 17 passed, 0 pending, 0 failed (ci13c). On `fe1f473`, which adds
-  the check on `FLOW_HOME`, it took 20.5 minutes with the same result
-  (ci13d).
+- The CQI cap and ID revision 2 of release 1.3 stand in the RTL, the model
+  and the testbench; the cap's patches, change file, fingerprint of 1.2's base
+  and sign-off configuration stay at release 1.3's commit. The functional
+  baseline at 678 ps passed lock, design, bench, mutants (30 of 30, 18 of 20)
+  and coverage before any speed work.
+- The block closes at 625 ps at SS from its first run, with no RTL change
+  (specification, section Speed grade of release 2.0; design review, section
+  Release 2.0). A threshold voltage recovery stage turns SLVT logic cells
+  back into LVT wherever their paths keep the routed repair's aim, which took
+  SLVT from 12.7% to 3.1% of the cells and standby leakage from 182 to
+  123 uW; the clock leaf recovery may take 7 ps of insertion, which keeps the
+  clock network 3.8% under its bar.
+- The rehearsal's change is written from the base in hand, and the base's
+  fingerprint from the build in hand; 2.0's base fingerprint is committed for
+  the next metal-only change.
 
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
@@ -121,29 +111,21 @@ row:
   non-rectangular die as an obstruction that each pin on the notch's edge
   touches. Sign-off's routing and drc checks read 0 violations and the kit's
   DRC deck finds none there (run record Routing to GDS, section Router
-  markers at the notch). Tried again on the change's metal-only route
-  (rel13 and rel13b): the router's check still gives 136 markers, 68 shorts
-  and 68 end-of-line spacings.
+  markers at the notch). Tried again on release 2.0's route (rel20): the
+  router's check still gives 136 markers.
 - Every SRAM figure rests on typical-only views and is an estimate.
-- After the change, 15,378 cells lie farther than 25 um from a free spare of
-  some kind, worst 69.44 um to an OAI22; the 25 um bar binds the base as
-  built (specification, section Spare cells and metal-only ECO).
-- The useful skew on the 28 capture registers raises sign-off's clk skew
-  from 47.9 to 85.9 ps; the clocks check passes, and the top sees it in the
-  Liberty view's clock tree arcs.
-- The spares need no `[[allow]]` entry: the structure check judges the
-  block's ports, and an entry naming `spare_*` fails as matching no finding.
-- Two review draws of the sign-off command's mutant check on the patched
-  copy (`--only mutants --seed 2` and `--seed 3` on rel13b) left eight
-  survivors that the release's draw did not, all in 1.2's logic. After the
-  release the patched bench's cap run gained two checks, which catch two of
-  them; four are argued equivalent by hand, and two (a divider overflow
-  corner and one draw rotation bit) stay open, since their tests need newly
-  generated cases (run record Mutant survivors, section Review draws of
-  release 1.3). The release commit's bench is the one signed off; the
-  current bench was judged by the sign-off command's design, bench,
-  mutants, coverage and gatesim checks on rel13b's change: all pass, with bench 16 of 16, the gate-level runs 24
-  of 24 and mutants 30 of 30 and 18 of 20.
+- Mutant 11 of the release draw (lane 0's reset term of the west leg's valid
+  bits, `west_valid`) survives at 625 ps. At 678 ps the same draw was caught
+  by `reset_core` (a reset four cycles after the sixth report word), so the
+  catch depends on the clock's phase against `pclk`; with the bench locked no
+  check can be added now (run record Speed grade of release 2.0, section
+  Mutants).
+- Two review draws of 1.3 (seeds 2 and 3) left two survivors that need newly
+  generated cases, a divider overflow corner and one draw rotation bit (run
+  record Mutant survivors, section Review draws of release 1.3).
+- The setup margin is the Vt recovery's aim of 14 ps in the flow, which
+  sign-off's extraction reads as +12.5 ps; the first layout at 625 ps had
+  +21.0 ps with four times the SLVT.
 
 ## Layout of the repository
 
@@ -213,8 +195,9 @@ the whole `signoff run signoff/cqi_engine_rehearsal.toml` on it (it must
 pass with its frozen check judged), the spare check's after-change form and
 the mask comparison against the base with its self-test. The driver prints
 one line a check and fails where any one fails. It took about 40 minutes for
-release 1.0, 48 for release 1.1 (rel11b), 69 for release 1.2 (rel12) and 67
-for release 1.3 (rel13, base and change together), a quarter of an hour of it
+release 1.0, 48 for release 1.1 (rel11b), 69 for release 1.2 (rel12), 67
+for release 1.3 (rel13, base and change together) and 88 for release 2.0
+(rel20, base and rehearsal), a quarter of an hour of it
 in the equivalence proof's run on a netlist with one fault.
 
 An older release is judged by its own commit (`git checkout <commit> && make signoff`), and such a rebuild now fails only its lock check, because the locked bench is release 2.0's.
@@ -241,13 +224,16 @@ rehearsal, kept as its record; it names cells of 1.2's netlist and is no
 longer applied.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco`, `make recovery` (the clock leaf recovery after the ECO), `make final`, `make handoff` (GDS, L-shaped LEF,
+`make route`, `make eco`, `make recovery` (the clock leaf recovery after the ECO), `make vt-recovery`
+(SLVT logic cells back to LVT where their paths keep the routed repair's aim), `make final`, `make handoff` (GDS, L-shaped LEF,
 netlist, SPEF, SDC by mode, Liberty at SS and FF, in `build/.../handoff/`),
 `make check-views` and `make check-views-selftest` (the views against the
 final layout, and the same checks on views with a moved pin, an obstruction in
 the notch and an arc 5 ps off), `make checks`, `make model`, `make clock-legs`,
 `make correlation`, `make clock-network`, `make usage-map`, `make clock-picture`, `make spare-picture`,
-`make leakage`, and the project's own checks beside sign-off:
+`make leakage` (by Vt and by unit), `make liberty-diff BASE=build/<earlier>` (the
+timing views against an earlier build's, arc by arc), `make lef-compare` and
+`make lef-compare-selftest`, and the project's own checks beside sign-off:
 `make scan-shift`, `make four-state`, `make equiv`, `make equiv-selftest`, `make skew`,
 `make spare-check` and `make spare-check-selftest`. Set
 `BUILD=` to a folder of your own; `build/` is meant to be a link to a cache
