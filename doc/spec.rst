@@ -1167,3 +1167,18 @@ hold at FF +6.1 ps, the mean insertion of ``clk`` at its registers is
 3.606 mW at TT, and the workload 66.27 mW. The sign-off command gives
 SIGNOFF PASS on the change's configuration with the frozen check judged, and
 every own check passes.
+
+Release 2.0
+-----------
+
+Release 2.0 is the layout that ``make signoff`` builds from commit
+``d4d7f22`` (build rel20): the RTL with the CQI cap, synthesized and laid out
+anew at 625 ps in release 1.3's outline and pins (section Speed grade of
+release 2.0). Setup at SS has +12.5 ps of slack and hold at FF +6.9 ps, the
+mean insertion of ``clk`` at its registers is 238.1 ps at SS, the clock
+network without the registers' pins takes 3.773 mW at TT, and the workload
+70.52 mW. The routed layout has 90,701 cells, 1,342 of them spares and 3.1%
+of them SLVT, and its cells leak 122.74 uW at TT. The sign-off command gives
+SIGNOFF PASS, and the metal-only ECO rehearsal on a copy of it passes its own
+sign-off with the frozen check judged.
+

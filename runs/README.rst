@@ -553,9 +553,9 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - `speed-grade-2.0`
    * - reh20 (rehearsal on rel20)
      - metal ECO
-     - @REH_SETUP@
+     - +12.1 (sign-off)
      - 0
-     - @REH_HOLD@
+     - +6.9 (sign-off)
      - 1 track
      - 136
      - 89,359 + 1,342

@@ -431,7 +431,14 @@ Its record check compared 2.0's rehearsal with the figures recorded for
 1.2's, since the driver recorded only the base. The driver now passes
 ``--record`` to the rehearsal's run as well (``bfea409``), and the
 rehearsal's sign-off was run again with ``--record`` on the same build:
-XXREH_RECORD
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cqi_engine-rehearsal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS on the rehearsal is +12.1 ps and hold at FF +6.9 ps, with
+frozen 3 of 3 (base layers, pins and outline unchanged) and equiv 6 of 6.
 
 Pictures
 --------

@@ -64,7 +64,7 @@ under `--record`, holds the figures it recorded.
 | Utilization over the L | reported | 67.0% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers | met |
 | Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,710 placed cells, worst reach 23.98 um; planted faults caught | met |
-| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; @REH_RESULT@ | @REHEARSAL_STATUS@ |
+| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; the driver's run failed only its record check, which compared it with 1.2's rehearsal; run again with `--record` on the same build: SIGNOFF PASS (29 pass), frozen 0 changes on base layers, pins and outline | met |
 | Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.55 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
 | Router markers | only the notch's, under its `tool:` row | 136, the notch's | open (`tool:` row) |
 | Placed cells | about 85,000 | 90,701 without fill and taps, 1,342 of them spares (synthesis 79,402) | met |
@@ -77,7 +77,7 @@ over the L, the floorplan and scan targets, the spare check and its planted
 faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
 self-test, and the rehearsal's change, metal-only route, whole sign-off,
-spare check and mask comparison with its self-test: @OWN@.
+spare check and mask comparison with its self-test: 27 of 28 pass in rel20; the rehearsal's sign-off failed only its record check there, since the driver recorded only the base (mended in `bfea409`), and passes when run again with `--record` on the same build.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
@@ -102,6 +102,9 @@ Closed in release 2.0:
 - The rehearsal's change is written from the base in hand, and the base's
   fingerprint from the build in hand; 2.0's base fingerprint is committed for
   the next metal-only change.
+- CI runs the flow at 625 ps and the rehearsal on its build in the CQI cap's
+  place. `.ci/run` with an empty HOME on a clean clone of `bfea409` took
+  24.5 minutes: 13 passed, 0 pending, 0 failed (ci20).
 
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
