@@ -7,13 +7,181 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 1.3, the layout that ``make signoff``
-built from a clean checkout of commit ``0cfde67`` (build rel13b): release
-1.2's base, built again and checked against the fingerprint of 1.2's base
-layers, with the CQI cap put on it in metal only, and the whole sign-off of
-the change's configuration, which gives SIGNOFF PASS. Outline, pins and
-supply grid are those of release 1.0, so their tables still name rel1. Each
-table names the run that made it.
+The figures here come from release 2.0, the layout that ``make signoff``
+built from a clean checkout of commit ``d4d7f22`` (build rel20). That run
+synthesizes, places and routes the block anew at 625 ps, and its whole
+sign-off gives SIGNOFF PASS. Of the 28 checks that the run makes, 27 pass.
+The one failure is the sign-off of the metal-only ECO rehearsal on a copy
+of the layout, whose record check still holds it to the figures recorded
+for the rehearsal of release 1.2 (0.678 ns, 66.25 mW), while every other
+check of it passes, frozen included. Outline, pins and supply grid are still those
+of release 1.0, so their tables name rel1. The LEF comparison of rel20 finds
+the outline and all 242 pins identical to release 1.3's, which kept 1.0's.
+Each table names the run that made it.
+
+Changes for the top against release 1.3
+---------------------------------------
+
+Release 2.0 is release 1.3's function built anew for a faster clock. The
+pins and the abstract do not change, but every other view is new.
+
+- **Clock.** ``clk`` is signed off at 625 ps (1.6 GHz) at SS, against
+  678 ps in 1.3. Sign-off of rel20 gives setup +12.5 ps at SS and hold
+  +6.9 ps at FF at that period. The top may run ``clk`` at 678 ps or at
+  625 ps. The port budgets are absolute figures and do not follow the
+  period, and the core scan ports keep 135.6 ps outside the block in func
+  (section Port budgets), so the top meets the same port timing at either
+  clock. ``pclk``, the shift clocks and the resets' minimum length do not
+  change.
+- **Function.** As in release 1.3: CQI_CAP in CONFIG[19:16] and ID
+  0x43510002. The cap is now written in the RTL and synthesized with the
+  rest of the block instead of being made on spare cells. The firmware and
+  the streams see no difference (interface specification, section Changes
+  from release 1.2).
+- **Abstract.** The LEF of rel20 is byte for byte release 1.3's.
+  ``make lef-compare`` finds the outline and all 242 pins identical to
+  1.3's, and the obstructions identical on all 20 layers.
+- **Liberty.** Both corners are new, and every one of the 480 arcs of each
+  view differs from 1.3's hand-off views. The table gives each port group's
+  largest difference at SS and FF, split into delay, transition and
+  constraint. ``scripts/liberty_diff.py`` compares two tables only where
+  both views were characterized, here against the CQI cap's views of
+  rel13b.
+
+  .. list-table:: Largest difference of the Liberty views, rel20 against 1.3 (ps, SS and FF)
+     :header-rows: 1
+
+     * - Ports
+       - Arcs
+       - Delay
+       - Transition
+       - Constraint
+     * - ``s_chan_tdata``, ``s_chan_tvalid``, ``s_chan_tuser``,
+         ``s_chan_tlast`` (in)
+       - setup, hold
+       - \-
+       - \-
+       - 47.5, 24.7
+     * - ``s_chan_tready`` (out)
+       - clock to output
+       - 41.7, 29.3
+       - 15.2, 19.8
+       - \-
+     * - ``m_rpt_tdata``, ``m_rpt_tvalid``, ``m_rpt_tlast`` (out)
+       - clock to output
+       - 55.1, 74.7
+       - 239.3, 296.9
+       - \-
+     * - ``m_rpt_tready`` (in)
+       - setup, hold
+       - \-
+       - \-
+       - 27.4, 19.6
+     * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+         ``apb_pwdata`` (in)
+       - setup, hold
+       - \-
+       - \-
+       - 48.6, 26.3
+     * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
+       - clock to output
+       - 61.9, 32.6
+       - 95.3, 115.9
+       - \-
+     * - ``scan_in`` (in)
+       - setup, hold
+       - \-
+       - \-
+       - 104.1, 43.9
+     * - ``scan_out`` (out)
+       - clock to output
+       - 129.5, 74.4
+       - 446.9, 362.7
+       - \-
+     * - ``clk``
+       - clock tree paths, minimum period, pulse width
+       - 49.0, 29.9
+       - \-
+       - 57.0, 28.5
+     * - ``pclk``
+       - clock tree paths, minimum period, pulse width
+       - 3.5, 3.0
+       - \-
+       - 87.4, 32.3
+     * - ``rst_n``, ``presetn``
+       - recovery
+       - \-
+       - \-
+       - 68.5, 24.6
+
+  Each pin's capacitance moved with its wiring inside the block (for
+  example ``m_rpt_tready`` from 1.0 to 8.7 fF and ``scan_out[13]`` from
+  19.1 to 0.16 fF). An output's tables start at its own capacitance, so
+  they cover other loads than before, and transitions at large loads moved
+  most (``scan_out[13]`` at 92 fF: 741 ps in 1.3, 294 ps in 2.0, rising at
+  SS). At the smallest load that both views cover and 20 ps input slews,
+  the figures move as follows at SS:
+
+  - ``clk``'s minimum period falls from 668 to 611 ps (382 to 362 ps at
+    FF). Its maximum clock tree path falls from 321 to 272 ps, since no
+    register now takes its clock late through spare buffers as the CQI's
+    capture registers did in 1.3. ``pclk``'s minimum period rises from 965
+    to 1,052 ps, far inside 10 ns.
+  - Clock to output of ``s_chan_tready`` falls by 39 ps. On ``m_rpt_tdata``
+    it ranges from 55 ps earlier to 36 ps later, 7 ps earlier at the
+    median. The APB outputs come about 20 ps later at the median, and
+    ``apb_pready`` 49 to 54 ps later.
+  - Setup and hold of the inputs move by under 3 ps at the median. On a
+    few pins setup rose and hold fell by about the same amount, up to 46 ps
+    on the channel pins and 100 ps on ``scan_in[13]``. ``s_chan_tdata[27]``
+    is one of them (setup -74.7 to -29.1 ps, hold 140.5 to 100.8 ps) with
+    its register's clock only 2.4 ps later, so its path from the pin to the
+    register is about 40 ps longer. The port budgets hold on every pin.
+  - The scan ports move most, from 84 ps earlier to 114 ps later in clock
+    to output, because each now meets another flop of the new chains.
+
+  The views match rel20's own timing within 0.55 ps at SS and 0.44 ps
+  at FF over 939 arcs (section Views).
+- **Clock insertion.** The mean insertion of ``clk`` at the port registers
+  falls from 241.5 to 231.2 ps at SS (late) and from 161.7 to 153.7 ps at
+  FF. Their spread grows from 9.7 to 11.8 ps at SS and from 8.6 to 12.4 ps
+  at FF, inside the 30 ps limit. ``pclk`` arrives about 3 ps later
+  (105.7 ps at SS). The top's tree for the registers that face the block's
+  ports must be rebalanced to the clock table below.
+- **Power.** Workload power at TT is 70.52 mW against 66.27 mW, under the
+  speed grade's 72.6 mW, and the clock network without the registers' pins
+  takes 3.773 against 3.606 mW (clock network report). Standby leakage of
+  the cells falls from 132.34 to 122.74 uW, with SLVT at 3.12% of the cells
+  against 4.39%. The static drop rises from 1.54% to 1.67% (sections Power
+  and Power grid).
+- **Scan.** Synthesis and stitching are new, so the chain description
+  changes. The same 15,820 flops stand in another order, and other chains
+  invert (section Scan). The test program must take rel20's chain
+  description and generate its patterns again. Shift settings and ports do
+  not change.
+- **Spares.** The base is new and carries 1,342 spares in 61 groups as
+  before, all free again and within 25 um of every cell of the function
+  (section Spare cells). The 81 spares that 1.3 used for the cap do not
+  exist as such in 2.0, because the cap is now synthesized with the rest. A
+  later metal-only change starts from rel20's base and its fingerprint.
+- **Netlist.** 90,701 cells and 9 SRAMs, against 89,666 cells in 1.3.
+  1,342 of the cells are spares, none of them used.
+- **Masks.** Release 2.0 is a new base layer release, so no mask of 1.3
+  serves it. ``scripts/mask_compare.py`` on the GDS of 1.3's change
+  (rel13b) and of rel20 finds 26 layers different. Below M1 these are gate,
+  gate cut, active, LIG, LISD, V0, SDT, the SLVT and LVT implants and the
+  well and substrate pin texts, and above it M1 to M7 and V1 to V6. Well,
+  fin, both selects and the cell boundaries merge to the same shapes. V7,
+  M8, V8 and M9, which hold only the supply grid, and the pin shapes on M4,
+  M5 and M9 are the same.
+- Port budgets, resets, shift settings, the supply pins and the memories'
+  places do not change.
+
+The top therefore reads the new views and netlist at both corners and times
+again every path to and from the block with its own drivers and loads,
+rebalances the registers that face the block's ports to the new insertion
+delays, takes the new chain description into its test program, and merges
+the new GDS whole.
 
 Changes for the top against release 1.2
 ---------------------------------------
@@ -100,8 +268,9 @@ Views
 -----
 
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
-final database; ``make views`` writes them for the CQI cap's layout in
-``build/<run>/cap/handoff/``. The views of rel13b are the ones described here.
+final database. ``make views`` writes them again from the final database as
+it stands, without remaking the stages before it, which a metal-only ECO
+build needs. The views of rel20 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +289,8 @@ final database; ``make views`` writes them for the CQI cap's layout in
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 89,666 cells (1,342 of them
-       spares, 81 of those used by the CQI cap) and 9 SRAMs, and
-       no fill, decap or tap cells
+     - final, with the scan chains stitched, 90,701 cells (1,342 of them
+       spares, all free) and 9 SRAMs, and no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
      - functional mode only, one corner each (SS at 0.63 V and 100 C, FF at
@@ -135,9 +303,9 @@ final database; ``make views`` writes them for the CQI cap's layout in
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
      - the block's own constraints of each mode, as the timer read them
 
-``make check-views`` holds the views to the final layout. On rel13b every
-arc lies within 0.48 ps at SS and 0.44 ps at FF (939 arcs at each), and the
-abstract passes the same six checks (rel12: 0.49 and 0.43 ps). On rel1 the
+``make check-views`` holds the views to the final layout. On rel20 every
+arc lies within 0.55 ps at SS and 0.44 ps at FF (939 arcs at each), and the
+abstract passes the same six checks (rel13b: 0.48 and 0.44 ps). On rel1 the
 abstract, read back, has the final DEF's size, pin names, layers and
 positions, a free notch, an obstruction over the L on M1 to M7 and the
 supplies on M9. Every setup, hold and clock-to-output arc of the Liberty
@@ -448,7 +616,7 @@ near the south edge for all ten pairs, at y = 214.929 um near the north edge
 of the west leg, and at y = 96.740 um under the notch for the south leg's
 five pairs. Its own M9 straps continue the block's on the same centres.
 
-.. list-table:: Static drop inside the block, sign-off of rel1
+.. list-table:: Static drop inside the block, sign-off of rel20
    :header-rows: 1
 
    * - Rail
@@ -457,15 +625,20 @@ five pairs. Its own M9 straps continue the block's on the same centres.
      - Limit
      - Left for the top
    * - ``VDD``
-     - 10.8 mV
-     - 1.54%
+     - 11.7 mV
+     - 1.67%
      - 3%
-     - 1.46% (10.2 mV)
+     - 1.33% (9.3 mV)
    * - ``VSS``
-     - 10.5 mV
-     - 1.50%
+     - 11.2 mV
+     - 1.61%
      - 3%
-     - 1.50% (10.5 mV)
+     - 1.39% (9.8 mV)
+
+The worst ``VDD`` drop lies at the cell ``memory_clock_1`` (125.2, 95.9 um),
+just under the notch, and the worst ``VSS`` drop at the SRAM of
+``u_mi.g_table[2]``. In release 1.3 (rel13b) the drops were 10.8 and
+10.5 mV, under 66.27 mW of workload power against 70.52 mW now.
 
 Sign-off's ir check solves the grid statically under the workload's power at
 TT, with ideal supplies at the ten M9 pin shapes of each rail, so the figures
@@ -483,13 +656,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel13b's final layout with
+The figures are the project's own skew check on rel20's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
-derate of the constraints and early ones the 5% early derate. The spare flops
-have tied clocks and are not counted.
+derate of the constraints and early ones the 5% early derate. The 61 spare
+flops have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel13b (ps)
+.. list-table:: Clock insertion delay at the port registers, rel20 (ps)
    :header-rows: 1
 
    * - Clock
@@ -502,49 +675,52 @@ have tied clocks and are not counted.
    * - ``clk``
      - SS
      - 161
-     - 241.5
-     - 9.7
-     - 207.9
-     - 8.6
+     - 231.2
+     - 11.8
+     - 199.3
+     - 10.3
    * - ``clk``
      - FF
      - 161
-     - 161.7
-     - 8.6
-     - 140.4
-     - 7.8
+     - 153.7
+     - 12.4
+     - 133.7
+     - 11.0
    * - ``pclk``
      - SS
-     - 84
-     - 102.9
-     - 1.0
-     - 87.5
-     - 0.9
+     - 83
+     - 105.7
+     - 0.7
+     - 90.0
+     - 0.8
    * - ``pclk``
      - FF
-     - 84
-     - 67.1
-     - 1.1
-     - 57.9
-     - 0.8
+     - 83
+     - 69.2
+     - 1.0
+     - 59.8
+     - 0.9
 
 The spread is the largest distance of one register from the mean, against a
-limit of 30 ps. On ``clk`` the latest port registers are the channel input
-registers of ``s_chan_tdata[54]`` to ``[59]``, 9.7 ps after the mean at SS
-(9.9 ps in rel12).
+limit of 30 ps. On ``clk`` at SS the earliest port registers are those of
+``s_chan_tready`` and the core's reset synchronizer, 11.8 and 11.0 ps before
+the mean, and the latest are the channel input registers of
+``s_chan_tdata[35]`` to ``[47]``, up to 11.1 ps after it (largest spread
+9.7 ps in rel13b). ``pclk`` has one port register fewer than in rel13b,
+because chain 24 now starts at ``apb_pwdata[29]``'s register.
+
 The Liberty views carry the whole tree as the clock pins' minimum and maximum
 clock tree paths, which include the SRAM clock pins that the tree feeds early
 on purpose. The top balances to the port register means above, not to those
 bounds. Inside the block, the mean insertion of ``clk`` over all 15,246
-registers is 246.2 ps at SS and 162.6 ps at FF (clock network report of
-rel13b; 245.9 and 162.5 ps over 15,242 in rel12). The 28 capture registers
-of the CQI take their clock through two spare buffers, 63 ps later at SS
-than their leaf (useful skew, run record Functional ECO of release 1.3); no
-port register is among them. The leaf recovery stage keeps the port
-registers' leaves SLVT, so that their spread does not move.
+registers is 238.1 ps at SS and 155.1 ps at FF (clock network report of
+rel20; 246.2 and 162.6 ps in rel13b). The leaf recovery stage leaves the
+port registers' leaves as the tree builder made them, so that it does not
+move their spread.
 
-Sign-off's clock check of rel13b, which holds the port registers' skew to its
-own limit, passed (largest 11.5 ps of 33.9 ps at SS; 11.7 ps in rel12).
+Sign-off's clock check of rel20, which holds the port registers' skew to 5%
+of the period, passed (largest 17.3 ps of 31.25 ps at SS; 11.5 ps of
+33.9 ps in rel13b).
 
 Resets
 ------
@@ -568,7 +744,9 @@ before that edge. An output's path through the top, up to and including its
 capture register's setup, must fit in the budget before the next edge, and
 the top's hold at capture must be met with 0 ps outside the block. The
 figures are those of the block's constraints and of the specification's
-limits (core clock 678 ps, APB 10 ns, both clocks 5 ns in shift).
+limits (APB 10 ns, both clocks 5 ns in shift). They do not depend on the
+core clock's period, so they hold whether the top runs ``clk`` at 625 ps, the
+period of sign-off, or at 678 ps.
 
 .. list-table:: Port budgets outside the block, maximum (minimum 0 for every port)
    :header-rows: 1
@@ -609,11 +787,10 @@ the top's own drivers and loads count through the views' tables.
 it enables the report output register in the same cycle (interface
 specification, section Ports).
 
-In rel1 sign-off's constraint check found these budgets in the block's
+In rel20 sign-off's constraint check found these budgets in the block's
 constraints (21 of 21 items), and its slack check timed them at SS, TT and FF
 in both modes, with the extracted parasitics and 5% OCV. Every port path
-meets its budget. The one miss of that check is inside lane 1 (see the top
-of this note).
+meets its budget.
 
 Scan
 ----
@@ -621,7 +798,7 @@ Scan
 The block has full muxed scan. In shift the top sets the ports as below
 (specification, section Clocks, resets and modes).
 
-.. list-table:: Shift mode, rel13b
+.. list-table:: Shift mode, rel20
    :header-rows: 1
 
    * - Setting
@@ -633,15 +810,11 @@ The block has full muxed scan. In shift the top sets the ports as below
        while shifting
    * - ``clk``, ``pclk``
      - 200 MHz (5.0 ns) each
-   * - chains 1, 3 to 8, 11 to 13 and 15 to 23, ``clk``
+   * - chains 0 to 4, 6 to 10, 12 to 16 and 18 to 22, ``clk``
      - 635 flops each; each inverts, so ``scan_out[i]`` gives the complement
        of the bit shifted in
-   * - chain 10, ``clk``
-     - 637 flops, inverting
-   * - chains 0, 9 and 14, ``clk``
+   * - chains 5, 11, 17 and 23, ``clk``
      - 636 flops each, not inverting
-   * - chain 2, ``clk``
-     - 634 flops, not inverting
    * - chain 24, ``pclk``
      - 576 flops, not inverting
    * - flops on chains
@@ -650,14 +823,18 @@ The block has full muxed scan. In shift the top sets the ports as below
      - functional timing
 
 The chain lengths and inversions are from the project's scan shift check on
-rel13b's final netlist, which passed through all 25 chains at 200 MHz. Every
-stage is an SDFHx1, whose QN inverts, so a chain inverts when its length is
-odd. **Against release 1.2** the CQI cap's registers lengthened chains 9, 10,
-14 and 24 and moved one register from chain 2 to chain 0, so chains 0, 2, 9
-and 14, which inverted in 1.2 with 635 flops each, no longer invert, and the
-test program's chain description and expected patterns change with them
-(the build's ``scan/chains.txt`` lists every chain's flops in order). Chain
-10 still inverts with 637 flops.
+rel20's final netlist, which passed through all 25 chains at 200 MHz in 736
+shift cycles. Every stage is an SDFH flop, whose QN inverts, so a chain
+inverts when its length is odd. The build's ``scan/chains.txt`` lists every
+chain's flops in order, and the test program takes its chain description
+from it.
+
+**Against release 1.3** the chains were stitched anew after a new
+synthesis. They hold the same 15,820 flops, but no chain keeps its order
+and about half of the flops sit on another chain. Chains 0, 2, 9 and 14,
+which did not invert in 1.3, now invert, and chains 5, 11, 17 and 23 no
+longer do. A test program of 1.3 must therefore be generated again from
+rel20's chain description.
 
 The Liberty views model the functional mode only (``test_mode`` and
 ``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
@@ -665,8 +842,8 @@ top times scan flat. It reads the block's netlist and parasitics under its
 instance and applies the block's shift constraints as written
 (``cqi_engine_shift.sdc``), at SS and FF. Where the top only needs the
 block's boundary, it meets the shift column of the port budgets above, which
-the block's own shift timing holds (sign-off's slack check of rel1, shift mode at
-SS, TT and FF). Both test ports are constants in each of
+the block's own shift timing holds (sign-off's slack check of rel20, shift
+mode at SS, TT and FF). Both test ports are constants in each of
 the block's modes, so the change of ``scan_en`` between shift and capture is
 timed by the top's own test constraints and by nothing in the block.
 
@@ -687,19 +864,20 @@ spare clock gate.
   they draw no clock power and sit on no scan chain.
 - The run record Spare cells of release 1.2 has a picture of the groups, and
   the spare check's table (``make spare-check``, ``checks/spares.tsv``) gives
-  each group's place and the unit round it: the draw generator 12, lane 0 11,
-  lane 2 10, the QR unit 9, lane 1 8, the R buffer 4, the MI unit 4, the APB
-  block 2 and the control unit 1.
+  each group's place and the unit round it. In rel20 these are the draw
+  generator 12, lane 0 12, lane 2 10, the QR unit 9, lane 1 9, the MI unit
+  4, the R buffer 3 and the APB block 2.
 - The netlist view holds the spares like any other cell. The top sees no pin
   or arc of theirs, and their leakage is in the power figures below.
-- Release 1.3 uses 81 of them in 11 groups for the CQI cap: 8 flops as
-  registers, 14 INVx1, 5 INVx4, 8 BUFx2, 6 BUFx4, 14 NAND2, 5 NOR2, 1 AOI21,
-  5 OAI21, 3 AOI22, 11 OAI22 and 1 MAJ. 1,200 remain free, tied and off the
-  chains. The 25 um reach binds the base as built: after the change the
-  worst reach left is 69.4 um to a free OAI22, 54.2 um to an OAI21 and
-  53.1 um to a BUFx2, and 15,378 cells lie beyond 25 um of a free spare of
-  some kind, round ``u_apb``, ``u_ctrl`` and ``u_mi`` (the spare check's
-  after-change table; run record Functional ECO of release 1.3).
+- In rel20 every spare is free: 1,281 cells and the 61 group ties, with no
+  spare flop on a chain. The spare check finds every one of the 89,359
+  cells of the function within 23.98 um of a free spare of each kind. The
+  farthest is a cell of ``u_apb`` from its nearest free XNOR2. Release 1.3
+  had used 81 spares for the CQI cap and left up to 69.4 um round it.
+- The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
+  of 17 kinds to a spare near it and put a spare buffer on one net, on a
+  copy of rel20. Only M2 to M7 and V1 to V6 changed against rel20 (mask
+  comparison), and the frozen check of its sign-off passed.
 
 A change of function after the base layers are frozen is made in metal only:
 
@@ -714,11 +892,10 @@ A change of function after the base layers are frozen is made in metal only:
    used, the cells freed and the nets touched.
 3. Resynthesize the changed RTL for the sign-off command's equiv check, and
    run a sign-off configuration with a ``[frozen]`` table, as
-   ``signoff/cqi_engine_rehearsal.toml`` (same function) or
-   ``signoff/cqi_engine_cap.toml`` (the CQI cap, with its patched RTL and
-   netlist) do, whose frozen check holds the base layers, pins and outline
-   to the base. ``make cap-eco`` does all of this for the CQI cap, from the
-   patches in ``eco/``.
+   ``signoff/cqi_engine_rehearsal.toml`` does, whose frozen check holds the
+   base layers, pins and outline to the base. Release 1.3's commit keeps
+   the CQI cap's configuration, patches and ``make cap-eco`` as a worked
+   example.
 4. A spare flop put to work takes a leaf of the clock tree near it; its skew
    against the other registers of that leaf and the scan chain it joins are
    judged by the sign-off run and the project's scan shift check.
@@ -726,38 +903,49 @@ A change of function after the base layers are frozen is made in metal only:
 Power
 -----
 
-Sign-off's power check of rel12 gives 66.25 mW on the workload: 51.93 mW
-internal, 6.29 mW switching and 1.33 mW leakage, with the SRAMs at 43.59 mW
-(an estimate), and the clock at 5.98 mW. Release 1.1 (rel11b) gave 66.29 mW
-and 5.93 mW. The spare cells never switch, so their share is their leakage
-alone. The workload table below is rel1's.
+Sign-off's power check takes the activity of the testbench's workload run (a
+273-RB report over two hypotheses, the run that measures the throughput) and
+the TT libraries in the functional mode. Its total adds the per-macro figures
+of the specification's limits (1.1 mW per 256x128, 0.7 mW per 256x64 and
+0.4 mW per 256x32 macro) to the Liberty power of the cells and SRAMs. In
+rel20 the workload runs ``clk`` at 0.626 ns, against 0.678 ns in rel13b. The
+spare cells never switch, so their share is their leakage alone.
 
-Sign-off's power check of rel1 passed (4 of 4 items). It takes the
-activity of the testbench's workload run (a 273-RB report over two
-hypotheses, the run that measures the throughput) and the TT libraries in the
-functional mode. Its total adds the per-macro figures of the specification's
-limits (1.1 mW per 256x128, 0.7 mW per 256x64 and 0.4 mW per 256x32 macro)
-to the Liberty power of the cells and SRAMs.
-
-.. list-table:: Power on the workload at TT, sign-off of rel1 (mW)
+.. list-table:: Power on the workload at TT, sign-off of rel13b and rel20 (mW)
    :header-rows: 1
 
    * - Part
-     - Power
+     - rel13b (1.3)
+     - rel20 (2.0)
    * - internal
-     - 52.54
+     - 51.94
+     - 55.79
    * - switching
-     - 6.67
+     - 6.30
+     - 6.71
    * - leakage
      - 1.33
+     - 1.32
    * - cells and SRAMs, from Liberty
-     - 60.54
+     - 59.57
+     - 63.82
    * - SRAMs, per-macro figures
      - 6.70
+     - 6.70
    * - total
-     - 67.24
+     - 66.27
+     - 70.52
+   * - of which clock
+     - 5.98
+     - 6.30
    * - of which SRAMs (estimate)
-     - 43.60
+     - 43.59
+     - 46.56
+
+The check passed in both runs (4 of 4 items), and rel20 stays under the
+speed grade's 72.6 mW. The workload took 107.9 us and 7,608 nJ in rel20,
+against 110.6 us and 7,329 nJ in rel13b: 2.4% less time and 3.8% more
+energy.
 
 Standby leakage at TT (0.7 V, 25 C) is computed with the timer on the final
 netlist and parasitics and the platform's TT libraries (``make leakage``),
@@ -766,47 +954,142 @@ with the spare cells' share apart. No activity is set, so each cell's leakage
 is its average over input states. The block holds no RVT cells. base11 is
 release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
 
-.. list-table:: Standby leakage at TT (uW)
+.. list-table:: Standby leakage at TT by threshold voltage (uW)
    :header-rows: 1
 
    * - Group
      - rel1 (1.0)
      - base11 (1.1)
      - rel12 (1.2)
+     - rel13b (1.3)
+     - rel20 (2.0)
    * - LVT cells
      - 83,228
      - 80,778
      - 85,733
+     - 85,733
+     - 87,869
    * - LVT leakage
      - 92.9
      - 89.0
      - 93.3
+     - 93.32
+     - 95.58
    * - SLVT cells
      - 5,205
      - 6,821
      - 3,933
+     - 3,933
+     - 2,832
    * - SLVT leakage
      - 41.2
      - 60.7
      - 39.0
+     - 39.02
+     - 27.15
    * - standard cells
      - 134.2
      - 149.7
      - 132.4
-   * - of which spares (1,342, LVT)
-     - -
-     - -
+     - 132.34
+     - 122.74
+   * - of which spares (LVT)
+     - \-
+     - \-
      - 1.5
+     - 1.46
+     - 1.50
    * - SRAMs (estimate)
      - 1,160.1
      - 1,160.1
      - 1,160.1
+     - 1,160.1
+     - 1,160.1
 
-In rel12 SLVT cells are 4.4% of the cells and 29% of the cells' leakage,
-against 7.8% and 41% in release 1.1, whose clock tree and repairs used more
-of them. The spares add 1.1% to the cells' leakage. The SRAM figure is
-128.9 uW a macro, the same for all three sizes, from their
-typical-only views.
+In rel20 SLVT cells are 3.12% of the cells and 22% of the cells' leakage,
+against 4.39% and 29% in rel13b. The spares add 1.2% to the cells' leakage.
+In rel13b the 1.46 uW counts the 1,334 cells that still bore spare names
+after the CQI cap. The SRAM figure is 128.9 uW a macro, the same for all
+three sizes, from their typical-only views.
+
+The same report splits rel20's cells by unit, with the share of each unit's
+leakage that lies in SLVT cells.
+
+.. list-table:: Standby leakage at TT by unit, rel20
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Leakage (uW)
+     - Share in SLVT cells
+   * - ``u_qr``
+     - 13,616
+     - 16.58
+     - 14.7%
+   * - ``u_rbuf``
+     - 828
+     - 1.39
+     - 13.6%
+   * - ``u_draw``
+     - 12,720
+     - 17.95
+     - 23.9%
+   * - ``g_lane[0].u_lane``
+     - 12,365
+     - 16.32
+     - 23.3%
+   * - ``g_lane[1].u_lane``
+     - 12,420
+     - 16.03
+     - 22.7%
+   * - ``g_lane[2].u_lane``
+     - 12,222
+     - 16.01
+     - 23.3%
+   * - ``u_mi``
+     - 5,232
+     - 6.31
+     - 4.7%
+   * - ``u_apb``
+     - 1,843
+     - 2.41
+     - 0%
+   * - ``u_ctrl``
+     - 1,764
+     - 2.41
+     - 1.3%
+   * - spares
+     - 1,342
+     - 1.50
+     - 0%
+   * - clock tree
+     - 910
+     - 7.34
+     - 82.7%
+   * - scan enable tree
+     - 353
+     - 0.84
+     - 0%
+   * - hold buffers
+     - 7,180
+     - 5.95
+     - 0%
+   * - port buffers
+     - 194
+     - 0.15
+     - 0%
+   * - other repair cells
+     - 3,236
+     - 5.49
+     - 45.0%
+   * - top level
+     - 4,476
+     - 6.05
+     - 3.3%
+   * - total
+     - 90,701
+     - 122.74
+     - 22.1%
 
 Estimates
 ---------
@@ -833,10 +1116,10 @@ top must merge the memories' layouts into its GDS under exactly these cell
 names, each with its origin at the south-west corner of the macro's LEF size
 box, as the LEF's foreign origin (0, 0) gives. The GDS database unit is
 0.00025 um, that of the kit's cell libraries. Sign-off's layout checks take
-the memories as black boxes with their LEF pins (LVS of rel1), so the
+the memories as black boxes with their LEF pins (LVS of rel20), so the
 top's checks are the first to see them drawn.
 
-.. list-table:: Memories in rel1 (origins at the south-west corner of the placed macro, um)
+.. list-table:: Memories in rel1 and rel20 (origins at the south-west corner of the placed macro, um)
    :header-rows: 1
 
    * - Cell
