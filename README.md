@@ -62,7 +62,7 @@ under `--record`, holds the figures it recorded.
 | Coverage | sign-off's bars | 99.94% of lines, 99.73% of branches | met |
 | Die goal | locked | 46,656 um2 (goal 46,655 to 46,657) | met |
 | Utilization over the L | reported | 67.0% (own check) | reported |
-| LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers | met |
+| LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers; the LEF is byte for byte 1.3's (cmp) | met |
 | Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,710 placed cells, worst reach 23.98 um; planted faults caught | met |
 | 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; the driver's run failed only its record check, which compared it with 1.2's rehearsal; run again with `--record` on the same build: SIGNOFF PASS (29 pass), frozen 0 changes on base layers, pins and outline | met |
 | Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.55 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
