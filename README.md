@@ -9,7 +9,7 @@ flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
 This is release 2.0, the speed grade: `make signoff` on a clean checkout of
 commit `d4d7f22` gives SIGNOFF PASS at 625 ps, every own check passes, and the
-sign-off command's release bars (`--release`) @RELEASE_SHORT@. The block is
+sign-off command's release bars (`--release`) pass on the same build. The block is
 built anew from its RTL, which now holds release 1.3's CQI cap, in release
 1.3's outline and pins, so the top takes it in 1.3's place and may clock it
 at 678 ps or at 625 ps.
@@ -36,13 +36,13 @@ commit `d4d7f22` (build rel20), which builds the block from synthesis to its
 hand-off views, runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF
 PASS, 28 checks pass, 6 not applicable) and every own check on the final
 layout, and then the metal-only ECO rehearsal on a copy of it. `signoff run
---release` on the same build @RELEASE_LONG@. The run record is "Speed grade of
+--release` on the same build gives SIGNOFF PASS (29 checks pass, record compared). The run record is "Speed grade of
 release 2.0" in `runs/`. `runs/signoff.csv`, which the sign-off command writes
 under `--record`, holds the figures it recorded.
 
 | Target | Required | Measured (rel20) | Status |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` @RELEASE_TABLE@ | @RELEASE_STATUS@ |
+| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` SIGNOFF PASS (29 pass) | met |
 | Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
 | Setup at SS in func | at least 0 | +12.5 ps (t625a before the Vt recovery: +21.0 ps) | met |
 | Hold, every corner and mode | at least 0 | +6.9 ps at FF, +21.9 ps at SS, +13.3 ps at TT | met |
