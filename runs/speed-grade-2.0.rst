@@ -440,6 +440,15 @@ rehearsal's sign-off was run again with ``--record`` on the same build:
 Setup at SS on the rehearsal is +12.1 ps and hold at FF +6.9 ps, with
 frozen 3 of 3 (base layers, pins and outline unchanged) and equiv 6 of 6.
 
+``signoff run --release`` on rel20, with the recorded figures in place:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cqi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+XXREL20B
+
 Pictures
 --------
 
