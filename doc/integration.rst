@@ -10,11 +10,9 @@ south edge towards the DSP fabric.
 The figures here come from release 2.0, the layout that ``make signoff``
 built from a clean checkout of commit ``d4d7f22`` (build rel20). That run
 synthesizes, places and routes the block anew at 625 ps, and its whole
-sign-off gives SIGNOFF PASS. The sign-off of the metal-only ECO rehearsal on
-a copy of the layout failed there only its record check, which held it to
-the figures recorded for release 1.2's rehearsal; run again with
-``--record`` on the same build it gives SIGNOFF PASS with the frozen check
-judged. Outline, pins and supply grid are still those
+sign-off gives SIGNOFF PASS. ``make signoff`` on commit ``60d6519`` (build
+rel20b) built the same layout byte for byte and passed every check, the
+rehearsal's sign-off with its frozen check included. Outline, pins and supply grid are still those
 of release 1.0, so their tables name rel1. The LEF comparison of rel20 finds
 the outline and all 242 pins identical to release 1.3's, which kept 1.0's.
 Each table names the run that made it.

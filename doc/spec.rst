@@ -1172,7 +1172,7 @@ Release 2.0
 -----------
 
 Release 2.0 is the layout that ``make signoff`` builds from commit
-``d4d7f22`` (build rel20): the RTL with the CQI cap, synthesized and laid out
+``60d6519`` (build rel20b, byte for byte rel20's of ``d4d7f22``): the RTL with the CQI cap, synthesized and laid out
 anew at 625 ps in release 1.3's outline and pins (section Speed grade of
 release 2.0). Setup at SS has +12.5 ps of slack and hold at FF +6.9 ps, the
 mean insertion of ``clk`` at its registers is 238.1 ps at SS, the clock

@@ -551,6 +551,16 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 89,359 + 1,342
      - 13,542
      - `speed-grade-2.0`
+   * - rel20b (make signoff, 60d6519)
+     - final
+     - +12.5 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 1 track
+     - 136
+     - 89,359 + 1,342
+     - 13,542
+     - `speed-grade-2.0`
    * - reh20 (rehearsal on rel20)
      - metal ECO
      - +12.1 (sign-off)
@@ -600,7 +610,8 @@ t625a is the first run at 625 ps, from synthesis with the flow of release
 1.3 and the constraints at 625 ps; its final row's timing is the sign-off
 command's slack check on it. t625b adds the threshold voltage recovery stage
 and the clock leaf recovery's 7 ps budget, and rel20, the release, builds it
-again from a clean checkout (its final DEF is byte for byte t625b's). reh20
+again from a clean checkout (its final DEF is byte for byte t625b's), as
+does rel20b on the commit that records the rehearsal's figures. reh20
 is the rehearsal's change written from rel20 and put on a copy of it. The
 global router of these runs, as of rel12, ends with one track of overflow on
 one g-cell edge, which detailed routing clears (sign-off's routing check

@@ -4,7 +4,9 @@ Speed grade of release 2.0
 Release 2.0 builds ``cqi_engine`` anew at 625 ps (1.6 GHz) at SS, with
 release 1.3's function in the RTL and the outline and pins of 1.3. The plan
 is the specification's section Speed grade of release 2.0. ``make signoff
-RECORD=1`` on a clean checkout of ``d4d7f22`` (build rel20) is the release run.
+RECORD=1`` on a clean checkout of ``d4d7f22`` (build rel20) is the first
+release run, and on ``60d6519`` (build rel20b) the one that passes every
+line.
 Its figures are below unless another run is named.
 
 Functional baseline
@@ -447,7 +449,18 @@ frozen 3 of 3 (base layers, pins and outline unchanged) and equiv 6 of 6.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS cqi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-XXREL20B
+``make signoff RECORD=1`` on a clean checkout of ``60d6519`` (build rel20b),
+which adds the recorded rehearsal, the mended driver and documents, took
+81 minutes and passed every line:
+
+.. code-block:: text
+
+   signoff                    PASS  SIGNOFF PASS
+   rehearsal_signoff          PASS  SIGNOFF PASS; PASS frozen 3 of 3 items passed, 189 s
+   signoff: 28 of 28 checks pass, 0 fail (logs in /work/rel20b/build/signoff/signoff_checks)
+
+Its final DEF and its sign-off figures are rel20's, and it wrote the same
+``runs/signoff.csv``.
 
 Pictures
 --------

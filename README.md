@@ -8,8 +8,9 @@ and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
 This is release 2.0, the speed grade: `make signoff` on a clean checkout of
-commit `d4d7f22` gives SIGNOFF PASS at 625 ps, every own check passes, and the
-sign-off command's release bars (`--release`) pass on the same build. The block is
+commit `60d6519` gives SIGNOFF PASS at 625 ps and every own check passes
+(rel20b), and the sign-off command's release bars (`--release`) pass on the
+same layout (rel20). The block is
 built anew from its RTL, which now holds release 1.3's CQI cap, in release
 1.3's outline and pins, so the top takes it in 1.3's place and may clock it
 at 678 ps or at 625 ps.
@@ -20,7 +21,7 @@ at 678 ps or at 625 ps.
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
-| 2.0 | `d4d7f22` | 625 ps; setup +12.5 ps, hold +6.9 ps at FF; clk insertion 238.1 ps (own report); 70.5 mW; clock network 3.77 mW at TT; drop 1.67%; 90,701 cells with 1,342 spares; SLVT 3.1%; leakage 122.7 uW at TT | `git checkout d4d7f22 && make signoff` |
+| 2.0 | `60d6519` | 625 ps; setup +12.5 ps, hold +6.9 ps at FF; clk insertion 238.1 ps (own report); 70.5 mW; clock network 3.77 mW at TT; drop 1.67%; 90,701 cells with 1,342 spares; SLVT 3.1%; leakage 122.7 uW at TT | `git checkout 60d6519 && make signoff` |
 | 1.3 | `0cfde67` | CQI cap in metal only on 1.2's base; setup +17.1 ps, hold +6.1 ps at FF; 66.3 mW; drop 1.54%; 81 spares used, 1,200 free; masks M2 to M7 and V1 to V6 changed | `git checkout 0cfde67 && make signoff` |
 | 1.2 | `cded0ce` | setup +24.4 ps, hold +6.0 ps at FF; clk insertion 245.9 ps (own report); 66.3 mW; clock network 3.60 mW at TT; drop 1.54%; 89,666 cells with 1,342 spares; SLVT 4.4% | `git checkout cded0ce && make signoff` |
 | 1.1 | `60b9434` | setup +14.0 ps, hold +6.3 ps at FF; clk insertion 248.4 ps (own report); 66.3 mW; clock network 3.56 mW at TT; drop 1.54%; 87,599 cells; SLVT 7.8% | `git checkout 60b9434 && make signoff` |
@@ -31,8 +32,11 @@ now fails only its lock check, because the locked bench is release 2.0's.
 
 ## Targets and results
 
-Figures are from release 2.0: `make signoff RECORD=1` on a clean checkout of
-commit `d4d7f22` (build rel20), which builds the block from synthesis to its
+Figures are from release 2.0. `make signoff RECORD=1` on a clean checkout of
+commit `60d6519` (build rel20b, 81 minutes) passes every line, 28 of 28; it
+built the same final layout, byte for byte, as the first release run on
+`d4d7f22` (build rel20), whose figures are the ones below and are equal to
+rel20b's. The run builds the block from synthesis to its
 hand-off views, runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF
 PASS, 28 checks pass, 6 not applicable) and every own check on the final
 layout, and then the metal-only ECO rehearsal on a copy of it. `signoff run
@@ -64,7 +68,7 @@ under `--record`, holds the figures it recorded.
 | Utilization over the L | reported | 67.0% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers; the LEF is byte for byte 1.3's (cmp) | met |
 | Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,710 placed cells, worst reach 23.98 um; planted faults caught | met |
-| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; the driver's run failed only its record check, which compared it with 1.2's rehearsal; run again with `--record` on the same build: SIGNOFF PASS (29 pass), frozen 0 changes on base layers, pins and outline | met |
+| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; the driver's run failed only its record check, which compared it with 1.2's rehearsal; run again with `--record` on the same build: SIGNOFF PASS (29 pass), frozen 0 changes on base layers, pins and outline; rel20b: SIGNOFF PASS (29 pass) in the driver's own run | met |
 | Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.55 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
 | Router markers | only the notch's, under its `tool:` row | 136, the notch's | open (`tool:` row) |
 | Placed cells | about 85,000 | 90,701 without fill and taps, 1,342 of them spares (synthesis 79,402) | met |
@@ -77,7 +81,10 @@ over the L, the floorplan and scan targets, the spare check and its planted
 faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
 self-test, and the rehearsal's change, metal-only route, whole sign-off,
-spare check and mask comparison with its self-test: 27 of 28 pass in rel20; the rehearsal's sign-off failed only its record check there, since the driver recorded only the base (mended in `bfea409`), and passes when run again with `--record` on the same build.
+spare check and mask comparison with its self-test: 28 of 28 pass in rel20b.
+In rel20 27 of 28 passed: the rehearsal's sign-off failed only its record
+check, since the driver recorded only the base (mended in `bfea409`), and
+passed when run again with `--record` on the same build.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
