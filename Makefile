@@ -185,21 +185,26 @@ rehearsal-change:
 # committed fingerprint, the DEF must match it as well. The self-test checks
 # the DEF against the fingerprint just written, then copies with one planted
 # fault each, every one of which must fail. eco/base_rel20.fingerprint is
-# release 2.0's base, written by the release run (rel20): a later metal-only
-# change sets BASE_FINGERPRINT to it, so that its rebuilt base is held to
-# 2.0's masks before the change goes on.
-BASE_FINGERPRINT ?=
+# release 2.0's base, written by the release run (rel20).
+#
+# Release 2.0.1 changes only the testbench, cases and reports, and keeps 2.0's
+# layout, so its base is held to 2.0's fingerprint by default, in its own
+# sign-off line (base-fingerprint-check). The next release that changes the
+# RTL, constraints or flow sets this back to empty.
+BASE_FINGERPRINT ?= eco/base_rel20.fingerprint
 FINGERPRINT = $(BUILD)/checks/base.fingerprint
 FINAL_DEF_NAME = $(patsubst $(PROJECT)/%,%,$(abspath $(FLOW_RESULTS)/6_final.def))
 
-.PHONY: base-fingerprint base-fingerprint-selftest
+.PHONY: base-fingerprint base-fingerprint-check base-fingerprint-selftest
 
 base-fingerprint:
 	mkdir -p $(BUILD)/checks
 	cd $(PROJECT) && python3 scripts/base_fingerprint.py --def $(FINAL_DEF_NAME) --write $(FINGERPRINT) \
 		--name $(notdir $(abspath $(BUILD)))
-	$(if $(BASE_FINGERPRINT),python3 $(PROJECT)/scripts/base_fingerprint.py --def $(FLOW_RESULTS)/6_final.def \
-		--check $(abspath $(BASE_FINGERPRINT)))
+
+base-fingerprint-check:
+	test -n "$(BASE_FINGERPRINT)"
+	cd $(PROJECT) && python3 scripts/base_fingerprint.py --def $(FINAL_DEF_NAME) --check $(BASE_FINGERPRINT)
 
 base-fingerprint-selftest:
 	python3 $(PROJECT)/scripts/base_fingerprint_selftest.py --def $(FLOW_RESULTS)/6_final.def \
