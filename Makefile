@@ -13,7 +13,7 @@ MEMORY_LEFS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 MARKER_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 
-.PHONY: synth floorplan place checks cts route eco recovery vt-recovery final handoff liberty-diff clean
+.PHONY: synth floorplan place checks cts route eco recovery vt-recovery final handoff liberty-diff view-digests clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -243,6 +243,15 @@ liberty-diff:
 		python3 $(PROJECT)/scripts/liberty_diff.py --old $(BASE)/handoff/cqi_engine_$$corner.lib \
 			--new $(HANDOFF)/cqi_engine_$$corner.lib --report $(BUILD)/checks/liberty_diff_$$corner.txt || exit 1; \
 	done
+
+# VIEW DIGESTS
+# The final layout, netlist and parasitics and every hand-off view of BUILD
+# against a base build's, by digest (GDS with its date fields masked).
+view-digests:
+	test -n "$(BASE)"
+	mkdir -p $(BUILD)/checks
+	python3 $(PROJECT)/scripts/view_digests.py --base $(abspath $(BASE)) --build $(abspath $(BUILD)) \
+		--report $(BUILD)/checks/view_digests.txt
 
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
