@@ -421,6 +421,29 @@ leakage:
 	sed -n '/^group/,$$p' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
 	grep -q '^unit' $(BUILD)/checks/leakage.txt
 
+# POWER REPORT
+# Sign-off's workload power of the final layout in BUILD by unit, class,
+# register group and memory, with the candidates for gating, written to
+# POWER_OUT. BUILD may also name a make signoff folder (build/rel20), whose
+# layout build is its signoff/. The register activity comes from the
+# workload run again under a top that samples the RTL's registers.
+POWER_OUT ?= $(BUILD)/reports/power
+POWER_NAME ?= $(notdir $(abspath $(BUILD)))
+POWER_SAMPLES = $(POWER_OUT)/workload
+MACRO_LIBS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+
+.PHONY: power-report
+
+power-report:
+	mkdir -p $(POWER_OUT)
+	python3 $(PROJECT)/scripts/register_sampler.py --out $(POWER_SAMPLES) $(RTL)
+	$(POWER_WORKLOAD) $(POWER_SAMPLES) $(POWER_SAMPLES)/power_sampler.sv $(PROJECT)/tb/cqi_engine_tb.sv $(RTL)
+	python3 $(PROJECT)/scripts/power_report.py --build $(BUILD) --name $(POWER_NAME) --samples $(POWER_SAMPLES) \
+		--limits $(PROJECT)/signoff/cqi_engine.limits.toml --units $(PROJECT)/scripts/cell_units.txt \
+		$(foreach lib,$(MACRO_LIBS),--macro-lib $(lib)) --out $(POWER_OUT) > $(POWER_OUT)/summary.log 2>&1 \
+		|| { tail -n 1 $(POWER_OUT)/summary.log; exit 1; }
+	tail -n 1 $(POWER_OUT)/summary.log
+
 # CLOCK TREE PICTURE
 # The routed nets of clk on the final layout as trunk, gated branches and
 # leaves, with the clock gates and the root buffer marked.
