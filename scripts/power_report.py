@@ -480,6 +480,8 @@ def main():
     if not fits:
         fail("no flop cell has enough flops for the clock pin fit")
     default_fit = max(fits.items(), key=lambda item: len(by_cell[item[0]]))[1]
+    fit_lines = [f"{cell}: {fits[cell][0] * 1e15:.2f} fJ per clock cycle, {fits[cell][1] * 1e15:.2f} fJ per output "
+                 f"toggle ({len(by_cell[cell])} flops)" for cell in sorted(fits)]
 
     # Data gating saves the group's own data power and the logic behind it,
     # which is taken as the unit's logic power shared out by output toggles.
@@ -626,6 +628,7 @@ def main():
     lines += ["MEMORIES"] + text_table(["memory", "macro", "access_%", "write_%", "read_%", "ce_netlist_%",
                                         "internal", "clock_pin", "switching", "leakage", "fixed", "total",
                                         "lead_ps", "tap_ps"], memory_table) + [""]
+    lines += ["FLOP INTERNAL ENERGY FIT"] + fit_lines + [""]
     lines += [f"CANDIDATES (clock gate stage delay at FF {gate_delay:.1f} ps, mean of {len(gate_delays)})"]
     lines += [f"{kind}: {mw(total)} mW in all" for kind, total in sorted(kinds.items())]
     lines += text_table(["rank", "saving_mW", "kind", "object", "basis"],
