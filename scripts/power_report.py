@@ -454,7 +454,7 @@ def main():
             if pins.get(output):
                 fail(f"no sign-off activity for {key}")
             continue
-        flop_data[instance] = activity[key][0] / 2.0 / clock_rate
+        flop_data[instance] = activity[key][0] / clock_rate
 
     # The clock pin's share of a flop's internal power, from a fit over every
     # flop of the same cell: internal power against the toggle rates at its
