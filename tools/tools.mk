@@ -50,6 +50,3 @@ VIEWS_TIMING_SETTINGS = set_joint_inputs 0
 # Placement and global-route estimates take the extraction rules, through the
 # flow's hook for layer parasitics and in the stage reports alike.
 export LAYER_PARASITICS_FILE = $(PROJECT)/tools/estimate_rules.tcl
-
-# POWER REPORT
-POWER_WORKLOAD = $(PROJECT)/tools/power_workload.sh

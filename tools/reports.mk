@@ -1,0 +1,2 @@
+# POWER REPORT
+POWER_WORKLOAD = $(PROJECT)/tools/power_workload.sh
