@@ -3,6 +3,7 @@ BUILD ?= $(PROJECT)/build/flow
 LANES ?= 3
 
 include $(PROJECT)/tools/tools.mk
+include $(PROJECT)/tools/reports.mk
 
 RTL = $(wildcard $(PROJECT)/rtl/*.sv)
 NETLIST = $(BUILD)/synth/cqi_engine.v
