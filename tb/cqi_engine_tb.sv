@@ -1,5 +1,5 @@
 // Self-checking top-level testbench of cqi_engine, one run per +test=NAME.
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module cqi_engine_tb;
 
@@ -116,6 +116,8 @@ module cqi_engine_tb;
   bit     report_counters = 1;
 
   // CLOCKS
+  // The 100 fs step of the timescale holds both clk periods exactly. At 1 ps
+  // the 312.5 ps half period rounded to 313 ps, so clk ran at 626 ps.
   initial begin
     real period_ns;
     clk = 1'b0;
@@ -136,7 +138,7 @@ module cqi_engine_tb;
   // FAILURE AND PROGRESS
   task automatic fail(input string message);
     errors++;
-    $display("CHECK FAIL at %0t ps (clk cycle %0d): %s", $time, cycle, message);
+    $display("CHECK FAIL at %0.4f ns (clk cycle %0d): %s", $realtime, cycle, message);
     $error("%s", message);
   endtask
 
