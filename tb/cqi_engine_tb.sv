@@ -28,7 +28,7 @@ module cqi_engine_tb;
   // LIMITS
   localparam int  MAX_BEATS          = 4 * 273 * 8;
   localparam int  MAX_WORDS          = 64;
-  localparam real PCLK_HALF_NS       = 5.0;
+  localparam real PCLK_HALF_NS       = 5.008;  // 10.016 ns, see CLOCKS
   localparam real APB_DRIVE_NS       = 1.0;
   localparam real RESET_MIN_NS       = 30.0;
   localparam int  APB_WAIT_LIMIT     = 200;
@@ -127,6 +127,9 @@ module cqi_engine_tb;
     forever #(clk_half_ns) clk = ~clk;
   end
 
+  // pclk runs 16 ps a period slower than 100 MHz, so its edges slip against
+  // clk through every phase within a run. At exactly 10 ns and 625 ps every
+  // pclk edge would fall 287.5 ps after a clk edge.
   initial begin
     pclk = 1'b0;
     #3.1;
@@ -655,6 +658,71 @@ module cqi_engine_tb;
   real clk_rise_time = -100.0;
 
   always @(posedge clk) clk_rise_time = $realtime;
+
+  // CLOCK PHASE
+  // Gap from the last clk rise to each pclk rise, and its change from one
+  // pclk edge to the next, since the run began or clk last changed period
+  real      pclk_gap_min = 0.0;
+  real      pclk_gap_max = 0.0;
+  real      pclk_gap_last = -1.0;
+  real      pclk_slip = 0.0;
+  int       pclk_gap_edges = 0;
+  bit [3:0] pclk_gap_quarters = '0;
+
+  always @(posedge pclk) begin
+    real period;
+    real gap;
+    real slip;
+    int  quarter;
+    period = 2.0 * clk_half_ns;
+    if (clk_rise_time >= 0.0) begin
+      gap = $realtime - clk_rise_time;
+      if (gap > period - 0.0001) gap -= period;
+      if (gap < 0.0) gap = 0.0;
+      if (pclk_gap_edges == 0 || gap < pclk_gap_min) pclk_gap_min = gap;
+      if (pclk_gap_edges == 0 || gap > pclk_gap_max) pclk_gap_max = gap;
+      if (pclk_gap_last >= 0.0) begin
+        slip = gap - pclk_gap_last;
+        if (slip > 0.5 * period) slip -= period;
+        if (slip <= -0.5 * period) slip += period;
+        pclk_slip = slip;
+      end
+      quarter = int'($floor(4.0 * gap / period));
+      pclk_gap_quarters[quarter > 3 ? 3 : quarter] = 1'b1;
+      pclk_gap_last = gap;
+      pclk_gap_edges++;
+    end
+  end
+
+  task automatic clear_pclk_phase();
+    pclk_gap_last = -1.0;
+    pclk_gap_edges = 0;
+    pclk_gap_quarters = '0;
+  endtask
+
+  // The crossings see every phase only if pclk edges met each quarter of the
+  // clk period.
+  task automatic check_pclk_phase(input string label);
+    $display("check %s: pclk slips %0.1f ps a period against clk at %0.1f ps, clk-to-pclk gaps %0.1f to %0.1f ps over %0d pclk edges",
+             label, 1000.0 * pclk_slip, 2000.0 * clk_half_ns, 1000.0 * pclk_gap_min, 1000.0 * pclk_gap_max,
+             pclk_gap_edges);
+    if (pclk_gap_quarters != 4'hF) begin
+      fail($sformatf("%s: pclk edges met only quarters %4b of the clk period, the clocks' phase held still", label,
+                     pclk_gap_quarters));
+    end
+  endtask
+
+  // Shortest resets of the specification at the bench's clocks: 30 ns and
+  // three pclk periods, and for rst_n whole clk cycles (45 at 678 ps)
+  function automatic real presetn_low_ns();
+    return RESET_MIN_NS > 6.0 * PCLK_HALF_NS ? RESET_MIN_NS : 6.0 * PCLK_HALF_NS;
+  endfunction
+
+  function automatic real rst_n_low_ns();
+    real cycles_ns;
+    cycles_ns = $ceil(RESET_MIN_NS / (2.0 * clk_half_ns) - 0.001) * 2.0 * clk_half_ns;
+    return cycles_ns > presetn_low_ns() ? cycles_ns : presetn_low_ns();
+  endfunction
 
   always @(posedge presetn) begin
     real since;
@@ -1422,7 +1490,7 @@ module cqi_engine_tb;
     logic        error;
     real         hold_end;
     real         edge_time;
-    hold_end = $realtime + RESET_MIN_NS;
+    hold_end = $realtime + rst_n_low_ns();
     rst_n = 1'b0;
     flush_cut_words(label);
     chan_queue.delete();
@@ -1455,7 +1523,7 @@ module cqi_engine_tb;
     start_report("mid-sample");
     while (chan_taken < 14) @(posedge clk);
     #0.1;
-    pulse_core_reset(RESET_MIN_NS);
+    pulse_core_reset(rst_n_low_ns());
     if (chan_queue.size() == 0) begin
       fail("mid-sample: the reset came after the last beat");
     end
@@ -1474,7 +1542,7 @@ module cqi_engine_tb;
     start_report("mid-report");
     while (rpt_queue.size() < 2) @(posedge clk);
     #0.2;
-    pulse_core_reset(RESET_MIN_NS);
+    pulse_core_reset(rst_n_low_ns());
     rpt_ready_mode = READY_HIGH;
     wait_abort_word("mid-report");
     flush_cut_words("mid-report");
@@ -1578,6 +1646,7 @@ module cqi_engine_tb;
       note("reset_core", $sformatf("core reset in 32 cycles of draw issue, release %0d clk cycles ahead, %0d START refused",
                                    lead, refused));
     end
+    check_pclk_phase("reset_core");
   endtask
 
   function automatic string access_name(input bit table_write);
@@ -1616,7 +1685,7 @@ module cqi_engine_tb;
         @(apb_setup_event);
         #(delay_ns + 0.13);
         reset_time = $realtime;
-        pulse_apb_reset(RESET_MIN_NS);
+        pulse_apb_reset(presetn_low_ns());
       end
     join
     access_done_first = !apb_aborted && apb_done_time < reset_time;
@@ -1668,7 +1737,7 @@ module cqi_engine_tb;
     while (chan_taken < case_beats / 4) @(posedge clk);
     wait_cycles(3);
     #1.3;
-    pulse_apb_reset(RESET_MIN_NS);
+    pulse_apb_reset(presetn_low_ns());
 
     // Read in the first pclk cycle after the reset
     apb_check_waits = 0;
@@ -1700,7 +1769,7 @@ module cqi_engine_tb;
     // Write in the first cycle after the reset, then a report
     @(posedge pclk);
     #2.7;
-    pulse_apb_reset(RESET_MIN_NS);
+    pulse_apb_reset(presetn_low_ns());
     apb_check_waits = 0;
     apb_transfer(1, ADDR_CONFIG, case_config[0], 1, read_data, error);
     apb_check_waits = 1;
@@ -1731,6 +1800,7 @@ module cqi_engine_tb;
     end
     quiet = 0;
     run_simple("after presetn", READY_HIGH, 0);
+    check_pclk_phase("reset_apb");
   endtask
 
   // RUN: RESET_SWEEP
@@ -1764,7 +1834,7 @@ module cqi_engine_tb;
         align = apb_setup_time - real'($rtoi(apb_setup_time / clk_half_ns)) * clk_half_ns;
         #(delay_ns + 0.5 * clk_half_ns - align + (align > 0.5 * clk_half_ns ? clk_half_ns : 0.0));
         reset_time = $realtime;
-        pulse_core_reset(RESET_MIN_NS);
+        pulse_core_reset(rst_n_low_ns());
       end
     join
     access_done_first = apb_done_time < reset_time;
@@ -1835,6 +1905,7 @@ module cqi_engine_tb;
     run_simple("last", READY_HIGH, 0);
     note("reset_sweep", $sformatf("table write: %0d reset phases, %0d refused, each word whole, reports correct",
                                   steps, sweep_refused));
+    check_pclk_phase("reset_sweep");
   endtask
 
   // RUN: RESET_BOTH
@@ -1848,7 +1919,7 @@ module cqi_engine_tb;
     checks_armed = 1;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #(RESET_MIN_NS);
+    #(rst_n_low_ns());
     rst_n = 1'b1;
     presetn = 1'b1;
     wait_status(32'h2, 32'h0, 50, "both resets");
@@ -1873,7 +1944,7 @@ module cqi_engine_tb;
     #0.23;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #(RESET_MIN_NS);
+    #(rst_n_low_ns());
     rst_n = 1'b1;
     presetn = 1'b1;
     wait_status(32'h2, 32'h0, 50, "both in mid-report");
@@ -1886,7 +1957,7 @@ module cqi_engine_tb;
     // Test mode passes rst_n around its synchronizer
     test_mode = 1'b1;
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    #(rst_n_low_ns());
     @(negedge clk);
     #0.05;
     rst_n = 1'b1;
@@ -1905,6 +1976,7 @@ module cqi_engine_tb;
     test_mode = 1'b0;
     note("reset_both", "test_mode releases the core with rst_n, before any clk edge");
     run_simple("after test mode", READY_HIGH, 0);
+    check_pclk_phase("reset_both");
   endtask
 
   // RUN: CAP
@@ -2068,7 +2140,7 @@ module cqi_engine_tb;
     while (chan_taken < case_beats / 4) @(posedge clk);
     wait_cycles(3);
     #1.3;
-    pulse_apb_reset(RESET_MIN_NS);
+    pulse_apb_reset(presetn_low_ns());
     wait_cycles(100);
     apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after presetn in a capped report");
     apb_expect(ADDR_STATUS, 32'h1, "STATUS after presetn, capped report running");
@@ -2084,7 +2156,7 @@ module cqi_engine_tb;
     program_registers();
     apb_expect(ADDR_CONFIG, case_config[0], "CONFIG with CQI_CAP 15");
     wait_cycles(20);
-    pulse_apb_reset(RESET_MIN_NS);
+    pulse_apb_reset(presetn_low_ns());
     wait_cycles(100);
     apb_expect(ADDR_CONFIG, 32'h0, "CONFIG after presetn");
     chan_window_open = 0;
@@ -2100,7 +2172,7 @@ module cqi_engine_tb;
     program_registers();
     wait_cycles(20);
     #0.2;
-    pulse_core_reset(RESET_MIN_NS);
+    pulse_core_reset(rst_n_low_ns());
     wait_status(32'h2, 32'h0, 50, "rst_n before START");
     wait_abort_word("rst_n before START");
     apb_expect(ADDR_CONFIG, case_config[0], "CONFIG after rst_n");
@@ -2231,6 +2303,7 @@ module cqi_engine_tb;
   // MAIN
   initial begin
     int seed;
+    $timeformat(-9, 4, " ns", 0);
     thresholds = 15;
     retire_slots = 8;
     test_mode = 1'b0;
@@ -2248,7 +2321,7 @@ module cqi_engine_tb;
       "reset_sweep": watchdog_us = 1000.0;
       default:       watchdog_us = 300.0;
     endcase
-    $display("run %s, clk half period %0.4f ns", test_name, clk_half_ns);
+    $display("run %s, clk period %0.1f ps, pclk period %0.1f ps", test_name, 2000.0 * clk_half_ns, 2000.0 * PCLK_HALF_NS);
 
     if (test_name != "apb" && test_name != "reset_both") begin
       power_on();
