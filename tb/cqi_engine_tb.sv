@@ -1460,7 +1460,16 @@ module cqi_engine_tb;
   // pclk edge, once the minimum low time has passed. The edge is one that
   // follows its last clk edge by less than a quarter clk period, so that a
   // START after it reaches the core as few clk cycles after the reset as
-  // the synchronizers allow.
+  // the synchronizers allow. The pclk phase passes through every quarter
+  // of the clk period well within SEARCH_EDGES edges, so a search that finds
+  // no such edge fails rather than take another.
+  localparam int SEARCH_EDGES = 64;
+
+  int  search_count = 0;
+  int  search_edges_most = 0;
+  real search_gap_min = 0.0;
+  real search_gap_max = 0.0;
+
   task automatic release_core_before_pclk(input int lead, input real hold_end, output real edge_time);
     real period;
     real last_clk;
@@ -1477,8 +1486,18 @@ module cqi_engine_tb;
       if (last_clk > edge_time - 0.03) last_clk -= period;
       gap = edge_time - last_clk;
       release_time = last_clk - (real'(lead) + 0.5) * period;
-      if (release_time >= hold_end && release_time > $realtime && (gap < 0.25 * period || tries > 16)) break;
+      if (release_time >= hold_end && release_time > $realtime && gap < 0.25 * period) break;
+      if (tries == SEARCH_EDGES) begin
+        fail($sformatf("early START: no pclk edge within a quarter clk period after a clk edge in %0d pclk edges",
+                       SEARCH_EDGES));
+        rst_n = 1'b1;
+        return;
+      end
     end
+    if (search_count == 0 || gap < search_gap_min) search_gap_min = gap;
+    if (search_count == 0 || gap > search_gap_max) search_gap_max = gap;
+    if (tries > search_edges_most) search_edges_most = tries;
+    search_count++;
     #(release_time - $realtime);
     rst_n = 1'b1;
   endtask
@@ -1645,6 +1664,8 @@ module cqi_engine_tb;
       check_counters("draw period", case_status());
       note("reset_core", $sformatf("core reset in 32 cycles of draw issue, release %0d clk cycles ahead, %0d START refused",
                                    lead, refused));
+      note("reset_core", $sformatf("%0d early START searches, pclk edges %0.1f to %0.1f ps after a clk edge, at most %0d edges each",
+                                   search_count, 1000.0 * search_gap_min, 1000.0 * search_gap_max, search_edges_most));
     end
     check_pclk_phase("reset_core");
   endtask
