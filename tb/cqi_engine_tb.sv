@@ -31,6 +31,7 @@ module cqi_engine_tb;
   localparam real PCLK_HALF_NS       = 5.008;  // 10.016 ns, see CLOCKS
   localparam real APB_DRIVE_NS       = 1.0;
   localparam real RESET_MIN_NS       = 30.0;
+  localparam real CLK_SLOW_NS        = 0.678;  // longest clk period of the specification
   localparam int  APB_WAIT_LIMIT     = 200;
   localparam int  FRAME_EXTRA_BEATS  = 3;   // beats that may still be taken after a framing error
   localparam int  READY_GRACE_CYCLES = 4;   // cycles for s_chan_tready to fall once a report has no beats left
@@ -137,6 +138,85 @@ module cqi_engine_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  real clk_rise_time = -100.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  // CLOCK PHASE
+  // Gap from the last clk rise to each pclk rise, and its change from one
+  // pclk edge to the next, since the run began or clk last changed period
+  real      pclk_gap_min = 0.0;
+  real      pclk_gap_max = 0.0;
+  real      pclk_gap_last = -1.0;
+  real      pclk_slip = 0.0;
+  int       pclk_gap_edges = 0;
+  bit [3:0] pclk_gap_quarters = '0;
+
+  always @(posedge pclk) begin
+    real period;
+    real gap;
+    real slip;
+    int  quarter;
+    period = 2.0 * clk_half_ns;
+    if (clk_rise_time >= 0.0) begin
+      gap = $realtime - clk_rise_time;
+      if (gap > period - 0.0001) gap -= period;
+      if (gap < 0.0) gap = 0.0;
+      if (pclk_gap_edges == 0 || gap < pclk_gap_min) pclk_gap_min = gap;
+      if (pclk_gap_edges == 0 || gap > pclk_gap_max) pclk_gap_max = gap;
+      if (pclk_gap_last >= 0.0) begin
+        slip = gap - pclk_gap_last;
+        if (slip > 0.5 * period) slip -= period;
+        if (slip <= -0.5 * period) slip += period;
+        pclk_slip = slip;
+      end
+      quarter = int'($floor(4.0 * gap / period));
+      pclk_gap_quarters[quarter > 3 ? 3 : quarter] = 1'b1;
+      pclk_gap_last = gap;
+      pclk_gap_edges++;
+    end
+  end
+
+  task automatic clear_pclk_phase();
+    pclk_gap_last = -1.0;
+    pclk_gap_edges = 0;
+    pclk_gap_quarters = '0;
+  endtask
+
+  // The crossings see every phase only if pclk edges met each quarter of the
+  // clk period.
+  task automatic check_pclk_phase(input string label);
+    $display("check %s: pclk slips %0.1f ps a period against clk at %0.1f ps, clk-to-pclk gaps %0.1f to %0.1f ps over %0d pclk edges",
+             label, 1000.0 * pclk_slip, 2000.0 * clk_half_ns, 1000.0 * pclk_gap_min, 1000.0 * pclk_gap_max,
+             pclk_gap_edges);
+    if (pclk_gap_quarters != 4'hF) begin
+      fail($sformatf("%s: pclk edges met only quarters %4b of the clk period, the clocks' phase held still", label,
+                     pclk_gap_quarters));
+    end
+  endtask
+
+  // Shortest resets of the specification at the bench's clocks: 30 ns and
+  // three pclk periods, and for rst_n whole clk cycles (45 at 678 ps)
+  function automatic real presetn_low_ns();
+    return RESET_MIN_NS > 6.0 * PCLK_HALF_NS ? RESET_MIN_NS : 6.0 * PCLK_HALF_NS;
+  endfunction
+
+  function automatic real rst_n_low_ns();
+    real cycles_ns;
+    cycles_ns = $ceil(RESET_MIN_NS / (2.0 * clk_half_ns) - 0.001) * 2.0 * clk_half_ns;
+    return cycles_ns > presetn_low_ns() ? cycles_ns : presetn_low_ns();
+  endfunction
+
+  // clk takes a new period from its next edge on, so that no half period is
+  // shorter than the faster period's.
+  task automatic set_clk_period(input real period_ns);
+    @(negedge clk);
+    clk_half_ns = period_ns / 2.0;
+    @(posedge clk);
+    @(posedge clk);
+    clear_pclk_phase();
+  endtask
 
   // FAILURE AND PROGRESS
   task automatic fail(input string message);
@@ -621,9 +701,9 @@ module cqi_engine_tb;
   // after the first clk edge. A release that meets a clk edge is skipped,
   // because that edge may count as the first.
   always @(posedge rst_n) begin
-    real phase;
-    phase = $realtime - real'($rtoi($realtime / (2.0 * clk_half_ns))) * 2.0 * clk_half_ns;
-    if (checks_armed && test_mode === 1'b0 && (phase < clk_half_ns - 0.002 || phase > clk_half_ns + 0.002)) begin
+    real since;
+    since = $realtime - clk_rise_time;
+    if (checks_armed && test_mode === 1'b0 && since > 0.002 && since < 2.0 * clk_half_ns - 0.002) begin
       @(posedge clk);
       @(negedge clk);
       if (rst_n === 1'b1 && m_rpt_tvalid !== 1'b0) begin
@@ -654,75 +734,6 @@ module cqi_engine_tb;
   real pclk_rise_time = -100.0;
 
   always @(posedge pclk) pclk_rise_time = $realtime;
-
-  real clk_rise_time = -100.0;
-
-  always @(posedge clk) clk_rise_time = $realtime;
-
-  // CLOCK PHASE
-  // Gap from the last clk rise to each pclk rise, and its change from one
-  // pclk edge to the next, since the run began or clk last changed period
-  real      pclk_gap_min = 0.0;
-  real      pclk_gap_max = 0.0;
-  real      pclk_gap_last = -1.0;
-  real      pclk_slip = 0.0;
-  int       pclk_gap_edges = 0;
-  bit [3:0] pclk_gap_quarters = '0;
-
-  always @(posedge pclk) begin
-    real period;
-    real gap;
-    real slip;
-    int  quarter;
-    period = 2.0 * clk_half_ns;
-    if (clk_rise_time >= 0.0) begin
-      gap = $realtime - clk_rise_time;
-      if (gap > period - 0.0001) gap -= period;
-      if (gap < 0.0) gap = 0.0;
-      if (pclk_gap_edges == 0 || gap < pclk_gap_min) pclk_gap_min = gap;
-      if (pclk_gap_edges == 0 || gap > pclk_gap_max) pclk_gap_max = gap;
-      if (pclk_gap_last >= 0.0) begin
-        slip = gap - pclk_gap_last;
-        if (slip > 0.5 * period) slip -= period;
-        if (slip <= -0.5 * period) slip += period;
-        pclk_slip = slip;
-      end
-      quarter = int'($floor(4.0 * gap / period));
-      pclk_gap_quarters[quarter > 3 ? 3 : quarter] = 1'b1;
-      pclk_gap_last = gap;
-      pclk_gap_edges++;
-    end
-  end
-
-  task automatic clear_pclk_phase();
-    pclk_gap_last = -1.0;
-    pclk_gap_edges = 0;
-    pclk_gap_quarters = '0;
-  endtask
-
-  // The crossings see every phase only if pclk edges met each quarter of the
-  // clk period.
-  task automatic check_pclk_phase(input string label);
-    $display("check %s: pclk slips %0.1f ps a period against clk at %0.1f ps, clk-to-pclk gaps %0.1f to %0.1f ps over %0d pclk edges",
-             label, 1000.0 * pclk_slip, 2000.0 * clk_half_ns, 1000.0 * pclk_gap_min, 1000.0 * pclk_gap_max,
-             pclk_gap_edges);
-    if (pclk_gap_quarters != 4'hF) begin
-      fail($sformatf("%s: pclk edges met only quarters %4b of the clk period, the clocks' phase held still", label,
-                     pclk_gap_quarters));
-    end
-  endtask
-
-  // Shortest resets of the specification at the bench's clocks: 30 ns and
-  // three pclk periods, and for rst_n whole clk cycles (45 at 678 ps)
-  function automatic real presetn_low_ns();
-    return RESET_MIN_NS > 6.0 * PCLK_HALF_NS ? RESET_MIN_NS : 6.0 * PCLK_HALF_NS;
-  endfunction
-
-  function automatic real rst_n_low_ns();
-    real cycles_ns;
-    cycles_ns = $ceil(RESET_MIN_NS / (2.0 * clk_half_ns) - 0.001) * 2.0 * clk_half_ns;
-    return cycles_ns > presetn_low_ns() ? cycles_ns : presetn_low_ns();
-  endfunction
 
   always @(posedge presetn) begin
     real since;
@@ -1526,6 +1537,72 @@ module cqi_engine_tb;
     wait_abort_word(label);
   endtask
 
+  // Core reset in each cycle of a 32-cycle draw period while draws issue,
+  // once three hypotheses have sent their words, each followed by the
+  // earliest START that the APB side takes. A draw cut by the reset must
+  // not reach the next report. The lead is first raised from 0 to the
+  // least at which that START is accepted.
+  task automatic draw_period_resets(input string label);
+    int lead;
+    int refused;
+    int waited;
+    bit accepted;
+
+    load_case("narrow");
+    program_tables(0);
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    chan_queue.delete();
+    chan_shown = 0;
+    chan_push_case(STREAM_NORMAL, 0);
+    chan_open_window(chan_queue.size(), 0);
+    start_report(label);
+    search_count = 0;
+    search_edges_most = 0;
+    quiet = 1;
+    lead = 0;
+    refused = 0;
+    accepted = 0;
+    while (!accepted && lead < 12) begin
+      wait_cycles(20);
+      #(clk_half_ns / 2.0);
+      reset_and_start($sformatf("%s, release %0d cycles ahead", label, lead), lead, accepted);
+      if (!accepted) lead++;
+    end
+    if (!accepted) begin
+      fail($sformatf("%s: no START accepted right after a core reset", label));
+    end
+    for (int offset = 0; accepted && offset < 32; offset++) begin
+      waited = 0;
+      while (rpt_queue.size() < 6 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (rpt_queue.size() < 6) begin
+        fail($sformatf("%s: no report words before reset %0d", label, offset));
+        break;
+      end
+      wait_cycles(offset);
+      #(clk_half_ns / 2.0);
+      reset_and_start($sformatf("%s, reset %0d cycles after the sixth word", label, offset), lead, accepted);
+      if (!accepted) begin
+        refused++;
+        wait_cycles(100);
+        chan_open_window(chan_queue.size(), 0);
+        start_report(label);
+        accepted = 1;
+      end
+    end
+    quiet = 0;
+    receive_report(label, 32'h0);
+    wait_idle(label);
+    check_counters(label, case_status());
+    note(label, $sformatf("core reset in 32 cycles of draw issue, %0.3f ns low or more, release %0d clk cycles ahead, %0d START refused",
+                          rst_n_low_ns(), lead, refused));
+    note(label, $sformatf("%0d early START searches, pclk edges %0.1f to %0.1f ps after a clk edge, at most %0d edges each",
+                          search_count, 1000.0 * search_gap_min, 1000.0 * search_gap_max, search_edges_most));
+  endtask
+
   // RUN: RESET_CORE
   task automatic test_reset_core();
     logic [31:0] read_data;
@@ -1606,68 +1683,14 @@ module cqi_engine_tb;
     note("reset_core", "tables kept over core resets");
 
     // Core reset in each cycle of a 32-cycle draw period while draws issue,
-    // once three hypotheses have sent their words, each followed by the
-    // earliest START that the APB side takes. A draw cut by the reset must
-    // not reach the next report. The lead is first raised from 0 to the
-    // least at which that START is accepted.
-    load_case("narrow");
-    program_tables(0);
-    program_registers();
-    rpt_ready_mode = READY_HIGH;
-    chan_queue.delete();
-    chan_shown = 0;
-    chan_push_case(STREAM_NORMAL, 0);
-    chan_open_window(chan_queue.size(), 0);
-    start_report("draw period");
-    quiet = 1;
-    begin
-      int lead;
-      int refused;
-      int waited;
-      bit accepted;
-      lead = 0;
-      refused = 0;
-      accepted = 0;
-      while (!accepted && lead < 12) begin
-        wait_cycles(20);
-        #(clk_half_ns / 2.0);
-        reset_and_start($sformatf("release %0d cycles ahead", lead), lead, accepted);
-        if (!accepted) lead++;
-      end
-      if (!accepted) begin
-        fail("draw period: no START accepted right after a core reset");
-      end
-      for (int offset = 0; accepted && offset < 32; offset++) begin
-        waited = 0;
-        while (rpt_queue.size() < 6 && waited < 5000) begin
-          @(posedge clk);
-          waited++;
-        end
-        if (rpt_queue.size() < 6) begin
-          fail($sformatf("draw period: no report words before reset %0d", offset));
-          break;
-        end
-        wait_cycles(offset);
-        #(clk_half_ns / 2.0);
-        reset_and_start($sformatf("reset %0d cycles after the sixth word", offset), lead, accepted);
-        if (!accepted) begin
-          refused++;
-          wait_cycles(100);
-          chan_open_window(chan_queue.size(), 0);
-          start_report("draw period");
-          accepted = 1;
-        end
-      end
-      quiet = 0;
-      receive_report("draw period", 32'h0);
-      wait_idle("draw period");
-      check_counters("draw period", case_status());
-      note("reset_core", $sformatf("core reset in 32 cycles of draw issue, release %0d clk cycles ahead, %0d START refused",
-                                   lead, refused));
-      note("reset_core", $sformatf("%0d early START searches, pclk edges %0.1f to %0.1f ps after a clk edge, at most %0d edges each",
-                                   search_count, 1000.0 * search_gap_min, 1000.0 * search_gap_max, search_edges_most));
-    end
+    // once at the run's period and once at the longest of the specification
+    draw_period_resets("draw period");
     check_pclk_phase("reset_core");
+    if (2.0 * clk_half_ns < CLK_SLOW_NS - 0.0005) begin
+      set_clk_period(CLK_SLOW_NS);
+      draw_period_resets($sformatf("draw period at %0.0f ps", 1000.0 * CLK_SLOW_NS));
+      check_pclk_phase($sformatf("reset_core at %0.0f ps", 1000.0 * CLK_SLOW_NS));
+    end
   endtask
 
   function automatic string access_name(input bit table_write);
