@@ -22,6 +22,10 @@ CASES = {
     "order": (64, 1, 0, 3, 0x5EED0009, 1, 19),
     "narrow": (1, 8, 0, 2, 0x5EED000A, 1, 20),
     "single": (20, 3, 3, 0, 0x5EED000B, 1, 21),
+    "overflow": (4, 4, 0, 1, 0x5EED000C, 1, 22),
+    "rotation": (4, 2, 0, 1, 0x5EED000D, 1, 23),
+    "divisor": (4, 2, 0, 2, 0x5EED000E, 1, 24),
+    "ramp": (8, 2, 0, 3, 0x5EED000F, 1, 25),
 }
 
 KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
@@ -30,7 +34,29 @@ KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
 CASE_KINDS = {
     "narrow": ["tiny", "parallel", "plain", "rotated", "tiny", "plain", "parallel", "rotated"],
     "single": KINDS + ["tiny", "parallel", "rotated"],
+    "overflow": ["overflow"],
+    "rotation": ["rounding"],
+    "divisor": ["near_parallel"],
 }
+
+# Fixed samples, found with the model, as first column, second column and N.
+# In "overflow" the second column gives D above N 2^20, so Q saturates, and a
+# divider that misses the overflow changes r11B, r12B and g enough to move the
+# report. In "rounding" one of the rotated noise sums of the sample's draws
+# lies within two LSB below a rounding step of w. In "near_parallel" N r11B is
+# small, so that every bit of that divisor moves r12B.
+FIXED_SAMPLES = {
+    "overflow": ([(-474, -208), (-139, -484), (-356, 92), (-7, -195)],
+                 [(528, -1475), (1110, -2042), (-1385, -1811), (451, 611)], 9),
+    "rounding": ([(-113, -136), (421, 40), (189, -61), (-77, -78)],
+                 [(-344, -166), (-72, 43), (240, -139), (-102, -281)], 4703),
+    "near_parallel": ([(-256, 117), (-139, 229), (27, 312), (-220, 196)],
+                      [(-254, 117), (-136, 228), (26, 309), (-216, 194)], 2),
+}
+
+# The ramp table gives LLR index e the entry 2e, so that every index, the
+# clamped ones too, has an entry of its own.
+RAMP_CASES = {"ramp"}
 
 # Square-root spacing puts more CQI steps at low MI, unlike the default table
 SMALL2_THRESHOLDS = [round(65535 * math.sqrt((k + 1) / 16)) for k in range(15)]
@@ -73,6 +99,9 @@ def special_sample(kind, rng):
         h = [[h[r][0], h[r][0]] for r in range(4)]
     elif kind == "rotated":
         h = [[h[r][0], (-h[r][0][1], h[r][0][0])] for r in range(4)]
+    elif kind in FIXED_SAMPLES:
+        first, second, noise = FIXED_SAMPLES[kind]
+        h = [[first[r], second[r]] for r in range(4)]
     return h, noise
 
 
@@ -98,6 +127,10 @@ def samples(name, nrb, nhyp, sb, rng):
     return stream
 
 
+def ramp_table():
+    return [model.pack([4 * w, 4 * w + 2], 16) for w in range(256)]
+
+
 # FILES
 
 def write_hex(path, values, digits):
@@ -114,7 +147,7 @@ def build(name, root):
     config = [model.make_config(nrb, nhyp, sb_code, mod), seed] + thresholds
     beats = samples(name, nrb, nhyp, 4 << sb_code, rng)
     noise = model.noise_table(noise_seed)
-    mi = model.mi_table()
+    mi = ramp_table() if name in RAMP_CASES else model.mi_table()
     expect = model.report(config, beats, noise, mi)
 
     folder = os.path.join(root, name)

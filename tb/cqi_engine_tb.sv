@@ -1138,8 +1138,8 @@ module cqi_engine_tb;
 
   // RUN: MODES
   task automatic test_modes();
-    string names [7];
-    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single"};
+    string names [11];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "ramp"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_simple(names[i], READY_HIGH, 30);
