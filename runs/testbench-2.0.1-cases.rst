@@ -238,5 +238,7 @@ uncovered are both arms of ``state <= single_subband ? EMIT_WIDE : PREPARE;``
 COUNT never finds ``owe_wide`` without ``owe_subband``. ``modes`` also passes
 at 678 ps.
 
-Not run here: the release draw at the default seed, at 625 ps and at 678 ps,
-and the gate-level runs.
+The release draw at the default seed with this bench at 625 ps (run hc_s0)
+catches 29 of 30 design mutants and 18 of 20 in control. Its survivors are
+11, 98 and 110, which the cases here do not answer. We did not run the
+default draw at 678 ps or the gate-level runs.
