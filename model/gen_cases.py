@@ -26,6 +26,7 @@ CASES = {
     "rotation": (4, 2, 0, 1, 0x5EED000D, 1, 23),
     "divisor": (4, 2, 0, 2, 0x5EED000E, 1, 24),
     "ramp": (8, 2, 0, 3, 0x5EED000F, 1, 25),
+    "weak": (8, 8, 1, 2, 0x5EED0010, 1, 26),
 }
 
 KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
@@ -37,6 +38,7 @@ CASE_KINDS = {
     "overflow": ["overflow"],
     "rotation": ["rounding"],
     "divisor": ["near_parallel"],
+    "weak": ["weak"] * 6 + ["plain"] * 2,
 }
 
 # Fixed samples, found with the model, as first column, second column and N.
@@ -57,6 +59,10 @@ FIXED_SAMPLES = {
 # The ramp table gives LLR index e the entry 2e, so that every index, the
 # clamped ones too, has an entry of its own.
 RAMP_CASES = {"ramp"}
+
+# Cases whose MI table holds random entries from this seed, so that every LLR
+# index has a weight of its own, the top of the default table included
+RANDOM_TABLE_SEEDS = {"weak": 23}
 
 # Square-root spacing puts more CQI steps at low MI, unlike the default table
 SMALL2_THRESHOLDS = [round(65535 * math.sqrt((k + 1) / 16)) for k in range(15)]
@@ -102,6 +108,10 @@ def special_sample(kind, rng):
     elif kind in FIXED_SAMPLES:
         first, second, noise = FIXED_SAMPLES[kind]
         h = [[first[r], second[r]] for r in range(4)]
+    elif kind == "weak":
+        # Channels of 8 to 32 LSB at N of 1 or 2 keep N r11 within a few thousand, where its low bits move r12
+        h = rayleigh(rng, rng.uniform(0.02, 0.08))
+        noise = int(rng.integers(1, 3))
     return h, noise
 
 
@@ -147,7 +157,13 @@ def build(name, root):
     config = [model.make_config(nrb, nhyp, sb_code, mod), seed] + thresholds
     beats = samples(name, nrb, nhyp, 4 << sb_code, rng)
     noise = model.noise_table(noise_seed)
-    mi = ramp_table() if name in RAMP_CASES else model.mi_table()
+    if name in RAMP_CASES:
+        mi = ramp_table()
+    elif name in RANDOM_TABLE_SEEDS:
+        entries = np.random.default_rng(RANDOM_TABLE_SEEDS[name]).integers(0, 1024, 512)
+        mi = [int(entries[2 * w]) | int(entries[2 * w + 1]) << 16 for w in range(256)]
+    else:
+        mi = model.mi_table()
     expect = model.report(config, beats, noise, mi)
 
     folder = os.path.join(root, name)
