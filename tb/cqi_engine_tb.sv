@@ -1137,9 +1137,11 @@ module cqi_engine_tb;
   endtask
 
   // RUN: MODES
+  // ramp and weak come last, since their own MI tables replace the default
+  // table that the others share.
   task automatic test_modes();
-    string names [11];
-    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "ramp"};
+    string names [12];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "ramp", "weak"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_simple(names[i], READY_HIGH, 30);
