@@ -104,6 +104,13 @@ run clock_network $make_command clock-network NETWORK_ACTIVITY="$build/signoff/a
 judge clock_network $? "^CLOCK NETWORK PASS" \
     "$(python3 -c 'import json, sys; f = json.load(open(sys.argv[1])); print("insertion %s ps at SS, tree %s mW at TT" % (f["insertion_SS_ps"], f["clock_network_mW"]))' "$build/checks/clock_network.json" 2>/dev/null)"
 
+# POWER REPORT
+# Sign-off's workload power of this layout by unit, class, register group and
+# memory, held to sign-off's figures, with the gating candidates.
+run power_report $make_command power-report POWER_NAME="$(basename "$(dirname "$(readlink -f "$build")")")"
+judge power_report $? "^power_report: every part, class and the total" \
+    "$(grep -o '^power_report: .*' "$logs/power_report.log" | tail -n 1)"
+
 # OWN CHECKS
 run scan_shift $make_command final-scan-shift
 judge scan_shift $? "^SCAN PASS" "$(grep -o 'SCAN [A-Z]*: .*' "$logs/scan_shift.log" | tail -n 1)"
