@@ -346,7 +346,9 @@ sourced as sign-off sources them. The rows give what it found.
      - low
      - None in the locked testbench. The run record gives the workload
        power scaled to 625 ps as well (70.86 mW on t625a against the
-       measured 70.76 mW), which keeps 1.7 mW under the bar.
+       measured 70.76 mW), which keeps 1.7 mW under the bar. Release
+       2.0.1: the testbench's time step is 100 fs, so the workload runs
+       ``clk`` at exactly 625 ps (run record Testbench of release 2.0.1).
      - sign-off power; the run record of the power run
    * - 33. The interface specification still gives ``clk`` as 1.475 GHz
        (678 ps), and the integration notes count the port budgets from the

@@ -36,7 +36,10 @@ cycles of steady draw issue, each followed by that earliest START. Two of the
 32 offsets catch the mutant ("word 4 before the reset is 0x2200000d, not the
 case's word"). The catch rests on a lead of one cycle: if the path from APB
 to the MI unit ever gets a cycle slower, this mutant can no longer be seen.
-The run takes 92 us of simulated time instead of 62.
+The run takes 92 us of simulated time instead of 62. At 625 ps the START
+comes three cycles after the stray result at every phase, so from release
+2.0.1 ``reset_core`` repeats the part at 678 ps (run record Testbench of
+release 2.0.1, section Mutant 11).
 
 Mutant 98. ``zero_q`` takes ``s5_r11_b == 0``. ``s5_r11_b`` is loaded only
 when a sample enters stage 5, and the next sample cannot enter until this one
@@ -123,16 +126,16 @@ functional ECO of release 1.3).
    * - seed 2, 90 (control)
      - the QR divider's ``first_q`` stays set while it steps, so the
        overflow flag is taken again at every step
-     - open: it differs only where the quotient saturates with a non-zero
-       noise and the last partial remainder wraps below the noise (0.1 to
-       0.3% of such inputs in a model of the divider, from a noise of 4 up,
-       each leaving the quotient at 0xFFF0_0000 or more); a test needs a
-       generated case with such a sample and the model's report
+     - open in 1.3: it differs only where the quotient saturates with a
+       non-zero noise and the last partial remainder wraps below the noise
+       (0.1 to 0.3% of such inputs in a model of the divider, from a noise
+       of 4 up, each leaving the quotient at 0xFFF0_0000 or more); caught
+       from release 2.0.1 by case ``overflow``
    * - seed 3, 27 (design)
      - bit 1 of the g.Q rotation product is stuck at 1
-     - open: it changes the rotated noise only about once in 2^18 parts, and
-       the special channels of the cases never reach that window; a test
-       needs a generated case whose draw sums fall in it
+     - open in 1.3: it changes the rotated noise only about once in 2^18
+       parts, and the special channels of the cases never reach that
+       window; caught from release 2.0.1 by case ``rotation``
 
 The equivalences are argued by hand from the mutated line and the
 specification, not proved by a tool. The first-sample check reads the

@@ -370,7 +370,10 @@ We did not trace why the 625 ps run misses it; the clocks' phases against
 two periods. A check that would catch it at any period is a core reset
 asserted while a draw is on the west leg (``west_valid`` set), with the
 report words before and after it compared word by word; the bench can take
-it when it is locked again.
+it when it is locked again. (Release 2.0.1 traced it: no START within the
+specification reaches the MI unit ahead of the stray result at 625 ps, and
+``reset_core`` now repeats its draw-period part at 678 ps, where it is
+caught; run record Testbench of release 2.0.1.)
 
 Release run
 -----------
