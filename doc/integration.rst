@@ -17,6 +17,26 @@ of release 1.0, so their tables name rel1. The LEF comparison of rel20 finds
 the outline and all 242 pins identical to release 1.3's, which kept 1.0's.
 Each table names the run that made it.
 
+Changes for the top against release 2.0
+---------------------------------------
+
+Release 2.0.1 changes the testbench, its cases and the project's own
+reports, and nothing that synthesis or the layout reads, so nothing changes
+for the top. Its release run (rel201) rebuilt the block from synthesis and
+was compared with the release run of 2.0's commit (rel20b):
+
+- The final placement matches release 2.0's committed fingerprint (379,733
+  components by name, master, place and orientation), a line of its own in
+  ``make signoff``.
+- ``make view-digests`` finds the final DEF, netlist, SPEF and GDS and every
+  hand-off view (GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDC of both
+  modes) equal to rel20b's, 12 of 12 digests, with the GDS's date fields
+  masked.
+- ``make liberty-diff`` finds 0 of 480 arcs changed at SS and at FF.
+
+The workload's power moves a little, because the testbench now runs ``clk``
+at exactly 625 ps instead of 626 ps: POWER_201.
+
 Changes for the top against release 1.3
 ---------------------------------------
 

@@ -491,6 +491,58 @@ A gate in place of the tap buffer, rather than in series, keeps the tap's
 wire and changes the lead by the difference of the two cells' delays, which
 was not computed.
 
+On the release run of 2.0.1
+---------------------------
+
+The release run of 2.0.1 (rel201) has 2.0's layout, digest for digest, and
+its testbench runs the workload at exactly 625 ps, so sign-off's activity and
+the sampled run both move from 626 ps to 625 ps. ``make signoff`` now runs
+the report on its own layout, and on rel201 it passes: every part, class and
+the total match sign-off within 0.001%.
+
+.. list-table:: rel20 (626 ps) against rel201 (625 ps), mW
+   :header-rows: 1
+
+   * - Figure
+     - rel20
+     - rel201
+   * - Total (sign-off's ``power_mw``)
+     - 70.518
+     - 70.596
+   * - Internal
+     - 55.792
+     - 55.866
+   * - Switching
+     - 6.709
+     - 6.712
+   * - Leakage
+     - 1.318
+     - 1.318
+   * - Sequential
+     - 14.101
+     - 14.113
+   * - Clock
+     - 6.298
+     - 6.304
+   * - Macro, fixed part included
+     - 46.557
+     - 46.619
+   * - Memory clock gates, all nine
+     - 34.45
+     - 34.51
+   * - Finer register clock gates
+     - 10.46
+     - 10.48
+   * - Data gating
+     - 0.04
+     - 0.04
+
+The memories' leads and chip enable shares are the same to the printed
+digit, and the gates' enabled shares move by 0.1 point at most (the lanes'
+27.1% become 27.0%), since the sampled run now ends at a slightly different
+edge. The ranking of the candidates does not change. The tables above stay
+rel20's.
+
 Checks
 ------
 
@@ -501,5 +553,6 @@ Checks
   cells of the final netlist have no row), and with lane 2's internal power
   halved on the 0.5% check (internal -1.77%, sequential -5.97%,
   combinational -4.07%, total -1.40%).
-- Not run: the report on the 2.0.1 build, and a sampled run at 625 ps, since
-  the testbench's half period rounds to 313 ps as in sign-off's run.
+- The tables above come from rel20, whose sampled run and sign-off's
+  activity were at 626 ps. The report on rel201 (above) runs both at
+  625 ps.
