@@ -571,6 +571,16 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 89,359 + 1,342
      - 13,542
      - `speed-grade-2.0`
+   * - rel201 (make signoff, 8c1c3e6)
+     - final
+     - +12.5 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 1 track
+     - 136
+     - 89,359 + 1,342
+     - 13,542
+     - `testbench-2.0.1`
 
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
@@ -612,7 +622,10 @@ command's slack check on it. t625b adds the threshold voltage recovery stage
 and the clock leaf recovery's 7 ps budget, and rel20, the release, builds it
 again from a clean checkout (its final DEF is byte for byte t625b's), as
 does rel20b on the commit that records the rehearsal's figures. reh20
-is the rehearsal's change written from rel20 and put on a copy of it. The
+is the rehearsal's change written from rel20 and put on a copy of it.
+rel201, release 2.0.1, builds the same layout again from a clean checkout
+with the mended testbench; its final DEF and views equal rel20b's by
+digest. The
 global router of these runs, as of rel12, ends with one track of overflow on
 one g-cell edge, which detailed routing clears (sign-off's routing check
 reads 0 violations).

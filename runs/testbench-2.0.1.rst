@@ -464,12 +464,123 @@ of 749), as with 2.0's bench. The points left are the line and both arms of
 Run times
 ---------
 
-RUN_TIMES
+Each run's simulated time and wall time are from the bench logs of
+sign-off's bench check in the release runs of 2.0 (rel20) and 2.0.1
+(rel201). The machine was busier during rel20's check, so the wall times
+compare loosely; the simulated times are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, 2.0 (us)
+     - Simulated, 2.0.1 (us)
+     - Wall, 2.0 (s)
+     - Wall, 2.0.1 (s)
+   * - ``workload``
+     - 108
+     - 108
+     - 0.876
+     - 0.476
+   * - ``full``
+     - 195
+     - 195
+     - 2.036
+     - 1.053
+   * - ``modes``
+     - 108
+     - 188
+     - 0.895
+     - 0.814
+   * - ``backpressure``
+     - 78
+     - 78
+     - 0.773
+     - 0.371
+   * - ``apb``
+     - 209
+     - 209
+     - 1.010
+     - 0.878
+   * - ``framing``
+     - 110
+     - 110
+     - 0.897
+     - 0.548
+   * - ``reset_core``
+     - 92
+     - 116
+     - 0.554
+     - 0.539
+   * - ``reset_apb``
+     - 125
+     - 125
+     - 0.685
+     - 0.509
+   * - ``reset_sweep``
+     - 211
+     - 211
+     - 1.605
+     - 0.931
+   * - ``reset_both``
+     - 46
+     - 46
+     - 0.258
+     - 0.189
+   * - ``cap``
+     - 169
+     - 169
+     - 0.879
+     - 0.805
+   * - ``cap_config``
+     - 72
+     - 73
+     - 0.346
+     - 0.288
+
+Sign-off's ``rtl_simulation_s``, all twelve runs together against its
+40 s, is 7.26 s on rel201 (9.89 s on rel20). ``modes`` gains 80 us with the
+five cases, and ``reset_core`` 24 us, of which the part at 678 ps takes
+18 us and the searches that no longer fall back and the longer resets 6 us.
+In the gate-level runs on the final netlist ``modes`` takes 159 to 173 s a
+start, less than ``apb`` and ``reset_sweep``; sign-off's gatesim check
+passed 24 of 24 on rel201.
 
 Workload at 625 ps
 ------------------
 
-WORKLOAD
+The ``workload`` run is unchanged. At 625 ps its report takes the same window of 46,568
+cycles by the block's counters as 2.0's run at 626 ps, with 4,368
+draws, the same counter excess of -0.029% (-13.3 cycles) and 9 report words
+that match the case. Its simulated time is 108 us in both, so it spans
+172,724 ``clk`` edges at 625 ps against 172,348 at 626 ps.
+
+.. list-table:: Sign-off's power check on the workload, TT (mW)
+   :header-rows: 1
+
+   * - Part
+     - 2.0 at 626 ps (rel20)
+     - 2.0.1 at 625 ps (rel201)
+   * - internal
+     - 55.792
+     - 55.866
+   * - switching
+     - 6.709
+     - 6.712
+   * - leakage
+     - 1.318
+     - 1.318
+   * - total with the SRAMs' fixed figures
+     - 70.518
+     - 70.596
+
+The total is 0.11% higher, close to the 0.16% that the clock-scaled parts
+would gain from 626 to 625 ps (the run record Speed grade of release 2.0
+gave 70.62 mW scaled); the bar is 72.6 mW. ``pclk`` now runs at 10.016 ns
+in the workload, which sign-off's power check reads as within its period
+("runs pclk at 10.016 ns, and the mode func signs it off at 10 ns"). The APB
+side takes 0.08 mW in all, so the 0.16% that its clock gives up is below
+0.001 mW.
 
 What failed or went unchecked
 -----------------------------

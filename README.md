@@ -7,13 +7,13 @@ orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
-This is release 2.0, the speed grade: `make signoff` on a clean checkout of
-commit `60d6519` gives SIGNOFF PASS at 625 ps and every own check passes
-(rel20b), and the sign-off command's release bars (`--release`) pass on the
-same layout (rel20). The block is
-built anew from its RTL, which now holds release 1.3's CQI cap, in release
-1.3's outline and pins, so the top takes it in 1.3's place and may clock it
-at 678 ps or at 625 ps.
+This is release 2.0.1: release 2.0's layout, unchanged, with a mended
+testbench and a power analysis. `make signoff` on a clean checkout of commit
+`8c1c3e6` gives SIGNOFF PASS at 625 ps and every own check passes (rel201),
+and its final layout and every hand-off view equal release 2.0's digest for
+digest. Release 2.0 built the block anew from its RTL, which holds release
+1.3's CQI cap, in release 1.3's outline and pins, so the top takes it in
+1.3's place and may clock it at 678 ps or at 625 ps.
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
@@ -21,6 +21,7 @@ at 678 ps or at 625 ps.
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
+| 2.0.1 | `8c1c3e6` | 2.0's layout (fingerprint and 12 view digests equal); testbench at exactly 625 ps with `pclk` free of `clk`, five new cases; 70.6 mW at 625 ps; release draw 30 of 30 and 18 of 20 | `git checkout 8c1c3e6 && make signoff` |
 | 2.0 | `60d6519` | 625 ps; setup +12.5 ps, hold +6.9 ps at FF; clk insertion 238.1 ps (own report); 70.5 mW; clock network 3.77 mW at TT; drop 1.67%; 90,701 cells with 1,342 spares; SLVT 3.1%; leakage 122.7 uW at TT | `git checkout 60d6519 && make signoff` |
 | 1.3 | `0cfde67` | CQI cap in metal only on 1.2's base; setup +17.1 ps, hold +6.1 ps at FF; 66.3 mW; drop 1.54%; 81 spares used, 1,200 free; masks M2 to M7 and V1 to V6 changed | `git checkout 0cfde67 && make signoff` |
 | 1.2 | `cded0ce` | setup +24.4 ps, hold +6.0 ps at FF; clk insertion 245.9 ps (own report); 66.3 mW; clock network 3.60 mW at TT; drop 1.54%; 89,666 cells with 1,342 spares; SLVT 4.4% | `git checkout cded0ce && make signoff` |
@@ -28,25 +29,27 @@ at 678 ps or at 625 ps.
 | 1.0 | `153c8cd` | setup +1.9 ps, hold +8.0 ps at FF; clk insertion 343.3 ps; 67.2 mW; clock network 4.51 mW; drop 1.54%; 88,433 cells; SLVT 5.9% | `git checkout 153c8cd && make signoff` |
 
 Releases 1.0 to 1.3 are judged at 678 ps by their own commits. Their rebuild
-now fails only its lock check, because the locked bench is release 2.0's.
+failed only its lock check under release 2.0's lock, which held 2.0's bench;
+it was not run again for 2.0.1.
 
 ## Targets and results
 
-Figures are from release 2.0. `make signoff RECORD=1` on a clean checkout of
-commit `60d6519` (build rel20b, 81 minutes) passes every line, 28 of 28; it
-built the same final layout, byte for byte, as the first release run on
-`d4d7f22` (build rel20), whose figures are the ones below and are equal to
-rel20b's. The run builds the block from synthesis to its
-hand-off views, runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF
-PASS, 28 checks pass, 6 not applicable) and every own check on the final
-layout, and then the metal-only ECO rehearsal on a copy of it. `signoff run
---release` on the same build gives SIGNOFF PASS (29 checks pass, record compared). The run record is "Speed grade of
-release 2.0" in `runs/`. `runs/signoff.csv`, which the sign-off command writes
-under `--record`, holds the figures it recorded.
+Figures are from release 2.0.1. `make signoff RECORD=1` on a clean checkout
+of commit `8c1c3e6` (build rel201, DRIVER_MINUTES minutes) passes every line,
+DRIVER_LINES. The run builds the block from synthesis to its hand-off views,
+runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks
+pass, 6 not applicable) and every own check on the final layout, and then the
+metal-only ECO rehearsal on a copy of it. RELEASE_SENTENCE The layout is
+release 2.0's: the base matches 2.0's committed fingerprint, and the final
+DEF, netlist, SPEF, GDS and every hand-off view equal those of the release
+run of `60d6519` (rel20b) by digest, so the layout figures below are 2.0's
+as well. The run records are "Testbench of release 2.0.1", "Power of release
+2.0" and "Speed grade of release 2.0" in `runs/`. `runs/signoff.csv`, which
+the sign-off command writes under `--record`, holds the figures it recorded.
 
-| Target | Required | Measured (rel20) | Status |
+| Target | Required | Measured (rel201) | Status |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` SIGNOFF PASS (29 pass) | met |
+| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); RELEASE_CELL | met |
 | Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
 | Setup at SS in func | at least 0 | +12.5 ps (t625a before the Vt recovery: +21.0 ps) | met |
 | Hold, every corner and mode | at least 0 | +6.9 ps at FF, +21.9 ps at SS, +13.3 ps at TT | met |
@@ -54,16 +57,20 @@ under `--record`, holds the figures it recorded.
 | Port budgets | 270/340 ps and 4.5 ns, absolute, as locked | met (sign-off slack, sdc and constraint checks) | met |
 | Port register skew | 30 ps (own check); sign-off's clocks check | 11.8 ps at SS, 12.4 ps at FF (own); 17.3 ps (sign-off); clocks check passes | met |
 | Mean insertion of clk at SS | at most 250 ps (own report) | 238.1 ps | met |
-| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.773 mW | met |
-| Workload power at 625 ps | goal `power_mw` at most 72.6 | 70.52 mW (SRAM power an estimate) | met |
+| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.772 mW (2.0, at 626 ps: 3.773 mW) | met |
+| Workload power at 625 ps | goal `power_mw` at most 72.6 | 70.60 mW with the workload at exactly 625 ps (2.0's run at 626 ps: 70.52 mW); SRAM power an estimate | met |
+| Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part and class within 0.001%; gating candidates: memory clocks 34.5 mW, finer register gates 10.5 mW, data gating 0.04 mW | met |
 | SLVT share | at most 25% of cells, by unit (own check) | 3.12% (2,832 of 90,701); per unit 0% to 4.1%, clock tree 22.3% | met |
 | Standby leakage at TT | reported, by unit and by Vt (own report) | 122.74 uW in the cells, 27.15 uW of it in SLVT (1.2: 132.35 uW; first 625 ps layout: 181.98 uW) | reported |
 | Static IR drop | within 3% per rail | 1.67% (11.7 mV) | met |
 | Draw excess | at most 2% on the RTL and the final netlist | -0.029% on both | met |
 | Own equivalence proof | passes; the faulty-input run ends as before | EQUIV PASS; faulty copy names `west_ret_idx[0][18]` (exit 2) | met |
 | Sign-off equiv and four-state check | pass | equiv 6 of 6; four-state 6 of 6 runs (RTL, synthesized and final netlists) | met |
-| Mutants | at the check's bars | 29 of 30 design (bar 26), 18 of 20 control (bar 14); survivor 11 listed as a weakness | met |
+| Testbench clocks | `clk` at the design's period, `pclk` never locked to it | `clk` 625 ps exactly; `pclk` 10.016 ns, gaps 0.5 to 624.5 ps in every reset run; every early START search finds its edge | met |
+| Bench time | all 12 runs under 40 s | 7.26 s | met |
+| Mutants | at the check's bars | release draw 30 of 30 design (bar 26), 18 of 20 control (bar 14) at 625 ps, and the same at 678 ps (m201_678); review draws 2 to 5 at the bars, every survivor caught or argued equivalent | met |
 | Coverage | sign-off's bars | 99.94% of lines, 99.73% of branches | met |
+| Same layout as 2.0 | base fingerprint and views equal 2.0's | 379,733 components match 2.0's fingerprint; 12 of 12 digests equal rel20b's; Liberty 0 of 480 arcs changed at SS and FF | met |
 | Die goal | locked | 46,656 um2 (goal 46,655 to 46,657) | met |
 | Utilization over the L | reported | 67.0% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers; the LEF is byte for byte 1.3's (cmp) | met |
@@ -80,17 +87,36 @@ faulty-input run, port register skew at SS and FF, SLVT share, utilization
 over the L, the floorplan and scan targets, the spare check and its planted
 faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
-self-test, and the rehearsal's change, metal-only route, whole sign-off,
-spare check and mask comparison with its self-test: 28 of 28 pass in rel20b.
-In rel20 27 of 28 passed: the rehearsal's sign-off failed only its record
-check, since the driver recorded only the base (mended in `bfea409`), and
-passed when run again with `--record` on the same build.
+self-test, release 2.0's fingerprint (for 2.0.1 alone), the power report,
+and the rehearsal's change, metal-only route, whole sign-off, spare check and
+mask comparison with its self-test: OWN_LINES in rel201.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
 synthesized netlist against the RTL covers them by proof, and the sign-off
 command's equiv check proves the final netlist against the synthesized one
 with no point undecided.
+
+Closed in release 2.0.1 (run record Testbench of release 2.0.1):
+
+- The testbench runs `clk` at exactly its period (a 100 fs step; 2.0's ran
+  at 626 ps), and `pclk` at 10.016 ns, which slips 16 ps a period against
+  `clk`, so every reset run meets every phase and prints the gaps it met. The
+  early START search fails where 2.0's fell back.
+- Mutant 11 of the release draw was traced: no START within the
+  specification reaches the MI unit ahead of its stray result at 625 ps, so
+  it cannot be seen at that period. `reset_core` repeats its draw-period part
+  at 678 ps, the block's other specified period, where it is caught. The
+  release draw catches 30 of 30 design mutants at 625 ps and at 678 ps.
+- Five new generated cases catch the divider overflow corner (seed 2's
+  mutant 90), the draw rotation bit (seed 3's mutant 27) and two survivors of
+  the new review draws 4 and 5. The other ten survivors of the review draws 2
+  to 5 are argued equivalent in the run record.
+- `make power-report` splits sign-off's workload power by unit, class,
+  register group and memory and lists the gating candidates (run record
+  Power of release 2.0). The nine SRAM clock pins draw 38.7 mW whether
+  accessed or not, which makes gating of the memories' clocks the largest
+  candidate, 34.5 mW.
 
 Closed in release 2.0:
 
@@ -121,18 +147,18 @@ row:
   non-rectangular die as an obstruction that each pin on the notch's edge
   touches. Sign-off's routing and drc checks read 0 violations and the kit's
   DRC deck finds none there (run record Routing to GDS, section Router
-  markers at the notch). Tried again on release 2.0's route (rel20): the
-  router's check still gives 136 markers.
+  markers at the notch). Tried again on 2.0.1's route (rel201), which is
+  2.0's: the router's check still gives 136 markers.
 - Every SRAM figure rests on typical-only views and is an estimate.
-- Mutant 11 of the release draw (lane 0's reset term of the west leg's valid
-  bits, `west_valid`) survives at 625 ps. At 678 ps the same draw was caught
-  by `reset_core` (a reset four cycles after the sixth report word), so the
-  catch depends on the clock's phase against `pclk`; with the bench locked no
-  check can be added now (run record Speed grade of release 2.0, section
-  Mutants).
-- Two review draws of 1.3 (seeds 2 and 3) left two survivors that need newly
-  generated cases, a divider overflow corner and one draw rotation bit (run
-  record Mutant survivors, section Review draws of release 1.3).
+- Mutant 11 of the release draw is unobservable at 625 ps and caught only
+  by the bench's part at 678 ps, where the START leads the stray result by
+  one cycle (run record Testbench of release 2.0.1, section Mutant 11).
+- Ten survivors of the review draws 2 to 5 are argued equivalent by hand,
+  not proved; port checksums over all runs support six of them.
+- Design review rows 27 (hold buffers on `m_rpt_tready`'s fanout), 28 (the
+  final stage report on the ECO's constraint copy) and 30 (the memories'
+  clock lead at FF, and bank 1's tap) change the flow or the layout and are
+  left to the next base release; 2.0.1 keeps 2.0's layout.
 - The setup margin is the Vt recovery's aim of 14 ps in the flow, which
   sign-off's extraction reads as +12.5 ps; the first layout at 625 ps had
   +21.0 ps with four times the SLVT.
