@@ -7,6 +7,8 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
+Release 2.0.1 (build rel201, commit ``8c1c3e6``) has release 2.0's layout,
+equal by digest, so every figure of the layout below holds for it.
 The figures here come from release 2.0, the layout that ``make signoff``
 built from a clean checkout of commit ``d4d7f22`` (build rel20). That run
 synthesizes, places and routes the block anew at 625 ps, and its whole
@@ -35,7 +37,10 @@ was compared with the release run of 2.0's commit (rel20b):
 - ``make liberty-diff`` finds 0 of 480 arcs changed at SS and at FF.
 
 The workload's power moves a little, because the testbench now runs ``clk``
-at exactly 625 ps instead of 626 ps: POWER_201.
+at exactly 625 ps instead of 626 ps: 70.60 mW on rel201 against 70.52 mW on
+rel20, with the internal part 55.87 mW instead of 55.79 mW. The power report
+of rel201 splits it by unit, class, register group and memory (run record
+Power of release 2.0).
 
 Changes for the top against release 1.3
 ---------------------------------------
@@ -926,7 +931,8 @@ Sign-off's power check takes the activity of the testbench's workload run (a
 the TT libraries in the functional mode. Its total adds the per-macro figures
 of the specification's limits (1.1 mW per 256x128, 0.7 mW per 256x64 and
 0.4 mW per 256x32 macro) to the Liberty power of the cells and SRAMs. In
-rel20 the workload runs ``clk`` at 0.626 ns, against 0.678 ns in rel13b. The
+rel20 the workload runs ``clk`` at 0.626 ns, against 0.678 ns in rel13b, and
+in rel201 at exactly 0.625 ns (70.60 mW). The
 spare cells never switch, so their share is their leakage alone.
 
 .. list-table:: Power on the workload at TT, sign-off of rel13b and rel20 (mW)

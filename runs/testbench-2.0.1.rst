@@ -582,6 +582,41 @@ in the workload, which sign-off's power check reads as within its period
 side takes 0.08 mW in all, so the 0.16% that its clock gives up is below
 0.001 mW.
 
+Release run
+-----------
+
+``make signoff RECORD=1`` on a clean checkout of ``8c1c3e6`` (build rel201)
+rebuilt the block from synthesis and ran the whole sign-off on it, every own
+check, and the rehearsal. From the sign-off command's run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 66 s
+   PASS  coverage     13 of 13 items passed, 151 s
+   PASS  slack        42 of 42 items passed, 225 s
+   PASS  power        4 of 4 items passed, 750 s
+   PASS  gatesim      24 of 24 items passed, 1003 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+   figures: bench_draw_excess_pct=-0.029 synth_cells=79402 die_area_um2=46656 ... power_mw=70.596 period_ns=0.625 setup_slack_ns=0.012546 hold_slack_ns=0.00689
+   SIGNOFF PASS cqi_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and from the driver's own lines:
+
+.. code-block:: text
+
+   power_report               PASS  power_report: every part, class and the total within 0.5% of sign-off's figures (rel201)
+   base_rel20                 PASS  base fingerprint: 379733 components match eco/base_rel20.fingerprint
+
+The layout is release 2.0's. Its final placement matches 2.0's committed
+fingerprint, and ``make view-digests BASE=build/rel20b/signoff`` finds the
+final DEF, netlist, SPEF and GDS and every hand-off view equal to those of
+the release run of ``60d6519``, 12 of 12 (GDS with its date fields masked);
+``make liberty-diff`` against rel20b finds 0 of 480 arcs changed at SS and
+at FF. Setup (+12.5 ps at SS), hold (+6.9 ps at FF), the clock tree and
+every layout figure are therefore 2.0's, and the picture of the final
+layout in the run record Speed grade of release 2.0
+(``runs/pictures/final_rel20.png``) stands for this one too.
+
 What failed or went unchecked
 -----------------------------
 

@@ -117,6 +117,10 @@ Closed in release 2.0.1 (run record Testbench of release 2.0.1):
   Power of release 2.0). The nine SRAM clock pins draw 38.7 mW whether
   accessed or not, which makes gating of the memories' clocks the largest
   candidate, 34.5 mW.
+- CI runs the new bench in its bench, mutants and coverage steps, and holds
+  its layout to 2.0's fingerprint. `.ci/run` with an empty HOME on a clean
+  clone of `7c7be1c` took 19.2 minutes: 14 passed, 0 pending, 0 failed
+  (ci201).
 
 Closed in release 2.0:
 
@@ -201,6 +205,7 @@ ECO and finishing, with the floorplan, scan and spare targets after
 placement; a gate that fails on negative slack of the final layout or router
 markers that `signoff/pending` does not list; the sign-off command's early
 check on the placed design; the spare check on the final layout; the
+check of the final placement against release 2.0's fingerprint; the
 sign-off command's equiv check of the final netlist against the synthesized
 one; and the metal-only ECO rehearsal on that build. The rehearsal's change
 is written from the build (`make rehearsal-change`), because the cell names
@@ -223,8 +228,10 @@ shift, the four-state reset check of the RTL and both netlists, the
 equivalence proof and its faulty-input run, port register skew at SS and FF,
 SLVT share, utilization over the L, the floorplan and scan targets, the spare
 check and its planted faults, the leakage report, the LEF and Liberty views
-against the layout, the base's fingerprint and its self-test, and the LEF
-against release 1.3's (`make lef-compare`). Once the base's sign-off run has
+against the layout, the base's fingerprint, its check against release 2.0's
+(`make base-fingerprint-check`, for 2.0.1 alone) and its self-test, the LEF
+against release 1.3's (`make lef-compare`), and the power report
+(`make power-report`). Once the base's sign-off run has
 finished, the metal-only ECO rehearsal runs beside those checks: its change
 written from this base, the change on a copy in `build/signoff/rehearsal`,
 the whole `signoff run signoff/cqi_engine_rehearsal.toml` on it (it must
@@ -268,7 +275,11 @@ final layout, and the same checks on views with a moved pin, an obstruction in
 the notch and an arc 5 ps off), `make checks`, `make model`, `make clock-legs`,
 `make correlation`, `make clock-network`, `make usage-map`, `make clock-picture`, `make spare-picture`,
 `make leakage` (by Vt and by unit), `make liberty-diff BASE=build/<earlier>` (the
-timing views against an earlier build's, arc by arc), `make lef-compare` and
+timing views against an earlier build's, arc by arc), `make view-digests
+BASE=build/<earlier>` (the final layout and every hand-off view against an
+earlier build's, by digest), `make power-report` (sign-off's workload power
+of a finished build by unit, class, register group and memory, with the
+gating candidates), `make lef-compare` and
 `make lef-compare-selftest`, and the project's own checks beside sign-off:
 `make scan-shift`, `make four-state`, `make equiv`, `make equiv-selftest`, `make skew`,
 `make spare-check` and `make spare-check-selftest`. Set
