@@ -8,7 +8,7 @@ cqi_engine,exceptions,13
 cqi_engine,hold_slack_ns,0.00689
 cqi_engine,max_delays_ns,42.095
 cqi_engine,period_ns,0.625
-cqi_engine,power_mw,70.5183
+cqi_engine,power_mw,70.5963
 cqi_engine,setup_slack_ns,0.012546
 cqi_engine,synth_cells,79402
 cqi_engine,timed_endpoints,65070
@@ -36,7 +36,7 @@ cqi_engine-rehearsal,exceptions,13
 cqi_engine-rehearsal,hold_slack_ns,0.006886
 cqi_engine-rehearsal,max_delays_ns,42.095
 cqi_engine-rehearsal,period_ns,0.625
-cqi_engine-rehearsal,power_mw,70.5178
+cqi_engine-rehearsal,power_mw,70.5958
 cqi_engine-rehearsal,setup_slack_ns,0.012105
 cqi_engine-rehearsal,synth_cells,79402
 cqi_engine-rehearsal,timed_endpoints,65070

@@ -408,7 +408,7 @@ sets ``clk``'s period and target to 0.678 ns. "Before" is 2.0's bench.
    * - release (default seed)
      - 625 ps
      - 29 (rel20)
-     - 30 (m201_func)
+     - 30 (m201_func; rel201 the same)
      - 18
      - 18
      - 98, 110

@@ -35,8 +35,8 @@ it was not run again for 2.0.1.
 ## Targets and results
 
 Figures are from release 2.0.1. `make signoff RECORD=1` on a clean checkout
-of commit `8c1c3e6` (build rel201, DRIVER_MINUTES minutes) passes every line,
-DRIVER_LINES. The run builds the block from synthesis to its hand-off views,
+of commit `8c1c3e6` (build rel201, 85 minutes) passes every line,
+30 of 30. The run builds the block from synthesis to its hand-off views,
 runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks
 pass, 6 not applicable) and every own check on the final layout, and then the
 metal-only ECO rehearsal on a copy of it. RELEASE_SENTENCE The layout is
@@ -75,7 +75,7 @@ the sign-off command writes under `--record`, holds the figures it recorded.
 | Utilization over the L | reported | 67.0% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers; the LEF is byte for byte 1.3's (cmp) | met |
 | Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,710 placed cells, worst reach 23.98 um; planted faults caught | met |
-| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel20: the change written from rel20 (17 cells moved, one buffer), routed in metal only (71 nets); frozen 3 of 3, equiv 6 of 6, 29 checks pass, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only; the driver's run failed only its record check, which compared it with 1.2's rehearsal; run again with `--record` on the same build: SIGNOFF PASS (29 pass), frozen 0 changes on base layers, pins and outline; rel20b: SIGNOFF PASS (29 pass) in the driver's own run | met |
+| 1.2 rehearsal on 2.0's base | sign-off passes with frozen judged | rel201: the change written from rel201 (17 cells moved, one buffer), routed in metal only (18 edits, 71 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, equiv 6 of 6, setup +12.1 ps, hold +6.9 ps; masks M2 to M7 and V1 to V6 only | met |
 | Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.55 ps (SS) and 0.44 ps (FF) over 939 arcs | met |
 | Router markers | only the notch's, under its `tool:` row | 136, the notch's | open (`tool:` row) |
 | Placed cells | about 85,000 | 90,701 without fill and taps, 1,342 of them spares (synthesis 79,402) | met |
@@ -89,7 +89,7 @@ faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
 self-test, release 2.0's fingerprint (for 2.0.1 alone), the power report,
 and the rehearsal's change, metal-only route, whole sign-off, spare check and
-mask comparison with its self-test: OWN_LINES in rel201.
+mask comparison with its self-test: 30 of 30 pass in rel201.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
@@ -239,8 +239,8 @@ pass with its frozen check judged), the spare check's after-change form and
 the mask comparison against the base with its self-test. The driver prints
 one line a check and fails where any one fails. It took about 40 minutes for
 release 1.0, 48 for release 1.1 (rel11b), 69 for release 1.2 (rel12), 67
-for release 1.3 (rel13, base and change together) and 88 for release 2.0
-(rel20, base and rehearsal), a quarter of an hour of it
+for release 1.3 (rel13, base and change together), 88 for release 2.0
+(rel20, base and rehearsal) and 85 for release 2.0.1 (rel201), a quarter of an hour of it
 in the equivalence proof's run on a netlist with one fault.
 
 An older release is judged by its own commit (`git checkout <commit> && make signoff`), and such a rebuild now fails only its lock check, because the locked bench is release 2.0's.
