@@ -607,6 +607,9 @@ and from the driver's own lines:
    power_report               PASS  power_report: every part, class and the total within 0.5% of sign-off's figures (rel201)
    base_rel20                 PASS  base fingerprint: 379733 components match eco/base_rel20.fingerprint
 
+``signoff run signoff/cqi_engine.toml -D build=build/signoff --release`` on
+the same build gives SIGNOFF PASS (29 pass, record 16 of 16).
+
 The layout is release 2.0's. Its final placement matches 2.0's committed
 fingerprint, and ``make view-digests BASE=build/rel20b/signoff`` finds the
 final DEF, netlist, SPEF and GDS and every hand-off view equal to those of

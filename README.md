@@ -39,7 +39,8 @@ of commit `8c1c3e6` (build rel201, 85 minutes) passes every line,
 30 of 30. The run builds the block from synthesis to its hand-off views,
 runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks
 pass, 6 not applicable) and every own check on the final layout, and then the
-metal-only ECO rehearsal on a copy of it. RELEASE_SENTENCE The layout is
+metal-only ECO rehearsal on a copy of it. `signoff run --release` on the
+same build gives SIGNOFF PASS (29 checks pass, record 16 of 16). The layout is
 release 2.0's: the base matches 2.0's committed fingerprint, and the final
 DEF, netlist, SPEF, GDS and every hand-off view equal those of the release
 run of `60d6519` (rel20b) by digest, so the layout figures below are 2.0's
@@ -49,7 +50,7 @@ the sign-off command writes under `--record`, holds the figures it recorded.
 
 | Target | Required | Measured (rel201) | Status |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); RELEASE_CELL | met |
+| Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` SIGNOFF PASS (29 pass) | met |
 | Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
 | Setup at SS in func | at least 0 | +12.5 ps (t625a before the Vt recovery: +21.0 ps) | met |
 | Hold, every corner and mode | at least 0 | +6.9 ps at FF, +21.9 ps at SS, +13.3 ps at TT | met |
