@@ -183,6 +183,136 @@ def check_mi():
                "%s, largest MI difference over 0 to 30 dB %.4f (limit %.2f)" % (NAMES[mod], worst, limit))
 
 
+# TOP OF THE INPUT RANGE
+
+ENERGY = {0: 2, 1: 10, 2: 42, 3: 170}
+RANGE_NOISE = [65535, 16384, 4096, 1024, 256, 64, 16, 4, 1]
+
+
+def range_channel(shape, rng):
+    if shape == "full scale":
+        signs = rng.choice([-1, 1], size=(4, 2, 2))
+        return [[(int(2047 * signs[r, l, 0]), int(2047 * signs[r, l, 1])) for l in range(2)] for r in range(4)]
+    values = rng.standard_normal((4, 2, 2))
+    values = np.round(values * 1900 / np.abs(values).max()).astype(int)
+    return [[(int(values[r, l, 0]), int(values[r, l, 1])) for l in range(2)] for r in range(4)]
+
+
+def true_mi(cells, noise, mod, t16, noise_word):
+    # Exhaustive max-log on the channel as given, in floating point: no noise
+    # floor, no rounding of R and no number formats
+    h = np.array([[complex(*cells[r][l]) for l in range(2)] for r in range(4)]) / math.sqrt(16 * (noise or 1))
+    r11 = np.linalg.norm(h[:, 0])
+    r12 = np.vdot(h[:, 0], h[:, 1]) / r11 if r11 else 0j
+    r22 = math.sqrt(max(0.0, np.linalg.norm(h[:, 1]) ** 2 - abs(r12) ** 2))
+    k = 1 / math.sqrt(ENERGY[mod])
+
+    bits = model.MODULATIONS[mod][0]
+    size = 1 << bits
+    index_i, index_q = np.meshgrid(np.arange(size), np.arange(size), indexing="ij")
+    index_i, index_q = index_i.ravel(), index_q.ravel()
+    points = k * ((2 * index_i - size + 1) + 1j * (2 * index_q - size + 1))
+    labels = (index_i ^ (index_i >> 1), index_q ^ (index_q >> 1))
+
+    sent = [complex(*(model.amplitude(i, mod) for i in model.symbol_indices(t16 >> (8 * l) & 0xFF, mod))) * k
+            for l in range(2)]
+    n1, n2 = (complex(*part) / 4096 for part in model.unpack_noise(noise_word))
+    z1 = r11 * sent[0] + r12 * sent[1] + n1
+    z2 = r22 * sent[1] + n2
+    t = z1 - r12 * points
+    metric = np.abs(t[:, None] - r11 * points[None, :]) ** 2 + (np.abs(z2 - r22 * points) ** 2)[:, None]
+    per_layer = (metric.min(axis=0), metric.min(axis=1))
+    llr = []
+    for p in model.valid_positions(mod):
+        layer, dim, bit_k = p >> 3, (p >> 2) & 1, p & 3
+        bit = (labels[dim] >> bit_k) & 1
+        value = per_layer[layer][bit == 1].min() - per_layer[layer][bit == 0].min()
+        llr.append(-value if model.transmitted_bit(t16, p, mod) else value)
+    return float(np.mean(bit_mi(llr)))
+
+
+def check_range():
+    # From N = 65535 down to N = 1 on Rayleigh channels of 1900 LSB at the
+    # largest part and on channels with every part at full scale (57 dB per
+    # antenna and layer at N = 1). The model must follow exhaustive max-log on
+    # the channel as given, and its MI must not fall as N falls.
+    rng = np.random.default_rng(606)
+    entries = model.mi_entries()
+    noise = model.noise_table(1)
+    limit, slack = 0.02, 0.005
+    for mod in range(4):
+        for shape in ("Rayleigh", "full scale"):
+            channels = [range_channel(shape, rng) for _ in range(8)]
+            ours, theirs, failed = [], [], 0
+            for value in RANGE_NOISE:
+                mine, reference = [], []
+                for trial, cells in enumerate(channels):
+                    beats = model.pack_beats(cells, value)
+                    lfsr = model.Lfsr(800 + trial)
+                    for n in range(8):
+                        t16 = lfsr.draw()
+                        try:
+                            word_a, word_b = model.qr_sample(beats)
+                            idx = model.lane(model.draw(word_a, word_b, mod, t16, noise[n]), mod)
+                        except ValueError:
+                            failed += 1
+                            continue
+                        mine.append(np.mean([entries[idx[p]] / 1024 for p in model.valid_positions(mod)]))
+                        reference.append(true_mi(cells, value, mod, t16, noise[n]))
+                ours.append(float(np.mean(mine)) if mine else -1.0)
+                theirs.append(float(np.mean(reference)) if reference else 1.0)
+            worst = max(abs(a - b) for a, b in zip(ours, theirs))
+            fall = max([0.0] + [ours[j] - ours[j + 1] for j in range(len(ours) - 1)])
+            report("mi_range", failed == 0 and worst <= limit and fall <= slack,
+                   "%s %s, N 65535 to 1: MI %.3f to %.3f, largest difference %.4f (limit %.2f), "
+                   "largest fall %.4f (limit %.3f), %d draws out of range"
+                   % (NAMES[mod], shape, ours[0], ours[-1], worst, limit, fall, slack, failed))
+
+
+def check_formats():
+    # Every saturation from the QR unit's r12 to the lane's sat18(t) is
+    # watched over channels at the edges of the input range: full scale,
+    # parallel, one column near zero, at N of 0 to 8. None may bind.
+    rng = np.random.default_rng(707)
+    plain_sat = model.sat
+    bound = {}
+
+    def watched(x, bits):
+        value = plain_sat(x, bits)
+        if value != x:
+            bound[bits] = bound.get(bits, 0) + 1
+        return value
+
+    model.sat = watched
+    noise = model.noise_table(2)
+    draws, failed = 0, 0
+    try:
+        for trial in range(64):
+            cells = range_channel("full scale" if trial % 2 else "Rayleigh", rng)
+            if trial % 8 == 1:
+                cells = [[cells[r][0], cells[r][0]] for r in range(4)]
+            elif trial % 8 == 3:
+                cells = [[(int(rng.integers(-2, 3)), int(rng.integers(-2, 3))), cells[r][1]] for r in range(4)]
+            elif trial % 8 == 5:
+                cells = [[cells[r][1], (int(rng.integers(-2, 3)), int(rng.integers(-2, 3)))] for r in range(4)]
+            beats = model.pack_beats(cells, trial % 9)
+            for mod in range(4):
+                lfsr = model.Lfsr(900 + trial)
+                for n in range(8):
+                    draws += 1
+                    try:
+                        word_a, word_b = model.qr_sample(beats)
+                        model.lane(model.draw(word_a, word_b, mod, lfsr.draw(), noise[(8 * trial + n) % 256]), mod)
+                    except ValueError:
+                        failed += 1
+    finally:
+        model.sat = plain_sat
+    report("formats", not bound and failed == 0,
+           "%d draws at the edges of the input range: %s, %d with z outside 18 bits"
+           % (draws, ", ".join("sat%d bound %d times" % item for item in sorted(bound.items())) or "no saturation bound",
+              failed))
+
+
 def qpsk_closed_form(snr):
     # Per-dimension LLR is N(2 snr, 4 snr) for unit-energy QPSK and CN(0, 1) noise
     mean = 2 * snr
@@ -280,6 +410,17 @@ def binary_labels(layer_indices, mod):
             for layer in range(2) for dim in range(2) for k in range(bits)}
 
 
+def saturated_received(scaled, x1, x2, w1, w2):
+    # Release 2.0's formats: z saturated to 16 bits, no noise floor
+    z1, z2 = good_received(scaled, x1, x2, w1, w2)
+    return tuple(model.sat16(v) for v in z1), tuple(model.sat16(v) for v in z2)
+
+
+def saturated_formats():
+    model.received = saturated_received
+    model.noise_floor = lambda a_sum, d_sum: 1
+
+
 def halved_c(beats):
     word_a, word_b = good_qr(beats)
     c = model.field(word_b, 96, 16, True)
@@ -332,6 +473,7 @@ good_candidates = model.candidates
 good_rotation = model.rotate_noise
 good_qr = model.qr_sample
 good_noise = model.noise_table
+good_received = model.received
 
 FAULTS = {
     "window": ("minima", lambda: setattr(model, "candidates", window_candidates)),
@@ -340,6 +482,8 @@ FAULTS = {
     "chalf": ("g_unitary", lambda: setattr(model, "qr_sample", halved_c)),
     "labels": ("llr_exhaustive", lambda: setattr(model, "label_bits", binary_labels)),
     "cap0": ("cqi_cap", lambda: setattr(model, "cqi", zero_cap)),
+    "sat16": ("mi_range", saturated_formats),
+    "nofloor": ("formats", lambda: setattr(model, "noise_floor", lambda a_sum, d_sum: 1)),
 }
 
 CHECKS = {
@@ -349,6 +493,8 @@ CHECKS = {
     "qpsk_awgn": check_qpsk,
     "rotation": check_rotation,
     "cqi_cap": check_cap,
+    "mi_range": check_range,
+    "formats": check_formats,
 }
 
 

@@ -132,12 +132,17 @@ def inverse(x):
     return min(div_r(1 << 20, x), 65535)
 
 
+def noise_floor(a_sum, d_sum):
+    # Smallest noise variance used: keeps P and Q below 2^29
+    return (max(a_sum, d_sum) >> 17) + 1
+
+
 def qr_sample(beats):
     h, noise = unpack_beats(beats)
-    noise = noise or 1
 
     a_sum = sum(h[r][0][0] ** 2 + h[r][0][1] ** 2 for r in range(4))
     d_sum = sum(h[r][1][0] ** 2 + h[r][1][1] ** 2 for r in range(4))
+    noise = max(noise, noise_floor(a_sum, d_sum))
     b_re = sum(h[r][0][0] * h[r][1][0] + h[r][0][1] * h[r][1][1] for r in range(4))
     b_im = sum(h[r][0][0] * h[r][1][1] - h[r][0][1] * h[r][1][0] for r in range(4))
 
@@ -212,19 +217,33 @@ def cmul(r, a):
     return r[0] * a[0] - r[1] * a[1], r[0] * a[1] + r[1] * a[0]
 
 
+Z_BITS = 18
+
+
+def exact(x, bits):
+    # A value that the specification's bounds keep inside the field
+    if not -(1 << (bits - 1)) <= x < 1 << (bits - 1):
+        raise ValueError("%d does not fit %d bits" % (x, bits))
+    return x
+
+
 def received(scaled, x1, x2, w1, w2):
     r12 = (scaled["r12_i"], scaled["r12_q"])
     prod = cmul(r12, x2)
-    z1 = tuple(sat16(scaled["r11"] * x1[d] + prod[d] + w1[d]) for d in range(2))
-    z2 = tuple(sat16(scaled["r22"] * x2[d] + w2[d]) for d in range(2))
+    z1 = tuple(exact(scaled["r11"] * x1[d] + prod[d] + w1[d], Z_BITS) for d in range(2))
+    z2 = tuple(exact(scaled["r22"] * x2[d] + w2[d], Z_BITS) for d in range(2))
     return z1, z2
+
+
+ORDERING_BITS = 4 * Z_BITS + 5 * 16 + 8
 
 
 def ordering_fields(scaled, z1, z2, mod):
     centre = [slice_index(z2[d] * scaled["i22"], 16, mod) for d in range(2)]
-    values = [z1[0], z1[1], z2[0], z2[1], scaled["r11"], scaled["r12_i"], scaled["r12_q"],
-              scaled["r22"], scaled["i11"]]
-    return pack(values, 16) | pack(centre, 4) << 144
+    values = [scaled["r11"], scaled["r12_i"], scaled["r12_q"], scaled["r22"], scaled["i11"]]
+    word = pack([z1[0], z1[1], z2[0], z2[1]], Z_BITS)
+    word |= pack(values, 16) << 4 * Z_BITS
+    return word | pack(centre, 4) << 4 * Z_BITS + 80
 
 
 def draw(word_a, word_b, mod, t16, noise_word):
@@ -246,20 +265,22 @@ def draw(word_a, word_b, mod, t16, noise_word):
     zb1, zb2 = received(scaled_b, x2, x1, w1, w2)
 
     word = ordering_fields(scaled_a, za1, za2, mod)
-    word |= ordering_fields(scaled_b, zb1, zb2, mod) << 152
-    return word | (t16 & 0xFFFF) << 304
+    word |= ordering_fields(scaled_b, zb1, zb2, mod) << ORDERING_BITS
+    return word | (t16 & 0xFFFF) << 2 * ORDERING_BITS
 
 
 def unpack_draw(word):
-    names = ["z1_i", "z1_q", "z2_i", "z2_q", "r11", "r12_i", "r12_q", "r22"]
     fields = {}
-    for tag, base in (("a", 0), ("b", 152)):
-        for n, name in enumerate(names):
+    for tag, base in (("a", 0), ("b", ORDERING_BITS)):
+        for n, name in enumerate(["z1_i", "z1_q", "z2_i", "z2_q"]):
+            fields[name + "_" + tag] = field(word, base + Z_BITS * n, Z_BITS, True)
+        base += 4 * Z_BITS
+        for n, name in enumerate(["r11", "r12_i", "r12_q", "r22"]):
             fields[name + "_" + tag] = field(word, base + 16 * n, 16, True)
-        fields["i11_" + tag] = field(word, base + 128, 16)
-        fields["centre_i_" + tag] = field(word, base + 144, 4)
-        fields["centre_q_" + tag] = field(word, base + 148, 4)
-    fields["t"] = field(word, 304, 16)
+        fields["i11_" + tag] = field(word, base + 64, 16)
+        fields["centre_i_" + tag] = field(word, base + 80, 4)
+        fields["centre_q_" + tag] = field(word, base + 84, 4)
+    fields["t"] = field(word, 2 * ORDERING_BITS, 16)
     return fields
 
 
@@ -340,7 +361,7 @@ def llr_index(llr, bit):
 def lane(draw_word, mod, minima=None):
     if minima is None:
         minima = lane_minima(draw_word, mod)
-    t16 = field(draw_word, 304, 16)
+    t16 = field(draw_word, 2 * ORDERING_BITS, 16)
     idx = [256] * 16
     for p in valid_positions(mod):
         idx[p] = llr_index(minima[2 * p + 1] - minima[2 * p], transmitted_bit(t16, p, mod))

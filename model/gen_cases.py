@@ -27,6 +27,7 @@ CASES = {
     "divisor": (4, 2, 0, 2, 0x5EED000E, 1, 24),
     "ramp": (8, 2, 0, 3, 0x5EED000F, 1, 25),
     "weak": (8, 8, 1, 2, 0x5EED0010, 1, 26),
+    "highsnr": (16, 2, 0, 3, 0x5EED0011, 1, 27),
 }
 
 KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
@@ -42,9 +43,8 @@ CASE_KINDS = {
 }
 
 # Fixed samples, found with the model, as first column, second column and N.
-# In "overflow" the second column gives D above N 2^20, so Q saturates, and a
-# divider that misses the overflow changes r11B, r12B and g enough to move the
-# report. In "rounding" one of the rotated noise sums of the sample's draws
+# In "overflow" the second column gives D above N 2^17, so the noise floor
+# raises N. In "rounding" one of the rotated noise sums of the sample's draws
 # lies within two LSB below a rounding step of w. In "near_parallel" N r11B is
 # small, so that every bit of that divisor moves r12B.
 FIXED_SAMPLES = {
@@ -115,7 +115,43 @@ def special_sample(kind, rng):
     return h, noise
 
 
+# The top of the input range: N from 64 down to 0 on orthogonal layers of 600
+# LSB, then Rayleigh channels of 600 LSB RMS per part from 30 to 57 dB per
+# antenna and layer; then full-scale channels at N of 1 to 4, where the noise
+# floor sets the SNR: Rayleigh, correlated layers, a layer at 1/256 of the
+# other's power, and every part at full scale with random signs.
+HIGH_NOISE = [64, 32, 16, 8, 4, 2, 1, 0]
+HIGH_SNR_DB = [30, 34, 36, 38, 42, 46, 50, 57]
+
+
+def high_sample(hyp, rb, rng):
+    if hyp == 0 and rb < 8:
+        h = [[(600, 0), (0, -600 if r % 2 == 0 else 600)] for r in range(4)]
+        return h, HIGH_NOISE[rb]
+    if hyp == 0:
+        h = rayleigh(rng, 600 * math.sqrt(2) / CHANNEL_RMS)
+        return h, max(1, round(600 ** 2 * 2 / (16 * 10 ** (HIGH_SNR_DB[rb - 8] / 10))))
+    noise = 1 + rb // 4
+    if rb % 4 == 3:
+        signs = rng.choice([-1, 1], size=(4, 2, 2))
+        h = [[(int(2047 * signs[r, l, 0]), int(2047 * signs[r, l, 1])) for l in range(2)] for r in range(4)]
+        return h, noise
+    full = rayleigh(rng, 1600 / CHANNEL_RMS)
+    if rb % 4 == 1:
+        full = [[full[r][0], (round(0.9 * full[r][0][0] + 0.44 * full[r][1][0]),
+                              round(0.9 * full[r][0][1] + 0.44 * full[r][1][1]))] for r in range(4)]
+    elif rb % 4 == 2:
+        full = [[(round(full[r][0][0] / 16), round(full[r][0][1] / 16)), full[r][1]] for r in range(4)]
+    return full, noise
+
+
 def samples(name, nrb, nhyp, sb, rng):
+    if name == "highsnr":
+        stream = []
+        for hyp in range(nhyp):
+            for rb in range(nrb):
+                stream += model.pack_beats(*high_sample(hyp, rb, rng))
+        return stream
     kinds = CASE_KINDS.get(name, KINDS)
     stream = []
     for hyp in range(nhyp):
