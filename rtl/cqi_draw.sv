@@ -19,7 +19,7 @@ module cqi_draw #(
   input  logic         rpt_room,
   output logic         draw_valid,
   output logic [2:0]   draw_lane,
-  output logic [319:0] draw_data,
+  output logic [335:0] draw_data,
   output logic         draw_issue,
   input  logic         ntab_we,
   input  logic         ntab_re,
@@ -676,39 +676,29 @@ module cqi_draw #(
   end
 
   // STAGE Y: ORDERING A AND ROTATION PARTIAL PRODUCTS
+  // z fits 18 bits for every R that the QR unit gives (specification, Draw generator)
   logic signed [16:0]   operand [3];
-  logic signed [22:0]   sum_a;
-  logic signed [15:0]   z_a_new;
+  logic signed [17:0]   z_a_new;
 
   assign operand[0]     = operand_gi;
   assign operand[1]     = operand_gq;
   assign operand[2]     = operand_c;
 
-  assign sum_a = 23'(product_a[0]) + 23'(product_a[1]) + 23'(product_a[2]) + 23'(noise_a);
-
-  always_comb begin
-    if (sum_a > 23'sd32767) begin
-      z_a_new = 16'sh7FFF;
-    end else if (sum_a < -23'sd32768) begin
-      z_a_new = -16'sd32768;
-    end else begin
-      z_a_new = sum_a[15:0];
-    end
-  end
+  assign z_a_new = 18'(product_a[0]) + 18'(product_a[1]) + 18'(product_a[2]) + 18'(noise_a);
 
   // Each 16x17 rotation product is split at bit 8 of the deviate and summed
   // in the next stage.
   logic signed [24:0] rotate_high [3];
   logic signed [24:0] rotate_low [3];
-  logic signed [22:0] sum_b_partial;
-  logic signed [15:0] z_a [8];  // part p of draw n sits at 7 - p at phase 2
+  logic signed [17:0] sum_b_partial;
+  logic signed [17:0] z_a [8];  // part p of draw n sits at 7 - p at phase 2
 
   always_ff @(posedge run_clk) begin
     for (int m = 0; m < 3; m++) begin
       rotate_high[m] <= coefficient[m] * $signed(operand[m][16:8]);
       rotate_low[m]  <= coefficient[m] * $signed({1'b0, operand[m][7:0]});
     end
-    sum_b_partial <= 23'(product_b[0]) + 23'(product_b[1]) + 23'(product_b[2]);
+    sum_b_partial <= 18'(product_b[0]) + 18'(product_b[1]) + 18'(product_b[2]);
     z_a[0]        <= z_a_new;
     for (int i = 1; i < 8; i++) begin
       z_a[i] <= z_a[i-1];
@@ -718,7 +708,7 @@ module cqi_draw #(
   // STAGE Z: ROTATED NOISE
   logic signed [35:0] rotate_sum;
   logic signed [17:0] rotated;
-  logic signed [22:0] sum_b_held;
+  logic signed [17:0] sum_b_held;
 
   always_comb begin
     rotate_sum = '0;
@@ -733,21 +723,10 @@ module cqi_draw #(
   end
 
   // STAGE Q: ORDERING B
-  logic signed [23:0] sum_b;
-  logic signed [15:0] z_b_new;
-  logic signed [15:0] z_b [6];  // part p of draw n sits at 5 - p at phase 2
+  logic signed [17:0] z_b_new;
+  logic signed [17:0] z_b [6];  // part p of draw n sits at 5 - p at phase 2
 
-  assign sum_b = 24'(sum_b_held) + 24'(rotated);
-
-  always_comb begin
-    if (sum_b > 24'sd32767) begin
-      z_b_new = 16'sh7FFF;
-    end else if (sum_b < -24'sd32768) begin
-      z_b_new = -16'sd32768;
-    end else begin
-      z_b_new = sum_b[15:0];
-    end
-  end
+  assign z_b_new = sum_b_held + rotated;
 
   always_ff @(posedge run_clk) begin
     z_b[0] <= z_b_new;
@@ -760,10 +739,10 @@ module cqi_draw #(
   // Items 0 to 3 are z2 I and Q of ordering A, then of ordering B. The scale is
   // selected a cycle ahead, as the operands of stage X are.
   logic                  middle_tag_ahead;
-  logic signed [15:0]    centre_z;
+  logic signed [17:0]    centre_z;
   logic [15:0]           centre_scale;
-  logic signed [24:0]    centre_high;
-  logic signed [24:0]    centre_low;
+  logic signed [26:0]    centre_high;
+  logic signed [26:0]    centre_low;
 
   assign middle_tag_ahead = (phase == 2'd0) ? entry_tag : middle_tag;
   assign centre_z         = centre_b ? z_b[0] : z_a[0];
@@ -781,20 +760,20 @@ module cqi_draw #(
     centre_low  <= centre_z * $signed({1'b0, centre_scale[7:0]});
   end
 
-  logic signed [32:0] centre_u;
-  logic signed [15:0] centre_floor;
-  logic signed [15:0] centre_offset;
+  logic signed [34:0] centre_u;
+  logic signed [17:0] centre_floor;
+  logic signed [17:0] centre_offset;
   logic [3:0]         centre_new;
   logic [3:0]         centre [4];  // item q of draw n sits at 3 - q at phase 2
 
-  assign centre_u      = (33'(centre_high) <<< 8) + 33'(centre_low);
-  assign centre_floor  = 16'(centre_u >>> 17);
-  assign centre_offset = centre_floor + 16'(level_count >> 1);
+  assign centre_u      = (35'(centre_high) <<< 8) + 35'(centre_low);
+  assign centre_floor  = 18'(centre_u >>> 17);
+  assign centre_offset = centre_floor + 18'(level_count >> 1);
 
   always_comb begin
-    if (centre_offset < 16'sd0) begin
+    if (centre_offset < 18'sd0) begin
       centre_new = 4'd0;
-    end else if (centre_offset > $signed({12'd0, level_top})) begin
+    end else if (centre_offset > $signed({14'd0, level_top})) begin
       centre_new = level_top;
     end else begin
       centre_new = centre_offset[3:0];

@@ -299,7 +299,7 @@ module cqi_engine #(
   logic         rpt_room;
   logic         draw_valid;
   logic [2:0]   draw_lane;
-  logic [319:0] draw_data;
+  logic [335:0] draw_data;
 
   cqi_draw #(
     .LANES (LANES)
@@ -340,12 +340,12 @@ module cqi_engine #(
   logic         west_flush [1:WEST_DEPTH];
   logic [2:0]   west_lane  [1:WEST_DEPTH];
   logic [1:0]   west_mod   [1:WEST_DEPTH];
-  logic [319:0] west_data  [1:WEST_DEPTH];
+  logic [335:0] west_data  [1:WEST_DEPTH];
   logic         south_valid [1:SOUTH_DEPTH];
   logic         south_flush [1:SOUTH_DEPTH];
   logic [2:0]   south_lane  [1:SOUTH_DEPTH];
   logic [1:0]   south_mod   [1:SOUTH_DEPTH];
-  logic [319:0] south_data  [1:SOUTH_DEPTH];
+  logic [335:0] south_data  [1:SOUTH_DEPTH];
 
   for (genvar s = 1; s <= WEST_DEPTH; s++) begin : g_west_forward
     always_ff @(posedge clk) begin
@@ -397,7 +397,7 @@ module cqi_engine #(
     logic         tap_flush;
     logic [2:0]   tap_lane;
     logic [1:0]   tap_mod;
-    logic [319:0] tap_data;
+    logic [335:0] tap_data;
 
     if (WEST_SIDE) begin : g_west_tap
       assign tap_valid = west_valid[TAP];

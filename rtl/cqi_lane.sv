@@ -10,37 +10,41 @@ module cqi_lane #(
   input  logic         rpt_flush,
   input  logic         draw_valid,
   input  logic [2:0]   draw_lane,
-  input  logic [319:0] draw_data,
+  input  logic [335:0] draw_data,
   output logic         llr_valid,
   output logic [143:0] llr_idx,
   output logic         retire
 );
 
   // DRAW FIELDS
-  localparam int ORDER_W  = 152;
+  localparam int ORDER_W  = 160;
   localparam int Z1_I     = 0;
-  localparam int Z1_Q     = 16;
-  localparam int Z2_I     = 32;
-  localparam int Z2_Q     = 48;
-  localparam int R11      = 64;
-  localparam int R12_I    = 80;
-  localparam int R12_Q    = 96;
-  localparam int R22      = 112;
-  localparam int I11      = 128;
-  localparam int CENTRE_I = 144;
-  localparam int CENTRE_Q = 148;
-  localparam int TX_BITS  = 304;
+  localparam int Z1_Q     = 18;
+  localparam int Z2_I     = 36;
+  localparam int Z2_Q     = 54;
+  localparam int R11      = 72;
+  localparam int R12_I    = 88;
+  localparam int R12_Q    = 104;
+  localparam int R22      = 120;
+  localparam int I11      = 136;
+  localparam int CENTRE_I = 152;
+  localparam int CENTRE_Q = 156;
+  localparam int TX_BITS  = 320;
 
   localparam logic [13:0] METRIC_MAX = 14'd16383;
 
   // Gated registers change for the last time when the result leaves, 44 + SEND_DELAY cycles after acceptance.
   localparam logic [6:0] ACTIVE_CYCLES = 7'(43 + SEND_DELAY);
 
-  function automatic logic [15:0] draw_word(input logic [319:0] data, input logic order, input int offset);
+  function automatic logic [15:0] draw_word(input logic [335:0] data, input logic order, input int offset);
     draw_word = order ? data[ORDER_W + offset +: 16] : data[offset +: 16];
   endfunction
 
-  function automatic logic [3:0] draw_centre(input logic [319:0] data, input logic order, input int offset);
+  function automatic logic [17:0] draw_z(input logic [335:0] data, input logic order, input int offset);
+    draw_z = order ? data[ORDER_W + offset +: 18] : data[offset +: 18];
+  endfunction
+
+  function automatic logic [3:0] draw_centre(input logic [335:0] data, input logic order, input int offset);
     draw_centre = order ? data[ORDER_W + offset +: 4] : data[offset +: 4];
   endfunction
 
@@ -96,7 +100,7 @@ module cqi_lane #(
   logic         clear;
   logic         accept;
   logic [1:0]   mod_q;
-  logic [319:0] draw_q;
+  logic [335:0] draw_q;
   logic         start_q;
   logic [6:0]   active_q;
   logic         gate_enable_q;
@@ -271,13 +275,13 @@ module cqi_lane #(
   // can overwrite the capture register while ordering B is still in the pipeline.
   logic signed [15:0] r12_i_q;
   logic signed [15:0] r12_q_q;
-  logic signed [15:0] z1_i_q;
-  logic signed [15:0] z1_q_q;
+  logic signed [17:0] z1_i_q;
+  logic signed [17:0] z1_q_q;
   logic        [15:0] i11_q;
   logic signed [15:0] r11_q;
   logic signed [15:0] r22_q;
-  logic signed [15:0] z2_i_q;
-  logic signed [15:0] z2_q_q;
+  logic signed [17:0] z2_i_q;
+  logic signed [17:0] z2_q_q;
   logic        [15:0] tx_q;      // transmitted bit at each position
   logic               s1_first;
   logic               s1_order;
@@ -297,8 +301,8 @@ module cqi_lane #(
 
   always_ff @(posedge gclk) begin
     if (s0_first) begin
-      z1_i_q <= draw_word(draw_q, s0_order, Z1_I);
-      z1_q_q <= draw_word(draw_q, s0_order, Z1_Q);
+      z1_i_q <= draw_z(draw_q, s0_order, Z1_I);
+      z1_q_q <= draw_z(draw_q, s0_order, Z1_Q);
     end
   end
 
@@ -316,8 +320,8 @@ module cqi_lane #(
 
   always_ff @(posedge gclk) begin
     if (s4_first) begin
-      z2_i_q <= draw_word(draw_q, s4_order, Z2_I);
-      z2_q_q <= draw_word(draw_q, s4_order, Z2_Q);
+      z2_i_q <= draw_z(draw_q, s4_order, Z2_I);
+      z2_q_q <= draw_z(draw_q, s4_order, Z2_Q);
     end
   end
 

@@ -130,9 +130,21 @@ module cqi_qr (
     .count (count2)
   );
 
+  // NOISE FLOOR
+  // N is raised to (max(A, D) >> 17) + 1, so P and Q stay below 2^29
+  logic [8:0]  floor_a;
+  logic [8:0]  floor_d;
+  logic [9:0]  noise_floor;
+  logic [15:0] noise_used;
+
+  assign floor_a     = gram_a[25:17];
+  assign floor_d     = gram_d[25:17];
+  assign noise_floor = 10'((floor_a > floor_d) ? floor_a : floor_d) + 10'd1;
+  assign noise_used  = (gram_noise > 16'(noise_floor)) ? gram_noise : 16'(noise_floor);
+
   always_ff @(posedge gclk) begin
     if (take2) begin
-      s2_noise  <= gram_noise;
+      s2_noise  <= noise_used;
       s2_br_mag <= gram_br_mag;
       s2_br_neg <= gram_br_neg;
       s2_bi_mag <= gram_bi_mag;
