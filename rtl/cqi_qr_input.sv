@@ -143,22 +143,31 @@ module cqi_qr_input (
 
   // READY
   // A beat may already be in flight when tready falls, so room and report length are counted
-  // as if the beat offered under the current tready will arrive.
+  // as if the beat offered under the current tready will arrive. A beat taken at this edge
+  // that ends the report with a framing error is seen at the port, so that tready is low in
+  // the next cycle and the beat after it stays at the port.
   logic seeking_next;
   logic running_next;
   logic room;
   logic length_left;
+  logic port_beat;
+  logic port_last_position;
+  logic port_error;
 
-  assign seeking_next = rpt_start || (seeking_q && !first_beat && !error);
-  assign running_next = !rpt_start && ((running_q && !error && !(write && last_position)) || (first_beat && !error));
-  assign room         = (count_next + 3'(ready_q)) < 3'(DEPTH);
-  assign length_left  = remaining_q > (14'(write) + 14'(ready_q));
+  assign seeking_next       = rpt_start || (seeking_q && !first_beat && !error);
+  assign running_next       = !rpt_start && ((running_q && !error && !(write && last_position)) || (first_beat && !error));
+  assign room               = (count_next + 3'(ready_q)) < 3'(DEPTH);
+  assign length_left        = remaining_q > (14'(write) + 14'(ready_q));
+  assign port_beat          = s_chan_tvalid && ready_q;
+  assign port_last_position = remaining_q == (14'd1 + 14'(write));
+  assign port_error         = port_beat && ((running_next && (s_chan_tuser || (s_chan_tlast != port_last_position)))
+                                            || (seeking_next && s_chan_tuser && s_chan_tlast));
 
   always_ff @(posedge clk) begin
     if (clear)
       ready_q <= 1'b0;
     else
-      ready_q <= room && (seeking_next || (running_next && length_left));
+      ready_q <= room && !port_error && (seeking_next || (running_next && length_left));
   end
 
 endmodule
