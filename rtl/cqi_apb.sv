@@ -222,14 +222,25 @@ module cqi_apb #(
   assign do_request = do_write && (write_start || write_table_cmd);
 
   // HANDSHAKE WITH THE CORE
-  // The request rises only once the previous acknowledge has fallen, and a
-  // core seen in reset ends the access with an error. Priority goes to the
-  // reset, because a table write may then be done or not.
+  // The request rises only once the previous acknowledge has fallen. The
+  // core's acknowledge outlives a core reset, and an acknowledge raised
+  // before the reset crosses no later than one cycle after the reset does, so
+  // a reset ends the access with an error only if no acknowledge has come a
+  // cycle after the reset was seen.
   logic request_done;
   logic request_failed;
+  logic reset_noted;
 
-  assign request_failed = waiting && core_reset_seen;
-  assign request_done   = waiting && !core_reset_seen && request && ack_seen;
+  assign request_failed = waiting && reset_noted && !ack_seen;
+  assign request_done   = waiting && request && ack_seen;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n || do_request) begin
+      reset_noted <= 1'b0;
+    end else if (waiting && core_reset_seen) begin
+      reset_noted <= 1'b1;
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -331,7 +342,8 @@ module cqi_apb #(
   // BUSY
   // BUSY is set by the accepted START until the core's own busy status has
   // crossed, and then follows that status, which falls only after the held
-  // copies below are loaded.
+  // copies below are loaded. A START whose report a core reset aborted leaves
+  // it clear.
   logic handover_capture;
 
   assign handover_capture = handover_seen && !handover_ack;
@@ -341,7 +353,7 @@ module cqi_apb #(
       start_flag <= 1'b0;
     end else if (core_busy_seen || core_reset_seen || handover_capture) begin
       start_flag <= 1'b0;
-    end else if (request_done && request_command == COMMAND_START) begin
+    end else if (request_done && request_command == COMMAND_START && !reset_noted) begin
       start_flag <= 1'b1;
     end
   end

@@ -66,14 +66,14 @@ module cqi_ctrl #(
   localparam logic [1:0] TABLE_STEPS = 2'd2;
 
   // SYNCHRONIZERS
-  // The request synchronizer leaves reset showing a request, so that the
-  // first low value seen after a core reset is a real sample.
+  // The request synchronizer keeps running through a core reset, so that the
+  // acknowledge below can outlive the reset and still fall with the request.
   logic request_seen;
   logic handover_ack_seen;
 
-  cqi_sync #(.RESET_VALUE(1'b1)) u_sync_request (
+  cqi_sync u_sync_request (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
@@ -124,7 +124,6 @@ module cqi_ctrl #(
     if (!rst_n) begin
       state        <= IDLE;
       core_busy    <= 1'b0;
-      acknowledge  <= 1'b0;
       rpt_start    <= 1'b0;
       rpt_flush    <= 1'b0;
       abort_status <= 1'b0;
@@ -134,18 +133,14 @@ module cqi_ctrl #(
     end else begin
       rpt_start    <= 1'b0;
       abort_status <= 1'b0;
-      if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
 
       case (state)
         IDLE: begin
           if (accept && request_command == COMMAND_START) begin
-            state       <= RUN;
-            core_busy   <= 1'b1;
-            acknowledge <= 1'b1;
-            rpt_start   <= 1'b1;
-            frame_flag  <= 1'b0;
+            state      <= RUN;
+            core_busy  <= 1'b1;
+            rpt_start  <= 1'b1;
+            frame_flag <= 1'b0;
           end else if (accept) begin
             state      <= TABLE;
             table_step <= 2'd0;
@@ -155,8 +150,7 @@ module cqi_ctrl #(
         TABLE: begin
           table_step <= table_step + 2'd1;
           if (table_step == TABLE_STEPS) begin
-            state       <= IDLE;
-            acknowledge <= 1'b1;
+            state <= IDLE;
           end
         end
 
@@ -195,6 +189,22 @@ module cqi_ctrl #(
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // ACKNOWLEDGE
+  // Raised when a START is taken or a table access is done, and kept through
+  // a core reset until the request falls, so that the APB side never takes a
+  // taken START for a refused one.
+  logic acknowledge_set;
+
+  assign acknowledge_set = (accept && request_command == COMMAND_START) || (state == TABLE && table_step == TABLE_STEPS);
+
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end else if (rst_n && acknowledge_set) begin
+      acknowledge <= 1'b1;
     end
   end
 

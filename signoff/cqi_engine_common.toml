@@ -109,7 +109,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # COVERAGE
 [[coverage.exclude]]
 module = "cqi_apb"
-text = ["end else if (request_done && request_command == COMMAND_START) begin"]
+text = ["end else if (request_done && request_command == COMMAND_START && !reset_noted) begin"]
 reason = "acknowledge and core_busy rise on the same clk edge and cross in identical two-flop synchronizers, so core_busy_seen, which takes priority, is already high when a START completes. The branch keeps BUSY set only when the busy synchronizer resolves a pclk cycle after the acknowledge one, which a zero-delay simulation never shows."
 
 [[coverage.exclude]]
