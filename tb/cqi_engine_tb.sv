@@ -1140,8 +1140,8 @@ module cqi_engine_tb;
   // ramp and weak come last, since their own MI tables replace the default
   // table that the others share.
   task automatic test_modes();
-    string names [12];
-    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "ramp", "weak"};
+    string names [13];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "highsnr", "ramp", "weak"};
     foreach (names[i]) begin
       load_case(names[i]);
       run_simple(names[i], READY_HIGH, 30);
