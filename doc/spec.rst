@@ -151,12 +151,14 @@ QR unit
 
 Inputs: ``h[r][l]`` for antenna r = 0..3 and layer l = 0, 1, each with 12-bit
 signed I and Q, and the noise variance N (16-bit unsigned; the noise power per
-complex resource element is 16 N in units of LSB^2; N = 0 is taken as 1).
+complex resource element is 16 N in units of LSB^2). N below the noise floor
+is raised to it, which also takes N = 0 as at least 1:
 
 .. code-block:: text
 
    A   = sum_r |h[r][0]|^2                 D = sum_r |h[r][1]|^2
    Br  = sum_r (h0.I h1.I + h0.Q h1.Q)     Bi = sum_r (h0.I h1.Q - h0.Q h1.I)
+   N   = max(N, floor(max(A, D) / 2^17) + 1)       (noise floor)
    P   = min(floor(A * 2^12 / N), 2^32 - 1)
    Q   = min(floor(D * 2^12 / N), 2^32 - 1)
    r11A = min(sqrt_r(P), 65535)            r11B = min(sqrt_r(Q), 65535)
@@ -175,6 +177,17 @@ their order (r11A is the first column's norm), ordering B swaps them, and
 g = r12A / r11B and c = r22A / r11B form the unitary
 G = [[conj(g), c], [c, -g]] that takes ordering A's noise into ordering B's
 basis.
+
+Range. The noise floor keeps P and Q below 2^29: the SNR of the stronger
+column, summed over the four antennas (P / 2^16), is held below 8192
+(39.1 dB), and a lower N gives the same R as the floor. So r11 and r22 are
+at most 23170 (90.5), and the min() of P, Q, r11 and r22 never binds. With
+|Br + j Bi| <= sqrt(A D) and the rounding of r11A (at most a factor 1.146
+once A is an integer of at least 1), |r12| is at most 26,547 (103.7), so
+the sat16 of r12 never binds. c is at most 1.0. |g| is at most 1.75 unless P
+or Q is 2 or less, a layer 45 dB below the noise, where g may saturate at
+2.0; there the MI is 0 to the table's rounding. inv() saturates only for r <= 16
+(a layer's summed SNR below -24 dB).
 
 The R word of each ordering (128 bits, in the R buffer):
 
@@ -218,8 +231,11 @@ Per sample and ordering o, with the report's k and 1/k:
    i11'o = min(rnd(inv(r11o) * kinv, 16), 65535)     (UQ8.8)
    i22'o = min(rnd(inv(r22o) * kinv, 16), 65535)
 
-r11', r12' and r22' are Q7.8. Per draw n (counted from 0 at the start of the
-report, over all samples and hypotheses):
+r11', r12' and r22' are Q7.8 and i11', i22' UQ8.8. With the range of the QR
+unit none of these saturates: k (M - 1) / 2^16 is at most 1.150 (256QAM), so
+r11' (M - 1) and r22' (M - 1) are at most 26,655, and the cross term
+r12' a2 at most 43,210 in each part. Per draw n (counted from 0 at the start
+of the report, over all samples and hypotheses):
 
 - Symbols. The 32-bit Galois LFSR (mask 0x80200003, loaded with SEED at
   report start, a zero seed loaded as 1) makes 16 steps per draw. Step j takes
@@ -228,12 +244,12 @@ report, over all samples and hypotheses):
   in T[15:8]; a1 and a2 are their complex amplitudes (integers).
 - Deviates. Word ``n mod 256`` of the noise table holds n1.I, n1.Q, n2.I, n2.Q
   in bits [15:0], [31:16], [47:32], [63:48], each Q3.12 with variance 1/2.
-- Ordering A, in Q7.8, with complex products written out in full:
+- Ordering A, in Q9.8, with complex products written out in full:
 
   .. code-block:: text
 
-     zA1 = sat16(r11'A a1 + r12'A a2 + rnd(n1, 4))
-     zA2 = sat16(r22'A a2 + rnd(n2, 4))
+     zA1 = r11'A a1 + r12'A a2 + rnd(n1, 4)
+     zA2 = r22'A a2 + rnd(n2, 4)
 
 - Ordering B sees x' = (a2, a1) and the rotated noise w = G n, computed from
   the Q3.12 deviates and the Q1.14 terms and rounded once:
@@ -244,8 +260,12 @@ report, over all samples and hypotheses):
      w1.Q = rnd(g.I n1.Q - g.Q n1.I + c n2.Q, 18)
      w2.I = rnd(c n1.I - g.I n2.I + g.Q n2.Q, 18)
      w2.Q = rnd(c n1.Q - g.I n2.Q - g.Q n2.I, 18)
-     zB1 = sat16(r11'B a2 + r12'B a1 + w1)
-     zB2 = sat16(r22'B a1 + w2)
+     zB1 = r11'B a2 + r12'B a1 + w1
+     zB2 = r22'B a1 + w2
+
+- z is exact in 18 bits (Q9.8): |rnd(n, 4)| is at most 2048 and each part
+  of w at most 7,840 (|g.I| + |g.Q| + c is below 3.83 in units of 2^14,
+  also where g saturates), so |z| is at most 77,705, below 2^17.
 
 - Centres. For each ordering, the layer-2 slice is taken per dimension from
   ``u = zo2 * i22'o`` (Q.16, amplitude units): ``centre = slice(u / 2^16)``,
@@ -273,14 +293,18 @@ amplitude):
 
 .. code-block:: text
 
-   t   = z1 - r12' a2                       exact, 22-bit signed per part
+   t   = z1 - r12' a2                       exact, at most 120,915 per part
    u   = sat18(t) * i11'                     per part, Q.16
    a1  = slice(u / 2^16)                     per part
    e1  = t - r11' a1        e2 = z2 - r22' a2    exact per part
    metric = min(16383, rnd(sum of sat12(e)^2 over the four parts, 8))
 
 sat18 saturates to 18 bits signed and sat12 to [-2047, 2047]. The metric is
-UQ6.8. In ordering A, a1 is layer 0's symbol and a2 layer 1's; in ordering B,
+UQ6.8. With the bounds above sat18 never binds (|t| < 2^17), and neither do
+the min() of i11' and i22' (at most 53,404). sat12 and the metric's cap are
+meant to bind, for candidates far from z; the right candidate's error is the
+draw's noise, which meets sat12 only where a part of the noise exceeds 8.0
+(2047/256), more than 11 standard deviations of a Gaussian table. In ordering A, a1 is layer 0's symbol and a2 layer 1's; in ordering B,
 a2 is layer 0's and a1 layer 1's. Each candidate folds its metric into the
 running minimum ``min[p][v]`` for every valid position p, where v is the
 candidate's label bit at p. Every minimum starts a draw at 16383. After the
@@ -320,6 +344,26 @@ cap is CQI_CAP, taken at START. It caps each subband CQI and the wideband CQI
 at one point, the count of thresholds passed, ahead of the subband packing and
 the wideband CQI register. Report order and word formats are given in the
 interface specification.
+
+Range of the estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The formats above hold every legal input without saturation, so the MI is
+right over the whole input range, up to N = 1 with every channel part at full
+scale (57 dB per antenna and layer). Above the noise floor the block reports
+the MI at the floor's SNR, which is 1.000 to the table's rounding on any
+well-conditioned channel. The model's check ``mi_range`` compares it with
+exhaustive max-log on the channel as given (floating point, no floor) from
+N = 65535 to N = 1 on Rayleigh and full-scale channels at every modulation:
+within 0.02, and the MI never falls as N falls. The case ``highsnr`` holds
+such channels for the testbench.
+
+One kind of channel is outside this: on exactly parallel columns (rank one)
+with 64QAM or 256QAM the lane's 16 candidates miss the symbol pairs that tie,
+so confident wrong LLRs give an MI below exhaustive max-log, negative from
+about 6 dB, and it falls as the SNR rises (256QAM: -0.09 at 0 dB, -1.2 to
+-1.4 from 18 dB, where exhaustive max-log gives 0.02 to 0.12). This follows
+from the candidate search, which the locked case ``narrow`` fixes.
 
 Internal interfaces
 -------------------
@@ -432,15 +476,16 @@ Draw bus
 
    * - Field
      - Bits
-   * - per ordering (A then B): z1 I, z1 Q, z2 I, z2 Q, r11', r12' I,
-       r12' Q, r22', i11' (16 bits each), centre I and Q (4 bits each)
-     - 152 each
+   * - per ordering (A then B): z1 I, z1 Q, z2 I, z2 Q (18 bits each),
+       r11', r12' I, r12' Q, r22', i11' (16 bits each), centre I and Q
+       (4 bits each)
+     - 160 each
    * - transmitted bits T[15:0]
      - 16
 
-Ordering A occupies ``draw_data[151:0]`` in the order listed (z1 I in bits
-[15:0]), ordering B ``draw_data[303:152]``, and T ``draw_data[319:304]``, so
-DRAW_W = 320.
+Ordering A occupies ``draw_data[159:0]`` in the order listed (z1 I in bits
+[17:0]), ordering B ``draw_data[319:160]``, and T ``draw_data[335:320]``, so
+DRAW_W = 336.
 
 Issue schedule and in-order results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -886,9 +931,9 @@ The testbench of the change:
   turned between the runs. Every CQI is then the count of thresholds at or
   below the MI, so the expected words come from the case's own MI fields.
   And where the first sample's four beats are offered back to back before
-  START, they must be taken on four consecutive cycles, since
-  ``s_chan_tready`` falls inside a report only between samples (interface
-  specification, section Channel samples).
+  START, they must be taken on four consecutive cycles, since the beat FIFO
+  is empty at START; later in a report ``s_chan_tready`` may fall between
+  any two beats (interface specification, section Channel samples).
 
 Speed grade of release 2.0
 --------------------------
