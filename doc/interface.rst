@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      -
-     - core clock, up to 1.6 GHz (625 ps) at SS from release 2.0, 1.475 GHz (678 ps) before
+     - core clock, period 625 ps to 678 ps (1.6 GHz at SS from release 2.0, 1.475 GHz before); a slower
+       clock leaves a 30 ns ``rst_n`` too few cycles
    * - ``rst_n``
      - in
      - 1
@@ -108,8 +109,11 @@ Ports
      - clk (0 to 23), pclk (24)
      - scan chain ends; the chains are stitched in the layout
 
-Every output leaves a register. Every input is registered at its pin except
-``m_rpt_tready``, which enables the report output register in the same cycle.
+Every output leaves a register. Every input is registered at its pin.
+``m_rpt_tready`` also enables the report output register in the same cycle,
+and ``s_chan_tvalid``, ``s_chan_tuser`` and ``s_chan_tlast`` also reach the
+``s_chan_tready`` register through a few gates, so that a beat that ends the
+report with a framing error clears ``s_chan_tready`` for the next cycle.
 In functional operation ``test_mode`` and ``scan_en`` are 0.
 
 Channel samples
@@ -142,8 +146,11 @@ framing error is a beat with ``s_chan_tuser`` after the first, a beat with
 ends the report: the beat is dropped, ``s_chan_tready`` falls, results not yet
 in the report FIFO are discarded, the words already there are sent, and the
 status word follows with flag FRAME. ``s_chan_tready`` also falls after the
-report's last beat and stays low until the next START. The QR unit takes one
-sample every 24 cycles, so ``s_chan_tready`` may fall between samples.
+report's last beat and stays low until the next START. ``s_chan_tready`` may
+fall between any two beats: the four-beat FIFO frees one entry at a time once
+the first sample is in, so inside a report it is high about one cycle in four.
+The first sample after START is taken on four consecutive cycles only because
+the FIFO is empty then.
 
 Report stream
 -------------
@@ -171,7 +178,7 @@ sends the status word with ``m_rpt_tlast``. A hypothesis of NRB RBs has
      - [23:20] wideband CQI, [19:16] 0, [15:0] wideband MI (UQ0.16)
    * - status word
      - 0xF
-     - hypotheses completed
+     - hypotheses completed: the wideband words in the packet
      - [2] DROP, [1] ABORT, [0] FRAME, other bits 0
 
 From release 1.3 each CQI in the subband and wideband words is the mapped CQI
@@ -191,9 +198,12 @@ Registers
 ---------
 
 Every access takes one wait state: ``apb_pready`` rises in the second cycle
-of the access phase. START and TBL_CMD are non-posted and hold ``apb_pready``
-low until the core acknowledges, or until the core is seen in reset, which ends
-the access with ``apb_pslverr``. A refused access changes nothing.
+of the access phase. Only an accepted START or TBL_CMD waits for the core. A
+refused one, and a write that does nothing, takes one wait state. An accepted
+START or TBL_CMD is non-posted and holds ``apb_pready`` low until the core
+acknowledges, or until the core has been seen in reset without an
+acknowledge, which ends the access with ``apb_pslverr``. A refused access
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +227,9 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - CTRL
      - WO
      - 0
-     - [0] START (write 1; a write with bit 0 clear does nothing). Refused
-       while BUSY, while the core is in reset, or when CONFIG holds NRB outside
-       1 to 273. CTRL and TBL_CMD read as 0.
+     - [0] START (write 1). A START is refused while BUSY, while the core is
+       in reset, or when CONFIG holds NRB outside 1 to 273. A write with bit 0
+       clear does nothing, also while BUSY. CTRL and TBL_CMD read as 0.
    * - 0x008
      - STATUS
      - RO
@@ -265,10 +275,11 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - TBL_CMD
      - WO
      - 0
-     - 1 writes TBL_DATA to the table at TBL_ADDR (the MI table into all four
-       copies); 2 reads it into TBL_DATA0 and TBL_DATA1 (an MI word reads
-       TBL_DATA1 as 0); 0 does nothing, and any other value is refused.
-       Refused while BUSY or while the core is in reset.
+     - [1:0]: 1 writes TBL_DATA to the table at TBL_ADDR (the MI table into
+       all four copies), 2 reads it into TBL_DATA0 and TBL_DATA1 (an MI word
+       reads TBL_DATA1 as 0), 0 does nothing, 3 is refused. Bits [31:2] are
+       ignored. A read or write is refused while BUSY or while the core is in
+       reset.
    * - 0x200
      - RPT_STATUS
      - RO
@@ -278,12 +289,15 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - PERF_WINDOW
      - RO
      - 0
-     - cycles of ``clk`` from the first to the last draw issued
+     - cycles of ``clk`` from the first to the last draw issued, over the
+       last report, from its START
    * - 0x208
      - PERF_DRAWS
      - RO
      - 0
-     - draws issued
+     - draws issued over the last report, from its START. After a framing
+       error, draws in flight are discarded; PERF_DRAWS counts every draw
+       issued
    * - 0x20C
      - LANES
      - RO
@@ -293,7 +307,9 @@ the access with ``apb_pslverr``. A refused access changes nothing.
      - PERF_RETIRE[k], k = 0..7
      - RO
      - 0
-     - candidates retired by lane k (0 for k >= L)
+     - candidates retired by lane k over the last report, from its START
+       (0 for k >= L); after a framing error, the candidates that lane k
+       retired
 
 Bits that a register does not list read as 0, and writes to them are
 ignored.
@@ -315,6 +331,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 two-stage synchronizers. Both clocks must run while either reset is low.
+``pclk`` may stop while no APB access is in progress: a running report
+completes on the stream, and BUSY and the copies follow once ``pclk`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +344,26 @@ two-stage synchronizers. Both clocks must run while either reset is low.
      - 30 ns (three ``pclk`` periods)
      - Aborts any report and any table access in flight, and returns every
        core unit to idle. ``s_chan_tready`` and ``m_rpt_tvalid`` fall at once
-       and stay low until the reset has ended. The APB side sees CORE_RESET,
-       and a waiting or new START or TBL_CMD ends with ``apb_pslverr``. The
-       tables keep their contents, and a table write in flight is either done
-       whole or not at all. After the reset the core acts on a request only once
+       and stay low until the reset has ended. The APB side sees CORE_RESET
+       and refuses a new START or TBL_CMD. A waiting one ends with
+       ``apb_pslverr`` if the core had not taken it before the reset, and
+       without error if it had: a START's report is then aborted, and a table
+       access done. The tables keep their contents, and a table write in
+       flight is either done whole or not at all. After the reset the core acts on a request only once
        it has seen it low, and the first report word is the ABORT status word.
        The core's copies of the CONFIG fields (CQI_CAP included) are cleared,
        and the next START takes them again from CONFIG, which the core
        reset leaves as it is.
        Incoming beats are dropped up to the next ``s_chan_tuser`` after START.
+       A core reset after a report's status word has been sent leaves the
+       copies of that report or of the one before it, each whole.
    * - ``presetn``
      - 30 ns (three ``pclk`` periods)
      - Returns every register to its reset value (CQI_CAP included) and ``apb_pready`` stays low
-       until the reset has ended. A running report continues to its end with
+       until the reset has ended. A STATUS read answered within four ``pclk``
+       cycles after ``presetn`` rises returns 0x2, whatever the core does;
+       START and TBL_CMD are refused in that time, and CONFIG, SEED and THR
+       writes are taken. A running report continues to its end with
        the configuration that it captured, and its copies are held when it
        ends. A table write not yet acknowledged is dropped.
 
@@ -387,6 +412,8 @@ Where requests meet
    * - APB reset during a report
      - the report completes; the registers reset, and the copies are held at
        report end
+   * - ``presetn`` during the hand-over of a report's copies
+     - they read 0 or that report's values
    * - Report back-pressure at a hypothesis or subband boundary
      - words queue in order; no word is lost or repeated
    * - Framing error while the report FIFO is full
