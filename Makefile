@@ -186,13 +186,10 @@ rehearsal-change:
 # committed fingerprint, the DEF must match it as well. The self-test checks
 # the DEF against the fingerprint just written, then copies with one planted
 # fault each, every one of which must fail. eco/base_rel20.fingerprint is
-# release 2.0's base, written by the release run (rel20).
-#
-# Release 2.0.1 changes only the testbench, cases and reports, and keeps 2.0's
-# layout, so its base is held to 2.0's fingerprint by default, in its own
-# sign-off line (base-fingerprint-check). The next release that changes the
-# RTL, constraints or flow sets this back to empty.
-BASE_FINGERPRINT ?= eco/base_rel20.fingerprint
+# release 2.0's base, written by the release run (rel20); release 2.0.1 was
+# held to it. A release that keeps an earlier layout names that fingerprint
+# here and runs base-fingerprint-check; this one builds its own.
+BASE_FINGERPRINT ?=
 FINGERPRINT = $(BUILD)/checks/base.fingerprint
 FINAL_DEF_NAME = $(patsubst $(PROJECT)/%,%,$(abspath $(FLOW_RESULTS)/6_final.def))
 

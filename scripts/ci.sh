@@ -109,9 +109,6 @@ step early signoff run signoff/cqi_engine.toml --early "$build/place/3_place.def
     --out "$build/signoff_early"
 step spares make spare-check BUILD="$build"
 
-# Release 2.0.1 keeps 2.0's layout.
-step base_rel20 make base-fingerprint-check BUILD="$build"
-
 # The sign-off command's proof of the final netlist against the synthesized one.
 background signoff_equiv signoff_only signoff/cqi_engine.toml equiv "$build/signoff_equiv" -D build="$relative"
 

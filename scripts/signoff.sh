@@ -176,9 +176,6 @@ done
 # against, and the check on copies of the final DEF with a planted fault each.
 run fingerprint $make_command base-fingerprint
 judge fingerprint $? "^base fingerprint: " "$(grep -o '^base fingerprint: .*' "$logs/fingerprint.log" | tail -n 1)"
-# Release 2.0.1 keeps 2.0's layout: its base must match 2.0's fingerprint.
-run base_rel20 $make_command base-fingerprint-check
-judge base_rel20 $? " components match " "$(grep -o '^base fingerprint: .*' "$logs/base_rel20.log" | tail -n 1)"
 run fingerprint_selftest $make_command base-fingerprint-selftest
 judge fingerprint_selftest $? "^BASE FINGERPRINT SELFTEST PASS" \
     "$(grep -o '^BASE FINGERPRINT SELFTEST [A-Z]*.*' "$logs/fingerprint_selftest.log" | tail -n 1)"
