@@ -135,7 +135,7 @@ reason = "inv(r11) is at least 16 because r11 is at most 65535, so i11' is at le
 [[coverage.exclude]]
 module = "cqi_lane"
 text = ["if (s3_over_i)", "if (s3_over_q)"]
-reason = "r12' is at most k/2 in magnitude, so |t| is at most 32768 + k (M - 1), which is 108,158 at the largest (256QAM) and inside the 18-bit range that the overflow test guards"
+reason = "the noise floor keeps |z| at most 77,705 and |r12' a2| at most 43,210 in each part, so |t| is at most 120,915, inside the 18-bit range that the overflow test guards (specification, Draw generator and Candidate lane)"
 
 [[coverage.exclude]]
 module = "cqi_mi"
