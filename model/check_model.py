@@ -412,8 +412,10 @@ def binary_labels(layer_indices, mod):
 
 def saturated_received(scaled, x1, x2, w1, w2):
     # Release 2.0's formats: z saturated to 16 bits, no noise floor
-    z1, z2 = good_received(scaled, x1, x2, w1, w2)
-    return tuple(model.sat16(v) for v in z1), tuple(model.sat16(v) for v in z2)
+    prod = model.cmul((scaled["r12_i"], scaled["r12_q"]), x2)
+    z1 = tuple(model.sat16(scaled["r11"] * x1[d] + prod[d] + w1[d]) for d in range(2))
+    z2 = tuple(model.sat16(scaled["r22"] * x2[d] + w2[d]) for d in range(2))
+    return z1, z2
 
 
 def saturated_formats():
@@ -473,7 +475,6 @@ good_candidates = model.candidates
 good_rotation = model.rotate_noise
 good_qr = model.qr_sample
 good_noise = model.noise_table
-good_received = model.received
 
 FAULTS = {
     "window": ("minima", lambda: setattr(model, "candidates", window_candidates)),
