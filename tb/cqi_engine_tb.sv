@@ -33,7 +33,6 @@ module cqi_engine_tb;
   localparam real RESET_MIN_NS       = 30.0;
   localparam real CLK_SLOW_NS        = 0.678;  // longest clk period of the specification
   localparam int  APB_WAIT_LIMIT     = 200;
-  localparam int  FRAME_EXTRA_BEATS  = 3;   // beats that may still be taken after a framing error
   localparam int  READY_GRACE_CYCLES = 4;   // cycles for s_chan_tready to fall once a report has no beats left
   localparam int  PORT_SLACK_CYCLES  = 80;  // two 32-cycle issue bursts and 16 cycles of result latency
   localparam real EXCESS_LIMIT_PCT   = 2.0;
@@ -495,6 +494,8 @@ module cqi_engine_tb;
 
   // CHANNEL STREAM DRIVER
   logic [65:0] chan_queue [$];        // {tuser, tlast, tdata}, the front one shown
+  bit          frame_watch = 0;       // report A of the framing sweep runs
+  string       frame_label = "";
   int          chan_gap_percent = 0;
   bit          chan_shown = 0;
   int          chan_taken = 0;        // beats accepted since the run began
@@ -534,7 +535,10 @@ module cqi_engine_tb;
       void'(chan_queue.pop_front());
       chan_shown = 0;
       chan_taken++;
-      if (!chan_window_open || chan_taken > chan_window_limit) begin
+      if (frame_watch && chan_window_open && chan_taken > chan_window_limit) begin
+        fail($sformatf("%s: beat taken %0d cycles after the framing error beat, before the next START", frame_label,
+                       cycle - chan_close_cycle));
+      end else if (!chan_window_open || chan_taken > chan_window_limit) begin
         fail($sformatf("s_chan beat accepted with no report beat due (beat %0d, limit %0d)", chan_taken, chan_window_limit));
       end
       if (chan_taken == chan_close_count) begin
@@ -1369,7 +1373,7 @@ module cqi_engine_tb;
     if (variant == STREAM_NO_TLAST) begin
       chan_open_window(chan_queue.size(), 0);
     end else begin
-      chan_open_window(position + 1, FRAME_EXTRA_BEATS);
+      chan_open_window(position + 1, 0);
     end
     start_report(label);
     receive_cut_report(label, FLAG_FRAME, min_words);
@@ -1411,6 +1415,154 @@ module cqi_engine_tb;
     note(label, $sformatf("%0d draws issued, candidates retired of those issued per lane:%s", draws, counts));
   endtask
 
+  // Framing error followed at once by the next report's first beat
+  bit   frame_next_seen = 0;
+  logic frame_next_valid = 1'b0;
+  logic frame_next_user = 1'b0;
+  logic frame_next_ready = 1'b0;
+
+  always @(posedge clk) begin
+    if (frame_watch && !frame_next_seen && chan_close_cycle >= 0 && cycle == chan_close_cycle + 1) begin
+      frame_next_seen = 1;
+      frame_next_valid = s_chan_tvalid;
+      frame_next_user = s_chan_tuser;
+      frame_next_ready = s_chan_tready;
+    end
+  end
+
+  // Report A holds the first four RBs of the case, one subband, so the error
+  // leaves it no word but its status. Report B is the case itself, and its
+  // first beat waits at the port from the cycle after the error beat until
+  // B's START.
+  task automatic frame_then_next(input int variant, input int position, input bit drained, output bit passed);
+    logic [31:0] config_a;
+    logic [32:0] word;
+    longint      when;
+    bit          ok;
+    bit          user;
+    bit          last;
+    int          base;
+    int          waited;
+    int          extra;
+    int          errors_before;
+    string       label;
+
+    case (variant)
+      STREAM_EXTRA_TUSER: label = "inner tuser";
+      STREAM_EARLY_TLAST: label = "early tlast";
+      default:            label = "no tlast";
+    endcase
+    label = $sformatf("%s at beat %0d, %s", label, position, drained ? "FIFO drained" : "back to back");
+    frame_label = {"framing sweep, ", label};
+    errors_before = errors;
+    config_a = {case_config[0][31:9], 9'd4};
+    rpt_ready_mode = READY_HIGH;
+    apb_write(ADDR_CONFIG, config_a);
+    base = chan_taken;
+    chan_open_window(position + 1, 0);
+    frame_next_seen = 0;
+    frame_watch = 1;
+    start_report(label);
+    for (int i = 0; i < position; i++) begin
+      chan_queue.push_back({i == 0, 1'b0, case_chan[i]});
+    end
+
+    // Offer the error beat only once the port has taken every earlier beat,
+    // 40 cycles have passed and s_chan_tready is high for the next cycle.
+    if (drained) begin
+      waited = 0;
+      while (chan_taken < base + position && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(40);
+      do begin
+        @(posedge clk);
+        #0.01;
+        waited++;
+      end while (s_chan_tready !== 1'b1 && waited < 2000);
+      if (s_chan_tready !== 1'b1) begin
+        fail($sformatf("%s: s_chan_tready stayed low with beats of the report due", frame_label));
+      end
+    end
+    user = position == 0 || variant == STREAM_EXTRA_TUSER;
+    last = variant == STREAM_EARLY_TLAST || (variant == STREAM_EXTRA_TUSER && position == 15);
+    chan_queue.push_back({user, last, case_chan[position]});
+    chan_queue.push_back({1'b1, 1'b0, case_chan[0]});
+
+    // A: the FRAME status word alone
+    pop_word(label, 5000, word, when, ok);
+    if (ok && word !== {1'b1, 32'hF000_0000 | FLAG_FRAME}) begin
+      fail($sformatf("%s: report A sent 0x%08h (tlast %b), expected its FRAME status word 0x%08h",
+                     frame_label, word[31:0], word[32], 32'hF000_0000 | FLAG_FRAME));
+    end
+    wait_idle(label);
+    frame_watch = 0;
+    if (!frame_next_seen) begin
+      fail($sformatf("%s: the error beat was never taken", frame_label));
+    end else if (frame_next_valid !== 1'b1 || frame_next_user !== 1'b1) begin
+      fail($sformatf("%s: B's first beat was not offered in the cycle after the error beat", frame_label));
+    end else if (frame_next_ready !== 1'b0) begin
+      fail($sformatf("%s: s_chan_tready high in the cycle after the framing error beat (%0d), with B's first beat offered",
+                     frame_label, chan_close_cycle));
+    end
+    extra = chan_taken - (base + position + 1);
+    if (extra != 0) begin
+      fail($sformatf("%s: %0d beats taken after the framing error beat, B's first beat among them",
+                     frame_label, extra));
+      chan_queue.delete();
+      chan_shown = 0;
+      chan_queue.push_back({1'b1, 1'b0, case_chan[0]});
+    end
+
+    // B, its first beat still waiting
+    apb_write(ADDR_CONFIG, case_config[0]);
+    chan_open_window(case_beats, 0);
+    start_report(label);
+    for (int i = 1; i < case_beats; i++) begin
+      chan_queue.push_back({1'b0, i == case_beats - 1, case_chan[i]});
+    end
+    receive_report({label, ", report B"}, 32'h0);
+    wait_idle(label);
+    passed = errors == errors_before;
+    if (passed) begin
+      note("framing", $sformatf("%s: tready low in the cycle after the error beat, FRAME status, next report whole",
+                                label));
+    end
+  endtask
+
+  task automatic framing_sweep();
+    int variants [$];
+    int positions [$];
+    int steps;
+    int failed;
+    bit passed;
+    variants = '{STREAM_EXTRA_TUSER, STREAM_EARLY_TLAST, STREAM_NO_TLAST};
+    load_case("small");
+    program_tables(0);
+    program_registers();
+    steps = 0;
+    failed = 0;
+    foreach (variants[v]) begin
+      positions.delete();
+      for (int p = 0; p < 16; p++) begin
+        if ((variants[v] == STREAM_EXTRA_TUSER && p > 0) || (variants[v] == STREAM_EARLY_TLAST && p < 15) ||
+            (variants[v] == STREAM_NO_TLAST && p == 15)) begin
+          positions.push_back(p);
+        end
+      end
+      for (int drained = 0; drained < 2; drained++) begin
+        foreach (positions[i]) begin
+          frame_then_next(variants[v], positions[i], drained[0], passed);
+          steps++;
+          if (!passed) failed++;
+        end
+      end
+    end
+    note("framing", $sformatf("framing error with the next report's first beat behind it: %0d cases, %0d failed",
+                              steps, failed));
+  endtask
+
   task automatic test_framing();
     load_case("small");
     run_simple("baseline", READY_HIGH, 0);
@@ -1442,6 +1594,8 @@ module cqi_engine_tb;
     chan_push_case(STREAM_NO_TUSER, 0);
     run_simple("missing tuser", READY_HIGH, 0);
 
+    framing_sweep();
+
     // A framing error with words queued: the first hypothesis of the
     // workload and the completed subbands of the second wait in the FIFO
     // while the last beat is held back, then arrives without tlast.
@@ -1452,7 +1606,7 @@ module cqi_engine_tb;
     chan_push_range(0, case_beats - 1);
     chan_open_window(case_beats, 0);
     start_report("queued words");
-    while (chan_taken < case_beats - 1) @(posedge clk);
+    while (chan_taken < chan_close_count - 1) @(posedge clk);
     wait_cycles(256 * 8 * 32 / lanes + 2000);
     chan_queue.push_back({1'b0, 1'b0, case_chan[case_beats - 1]});
     wait_cycles(200);
