@@ -559,12 +559,14 @@ module cqi_engine_tb;
   // beats, offered back to back, are taken on four consecutive cycles.
   bit     first_sample_check = 0;
   longint first_beat_cycle = 0;
+  real    first_beat_time = 0.0;
   int     first_sample_beats = 4;
 
   always @(posedge clk) begin
     if (checks_armed && s_chan_tvalid && s_chan_tready === 1'b1) begin
       if (s_chan_tuser) begin
         first_beat_cycle = cycle;
+        first_beat_time = $realtime;
         first_sample_beats = 1;
       end else if (first_sample_beats < 4) begin
         if (first_sample_check && cycle != first_beat_cycle + longint'(first_sample_beats)) begin
@@ -2061,6 +2063,192 @@ module cqi_engine_tb;
     end
   endtask
 
+  // Core reset against START and TBL_CMD
+  // The reset starts on a fine grid of times from the access's setup phase.
+  // An access that ends with apb_pslverr must have done nothing: no beat
+  // taken, no report word, no table word changed or read. One that ends
+  // without error took effect: its report is cut by the reset, its table
+  // word is written whole or read into TBL_DATA.
+  localparam int RACE_START       = 0;
+  localparam int RACE_TABLE_WRITE = 1;
+  localparam int RACE_TABLE_READ  = 2;
+
+  int  race_points = 0;
+  int  race_refused = 0;
+  int  race_wrong = 0;           // points whose outcome broke the rule
+  int  race_after_end = 0;       // points whose reset began after the access ended
+  bit  race_clean_seen = 0;
+  real race_clean_lead = 0.0;    // earliest reset start, before the access's last pclk edge, without error
+
+  function automatic string race_name(input int access);
+    case (access)
+      RACE_START:       return "START";
+      RACE_TABLE_WRITE: return "table write";
+      default:          return "table read";
+    endcase
+  endfunction
+
+  // Reset edges keep 20 ps from every clk rise, since an edge on a rise is a
+  // race in the simulator, not a phase of the design.
+  function automatic bit near_clk_rise(input real when);
+    real period;
+    real phase;
+    period = 2.0 * clk_half_ns;
+    phase = when - clk_rise_time;
+    phase = phase - $floor(phase / period) * period;
+    return phase < 0.02 || phase > period - 0.02;
+  endfunction
+
+  task automatic race_step(input int access, input real delay_ns);
+    logic [31:0] read_data;
+    logic        error;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] value;
+    logic [63:0] table_word;
+    logic [63:0] other;
+    real         reset_time;
+    real         low_ns;
+    real         lead;
+    int          taken_before;
+    int          taken;
+    int          words;
+    int          errors_before;
+    string       label;
+
+    label = $sformatf("rst_n %0.3f ns after the %s setup phase", delay_ns, race_name(access));
+    errors_before = errors;
+    low_ns = rst_n_low_ns();
+    table_word = noise_shadow[5];
+    other = ~table_word;
+    if (access == RACE_START) begin
+      if (chan_queue.size() == 0) chan_push_case(STREAM_NORMAL, 0);
+      chan_open_window(case_beats, 0);
+    end else begin
+      apb_write(ADDR_TBL_ADDR, 32'h105);
+      apb_write(ADDR_TBL_DATA0, other[31:0]);
+      apb_write(ADDR_TBL_DATA1, other[63:32]);
+    end
+
+    taken_before = chan_taken;
+    fork
+      apb_transfer(1, access == RACE_START ? ADDR_CTRL : ADDR_TBL_CMD, access == RACE_TABLE_READ ? 32'h2 : 32'h1, 0,
+                   read_data, error);
+      begin
+        @(apb_setup_event);
+        #(delay_ns);
+        while (near_clk_rise($realtime) || near_clk_rise($realtime + low_ns)) #0.03;
+        reset_time = $realtime;
+        pulse_core_reset(low_ns);
+      end
+    join
+    lead = apb_done_time - reset_time;
+
+    wait_status(32'h3, 32'h0, 50, label);
+    wait_abort_word(label);
+    words = rpt_queue.size();
+    flush_cut_words(label);
+    taken = chan_taken - taken_before;
+
+    race_points++;
+    if (lead < 0.0) race_after_end++;
+    if (error === 1'b1) begin
+      race_refused++;
+    end else begin
+      if (!race_clean_seen || lead > race_clean_lead) race_clean_lead = lead;
+      race_clean_seen = 1;
+    end
+
+    case (access)
+      RACE_START: begin
+        if (error === 1'b1 && (taken != 0 || words != 0)) begin
+          fail($sformatf("%s: START ended with apb_pslverr, yet its report started (%0d beats taken, the first %0.3f ns before rst_n fell; %0d words sent)",
+                         label, taken, reset_time - first_beat_time, words));
+        end
+
+        // The report runs whole after either outcome, from its first beat
+        // still waiting or from its sample sent again.
+        if (taken != 0) begin
+          chan_queue.delete();
+          chan_shown = 0;
+          chan_push_case(STREAM_NORMAL, 0);
+        end
+        chan_open_window(case_beats, 0);
+        start_report(label);
+        receive_report(label, 32'h0);
+        wait_idle(label);
+      end
+      RACE_TABLE_WRITE: begin
+        read_table_word(1, 5, value);
+        if (value !== table_word && value !== other) begin
+          fail($sformatf("%s: noise word 5 reads 0x%016h, neither old (0x%016h) nor new (0x%016h)", label, value,
+                         table_word, other));
+        end else if (error !== 1'b1 && value !== other) begin
+          fail($sformatf("%s: table write ended without error %0.3f ns after rst_n fell, but the word is old",
+                         label, lead));
+        end
+        noise_shadow[5] = value;
+      end
+      default: begin
+        apb_read(ADDR_TBL_DATA0, low);
+        apb_read(ADDR_TBL_DATA1, high);
+        if (error === 1'b1 && {high, low} !== other) begin
+          fail($sformatf("%s: table read ended with apb_pslverr, yet TBL_DATA changed from 0x%016h to 0x%016h",
+                         label, other, {high, low}));
+        end else if (error !== 1'b1 && {high, low} !== table_word) begin
+          fail($sformatf("%s: table read ended without error %0.3f ns after rst_n fell, but TBL_DATA holds 0x%016h, not 0x%016h",
+                         label, lead, {high, low}, table_word));
+        end
+      end
+    endcase
+    if (errors != errors_before) race_wrong++;
+  endtask
+
+  // The grid spans seven pclk periods from the setup phase at least, and
+  // goes on until four resets have come after the access's end.
+  task automatic race_sweep(input int access, input real step_ns);
+    real pclk_ns;
+    real delay;
+    pclk_ns = 2.0 * PCLK_HALF_NS;
+    race_points = 0;
+    race_refused = 0;
+    race_wrong = 0;
+    race_after_end = 0;
+    race_clean_seen = 0;
+    quiet = 1;
+    delay = 0.0;
+    while ((delay < 7.0 * pclk_ns || race_after_end < 4) && delay < 20.0 * pclk_ns) begin
+      race_step(access, delay);
+      delay += step_ns;
+    end
+    quiet = 0;
+    if (race_after_end < 4 || race_refused == 0) begin
+      fail($sformatf("%s: the reset grid does not span the access (%0d points with the reset after it, %0d with apb_pslverr)",
+                     race_name(access), race_after_end, race_refused));
+    end
+    note("reset_sweep", $sformatf("%s: rst_n at %0d points %0.3f ns apart, %0d ended with apb_pslverr, %0d without error (%0d of them with the reset after the access), %0d broke the rule",
+                                  race_name(access), race_points, step_ns, race_refused, race_points - race_refused,
+                                  race_after_end, race_wrong));
+    if (race_clean_seen) begin
+      note("reset_sweep", $sformatf("%s: no error with rst_n falling up to %0.2f pclk periods before the pclk edge that sampled apb_pready",
+                                    race_name(access), race_clean_lead / pclk_ns));
+    end
+  endtask
+
+  // The first hypothesis of a case as a report of its own
+  task automatic load_first_hypothesis(input string name);
+    int words;
+    load_case(name);
+    words = hyp0_words();
+    case_config[0][11:9] = 3'h0;
+    case_nhyp = 1;
+    case_beats = 4 * case_nrb;
+    case_draws = 8 * case_nrb;
+    case_expect[words] = {4'hF, 4'h1, case_expect[case_words - 1][23:0]};
+    case_words = words + 1;
+    case_name = {name, ", first hypothesis"};
+  endtask
+
   task automatic test_reset_sweep();
     bit  done_first;
     real step_ns;
@@ -2101,10 +2289,20 @@ module cqi_engine_tb;
       steps++;
     end
     quiet = 0;
-    report_counters = 1;
-    run_simple("last", READY_HIGH, 0);
     note("reset_sweep", $sformatf("table write: %0d reset phases, %0d refused, each word whole, reports correct",
                                   steps, sweep_refused));
+
+    // Fine grid, with the report's first beat waiting at START
+    load_first_hypothesis("narrow");
+    program_tables(0);
+    program_registers();
+    race_sweep(RACE_START, 0.5);
+    race_sweep(RACE_TABLE_WRITE, 0.5);
+    race_sweep(RACE_TABLE_READ, 0.5);
+
+    load_case("small");
+    report_counters = 1;
+    run_simple("last", READY_HIGH, 0);
     check_pclk_phase("reset_sweep");
   endtask
 
