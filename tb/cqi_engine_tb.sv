@@ -1142,13 +1142,107 @@ module cqi_engine_tb;
     note("full", $sformatf("draw excess %0.3f%%", excess_pct(report_window, case_draws)));
   endtask
 
+  // High SNR
+  // One sample whose layers are orthogonal, layer 0 at (600, 0) on every
+  // antenna and layer 1 at (0, -amplitude) on antennas 0 and 2 and
+  // (0, +amplitude) on 1 and 3, as a one-RB report per noise variance.
+  function automatic logic [63:0] orthogonal_beat(input int antenna, input int amplitude, input int noise);
+    logic [11:0] layer1_q;
+    layer1_q = 12'(antenna % 2 == 0 ? -amplitude : amplitude);
+    return {antenna == 0 ? 16'(noise) : 16'h0, layer1_q, 12'h0, 12'h0, 12'd600};
+  endfunction
+
+  task automatic orthogonal_report(input string label, input int amplitude, input int noise, output int mi);
+    logic [32:0] words [3];
+    logic [31:0] expected [3];
+    longint      when;
+    bit          ok;
+    int          cqi;
+    mi = -1;
+    for (int r = 0; r < 4; r++) begin
+      chan_queue.push_back({r == 0, r == 3, orthogonal_beat(r, amplitude, noise)});
+    end
+    chan_open_window(4, 0);
+    start_report(label);
+    for (int i = 0; i < 3; i++) begin
+      pop_word(label, 5000, words[i], when, ok);
+      if (!ok) return;
+    end
+    wait_idle(label);
+
+    // Every CQI is the count of thresholds at or below the wideband MI, since
+    // the one subband holds the same draws.
+    mi = int'(words[1][15:0]);
+    cqi = 0;
+    for (int k = 0; k < thresholds; k++) begin
+      if (mi >= int'(case_config[2 + k][15:0])) cqi++;
+    end
+    expected[0] = {4'h2, 4'h0, 20'h0, 4'(cqi)};
+    expected[1] = {4'h1, 4'h0, 4'(cqi), 4'h0, 16'(mi)};
+    expected[2] = 32'hF100_0000;
+    for (int i = 0; i < 3; i++) begin
+      if (words[i] !== {i == 2, expected[i]}) begin
+        fail($sformatf("%s: report word %0d is 0x%08h (tlast %b), expected 0x%08h (tlast %b)", label, i,
+                       words[i][31:0], words[i][32], expected[i], i == 2));
+      end
+    end
+  endtask
+
+  // More SNR on the same channel never gives less MI. With equal layers every
+  // LLR is far beyond the MI table's last steps (entries of 1024) from N = 8
+  // down, so the wideband MI is 0xFFFF. N = 0 is taken as 1.
+  task automatic high_snr_sweep();
+    string names [$];
+    int    amplitudes [$];
+    int    noises [$];
+    int    mi [$];
+    int    value;
+    string label;
+    string values;
+
+    names = '{"QPSK", "16QAM", "64QAM", "256QAM"};
+    amplitudes = '{600, 150};
+    noises = '{64, 32, 16, 8, 4, 2, 1, 0};
+    load_case("qam256");
+    program_tables(0);
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    foreach (amplitudes[a]) begin
+      foreach (names[m]) begin
+        apb_write(ADDR_CONFIG, 32'h1 | (32'(m) << 14));
+        mi.delete();
+        values = "";
+        foreach (noises[n]) begin
+          label = $sformatf("high SNR, %s, layer 1 at %0d, N = %0d", names[m], amplitudes[a], noises[n]);
+          orthogonal_report(label, amplitudes[a], noises[n], value);
+          mi.push_back(value);
+          values = {values, $sformatf(" %0d:%04h", noises[n], value[15:0])};
+          if (n > 0 && value < mi[n - 1]) begin
+            fail($sformatf("%s: wideband MI 0x%04h, below 0x%04h at N = %0d", label, value[15:0],
+                           mi[n - 1][15:0], noises[n - 1]));
+          end
+          if (amplitudes[a] == 600 && noises[n] <= 8 && value != 32'hFFFF) begin
+            fail($sformatf("%s: wideband MI 0x%04h, expected 0xFFFF (1.000)", label, value[15:0]));
+          end
+          if (noises[n] == 0 && value != mi[n - 1]) begin
+            fail($sformatf("%s: wideband MI 0x%04h, not that of N = 1 (0x%04h)", label, value[15:0],
+                           mi[n - 1][15:0]));
+          end
+        end
+        note("modes", $sformatf("high SNR, %s, layer 1 at %0d, wideband MI by N:%s", names[m], amplitudes[a],
+                                values));
+      end
+    end
+  endtask
+
   // RUN: MODES
   // ramp and weak come last, since their own MI tables replace the default
-  // table that the others share.
+  // table that the others and the high-SNR sweep share.
   task automatic test_modes();
     string names [13];
     names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "highsnr", "ramp", "weak"};
     foreach (names[i]) begin
+      if (names[i] == "ramp") high_snr_sweep();
       load_case(names[i]);
       run_simple(names[i], READY_HIGH, 30);
     end
