@@ -55,16 +55,16 @@ gatesyn ref --top cqi_engine -G LANES="$lanes" $lib_options -o "$work/synth/in/r
     --findings "$work/synth/in/findings.txt" "$@" > "$work/synth/ref.log" 2>&1 || fail "reference, see $work/synth/ref.log"
 
 # JOB
-# Free registers, with the stages as hints. The findings name reads past the
-# end of arrays, whose x the netlist may fill with any value, so the
-# reference's x is taken as free. Two clocks need the control rule off, which
-# leaves glitches and crossings unchecked.
+# Free registers, with the stages as hints. An x of the reference must be
+# matched by the netlist (golden_x: free), so that an x which the RTL brings in
+# fails the proof. Two clocks need the control rule off, which leaves glitches
+# and crossings unchecked.
 cat > "$work/synth/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/cqi_engine.v', 'in/ref.v.boxes']
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 hints: ['in/stages']
 verilog_design1_top: 'cqi_engine'
