@@ -37,6 +37,7 @@ FLOW_AFTER_ROUTE = $(FLOW_AFTER_CTS) -o $(FLOW_RESULTS)/5_route.odb -o $(FLOW_RE
 
 # OWN CHECKS
 FOUR_STATE = $(PROJECT)/tools/four_state.sh
+ROUTER_CHECK = $(ROUTER_SCRIPT) $(PROJECT)/tools/router_check.tcl
 EQUIVALENCE = $(PROJECT)/tools/equiv.sh
 EQUIVALENCE_SELFTEST = $(PROJECT)/tools/equiv_selftest.sh
 
