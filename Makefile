@@ -133,6 +133,32 @@ $(BUILD)/final/6_final.png: $(BUILD)/vt_recovery/5_vt_recovery.def $(PROJECT)/fl
 		$(ROUTER_SCRIPT) $(PROJECT)/flow/stage_report.tcl | tee $(BUILD)/final/timing.rpt
 	$(PICTURE) -python $(PROJECT)/flow/picture.py $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(FLOW_RESULTS)/6_final.def $@
 
+# ROUTER MARKERS AND FLOW GATE
+# The router's own check of the final database, whatever stage last moved a
+# wire, then the gate on its markers and on the final stage's slack. Only the
+# markers at the pins on the notch's edges may stand, under their pending row
+# and at its figure. A metal-only ECO build has no stage report, so it is
+# gated with GATE_TIMING= on its markers alone. The self-test runs the gate on
+# copies of the marker report with one planted fault each.
+FINAL_MARKERS = $(BUILD)/final/6_final_drc.rpt
+GATE_TIMING ?= $(BUILD)/final/timing.rpt
+
+.PHONY: final-markers final-gate final-gate-selftest
+
+final-markers:
+	mkdir -p $(BUILD)/final
+	rm -f $(FINAL_MARKERS)
+	MARKER_DB=$(FLOW_RESULTS)/6_final.odb MARKER_REPORT=$(FINAL_MARKERS) $(ROUTER_CHECK) > $(BUILD)/final/router_check.log 2>&1 \
+		|| (tail -20 $(BUILD)/final/router_check.log; false)
+
+final-gate: final-markers
+	cd $(PROJECT) && python3 scripts/flow_gate.py --stage final $(if $(GATE_TIMING),--report $(GATE_TIMING)) \
+		--markers $(FINAL_MARKERS) --def $(FLOW_RESULTS)/6_final.def
+
+final-gate-selftest:
+	cd $(PROJECT) && python3 scripts/flow_gate_selftest.py --markers $(FINAL_MARKERS) --def $(FLOW_RESULTS)/6_final.def \
+		--report $(BUILD)/final/timing.rpt --pending signoff/pending --out $(BUILD)/checks/gate_selftest
+
 # METAL-ONLY ECO
 # A change on a copy of a finished base: BASE names the base's build folder and
 # CHANGE the change file. Spares are rewired and the touched nets routed again

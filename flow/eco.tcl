@@ -263,13 +263,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # ROUTING
     global_route -end_incremental
     set drc_report $eco_dir/5_eco_drc_$round.rpt
+    file delete $drc_report
     detailed_route -output_drc $drc_report -verbose 1
-    set violations 0
-    if {[file exists $drc_report]} {
-        set drc_file [open $drc_report]
-        set violations [regexp -all {violation type:} [read $drc_file]]
-        close $drc_file
+
+    # MARKERS
+    # The report holds every marker of the design. Those at the pins on the
+    # notch's edges are the die outline's, which no wire mends, and any other
+    # marker makes the round unfit to keep.
+    set sorted [exec python3 scripts/router_markers.py --markers $drc_report --def $::env(ECO_DEF)]
+    if {![regexp {(\d+) in all, .*, (\d+) beyond them} $sorted -> violations other_markers]} {
+        error "eco round $round: markers not counted: $sorted"
     }
+    puts $sorted
     set antenna_violations [check_antennas -report_file $eco_dir/5_eco_antennas_$round.log]
 
     # FILL
@@ -302,24 +307,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set status [open /proc/self/status]
     regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kilobytes
     close $status
-    puts [format "eco round %d: %d router violations, %d antenna violations, %d s, peak %d MB" \
-        $round $violations $antenna_violations [expr {[clock seconds] - $round_start}] [expr {$peak_kilobytes / 1024}]]
+    puts [format "eco round %d: %d router violations (%d beyond the notch pins), %d antenna violations, %d s, peak %d MB" \
+        $round $violations $other_markers $antenna_violations [expr {[clock seconds] - $round_start}] \
+        [expr {$peak_kilobytes / 1024}]]
 
-    # A round that buffered ports is kept for them, whatever its slack.
-    # Sign-off's extraction read setup 0.9 ps worse than this stage's on
-    # int19, so setup counts as met with the 10 ps of release 1.1 and a guard.
+    # A round that buffered ports is kept for them, whatever its slack, so its
+    # markers beyond the notch stop the stage. Sign-off's extraction read setup
+    # 0.9 ps worse than this stage's on int19, so setup counts as met with the
+    # 10 ps of release 1.1 and a guard.
+    if {$other_markers > 0 && $port_buffers > 0} {
+        error "eco round $round: $other_markers router markers beyond the notch pins (see $drc_report),\
+            and the round's port buffers can't be dropped"
+    }
     set met [expr {[worst_slack $result] >= 0 && [dict get $result slow max] >= $setup_guard}]
-    if {[worst_slack $result] < [worst_slack $best] + 1.0 && $port_buffers == 0} {
+    set gained [expr {[worst_slack $result] >= [worst_slack $best] + 1.0 || $port_buffers > 0}]
+    if {$other_markers > 0 || !$gained} {
         # The routed repair inside detailed routing may have left nothing for
         # this stage, and the routed database then passes on unchanged.
         if {$round == 1} {
-            puts "eco round 1 gained nothing, so the routed database stands"
+            puts "eco round 1 is not kept, so the routed database stands"
             file copy -force $::env(ECO_DB) $eco_dir/5_eco.odb
             file copy -force [file rootname $::env(ECO_DB)].sdc $eco_dir/5_eco.sdc
             file copy -force $::env(ECO_SPEF) $eco_dir/5_eco.spef
             file copy -force $::env(ECO_DEF) $eco_dir/5_eco.def
         }
-        puts "eco round $round: worst slack gained under 1 ps, so round [expr {$round - 1}] stands"
+        if {$other_markers > 0} {
+            puts "eco round $round: $other_markers router markers beyond the notch pins, so round [expr {$round - 1}] stands"
+        } else {
+            puts "eco round $round: worst slack gained under 1 ps, so round [expr {$round - 1}] stands"
+        }
         break
     }
     set best $result

@@ -100,11 +100,12 @@ equivalence() {
 background equivalence equivalence
 
 # LAYOUT
-# The last setup margin comes from the timing ECO, so the gate reads the
-# final layout, and the router's markers from detailed routing.
+# The last setup margin comes from the timing ECO, and the last wires from
+# it or from routing, so the gate reads the final layout: its stage report
+# and the router's check of its database.
 step final make final BUILD="$build"
-step final_gate python3 scripts/flow_gate.py --stage final --report "$build/final/timing.rpt" \
-    --route-log "$build/logs/asap7/cqi_engine/base/5_2_route.log"
+step final_gate make final-gate BUILD="$build"
+step final_gate_selftest make final-gate-selftest BUILD="$build"
 step early signoff run signoff/cqi_engine.toml --early "$build/place/3_place.def" -j 4 \
     --out "$build/signoff_early"
 step spares make spare-check BUILD="$build"
@@ -121,6 +122,7 @@ rehearsal=$build/rehearsal
 change=$build/checks/rehearsal_change.txt
 step rehearsal_change make rehearsal-change BUILD="$build" CHANGE="$change"
 step rehearsal make metal-eco BASE="$build" BUILD="$rehearsal" CHANGE="$change"
+step rehearsal_gate make final-gate BUILD="$rehearsal" GATE_TIMING=
 step rehearsal_frozen_equiv signoff_only signoff/cqi_engine_rehearsal.toml frozen,equiv "$build/signoff_rehearsal" \
     -D build="$relative/rehearsal"
 step rehearsal_spares make spare-check BUILD="$rehearsal" SPARE_CHANGES="$rehearsal/metal_eco/change_record.txt"

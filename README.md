@@ -203,19 +203,23 @@ description, the testbench, mutants and coverage; synthesis, then beside the
 layout the equivalence proof of the synthesized netlist against the RTL and
 its run on a netlist with one fault; the full-size flow through the timing
 ECO and finishing, with the floorplan, scan and spare targets after
-placement; a gate that fails on negative slack of the final layout or router
-markers that `signoff/pending` does not list; the sign-off command's early
-check on the placed design; the spare check on the final layout; the
-check of the final placement against release 2.0's fingerprint; the
-sign-off command's equiv check of the final netlist against the synthesized
-one; and the metal-only ECO rehearsal on that build. The rehearsal's change
+placement; a gate on the final layout that fails on negative slack or on any
+marker of the router's own check of the final database other than those at
+the notch pins, which pass only under their row in `signoff/pending` and at
+its figure (`make final-gate`), and that gate's run on copies of the marker
+report with one planted fault each (`make final-gate-selftest`, a few
+seconds); the sign-off command's early check on the placed design; the
+spare check on the final layout; the check of the final placement against
+release 2.0's fingerprint; the sign-off command's equiv check of the final
+netlist against the synthesized one; and the metal-only ECO rehearsal on
+that build. The rehearsal's change
 is written from the build (`make rehearsal-change`), because the cell names
 follow each synthesis, and goes on a copy of it through routing
-(`make metal-eco`), which the sign-off command's frozen and equiv checks and
-the spare check's after-change form then judge. A step whose failure
-`signoff/pending` lists by its key counts as pending. The last line counts
-the steps that passed, were pending and failed. The rest of the rehearsal's
-sign-off is left to `make signoff`.
+(`make metal-eco`), which the router marker gate, the sign-off command's
+frozen and equiv checks and the spare check's after-change form then judge.
+A step whose failure `signoff/pending` lists by its key counts as pending.
+The last line counts the steps that passed, were pending and failed. The
+rest of the rehearsal's sign-off is left to `make signoff`.
 
 The whole sign-off, from a clean checkout, is
 
