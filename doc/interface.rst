@@ -404,11 +404,15 @@ Where requests meet
    * - Read of 0x200 to 0x22C while BUSY
      - the previous report's values
    * - Core reset during a START or TBL_CMD access
-     - the access ends with ``apb_pslverr``, no report starts, and a table
-       write is done whole or not at all. A reset that begins within two
-       ``pclk`` periods of the access's end can come too late to be seen: the
-       access then ends without error, a started report is aborted (its
-       packet is cut by the ABORT word), and a table write is done whole.
+     - decided at the ``clk`` edge at which the core takes the access, 3 to 5
+       ``pclk`` periods before the edge at which ``apb_pready`` is sampled
+       high (3 to 4 where no synchronizer resolves late; the testbench, which
+       has no metastability, reads up to 3.86 for START and 3.65 for
+       TBL_CMD). A reset that begins before that edge ends the access with
+       ``apb_pslverr``: no report starts, no beat is taken, and a table write
+       is done whole or not at all. A reset that begins after it ends the
+       access without error: the report is aborted (its packet is cut by the
+       ABORT word) and a table access is done whole.
    * - APB reset during a report
      - the report completes; the registers reset, and the copies are held at
        report end
