@@ -32,7 +32,11 @@ set_keep_hierarchy -all -across -min_size 1000
 read_rtl -top cqi_engine -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints synth.sdc]
 
-synthesize -effort high
+# The balanced goal drew multipliers of XOR cells over full adders for this
+# text, 7% more cells than the goal area builds, and the layout of that
+# netlist missed the clock by 200 ps where the estimate saw 14 ps. The area
+# goal keeps the sums and products compact and meets the clock in layout.
+synthesize -effort high -goal area
 
 # OUTPUTS
 write_netlist -flat -paths $netlist
