@@ -445,6 +445,19 @@ leakage:
 	sed -n '/^group/,$$p' $(BUILD)/checks/leakage.log | tee $(BUILD)/checks/leakage.txt
 	grep -q '^unit' $(BUILD)/checks/leakage.txt
 
+# RESET TO OUTPUTS
+# The time from each reset pin to the handshake outputs that it forces low, at
+# SS on the final layout (integration notes, section Resets).
+.PHONY: reset-outputs
+
+reset-outputs:
+	mkdir -p $(BUILD)/checks
+	PLATFORM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(FLOW_RESULTS)/6_final.spef \
+		SDC=$(PROJECT)/constraints/func.sdc sta -no_init -no_splash -exit $(PROJECT)/scripts/reset_outputs.tcl \
+		> $(BUILD)/checks/reset_outputs.log 2>&1 || (tail -5 $(BUILD)/checks/reset_outputs.log; false)
+	grep '^reset outputs: ' $(BUILD)/checks/reset_outputs.log
+	grep -q '^RESET OUTPUTS DONE' $(BUILD)/checks/reset_outputs.log
+
 # POWER REPORT
 # Sign-off's workload power of the final layout in BUILD by unit, class,
 # register group and memory, with the candidates for gating, written to
