@@ -35,11 +35,14 @@ def lane_cell(def_path):
                     place = (int(match.group(1)) / units, int(match.group(2)) / units)
             elif line.startswith("NETS") and cell:
                 break
+        net = None
         for line in stream:
             if line.startswith("END NETS"):
                 break
-            if f"( {cell} " in line and line.startswith("    - "):
-                nets.append(line.split()[1].replace("\\", ""))
+            if line.startswith("    - "):
+                net = line.split()[1].replace("\\", "")
+            if net and f"( {cell} " in line and net not in nets:
+                nets.append(net)
                 if len(nets) == 2:
                     break
     if len(nets) != 2:
