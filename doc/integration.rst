@@ -19,6 +19,32 @@ of release 1.0, so their tables name rel1. The LEF comparison of rel20 finds
 the outline and all 242 pins identical to release 1.3's, which kept 1.0's.
 Each table names the run that made it.
 
+Changes for the top against release 2.0.1
+-----------------------------------------
+
+Release 2.1 mends three faults of function (run record Function of release
+2.1) and builds the block anew from its RTL at 625 ps (run record Layout of
+release 2.1). Outline, pins and supply grid are those of release 1.3, and
+the LEF equals release 1.3's (@LEF@). Every other view is new, so the top
+reads the new GDS, netlist, SPEF, Liberty at SS and FF and SDC by mode.
+
+What changes at the ports:
+
+- ``s_chan_tvalid``, ``s_chan_tuser`` and ``s_chan_tlast`` still enter pin
+  registers, and now also reach the ``s_chan_tready`` register through a
+  few gates, so that the beat after a framing-error beat stays at the port
+  until the next START. Their budget (270 ps) is unchanged and timed as
+  before.
+- A START or TBL_CMD that a core reset meets ends without error once the
+  core has taken it; the report is then aborted (the packet is cut by the
+  ABORT word after the reset), and a table access is done. Firmware that
+  issues a core reset during a START therefore sees either ``apb_pslverr``
+  and no report, or no error and an ABORT word (interface specification,
+  Where requests meet).
+- The MI is right up to the top of the input range: N below the noise floor
+  is raised to it (specification, Range of the estimate). Reports of
+  channels above about 35 dB per antenna and layer change, upwards.
+
 Changes for the top against release 2.0
 ---------------------------------------
 
@@ -756,6 +782,15 @@ run while either reset is low (interface specification, section Resets, and
 specification, section Clocks, resets and modes). The block bounds the
 reset's path from its pin to the synchronizers to one core period itself,
 so the top's reset net carries no port budget.
+
+``s_chan_tready`` and ``m_rpt_tvalid`` (with ``rst_n``) and ``apb_pready``
+(with ``presetn``) fall through the synchronizer's asynchronous clear and one
+gate, not at a clock edge, so that no port takes a transfer while the logic
+behind it is in reset. These outputs fall within @RESET_TIMES@ of the reset
+pin, at no clock edge (``make reset-outputs``, SS with the final layout's
+parasitics, @RESET_RUN@). A neighbour that keeps running through the reset
+must be reset with it, or the reset must be asserted from a register on that
+neighbour's clock, with its path through the block timed.
 
 Port budgets
 ------------
