@@ -7,17 +7,14 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-Release 2.0.1 (build rel201, commit ``8c1c3e6``) has release 2.0's layout,
-equal by digest, so every figure of the layout below holds for it.
-The figures here come from release 2.0, the layout that ``make signoff``
-built from a clean checkout of commit ``d4d7f22`` (build rel20). That run
-synthesizes, places and routes the block anew at 625 ps, and its whole
-sign-off gives SIGNOFF PASS. ``make signoff`` on commit ``60d6519`` (build
-rel20b) built the same layout byte for byte and passed every check, the
-rehearsal's sign-off with its frozen check included. Outline, pins and supply grid are still those
-of release 1.0, so their tables name rel1. The LEF comparison of rel20 finds
-the outline and all 242 pins identical to release 1.3's, which kept 1.0's.
-Each table names the run that made it.
+The figures here come from release 2.1, the layout that ``make signoff``
+built from a clean checkout of commit ``72aa59c`` (build rel21). That run
+synthesizes, places and routes the block anew at 625 ps, and its sign-off
+gives SIGNOFF PASS. Outline, pins and supply grid are still those of release
+1.0, so their tables name rel1. The LEF comparison of rel21 finds the outline
+and all 242 pins identical to release 1.3's, which kept 1.0's, and the
+obstructions identical on all 20 layers. Each table names the run that made
+it.
 
 Changes for the top against release 2.0.1
 -----------------------------------------
@@ -319,7 +316,7 @@ Views
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
 final database. ``make views`` writes them again from the final database as
 it stands, without remaking the stages before it, which a metal-only ECO
-build needs. The views of rel20 are the ones described here.
+build needs. The views of rel21 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +335,7 @@ build needs. The views of rel20 are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 90,701 cells (1,342 of them
+     - final, with the scan chains stitched, 92,705 cells (1,342 of them
        spares, all free) and 9 SRAMs, and no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -352,15 +349,14 @@ build needs. The views of rel20 are the ones described here.
      - ``cqi_engine_func.sdc``, ``cqi_engine_shift.sdc``
      - the block's own constraints of each mode, as the timer read them
 
-``make check-views`` holds the views to the final layout. On rel20 every
-arc lies within 0.55 ps at SS and 0.44 ps at FF (939 arcs at each), and the
-abstract passes the same six checks (rel13b: 0.48 and 0.44 ps). On rel1 the
-abstract, read back, has the final DEF's size, pin names, layers and
-positions, a free notch, an obstruction over the L on M1 to M7 and the
-supplies on M9. Every setup, hold and clock-to-output arc of the Liberty
-views lies within 1 ps or 1% of the block's own timing on the same netlist
-and parasitics, with the largest difference 1.01 ps at SS (1% of a 517 ps
-clock-to-output) and 0.56 ps at FF.
+``make check-views`` holds the views to the final layout. The abstract, read
+back, must have the final DEF's size, pin names, layers and positions, a
+free notch, an obstruction over the L on M1 to M7 and the supplies on M9.
+Every setup, hold and clock-to-output arc of the Liberty views must lie
+within 1 ps or 1% of the block's own timing on the same netlist and
+parasitics. On rel21 the abstract passes all six checks, and the 939 arcs at
+each corner lie within 0.69 ps at SS and 0.47 ps at FF (rel20: 0.55 and
+0.44 ps).
 
 Outline and keep-out
 --------------------
@@ -665,7 +661,7 @@ near the south edge for all ten pairs, at y = 214.929 um near the north edge
 of the west leg, and at y = 96.740 um under the notch for the south leg's
 five pairs. Its own M9 straps continue the block's on the same centres.
 
-.. list-table:: Static drop inside the block, sign-off of rel20
+.. list-table:: Static drop inside the block, sign-off of rel21
    :header-rows: 1
 
    * - Rail
@@ -674,20 +670,20 @@ five pairs. Its own M9 straps continue the block's on the same centres.
      - Limit
      - Left for the top
    * - ``VDD``
-     - 11.7 mV
-     - 1.67%
+     - 11.6 mV
+     - 1.66%
      - 3%
-     - 1.33% (9.3 mV)
+     - 1.34% (9.4 mV)
    * - ``VSS``
-     - 11.2 mV
+     - 11.3 mV
      - 1.61%
      - 3%
-     - 1.39% (9.8 mV)
+     - 1.39% (9.7 mV)
 
-The worst ``VDD`` drop lies at the cell ``memory_clock_1`` (125.2, 95.9 um),
-just under the notch, and the worst ``VSS`` drop at the SRAM of
-``u_mi.g_table[2]``. In release 1.3 (rel13b) the drops were 10.8 and
-10.5 mV, under 66.27 mW of workload power against 70.52 mW now.
+The worst ``VDD`` drop lies at the SRAM of ``u_mi.g_table[3]``
+(171.3, 75.2 um) and the worst ``VSS`` drop at the SRAM of
+``u_mi.g_table[2]`` (162.7, 74.8 um). In release 2.0 (rel20) the drops were
+11.7 and 11.2 mV, under 70.52 mW of workload power against 71.04 mW now.
 
 Sign-off's ir check solves the grid statically under the workload's power at
 TT, with ideal supplies at the ten M9 pin shapes of each rail, so the figures
@@ -705,13 +701,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel20's final layout with
+The figures are the project's own skew check on rel21's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate. The 61 spare
 flops have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel20 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel21 (ps)
    :header-rows: 1
 
    * - Clock
@@ -724,52 +720,53 @@ flops have tied clocks and are not counted.
    * - ``clk``
      - SS
      - 161
-     - 231.2
-     - 11.8
-     - 199.3
-     - 10.3
+     - 241.2
+     - 18.3
+     - 208.0
+     - 15.5
    * - ``clk``
      - FF
      - 161
-     - 153.7
-     - 12.4
-     - 133.7
-     - 11.0
+     - 156.7
+     - 7.5
+     - 136.1
+     - 6.5
    * - ``pclk``
      - SS
-     - 83
-     - 105.7
-     - 0.7
-     - 90.0
-     - 0.8
+     - 84
+     - 112.7
+     - 2.1
+     - 96.7
+     - 2.3
    * - ``pclk``
      - FF
-     - 83
-     - 69.2
-     - 1.0
-     - 59.8
-     - 0.9
+     - 84
+     - 74.4
+     - 2.3
+     - 64.5
+     - 2.1
 
 The spread is the largest distance of one register from the mean, against a
-limit of 30 ps. On ``clk`` at SS the earliest port registers are those of
-``s_chan_tready`` and the core's reset synchronizer, 11.8 and 11.0 ps before
-the mean, and the latest are the channel input registers of
-``s_chan_tdata[35]`` to ``[47]``, up to 11.1 ps after it (largest spread
-9.7 ps in rel13b). ``pclk`` has one port register fewer than in rel13b,
-because chain 24 now starts at ``apb_pwdata[29]``'s register.
+limit of 30 ps. On ``clk`` at SS both ends are channel input registers. The
+earliest are those of ``s_chan_tdata[31]`` and ``[27]``, 18.3 and 16.5 ps
+before the mean, followed by the scan port registers of chains 1, 4 and 7 at
+about 15 ps. The latest are those of ``s_chan_tdata[19]`` and ``[22]``,
+10.3 ps after it. The largest spread was 11.8 ps at SS and 12.4 ps at FF in
+rel20. ``pclk`` has one port register more than in rel20, because chain 24
+no longer starts at ``apb_pwdata[29]``'s register but at one of its own.
 
 The Liberty views carry the whole tree as the clock pins' minimum and maximum
 clock tree paths, which include the SRAM clock pins that the tree feeds early
 on purpose. The top balances to the port register means above, not to those
-bounds. Inside the block, the mean insertion of ``clk`` over all 15,246
-registers is 238.1 ps at SS and 155.1 ps at FF (clock network report of
-rel20; 246.2 and 162.6 ps in rel13b). The leaf recovery stage leaves the
+bounds. Inside the block, the mean insertion of ``clk`` over all 15,402
+registers is 242.2 ps at SS and 157.7 ps at FF (clock network report of
+rel21; 238.1 and 155.1 ps in rel20). The leaf recovery stage leaves the
 port registers' leaves as the tree builder made them, so that it does not
 move their spread.
 
-Sign-off's clock check of rel20, which holds the port registers' skew to 5%
-of the period, passed (largest 17.3 ps of 31.25 ps at SS; 11.5 ps of
-33.9 ps in rel13b).
+Sign-off's clock check of rel21, which holds the port registers' skew to 5%
+of the period, passed (largest 16.4 ps of 31.25 ps at SS, against
+sign-off's mean arrival of 226.2 ps; 17.3 ps in rel20).
 
 Resets
 ------
@@ -845,7 +842,7 @@ the top's own drivers and loads count through the views' tables.
 it enables the report output register in the same cycle (interface
 specification, section Ports).
 
-In rel20 sign-off's constraint check found these budgets in the block's
+In rel21 sign-off's constraint check found these budgets in the block's
 constraints (21 of 21 items), and its slack check timed them at SS, TT and FF
 in both modes, with the extracted parasitics and 5% OCV. Every port path
 meets its budget.
@@ -856,7 +853,7 @@ Scan
 The block has full muxed scan. In shift the top sets the ports as below
 (specification, section Clocks, resets and modes).
 
-.. list-table:: Shift mode, rel20
+.. list-table:: Shift mode, rel21
    :header-rows: 1
 
    * - Setting
@@ -868,31 +865,34 @@ The block has full muxed scan. In shift the top sets the ports as below
        while shifting
    * - ``clk``, ``pclk``
      - 200 MHz (5.0 ns) each
-   * - chains 0 to 4, 6 to 10, 12 to 16 and 18 to 22, ``clk``
-     - 635 flops each; each inverts, so ``scan_out[i]`` gives the complement
+   * - chains 0, 3, 6, 9, 12, 15, 18 and 21, ``clk``
+     - 641 flops each; each inverts, so ``scan_out[i]`` gives the complement
        of the bit shifted in
-   * - chains 5, 11, 17 and 23, ``clk``
-     - 636 flops each, not inverting
+   * - chains 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 16, 17, 19, 20, 22 and 23,
+       ``clk``
+     - 642 flops each, not inverting
    * - chain 24, ``pclk``
-     - 576 flops, not inverting
+     - 577 flops, inverting
    * - flops on chains
-     - 15,820
+     - 15,977
    * - capture
      - functional timing
 
 The chain lengths and inversions are from the project's scan shift check on
-rel20's final netlist, which passed through all 25 chains at 200 MHz in 736
+rel21's final netlist, which passed through all 25 chains at 200 MHz in 742
 shift cycles. Every stage is an SDFH flop, whose QN inverts, so a chain
 inverts when its length is odd. The build's ``scan/chains.txt`` lists every
 chain's flops in order, and the test program takes its chain description
 from it.
 
-**Against release 1.3** the chains were stitched anew after a new
-synthesis. They hold the same 15,820 flops, but no chain keeps its order
-and about half of the flops sit on another chain. Chains 0, 2, 9 and 14,
-which did not invert in 1.3, now invert, and chains 5, 11, 17 and 23 no
-longer do. A test program of 1.3 must therefore be generated again from
-rel20's chain description.
+**Against release 2.0** the chains were stitched anew after a new
+synthesis. They hold 15,977 flops against 15,820. The 185 new ones are
+mostly the draw bus's 16 added bits along its pipeline and the two added bits
+of each z register, and 28 flops of the draw generator's products and sums
+are gone. No chain keeps its order, and about half of the flops common to
+both releases sit on another chain. Chains 1, 2, 4, 7, 8, 10, 13, 14, 16, 19,
+20 and 22 no longer invert, and chain 24 now does. A test program of 2.0 must
+therefore be generated again from rel21's chain description.
 
 The Liberty views model the functional mode only (``test_mode`` and
 ``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
@@ -900,7 +900,7 @@ top times scan flat. It reads the block's netlist and parasitics under its
 instance and applies the block's shift constraints as written
 (``cqi_engine_shift.sdc``), at SS and FF. Where the top only needs the
 block's boundary, it meets the shift column of the port budgets above, which
-the block's own shift timing holds (sign-off's slack check of rel20, shift
+the block's own shift timing holds (sign-off's slack check of rel21, shift
 mode at SS, TT and FF). Both test ports are constants in each of
 the block's modes, so the change of ``scan_en`` between shift and capture is
 timed by the top's own test constraints and by nothing in the block.
@@ -922,16 +922,16 @@ spare clock gate.
   they draw no clock power and sit on no scan chain.
 - The run record Spare cells of release 1.2 has a picture of the groups, and
   the spare check's table (``make spare-check``, ``checks/spares.tsv``) gives
-  each group's place and the unit round it. In rel20 these are the draw
-  generator 12, lane 0 12, lane 2 10, the QR unit 9, lane 1 9, the MI unit
-  4, the R buffer 3 and the APB block 2.
+  each group's place and the unit round it. In rel21 these are the draw
+  generator 11, the QR unit 11, lane 0 11, lane 2 10, lane 1 8, the MI unit
+  6, the R buffer 2 and the APB block 2.
 - The netlist view holds the spares like any other cell. The top sees no pin
   or arc of theirs, and their leakage is in the power figures below.
-- In rel20 every spare is free: 1,281 cells and the 61 group ties, with no
-  spare flop on a chain. The spare check finds every one of the 89,359
-  cells of the function within 23.98 um of a free spare of each kind. The
-  farthest is a cell of ``u_apb`` from its nearest free XNOR2. Release 1.3
-  had used 81 spares for the CQI cap and left up to 69.4 um round it.
+- In rel21 every spare is free: 1,281 cells and the 61 group ties, with no
+  spare flop on a chain. The spare check finds every one of the 91,363
+  cells of the function within 23.95 um of a free spare of each kind
+  (23.98 um in rel20). The farthest is a register of the QR unit's input
+  stage from its nearest free OAI22.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
   copy of rel20. Only M2 to M7 and V1 to V6 changed against rel20 (mask
@@ -966,45 +966,45 @@ Sign-off's power check takes the activity of the testbench's workload run (a
 the TT libraries in the functional mode. Its total adds the per-macro figures
 of the specification's limits (1.1 mW per 256x128, 0.7 mW per 256x64 and
 0.4 mW per 256x32 macro) to the Liberty power of the cells and SRAMs. In
-rel20 the workload runs ``clk`` at 0.626 ns, against 0.678 ns in rel13b, and
-in rel201 at exactly 0.625 ns (70.60 mW). The
-spare cells never switch, so their share is their leakage alone.
+rel21 the workload runs ``clk`` at exactly 0.625 ns, as it did in rel201
+(70.60 mW on 2.0's layout), where rel20's ran it at 0.626 ns. The spare
+cells never switch, so their share is their leakage alone.
 
-.. list-table:: Power on the workload at TT, sign-off of rel13b and rel20 (mW)
+.. list-table:: Power on the workload at TT, sign-off of rel20 and rel21 (mW)
    :header-rows: 1
 
    * - Part
-     - rel13b (1.3)
      - rel20 (2.0)
+     - rel21 (2.1)
    * - internal
-     - 51.94
      - 55.79
+     - 56.26
    * - switching
-     - 6.30
      - 6.71
+     - 6.78
    * - leakage
-     - 1.33
      - 1.32
+     - 1.31
    * - cells and SRAMs, from Liberty
-     - 59.57
      - 63.82
+     - 64.34
    * - SRAMs, per-macro figures
      - 6.70
      - 6.70
    * - total
-     - 66.27
      - 70.52
+     - 71.04
    * - of which clock
-     - 5.98
      - 6.30
+     - 6.41
    * - of which SRAMs (estimate)
-     - 43.59
      - 46.56
+     - 46.62
 
-The check passed in both runs (4 of 4 items), and rel20 stays under the
-speed grade's 72.6 mW. The workload took 107.9 us and 7,608 nJ in rel20,
-against 110.6 us and 7,329 nJ in rel13b: 2.4% less time and 3.8% more
-energy.
+The check passed in both runs (4 of 4 items), and rel21 stays under the
+speed grade's 72.6 mW. The workload took 107.95 us and 7,669 nJ in rel21,
+against 107.9 us and 7,608 nJ in rel20, so it needs 0.8% more energy in
+about the same time.
 
 Standby leakage at TT (0.7 V, 25 C) is computed with the timer on the final
 netlist and parasitics and the platform's TT libraries (``make leakage``),
@@ -1022,41 +1022,48 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - rel12 (1.2)
      - rel13b (1.3)
      - rel20 (2.0)
+     - rel21 (2.1)
    * - LVT cells
      - 83,228
      - 80,778
      - 85,733
      - 85,733
      - 87,869
+     - 91,157
    * - LVT leakage
      - 92.9
      - 89.0
      - 93.3
      - 93.32
      - 95.58
+     - 99.14
    * - SLVT cells
      - 5,205
      - 6,821
      - 3,933
      - 3,933
      - 2,832
+     - 1,548
    * - SLVT leakage
      - 41.2
      - 60.7
      - 39.0
      - 39.02
      - 27.15
+     - 17.24
    * - standard cells
      - 134.2
      - 149.7
      - 132.4
      - 132.34
      - 122.74
+     - 116.38
    * - of which spares (LVT)
      - \-
      - \-
      - 1.5
      - 1.46
+     - 1.50
      - 1.50
    * - SRAMs (estimate)
      - 1,160.1
@@ -1064,17 +1071,18 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 1,160.1
      - 1,160.1
      - 1,160.1
+     - 1,160.1
 
-In rel20 SLVT cells are 3.12% of the cells and 22% of the cells' leakage,
-against 4.39% and 29% in rel13b. The spares add 1.2% to the cells' leakage.
+In rel21 SLVT cells are 1.67% of the cells and 15% of the cells' leakage,
+against 3.12% and 22% in rel20. The spares add 1.3% to the cells' leakage.
 In rel13b the 1.46 uW counts the 1,334 cells that still bore spare names
 after the CQI cap. The SRAM figure is 128.9 uW a macro, the same for all
 three sizes, from their typical-only views.
 
-The same report splits rel20's cells by unit, with the share of each unit's
+The same report splits rel21's cells by unit, with the share of each unit's
 leakage that lies in SLVT cells.
 
-.. list-table:: Standby leakage at TT by unit, rel20
+.. list-table:: Standby leakage at TT by unit, rel21
    :header-rows: 1
 
    * - Unit
@@ -1082,73 +1090,73 @@ leakage that lies in SLVT cells.
      - Leakage (uW)
      - Share in SLVT cells
    * - ``u_qr``
-     - 13,616
-     - 16.58
-     - 14.7%
+     - 14,167
+     - 16.05
+     - 8.4%
    * - ``u_rbuf``
-     - 828
-     - 1.39
-     - 13.6%
+     - 796
+     - 1.34
+     - 12.2%
    * - ``u_draw``
-     - 12,720
-     - 17.95
-     - 23.9%
+     - 13,427
+     - 16.88
+     - 14.0%
    * - ``g_lane[0].u_lane``
-     - 12,365
-     - 16.32
-     - 23.3%
+     - 12,729
+     - 15.63
+     - 15.8%
    * - ``g_lane[1].u_lane``
-     - 12,420
-     - 16.03
-     - 22.7%
+     - 12,971
+     - 14.87
+     - 10.8%
    * - ``g_lane[2].u_lane``
-     - 12,222
-     - 16.01
-     - 23.3%
+     - 12,767
+     - 14.45
+     - 9.1%
    * - ``u_mi``
-     - 5,232
-     - 6.31
-     - 4.7%
+     - 5,307
+     - 6.44
+     - 6.7%
    * - ``u_apb``
-     - 1,843
-     - 2.41
+     - 1,798
+     - 2.40
      - 0%
    * - ``u_ctrl``
-     - 1,764
-     - 2.41
-     - 1.3%
+     - 1,819
+     - 2.40
+     - 0%
    * - spares
      - 1,342
      - 1.50
      - 0%
    * - clock tree
-     - 910
-     - 7.34
-     - 82.7%
+     - 851
+     - 7.26
+     - 81.2%
    * - scan enable tree
-     - 353
-     - 0.84
+     - 364
+     - 0.85
      - 0%
    * - hold buffers
-     - 7,180
-     - 5.95
+     - 5,872
+     - 4.75
      - 0%
    * - port buffers
-     - 194
-     - 0.15
+     - 191
+     - 0.16
      - 0%
    * - other repair cells
-     - 3,236
-     - 5.49
-     - 45.0%
+     - 3,659
+     - 5.31
+     - 30.5%
    * - top level
-     - 4,476
-     - 6.05
-     - 3.3%
+     - 4,645
+     - 6.09
+     - 0.6%
    * - total
-     - 90,701
-     - 122.74
-     - 22.1%
+     - 92,705
+     - 116.38
+     - 14.8%
 
 Estimates
 ---------
@@ -1175,10 +1183,10 @@ top must merge the memories' layouts into its GDS under exactly these cell
 names, each with its origin at the south-west corner of the macro's LEF size
 box, as the LEF's foreign origin (0, 0) gives. The GDS database unit is
 0.00025 um, that of the kit's cell libraries. Sign-off's layout checks take
-the memories as black boxes with their LEF pins (LVS of rel20), so the
+the memories as black boxes with their LEF pins (LVS of rel21), so the
 top's checks are the first to see them drawn.
 
-.. list-table:: Memories in rel1 and rel20 (origins at the south-west corner of the placed macro, um)
+.. list-table:: Memories in rel21, placed as in rel1 (origins at the south-west corner of the placed macro, um)
    :header-rows: 1
 
    * - Cell
