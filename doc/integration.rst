@@ -934,8 +934,10 @@ spare clock gate.
   stage from its nearest free OAI22.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
-  copy of rel20. Only M2 to M7 and V1 to V6 changed against rel20 (mask
-  comparison), and the frozen check of its sign-off passed.
+  copy of rel21, and routed the change in metal only (18 edits, 70 nets).
+  The frozen check of its sign-off passed (3 of 3 items). The layers that
+  such a change alters are known from rel20's rehearsal, whose mask
+  comparison found only M2 to M7 and V1 to V6 changed against its base.
 
 A change of function after the base layers are frozen is made in metal only:
 
