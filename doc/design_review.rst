@@ -406,3 +406,180 @@ Checked and found sound:
   2 ps worse keep at least 9.97 ps at sign-off, more than one leaf swap
   takes (at most 11.7 ps at SS in t625a's leaf recovery, about 7.7 ps at
   FF, where insertion is 0.66 of that at SS).
+
+Release 2.1: three mends
+------------------------
+
+The three mends of release 2.1 (number formats at high SNR, the beat after a
+framing error, and START and TBL_CMD under a core reset) were reviewed
+against the requirements, the specification, the interface specification and
+the RTL. We derived each bound of the new formats and searched the model for
+inputs that break them, worked the input unit and the crossings through
+concrete cases cycle by cycle, and ran the crossings in a scratch testbench
+of ``cqi_apb`` and ``cqi_ctrl`` with both reset synchronizers, sweeping the
+start of a ``rst_n`` pulse in 20 ps steps over 60 ns around a START, at
+625 ps and 678 ps and four ``clk`` phases, with each synchronizer's first
+stage either resolving normally or late (a change within 250 ps of a
+``pclk`` edge is taken one cycle later). The rows give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34. A START that the APB side fails can still start its report. At
+       678 ps with ``rst_n`` low for 30.0 ns, falling 0.6 ns before the
+       ``pclk`` edge ahead of the START's setup phase (t = 0): the core
+       enters reset at the ``clk`` edge at 0.62 ns, which that ``pclk``
+       edge misses, so the access is taken at 10.6 ns with CORE_RESET
+       still clear. The APB side sees the reset at 20.6 ns and at 30.6 ns
+       both raises the request and notes the reset. The core leaves reset
+       at 31.1 ns, sees the request low and then high, and takes the START
+       at 32.5 ns (``rpt_start``, acknowledge). The access ends at 40.6 ns
+       with ``apb_pslverr``, since no acknowledge has crossed yet, and the
+       report runs. This is the fault that release 2.1 meant to mend, and
+       the interface's rule that a reset before the deciding edge means no
+       report is broken. The sweep finds it in 8 to 11 of 3,000 reset
+       phases at 678 ps and 1 at 625 ps with no late resolution, and in up
+       to 29 with the core-reset or request synchronizer resolving late. It
+       needs a reset shorter than about 31 ns (none at 31, 33, 36 or 40 ns),
+       so the 30.048 ns pulses of ``reset_sweep`` in 0.5 ns steps at 625 ps
+       pass it by.
+     - high
+     - Proposed: the APB side raises the request only while it sees no
+       core reset and has noted none, and fails a waiting access that has
+       not raised its request once a reset is seen. A request raised before
+       the reset is then seen reaches the core inside the 30 ns reset, so
+       the core's rule of acting only after seeing the request low holds it
+       off.
+     - none yet; ``reset_sweep`` would need 30.0 ns pulses at 678 ps in
+       steps of 20 ps around the two ``pclk`` periods before the setup
+       phase
+   * - 35. MI still falls as SNR rises on correlated channels that are not
+       rank one, where the specification names only exactly parallel
+       columns. On a 256QAM channel with |cos| 0.999 between the columns
+       (cells ``[(1384, -45), (-1312, 391)], [(-383, 1058), (34, -1206)],
+       [(-151, -1669), (721, 1507)], [(630, 1900), (-1204, -1559)]``,
+       16 draws), the model gives -0.093 at N = 65535 and -0.285 at
+       N = 16384, where exhaustive max-log on the channel as given gives
+       0.044 and 0.060, and 0.514 at N = 256 (below the noise floor's
+       reach) against 0.590. Over six such channels the largest fall is
+       0.367 at 256QAM and 0.262 at 64QAM; at |cos| 0.990 it is 0.051 at
+       256QAM (limit of ``mi_range`` 0.005), and none at 0.95. The floor
+       and the 18-bit z are not the cause: no format binds, and the 16
+       candidates of the lane miss the best pairs, as ``llr_exhaustive``
+       already allows for at |rho| 0.95.
+     - medium
+     - Proposed: section Range of the estimate states the exception as
+       strongly correlated columns (|cos| above about 0.99) with these
+       figures, and ``mi_range`` adds such channels with their own limit.
+       A wider candidate search is an architecture change and was not
+       asked for.
+     - model scratch run (6 channels a point, |cos| 1.0, 0.999, 0.99 and
+       0.95, 64QAM and 256QAM)
+   * - 36. The QR unit's range says |g| is at most 1.75 unless P or Q is 2
+       or less. With h[0] = ((4, 0), (-3, -2)), the other antennas 0 and
+       N = 9363, P = 6 and Q = 5, the model gives r11A = r11B = 2 and
+       r12A = (-3, -2), so g = (-24576, -16384) and |g| = 1.803. The bound
+       1.75 is the square of sqrt(7) / 2 and leaves out the rounding of
+       r12A, which adds up to 0.5 per part over r11B = 2. Nothing
+       saturates (the parts stay below 2.0, and |g.I| + |g.Q| + c is 2.5
+       here), so z and the 7,840 bound on w are unaffected.
+     - low
+     - Proposed: the specification gives |g| below 1.81 for P and Q of 3
+       or more.
+     - none (document); model search over one-antenna channels with
+       P and Q of 3 to 6
+   * - 37. The interface's window says a core reset during TBL_CMD is
+       decided at the ``clk`` edge at which the core takes the access. For
+       a table access the acknowledge is set three ``clk`` edges after the
+       core takes it (``table_step`` 2), and a reset in between ends the
+       access with ``apb_pslverr`` although the core had taken it. The
+       outcome is one that the interface allows (the write done whole or not
+       at all), but the deciding edge is 1.9 to 2.0 ns later than stated.
+     - low
+     - Proposed: for TBL_CMD the deciding edge is the one at which the
+       core acknowledges, three ``clk`` cycles after it takes the access.
+     - none (document)
+   * - 38. The interface says that inside a report ``s_chan_tready`` is
+       high about one cycle in four. The Gram stage pops one beat every four
+       cycles over the 16 cycles of a sample's products and then waits for
+       stage 2, and the QR unit takes one sample per 24 cycles (the
+       specification's throughput table), so over a long report four beats
+       are taken per 24 cycles, one cycle in six. One in four holds only
+       during the 16 cycles of a sample's products.
+     - low
+     - Proposed: "high for one cycle in four while a sample is being
+       taken, and about one cycle in six over a report".
+     - none (document); not measured in simulation
+
+Checked and found sound:
+
+- The noise floor in the RTL. ``floor_a`` and ``floor_d`` are A[25:17] and
+  D[25:17], at most 256 since A and D are at most 2^25, so the floor
+  (at most 257) fits its 10 bits, and the larger of the floor and N is what
+  the model takes; N = 0 becomes at least 1.
+- The format arithmetic. P < 2^29 gives r11 and r22 at most 23170 and keeps
+  every min() of P, Q, r11 and r22 open. r22 is at most r11B because
+  sqrt_r is monotonic, so c is at most 1.0. k (M - 1) / 2^16 is at most
+  1.1504 (256QAM), so r11' (M - 1) is at most 1777 x 15 = 26,655, and
+  26,655 + 43,210 + 7,840 = 77,705 and 77,705 + 43,210 = 120,915 are below
+  2^17 = 131,072. inv() saturates at r = 16 (div_r(2^20, 16) = 65536), and
+  i11' and i22' are at most 65535 x 53405 / 2^16 = 53,404. Even with both
+  parts of g saturated, |w| is at most 10,240, so z would still fit.
+- An adversarial search of the model over 359,531 samples (parallel columns
+  with a small first or second column and N at, below and above the floor,
+  random channels of every scale with N of 0 to 65535, full-scale channels):
+  largest r11 23170, r22 23169, r12 part 24,084 (magnitude 24,523), worst
+  |z| 66,899 and |t| 104,339 with the worst symbols and deviates,
+  |g.I| + |g.Q| + c 3.0 and a part of w 6,144. g saturated only with Q of 2
+  or less. Every figure is inside the specification's bound except row 36.
+- The RTL's widths against the model. z is the low 18 bits of modular sums
+  (``z_a_new``, ``sum_b_partial`` plus ``rotated``), carried in 18 bits on
+  the 336-bit draw bus and captured by the lane at offsets 0, 18, 36 and 54
+  of each 160-bit ordering, and the centre product is 35 bits. These equal
+  the model wherever |z| is below 2^17, which the bounds above give for every
+  legal input.
+- The locked case ``narrow`` is unchanged since release 2.0, and the model
+  of release 2.1 reproduces its 17 words (its largest max(A, D) / N is 0.23
+  of 2^17). ``order``, ``rotation``, ``weak`` and ``highsnr`` reproduce too.
+- The beat after a framing error, worked cycle by cycle: an inner tuser, an
+  early tlast, a missing tlast at the last beat, tuser with tlast on a
+  first beat, one-sample reports (16 and 4 beats), beats back to back and
+  with gaps, the FIFO full and empty, START with a beat offered, a drop
+  before the first tuser, ``rpt_flush`` and a core reset in the middle.
+  ``port_error`` is the error that the pin stage computes a cycle later for
+  the same beat, since ``seeking_next``, ``running_next`` and
+  ``remaining_q`` less the beat now written are the state that beat meets.
+  It needs a beat taken at this edge, so it can cost at most one idle
+  cycle and never holds a legal beat off for good. ``rpt_start`` never
+  meets a beat, because ``s_chan_tready`` is low outside a report, and
+  ``rpt_flush`` and ``rst_n`` clear the ready register.
+- The acknowledge that outlives a core reset. An acknowledge raised before
+  the reset crosses at most one ``pclk`` cycle after the reset does, so the
+  one-cycle wait of ``reset_noted`` covers it, and BUSY stays clear after
+  a START acknowledged once the reset was noted. From the deciding edge to
+  the edge that samples ``apb_pready`` high takes 3 to 4 periods (the first
+  synchronizer edge, two stages and the response register), and one more
+  where the acknowledge synchronizer resolves late. Table reads and writes
+  in the scratch sweep ended either with ``apb_pslverr`` or done, never
+  without error and undone.
+- Power-up with both resets low. ``acknowledge`` and the request
+  synchronizer have no reset, but ``request`` clears at the first ``pclk``
+  edge of ``presetn``, so both are 0 within 10 ns and three ``clk`` cycles,
+  inside the 30 ns reset. After ``presetn`` alone, the core-reset
+  synchronizer holds 1 through the second ``pclk`` edge after the release,
+  so STATUS reads 0x2 and START and TBL_CMD are refused in that time.
+
+Not checked: an RTL simulation of adversarial format inputs (the sample of
+row 36, z and t at their worst), so the RTL's agreement with the model rests
+on the widths above and the bench's own cases; a simulation of the input
+unit beyond the cases worked by hand (the bench's framing sweep was not run
+again); the timing of the new path from the channel ports to the
+``s_chan_tready`` register; the four-state power-up run; ``presetn``
+during the hand-over of a report's copies and the rule on the copies after
+a core reset; the rank-one figures of section Range of the estimate; and
+metastability other than a late first stage.
