@@ -516,6 +516,15 @@ stage either resolving normally or late (a change within 250 ps of a
        taken, and about one cycle in six over a report".
      - none (document); not measured in simulation
 
+Dispositions in release 2.1. Rows 36, 37 and 38 are taken into the
+specification and the interface specification as proposed. Row 35 is taken
+into the specification's section Range of the estimate; ``mi_range`` was not
+extended to correlated channels. Row 34 was found after the release run of
+release 2.1 (rel21) and stays open: its mend changes the RTL and needs a
+test at 30.0 ns pulses and a new layout, so it is left to the next release;
+the interface specification names the fault in its row on a core reset
+during START.
+
 Checked and found sound:
 
 - The noise floor in the RTL. ``floor_a`` and ``floor_d`` are A[25:17] and

@@ -22,7 +22,9 @@ Changes for the top against release 2.0.1
 Release 2.1 mends three faults of function (run record Function of release
 2.1) and builds the block anew from its RTL at 625 ps (run record Layout of
 release 2.1). Outline, pins and supply grid are those of release 1.3, and
-the LEF equals release 1.3's (@LEF@). Every other view is new, so the top
+the LEF matches release 1.3's (``make lef-compare`` on rel21: outline, 242
+pins and the obstructions on all 20 layers identical). Every other view is
+new, so the top
 reads the new GDS, netlist, SPEF, Liberty at SS and FF and SDC by mode.
 
 What changes at the ports:
@@ -37,7 +39,12 @@ What changes at the ports:
   ABORT word after the reset), and a table access is done. Firmware that
   issues a core reset during a START therefore sees either ``apb_pslverr``
   and no report, or no error and an ABORT word (interface specification,
-  Where requests meet).
+  Where requests meet), except in one narrow race that stays open: a core
+  reset of less than about 31 ns beginning within about 1 ns before the
+  ``pclk`` edge ahead of the START's setup phase can end it with
+  ``apb_pslverr`` while its report starts (design review, row 34). The
+  review's sweep did not show it with ``rst_n`` held low for 31 ns or more
+  (a sweep, not a proof).
 - The MI is right up to the top of the input range: N below the noise floor
   is raised to it (specification, Range of the estimate). Reports of
   channels above about 35 dB per antenna and layer change, upwards.

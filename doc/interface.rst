@@ -148,9 +148,10 @@ in the report FIFO are discarded, the words already there are sent, and the
 status word follows with flag FRAME. ``s_chan_tready`` also falls after the
 report's last beat and stays low until the next START. ``s_chan_tready`` may
 fall between any two beats: the four-beat FIFO frees one entry at a time once
-the first sample is in, so inside a report it is high about one cycle in four.
-The first sample after START is taken on four consecutive cycles only because
-the FIFO is empty then.
+the first sample is in, so inside a report it is high for one cycle in four
+while a sample is being taken, and about one cycle in six over a report (four
+beats in the 24 cycles of a sample). The first sample after START is taken on
+four consecutive cycles only because the FIFO is empty then.
 
 Report stream
 -------------
@@ -404,15 +405,21 @@ Where requests meet
    * - Read of 0x200 to 0x22C while BUSY
      - the previous report's values
    * - Core reset during a START or TBL_CMD access
-     - decided at the ``clk`` edge at which the core takes the access, 3 to 5
-       ``pclk`` periods before the edge at which ``apb_pready`` is sampled
-       high (3 to 4 where no synchronizer resolves late; the testbench, which
-       has no metastability, reads up to 3.86 for START and 3.65 for
-       TBL_CMD). A reset that begins before that edge ends the access with
+     - decided at the ``clk`` edge at which the core acknowledges: for START
+       the edge at which it takes the access, for TBL_CMD three ``clk``
+       cycles later, when the access is done. That edge lies 3 to 5 ``pclk``
+       periods before the edge at which ``apb_pready`` is sampled high (3 to
+       4 where no synchronizer resolves late; the testbench, which has no
+       metastability, reads up to 3.86 for START and 3.65 for TBL_CMD). A
+       reset that begins before that edge ends the access with
        ``apb_pslverr``: no report starts, no beat is taken, and a table write
        is done whole or not at all. A reset that begins after it ends the
        access without error: the report is aborted (its packet is cut by the
-       ABORT word) and a table access is done whole.
+       ABORT word) and a table access is done whole. Known fault of release
+       2.1: a core reset shorter than about 31 ns that begins within about
+       1 ns before the ``pclk`` edge ahead of the START's setup phase can end
+       the START with ``apb_pslverr`` while its report starts (design
+       review, row 34).
    * - APB reset during a report
      - the report completes; the registers reset, and the copies are held at
        report end

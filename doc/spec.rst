@@ -184,7 +184,7 @@ column, summed over the four antennas (P / 2^16), is held below 8192
 at most 23170 (90.5), and the min() of P, Q, r11 and r22 never binds. With
 |Br + j Bi| <= sqrt(A D) and the rounding of r11A (at most a factor 1.146
 once A is an integer of at least 1), |r12| is at most 26,547 (103.7), so
-the sat16 of r12 never binds. c is at most 1.0. |g| is at most 1.75 unless P
+the sat16 of r12 never binds. c is at most 1.0. |g| is below 1.81 unless P
 or Q is 2 or less, a layer 45 dB below the noise, where g may saturate at
 2.0; there the MI is 0 to the table's rounding. inv() saturates only for r <= 16
 (a layer's summed SNR below -24 dB).
@@ -358,12 +358,16 @@ N = 65535 to N = 1 on Rayleigh and full-scale channels at every modulation:
 within 0.02, and the MI never falls as N falls. The case ``highsnr`` holds
 such channels for the testbench.
 
-One kind of channel is outside this: on exactly parallel columns (rank one)
-with 64QAM or 256QAM the lane's 16 candidates miss the symbol pairs that tie,
-so confident wrong LLRs give an MI below exhaustive max-log, negative from
-about 6 dB, and it falls as the SNR rises (256QAM: -0.09 at 0 dB, -1.2 to
--1.4 from 18 dB, where exhaustive max-log gives 0.02 to 0.12). This follows
-from the candidate search, which the locked case ``narrow`` fixes.
+One kind of channel is outside this: on strongly correlated columns (|cos|
+between the columns above about 0.99, exactly parallel ones included) with
+64QAM or 256QAM the lane's 16 candidates miss the best symbol pairs, so
+confident wrong LLRs give an MI below exhaustive max-log, and it can fall as
+the SNR rises. On exactly parallel columns at 256QAM it is -0.09 at 0 dB and
+-1.2 to -1.4 from 18 dB, where exhaustive max-log gives 0.02 to 0.12; at
+|cos| 0.999 the MI falls by up to 0.37 (256QAM) and 0.26 (64QAM) over the
+range of N, and at 0.99 by up to 0.05; at 0.95 it does not fall (design
+review, row 35). No format binds on these channels; this follows from the
+candidate search, which the locked case ``narrow`` fixes.
 
 Internal interfaces
 -------------------
@@ -1227,3 +1231,19 @@ of them SLVT, and its cells leak 122.74 uW at TT. The sign-off command gives
 SIGNOFF PASS, and the metal-only ECO rehearsal on a copy of it passes its own
 sign-off with the frozen check judged.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the layout that ``make signoff`` builds from a clean
+checkout of its commit (build rel21): the RTL with three mends (section
+Range of the estimate; interface specification, sections Ports, Registers
+and Where requests meet), synthesized with the area goal and laid out anew
+at 625 ps in release 1.3's outline and pins, with the draw generator's R'
+scaling anchored beside the R buffer (run record Layout of release 2.1).
+Setup at SS has +14.2 ps of slack and hold at FF +8.8 ps, the mean insertion
+of ``clk`` at its registers is 242.2 ps at SS, the clock network without the
+registers' pins takes 3.839 mW at TT, and the workload 71.04 mW. The routed
+layout has 92,705 cells, 1,342 of them spares. The sign-off command gives
+SIGNOFF PASS, and the metal-only ECO rehearsal on a copy of it passes its
+own sign-off with the frozen check judged.
