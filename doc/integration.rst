@@ -790,9 +790,11 @@ so the top's reset net carries no port budget.
 ``s_chan_tready`` and ``m_rpt_tvalid`` (with ``rst_n``) and ``apb_pready``
 (with ``presetn``) fall through the synchronizer's asynchronous clear and one
 gate, not at a clock edge, so that no port takes a transfer while the logic
-behind it is in reset. These outputs fall within @RESET_TIMES@ of the reset
-pin, at no clock edge (``make reset-outputs``, SS with the final layout's
-parasitics, @RESET_RUN@). A neighbour that keeps running through the reset
+behind it is in reset. These outputs fall within 253 ps
+(``s_chan_tready``) and 214 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
+its pin, and 386 ps (``apb_pready``) of ``presetn``, at no clock edge
+(``make reset-outputs``: static timing at SS with rel21's parasitics, through
+the synchronizers' asynchronous clear). A neighbour that keeps running through the reset
 must be reset with it, or the reset must be asserted from a register on that
 neighbour's clock, with its path through the block timed.
 
@@ -942,9 +944,9 @@ spare clock gate.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
   copy of rel21, and routed the change in metal only (18 edits, 70 nets).
-  The frozen check of its sign-off passed (3 of 3 items). The layers that
-  such a change alters are known from rel20's rehearsal, whose mask
-  comparison found only M2 to M7 and V1 to V6 changed against its base.
+  Its whole sign-off passed (SIGNOFF PASS, 29 checks, the frozen check 3 of
+  3 items; setup +13.5 ps at SS, hold +8.8 ps at FF), and the mask
+  comparison found only M2 to M7 and V1 to V6 changed against rel21.
 
 A change of function after the base layers are frozen is made in metal only:
 

@@ -581,7 +581,66 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 89,359 + 1,342
      - 13,542
      - `testbench-2.0.1`
-
+   * - f1 (mended RTL, 2.0's flow)
+     - final
+     - -204.0
+     - -12.8
+     - +1.3
+     - -
+     - 136
+     - 92,910 + 1,342
+     - 13,952
+     - `layout-2.1`
+   * - f2 (f1's netlist, scaling anchored)
+     - route
+     - -101.2
+     - -8.3
+     - +5.9
+     - -
+     - -
+     - -
+     - -
+     - `layout-2.1`
+   * - f_seed2 (balanced goal, seed 2)
+     - final
+     - +14.0
+     - 0
+     - +7.9
+     - -
+     - 136
+     - 88,553 + 1,342
+     - 13,530
+     - `layout-2.1`
+   * - f_area (area goal)
+     - final
+     - +14.0
+     - 0
+     - +8.9
+     - -
+     - 136
+     - 91,363 + 1,342
+     - 13,804
+     - `layout-2.1`
+   * - rel21 (make signoff, 72aa59c)
+     - final
+     - +14.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - -
+     - 136
+     - 91,363 + 1,342
+     - 13,804
+     - `layout-2.1`
+   * - reh21 (rehearsal on rel21)
+     - metal ECO
+     - +13.5 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - -
+     - 136
+     - 91,363 + 1,342
+     - 13,804
+     - `layout-2.1`
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the
@@ -625,7 +684,12 @@ does rel20b on the commit that records the rehearsal's figures. reh20
 is the rehearsal's change written from rel20 and put on a copy of it.
 rel201, release 2.0.1, builds the same layout again from a clean checkout
 with the mended testbench; its final DEF and views equal rel20b's by
-digest. The
+digest.
+f1 lays out the mended RTL of release 2.1 with release 2.0's flow; f2 adds
+the anchors of the R' scaling on f1's netlist and was stopped after global
+route; f_seed2 and f_area lay out other synthesis draws of the same RTL with
+those anchors, and rel21, the release, builds f_area's settings from a clean
+checkout (run record Layout of release 2.1). The
 global router of these runs, as of rel12, ends with one track of overflow on
 one g-cell edge, which detailed routing clears (sign-off's routing check
 reads 0 violations).

@@ -209,6 +209,21 @@ now gives the mended window: decided at the ``clk`` edge at which the core
 takes the access, 3 to 5 ``pclk`` periods before the edge at which
 ``apb_pready`` is sampled high (3 to 4 where no synchronizer resolves late).
 
+Open after the mend
+~~~~~~~~~~~~~~~~~~~
+
+The design review of the mends (design review, row 34) found a narrower race
+that the mend leaves: with ``rst_n`` low for 30 to about 31 ns, falling about
+0.6 ns before the ``pclk`` edge ahead of the START's setup phase, the APB
+side takes the START before it sees the reset, raises the request once it
+has seen it and noted it, the core leaves reset, sees the request low and
+then high and takes the START, and the access ends with ``apb_pslverr``
+because no acknowledge has crossed yet. A scratch testbench of the two units
+found it in 8 to 11 of 3,000 reset phases at 678 ps and 1 at 625 ps. The
+bench's ``reset_sweep`` (30.048 ns pulses in 0.5 ns steps at 625 ps) does not
+reach it. It was found after the release run and stays open (README, What
+stays open).
+
 Runs
 ----
 

@@ -170,7 +170,21 @@ Own checks of the driver on rel21:
    views_liberty_FF           PASS  LIBERTY PASS: 939 arcs at FF within 1 ps or 1%, largest difference 0.47 ps
    lef_release13              PASS  LEF COMPARE PASS: outline and 242 pins identical to lef_release13.txt; obstructions identical on all 20 layers
 
-@REHEARSAL_RECORD@
+The metal-only ECO rehearsal on a copy of rel21, inside the driver:
+
+.. code-block:: text
+
+   rehearsal_change           PASS  rehearsal change: 17 cells moved, buffer on _05162_
+   rehearsal_eco              PASS  metal eco: 18 edits, 70 nets touched
+   rehearsal_signoff          PASS  SIGNOFF PASS; PASS frozen 3 of 3 items passed
+   rehearsal_spares           PASS  SPARE PASS: 1,342 spare cells in 61 groups, 1 used (buf_x2 1), 1,280 free, 61 group ties
+   rehearsal_masks            PASS  masks: 12 layers differ: M2 to M7 and V1 to V6; none below M1
+   signoff: 29 of 29 checks pass, 0 fail
+
+Its sign-off reads setup +13.5 ps at SS and hold +8.8 ps at FF. The driver
+took 165 minutes, against 85 for release 2.0.1: two CI runs ran beside it,
+and the gate-level simulation of the longer bench ended 90 minutes into
+the rehearsal's sign-off (41 minutes into the base's).
 
 Against release 2.0 (rel20): setup +14.2 ps against +12.5 ps, hold at FF
 +8.8 against +6.9 ps, insertion 242.2 against 238.1 ps, clock network
