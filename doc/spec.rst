@@ -645,7 +645,11 @@ an average of 57.2%, within the 5-point limit. The lanes are alike and share
 their buses, so each lane's capture and minima registers are held in the
 lane's planned box during global placement, on the part of it beside the
 memories (lane 1's box reaches over the MI memories, and its anchors keep
-below them); the other units are placed by connectivity. Memories stand in R0 or MY, on the
+below them). The draw generator's R' scaling (the word of ``raw`` that feeds
+its multipliers, the factor and both products) is held the same way in a box
+beneath the R buffer's near bank, west of the noise table, so that its
+one-cycle multipliers do not stretch between the far bank's read data and
+the bank registers; the other units are placed by connectivity. Memories stand in R0 or MY, on the
 core edge or 14 um apart, with 2 um halos, half-density blockages in the
 channels, and origins on a 2.16 um grid in y so that their M4 pins lie on
 tracks. Pins lie on their layer's tracks: the channel samples on the notch's
