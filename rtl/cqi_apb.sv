@@ -222,16 +222,20 @@ module cqi_apb #(
   assign do_request = do_write && (write_start || write_table_cmd);
 
   // HANDSHAKE WITH THE CORE
-  // The request rises only once the previous acknowledge has fallen. The
-  // core's acknowledge outlives a core reset, and an acknowledge raised
+  // The request rises only once the previous acknowledge has fallen, and
+  // never once a core reset is seen: a request raised late could reach the
+  // core after the reset and start a report that this access then fails. A
+  // request raised before the reset is seen reaches the core inside the
+  // reset, and the core ignores it until it has seen it low.
+  // The core's acknowledge outlives a core reset, and an acknowledge raised
   // before the reset crosses no later than one cycle after the reset does, so
-  // a reset ends the access with an error only if no acknowledge has come a
-  // cycle after the reset was seen.
+  // a raised request fails only if no acknowledge has come a cycle after the
+  // reset was seen.
   logic request_done;
   logic request_failed;
   logic reset_noted;
 
-  assign request_failed = waiting && reset_noted && !ack_seen;
+  assign request_failed = waiting && !ack_seen && (reset_noted || (core_reset_seen && !request));
   assign request_done   = waiting && request && ack_seen;
 
   always_ff @(posedge pclk) begin
@@ -251,7 +255,7 @@ module cqi_apb #(
     end else if (request_failed || request_done) begin
       waiting <= 1'b0;
       request <= 1'b0;
-    end else if (waiting && !request && !ack_seen) begin
+    end else if (waiting && !request && !ack_seen && !core_reset_seen && !reset_noted) begin
       request <= 1'b1;
     end
   end
