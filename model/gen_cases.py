@@ -28,6 +28,7 @@ CASES = {
     "ramp": (8, 2, 0, 3, 0x5EED000F, 1, 25),
     "weak": (8, 8, 1, 2, 0x5EED0010, 1, 26),
     "highsnr": (16, 2, 0, 3, 0x5EED0011, 1, 27),
+    "faint": (4, 1, 0, 1, 0x5EED0012, 1, 28),
 }
 
 KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
@@ -40,13 +41,16 @@ CASE_KINDS = {
     "rotation": ["rounding"],
     "divisor": ["near_parallel"],
     "weak": ["weak"] * 6 + ["plain"] * 2,
+    "faint": ["g_low", "g_high", "g_mixed", "g_swapped"],
 }
 
 # Fixed samples, found with the model, as first column, second column and N.
 # In "overflow" the second column gives D above N 2^17, so the noise floor
 # raises N. In "rounding" one of the rotated noise sums of the sample's draws
 # lies within two LSB below a rounding step of w. In "near_parallel" N r11B is
-# small, so that every bit of that divisor moves r12B.
+# small, so that every bit of that divisor moves r12B. In the "g_" samples of
+# "faint" the channel is a few LSB on one antenna at a high N, so r11B is 1
+# and |r12A| 2, and each part of g saturates low or high.
 FIXED_SAMPLES = {
     "overflow": ([(-474, -208), (-139, -484), (-356, 92), (-7, -195)],
                  [(528, -1475), (1110, -2042), (-1385, -1811), (451, 611)], 9),
@@ -54,6 +58,10 @@ FIXED_SAMPLES = {
                  [(-344, -166), (-72, 43), (240, -139), (-102, -281)], 4703),
     "near_parallel": ([(-256, 117), (-139, 229), (27, 312), (-220, 196)],
                       [(-254, 117), (-136, 228), (26, 309), (-216, 194)], 2),
+    "g_low": ([(-4, -2)] + [(0, 0)] * 3, [(1, 4)] + [(0, 0)] * 3, 30000),
+    "g_high": ([(-4, -2)] + [(0, 0)] * 3, [(-2, -4)] + [(0, 0)] * 3, 30000),
+    "g_mixed": ([(-4, -2)] + [(0, 0)] * 3, [(-4, 1)] + [(0, 0)] * 3, 30000),
+    "g_swapped": ([(-4, -2)] + [(0, 0)] * 3, [(4, -2)] + [(0, 0)] * 3, 30000),
 }
 
 # The ramp table gives LLR index e the entry 2e, so that every index, the

@@ -1239,8 +1239,8 @@ module cqi_engine_tb;
   // ramp and weak come last, since their own MI tables replace the default
   // table that the others and the high-SNR sweep share.
   task automatic test_modes();
-    string names [13];
-    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "highsnr", "ramp", "weak"};
+    string names [14];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "highsnr", "faint", "ramp", "weak"};
     foreach (names[i]) begin
       if (names[i] == "ramp") high_snr_sweep();
       load_case(names[i]);
