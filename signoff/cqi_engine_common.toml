@@ -113,6 +113,11 @@ text = ["end else if (request_done && request_command == COMMAND_START && !reset
 reason = "acknowledge and core_busy rise on the same clk edge and cross in identical two-flop synchronizers, so core_busy_seen, which takes priority, is already high when a START completes. The branch keeps BUSY set only when the busy synchronizer resolves a pclk cycle after the acknowledge one, which a zero-delay simulation never shows."
 
 [[coverage.exclude]]
+module = "cqi_qr"
+text = ["assign scaled_p = overflow_p ? 32'hFFFF_FFFF : quotient_p;", "assign scaled_q = overflow_q ? 32'hFFFF_FFFF : quotient_q;"]
+reason = "the noise floor raises N above A / 2^17 and D / 2^17, so P and Q stay below 2^29 and the 32-bit quotients never overflow (specification, QR unit)"
+
+[[coverage.exclude]]
 module = "cqi_ctrl"
 text = ["default: state <= IDLE;"]
 reason = "the state register leaves reset at IDLE and every transition leads to one of the six named codes, so codes 6 and 7 never occur"
