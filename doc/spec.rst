@@ -355,8 +355,9 @@ the MI at the floor's SNR, which is 1.000 to the table's rounding on any
 well-conditioned channel. The model's check ``mi_range`` compares it with
 exhaustive max-log on the channel as given (floating point, no floor) from
 N = 65535 to N = 1 on Rayleigh and full-scale channels at every modulation:
-within 0.02, and the MI never falls as N falls. The case ``highsnr`` holds
-such channels for the testbench.
+within 0.02, and the MI never falls as N falls. On columns at |cos| 0.95 it
+allows 0.04 (0.034 at 64QAM is the largest difference) and no fall. The case
+``highsnr`` holds such channels for the testbench.
 
 One kind of channel is outside this: on strongly correlated columns (|cos|
 between the columns above about 0.99, exactly parallel ones included) with
@@ -365,8 +366,7 @@ confident wrong LLRs give an MI below exhaustive max-log, and it can fall as
 the SNR rises. On exactly parallel columns at 256QAM it is -0.09 at 0 dB and
 -1.2 to -1.4 from 18 dB, where exhaustive max-log gives 0.02 to 0.12; at
 |cos| 0.999 the MI falls by up to 0.37 (256QAM) and 0.26 (64QAM) over the
-range of N, and at 0.99 by up to 0.05; at 0.95 it does not fall (design
-review, row 35). No format binds on these channels; this follows from the
+range of N, and at 0.99 by up to 0.05 (design review, row 35). No format binds on these channels; this follows from the
 candidate search, which the locked case ``narrow`` fixes.
 
 Internal interfaces

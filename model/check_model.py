@@ -190,6 +190,17 @@ RANGE_NOISE = [65535, 16384, 4096, 1024, 256, 64, 16, 4, 1]
 
 
 def range_channel(shape, rng):
+    if shape == "|cos| 0.95":
+        # Second column 0.95 of the way to the first, in direction
+        first = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+        other = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+        first /= np.linalg.norm(first)
+        other -= np.vdot(first, other) * first
+        other /= np.linalg.norm(other)
+        second = 0.95 * first + math.sqrt(1 - 0.95 ** 2) * other
+        cells = np.stack([first, second], axis=1) * 1900 / max(np.abs(first.real).max(), np.abs(first.imag).max(),
+                                                               np.abs(second.real).max(), np.abs(second.imag).max())
+        return [[(int(round(cells[r, l].real)), int(round(cells[r, l].imag))) for l in range(2)] for r in range(4)]
     if shape == "full scale":
         signs = rng.choice([-1, 1], size=(4, 2, 2))
         return [[(int(2047 * signs[r, l, 0]), int(2047 * signs[r, l, 1])) for l in range(2)] for r in range(4)]
@@ -233,15 +244,20 @@ def true_mi(cells, noise, mod, t16, noise_word):
 
 def check_range():
     # From N = 65535 down to N = 1 on Rayleigh channels of 1900 LSB at the
-    # largest part and on channels with every part at full scale (57 dB per
-    # antenna and layer at N = 1). The model must follow exhaustive max-log on
-    # the channel as given, and its MI must not fall as N falls.
+    # largest part, on channels with every part at full scale (57 dB per
+    # antenna and layer at N = 1) and on correlated columns. The model must
+    # follow exhaustive max-log on the channel as given, and its MI must not
+    # fall as N falls.
     rng = np.random.default_rng(606)
     entries = model.mi_entries()
     noise = model.noise_table(1)
-    limit, slack = 0.02, 0.005
+    # Columns at |cos| 0.95 are held to no fall and a wider limit, since the
+    # lane's 16 candidates start to miss pairs there (specification, Range of
+    # the estimate).
+    slack = 0.005
     for mod in range(4):
-        for shape in ("Rayleigh", "full scale"):
+        for shape in ("Rayleigh", "full scale", "|cos| 0.95"):
+            limit = 0.04 if shape == "|cos| 0.95" else 0.02
             channels = [range_channel(shape, rng) for _ in range(8)]
             ours, theirs, failed = [], [], 0
             for value in RANGE_NOISE:
