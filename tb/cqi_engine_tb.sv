@@ -2171,6 +2171,7 @@ module cqi_engine_tb;
   int  race_refused = 0;
   int  race_wrong = 0;           // points whose outcome broke the rule
   int  race_after_end = 0;       // points whose reset began after the access ended
+  int  race_at_once = 0;         // points refused in one wait state
   bit  race_clean_seen = 0;
   real race_clean_lead = 0.0;    // earliest reset start, before the access's last pclk edge, without error
 
@@ -2193,7 +2194,7 @@ module cqi_engine_tb;
     return phase < 0.02 || phase > period - 0.02;
   endfunction
 
-  task automatic race_step(input int access, input real delay_ns);
+  task automatic race_step(input int access, input real delay_ns, input real low_ns, input bit from_edge);
     logic [31:0] read_data;
     logic        error;
     logic [31:0] low;
@@ -2202,17 +2203,22 @@ module cqi_engine_tb;
     logic [63:0] table_word;
     logic [63:0] other;
     real         reset_time;
-    real         low_ns;
+    real         setup_edge;
     real         lead;
     int          taken_before;
     int          taken;
+    int          waits;
     int          words;
     int          errors_before;
     string       label;
 
-    label = $sformatf("rst_n %0.3f ns after the %s setup phase", delay_ns, race_name(access));
+    if (from_edge) begin
+      label = $sformatf("rst_n %0.3f ns from the pclk edge that drives the %s setup phase", delay_ns,
+                        race_name(access));
+    end else begin
+      label = $sformatf("rst_n %0.3f ns after the %s setup phase", delay_ns, race_name(access));
+    end
     errors_before = errors;
-    low_ns = rst_n_low_ns();
     table_word = noise_shadow[5];
     other = ~table_word;
     if (access == RACE_START) begin
@@ -2225,18 +2231,35 @@ module cqi_engine_tb;
     end
 
     taken_before = chan_taken;
+
+    // The master drives the setup phase after the first pclk edge that
+    // follows the request, so a reset ahead of it is timed from that edge.
+    if (from_edge) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      setup_edge = pclk_rise_time + 2.0 * PCLK_HALF_NS;
+    end
     fork
       apb_transfer(1, access == RACE_START ? ADDR_CTRL : ADDR_TBL_CMD, access == RACE_TABLE_READ ? 32'h2 : 32'h1, 0,
                    read_data, error);
       begin
-        @(apb_setup_event);
-        #(delay_ns);
+        if (from_edge) begin
+          #(setup_edge + delay_ns - $realtime);
+        end else begin
+          @(apb_setup_event);
+          #(delay_ns);
+        end
         while (near_clk_rise($realtime) || near_clk_rise($realtime + low_ns)) #0.03;
         reset_time = $realtime;
         pulse_core_reset(low_ns);
+
+        // The reset closes the beat window. Reopen it, so that a report
+        // started by a failed START is counted below against its point.
+        if (from_edge && access == RACE_START) chan_open_window(case_beats, 0);
       end
     join
     lead = apb_done_time - reset_time;
+    waits = apb_last_waits;
 
     wait_status(32'h3, 32'h0, 50, label);
     wait_abort_word(label);
@@ -2248,6 +2271,7 @@ module cqi_engine_tb;
     if (lead < 0.0) race_after_end++;
     if (error === 1'b1) begin
       race_refused++;
+      if (waits == 1) race_at_once++;
     end else begin
       if (!race_clean_seen || lead > race_clean_lead) race_clean_lead = lead;
       race_clean_seen = 1;
@@ -2256,8 +2280,13 @@ module cqi_engine_tb;
     case (access)
       RACE_START: begin
         if (error === 1'b1 && (taken != 0 || words != 0)) begin
-          fail($sformatf("%s: START ended with apb_pslverr, yet its report started (%0d beats taken, the first %0.3f ns before rst_n fell; %0d words sent)",
-                         label, taken, reset_time - first_beat_time, words));
+          if (first_beat_time < reset_time) begin
+            fail($sformatf("%s: START ended with apb_pslverr, yet its report started (%0d beats taken, the first %0.3f ns before rst_n fell; %0d words sent)",
+                           label, taken, reset_time - first_beat_time, words));
+          end else begin
+            fail($sformatf("%s: START ended with apb_pslverr, yet its report started (%0d beats taken, the first %0.3f ns after rst_n fell; %0d words sent)",
+                           label, taken, first_beat_time - reset_time, words));
+          end
         end
 
         // The report runs whole after either outcome, from its first beat
@@ -2312,7 +2341,7 @@ module cqi_engine_tb;
     quiet = 1;
     delay = 0.0;
     while ((delay < 7.0 * pclk_ns || race_after_end < 4) && delay < 20.0 * pclk_ns) begin
-      race_step(access, delay);
+      race_step(access, delay, rst_n_low_ns(), 0);
       delay += step_ns;
     end
     quiet = 0;
@@ -2327,6 +2356,41 @@ module cqi_engine_tb;
       note("reset_sweep", $sformatf("%s: no error with rst_n falling up to %0.2f pclk periods before the pclk edge that sampled apb_pready",
                                     race_name(access), race_clean_lead / pclk_ns));
     end
+  endtask
+
+  // Core reset falling just ahead of a START, at the longest clk period.
+  // Every point must end with apb_pslverr and no report. The grid spans the
+  // reset phase from which the APB side sees CORE_RESET before it takes the
+  // access. A START taken just ahead of that is the one at risk of starting
+  // its report after the reset. The reset is 30 ns and three pclk periods, not
+  // rounded up to whole clk cycles, because the race shows only with a reset
+  // shorter than about 30.5 ns.
+  task automatic race_edge_sweep(input real first_ns, input real last_ns, input real step_ns);
+    real run_period;
+    real delay;
+    run_period = 2.0 * clk_half_ns;
+    set_clk_period(CLK_SLOW_NS);
+    race_points = 0;
+    race_refused = 0;
+    race_wrong = 0;
+    race_after_end = 0;
+    race_at_once = 0;
+    race_clean_seen = 0;
+    quiet = 1;
+    delay = first_ns;
+    while (delay < last_ns + 0.001) begin
+      race_step(RACE_START, delay, presetn_low_ns(), 1);
+      delay += step_ns;
+    end
+    quiet = 0;
+    set_clk_period(run_period);
+    if (race_at_once == 0 || race_at_once == race_points) begin
+      fail($sformatf("START near its setup edge: the reset grid does not span the decision (%0d of %0d points refused at once)",
+                     race_at_once, race_points));
+    end
+    note("reset_sweep", $sformatf("START at %0.0f ps: rst_n at %0d points %0.3f ns apart from %0.2f to %0.2f ns around the pclk edge that drives the setup phase, %0d ended with apb_pslverr (%0d refused at once, %0d after waiting for the core), %0d without error, %0d broke the rule",
+                                  1000.0 * CLK_SLOW_NS, race_points, step_ns, first_ns, last_ns, race_refused,
+                                  race_at_once, race_refused - race_at_once, race_points - race_refused, race_wrong));
   endtask
 
   // The first hypothesis of a case as a report of its own
@@ -2390,6 +2454,7 @@ module cqi_engine_tb;
     load_first_hypothesis("narrow");
     program_tables(0);
     program_registers();
+    race_edge_sweep(-2.0, 0.2, 0.02);
     race_sweep(RACE_START, 0.5);
     race_sweep(RACE_TABLE_WRITE, 0.5);
     race_sweep(RACE_TABLE_READ, 0.5);
