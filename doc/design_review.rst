@@ -455,9 +455,8 @@ stage either resolving normally or late (a change within 250 ps of a
        the reset is then seen reaches the core inside the 30 ns reset, so
        the core's rule of acting only after seeing the request low holds it
        off.
-     - none yet; ``reset_sweep`` would need 30.0 ns pulses at 678 ps in
-       steps of 20 ps around the two ``pclk`` periods before the setup
-       phase
+     - ``reset_sweep``, grid of 30.048 ns resets at 678 ps around the
+       ``pclk`` edge that drives the START's setup phase
    * - 35. MI still falls as SNR rises on correlated channels that are not
        rank one, where the specification names only exactly parallel
        columns. On a 256QAM channel with |cos| 0.999 between the columns
@@ -524,6 +523,21 @@ release 2.1 (rel21) and stays open: its mend changes the RTL and needs a
 test at 30.0 ns pulses and a new layout, so it is left to the next release;
 the interface specification names the fault in its row on a core reset
 during START.
+
+Dispositions in release 2.2. Row 34 is mended as proposed: ``cqi_apb``
+raises the request only while it sees no core reset and has noted none, and
+fails a waiting access at once when it sees a reset before raising the
+request. The scratch sweep of the two units, run again on the mend (3,000
+phases in 20 ps steps, 625 ps and 678 ps, resets of 30 to 45 ns, the
+core-reset and request synchronizers resolving normally or late), found no
+faulty phase in 40 sweeps, against 1 to 27 a sweep on release 2.1's
+``cqi_apb``. The testbench's ``reset_sweep`` gains a grid of 111 resets of
+30.048 ns at 678 ps in 20 ps steps from 2.0 ns before to 0.2 ns after the
+``pclk`` edge that drives the START's setup phase: 19 of its points break the
+rule with release 2.1's ``cqi_apb`` and none with the mend. Row 35:
+``mi_range`` now also holds columns at |cos| 0.95 to no fall and to 0.04 of
+exhaustive max-log; strongly correlated columns stay outside the range, as
+the specification says.
 
 Checked and found sound:
 

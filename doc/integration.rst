@@ -39,12 +39,7 @@ What changes at the ports:
   ABORT word after the reset), and a table access is done. Firmware that
   issues a core reset during a START therefore sees either ``apb_pslverr``
   and no report, or no error and an ABORT word (interface specification,
-  Where requests meet), except in one narrow race that stays open: a core
-  reset of less than about 31 ns beginning within about 1 ns before the
-  ``pclk`` edge ahead of the START's setup phase can end it with
-  ``apb_pslverr`` while its report starts (design review, row 34). The
-  review's sweep did not show it with ``rst_n`` held low for 31 ns or more
-  (a sweep, not a proof).
+  Where requests meet).
 - The MI is right up to the top of the input range: N below the noise floor
   is raised to it (specification, Range of the estimate). Reports of
   channels above about 35 dB per antenna and layer change, upwards.

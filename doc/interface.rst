@@ -410,16 +410,12 @@ Where requests meet
        cycles later, when the access is done. That edge lies 3 to 5 ``pclk``
        periods before the edge at which ``apb_pready`` is sampled high (3 to
        4 where no synchronizer resolves late; the testbench, which has no
-       metastability, reads up to 3.86 for START and 3.65 for TBL_CMD). A
+       metastability, reads up to 3.81 for START and 3.66 for TBL_CMD). A
        reset that begins before that edge ends the access with
        ``apb_pslverr``: no report starts, no beat is taken, and a table write
        is done whole or not at all. A reset that begins after it ends the
        access without error: the report is aborted (its packet is cut by the
-       ABORT word) and a table access is done whole. Known fault of release
-       2.1: a core reset shorter than about 31 ns that begins within about
-       1 ns before the ``pclk`` edge ahead of the START's setup phase can end
-       the START with ``apb_pslverr`` while its report starts (design
-       review, row 34).
+       ABORT word) and a table access is done whole.
    * - APB reset during a report
      - the report completes; the registers reset, and the copies are held at
        report end
