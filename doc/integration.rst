@@ -7,11 +7,11 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 2.1, the layout that ``make signoff``
-built from a clean checkout of commit ``72aa59c`` (build rel21). That run
+The figures here come from release 2.2, the layout that ``make signoff``
+built from a clean checkout of commit ``8cd4f97`` (build rel22). That run
 synthesizes, places and routes the block anew at 625 ps, and its sign-off
 gives SIGNOFF PASS. Outline, pins and supply grid are still those of release
-1.0, so their tables name rel1. The LEF comparison of rel21 finds the outline
+1.0, so their tables name rel1. The LEF comparison of rel22 finds the outline
 and all 242 pins identical to release 1.3's, which kept 1.0's, and the
 obstructions identical on all 20 layers. Each table names the run that made
 it.
@@ -318,7 +318,7 @@ Views
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
 final database. ``make views`` writes them again from the final database as
 it stands, without remaking the stages before it, which a metal-only ECO
-build needs. The views of rel21 are the ones described here.
+build needs. The views of rel22 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ build needs. The views of rel21 are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 92,705 cells (1,342 of them
+     - final, with the scan chains stitched, 91,100 cells (1,342 of them
        spares, all free) and 9 SRAMs, and no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -356,9 +356,9 @@ back, must have the final DEF's size, pin names, layers and positions, a
 free notch, an obstruction over the L on M1 to M7 and the supplies on M9.
 Every setup, hold and clock-to-output arc of the Liberty views must lie
 within 1 ps or 1% of the block's own timing on the same netlist and
-parasitics. On rel21 the abstract passes all six checks, and the 939 arcs at
-each corner lie within 0.69 ps at SS and 0.47 ps at FF (rel20: 0.55 and
-0.44 ps).
+parasitics. On rel22 the abstract passes all six checks, and the 939 arcs at
+each corner lie within 0.64 ps at SS and 0.47 ps at FF (rel21: 0.69 and
+0.47 ps).
 
 Outline and keep-out
 --------------------
@@ -663,7 +663,7 @@ near the south edge for all ten pairs, at y = 214.929 um near the north edge
 of the west leg, and at y = 96.740 um under the notch for the south leg's
 five pairs. Its own M9 straps continue the block's on the same centres.
 
-.. list-table:: Static drop inside the block, sign-off of rel21
+.. list-table:: Static drop inside the block, sign-off of rel22
    :header-rows: 1
 
    * - Rail
@@ -672,20 +672,22 @@ five pairs. Its own M9 straps continue the block's on the same centres.
      - Limit
      - Left for the top
    * - ``VDD``
-     - 11.6 mV
-     - 1.66%
+     - 11.5 mV
+     - 1.65%
      - 3%
-     - 1.34% (9.4 mV)
+     - 1.35% (9.5 mV)
    * - ``VSS``
-     - 11.3 mV
-     - 1.61%
+     - 11.4 mV
+     - 1.63%
      - 3%
-     - 1.39% (9.7 mV)
+     - 1.37% (9.6 mV)
 
 The worst ``VDD`` drop lies at the SRAM of ``u_mi.g_table[3]``
-(171.3, 75.2 um) and the worst ``VSS`` drop at the SRAM of
-``u_mi.g_table[2]`` (162.7, 74.8 um). In release 2.0 (rel20) the drops were
-11.7 and 11.2 mV, under 70.52 mW of workload power against 71.04 mW now.
+(171.3, 75.2 um), as in release 2.1, and the worst ``VSS`` drop at the clock
+leaf buffer ``clkbuf_leaf_3_clk_tree3537`` (59.6, 30.8 um), where rel21's
+lay at the SRAM of ``u_mi.g_table[2]``. In release 2.1 (rel21) the drops
+were 11.6 and 11.3 mV, under 71.04 mW of workload power against 70.95 mW
+now.
 
 Sign-off's ir check solves the grid statically under the workload's power at
 TT, with ideal supplies at the ten M9 pin shapes of each rail, so the figures
@@ -703,13 +705,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel21's final layout with
+The figures are the project's own skew check on rel22's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate. The 61 spare
 flops have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel21 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel22 (ps)
    :header-rows: 1
 
    * - Clock
@@ -721,54 +723,57 @@ flops have tied clocks and are not counted.
      - Spread, early
    * - ``clk``
      - SS
-     - 161
-     - 241.2
-     - 18.3
-     - 208.0
-     - 15.5
+     - 160
+     - 230.7
+     - 12.8
+     - 198.6
+     - 11.2
    * - ``clk``
      - FF
-     - 161
-     - 156.7
-     - 7.5
-     - 136.1
-     - 6.5
+     - 160
+     - 152.9
+     - 9.5
+     - 132.6
+     - 7.9
    * - ``pclk``
      - SS
      - 84
-     - 112.7
-     - 2.1
-     - 96.7
-     - 2.3
+     - 110.3
+     - 1.5
+     - 94.3
+     - 1.3
    * - ``pclk``
      - FF
      - 84
-     - 74.4
-     - 2.3
-     - 64.5
-     - 2.1
+     - 72.5
+     - 3.2
+     - 62.8
+     - 2.7
 
 The spread is the largest distance of one register from the mean, against a
-limit of 30 ps. On ``clk`` at SS both ends are channel input registers. The
-earliest are those of ``s_chan_tdata[31]`` and ``[27]``, 18.3 and 16.5 ps
-before the mean, followed by the scan port registers of chains 1, 4 and 7 at
-about 15 ps. The latest are those of ``s_chan_tdata[19]`` and ``[22]``,
-10.3 ps after it. The largest spread was 11.8 ps at SS and 12.4 ps at FF in
-rel20. ``pclk`` has one port register more than in rel20, because chain 24
-no longer starts at ``apb_pwdata[29]``'s register but at one of its own.
+limit of 30 ps. On ``clk`` at SS the latest port register is the QR unit's
+``u_stage3.count[4]``, which ends chain 16 at ``scan_out[16]``, 12.8 ps after
+the mean, followed by the scan port registers of ``scan_in[21]`` and
+``scan_out[11]`` at about 11 ps. The earliest are channel input registers,
+that of ``s_chan_tdata[49]`` 9.8 ps before the mean and nine others of
+``s_chan_tdata`` 9.6 to 9.7 ps before it. The largest spread was 18.3 ps at
+SS and 7.5 ps at FF in rel21. ``clk`` has one port register fewer than in
+rel21, because chain 12 now starts at the register that drives
+``s_chan_tready``, which already counts as a port register.
 
 The Liberty views carry the whole tree as the clock pins' minimum and maximum
 clock tree paths, which include the SRAM clock pins that the tree feeds early
 on purpose. The top balances to the port register means above, not to those
 bounds. Inside the block, the mean insertion of ``clk`` over all 15,402
-registers is 242.2 ps at SS and 157.7 ps at FF (clock network report of
-rel21; 238.1 and 155.1 ps in rel20). The leaf recovery stage leaves the
+registers is 241.3 ps at SS and 158.2 ps at FF (clock network report of
+rel22; 242.2 and 157.7 ps in rel21). The leaf recovery stage leaves the
 port registers' leaves as the tree builder made them, so that it does not
 move their spread.
 
-Sign-off's clock check of rel21, which holds the port registers' skew to 5%
-of the period, passed (largest 16.4 ps of 31.25 ps at SS, against
-sign-off's mean arrival of 226.2 ps; 17.3 ps in rel20).
+Sign-off's clock check of rel22, which holds the port registers' skew to 5%
+of the period, passed (largest 16.0 ps of 31.25 ps at SS, against
+sign-off's mean arrival of 225.5 ps over 160 port registers; 16.4 ps in
+rel21).
 
 Resets
 ------
@@ -785,10 +790,10 @@ so the top's reset net carries no port budget.
 ``s_chan_tready`` and ``m_rpt_tvalid`` (with ``rst_n``) and ``apb_pready``
 (with ``presetn``) fall through the synchronizer's asynchronous clear and one
 gate, not at a clock edge, so that no port takes a transfer while the logic
-behind it is in reset. These outputs fall within 253 ps
-(``s_chan_tready``) and 214 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
-its pin, and 386 ps (``apb_pready``) of ``presetn``, at no clock edge
-(``make reset-outputs``: static timing at SS with rel21's parasitics, through
+behind it is in reset. These outputs fall within 263 ps
+(``s_chan_tready``) and 239 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
+its pin, and 437 ps (``apb_pready``) of ``presetn``, at no clock edge
+(``make reset-outputs``: static timing at SS with rel22's parasitics, through
 the synchronizers' asynchronous clear). A neighbour that keeps running through the reset
 must be reset with it, or the reset must be asserted from a register on that
 neighbour's clock, with its path through the block timed.
@@ -846,7 +851,7 @@ the top's own drivers and loads count through the views' tables.
 it enables the report output register in the same cycle (interface
 specification, section Ports).
 
-In rel21 sign-off's constraint check found these budgets in the block's
+In rel22 sign-off's constraint check found these budgets in the block's
 constraints (21 of 21 items), and its slack check timed them at SS, TT and FF
 in both modes, with the extracted parasitics and 5% OCV. Every port path
 meets its budget.
@@ -857,7 +862,7 @@ Scan
 The block has full muxed scan. In shift the top sets the ports as below
 (specification, section Clocks, resets and modes).
 
-.. list-table:: Shift mode, rel21
+.. list-table:: Shift mode, rel22
    :header-rows: 1
 
    * - Setting
@@ -883,20 +888,17 @@ The block has full muxed scan. In shift the top sets the ports as below
      - functional timing
 
 The chain lengths and inversions are from the project's scan shift check on
-rel21's final netlist, which passed through all 25 chains at 200 MHz in 742
+rel22's final netlist, which passed through all 25 chains at 200 MHz in 742
 shift cycles. Every stage is an SDFH flop, whose QN inverts, so a chain
 inverts when its length is odd. The build's ``scan/chains.txt`` lists every
 chain's flops in order, and the test program takes its chain description
 from it.
 
-**Against release 2.0** the chains were stitched anew after a new
-synthesis. They hold 15,977 flops against 15,820. The 185 new ones are
-mostly the draw bus's 16 added bits along its pipeline and the two added bits
-of each z register, and 28 flops of the draw generator's products and sums
-are gone. No chain keeps its order, and about half of the flops common to
-both releases sit on another chain. Chains 1, 2, 4, 7, 8, 10, 13, 14, 16, 19,
-20 and 22 no longer invert, and chain 24 now does. A test program of 2.0 must
-therefore be generated again from rel21's chain description.
+**Against release 2.1** the chains were stitched anew after a new
+synthesis. They hold the same 15,977 flops, and every chain keeps its length
+and so its inversion, but no chain keeps its order and 8,663 of the flops
+sit on another chain. A test program of 2.1 must therefore be generated
+again from rel22's chain description.
 
 The Liberty views model the functional mode only (``test_mode`` and
 ``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
@@ -904,7 +906,7 @@ top times scan flat. It reads the block's netlist and parasitics under its
 instance and applies the block's shift constraints as written
 (``cqi_engine_shift.sdc``), at SS and FF. Where the top only needs the
 block's boundary, it meets the shift column of the port budgets above, which
-the block's own shift timing holds (sign-off's slack check of rel21, shift
+the block's own shift timing holds (sign-off's slack check of rel22, shift
 mode at SS, TT and FF). Both test ports are constants in each of
 the block's modes, so the change of ``scan_en`` between shift and capture is
 timed by the top's own test constraints and by nothing in the block.
@@ -926,16 +928,16 @@ spare clock gate.
   they draw no clock power and sit on no scan chain.
 - The run record Spare cells of release 1.2 has a picture of the groups, and
   the spare check's table (``make spare-check``, ``checks/spares.tsv``) gives
-  each group's place and the unit round it. In rel21 these are the draw
-  generator 11, the QR unit 11, lane 0 11, lane 2 10, lane 1 8, the MI unit
-  6, the R buffer 2 and the APB block 2.
+  each group's place and the unit round it. In rel22 these are the draw
+  generator 12, lane 1 11, the QR unit 10, lane 0 10, lane 2 9, the MI unit
+  4, the R buffer 3 and the APB block 2.
 - The netlist view holds the spares like any other cell. The top sees no pin
   or arc of theirs, and their leakage is in the power figures below.
-- In rel21 every spare is free: 1,281 cells and the 61 group ties, with no
-  spare flop on a chain. The spare check finds every one of the 91,363
-  cells of the function within 23.95 um of a free spare of each kind
-  (23.98 um in rel20). The farthest is a register of the QR unit's input
-  stage from its nearest free OAI22.
+- In rel22 every spare is free: 1,281 cells and the 61 group ties, with no
+  spare flop on a chain. The spare check finds every one of the 89,758
+  cells of the function within 24.03 um of a free spare of each kind
+  (23.95 um in rel21). The farthest is a register of the QR unit's first
+  r12 squarer (``u_qr.g_square[0]``) from its nearest free TIELO.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
   copy of rel21, and routed the change in metal only (18 edits, 70 nets).
@@ -972,45 +974,44 @@ Sign-off's power check takes the activity of the testbench's workload run (a
 the TT libraries in the functional mode. Its total adds the per-macro figures
 of the specification's limits (1.1 mW per 256x128, 0.7 mW per 256x64 and
 0.4 mW per 256x32 macro) to the Liberty power of the cells and SRAMs. In
-rel21 the workload runs ``clk`` at exactly 0.625 ns, as it did in rel201
-(70.60 mW on 2.0's layout), where rel20's ran it at 0.626 ns. The spare
-cells never switch, so their share is their leakage alone.
+rel21 and rel22 the workload runs ``clk`` at exactly 0.625 ns and ``pclk``
+at 10.016 ns. The spare cells never switch, so their share is their leakage
+alone.
 
-.. list-table:: Power on the workload at TT, sign-off of rel20 and rel21 (mW)
+.. list-table:: Power on the workload at TT, sign-off of rel21 and rel22 (mW)
    :header-rows: 1
 
    * - Part
-     - rel20 (2.0)
      - rel21 (2.1)
+     - rel22 (2.2)
    * - internal
-     - 55.79
      - 56.26
+     - 56.19
    * - switching
-     - 6.71
      - 6.78
+     - 6.74
    * - leakage
-     - 1.32
      - 1.31
+     - 1.32
    * - cells and SRAMs, from Liberty
-     - 63.82
      - 64.34
+     - 64.25
    * - SRAMs, per-macro figures
      - 6.70
      - 6.70
    * - total
-     - 70.52
      - 71.04
+     - 70.95
    * - of which clock
-     - 6.30
      - 6.41
+     - 6.33
    * - of which SRAMs (estimate)
-     - 46.56
+     - 46.62
      - 46.62
 
-The check passed in both runs (4 of 4 items), and rel21 stays under the
-speed grade's 72.6 mW. The workload took 107.95 us and 7,669 nJ in rel21,
-against 107.9 us and 7,608 nJ in rel20, so it needs 0.8% more energy in
-about the same time.
+The check passed in both runs (4 of 4 items), and rel22 stays under the
+speed grade's 72.6 mW. The workload took 107.95 us in both runs, and
+7,660 nJ in rel22 against 7,669 nJ in rel21, 0.1% less energy.
 
 Standby leakage at TT (0.7 V, 25 C) is computed with the timer on the final
 netlist and parasitics and the platform's TT libraries (``make leakage``),
@@ -1029,6 +1030,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - rel13b (1.3)
      - rel20 (2.0)
      - rel21 (2.1)
+     - rel22 (2.2)
    * - LVT cells
      - 83,228
      - 80,778
@@ -1036,6 +1038,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 85,733
      - 87,869
      - 91,157
+     - 88,081
    * - LVT leakage
      - 92.9
      - 89.0
@@ -1043,6 +1046,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 93.32
      - 95.58
      - 99.14
+     - 96.65
    * - SLVT cells
      - 5,205
      - 6,821
@@ -1050,6 +1054,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 3,933
      - 2,832
      - 1,548
+     - 3,019
    * - SLVT leakage
      - 41.2
      - 60.7
@@ -1057,6 +1062,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 39.02
      - 27.15
      - 17.24
+     - 29.01
    * - standard cells
      - 134.2
      - 149.7
@@ -1064,11 +1070,13 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 132.34
      - 122.74
      - 116.38
+     - 125.66
    * - of which spares (LVT)
      - \-
      - \-
      - 1.5
      - 1.46
+     - 1.50
      - 1.50
      - 1.50
    * - SRAMs (estimate)
@@ -1078,17 +1086,18 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 1,160.1
      - 1,160.1
      - 1,160.1
+     - 1,160.1
 
-In rel21 SLVT cells are 1.67% of the cells and 15% of the cells' leakage,
-against 3.12% and 22% in rel20. The spares add 1.3% to the cells' leakage.
+In rel22 SLVT cells are 3.31% of the cells and 23% of the cells' leakage,
+against 1.67% and 15% in rel21. The spares add 1.2% to the cells' leakage.
 In rel13b the 1.46 uW counts the 1,334 cells that still bore spare names
 after the CQI cap. The SRAM figure is 128.9 uW a macro, the same for all
 three sizes, from their typical-only views.
 
-The same report splits rel21's cells by unit, with the share of each unit's
+The same report splits rel22's cells by unit, with the share of each unit's
 leakage that lies in SLVT cells.
 
-.. list-table:: Standby leakage at TT by unit, rel21
+.. list-table:: Standby leakage at TT by unit, rel22
    :header-rows: 1
 
    * - Unit
@@ -1096,73 +1105,73 @@ leakage that lies in SLVT cells.
      - Leakage (uW)
      - Share in SLVT cells
    * - ``u_qr``
-     - 14,167
-     - 16.05
-     - 8.4%
+     - 14,198
+     - 17.59
+     - 17.5%
    * - ``u_rbuf``
-     - 796
-     - 1.34
-     - 12.2%
+     - 816
+     - 1.42
+     - 16.1%
    * - ``u_draw``
-     - 13,427
-     - 16.88
-     - 14.0%
+     - 12,413
+     - 19.24
+     - 29.9%
    * - ``g_lane[0].u_lane``
-     - 12,729
-     - 15.63
-     - 15.8%
+     - 12,906
+     - 17.31
+     - 24.6%
    * - ``g_lane[1].u_lane``
-     - 12,971
-     - 14.87
-     - 10.8%
+     - 12,547
+     - 16.43
+     - 22.6%
    * - ``g_lane[2].u_lane``
-     - 12,767
-     - 14.45
-     - 9.1%
+     - 12,456
+     - 15.84
+     - 19.1%
    * - ``u_mi``
-     - 5,307
-     - 6.44
-     - 6.7%
+     - 5,310
+     - 6.48
+     - 7.2%
    * - ``u_apb``
-     - 1,798
-     - 2.40
+     - 1,950
+     - 2.43
      - 0%
    * - ``u_ctrl``
-     - 1,819
-     - 2.40
+     - 1,670
+     - 2.35
      - 0%
    * - spares
      - 1,342
      - 1.50
      - 0%
    * - clock tree
-     - 851
-     - 7.26
-     - 81.2%
+     - 869
+     - 7.35
+     - 81.4%
    * - scan enable tree
-     - 364
-     - 0.85
+     - 363
+     - 0.87
      - 0%
    * - hold buffers
-     - 5,872
-     - 4.75
+     - 6,429
+     - 5.37
      - 0%
    * - port buffers
      - 191
-     - 0.16
+     - 0.17
      - 0%
    * - other repair cells
-     - 3,659
-     - 5.31
-     - 30.5%
+     - 3,144
+     - 5.20
+     - 46.2%
    * - top level
-     - 4,645
-     - 6.09
-     - 0.6%
+     - 4,496
+     - 6.12
+     - 1.7%
    * - total
-     - 92,705
-     - 116.38
-     - 14.8%
+     - 91,100
+     - 125.66
+     - 23.1%
 
 Estimates
 ---------
@@ -1189,10 +1198,10 @@ top must merge the memories' layouts into its GDS under exactly these cell
 names, each with its origin at the south-west corner of the macro's LEF size
 box, as the LEF's foreign origin (0, 0) gives. The GDS database unit is
 0.00025 um, that of the kit's cell libraries. Sign-off's layout checks take
-the memories as black boxes with their LEF pins (LVS of rel21), so the
+the memories as black boxes with their LEF pins (LVS of rel22), so the
 top's checks are the first to see them drawn.
 
-.. list-table:: Memories in rel21, placed as in rel1 (origins at the south-west corner of the placed macro, um)
+.. list-table:: Memories in rel22, placed as in rel1 (origins at the south-west corner of the placed macro, um)
    :header-rows: 1
 
    * - Cell
