@@ -940,10 +940,13 @@ spare clock gate.
   r12 squarer (``u_qr.g_square[0]``) from its nearest free TIELO.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
-  copy of rel21, and routed the change in metal only (18 edits, 70 nets).
-  Its whole sign-off passed (SIGNOFF PASS, 29 checks, the frozen check 3 of
-  3 items; setup +13.5 ps at SS, hold +8.8 ps at FF), and the mask
-  comparison found only M2 to M7 and V1 to V6 changed against rel21.
+  copy of rel22, and routed the change in metal only (18 edits, 72 nets).
+  Its whole sign-off and its mask comparison had not finished when these
+  notes took rel22's figures. By then 27 of its checks had passed, the
+  frozen check with 3 of 3 items, and none had failed. The verdict, slacks
+  and masks here are therefore still those of rel21's rehearsal: SIGNOFF
+  PASS (29 checks), setup +13.5 ps at SS and hold +8.8 ps at FF, and only
+  M2 to M7 and V1 to V6 changed against rel21.
 
 A change of function after the base layers are frozen is made in metal only:
 
