@@ -16,6 +16,37 @@ and all 242 pins identical to release 1.3's, which kept 1.0's, and the
 obstructions identical on all 20 layers. Each table names the run that made
 it.
 
+Changes for the top against release 2.1
+---------------------------------------
+
+Release 2.2 mends a race between a short core reset and a START in the APB
+side's handshake (run record Release 2.2) and builds the block anew from its
+RTL with release 2.1's flow. Outline, pins and supply grid are those of
+release 1.3, and the LEF matches release 1.3's (``make lef-compare`` on
+rel22: outline, 242 pins and the obstructions on all 20 layers identical).
+Every other view is new, so the top reads the new GDS, netlist,
+SPEF, Liberty at SS and FF and SDC by mode.
+
+No port, register or timing budget changes. A core reset that begins before
+the APB side has raised its request to the core now always ends the START or
+TBL_CMD with ``apb_pslverr`` and starts nothing. In release 2.1 a reset of
+30 to about 31 ns falling just before the ``pclk`` edge that drives a
+START's setup phase could end the START with ``apb_pslverr`` while its report
+ran.
+
+What the top must take again:
+
+- The ``clk`` insertion at the port registers is lower: the late mean falls
+  from 241.2 to 230.7 ps at SS and from 156.7 to 152.9 ps at FF (section
+  Clocks), so the top's registers that face the block's ports are balanced
+  against the new figures.
+- The scan chains hold the same 15,977 flops in another order (section
+  Scan), so the test program takes rel22's chain description.
+- The reset outputs fall a little later (section Resets), ``apb_pready``
+  437 ps after ``presetn`` against 386 ps.
+- Standby leakage of the cells is 125.66 uW at TT against 116.38 uW, with
+  more SLVT cells (3.31% against 1.67%).
+
 Changes for the top against release 2.0.1
 -----------------------------------------
 
@@ -941,12 +972,9 @@ spare clock gate.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
   copy of rel22, and routed the change in metal only (18 edits, 72 nets).
-  Its whole sign-off and its mask comparison had not finished when these
-  notes took rel22's figures. By then 27 of its checks had passed, the
-  frozen check with 3 of 3 items, and none had failed. The verdict, slacks
-  and masks here are therefore still those of rel21's rehearsal: SIGNOFF
-  PASS (29 checks), setup +13.5 ps at SS and hold +8.8 ps at FF, and only
-  M2 to M7 and V1 to V6 changed against rel21.
+  Its whole sign-off gives SIGNOFF PASS (29 checks, the frozen check with
+  3 of 3 items), setup +14.3 ps at SS and hold +8.3 ps at FF, and only M2
+  to M7 and V1 to V6 differ from rel22's masks.
 
 A change of function after the base layers are frozen is made in metal only:
 

@@ -1251,3 +1251,19 @@ registers' pins takes 3.839 mW at TT, and the workload 71.04 mW. The routed
 layout has 92,705 cells, 1,342 of them spares. The sign-off command gives
 SIGNOFF PASS, and the metal-only ECO rehearsal on a copy of it passes its
 own sign-off with the frozen check judged.
+
+
+Release 2.2
+-----------
+
+Release 2.2 is the layout that ``make signoff`` builds from a clean
+checkout of its commit (build rel22): the RTL with the APB side's request
+held back once a core reset is seen (interface specification, Where
+requests meet), synthesized and laid out anew at 625 ps with release 2.1's
+flow, outline and pins (run record Release 2.2). Setup at SS has +14.3 ps of
+slack and hold at FF +8.3 ps, the mean insertion of ``clk`` at its
+registers is 241.3 ps at SS, the clock network without the registers' pins
+takes 3.754 mW at TT, and the workload 70.95 mW. The routed layout has
+91,100 cells, 1,342 of them spares. The sign-off command gives SIGNOFF PASS,
+and the metal-only ECO rehearsal on a copy of it passes its own sign-off
+with the frozen check judged.

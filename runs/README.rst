@@ -641,6 +641,36 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 91,363 + 1,342
      - 13,804
      - `layout-2.1`
+   * - f3 (release 2.2's RTL)
+     - final
+     - +14.0
+     - 0
+     - +8.7
+     - -
+     - 136
+     - 89,758 + 1,342
+     - 13,641
+     - `release-2.2`
+   * - rel22 (make signoff, 8cd4f97)
+     - final
+     - +14.3 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - -
+     - 136
+     - 89,758 + 1,342
+     - 13,641
+     - `release-2.2`
+   * - reh22 (rehearsal on rel22)
+     - metal ECO
+     - +14.3 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - -
+     - 136
+     - 89,758 + 1,342
+     - 13,641
+     - `release-2.2`
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the
@@ -689,7 +719,9 @@ f1 lays out the mended RTL of release 2.1 with release 2.0's flow; f2 adds
 the anchors of the R' scaling on f1's netlist and was stopped after global
 route; f_seed2 and f_area lay out other synthesis draws of the same RTL with
 those anchors, and rel21, the release, builds f_area's settings from a clean
-checkout (run record Layout of release 2.1). The
+checkout (run record Layout of release 2.1). f3 lays out release 2.2's RTL
+with 2.1's flow unchanged, and rel22, the release, builds the same final DEF
+from a clean checkout (run record Release 2.2). The
 global router of these runs, as of rel12, ends with one track of overflow on
 one g-cell edge, which detailed routing clears (sign-off's routing check
 reads 0 violations).
