@@ -63,9 +63,9 @@ done, never without error and undone, before and after.
 The testbench's ``reset_sweep`` gains a grid at 678 ps: 111 resets of
 30.048 ns (30 ns and three ``pclk`` periods) in 20 ps steps from 2.0 ns
 before to 0.2 ns after the ``pclk`` edge that drives the START's setup phase.
-Every point must end with ``apb_pslverr`` and no beat taken. Its 0.5 ns grid
-at 625 ps, with resets rounded up to whole ``clk`` cycles, had missed the
-race. With release 2.1's ``cqi_apb`` 19 of the 111 points break the rule,
+Every point must end with ``apb_pslverr`` and no beat taken. The 0.5 ns grid
+at 625 ps had missed the race, and at 678 ps a reset rounded up to whole
+``clk`` cycles (30.51 ns) hides it. With release 2.1's ``cqi_apb`` 19 of the 111 points break the rule,
 and the first fails the run:
 
 .. code-block:: text
