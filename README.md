@@ -7,14 +7,13 @@ orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
-This is release 2.1: the RTL mends three faults of function (the MI fell to
-0 at high SNR, the beat after a framing error was lost, and a START could
-end with `apb_pslverr` although its report had started), and the block is
-synthesized and laid out anew at 625 ps in release 1.3's outline and pins.
-`make signoff` on a clean checkout gives SIGNOFF PASS at 625 ps and every
-own check passes (rel21). The top takes it in 2.0.1's place; its ports
-change as the integration notes say (section Changes for the top against
-release 2.0.1).
+This is release 2.2: the RTL mends the last race between a short core reset
+and a START, which could end the START with `apb_pslverr` while its report
+ran, and the block is synthesized and laid out anew at 625 ps in release
+1.3's outline and pins. `make signoff` on a clean checkout gives SIGNOFF
+PASS at 625 ps and every own check passes (rel22). The top takes it in
+2.1's place with no change at its ports (integration notes, section Changes
+for the top against release 2.1).
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
@@ -22,6 +21,7 @@ release 2.0.1).
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
+| 2.2 | `8cd4f97` | START race of a short core reset mended; new layout at 625 ps; setup +14.3 ps, hold +8.3 ps at FF; clk insertion 241.3 ps (own report); 70.95 mW; clock network 3.75 mW at TT; drop 1.65%; 91,100 cells with 1,342 spares; SLVT 3.3%; leakage 125.7 uW at TT | `git checkout 8cd4f97 && make signoff` |
 | 2.1 | `72aa59c` | three mends of function; new layout at 625 ps; setup +14.2 ps, hold +8.8 ps at FF; clk insertion 242.2 ps (own report); 71.0 mW; clock network 3.84 mW at TT; drop 1.66%; 92,705 cells with 1,342 spares; SLVT 1.7%; leakage 116.4 uW at TT | `git checkout 72aa59c && make signoff` |
 | 2.0.1 | `8c1c3e6` | 2.0's layout (fingerprint and 12 view digests equal); testbench at exactly 625 ps with `pclk` free of `clk`, five new cases; 70.6 mW at 625 ps; release draw 30 of 30 and 18 of 20 | `git checkout 8c1c3e6 && make signoff` |
 | 2.0 | `60d6519` | 625 ps; setup +12.5 ps, hold +6.9 ps at FF; clk insertion 238.1 ps (own report); 70.5 mW; clock network 3.77 mW at TT; drop 1.67%; 90,701 cells with 1,342 spares; SLVT 3.1%; leakage 122.7 uW at TT | `git checkout 60d6519 && make signoff` |
@@ -32,62 +32,59 @@ release 2.0.1).
 
 Releases 1.0 to 1.3 are judged at 678 ps by their own commits. Their rebuild
 failed only its lock check under release 2.0's lock, which held 2.0's bench;
-it was not run again for 2.0.1 or 2.1. Releases 2.0 and 2.0.1 are judged by
-their own commits too; their cases hold the formats that release 2.1 mends.
+it was not run again for 2.0.1, 2.1 or 2.2. Releases 2.0 and 2.0.1 are
+judged by their own commits too; their cases hold the formats that release
+2.1 mends.
 
 ## Targets and results
 
-Figures are from release 2.1. `make signoff RECORD=1` on a clean checkout
-of commit `72aa59c` (build rel21, 165 minutes) passes every line,
+Figures are from release 2.2. `make signoff RECORD=1` on a clean checkout
+of commit `8cd4f97` (build rel22, 167 minutes) passes every line,
 29 of 29. The run builds the block from synthesis to its hand-off views,
 runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks
 pass, 6 not applicable) and every own check on the final layout, and then the
-metal-only ECO rehearsal on a copy of it. `signoff run --release` on the same build gives SIGNOFF PASS (29 checks pass, record 16 of 16) in 52 minutes. Release 2.1 is commit
-`72aa59c`. The commits after it change documents, the runs table,
-`runs/signoff.csv` (recorded by that run), the reason text of the
-`flow_final_drc` pending row, a report target (`make reset-outputs`) and the
-flow gate's self-test, whose parser missed the lane cell's nets on this
-layout and failed CI's `final_gate_selftest` step on `72aa59c` (ci21, the
-only failed step of 15); none of them is read by synthesis, the layout or
-the sign-off command's checks. The run
-records are "Function of release 2.1" and "Layout of release 2.1" in
-`runs/`. `runs/signoff.csv`, which the sign-off command writes under
-`--record`, holds the figures it recorded.
+metal-only ECO rehearsal on a copy of it. `signoff run --release` on the
+same build gives SIGNOFF PASS (29 checks pass, record 16 of 16) in 33 minutes. Release 2.2 is commit `8cd4f97`. The commits
+after it change documents, the runs table and run records, and
+`runs/signoff.csv` (recorded by that run); none of them is read by
+synthesis, the layout or the sign-off command's checks. The run record is
+"Release 2.2" in `runs/`. `runs/signoff.csv`, which the sign-off command
+writes under `--record`, holds the figures it recorded.
 
-| Target | Required | Measured (rel21) | Status |
+| Target | Required | Measured (rel22) | Status |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` SIGNOFF PASS (29 pass, record 16 of 16) | met |
 | Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
-| Setup at SS in func | at least 0 | +14.2 ps (worst `m_rpt_tready` to the report FIFO's count) | met |
-| Hold, every corner and mode | at least 0 | +8.8 ps at FF, +23.5 ps at SS, +15.5 ps at TT | met |
-| Shift mode | passes; scan shift through every chain (own check) | setup +2.15 ns at SS; 25 chains, 15,977 flops, 742 cycles at 200 MHz | met |
+| Setup at SS in func | at least 0 | +14.3 ps (worst `u_draw.raw[7]` to `u_draw.scale_high[17]`, the R' scaling) | met |
+| Hold, every corner and mode | at least 0 | +8.3 ps at FF, +24.8 ps at SS, +16.0 ps at TT | met |
+| Shift mode | passes; scan shift through every chain (own check) | setup +2.12 ns at SS; 25 chains, 15,977 flops, 742 cycles at 200 MHz | met |
 | Port budgets | 270/340 ps and 4.5 ns, absolute, as locked | met (sign-off slack, sdc and constraint checks) | met |
-| Port register skew | 30 ps (own check); sign-off's clocks check | 18.3 ps at SS, 7.5 ps at FF (own); 16.4 ps (sign-off, 161 port registers); clocks check passes | met |
-| Mean insertion of clk at SS | at most 250 ps (own report) | 242.2 ps | met |
-| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.839 mW | met |
-| Workload power at 625 ps | goal `power_mw` at most 72.6 | 71.04 mW (56.26 internal, 6.78 switching, 1.31 leakage, 6.70 fixed); SRAM power an estimate | met |
+| Port register skew | 30 ps (own check); sign-off's clocks check | 12.8 ps at SS, 9.5 ps at FF (own); 16.0 ps (sign-off, 160 port registers); clocks check passes | met |
+| Mean insertion of clk at SS | at most 250 ps (own report) | 241.3 ps | met |
+| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.754 mW | met |
+| Workload power at 625 ps | goal `power_mw` at most 72.6 | 70.95 mW (56.19 internal, 6.74 switching, 1.32 leakage, 6.70 fixed); SRAM power an estimate | met |
 | Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part and class within 0.001%; gating candidates: memory clocks 34.5 mW, finer register gates 10.7 mW, data gating 0.04 mW | met |
-| SLVT share | at most 25% of cells, by unit (own check) | 1.67% (1,548 of 92,705); per unit 0% to 2.4%, clock tree 21.2% | met |
-| Standby leakage at TT | reported, by unit and by Vt (own report) | 116.38 uW in the cells, 17.24 uW of it in SLVT (2.0: 122.74 uW) | reported |
-| Static IR drop | within 3% per rail | 1.66% (11.6 mV) | met |
+| SLVT share | at most 25% of cells, by unit (own check) | 3.31% (3,019 of 91,100); per unit 0% to 5.1%, clock tree 21.8% | met |
+| Standby leakage at TT | reported, by unit and by Vt (own report) | 125.66 uW in the cells, 29.01 uW of it in SLVT (2.1: 116.38 uW) | reported |
+| Static IR drop | within 3% per rail | 1.65% (11.5 mV) | met |
 | Draw excess | at most 2% on the RTL and the final netlist | -0.029% on both | met |
-| Own equivalence proof | passes with the reference's unknowns taken strictly; the faulty-input run ends as before | EQUIV PASS under `golden_x: free`; faulty copy names `west_ret_idx[0][22]` (exit 2) | met |
+| Own equivalence proof | passes with the reference's unknowns taken strictly; the faulty-input run ends as before | EQUIV PASS under `golden_x: free`; faulty copy names `west_ret_idx[0][18]` (exit 2) | met |
 | Sign-off equiv and four-state check | pass | equiv 6 of 6; four-state 6 of 6 runs (RTL, synthesized and final netlists) | met |
-| MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0030 (256QAM, Rayleigh), no fall; no saturation in 2,048 draws at the edges of the range | met |
+| MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls, on Rayleigh and full-scale channels; within 0.04 and never falling on columns at \|cos\| 0.95 (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0043 (64QAM, Rayleigh); 0.034 at \|cos\| 0.95 (64QAM); no fall; no saturation in 2,048 draws at the edges of the range | met |
 | Framing | no beat after a framing-error beat | `framing`: 62 cases, 0 failed (34 failed on 2.0's RTL) | met |
-| START and TBL_CMD under a core reset | `apb_pslverr` only with no report started | `reset_sweep`: 143 points each for START, table write and read, 0 broke the rule (14 START points failed on 2.0's RTL); a narrower race with 30 to 31 ns resets, found by review after the release run, is not met (design review row 34) | open (row 34) |
+| START and TBL_CMD under a core reset | `apb_pslverr` only with no report started | `reset_sweep`: 143 points each for START, table write and read at 625 ps, and 111 START points of 30.048 ns resets at 678 ps around the setup edge, 0 broke the rule (19 of the 111 failed on 2.1's RTL, 14 of the 143 START points on 2.0's) | met |
 | Testbench clocks | `clk` at the design's period, `pclk` never locked to it | `clk` 625 ps exactly; `pclk` 10.016 ns | met |
-| Bench time | all 12 runs under 40 s | 19.2 s (sign-off's figure on rel21, beside the layout's checks) | met |
+| Bench time | all 12 runs under 40 s | 18.1 s (sign-off's figure on rel22, beside the layout's checks) | met |
 | Mutants | at the check's bars | release draw 30 of 30 design (bar 26), 18 of 20 control (bar 14) | met |
-| Coverage | sign-off's bars | 99.94% of lines, 99.20% of branches (bars 90%) | met |
+| Coverage | sign-off's bars | 99.94% of lines, 99.73% of branches (bars 90%) | met |
 | Die goal | locked | 46,656 um2 (goal 46,655 to 46,657) | met |
-| Utilization over the L | reported | 67.8% (own check) | reported |
+| Utilization over the L | reported | 67.3% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers | met |
-| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.45% of 92,714 placed cells with the nine SRAMs, worst reach 23.95 um; planted faults caught | met |
-| 1.2 rehearsal on 2.1's base | sign-off passes with frozen judged | rel21: the change written from rel21 (17 cells moved, one buffer), routed in metal only (18 edits, 70 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, equiv 6 of 6, setup +13.5 ps, hold +8.8 ps; masks M2 to M7 and V1 to V6 only | met |
-| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.69 ps (SS) and 0.47 ps (FF) over 939 arcs | met |
+| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.47% of 91,109 placed cells with the nine SRAMs, worst reach 24.03 um; planted faults caught | met |
+| 1.2 rehearsal on 2.2's base | sign-off passes with frozen judged | rel22: the change written from rel22 (17 cells moved, one buffer), routed in metal only (18 edits, 72 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, equiv 6 of 6, setup +14.3 ps, hold +8.3 ps; masks M2 to M7 and V1 to V6 only | met |
+| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.64 ps (SS) and 0.47 ps (FF) over 939 arcs | met |
 | Router markers | only the notch's, under its `tool:` row | 136, all at the 68 notch pins (flow gate) | open (`tool:` row) |
-| Placed cells | about 85,000 | 92,705 without fill and taps, 1,342 of them spares (synthesis 82,490) | met |
+| Placed cells | about 85,000 | 91,100 without fill and taps, 1,342 of them spares (synthesis 80,212) | met |
 
 Own checks on the final layout (`make signoff`): the clock network report
 against its targets, scan shift through all 25 chains, the four-state reset
@@ -97,14 +94,35 @@ over the L, the floorplan and scan targets, the spare check and its planted
 faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
 self-test, the power report, and the rehearsal's change, metal-only route,
-whole sign-off, spare check and mask comparison with its self-test: 29 of 29
-pass in rel21.
+whole sign-off, spare check and mask comparison with its self-test: 29 of 29 pass
+in rel22.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
 synthesized netlist against the RTL covers them by proof, and the sign-off
 command's equiv check proves the final netlist against the synthesized one
 with no point undecided.
+
+Closed in release 2.2 (run record Release 2.2):
+
+- A core reset of 30 to about 31 ns that fell just before the `pclk` edge
+  driving a START's setup phase let the APB side take the START, raise its
+  request after the core had left reset and fail the access while the core
+  took it and the report ran (design review row 34). The APB side now
+  raises the request only while it sees no core reset and has noted none,
+  and fails a waiting access at once when it sees the reset first.
+  `reset_sweep` gains 111 START points of 30.048 ns resets at 678 ps in
+  20 ps steps around that edge: 19 failed on 2.1's RTL, none on 2.2's.
+- Coverage: the QR unit's P and Q overflow selects, unreachable under the
+  noise floor, are left out with that reason, and the new case `faint`
+  (channels of a few LSB at N = 30000) drives each part of g into
+  saturation, which no case reached; branches 99.73% (2.1: 99.20%).
+- `mi_range` holds columns at |cos| 0.95 to no fall and 0.04 of exhaustive
+  max-log, where the specification had only a scratch run.
+- The review draws 2 to 5 of mutants ran on 2.2's RTL: three survivors
+  are new to the list, each argued equivalent in the run record (two
+  follow from the noise floor's bounds).
+- CI: `.ci/run` with an empty HOME on a clean clone of `8cd4f97` took 31.0 minutes beside the release run: 15 passed, 0 pending, 0 failed (ci22).
 
 Closed in release 2.1 (run records Function of release 2.1 and Layout of
 release 2.1):
@@ -125,7 +143,7 @@ release 2.1):
 - A START or TBL_CMD that the core has taken no longer ends with
   `apb_pslverr` when a core reset follows: the acknowledge outlives the
   reset, and the APB side waits one cycle after seeing it. One narrower race
-  stays open (below, design review row 34). The `reset_sweep` run holds 143 reset
+  stayed open (design review row 34, closed in 2.2). The `reset_sweep` run holds 143 reset
   phases each of START, table write and table read to the two outcomes (14
   START points failed on 2.0's RTL); the interface gives the window, 3 to 5
   `pclk` periods before the edge at which `apb_pready` is sampled high.
@@ -194,28 +212,18 @@ Closed in release 2.0:
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
 
-- Design review row 34 (high), found after the release run: a core reset of
-  30 to about 31 ns that begins within about 1 ns before the `pclk` edge
-  ahead of a START's setup phase lets the APB side take the START, raise its
-  request after the core has left reset and fail it with `apb_pslverr`
-  while the core takes it and the report runs (a scratch testbench of the
-  two units found it in 8 to 11 of 3,000 reset phases at 678 ps, 1 at
-  625 ps, up to 29 with a synchronizer resolving late). The bench's
-  `reset_sweep` (30.048 ns pulses, 0.5 ns steps at 625 ps) misses it. The
-  mend (raise the request only while no core reset is seen or noted) changes
-  the RTL and needs a new layout; it is left to the next release, and the
-  interface specification names the fault.
 - Design review row 35: on strongly correlated columns (|cos| above about
   0.99) at 64QAM and 256QAM the MI can fall as the SNR rises, by up to 0.37;
   the candidate search, not a format, is the cause (specification, Range of
-  the estimate). `mi_range` holds Rayleigh and full-scale channels only.
+  the estimate). `mi_range` holds Rayleigh, full-scale and |cos| 0.95
+  channels, not these.
 
 - `flow_final_drc` (tool row): the router leaves 136 markers between the 68
   channel pins and the notch, because it counts the outside of a
   non-rectangular die as an obstruction that each pin on the notch's edge
   touches. Sign-off's routing and drc checks read 0 violations and the kit's
   DRC deck finds none there (run record Routing to GDS, section Router
-  markers at the notch). Tried again on 2.1's new route (rel21): the router's
+  markers at the notch). Tried again on 2.2's new route (rel22): the router's
   check still gives 136 markers, all at the notch pins.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - Rank-one channels: on exactly parallel columns at 64QAM and 256QAM the
@@ -223,17 +231,15 @@ row:
   about 6 dB (specification, Range of the estimate). It follows from the
   candidate search, which the locked case `narrow` fixes; no fix is in this
   release.
-- Four branches are unreachable since the noise floor and are uncovered,
-  not excluded: the P and Q overflow selects of the QR unit
-  (`rtl/cqi_qr.sv` lines 180 and 181) and the r12 rounding's saturation
-  (`rtl/cqi_qr_round.sv` lines 47 and 48). Coverage is 99.20% of branches
-  against 99.73% in 2.0.1; the noise floor's own selects are covered.
+- Case `faint` makes g's saturation run but not show: its report words are
+  the same with or without it, since the MI is 0 at that SNR, and g saturates
+  only on channels of a few LSB.
 - Mutant 11 of the release draw is unobservable at 625 ps and caught only
   by the bench's part at 678 ps (run record Testbench of release 2.0.1,
   section Mutant 11). The two control survivors (98 and 110) and the ten
   survivors of the review draws 2 to 5 of release 2.0.1 are argued
-  equivalent by hand, not proved; the review draws were not run again on
-  2.1's RTL.
+  equivalent by hand, not proved, as are the survivors of the review draws
+  on 2.2's RTL (run record Release 2.2).
 - The timing ECO's path that drops a round for router markers and keeps the
   round before it was never exercised (this design buffers ports in round 1
   and meets timing there); the metal-only ECO stage only counts its markers,
@@ -241,13 +247,11 @@ row:
 - Design review rows 27 (hold buffers on `m_rpt_tready`'s fanout), 28 (the
   final stage report on the ECO's constraint copy) and 30 (the memories'
   clock lead at FF, and bank 1's tap) change the flow or the layout and were
-  not taken up: this release takes no work beyond its three mends and the
-  two checks.
+  not taken up in 2.1 or 2.2: neither release takes work beyond its mends
+  and checks.
 - The setup margin is the Vt recovery's aim of 14 ps in the flow, which
-  sign-off's extraction reads as +14.2 ps.
-- The integration notes' tables that name rel20 or earlier runs are those
-  layouts' figures and were not made again on rel21, except where a table
-  names rel21.
+  sign-off's extraction reads as +14.3 ps.
+- The integration notes take rel22's figures; tables of outline, pins and supply grid still name rel1, and comparisons name the earlier run beside rel22.
 
 Files that this layout no longer needs stay in the tree, outside the build
 and CI: `eco/base_rel20.fingerprint`, release 2.0's base, to which
@@ -331,12 +335,13 @@ the mask comparison against the base with its self-test. The driver prints
 one line a check and fails where any one fails. It took about 40 minutes for
 release 1.0, 48 for release 1.1 (rel11b), 69 for release 1.2 (rel12), 67
 for release 1.3 (rel13, base and change together), 88 for release 2.0
-(rel20, base and rehearsal), 85 for release 2.0.1 (rel201) and 165 for
+(rel20, base and rehearsal), 85 for release 2.0.1 (rel201), 165 for
 release 2.1 (rel21, with two CI runs beside it; the rehearsal's gate-level
-simulation of the longer bench ended 90 minutes into its sign-off), a quarter of an hour
+simulation of the longer bench ended 90 minutes into its sign-off) and 167
+for release 2.2 (rel22, with CI and mutant draws beside it), a quarter of an hour
 of it in the equivalence proof's run on a netlist with one fault.
 
-An older release is judged by its own commit (`git checkout <commit> && make signoff`); such a rebuild was not run for release 2.1.
+An older release is judged by its own commit (`git checkout <commit> && make signoff`); such a rebuild was not run for release 2.1 or 2.2.
 
 A metal-only change on a finished base is
 
