@@ -251,6 +251,18 @@ took 167 minutes. Four mutant draws ran beside its first 40 minutes and
 CI beside its second hour. The rehearsal's own sign-off took 104 minutes,
 and its gate-level simulation ended 93 minutes into it.
 
+``signoff run signoff/cqi_engine.toml --release -D build=build/rel22`` on
+the same build, after the driver:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS cqi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 33 minutes. CI, ``.ci/run`` with an empty HOME on a clean clone of
+``8cd4f97`` beside the driver (ci22), passed 15 steps with none pending or
+failed in 31.0 minutes.
+
 Against release 2.1 (rel21): setup +14.3 ps against +14.2 ps, hold at FF
 +8.3 against +8.8 ps, insertion 241.3 against 242.2 ps, clock network
 3.754 against 3.839 mW (bar 3.92), workload 70.95 against 71.04 mW (bar
