@@ -251,7 +251,6 @@ row:
   and checks.
 - The setup margin is the Vt recovery's aim of 14 ps in the flow, which
   sign-off's extraction reads as +14.3 ps.
-- The integration notes take rel22's figures; tables of outline, pins and supply grid still name rel1, and comparisons name the earlier run beside rel22.
 
 Files that this layout no longer needs stay in the tree, outside the build
 and CI: `eco/base_rel20.fingerprint`, release 2.0's base, to which
