@@ -66,7 +66,7 @@ What changes at the ports:
   until the next START. Their budget (270 ps) is unchanged and timed as
   before.
 - A START or TBL_CMD that a core reset meets ends without error once the
-  core has taken it; the report is then aborted (the packet is cut by the
+  core has acknowledged it; the report is then aborted (the packet is cut by the
   ABORT word after the reset), and a table access is done. Firmware that
   issues a core reset during a START therefore sees either ``apb_pslverr``
   and no report, or no error and an ABORT word (interface specification,
@@ -879,7 +879,9 @@ The block was timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 2.0 fF. The Liberty views leave the driver out, so
 the top's own drivers and loads count through the views' tables.
 ``m_rpt_tready`` is the one input that is not registered at its pin, since
-it enables the report output register in the same cycle (interface
+it enables the report output register in the same cycle. ``s_chan_tvalid``,
+``s_chan_tuser`` and ``s_chan_tlast`` are registered at their pins and also
+reach the ``s_chan_tready`` register through a few gates (interface
 specification, section Ports).
 
 In rel22 sign-off's constraint check found these budgets in the block's

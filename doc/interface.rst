@@ -109,9 +109,9 @@ Ports
      - clk (0 to 23), pclk (24)
      - scan chain ends; the chains are stitched in the layout
 
-Every output leaves a register. Every input is registered at its pin.
-``m_rpt_tready`` also enables the report output register in the same cycle,
-and ``s_chan_tvalid``, ``s_chan_tuser`` and ``s_chan_tlast`` also reach the
+Every output leaves a register. Every input except ``m_rpt_tready`` is
+registered at its pin. ``m_rpt_tready`` enables the report output register in
+the same cycle, and ``s_chan_tvalid``, ``s_chan_tuser`` and ``s_chan_tlast`` also reach the
 ``s_chan_tready`` register through a few gates, so that a beat that ends the
 report with a framing error clears ``s_chan_tready`` for the next cycle.
 In functional operation ``test_mode`` and ``scan_en`` are 0.
@@ -149,8 +149,8 @@ status word follows with flag FRAME. ``s_chan_tready`` also falls after the
 report's last beat and stays low until the next START. ``s_chan_tready`` may
 fall between any two beats: the four-beat FIFO frees one entry at a time once
 the first sample is in, so inside a report it is high for one cycle in four
-while a sample is being taken, and about one cycle in six over a report (four
-beats in the 24 cycles of a sample). The first sample after START is taken on
+while a sample is being taken, and one cycle in five over a report (four
+beats in the 20 cycles of a sample). The first sample after START is taken on
 four consecutive cycles only because the FIFO is empty then.
 
 Report stream
@@ -347,8 +347,8 @@ completes on the stream, and BUSY and the copies follow once ``pclk`` runs.
        core unit to idle. ``s_chan_tready`` and ``m_rpt_tvalid`` fall at once
        and stay low until the reset has ended. The APB side sees CORE_RESET
        and refuses a new START or TBL_CMD. A waiting one ends with
-       ``apb_pslverr`` if the core had not taken it before the reset, and
-       without error if it had: a START's report is then aborted, and a table
+       ``apb_pslverr`` if the core had not acknowledged it before the reset
+       (section Where requests meet), and without error if it had: a START's report is then aborted, and a table
        access done. The tables keep their contents, and a table write in
        flight is either done whole or not at all. After the reset the core acts on a request only once
        it has seen it low, and the first report word is the ABORT status word.
@@ -361,8 +361,9 @@ completes on the stream, and BUSY and the copies follow once ``pclk`` runs.
    * - ``presetn``
      - 30 ns (three ``pclk`` periods)
      - Returns every register to its reset value (CQI_CAP included) and ``apb_pready`` stays low
-       until the reset has ended. A STATUS read answered within four ``pclk``
-       cycles after ``presetn`` rises returns 0x2, whatever the core does;
+       until the reset has ended. A STATUS read answered within five ``pclk``
+       periods after ``presetn`` rises (six where a synchronizer resolves
+       late) returns 0x2, whatever the core does; a later one shows the core.
        START and TBL_CMD are refused in that time, and CONFIG, SEED and THR
        writes are taken. A running report continues to its end with
        the configuration that it captured, and its copies are held when it

@@ -29,7 +29,7 @@ hypothesis-major and RB ascending. Each sample passes five units in order.
      - Work
    * - QR unit
      - ``cqi_qr``
-     - one sample per 24 cycles
+     - one sample per 20 cycles
      - Unpacks four 64-bit beats, forms the Gram matrix, and computes the
        noise-whitened R of both layer orderings with 1/r11, 1/r22 and the
        noise rotation terms g and c.
@@ -73,7 +73,7 @@ A report of N_RB RBs and N_H hypotheses holds 8 N_RB N_H draws. At L = 8 it
 takes 4 cycles a draw, so a 273-RB report over eight hypotheses (17,472 draws)
 takes about 70,000 cycles (47 us); at L = 6 it takes 93,200 cycles (63 us). A
 lane needs a new sample every 256/L cycles (32 at L = 8), and the QR unit gives
-one every 24 cycles. The MI unit reads 2m LLRs per draw (m bits per symbol)
+one every 20 cycles. The MI unit reads 2m LLRs per draw (m bits per symbol)
 with four table copies, so 256QAM takes four cycles a draw, which matches
 L = 8.
 
