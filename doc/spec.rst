@@ -151,26 +151,31 @@ QR unit
 
 Inputs: ``h[r][l]`` for antenna r = 0..3 and layer l = 0, 1, each with 12-bit
 signed I and Q, and the noise variance N (16-bit unsigned; the noise power per
-complex resource element is 16 N in units of LSB^2). N below the noise floor
-is raised to it, which also takes N = 0 as at least 1:
+complex resource element is 16 N in units of LSB^2). Each column has its own
+noise floor, and N below it is raised to it for that column alone, which also
+takes N = 0 as at least 1:
 
 .. code-block:: text
 
    A   = sum_r |h[r][0]|^2                 D = sum_r |h[r][1]|^2
    Br  = sum_r (h0.I h1.I + h0.Q h1.Q)     Bi = sum_r (h0.I h1.Q - h0.Q h1.I)
-   N   = max(N, floor(max(A, D) / 2^17) + 1)       (noise floor)
-   P   = min(floor(A * 2^12 / N), 2^32 - 1)
-   Q   = min(floor(D * 2^12 / N), 2^32 - 1)
+   NA  = max(N, floor(A / 2^17) + 1)       ND = max(N, floor(D / 2^17) + 1)
+   P   = min(floor(A * 2^12 / NA), 2^32 - 1)
+   Q   = min(floor(D * 2^12 / ND), 2^32 - 1)
    r11A = min(sqrt_r(P), 65535)            r11B = min(sqrt_r(Q), 65535)
-   r12A = sat16(div_r(Br * 2^12, N * r11A)),  sat16(div_r(Bi * 2^12, N * r11A))
-   r12B = sat16(div_r(Br * 2^12, N * r11B)),  sat16(div_r(-Bi * 2^12, N * r11B))
+   UA  = floor(A * 2^12 / (ND * 4^jA))     UB = floor(D * 2^12 / (NA * 4^jB))
+   dA  = ND * min(sqrt_r(UA), 65535) * 2^jA
+   dB  = NA * min(sqrt_r(UB), 65535) * 2^jB
+   r12A = sat16(div_r(Br * 2^12, dA)),  sat16(div_r(Bi * 2^12, dA))
+   r12B = sat16(div_r(Br * 2^12, dB)),  sat16(div_r(-Bi * 2^12, dB))
    r22A = min(sqrt_r(max(0, Q - r12A.I^2 - r12A.Q^2)), 65535)
    r22B = min(sqrt_r(max(0, P - r12B.I^2 - r12B.Q^2)), 65535)
    inv(x) = min(div_r(2^20, x), 65535)     for x in r11A, r22A, r11B, r22B
    g    = sat16(div_r(r12A.I * 2^14, r11B)), sat16(div_r(r12A.Q * 2^14, r11B))
    c    = sat16(div_r(r22A * 2^14, r11B))
 
-sat16 saturates to a signed 16-bit value. A quotient whose divisor is zero is
+jA is the smallest j >= 0 that gives UA below 2^32, and jB likewise for UB
+(both at most 3). sat16 saturates to a signed 16-bit value. A quotient whose divisor is zero is
 defined as 0, except inv(0) = 65535. r11 and r22 are UQ8.8, r12 is Q7.8, the
 inverses are UQ4.12, and g and c are Q1.14. Ordering A takes the layers in
 their order (r11A is the first column's norm), ordering B swaps them, and
@@ -178,16 +183,25 @@ g = r12A / r11B and c = r22A / r11B form the unitary
 G = [[conj(g), c], [c, -g]] that takes ordering A's noise into ordering B's
 basis.
 
-Range. The noise floor keeps P and Q below 2^29: the SNR of the stronger
-column, summed over the four antennas (P / 2^16), is held below 8192
-(39.1 dB), and a lower N gives the same R as the floor. So r11 and r22 are
-at most 23170 (90.5), and the min() of P, Q, r11 and r22 never binds. With
-|Br + j Bi| <= sqrt(A D) and the rounding of r11A (at most a factor 1.146
-once A is an integer of at least 1), |r12| is at most 26,547 (103.7), so
-the sat16 of r12 never binds. c is at most 1.0. |g| is below 1.81 unless P
-or Q is 2 or less, a layer 45 dB below the noise, where g may saturate at
-2.0; there the MI is 0 to the table's rounding. inv() saturates only for r <= 16
-(a layer's summed SNR below -24 dB).
+The floors lower only a column whose SNR, summed over the four antennas
+(P / 2^16 or Q / 2^16), would reach 8192 (39.1 dB). The block then works on
+that column scaled by sqrt(N / NA) or sqrt(N / ND). Scaling a column leaves
+the other layer's r12 and r22 in the ordering that takes the scaled column
+first as they are, so the weaker layer keeps its own SNR. dA and dB are
+sqrt(ND A 2^12) and sqrt(NA D 2^12), the divisors that give r12 of the scaled
+channel. Where NA = ND, UA = P, UB = Q, jA = jB = 0, and dA and dB are N r11A
+and N r11B.
+
+Range. The floors keep P and Q below 2^29. So r11 and r22 are at most 23170
+(90.5), and the min() of P, Q, r11 and r22 never binds. |r12A| is at most
+about sqrt(Q) and |r12B| about sqrt(P), since |Br + j Bi| <= sqrt(A D). With
+the rounding of the roots (at most a factor 1.146 once A or D is an integer
+of at least 1), |r12| is at most 26,547 (103.7), so the sat16 of r12 never
+binds. The min() in dA and dB binds only where UA or UB is within 2^16 of
+2^32, and then changes r12 by less than 2^-15 of its value. c is at most 1.0.
+|g| is below 1.81 unless P or Q is 2 or less, a layer 45 dB below the noise,
+where g may saturate at 2.0; there the MI is 0 to the table's rounding. inv()
+saturates only for r <= 16 (a layer's summed SNR below -24 dB).
 
 The R word of each ordering (128 bits, in the R buffer):
 
@@ -264,8 +278,10 @@ of the report, over all samples and hypotheses):
      zB2 = r22'B a1 + w2
 
 - z is exact in 18 bits (Q9.8): |rnd(n, 4)| is at most 2048 and each part
-  of w at most 7,840 (|g.I| + |g.Q| + c is below 3.83 in units of 2^14,
-  also where g saturates), so |z| is at most 77,705, below 2^17.
+  of w at most 7,840 (|g.I| + |g.Q| + c is below 3.83 in units of 2^14), so
+  |z| is at most 77,705, below 2^17. Where P or Q is 2 or less, both parts
+  of g can saturate with c = 0, and a part of w can reach 8,192, but the R
+  values there are at most 2.
 
 - Centres. For each ordering, the layer-2 slice is taken per dimension from
   ``u = zo2 * i22'o`` (Q.16, amplitude units): ``centre = slice(u / 2^16)``,
@@ -350,14 +366,16 @@ Range of the estimate
 
 The formats above hold every legal input without saturation, so the MI is
 right over the whole input range, up to N = 1 with every channel part at full
-scale (57 dB per antenna and layer). Above the noise floor the block reports
-the MI at the floor's SNR, which is 1.000 to the table's rounding on any
-well-conditioned channel. The model's check ``mi_range`` compares it with
-exhaustive max-log on the channel as given (floating point, no floor) from
-N = 65535 to N = 1 on Rayleigh and full-scale channels at every modulation:
-within 0.02, and the MI never falls as N falls. On columns at |cos| 0.95 it
-allows 0.04 (0.034 at 64QAM is the largest difference) and no fall. The case
-``highsnr`` holds such channels for the testbench.
+scale (57 dB per antenna and layer). Where a column's floor binds, the block
+reports the MI with that layer at the floor's SNR, where its MI is 1.000 to
+the table's rounding on any well-conditioned channel, and the other layer at
+its own SNR. The model's check ``mi_range`` compares it with exhaustive
+max-log on the channel as given (floating point, no floor) from N = 65535 to
+N = 1 at every modulation, on Rayleigh and full-scale channels and on
+orthogonal and Rayleigh layers 10, 20 and 30 dB apart: within 0.02, and the
+MI never falls as N falls. On columns at |cos| 0.95 it allows 0.04 (0.034 at
+64QAM is the largest difference) and no fall. The cases ``highsnr`` and
+``unequal`` hold such channels for the testbench.
 
 One kind of channel is outside this: on strongly correlated columns (|cos|
 between the columns above about 0.99, exactly parallel ones included) with
@@ -368,6 +386,20 @@ the SNR rises. On exactly parallel columns at 256QAM it is -0.09 at 0 dB and
 |cos| 0.999 the MI falls by up to 0.37 (256QAM) and 0.26 (64QAM) over the
 range of N, and at 0.99 by up to 0.05 (design review, row 35). No format binds on these channels; this follows from the
 candidate search, which the locked case ``narrow`` fixes.
+
+Correlated layers of unequal strength are outside the range too, for two
+reasons. The lane takes the second layer's 16 candidates around a centre
+sliced from z2, which carries little of that layer when r22 is small, so
+from about |cos| 0.9 with layers 20 dB or more apart it misses pairs: at
+|cos| 0.9 and 20 dB apart the weaker layer's MI is 0.295 where exhaustive
+max-log gives 0.432, and at |cos| 0.971 and 30 dB apart (N = 300, 256QAM)
+it is -0.78 against 0.20 (design review, row 40). And where the stronger
+column's floor binds, scaling that column alone brings the layers closer
+than they are, so at |cos| 0.97 to 0.99 with layers 15 to 20 dB apart the
+MI can fall by 0.013 to 0.06 as N falls. On one channel at |cos| 0.98 and
+20 dB apart (256QAM) it falls 0.017 from N = 10 to N = 7 and is 0.07 below
+exhaustive max-log on the channel as given at N = 7, where one floor for
+both columns gave 0.34 below (design review, row 39).
 
 Internal interfaces
 -------------------

@@ -201,12 +201,29 @@ def range_channel(shape, rng):
         cells = np.stack([first, second], axis=1) * 1900 / max(np.abs(first.real).max(), np.abs(first.imag).max(),
                                                                np.abs(second.real).max(), np.abs(second.imag).max())
         return [[(int(round(cells[r, l].real)), int(round(cells[r, l].imag))) for l in range(2)] for r in range(4)]
+    if shape.startswith(("orthogonal", "Rayleigh ")):
+        # Layers of unequal strength, the weaker one GAP dB below the other,
+        # which is the first column in every other channel
+        gap = float(shape.split()[1])
+        first = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+        second = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+        if shape.startswith("orthogonal"):
+            second -= np.vdot(first, second) / np.vdot(first, first) * first
+        second *= np.linalg.norm(first) / np.linalg.norm(second) * 10 ** (-gap / 20)
+        pair = [first, second] if range_channel.weaker_second else [second, first]
+        range_channel.weaker_second = not range_channel.weaker_second
+        cells = np.stack(pair, axis=1)
+        cells *= 1900 / max(np.abs(cells.real).max(), np.abs(cells.imag).max())
+        return [[(int(round(cells[r, l].real)), int(round(cells[r, l].imag))) for l in range(2)] for r in range(4)]
     if shape == "full scale":
         signs = rng.choice([-1, 1], size=(4, 2, 2))
         return [[(int(2047 * signs[r, l, 0]), int(2047 * signs[r, l, 1])) for l in range(2)] for r in range(4)]
     values = rng.standard_normal((4, 2, 2))
     values = np.round(values * 1900 / np.abs(values).max()).astype(int)
     return [[(int(values[r, l, 0]), int(values[r, l, 1])) for l in range(2)] for r in range(4)]
+
+
+range_channel.weaker_second = True
 
 
 def true_mi(cells, noise, mod, t16, noise_word):
@@ -242,13 +259,19 @@ def true_mi(cells, noise, mod, t16, noise_word):
     return float(np.mean(bit_mi(llr)))
 
 
+UNEQUAL = tuple("%s %d dB" % (kind, gap) for kind in ("orthogonal", "Rayleigh") for gap in (10, 20, 30))
+
+
 def check_range():
     # From N = 65535 down to N = 1 on Rayleigh channels of 1900 LSB at the
     # largest part, on channels with every part at full scale (57 dB per
-    # antenna and layer at N = 1) and on correlated columns. The model must
-    # follow exhaustive max-log on the channel as given, and its MI must not
-    # fall as N falls.
+    # antenna and layer at N = 1), on correlated columns and on layers of
+    # unequal strength. The model must follow exhaustive max-log on the
+    # channel as given, and its MI must not fall as N falls. The unequal
+    # layers draw from a generator of their own, so that the other shapes
+    # keep their channels.
     rng = np.random.default_rng(606)
+    unequal = np.random.default_rng(608)
     entries = model.mi_entries()
     noise = model.noise_table(1)
     # Columns at |cos| 0.95 are held to no fall and a wider limit, since the
@@ -256,9 +279,9 @@ def check_range():
     # the estimate).
     slack = 0.005
     for mod in range(4):
-        for shape in ("Rayleigh", "full scale", "|cos| 0.95"):
+        for shape in ("Rayleigh", "full scale", "|cos| 0.95") + UNEQUAL:
             limit = 0.04 if shape == "|cos| 0.95" else 0.02
-            channels = [range_channel(shape, rng) for _ in range(8)]
+            channels = [range_channel(shape, unequal if shape in UNEQUAL else rng) for _ in range(8)]
             ours, theirs, failed = [], [], 0
             for value in RANGE_NOISE:
                 mine, reference = [], []
@@ -436,7 +459,15 @@ def saturated_received(scaled, x1, x2, w1, w2):
 
 def saturated_formats():
     model.received = saturated_received
-    model.noise_floor = lambda a_sum, d_sum: 1
+    model.noise_floor = lambda energy: 1
+
+
+def shared_floor(beats):
+    # Release 2.2's floor: N raised for both columns by the stronger one
+    h, noise = model.unpack_beats(beats)
+    a_sum = sum(h[r][0][0] ** 2 + h[r][0][1] ** 2 for r in range(4))
+    d_sum = sum(h[r][1][0] ** 2 + h[r][1][1] ** 2 for r in range(4))
+    return good_qr(model.pack_beats(h, max(noise, model.noise_floor(max(a_sum, d_sum)))))
 
 
 def halved_c(beats):
@@ -500,7 +531,8 @@ FAULTS = {
     "labels": ("llr_exhaustive", lambda: setattr(model, "label_bits", binary_labels)),
     "cap0": ("cqi_cap", lambda: setattr(model, "cqi", zero_cap)),
     "sat16": ("mi_range", saturated_formats),
-    "nofloor": ("formats", lambda: setattr(model, "noise_floor", lambda a_sum, d_sum: 1)),
+    "nofloor": ("formats", lambda: setattr(model, "noise_floor", lambda energy: 1)),
+    "onefloor": ("mi_range", lambda: setattr(model, "qr_sample", shared_floor)),
 }
 
 CHECKS = {

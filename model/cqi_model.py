@@ -132,9 +132,18 @@ def inverse(x):
     return min(div_r(1 << 20, x), 65535)
 
 
-def noise_floor(a_sum, d_sum):
-    # Smallest noise variance used: keeps P and Q below 2^29
-    return (max(a_sum, d_sum) >> 17) + 1
+def noise_floor(energy):
+    # Smallest noise variance used for a column: keeps its P or Q below 2^29
+    return (energy >> 17) + 1
+
+
+def cross_divisor(energy, noise):
+    # N sqrt_r(energy 2^12 / N) for the other column's N, with the radicand
+    # brought below 2^32 by a power of 4 and the root scaled back
+    shift = 0
+    while ((energy << 12) >> (2 * shift)) // noise >= 1 << 32:
+        shift += 1
+    return noise * min(sqrt_r(((energy << 12) >> (2 * shift)) // noise), 65535) << shift
 
 
 def qr_sample(beats):
@@ -142,17 +151,20 @@ def qr_sample(beats):
 
     a_sum = sum(h[r][0][0] ** 2 + h[r][0][1] ** 2 for r in range(4))
     d_sum = sum(h[r][1][0] ** 2 + h[r][1][1] ** 2 for r in range(4))
-    noise = max(noise, noise_floor(a_sum, d_sum))
+    noise_a = max(noise, noise_floor(a_sum))
+    noise_d = max(noise, noise_floor(d_sum))
     b_re = sum(h[r][0][0] * h[r][1][0] + h[r][0][1] * h[r][1][1] for r in range(4))
     b_im = sum(h[r][0][0] * h[r][1][1] - h[r][0][1] * h[r][1][0] for r in range(4))
 
-    p = min((a_sum << 12) // noise, (1 << 32) - 1)
-    q = min((d_sum << 12) // noise, (1 << 32) - 1)
+    p = min((a_sum << 12) // noise_a, (1 << 32) - 1)
+    q = min((d_sum << 12) // noise_d, (1 << 32) - 1)
 
     r11a = min(sqrt_r(p), 65535)
     r11b = min(sqrt_r(q), 65535)
-    r12a = (sat16(div_r(b_re << 12, noise * r11a)), sat16(div_r(b_im << 12, noise * r11a)))
-    r12b = (sat16(div_r(b_re << 12, noise * r11b)), sat16(div_r(-b_im << 12, noise * r11b)))
+    divisor_a = cross_divisor(a_sum, noise_d)
+    divisor_b = cross_divisor(d_sum, noise_a)
+    r12a = (sat16(div_r(b_re << 12, divisor_a)), sat16(div_r(b_im << 12, divisor_a)))
+    r12b = (sat16(div_r(b_re << 12, divisor_b)), sat16(div_r(-b_im << 12, divisor_b)))
     r22a = min(sqrt_r(max(0, q - r12a[0] ** 2 - r12a[1] ** 2)), 65535)
     r22b = min(sqrt_r(max(0, p - r12b[0] ** 2 - r12b[1] ** 2)), 65535)
 

@@ -29,6 +29,7 @@ CASES = {
     "weak": (8, 8, 1, 2, 0x5EED0010, 1, 26),
     "highsnr": (16, 2, 0, 3, 0x5EED0011, 1, 27),
     "faint": (4, 1, 0, 1, 0x5EED0012, 1, 28),
+    "unequal": (16, 2, 0, 3, 0x5EED0013, 1, 29),
 }
 
 KINDS = ["zero_col0", "zero_col1", "noise_zero", "deep_fade", "saturate"]
@@ -39,7 +40,7 @@ CASE_KINDS = {
     "single": KINDS + ["tiny", "parallel", "rotated"],
     "overflow": ["overflow"],
     "rotation": ["rounding"],
-    "divisor": ["near_parallel"],
+    "divisor": ["near_parallel", "cross_low_a", "cross_low_b"],
     "weak": ["weak"] * 6 + ["plain"] * 2,
     "faint": ["g_low", "g_high", "g_mixed", "g_swapped"],
 }
@@ -48,7 +49,10 @@ CASE_KINDS = {
 # In "overflow" the second column gives D above N 2^17, so the noise floor
 # raises N. In "rounding" one of the rotated noise sums of the sample's draws
 # lies within two LSB below a rounding step of w. In "near_parallel" N r11B is
-# small, so that every bit of that divisor moves r12B. In the "g_" samples of
+# small, so that every bit of that divisor moves r12B. In "cross_low_a" and
+# "cross_low_b" one column is a unit on one antenna at N = 2500, so the other
+# ordering's radicand UA or UB is 3 and its low bits move the divisor of r12,
+# which the 0.7 |cos| to the other column makes visible. In the "g_" samples of
 # "faint" the channel is a few LSB on one antenna at a high N, so r11B is 1
 # and |r12A| 2, and each part of g saturates low or high.
 FIXED_SAMPLES = {
@@ -58,6 +62,8 @@ FIXED_SAMPLES = {
                  [(-344, -166), (-72, 43), (240, -139), (-102, -281)], 4703),
     "near_parallel": ([(-256, 117), (-139, 229), (27, 312), (-220, 196)],
                       [(-254, 117), (-136, 228), (26, 309), (-216, 194)], 2),
+    "cross_low_a": ([(1, 1)] + [(0, 0)] * 3, [(316, 316), (316, -316), (0, 0), (0, 0)], 2500),
+    "cross_low_b": ([(316, 316), (316, -316), (0, 0), (0, 0)], [(1, 1)] + [(0, 0)] * 3, 2500),
     "g_low": ([(-4, -2)] + [(0, 0)] * 3, [(1, 4)] + [(0, 0)] * 3, 30000),
     "g_high": ([(-4, -2)] + [(0, 0)] * 3, [(-2, -4)] + [(0, 0)] * 3, 30000),
     "g_mixed": ([(-4, -2)] + [(0, 0)] * 3, [(-4, 1)] + [(0, 0)] * 3, 30000),
@@ -153,7 +159,46 @@ def high_sample(hyp, rb, rng):
     return full, noise
 
 
+# Layers of unequal strength, where each column has its own noise floor. The
+# first three RBs hold orthogonal layers of 1500 and 150 LSB at N of 90, 4 and
+# 1. The others hold orthogonal (first hypothesis) or Rayleigh (second) layers
+# 10, 20 or 30 dB apart, the stronger one 1900 LSB at its largest part, at N
+# from 4096 down to 0, with the weaker layer first in every other RB. The
+# strong column of the last RBs is at full scale, so that A 2^12 / N needs
+# every cross shift.
+UNEQUAL_NOISE = [4096, 1024, 256, 64, 16, 4, 2, 1, 0, 2, 1, 0, 1]
+UNEQUAL_GAPS = [10, 20, 30]
+
+
+def unequal_sample(hyp, rb, rng):
+    if rb < 3:
+        h = [[(0, 0), (0, 0)] for _ in range(4)]
+        h[0][0], h[1][0] = (1500, 0), (0, 1500)
+        h[2][1], h[3][1] = (150, 0), (0, 150)
+        return h, [90, 4, 1][rb]
+    gap = UNEQUAL_GAPS[rb % 3]
+    first = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+    second = rng.standard_normal(4) + 1j * rng.standard_normal(4)
+    if hyp == 0:
+        second -= np.vdot(first, second) / np.vdot(first, first) * first
+    second *= np.linalg.norm(first) / np.linalg.norm(second) * 10 ** (-gap / 20)
+    cells = np.stack([first, second] if rb % 2 else [second, first], axis=1)
+    top = 2047 if rb >= 12 else 1900
+    cells *= top / max(np.abs(cells.real).max(), np.abs(cells.imag).max())
+    if rb >= 12:
+        strong = 0 if rb % 2 else 1
+        cells[:, strong] = 2047 * (np.sign(cells[:, strong].real) + 1j * np.sign(cells[:, strong].imag))
+    h = [[(int(round(cells[r, l].real)), int(round(cells[r, l].imag))) for l in range(2)] for r in range(4)]
+    return h, UNEQUAL_NOISE[rb - 3]
+
+
 def samples(name, nrb, nhyp, sb, rng):
+    if name == "unequal":
+        stream = []
+        for hyp in range(nhyp):
+            for rb in range(nrb):
+                stream += model.pack_beats(*unequal_sample(hyp, rb, rng))
+        return stream
     if name == "highsnr":
         stream = []
         for hyp in range(nhyp):

@@ -104,7 +104,10 @@ module cqi_qr (
   logic        take3;
   logic [4:0]  count2;
   logic        step2;
-  logic [15:0] s2_noise;
+  logic [15:0] s2_noise_a;
+  logic [15:0] s2_noise_d;
+  logic [1:0]  s2_shift_a;
+  logic [1:0]  s2_shift_b;
   logic [25:0] s2_br_mag;
   logic        s2_br_neg;
   logic [25:0] s2_bi_mag;
@@ -116,6 +119,8 @@ module cqi_qr (
   logic        overflow_q;
   logic [31:0] scaled_p;
   logic [31:0] scaled_q;
+  logic [31:0] cross_a;
+  logic [31:0] cross_b;
 
   assign take2 = done1 && !full2;
   assign step2 = full2 && (count2 < 5'd16);
@@ -130,26 +135,47 @@ module cqi_qr (
     .count (count2)
   );
 
-  // NOISE FLOOR
-  // N is raised to (max(A, D) >> 17) + 1, so P and Q stay below 2^29
-  logic [8:0]  floor_a;
-  logic [8:0]  floor_d;
-  logic [9:0]  noise_floor;
-  logic [15:0] noise_used;
+  // NOISE FLOORS
+  // Each column's N is raised to (energy >> 17) + 1 for that column alone, so
+  // P and Q stay below 2^29 and the weaker layer keeps its own SNR.
+  logic [9:0]  floor_a;
+  logic [9:0]  floor_d;
+  logic [15:0] noise_a;
+  logic [15:0] noise_d;
 
-  assign floor_a     = gram_a[25:17];
-  assign floor_d     = gram_d[25:17];
-  assign noise_floor = 10'((floor_a > floor_d) ? floor_a : floor_d) + 10'd1;
-  assign noise_used  = (gram_noise > 16'(noise_floor)) ? gram_noise : 16'(noise_floor);
+  assign floor_a = 10'(gram_a[25:17]) + 10'd1;
+  assign floor_d = 10'(gram_d[25:17]) + 10'd1;
+  assign noise_a = (gram_noise > 16'(floor_a)) ? gram_noise : 16'(floor_a);
+  assign noise_d = (gram_noise > 16'(floor_d)) ? gram_noise : 16'(floor_d);
+
+  // CROSS SHIFTS
+  // A 2^12 / (ND 4^j) fits 32 bits once A < ND 2^(20 + 2j); likewise D over NA
+  logic [1:0]  shift_a;
+  logic [1:0]  shift_b;
+  logic [37:0] cross_numerator_a;
+  logic [37:0] cross_numerator_b;
+
+  assign shift_a = (16'(gram_a[25:20]) < noise_d) ? 2'd0 :
+                   (16'(gram_a[25:22]) < noise_d) ? 2'd1 :
+                   (16'(gram_a[25:24]) < noise_d) ? 2'd2 : 2'd3;
+  assign shift_b = (16'(gram_d[25:20]) < noise_a) ? 2'd0 :
+                   (16'(gram_d[25:22]) < noise_a) ? 2'd1 :
+                   (16'(gram_d[25:24]) < noise_a) ? 2'd2 : 2'd3;
+
+  assign cross_numerator_a = {gram_a, 12'd0} >> {shift_a, 1'b0};
+  assign cross_numerator_b = {gram_d, 12'd0} >> {shift_b, 1'b0};
 
   always_ff @(posedge gclk) begin
     if (take2) begin
-      s2_noise  <= noise_used;
-      s2_br_mag <= gram_br_mag;
-      s2_br_neg <= gram_br_neg;
-      s2_bi_mag <= gram_bi_mag;
-      s2_bi_neg <= gram_bi_neg;
-      s2_last   <= gram_last;
+      s2_noise_a <= noise_a;
+      s2_noise_d <= noise_d;
+      s2_shift_a <= shift_a;
+      s2_shift_b <= shift_b;
+      s2_br_mag  <= gram_br_mag;
+      s2_br_neg  <= gram_br_neg;
+      s2_bi_mag  <= gram_bi_mag;
+      s2_bi_neg  <= gram_bi_neg;
+      s2_last    <= gram_last;
     end
   end
 
@@ -158,7 +184,7 @@ module cqi_qr (
     .load           (take2),
     .step           (step2),
     .numerator      ({gram_a, 12'd0}),
-    .denominator    (s2_noise),
+    .denominator    (s2_noise_a),
     .quotient       (quotient_p),
     .round_bit      (),
     .remainder_zero (),
@@ -170,7 +196,7 @@ module cqi_qr (
     .load           (take2),
     .step           (step2),
     .numerator      ({gram_d, 12'd0}),
-    .denominator    (s2_noise),
+    .denominator    (s2_noise_d),
     .quotient       (quotient_q),
     .round_bit      (),
     .remainder_zero (),
@@ -180,6 +206,31 @@ module cqi_qr (
   assign scaled_p = overflow_p ? 32'hFFFF_FFFF : quotient_p;
   assign scaled_q = overflow_q ? 32'hFFFF_FFFF : quotient_q;
 
+  // The cross shifts keep these quotients below 2^32.
+  cqi_divider #(.NUM_W(38), .DEN_W(16), .QUO_W(32), .ROUND(0), .RADIX_BITS(2)) u_divide_cross_a (
+    .clk            (gclk),
+    .load           (take2),
+    .step           (step2),
+    .numerator      (cross_numerator_a),
+    .denominator    (s2_noise_d),
+    .quotient       (cross_a),
+    .round_bit      (),
+    .remainder_zero (),
+    .overflow       ()
+  );
+
+  cqi_divider #(.NUM_W(38), .DEN_W(16), .QUO_W(32), .ROUND(0), .RADIX_BITS(2)) u_divide_cross_b (
+    .clk            (gclk),
+    .load           (take2),
+    .step           (step2),
+    .numerator      (cross_numerator_b),
+    .denominator    (s2_noise_a),
+    .quotient       (cross_b),
+    .round_bit      (),
+    .remainder_zero (),
+    .overflow       ()
+  );
+
   // STAGE 3, R11 AND R12 DIVISORS
   logic        done3;
   logic        take4;
@@ -188,7 +239,12 @@ module cqi_qr (
   logic        product_step3;
   logic [31:0] s3_p;
   logic [31:0] s3_q;
-  logic [15:0] s3_noise;
+  logic [31:0] s3_cross_a;
+  logic [31:0] s3_cross_b;
+  logic [15:0] s3_noise_a;
+  logic [15:0] s3_noise_d;
+  logic [1:0]  s3_shift_a;
+  logic [1:0]  s3_shift_b;
   logic [25:0] s3_br_mag;
   logic        s3_br_neg;
   logic [25:0] s3_bi_mag;
@@ -198,10 +254,16 @@ module cqi_qr (
   logic [15:0] root_b;
   logic [16:0] rest_a;
   logic [16:0] rest_b;
+  logic [15:0] cross_root_a;
+  logic [15:0] cross_root_b;
+  logic [16:0] cross_rest_a;
+  logic [16:0] cross_rest_b;
   logic [31:0] product_a_q;
   logic [31:0] product_b_q;
   logic        increment_a_q;
   logic        increment_b_q;
+  logic        cross_increment_a_q;
+  logic        cross_increment_b_q;
   logic [15:0] r11_a;
   logic [15:0] r11_b;
   logic [31:0] divisor_a;
@@ -223,9 +285,14 @@ module cqi_qr (
 
   always_ff @(posedge gclk) begin
     if (take3) begin
-      s3_p      <= scaled_p;
-      s3_q      <= scaled_q;
-      s3_noise  <= s2_noise;
+      s3_p       <= scaled_p;
+      s3_q       <= scaled_q;
+      s3_cross_a <= cross_a;
+      s3_cross_b <= cross_b;
+      s3_noise_a <= s2_noise_a;
+      s3_noise_d <= s2_noise_d;
+      s3_shift_a <= s2_shift_a;
+      s3_shift_b <= s2_shift_b;
       s3_br_mag <= s2_br_mag;
       s3_br_neg <= s2_br_neg;
       s3_bi_mag <= s2_bi_mag;
@@ -252,29 +319,50 @@ module cqi_qr (
     .remainder (rest_b)
   );
 
-  // N * r11 follows the root one bit behind, most significant bit first.
+  cqi_sqrt #(.ROOT_W(16)) u_sqrt_cross_a (
+    .clk       (gclk),
+    .load      (take3),
+    .step      (step3),
+    .radicand  (s3_cross_a),
+    .root      (cross_root_a),
+    .remainder (cross_rest_a)
+  );
+
+  cqi_sqrt #(.ROOT_W(16)) u_sqrt_cross_b (
+    .clk       (gclk),
+    .load      (take3),
+    .step      (step3),
+    .radicand  (s3_cross_b),
+    .root      (cross_root_b),
+    .remainder (cross_rest_b)
+  );
+
+  // ND * root(UA) and NA * root(UB) follow the roots one bit behind, most
+  // significant bit first.
   always_ff @(posedge gclk) begin
     if (take3) begin
       product_a_q <= '0;
       product_b_q <= '0;
     end else if (product_step3) begin
-      product_a_q <= {product_a_q[30:0], 1'b0} + (root_a[0] ? 32'(s3_noise) : 32'd0);
-      product_b_q <= {product_b_q[30:0], 1'b0} + (root_b[0] ? 32'(s3_noise) : 32'd0);
+      product_a_q <= {product_a_q[30:0], 1'b0} + (cross_root_a[0] ? 32'(s3_noise_d) : 32'd0);
+      product_b_q <= {product_b_q[30:0], 1'b0} + (cross_root_b[0] ? 32'(s3_noise_a) : 32'd0);
     end
   end
 
   // The rounded root of 65536 saturates back to the floor root 65535.
   always_ff @(posedge gclk) begin
     if (full3 && (count3 == 5'd16)) begin
-      increment_a_q <= (rest_a > {1'b0, root_a}) && (root_a != 16'hFFFF);
-      increment_b_q <= (rest_b > {1'b0, root_b}) && (root_b != 16'hFFFF);
+      increment_a_q       <= (rest_a > {1'b0, root_a}) && (root_a != 16'hFFFF);
+      increment_b_q       <= (rest_b > {1'b0, root_b}) && (root_b != 16'hFFFF);
+      cross_increment_a_q <= (cross_rest_a > {1'b0, cross_root_a}) && (cross_root_a != 16'hFFFF);
+      cross_increment_b_q <= (cross_rest_b > {1'b0, cross_root_b}) && (cross_root_b != 16'hFFFF);
     end
   end
 
   assign r11_a     = root_a + 16'(increment_a_q);
   assign r11_b     = root_b + 16'(increment_b_q);
-  assign divisor_a = product_a_q + (increment_a_q ? 32'(s3_noise) : 32'd0);
-  assign divisor_b = product_b_q + (increment_b_q ? 32'(s3_noise) : 32'd0);
+  assign divisor_a = (product_a_q + (cross_increment_a_q ? 32'(s3_noise_d) : 32'd0)) << s3_shift_a;
+  assign divisor_b = (product_b_q + (cross_increment_b_q ? 32'(s3_noise_a) : 32'd0)) << s3_shift_b;
 
   // STAGE 4, R12 AND INV(R11)
   logic        done4;

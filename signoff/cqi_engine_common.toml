@@ -115,7 +115,7 @@ reason = "acknowledge and core_busy rise on the same clk edge and cross in ident
 [[coverage.exclude]]
 module = "cqi_qr"
 text = ["assign scaled_p = overflow_p ? 32'hFFFF_FFFF : quotient_p;", "assign scaled_q = overflow_q ? 32'hFFFF_FFFF : quotient_q;"]
-reason = "the noise floor raises N above A / 2^17 and D / 2^17, so P and Q stay below 2^29 and the 32-bit quotients never overflow (specification, QR unit)"
+reason = "the noise floors raise NA above A / 2^17 and ND above D / 2^17, so P and Q stay below 2^29 and the 32-bit quotients never overflow (specification, QR unit)"
 
 [[coverage.exclude]]
 module = "cqi_ctrl"
@@ -140,7 +140,7 @@ reason = "inv(r11) is at least 16 because r11 is at most 65535, so i11' is at le
 [[coverage.exclude]]
 module = "cqi_lane"
 text = ["if (s3_over_i)", "if (s3_over_q)"]
-reason = "the noise floor keeps |z| at most 77,705 and |r12' a2| at most 43,210 in each part, so |t| is at most 120,915, inside the 18-bit range that the overflow test guards (specification, Draw generator and Candidate lane)"
+reason = "the noise floors keep |z| at most 77,705 and |r12' a2| at most 43,210 in each part, so |t| is at most 120,915, inside the 18-bit range that the overflow test guards (specification, Draw generator and Candidate lane)"
 
 [[coverage.exclude]]
 module = "cqi_mi"
