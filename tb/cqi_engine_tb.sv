@@ -1143,16 +1143,22 @@ module cqi_engine_tb;
   endtask
 
   // High SNR
-  // One sample whose layers are orthogonal, layer 0 at (600, 0) on every
-  // antenna and layer 1 at (0, -amplitude) on antennas 0 and 2 and
-  // (0, +amplitude) on 1 and 3, as a one-RB report per noise variance.
-  function automatic logic [63:0] orthogonal_beat(input int antenna, input int amplitude, input int noise);
-    logic [11:0] layer1_q;
-    layer1_q = 12'(antenna % 2 == 0 ? -amplitude : amplitude);
-    return {antenna == 0 ? 16'(noise) : 16'h0, layer1_q, 12'h0, 12'h0, 12'd600};
+  // One sample whose layers are orthogonal, layer 0 at (strong_i, strong_q)
+  // on every antenna and layer 1 at (0, -amplitude) on antennas 0 and 2 and
+  // (0, +amplitude) on 1 and 3, as a one-RB report per noise variance. swap
+  // exchanges the two columns.
+  function automatic logic [63:0] orthogonal_beat(input int antenna, input int amplitude, input int noise,
+                                                  input int strong_i = 600, input int strong_q = 0,
+                                                  input bit swap = 0);
+    logic [23:0] fixed;
+    logic [23:0] alternating;
+    fixed = {12'(strong_q), 12'(strong_i)};
+    alternating = {12'(antenna % 2 == 0 ? -amplitude : amplitude), 12'h0};
+    return {antenna == 0 ? 16'(noise) : 16'h0, swap ? {fixed, alternating} : {alternating, fixed}};
   endfunction
 
-  task automatic orthogonal_report(input string label, input int amplitude, input int noise, output int mi);
+  task automatic orthogonal_report(input string label, input int amplitude, input int noise, output int mi,
+                                   input int strong_i = 600, input int strong_q = 0, input bit swap = 0);
     logic [32:0] words [3];
     logic [31:0] expected [3];
     longint      when;
@@ -1160,7 +1166,7 @@ module cqi_engine_tb;
     int          cqi;
     mi = -1;
     for (int r = 0; r < 4; r++) begin
-      chan_queue.push_back({r == 0, r == 3, orthogonal_beat(r, amplitude, noise)});
+      chan_queue.push_back({r == 0, r == 3, orthogonal_beat(r, amplitude, noise, strong_i, strong_q, swap)});
     end
     chan_open_window(4, 0);
     start_report(label);
@@ -1235,14 +1241,104 @@ module cqi_engine_tb;
     end
   endtask
 
+  // Unequal layers
+  // Orthogonal layers keep r12 at 0, so the weak layer's r22, draws and LLRs
+  // follow its own energy and its own N alone. Both strong columns below are
+  // held at their floors, at the summed SNR of 39 dB where every LLR of theirs
+  // is past the MI table's last steps, so the report must not depend on which
+  // of the two is sent. A floor shared by both columns would give the weak
+  // layer N = 22 or 256 instead.
+  function automatic int column_floor(input longint energy);
+    return int'(energy >> 17) + 1;
+  endfunction
+
+  task automatic unequal_layer_sweep();
+    string names [$];
+    int    strong_amplitudes [$];
+    int    weak_amplitudes [$];
+    int    noises [$];
+    int    mi [2][$];
+    int    strong_floors [2];
+    int    weak_floor;
+    int    strong_level;
+    int    weak_level;
+    int    value;
+    string label;
+    string values;
+
+    names = '{"QPSK", "16QAM", "64QAM", "256QAM"};
+    strong_amplitudes = '{600, 2047};
+    weak_amplitudes = '{150, 50};
+    noises = '{8, 4, 2, 1, 0};
+    foreach (strong_amplitudes[s]) begin
+      strong_level = strong_amplitudes[s];
+      strong_floors[s] = column_floor(8 * longint'(strong_level) * strong_level);
+      if (strong_floors[s] <= noises[0]) begin
+        fail($sformatf("unequal layers: strong column at %0d has floor %0d, not above N = %0d", strong_level,
+                       strong_floors[s], noises[0]));
+      end
+    end
+    load_case("qam256");
+    program_tables(0);
+    program_registers();
+    rpt_ready_mode = READY_HIGH;
+    foreach (weak_amplitudes[w]) begin
+      weak_level = weak_amplitudes[w];
+      weak_floor = column_floor(4 * longint'(weak_level) * weak_level);
+      if (weak_floor > 1) begin
+        fail($sformatf("unequal layers: weak column at %0d has floor %0d, above N = 1", weak_level, weak_floor));
+      end
+      foreach (names[m]) begin
+        apb_write(ADDR_CONFIG, 32'h1 | (32'(m) << 14));
+        for (int swap = 0; swap < 2; swap++) begin
+          mi[0].delete();
+          mi[1].delete();
+          values = "";
+          foreach (noises[n]) begin
+            foreach (strong_amplitudes[s]) begin
+              strong_level = strong_amplitudes[s];
+              label = $sformatf("unequal layers, %s, layer %0d at %0d, layer %0d at %0d, N = %0d", names[m],
+                                1 - swap, weak_level, swap, strong_level, noises[n]);
+              orthogonal_report(label, weak_level, noises[n], value, strong_level, strong_level, swap);
+              mi[s].push_back(value);
+              if (n > 0 && value < mi[s][n - 1]) begin
+                fail($sformatf("%s: wideband MI 0x%04h, below 0x%04h at N = %0d", label, value[15:0],
+                               mi[s][n - 1][15:0], noises[n - 1]));
+              end
+              if (noises[n] == 0 && value != mi[s][n - 1]) begin
+                fail($sformatf("%s: wideband MI 0x%04h, not that of N = 1 (0x%04h)", label, value[15:0],
+                               mi[s][n - 1][15:0]));
+              end
+            end
+
+            // orthogonal_report ties every other word to the wideband MI
+            if (mi[1][n] != mi[0][n]) begin
+              fail($sformatf("%s: wideband MI 0x%04h, but 0x%04h with layer %0d at %0d", label, mi[1][n][15:0],
+                             mi[0][n][15:0], swap, strong_amplitudes[0]));
+            end
+            values = {values, $sformatf(" %0d:%04h", noises[n], mi[0][n][15:0])};
+          end
+          note("modes", {$sformatf("unequal layers, %s, layer %0d at %0d (floor %0d), ", names[m], 1 - swap,
+                                   weak_level, weak_floor),
+                         $sformatf("layer %0d at %0d or %0d (floor %0d or %0d), wideband MI by N:%s", swap,
+                                   strong_amplitudes[0], strong_amplitudes[1], strong_floors[0], strong_floors[1],
+                                   values)});
+        end
+      end
+    end
+  endtask
+
   // RUN: MODES
   // ramp and weak come last, since their own MI tables replace the default
-  // table that the others and the high-SNR sweep share.
+  // table that the others and the high-SNR and unequal-layer sweeps share.
   task automatic test_modes();
-    string names [14];
-    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "highsnr", "faint", "ramp", "weak"};
+    string names [15];
+    names = '{"qpsk", "qam16", "qam64", "qam256", "order", "narrow", "single", "overflow", "rotation", "divisor", "highsnr", "unequal", "faint", "ramp", "weak"};
     foreach (names[i]) begin
-      if (names[i] == "ramp") high_snr_sweep();
+      if (names[i] == "ramp") begin
+        high_snr_sweep();
+        unequal_layer_sweep();
+      end
       load_case(names[i]);
       run_simple(names[i], READY_HIGH, 30);
     end
