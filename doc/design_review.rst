@@ -606,3 +606,125 @@ again); the timing of the new path from the channel ports to the
 during the hand-over of a report's copies and the rule on the copies after
 a core reset; the rank-one figures of section Range of the estimate; and
 metastability other than a late first stage.
+
+Release 2.3: a noise floor per column
+-------------------------------------
+
+Release 2.1's noise floor raised the one N of both columns, so a strong layer
+also lowered the weaker layer's SNR (row 39). Release 2.3 gives each column
+its own floor and takes r12 from the divisors of the scaled channel
+(specification, QR unit). The change was reviewed against the
+specification, the old and new model and the RTL. We checked the algebra
+against a floating-point QR, searched the model for inputs that break the
+bounds, compared ``cqi_qr`` alone with the model in a scratch simulation,
+and probed the MI against N on correlated layers of unequal strength. The
+rows give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39. One floor for both columns holds the weaker layer at the
+       stronger one's floor. Orthogonal layers of 1500 and 150 LSB
+       (A = 4,500,000, D = 45,000) at N = 4 get N = 35, so the weaker
+       layer's summed SNR falls from 28.5 to 19.1 dB, and the 256QAM MI
+       reads 0.86 to 0.92 where exhaustive max-log gives 0.98 to 1.000.
+       Over orthogonal and Rayleigh layers 20 and 30 dB apart the model is
+       up to 0.32 below exhaustive max-log.
+     - high
+     - Each column has its own floor, NA or ND. r12A is divided by
+       ND sqrt_r(A 2^12 / ND) and r12B by NA sqrt_r(D 2^12 / NA), with the
+       radicand brought below 2^32 by a power of 4, which gives r12 of the
+       channel with each column scaled by its own factor. Where
+       NA = ND the results are those of release 2.2.
+     - ``mi_range`` on orthogonal and Rayleigh layers 10, 20 and 30 dB
+       apart (10 of its 24 new rows fail with release 2.2's floor, the
+       model fault ``onefloor``); case ``unequal`` and the testbench's
+       unequal-layer sweep (both fail on release 2.2's RTL)
+   * - 40. The lane misses pairs on correlated layers of unequal strength
+       well below |cos| 0.99, where the floors do not bind and the R words
+       are release 2.2's. On h = ``[(134, -1476), (13, -60)],
+       [(-2047, 1451), (-66, 35)], [(1658, 1231), (45, 18)],
+       [(104, -1819), (4, -66)]`` (|cos| 0.971, 30 dB apart) at N = 300
+       and 256QAM the weaker layer's MI is -0.780 where exhaustive max-log
+       gives 0.200, and at |cos| 0.9 and 20 dB apart 0.295 against 0.432.
+       Exhaustive max-log on the same draw words gives the higher figures,
+       so the candidate search is the cause.
+     - medium
+     - The specification's section Range of the estimate names such
+       channels as outside the range, with these figures. A candidate set
+       that also covers the second layer when r22 is small is an
+       architecture change and was not asked for.
+     - none (document); model probes
+   * - 41. With each column scaled alone, correlated layers come closer
+       than they are. On h = ``[(-334, 161), (-46, -38)],
+       [(-505, -1307), (143, -63)], [(1745, 208), (42, 185)],
+       [(2047, 44), (61, 161)]`` (|cos| 0.980, layer 1 20 dB weaker,
+       NA = 72) at 256QAM, 256 draws, the MI is 0.946 at N = 10 and 0.929
+       at N = 7, a fall of 0.017, and 0.070 below exhaustive max-log on the
+       channel as given at N = 7. Exhaustive max-log on the scaled channel
+       falls alike (0.013 to 0.015 at |cos| 0.97, 0.023 at 0.98, 0.06 at
+       0.99, 0.002 at 0.95), and the lane agrees with it on the same draws.
+       Release 2.2 gives a flat 0.656 there.
+     - medium
+     - The specification's section Range of the estimate states the fall
+       with these figures. Keeping more of the gap between the layers
+       lowers the weaker layer's SNR again, which is the defect of row 39,
+       so no bound on the gap was taken.
+     - none (document); model probes
+   * - 42. The Draw generator section says |g.I| + |g.Q| + c is below
+       3.83. With h = ``[(2, 0), (-1, -1)], [(0, 1), (0, -1)],
+       [(-1, 0), (1, 1)], [(0, -1), (-1, 1)]`` and N = 9572, P = Q = 2, both
+       parts of g saturate at 32767 with c = 0, so the sum is 4.0 and a
+       part of w can reach 8,192. The R values are at most 2 there, so
+       |z| stays far inside its bound.
+     - low
+     - The specification gives the 3.83 bound for P and Q above 2 and
+       names this case.
+     - none (document)
+
+Dispositions in release 2.3. Row 39 is mended as proposed. Rows 40 and 41
+are stated in the specification's section Range of the estimate, and row 42
+in its section Draw generator. Row 38's rate is corrected: a scratch
+simulation of ``cqi_qr`` alone gives a steady interval of 20 cycles a
+sample on release 2.2's RTL and on 2.3's, so four beats are taken in 20
+cycles, one cycle in five. Row 37's deciding edge is now named in the
+``rst_n`` row of the interface specification and in the integration notes.
+
+Checked and found sound:
+
+- The algebra. The new formulas are the QR of the channel with column 0
+  scaled by sqrt(N / NA) and column 1 by sqrt(N / ND) in both orderings,
+  and |g|^2 + c^2 = (|r12A|^2 + r22A^2) / r11B^2 stays 1, so G is still
+  unitary. Against a floating-point QR on samples with r11 of 256 or more,
+  r11 is within 0.50 LSB. In 125,340 samples with NA = ND the new model
+  gives the R words of release 2.2's model bit for bit.
+- The bounds, over 320,000 adversarial samples (97,230 with NA > ND,
+  97,430 with NA < ND, 141,196 with both floors binding, 12,054 where the
+  min() in dA or dB binds): largest P and Q 536,870,895, r11 and r22
+  23,170, |r12| 24,606, UA and UB 4,294,967,163, jA and jB 3, c 1.0, |g|
+  1.50 with P and Q above 2, worst |z| 67,201 and |t| 104,866, r' (M - 1)
+  26,655 and the cross term 40,035. Each is inside the specification's
+  bound.
+- The RTL's widths. The floors fit their 10 bits (at most 257). The cross
+  shifts' tests, floor(A / 2^(20 + 2j)) < ND, equal the model's in 300,000
+  random and threshold cases. ND times the root fits 32 bits, and the
+  shifted divisor stays below 2^24 where j > 0. The RTL takes r12 = 0 from
+  r11 = 0 where the specification takes it from a zero divisor; the two
+  agree in 42 million combinations, because NA and ND differ only where
+  both are at most 257, below 4096 A.
+- ``cqi_qr`` alone against the model in the simulator: 16,000 samples in
+  four sets, with random gaps on the input and random backpressure, every
+  value of jA and jB, NA > ND, NA < ND and both floors binding. No word
+  differs, and the harness fails on one flipped expected bit.
+
+Not checked: a closed-form worst case of |r12| over realizable channels
+(the search stands in); the MI on correlated layers of unequal strength
+beyond the probes of rows 40 and 41; and the STATUS read after
+``presetn`` in simulation (the interface's five and six periods follow from
+the RTL's two-stage reset and status synchronizers and its registered read
+data).
