@@ -5,13 +5,18 @@
 # builder then hangs a deep tree of its own below one weak gate, and every
 # other branch is padded to that depth. Here each gate whose registers number
 # more than GATE_CLONE_REGISTERS is cloned: its registers are split by
-# location, halving along the longer side of their bounding box until each
-# group is small enough, and each group gets a gate of its own at its
+# location, halving along the longer side of their bounding box until no
+# group holds more than GATE_CLONE_GROUP (GATE_CLONE_REGISTERS where it is
+# unset), and each group gets a gate of its own at its
 # centroid, with the original's clock, enable and test enable. The original
 # keeps the first group. Function and scan are unchanged: every clone computes
 # the same gated clock from the same three nets.
 set block [ord::get_db_block]
-set group_limit $::env(GATE_CLONE_REGISTERS)
+set clone_limit $::env(GATE_CLONE_REGISTERS)
+set group_limit $clone_limit
+if {[info exists ::env(GATE_CLONE_GROUP)] && $::env(GATE_CLONE_GROUP) ne ""} {
+    set group_limit $::env(GATE_CLONE_GROUP)
+}
 
 proc clone_centre {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -74,7 +79,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     # A gate with few enough registers stays where placement put it: moved to
     # their centroid, the QR unit's gate came later from the tree (int21d).
-    if {[llength $sinks] <= $group_limit} continue
+    if {[llength $sinks] <= $clone_limit} continue
     set groups [clone_groups $sinks $group_limit]
     set index 0
     foreach group $groups {
