@@ -7,14 +7,56 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 2.2, the layout that ``make signoff``
-built from a clean checkout of commit ``8cd4f97`` (build rel22). That run
+The figures here come from release 2.3, the layout that ``make signoff``
+built from a clean checkout of commit ``6987e00`` (build rel23). That run
 synthesizes, places and routes the block anew at 625 ps, and its sign-off
 gives SIGNOFF PASS. Outline, pins and supply grid are still those of release
-1.0, so their tables name rel1. The LEF comparison of rel22 finds the outline
+1.0, so their tables name rel1. The LEF comparison of rel23 finds the outline
 and all 242 pins identical to release 1.3's, which kept 1.0's, and the
 obstructions identical on all 20 layers. Each table names the run that made
 it.
+
+Changes for the top against release 2.2
+---------------------------------------
+
+Release 2.3 gives each column of the channel its own noise floor in the QR
+unit (specification, section QR unit), which takes two more dividers and two
+more square roots, and builds the block anew from its RTL with release 2.2's
+flow. Outline, pins and supply grid are those of release 1.3, and the LEF
+matches release 1.3's (``make lef-compare`` on rel23: outline, 242 pins and
+the obstructions on all 20 layers identical). Every other view is new, so the
+top reads the new GDS, netlist, SPEF, Liberty at SS and FF and SDC by mode.
+
+No port, register or timing budget changes. Reports change only for
+samples whose stronger column lies above its floor (summed SNR above
+39.1 dB) and whose weaker layer is below 1.0 MI. Because the weaker layer
+now keeps its own SNR, they read higher on every such channel that the
+model's range check and the testbench hold.
+
+What the top must take again:
+
+- The ``clk`` insertion at the port registers is higher: the late mean rises
+  from 230.7 to 258.8 ps at SS and from 152.9 to 170.6 ps at FF (section
+  Clocks), so the top's registers that face the block's ports are balanced
+  against the new figures. ``pclk`` arrives 2.7 ps earlier at SS and 1.8 ps
+  earlier at FF.
+- The scan chains hold 16,253 flops against 15,977, in another order, and
+  20 of the 24 ``clk`` chains now invert (section Scan), so the test program
+  takes rel23's chain description and its patterns are generated again.
+- The reset outputs fall earlier (section Resets): ``s_chan_tready`` 247 ps
+  after ``rst_n`` against 263 ps, ``m_rpt_tvalid`` 211 ps against 239 ps,
+  and ``apb_pready`` 409 ps after ``presetn`` against 437 ps.
+- Standby leakage of the cells is 133.63 uW at TT against 125.66 uW, with
+  more SLVT cells (4.60% against 3.31%).
+
+The clock tree of rel23 misses two of the block's own targets
+(specification, section Power and clock targets). The mean insertion of
+``clk`` at its registers is 261.3 ps at SS against at most 250 ps, and the
+clock network without the registers' pins takes 4.035 mW at TT against at
+most 3.92 mW (section Clocks). The miss stands in the project's list of
+open items, and sign-off, which does not hold these two figures, gives
+SIGNOFF PASS. The
+workload takes 71.34 mW against 70.95 mW, under the speed grade's 72.6 mW.
 
 Changes for the top against release 2.1
 ---------------------------------------
@@ -242,7 +284,8 @@ pins and the abstract do not change, but every other view is new.
   before, all free again and within 25 um of every cell of the function
   (section Spare cells). The 81 spares that 1.3 used for the cap do not
   exist as such in 2.0, because the cap is now synthesized with the rest. A
-  later metal-only change starts from rel20's base and its fingerprint.
+  metal-only change of release 2.0 starts from rel20's base and its
+  fingerprint.
 - **Netlist.** 90,701 cells and 9 SRAMs, against 89,666 cells in 1.3.
   1,342 of the cells are spares, none of them used.
 - **Masks.** Release 2.0 is a new base layer release, so no mask of 1.3
@@ -349,7 +392,7 @@ Views
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
 final database. ``make views`` writes them again from the final database as
 it stands, without remaking the stages before it, which a metal-only ECO
-build needs. The views of rel22 are the ones described here.
+build needs. The views of rel23 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +411,7 @@ build needs. The views of rel22 are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 91,100 cells (1,342 of them
+     - final, with the scan chains stitched, 90,485 cells (1,342 of them
        spares, all free) and 9 SRAMs, and no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -387,8 +430,8 @@ back, must have the final DEF's size, pin names, layers and positions, a
 free notch, an obstruction over the L on M1 to M7 and the supplies on M9.
 Every setup, hold and clock-to-output arc of the Liberty views must lie
 within 1 ps or 1% of the block's own timing on the same netlist and
-parasitics. On rel22 the abstract passes all six checks, and the 939 arcs at
-each corner lie within 0.64 ps at SS and 0.47 ps at FF (rel21: 0.69 and
+parasitics. On rel23 the abstract passes all six checks, and the 939 arcs at
+each corner lie within 0.79 ps at SS and 0.45 ps at FF (rel22: 0.64 and
 0.47 ps).
 
 Outline and keep-out
@@ -694,7 +737,7 @@ near the south edge for all ten pairs, at y = 214.929 um near the north edge
 of the west leg, and at y = 96.740 um under the notch for the south leg's
 five pairs. Its own M9 straps continue the block's on the same centres.
 
-.. list-table:: Static drop inside the block, sign-off of rel22
+.. list-table:: Static drop inside the block, sign-off of rel23
    :header-rows: 1
 
    * - Rail
@@ -703,22 +746,21 @@ five pairs. Its own M9 straps continue the block's on the same centres.
      - Limit
      - Left for the top
    * - ``VDD``
-     - 11.5 mV
-     - 1.65%
+     - 11.6 mV
+     - 1.66%
      - 3%
-     - 1.35% (9.5 mV)
+     - 1.34% (9.4 mV)
    * - ``VSS``
-     - 11.4 mV
-     - 1.63%
+     - 11.3 mV
+     - 1.61%
      - 3%
-     - 1.37% (9.6 mV)
+     - 1.39% (9.7 mV)
 
 The worst ``VDD`` drop lies at the SRAM of ``u_mi.g_table[3]``
-(171.3, 75.2 um), as in release 2.1, and the worst ``VSS`` drop at the clock
-leaf buffer ``clkbuf_leaf_3_clk_tree3537`` (59.6, 30.8 um), where rel21's
-lay at the SRAM of ``u_mi.g_table[2]``. In release 2.1 (rel21) the drops
-were 11.6 and 11.3 mV, under 71.04 mW of workload power against 70.95 mW
-now.
+(171.3, 75.2 um), as in release 2.2, and the worst ``VSS`` drop at the SRAM
+of ``u_mi.g_table[2]`` (162.7, 74.8 um), where rel22's lay at the clock leaf
+buffer ``clkbuf_leaf_3_clk_tree3537``. In release 2.2 (rel22) the drops were
+11.5 and 11.4 mV, under 70.95 mW of workload power against 71.34 mW now.
 
 Sign-off's ir check solves the grid statically under the workload's power at
 TT, with ideal supplies at the ten M9 pin shapes of each rail, so the figures
@@ -736,13 +778,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel22's final layout with
+The figures are the project's own skew check on rel23's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate. The 61 spare
 flops have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel22 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel23 (ps)
    :header-rows: 1
 
    * - Clock
@@ -754,57 +796,65 @@ flops have tied clocks and are not counted.
      - Spread, early
    * - ``clk``
      - SS
-     - 160
-     - 230.7
-     - 12.8
-     - 198.6
-     - 11.2
+     - 159
+     - 258.8
+     - 13.8
+     - 223.7
+     - 12.3
    * - ``clk``
      - FF
-     - 160
-     - 152.9
-     - 9.5
-     - 132.6
-     - 7.9
+     - 159
+     - 170.6
+     - 10.4
+     - 148.6
+     - 9.2
    * - ``pclk``
      - SS
      - 84
-     - 110.3
-     - 1.5
-     - 94.3
-     - 1.3
+     - 107.6
+     - 2.5
+     - 91.6
+     - 2.3
    * - ``pclk``
      - FF
      - 84
-     - 72.5
-     - 3.2
-     - 62.8
-     - 2.7
+     - 70.7
+     - 2.2
+     - 61.0
+     - 2.0
 
 The spread is the largest distance of one register from the mean, against a
-limit of 30 ps. On ``clk`` at SS the latest port register is the QR unit's
-``u_stage3.count[4]``, which ends chain 16 at ``scan_out[16]``, 12.8 ps after
-the mean, followed by the scan port registers of ``scan_in[21]`` and
-``scan_out[11]`` at about 11 ps. The earliest are channel input registers,
-that of ``s_chan_tdata[49]`` 9.8 ps before the mean and nine others of
-``s_chan_tdata`` 9.6 to 9.7 ps before it. The largest spread was 18.3 ps at
-SS and 7.5 ps at FF in rel21. ``clk`` has one port register fewer than in
-rel21, because chain 12 now starts at the register that drives
-``s_chan_tready``, which already counts as a port register.
+limit of 30 ps. On ``clk`` at SS the earliest port registers are lane 1's
+registers at ``scan_in[5]`` and ``scan_out[4]``, 13.8 ps before the mean.
+The channel input registers fall into two groups. Of the 64 registers of
+``s_chan_tdata``, 47 take the clock 9.6 to 13.0 ps after the mean, the
+latest being that of ``s_chan_tdata[63]``, and the other 17 (bits 1, 3, 6
+to 12, 17 to 23 and 29) take it 5.0 to 5.6 ps before the mean. The largest spread
+was 12.8 ps at SS and 9.5 ps at FF in rel22. ``clk`` has one port register
+fewer than in rel22, because chain 13 now ends at the register of
+``s_chan_tdata[29]``, which already counts as a port register.
 
 The Liberty views carry the whole tree as the clock pins' minimum and maximum
 clock tree paths, which include the SRAM clock pins that the tree feeds early
 on purpose. The top balances to the port register means above, not to those
-bounds. Inside the block, the mean insertion of ``clk`` over all 15,402
-registers is 241.3 ps at SS and 158.2 ps at FF (clock network report of
-rel22; 242.2 and 157.7 ps in rel21). The leaf recovery stage leaves the
-port registers' leaves as the tree builder made them, so that it does not
-move their spread.
+bounds. The leaf recovery stage leaves the port registers' leaves as the
+tree builder made them, so that it does not move their spread.
 
-Sign-off's clock check of rel22, which holds the port registers' skew to 5%
-of the period, passed (largest 16.0 ps of 31.25 ps at SS, against
-sign-off's mean arrival of 225.5 ps over 160 port registers; 16.4 ps in
-rel21).
+Inside the block, the mean insertion of ``clk`` over all 15,678 registers is
+261.3 ps at SS and 172.4 ps at FF (clock network report of rel23; 241.3 and
+158.2 ps in rel22). This misses the block's own target of at most 250 ps at
+SS (specification, section Power and clock targets). The west and corner
+legs are the latest, with means of 272.3 and 265.8 ps at SS, and the south
+leg's 251.2 ps is over the target as well. The clock network without the
+registers' pins misses its target too, with 4.035 mW at TT against at most
+3.92 mW (3.754 mW in rel22), so the project's clock network check
+(``make clock-network``) fails on rel23. Sign-off does not hold either
+figure.
+
+Sign-off's clock check of rel23, which holds the port registers' skew to 5%
+of the period, passed (largest 15.2 ps of 31.25 ps at SS, against
+sign-off's mean arrival of 245.2 ps over 159 port registers; 16.0 ps in
+rel22).
 
 Resets
 ------
@@ -821,10 +871,10 @@ so the top's reset net carries no port budget.
 ``s_chan_tready`` and ``m_rpt_tvalid`` (with ``rst_n``) and ``apb_pready``
 (with ``presetn``) fall through the synchronizer's asynchronous clear and one
 gate, not at a clock edge, so that no port takes a transfer while the logic
-behind it is in reset. These outputs fall within 263 ps
-(``s_chan_tready``) and 239 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
-its pin, and 437 ps (``apb_pready``) of ``presetn``, at no clock edge
-(``make reset-outputs``: static timing at SS with rel22's parasitics, through
+behind it is in reset. These outputs fall within 247 ps
+(``s_chan_tready``) and 211 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
+its pin, and 409 ps (``apb_pready``) of ``presetn``, at no clock edge
+(``make reset-outputs``: static timing at SS with rel23's parasitics, through
 the synchronizers' asynchronous clear). A neighbour that keeps running through the reset
 must be reset with it, or the reset must be asserted from a register on that
 neighbour's clock, with its path through the block timed.
@@ -884,7 +934,7 @@ it enables the report output register in the same cycle. ``s_chan_tvalid``,
 reach the ``s_chan_tready`` register through a few gates (interface
 specification, section Ports).
 
-In rel22 sign-off's constraint check found these budgets in the block's
+In rel23 sign-off's constraint check found these budgets in the block's
 constraints (21 of 21 items), and its slack check timed them at SS, TT and FF
 in both modes, with the extracted parasitics and 5% OCV. Every port path
 meets its budget.
@@ -895,7 +945,7 @@ Scan
 The block has full muxed scan. In shift the top sets the ports as below
 (specification, section Clocks, resets and modes).
 
-.. list-table:: Shift mode, rel22
+.. list-table:: Shift mode, rel23
    :header-rows: 1
 
    * - Setting
@@ -907,31 +957,35 @@ The block has full muxed scan. In shift the top sets the ports as below
        while shifting
    * - ``clk``, ``pclk``
      - 200 MHz (5.0 ns) each
-   * - chains 0, 3, 6, 9, 12, 15, 18 and 21, ``clk``
-     - 641 flops each; each inverts, so ``scan_out[i]`` gives the complement
+   * - chains 0 to 4, 6 to 10, 12 to 16 and 18 to 22, ``clk``
+     - 653 flops each; each inverts, so ``scan_out[i]`` gives the complement
        of the bit shifted in
-   * - chains 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 16, 17, 19, 20, 22 and 23,
-       ``clk``
-     - 642 flops each, not inverting
+   * - chains 5, 11, 17 and 23, ``clk``
+     - 654 flops each, not inverting
    * - chain 24, ``pclk``
      - 577 flops, inverting
    * - flops on chains
-     - 15,977
+     - 16,253
    * - capture
      - functional timing
 
 The chain lengths and inversions are from the project's scan shift check on
-rel22's final netlist, which passed through all 25 chains at 200 MHz in 742
+rel23's final netlist, which passed through all 25 chains at 200 MHz in 754
 shift cycles. Every stage is an SDFH flop, whose QN inverts, so a chain
 inverts when its length is odd. The build's ``scan/chains.txt`` lists every
 chain's flops in order, and the test program takes its chain description
 from it.
 
-**Against release 2.1** the chains were stitched anew after a new
-synthesis. They hold the same 15,977 flops, and every chain keeps its length
-and so its inversion, but no chain keeps its order and 8,663 of the flops
-sit on another chain. A test program of 2.1 must therefore be generated
-again from rel22's chain description.
+**Against release 2.2** the chains were stitched anew after a new
+synthesis. They hold 16,253 flops against 15,977, because the QR unit has
+308 new flops (the two new dividers and roots and the floor of each column)
+and has lost the 32 of its one floor. Every ``clk`` chain is 11 or 12 flops
+longer. Chains 1, 2, 4, 7, 8, 10, 13, 14, 16, 19, 20 and 22 now have an odd
+length and invert, where they did not before, so 20 of the 24 ``clk``
+chains invert against 8. Chain 24 keeps its 577 flops and its inversion. No
+chain keeps its order, and 8,341 of the 15,945 flops that both releases hold
+sit on another chain. A test program of 2.2 must therefore be generated
+again from rel23's chain description.
 
 The Liberty views model the functional mode only (``test_mode`` and
 ``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
@@ -939,7 +993,7 @@ top times scan flat. It reads the block's netlist and parasitics under its
 instance and applies the block's shift constraints as written
 (``cqi_engine_shift.sdc``), at SS and FF. Where the top only needs the
 block's boundary, it meets the shift column of the port budgets above, which
-the block's own shift timing holds (sign-off's slack check of rel22, shift
+the block's own shift timing holds (sign-off's slack check of rel23, shift
 mode at SS, TT and FF). Both test ports are constants in each of
 the block's modes, so the change of ``scan_en`` between shift and capture is
 timed by the top's own test constraints and by nothing in the block.
@@ -961,22 +1015,22 @@ spare clock gate.
   they draw no clock power and sit on no scan chain.
 - The run record Spare cells of release 1.2 has a picture of the groups, and
   the spare check's table (``make spare-check``, ``checks/spares.tsv``) gives
-  each group's place and the unit round it. In rel22 these are the draw
-  generator 12, lane 1 11, the QR unit 10, lane 0 10, lane 2 9, the MI unit
-  4, the R buffer 3 and the APB block 2.
+  each group's place and the unit round it. In rel23 these are the QR unit
+  12, lane 0 11, the draw generator 10, lane 1 9, lane 2 9, the MI unit 5,
+  the R buffer 3 and the APB block 2.
 - The netlist view holds the spares like any other cell. The top sees no pin
   or arc of theirs, and their leakage is in the power figures below.
-- In rel22 every spare is free: 1,281 cells and the 61 group ties, with no
-  spare flop on a chain. The spare check finds every one of the 89,758
-  cells of the function within 24.03 um of a free spare of each kind
-  (23.95 um in rel21). The farthest is a register of the QR unit's first
-  r12 squarer (``u_qr.g_square[0]``) from its nearest free TIELO.
+- In rel23 every spare is free: 1,281 cells and the 61 group ties, with no
+  spare flop on a chain. The spare check finds every one of the 89,143
+  cells of the function within 24.00 um of a free spare of each kind
+  (24.03 um in rel22). The farthest is an AND gate of the top level
+  (``_09708_``) from its nearest free spare flop.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
-  copy of rel22, and routed the change in metal only (18 edits, 72 nets).
+  copy of rel23, and routed the change in metal only (18 edits, 70 nets).
   Its whole sign-off gives SIGNOFF PASS (29 checks, the frozen check with
-  3 of 3 items), setup +14.3 ps at SS and hold +8.3 ps at FF, and only M2
-  to M7 and V1 to V6 differ from rel22's masks.
+  3 of 3 items), setup +16.2 ps at SS and hold +7.5 ps at FF, and only M2
+  to M7 and V1 to V6 differ from rel23's masks.
 
 A change of function after the base layers are frozen is made in metal only:
 
@@ -1007,44 +1061,45 @@ Sign-off's power check takes the activity of the testbench's workload run (a
 the TT libraries in the functional mode. Its total adds the per-macro figures
 of the specification's limits (1.1 mW per 256x128, 0.7 mW per 256x64 and
 0.4 mW per 256x32 macro) to the Liberty power of the cells and SRAMs. In
-rel21 and rel22 the workload runs ``clk`` at exactly 0.625 ns and ``pclk``
+rel22 and rel23 the workload runs ``clk`` at exactly 0.625 ns and ``pclk``
 at 10.016 ns. The spare cells never switch, so their share is their leakage
 alone.
 
-.. list-table:: Power on the workload at TT, sign-off of rel21 and rel22 (mW)
+.. list-table:: Power on the workload at TT, sign-off of rel22 and rel23 (mW)
    :header-rows: 1
 
    * - Part
-     - rel21 (2.1)
      - rel22 (2.2)
+     - rel23 (2.3)
    * - internal
-     - 56.26
      - 56.19
+     - 56.48
    * - switching
-     - 6.78
      - 6.74
+     - 6.83
    * - leakage
-     - 1.31
      - 1.32
+     - 1.33
    * - cells and SRAMs, from Liberty
-     - 64.34
      - 64.25
+     - 64.64
    * - SRAMs, per-macro figures
      - 6.70
      - 6.70
    * - total
-     - 71.04
      - 70.95
+     - 71.34
    * - of which clock
-     - 6.41
      - 6.33
+     - 6.62
    * - of which SRAMs (estimate)
      - 46.62
      - 46.62
 
-The check passed in both runs (4 of 4 items), and rel22 stays under the
+The check passed in both runs (4 of 4 items), and rel23 stays under the
 speed grade's 72.6 mW. The workload took 107.95 us in both runs, and
-7,660 nJ in rel22 against 7,669 nJ in rel21, 0.1% less energy.
+7,702 nJ in rel23 against 7,660 nJ in rel22, 0.5% more energy. Most of the
+0.39 mW added is in the clock (0.29 mW).
 
 Standby leakage at TT (0.7 V, 25 C) is computed with the timer on the final
 netlist and parasitics and the platform's TT libraries (``make leakage``),
@@ -1064,6 +1119,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - rel20 (2.0)
      - rel21 (2.1)
      - rel22 (2.2)
+     - rel23 (2.3)
    * - LVT cells
      - 83,228
      - 80,778
@@ -1072,6 +1128,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 87,869
      - 91,157
      - 88,081
+     - 86,325
    * - LVT leakage
      - 92.9
      - 89.0
@@ -1080,6 +1137,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 95.58
      - 99.14
      - 96.65
+     - 95.29
    * - SLVT cells
      - 5,205
      - 6,821
@@ -1088,6 +1146,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 2,832
      - 1,548
      - 3,019
+     - 4,160
    * - SLVT leakage
      - 41.2
      - 60.7
@@ -1096,6 +1155,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 27.15
      - 17.24
      - 29.01
+     - 38.34
    * - standard cells
      - 134.2
      - 149.7
@@ -1104,11 +1164,13 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 122.74
      - 116.38
      - 125.66
+     - 133.63
    * - of which spares (LVT)
      - \-
      - \-
      - 1.5
      - 1.46
+     - 1.50
      - 1.50
      - 1.50
      - 1.50
@@ -1120,17 +1182,18 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 1,160.1
      - 1,160.1
      - 1,160.1
+     - 1,160.1
 
-In rel22 SLVT cells are 3.31% of the cells and 23% of the cells' leakage,
-against 1.67% and 15% in rel21. The spares add 1.2% to the cells' leakage.
+In rel23 SLVT cells are 4.60% of the cells and 29% of the cells' leakage,
+against 3.31% and 23% in rel22. The spares add 1.1% to the cells' leakage.
 In rel13b the 1.46 uW counts the 1,334 cells that still bore spare names
 after the CQI cap. The SRAM figure is 128.9 uW a macro, the same for all
 three sizes, from their typical-only views.
 
-The same report splits rel22's cells by unit, with the share of each unit's
+The same report splits rel23's cells by unit, with the share of each unit's
 leakage that lies in SLVT cells.
 
-.. list-table:: Standby leakage at TT by unit, rel22
+.. list-table:: Standby leakage at TT by unit, rel23
    :header-rows: 1
 
    * - Unit
@@ -1138,73 +1201,73 @@ leakage that lies in SLVT cells.
      - Leakage (uW)
      - Share in SLVT cells
    * - ``u_qr``
-     - 14,198
-     - 17.59
-     - 17.5%
+     - 15,565
+     - 20.44
+     - 23.1%
    * - ``u_rbuf``
-     - 816
-     - 1.42
-     - 16.1%
+     - 824
+     - 1.39
+     - 13.5%
    * - ``u_draw``
-     - 12,413
-     - 19.24
-     - 29.9%
+     - 12,398
+     - 19.86
+     - 33.7%
    * - ``g_lane[0].u_lane``
-     - 12,906
-     - 17.31
-     - 24.6%
+     - 12,047
+     - 18.09
+     - 32.4%
    * - ``g_lane[1].u_lane``
-     - 12,547
-     - 16.43
-     - 22.6%
+     - 12,267
+     - 17.78
+     - 31.5%
    * - ``g_lane[2].u_lane``
-     - 12,456
-     - 15.84
-     - 19.1%
+     - 11,960
+     - 17.09
+     - 29.1%
    * - ``u_mi``
-     - 5,310
-     - 6.48
-     - 7.2%
+     - 5,166
+     - 6.63
+     - 10.6%
    * - ``u_apb``
-     - 1,950
-     - 2.43
+     - 1,859
+     - 2.41
      - 0%
    * - ``u_ctrl``
-     - 1,670
-     - 2.35
-     - 0%
+     - 1,741
+     - 2.40
+     - 0.9%
    * - spares
      - 1,342
      - 1.50
      - 0%
    * - clock tree
-     - 869
-     - 7.35
-     - 81.4%
+     - 892
+     - 7.77
+     - 80.9%
    * - scan enable tree
-     - 363
-     - 0.87
+     - 366
+     - 0.86
      - 0%
    * - hold buffers
-     - 6,429
-     - 5.37
+     - 5,698
+     - 4.63
      - 0%
    * - port buffers
-     - 191
-     - 0.17
+     - 189
+     - 0.16
      - 0%
    * - other repair cells
-     - 3,144
-     - 5.20
-     - 46.2%
+     - 3,617
+     - 6.47
+     - 48.6%
    * - top level
-     - 4,496
-     - 6.12
-     - 1.7%
+     - 4,554
+     - 6.16
+     - 2.5%
    * - total
-     - 91,100
-     - 125.66
-     - 23.1%
+     - 90,485
+     - 133.63
+     - 28.7%
 
 Estimates
 ---------
@@ -1231,10 +1294,10 @@ top must merge the memories' layouts into its GDS under exactly these cell
 names, each with its origin at the south-west corner of the macro's LEF size
 box, as the LEF's foreign origin (0, 0) gives. The GDS database unit is
 0.00025 um, that of the kit's cell libraries. Sign-off's layout checks take
-the memories as black boxes with their LEF pins (LVS of rel22), so the
+the memories as black boxes with their LEF pins (LVS of rel23), so the
 top's checks are the first to see them drawn.
 
-.. list-table:: Memories in rel22, placed as in rel1 (origins at the south-west corner of the placed macro, um)
+.. list-table:: Memories in rel23, placed as in rel1 (origins at the south-west corner of the placed macro, um)
    :header-rows: 1
 
    * - Cell
