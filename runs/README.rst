@@ -671,6 +671,76 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 89,758 + 1,342
      - 13,641
      - `release-2.2`
+   * - f4 (release 2.3's RTL)
+     - final
+     - +14.0
+     - 0
+     - +8.3
+     - -
+     - 136
+     - 89,143 + 1,342
+     - -
+     - `release-2.3`
+   * - rel23 (make signoff, 6987e00)
+     - final
+     - +17.4 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - -
+     - 136
+     - 89,143 + 1,342
+     - 13,696
+     - `release-2.3`
+   * - reh23 (rehearsal on rel23)
+     - metal ECO
+     - +16.2 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - -
+     - 136
+     - 89,143 + 1,342
+     - 13,696
+     - `release-2.3`
+   * - f5a (rel23, gates over 1,400 registers split)
+     - final
+     - +14.0
+     - 0
+     - +7.6
+     - -
+     - 136
+     - 89,142 + 1,342
+     - -
+     - `release-2.3`
+   * - f5b (rel23, QR gate in four)
+     - final
+     - +14.0
+     - 0
+     - +7.1
+     - -
+     - 136
+     - 89,084 + 1,342
+     - -
+     - `release-2.3`
+   * - f5c (f5b, leaf slew 46 ps)
+     - final
+     - +13.0
+     - 0
+     - +6.4
+     - -
+     - 136
+     - 90,241 + 1,342
+     - -
+     - `release-2.3`
+   * - f5d (f5c, leaf recovery budget 4 ps)
+     - final
+     - +13.0
+     - 0
+     - +7.0
+     - -
+     - 136
+     - 90,241 + 1,342
+     - -
+     - `release-2.3`
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the
@@ -721,7 +791,11 @@ route; f_seed2 and f_area lay out other synthesis draws of the same RTL with
 those anchors, and rel21, the release, builds f_area's settings from a clean
 checkout (run record Layout of release 2.1). f3 lays out release 2.2's RTL
 with 2.1's flow unchanged, and rel22, the release, builds the same final DEF
-from a clean checkout (run record Release 2.2). The
+from a clean checkout (run record Release 2.2). f4 lays out release 2.3's RTL
+with 2.2's flow unchanged, and rel23, the release, builds the same final DEF
+from a clean checkout; f5a to f5d rebuild its clock tree on the same netlist
+and placement for the clock network's targets, which rel23 misses (run
+record Release 2.3, section Clock network). The
 global router of these runs, as of rel12, ends with one track of overflow on
 one g-cell edge, which detailed routing clears (sign-off's routing check
 reads 0 violations).
