@@ -1299,3 +1299,23 @@ takes 3.754 mW at TT, and the workload 70.95 mW. The routed layout has
 91,100 cells, 1,342 of them spares. The sign-off command gives SIGNOFF PASS,
 and the metal-only ECO rehearsal on a copy of it passes its own sign-off
 with the frozen check judged.
+
+
+Release 2.3
+-----------
+
+Release 2.3 is the layout that ``make signoff`` builds from a clean
+checkout of its commit (build rel23): the RTL with a noise floor per column
+in the QR unit (section QR unit), synthesized and laid out anew at 625 ps
+with release 2.2's flow, outline and pins (run record Release 2.3). Setup at
+SS has +17.4 ps of slack and hold at FF +7.5 ps, and the workload takes
+71.34 mW. The routed layout has 90,485 cells, 1,342 of them spares. The
+sign-off command gives SIGNOFF PASS. The clock network misses two of the
+targets above: the mean insertion of ``clk`` at its registers is 261.3 ps at
+SS (at most 250 ps), and the clock network without the registers' pins takes
+4.035 mW at TT (at most 3.92 mW). The QR unit's 276 new registers sit below
+its clock gate, the tree builder took that gate one level deeper, and the
+rest of the tree came later with it. A tree built on the same netlist with
+that gate split in four, a leaf slew of 46 ps and a leaf recovery budget of
+4 ps meets both targets in the flow, but has no sign-off yet (run record
+Release 2.3, section Clock network).

@@ -7,13 +7,16 @@ orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
-This is release 2.2: the RTL mends the last race between a short core reset
-and a START, which could end the START with `apb_pslverr` while its report
-ran, and the block is synthesized and laid out anew at 625 ps in release
+This is release 2.3: the QR unit gives each column of the channel its own
+noise floor, so that a strong layer no longer lowers the weaker layer's
+SNR, and the block is synthesized and laid out anew at 625 ps in release
 1.3's outline and pins. `make signoff` on a clean checkout gives SIGNOFF
-PASS at 625 ps and every own check passes (rel22). The top takes it in
-2.1's place with no change at its ports (integration notes, section Changes
-for the top against release 2.1).
+PASS at 625 ps (rel23), and every own check passes but one: the clock
+network misses its targets, 261.3 ps of mean insertion at SS against 250 ps
+and 4.035 mW at TT against 3.92 mW. Release 2.3 is therefore not signed off
+by the project's own rule; the miss stands in `signoff/pending`. The top
+takes it in 2.2's place with no change at its ports (integration notes,
+section Changes for the top against release 2.2).
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
@@ -21,6 +24,7 @@ for the top against release 2.1).
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
+| 2.3 | `6987e00` | a noise floor per column in the QR unit; new layout at 625 ps; setup +17.4 ps, hold +7.5 ps at FF; clk insertion 261.3 ps (own report, target 250 ps missed); 71.34 mW; clock network 4.04 mW at TT (target 3.92 mW missed); drop 1.66%; 90,485 cells with 1,342 spares; SLVT 4.6%; leakage 133.6 uW at TT | `git checkout 6987e00 && make signoff` |
 | 2.2 | `8cd4f97` | START race of a short core reset mended; new layout at 625 ps; setup +14.3 ps, hold +8.3 ps at FF; clk insertion 241.3 ps (own report); 70.95 mW; clock network 3.75 mW at TT; drop 1.65%; 91,100 cells with 1,342 spares; SLVT 3.3%; leakage 125.7 uW at TT | `git checkout 8cd4f97 && make signoff` |
 | 2.1 | `72aa59c` | three mends of function; new layout at 625 ps; setup +14.2 ps, hold +8.8 ps at FF; clk insertion 242.2 ps (own report); 71.0 mW; clock network 3.84 mW at TT; drop 1.66%; 92,705 cells with 1,342 spares; SLVT 1.7%; leakage 116.4 uW at TT | `git checkout 72aa59c && make signoff` |
 | 2.0.1 | `8c1c3e6` | 2.0's layout (fingerprint and 12 view digests equal); testbench at exactly 625 ps with `pclk` free of `clk`, five new cases; 70.6 mW at 625 ps; release draw 30 of 30 and 18 of 20 | `git checkout 8c1c3e6 && make signoff` |
@@ -32,59 +36,62 @@ for the top against release 2.1).
 
 Releases 1.0 to 1.3 are judged at 678 ps by their own commits. Their rebuild
 failed only its lock check under release 2.0's lock, which held 2.0's bench;
-it was not run again for 2.0.1, 2.1 or 2.2. Releases 2.0 and 2.0.1 are
+it was not run again for 2.0.1, 2.1, 2.2 or 2.3. Releases 2.0 and 2.0.1 are
 judged by their own commits too; their cases hold the formats that release
 2.1 mends.
 
 ## Targets and results
 
-Figures are from release 2.2. `make signoff RECORD=1` on a clean checkout
-of commit `8cd4f97` (build rel22, 167 minutes) passes every line,
-29 of 29. The run builds the block from synthesis to its hand-off views,
-runs the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks
-pass, 6 not applicable) and every own check on the final layout, and then the
-metal-only ECO rehearsal on a copy of it. `signoff run --release` on the
-same build gives SIGNOFF PASS (29 checks pass, record 16 of 16) in 33 minutes. Release 2.2 is commit `8cd4f97`. The commits
-after it change documents, the runs table and run records, and
-`runs/signoff.csv` (recorded by that run); none of them is read by
-synthesis, the layout or the sign-off command's checks. The run record is
-"Release 2.2" in `runs/`. `runs/signoff.csv`, which the sign-off command
-writes under `--record`, holds the figures it recorded.
+Figures are from release 2.3. `make signoff RECORD=1` on a clean checkout
+of commit `6987e00` (build rel23, 163 minutes) passes 28 of its 29 lines.
+The run builds the block from synthesis to its hand-off views, runs the
+whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks pass, 6
+not applicable) and every own check on the final layout, and then the
+metal-only ECO rehearsal on a copy of it. The line that fails is the own
+clock network check. `signoff run --release` on the same build gives
+SIGNOFF PASS (29 checks pass, record 16 of 16) in 37 minutes. Release 2.3 is commit `6987e00`. The commits after it change
+documents, the runs table and run records, pictures, `signoff/pending` and
+`runs/signoff.csv` (recorded by that run), and add an option to
+`flow/gate_clones.tcl` that the flow does not set; none of them changes
+what synthesis, the layout or the sign-off command's checks read. The run
+record is "Release 2.3" in `runs/`. `runs/signoff.csv`, which the sign-off
+command writes under `--record`, holds the figures it recorded.
 
-| Target | Required | Measured (rel22) | Status |
+| Target | Required | Measured (rel23) | Status |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` SIGNOFF PASS (29 pass, record 16 of 16) | met |
 | Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
-| Setup at SS in func | at least 0 | +14.3 ps (worst `u_draw.raw[7]` to `u_draw.scale_high[17]`, the R' scaling) | met |
-| Hold, every corner and mode | at least 0 | +8.3 ps at FF, +24.8 ps at SS, +16.0 ps at TT | met |
-| Shift mode | passes; scan shift through every chain (own check) | setup +2.12 ns at SS; 25 chains, 15,977 flops, 742 cycles at 200 MHz | met |
+| Setup at SS in func | at least 0 | +17.4 ps (worst `u_draw.cross_q_a[3]` to `u_draw.product_a[2][17]`, the R' scaling) | met |
+| Hold, every corner and mode | at least 0 | +7.5 ps at FF, +27.1 ps at SS, +16.0 ps at TT | met |
+| Shift mode | passes; scan shift through every chain (own check) | setup +2.11 ns at SS; 25 chains, 16,253 flops, 754 cycles at 200 MHz | met |
 | Port budgets | 270/340 ps and 4.5 ns, absolute, as locked | met (sign-off slack, sdc and constraint checks) | met |
-| Port register skew | 30 ps (own check); sign-off's clocks check | 12.8 ps at SS, 9.5 ps at FF (own); 16.0 ps (sign-off, 160 port registers); clocks check passes | met |
-| Mean insertion of clk at SS | at most 250 ps (own report) | 241.3 ps | met |
-| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.754 mW | met |
-| Workload power at 625 ps | goal `power_mw` at most 72.6 | 70.95 mW (56.19 internal, 6.74 switching, 1.32 leakage, 6.70 fixed); SRAM power an estimate | met |
-| Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part and class within 0.001%; gating candidates: memory clocks 34.5 mW, finer register gates 10.7 mW, data gating 0.04 mW | met |
-| SLVT share | at most 25% of cells, by unit (own check) | 3.31% (3,019 of 91,100); per unit 0% to 5.1%, clock tree 21.8% | met |
-| Standby leakage at TT | reported, by unit and by Vt (own report) | 125.66 uW in the cells, 29.01 uW of it in SLVT (2.1: 116.38 uW) | reported |
-| Static IR drop | within 3% per rail | 1.65% (11.5 mV) | met |
+| Port register skew | 30 ps (own check); sign-off's clocks check | 13.8 ps at SS, 10.4 ps at FF (own); 15.2 ps (sign-off, 159 port registers); clocks check passes | met |
+| Mean insertion of clk at SS | at most 250 ps (own report) | 261.3 ps (2.2: 241.3 ps); trial f5d on the same netlist 249.8 ps, not signed off | missed (`signoff/pending`) |
+| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 4.035 mW (2.2: 3.754 mW); trial f5d 3.790 mW, not signed off | missed (`signoff/pending`) |
+| Workload power at 625 ps | goal `power_mw` at most 72.6 | 71.34 mW (56.48 internal, 6.83 switching, 1.33 leakage, 6.70 fixed); SRAM power an estimate | met |
+| Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part and class within 0.001%; gating candidates: memory clocks 34.5 mW, finer register gates 10.8 mW, data gating 0.04 mW | met |
+| SLVT share | at most 25% of cells, by unit (own check) | 4.60% (4,160 of 90,485); per unit 0% to 6.3%, clock tree 20.4% | met |
+| Standby leakage at TT | reported, by unit and by Vt (own report) | 133.63 uW in the cells, 38.34 uW of it in SLVT (2.2: 125.66 uW) | reported |
+| Static IR drop | within 3% per rail | 1.66% (11.6 mV) | met |
 | Draw excess | at most 2% on the RTL and the final netlist | -0.029% on both | met |
 | Own equivalence proof | passes with the reference's unknowns taken strictly; the faulty-input run ends as before | EQUIV PASS under `golden_x: free`; faulty copy names `west_ret_idx[0][18]` (exit 2) | met |
 | Sign-off equiv and four-state check | pass | equiv 6 of 6; four-state 6 of 6 runs (RTL, synthesized and final netlists) | met |
-| MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls, on Rayleigh and full-scale channels; within 0.04 and never falling on columns at \|cos\| 0.95 (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0043 (64QAM, Rayleigh); 0.034 at \|cos\| 0.95 (64QAM); no fall; no saturation in 2,048 draws at the edges of the range | met |
+| MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls, on Rayleigh and full-scale channels and on orthogonal and Rayleigh layers 10, 20 and 30 dB apart; within 0.04 and never falling on columns at \|cos\| 0.95 (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0178 (256QAM, Rayleigh layers 30 dB apart, where no floor binds), 0.0043 on equal Rayleigh layers, 0.034 at \|cos\| 0.95 (64QAM); no fall; with one floor for both columns 10 of the 24 rows of unequal layers fail, up to 0.32; no saturation in 2,048 draws at the edges of the range | met |
+| Layers of unequal strength in the testbench | the weaker layer keeps its own SNR | case `unequal` and the unequal-layer sweep pass (on 2.2's RTL: 4 words of `unequal` and 70 of the sweep's reports differ) | met |
 | Framing | no beat after a framing-error beat | `framing`: 62 cases, 0 failed (34 failed on 2.0's RTL) | met |
 | START and TBL_CMD under a core reset | `apb_pslverr` only with no report started | `reset_sweep`: 143 points each for START, table write and read at 625 ps, and 111 START points of 30.048 ns resets at 678 ps around the setup edge, 0 broke the rule (19 of the 111 failed on 2.1's RTL, 14 of the 143 START points on 2.0's) | met |
 | Testbench clocks | `clk` at the design's period, `pclk` never locked to it | `clk` 625 ps exactly; `pclk` 10.016 ns | met |
-| Bench time | all 12 runs under 40 s | 18.1 s (sign-off's figure on rel22, beside the layout's checks) | met |
+| Bench time | all 12 runs under 40 s | 23.0 s (sign-off's figure on rel23, beside the layout's checks) | met |
 | Mutants | at the check's bars | release draw 30 of 30 design (bar 26), 18 of 20 control (bar 14) | met |
-| Coverage | sign-off's bars | 99.94% of lines, 99.73% of branches (bars 90%) | met |
+| Coverage | sign-off's bars | 99.94% of lines, 99.74% of branches (bars 90%) | met |
 | Die goal | locked | 46,656 um2 (goal 46,655 to 46,657) | met |
-| Utilization over the L | reported | 67.3% (own check) | reported |
+| Utilization over the L | reported | 67.5% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers | met |
-| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.47% of 91,109 placed cells with the nine SRAMs, worst reach 24.03 um; planted faults caught | met |
-| 1.2 rehearsal on 2.2's base | sign-off passes with frozen judged | rel22: the change written from rel22 (17 cells moved, one buffer), routed in metal only (18 edits, 72 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, equiv 6 of 6, setup +14.3 ps, hold +8.3 ps; masks M2 to M7 and V1 to V6 only | met |
-| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.64 ps (SS) and 0.47 ps (FF) over 939 arcs | met |
-| Router markers | only the notch's, under its `tool:` row | 136, all at the 68 notch pins (flow gate) | open (`tool:` row) |
-| Placed cells | about 85,000 | 91,100 without fill and taps, 1,342 of them spares (synthesis 80,212) | met |
+| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,494 placed cells with the nine SRAMs, worst reach 24.00 um; planted faults caught | met |
+| 1.2 rehearsal on 2.3's base | sign-off passes with frozen judged | rel23: the change written from rel23 (17 cells moved, one buffer), routed in metal only (18 edits, 70 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, setup +16.2 ps, hold +7.5 ps; masks M2 to M7 and V1 to V6 only | met |
+| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.79 ps (SS) and 0.45 ps (FF) over 939 arcs | met |
+| Router markers | only the notch's, under its `tool:` row | 136, all at the 68 notch pins (flow gate on f4, whose final DEF rel23 repeats) | open (`tool:` row) |
+| Placed cells | about 85,000 | 90,485 without fill and taps, 1,342 of them spares (synthesis 80,217) | met |
 
 Own checks on the final layout (`make signoff`): the clock network report
 against its targets, scan shift through all 25 chains, the four-state reset
@@ -94,14 +101,43 @@ over the L, the floorplan and scan targets, the spare check and its planted
 faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
 self-test, the power report, and the rehearsal's change, metal-only route,
-whole sign-off, spare check and mask comparison with its self-test: 29 of 29 pass
-in rel22.
+whole sign-off, spare check and mask comparison with its self-test: 28 of 29 pass
+in rel23, all but the clock network report.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
 synthesized netlist against the RTL covers them by proof, and the sign-off
 command's equiv check proves the final netlist against the synthesized one
 with no point undecided.
+
+Closed in release 2.3 (run record Release 2.3):
+
+- One noise floor for both columns held the weaker layer at the stronger
+  one's floor, so on layers of unequal strength the MI stayed well below
+  exhaustive max-log (0.86 to 0.92 against 0.98 to 1.000 at 256QAM on
+  orthogonal layers of 1500 and 150 LSB at N = 4). Each column now has its
+  own floor, and r12 is divided by the scaled channel's divisors, formed
+  with two more dividers and two more roots in the QR unit. Below the old
+  floor every result is as before, and the locked case `narrow` comes out
+  byte for byte. `mi_range` holds orthogonal and Rayleigh layers 10, 20 and
+  30 dB apart at every modulation (10 of its 24 new rows fail with the old
+  floor); the new case `unequal` and the testbench's unequal-layer sweep
+  fail on 2.2's RTL and pass on 2.3's.
+- The review of the change (design review rows 39 to 42) found no fault in
+  the formats: 320,000 adversarial model samples stay inside every bound,
+  and `cqi_qr` alone matched the model on 16,000 samples in a scratch
+  simulation. It found two limits on correlated layers of unequal strength,
+  which the specification now states (rows 40 and 41, below).
+- The interface specification, the specification and the integration notes
+  were corrected in four places: STATUS after `presetn` (five `pclk`
+  periods, six with a late synchronizer), the QR unit's pace of one sample
+  per 20 cycles (`s_chan_tready` one cycle in five over a report), the
+  inputs registered at their pins (all but `m_rpt_tready`), and a START or
+  TBL_CMD that ends without error only once the core has acknowledged it.
+- The review draws 2 to 5 of mutants ran on 2.3's RTL; the one new
+  survivor is argued equivalent in the run record.
+- CI: `.ci/run` with an empty HOME on a clean clone of `6987e00` took 34.0
+  minutes beside the release run: 15 passed, 0 pending, 0 failed (ci23).
 
 Closed in release 2.2 (run record Release 2.2):
 
@@ -212,6 +248,25 @@ Closed in release 2.0:
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
 
+- `clock_network`: the clock network of rel23 misses its own targets, a
+  mean insertion of 261.3 ps at SS (at most 250 ps) and 4.035 mW at TT (at
+  most 3.92 mW), so release 2.3 is not signed off by the project's rule.
+  The QR unit's 276 new registers sit below its clock gate, which the tree
+  builder put a level deeper, and the whole tree came later with it. Four
+  trials on rel23's netlist (run record Release 2.3, section Clock network)
+  ended with f5d: the QR gate split in four, a leaf slew of 46 ps and a leaf
+  recovery budget of 4 ps meet both targets (249.8 ps, 3.790 mW) with setup
+  +13.0 ps in the flow, but the port-register spread grows to 26.0 ps at SS
+  (limit 30 ps) and no sign-off has run on it. A release run of those
+  settings is the next step.
+- Design review rows 40 and 41: on correlated layers of unequal strength
+  the lane's candidate search misses pairs from about |cos| 0.9 with layers
+  20 dB or more apart (a layer MI of 0.295 against 0.432 at |cos| 0.9),
+  and where the stronger column's floor binds at |cos| 0.97 to 0.99,
+  scaling it alone brings the layers closer, so the MI can fall by 0.013 to
+  0.06 as N falls (specification, Range of the estimate). `mi_range` holds
+  orthogonal and Rayleigh layers, not these.
+
 - Design review row 35: on strongly correlated columns (|cos| above about
   0.99) at 64QAM and 256QAM the MI can fall as the SNR rises, by up to 0.37;
   the candidate search, not a format, is the cause (specification, Range of
@@ -223,8 +278,9 @@ row:
   non-rectangular die as an obstruction that each pin on the notch's edge
   touches. Sign-off's routing and drc checks read 0 violations and the kit's
   DRC deck finds none there (run record Routing to GDS, section Router
-  markers at the notch). Tried again on 2.2's new route (rel22): the router's
-  check still gives 136 markers, all at the notch pins.
+  markers at the notch). Tried again on 2.3's new route (f4, whose final DEF
+  rel23 repeats, and the trials f5a to f5d): the router's check still gives
+  136 markers, all at the notch pins.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - Rank-one channels: on exactly parallel columns at 64QAM and 256QAM the
   lane's 16 candidates give an MI below exhaustive max-log, negative from
@@ -239,7 +295,8 @@ row:
   section Mutant 11). The two control survivors (98 and 110) and the ten
   survivors of the review draws 2 to 5 of release 2.0.1 are argued
   equivalent by hand, not proved, as are the survivors of the review draws
-  on 2.2's RTL (run record Release 2.2).
+  on 2.2's RTL (run record Release 2.2) and on 2.3's (run record Release
+  2.3).
 - The timing ECO's path that drops a round for router markers and keeps the
   round before it was never exercised (this design buffers ports in round 1
   and meets timing there); the metal-only ECO stage only counts its markers,
@@ -247,10 +304,10 @@ row:
 - Design review rows 27 (hold buffers on `m_rpt_tready`'s fanout), 28 (the
   final stage report on the ECO's constraint copy) and 30 (the memories'
   clock lead at FF, and bank 1's tap) change the flow or the layout and were
-  not taken up in 2.1 or 2.2: neither release takes work beyond its mends
+  not taken up in 2.1, 2.2 or 2.3: no release takes work beyond its mends
   and checks.
 - The setup margin is the Vt recovery's aim of 14 ps in the flow, which
-  sign-off's extraction reads as +14.3 ps.
+  sign-off's extraction reads as +17.4 ps on rel23.
 
 Files that this layout no longer needs stay in the tree, outside the build
 and CI: `eco/base_rel20.fingerprint`, release 2.0's base, to which
@@ -337,10 +394,11 @@ for release 1.3 (rel13, base and change together), 88 for release 2.0
 (rel20, base and rehearsal), 85 for release 2.0.1 (rel201), 165 for
 release 2.1 (rel21, with two CI runs beside it; the rehearsal's gate-level
 simulation of the longer bench ended 90 minutes into its sign-off) and 167
-for release 2.2 (rel22, with CI and mutant draws beside it), a quarter of an hour
+for release 2.2 (rel22, with CI and mutant draws beside it) and 163 for
+release 2.3 (rel23, with CI and layout trials beside it), a quarter of an hour
 of it in the equivalence proof's run on a netlist with one fault.
 
-An older release is judged by its own commit (`git checkout <commit> && make signoff`); such a rebuild was not run for release 2.1 or 2.2.
+An older release is judged by its own commit (`git checkout <commit> && make signoff`); such a rebuild was not run for release 2.1, 2.2 or 2.3.
 
 A metal-only change on a finished base is
 
