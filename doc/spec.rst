@@ -1317,5 +1317,6 @@ SS (at most 250 ps), and the clock network without the registers' pins takes
 its clock gate, the tree builder took that gate one level deeper, and the
 rest of the tree came later with it. A tree built on the same netlist with
 that gate split in four, a leaf slew of 46 ps and a leaf recovery budget of
-4 ps meets both targets in the flow, but has no sign-off yet (run record
-Release 2.3, section Clock network).
+4 ps meets both targets in the flow, and sign-off's slack and clocks checks
+pass on it, but it is not yet a release (run record Release 2.3, section
+Clock network).

@@ -305,9 +305,21 @@ wider leaf slew gives smaller leaves (366 BUFx4 against 87) and 0.39 mW
 less, at 13 ps of insertion, and a smaller leaf recovery budget hands 3 ps
 of it back for 0.06 mW. f5d meets both targets, by 0.2 ps and 0.13 mW, with
 136 router markers, all at the notch. Its port-register spread, however, is
-26.0 ps at SS against 13.8 ps in rel23 (own limit 30 ps), and no sign-off
-has run on it, so it is not taken into this release: a whole release run
-takes nearly three hours, and the release had to land first. The miss
+26.0 ps at SS against 13.8 ps in rel23 (own limit 30 ps). Of sign-off only
+the slack and clocks checks ran on it (``signoff run
+signoff/cqi_engine.toml --only slack,clocks -D build=build/f5d``, 25
+minutes), and both pass:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   slack setup/func/SS 0.013979 ns (at least 0), g_lane[0].u_lane.s5_t_i[9]$_DFF_P_/QN to g_lane[0].u_lane.s6_e1_i[0]$_DFF_P_/D
+   slack hold/func/FF 0.005901 ns (at least 0), u_qr.g_square[0].u_square.operand_q[13]$_DFFE_PP_/QN to u_qr.g_square[0].u_square.high_q[12]$_DFFE_PP_/SI
+   clocks port_skew/func/SS/clk 0.0222 ns (at most 0.03125), 0 of 159 port registers over
+
+f5d is not taken into this release: a whole release run takes nearly three
+hours, and the release had to land first. The miss
 stands in ``signoff/pending`` under ``clock_network``; ``GATE_CLONE_GROUP``
 is in ``flow/gate_clones.tcl`` but unset, so the flow builds rel23's tree.
 

@@ -66,8 +66,8 @@ command writes under `--record`, holds the figures it recorded.
 | Shift mode | passes; scan shift through every chain (own check) | setup +2.11 ns at SS; 25 chains, 16,253 flops, 754 cycles at 200 MHz | met |
 | Port budgets | 270/340 ps and 4.5 ns, absolute, as locked | met (sign-off slack, sdc and constraint checks) | met |
 | Port register skew | 30 ps (own check); sign-off's clocks check | 13.8 ps at SS, 10.4 ps at FF (own); 15.2 ps (sign-off, 159 port registers); clocks check passes | met |
-| Mean insertion of clk at SS | at most 250 ps (own report) | 261.3 ps (2.2: 241.3 ps); trial f5d on the same netlist 249.8 ps, not signed off | missed (`signoff/pending`) |
-| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 4.035 mW (2.2: 3.754 mW); trial f5d 3.790 mW, not signed off | missed (`signoff/pending`) |
+| Mean insertion of clk at SS | at most 250 ps (own report) | 261.3 ps (2.2: 241.3 ps); trial f5d on the same netlist 249.8 ps, not a release | missed (`signoff/pending`) |
+| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 4.035 mW (2.2: 3.754 mW); trial f5d 3.790 mW, not a release | missed (`signoff/pending`) |
 | Workload power at 625 ps | goal `power_mw` at most 72.6 | 71.34 mW (56.48 internal, 6.83 switching, 1.33 leakage, 6.70 fixed); SRAM power an estimate | met |
 | Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part and class within 0.001%; gating candidates: memory clocks 34.5 mW, finer register gates 10.8 mW, data gating 0.04 mW | met |
 | SLVT share | at most 25% of cells, by unit (own check) | 4.60% (4,160 of 90,485); per unit 0% to 6.3%, clock tree 20.4% | met |
@@ -257,8 +257,9 @@ row:
   ended with f5d: the QR gate split in four, a leaf slew of 46 ps and a leaf
   recovery budget of 4 ps meet both targets (249.8 ps, 3.790 mW) with setup
   +13.0 ps in the flow, but the port-register spread grows to 26.0 ps at SS
-  (limit 30 ps) and no sign-off has run on it. A release run of those
-  settings is the next step.
+  (limit 30 ps). Of sign-off only the slack and clocks checks have run on
+  f5d, and both pass (setup +14.0 ps, hold +5.9 ps at FF, port skew 22.2 ps
+  against 31.25 ps). A release run of those settings is the next step.
 - Design review rows 40 and 41: on correlated layers of unequal strength
   the lane's candidate search misses pairs from about |cos| 0.9 with layers
   20 dB or more apart (a layer MI of 0.295 against 0.432 at |cos| 0.9),
