@@ -137,7 +137,9 @@ Closed in release 2.3 (run record Release 2.3):
 - The review draws 2 to 5 of mutants ran on 2.3's RTL; the one new
   survivor is argued equivalent in the run record.
 - CI: `.ci/run` with an empty HOME on a clean clone of `6987e00` took 34.0
-  minutes beside the release run: 15 passed, 0 pending, 0 failed (ci23).
+  minutes beside the release run: 15 passed, 0 pending, 0 failed (ci23); on
+  `c7f5620`, with the documents of the release, it took 29.4 minutes beside
+  f5d's checks, with the same result (ci23b).
 
 Closed in release 2.2 (run record Release 2.2):
 
