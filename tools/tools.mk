@@ -10,14 +10,16 @@ ROUTER_SCRIPT = $(ROUTER) -threads 4 -exit
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # CLOCK TREE
-# SLVT buffers, 24 sinks a cluster within 40 um, and a leaf slew of 42 ps in
-# place of the libraries' 36 ps, which saves leaf power. At 50 ps the tree
-# took 13% less power again, but a lane register's clock-to-output grew from
-# 69 to 73 ps and its setup time by 8 ps, on the paths that set the period.
+# SLVT buffers, 24 sinks a cluster within 40 um, and a leaf slew of 46 ps in
+# place of the libraries' 36 ps, which saves leaf power: against 42 ps the
+# leaves take smaller buffers and the network 0.39 mW less, for 13 ps more
+# insertion, and setup still meets at 625 ps. At 50 ps the tree took 13% less
+# power again, but a lane register's clock-to-output grew from 69 to 73 ps and
+# its setup time by 8 ps, on the paths that set the period.
 # Skew is bounded so that the builder does not trade it for setup slack.
 CLOCK_TREE_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
 	-root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-	-max_skew 25 -max_slew 42 -apply_ndr none -repair_clock_nets
+	-max_skew 25 -max_slew 46 -apply_ndr none -repair_clock_nets
 
 # Without -o on the copied netlist and constraints the flow would redo synthesis
 # on every call.
