@@ -653,10 +653,15 @@ rows give what it found.
        and 256QAM the weaker layer's MI is -0.780 where exhaustive max-log
        gives 0.200, and at |cos| 0.9 and 20 dB apart 0.295 against 0.432.
        Exhaustive max-log on the same draw words gives the higher figures,
-       so the candidate search is the cause.
+       so the candidate search is the cause. The misses start well below
+       |cos| 0.9: over 64 channels a point, the mean MI lies more than 0.02
+       below exhaustive max-log from about |cos| 0.8 with layers 25 or
+       30 dB apart and 0.85 at 20 dB (256QAM), and single channels from
+       about |cos| 0.5 to 0.7 (the model's probe of correlated layers, run
+       record Release 2.4).
      - medium
      - The specification's section Range of the estimate names such
-       channels as outside the range, with these figures. A candidate set
+       channels as outside the range, with the probe's bound. A candidate set
        that also covers the second layer when r22 is small is an
        architecture change and was not asked for.
      - none (document); model probes

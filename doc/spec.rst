@@ -373,9 +373,14 @@ its own SNR. The model's check ``mi_range`` compares it with exhaustive
 max-log on the channel as given (floating point, no floor) from N = 65535 to
 N = 1 at every modulation, on Rayleigh and full-scale channels and on
 orthogonal and Rayleigh layers 10, 20 and 30 dB apart: within 0.02, and the
-MI never falls as N falls. On columns at |cos| 0.95 it allows 0.04 (0.034 at
-64QAM is the largest difference) and no fall. The cases ``highsnr`` and
-``unequal`` hold such channels for the testbench.
+MI never falls as N falls. For layers of unequal strength the 0.02 holds on
+orthogonal layers and on Rayleigh layers whose columns lie inside the bound
+on correlated layers given below; a report whose RBs lie beyond that bound
+can lie further below exhaustive max-log, and so can a single RB or a
+report of few RBs well inside it. On columns of equal strength at |cos|
+0.95 it allows 0.04 (0.034 at 64QAM is the largest difference) and no fall.
+The cases ``highsnr`` and ``unequal`` hold such channels for the
+testbench.
 
 One kind of channel is outside this: on strongly correlated columns (|cos|
 between the columns above about 0.99, exactly parallel ones included) with
@@ -389,11 +394,20 @@ candidate search, which the locked case ``narrow`` fixes.
 
 Correlated layers of unequal strength are outside the range too, for two
 reasons. The lane takes the second layer's 16 candidates around a centre
-sliced from z2, which carries little of that layer when r22 is small, so
-from about |cos| 0.9 with layers 20 dB or more apart it misses pairs: at
-|cos| 0.9 and 20 dB apart the weaker layer's MI is 0.295 where exhaustive
-max-log gives 0.432, and at |cos| 0.971 and 30 dB apart (N = 300, 256QAM)
-it is -0.78 against 0.20 (design review, row 40). And where the stronger
+sliced from z2, which carries little of that layer when r22 is small, so it
+misses pairs and the MI lies below exhaustive max-log. Over 64 channels at
+each point (32 draws each, at the worst N from 4096 to 1), the mean lies
+more than 0.02 below from about |cos| 0.8 with layers 25 or 30 dB apart and
+0.85 at 20 dB at 256QAM (0.021 to 0.029 at those points, 0.21 at |cos| 0.95
+and 30 dB apart), and from about 0.85 at 30 dB
+and 0.9 at 20 or 25 dB at 64QAM; with layers 15 dB apart it stays within
+0.018 up to |cos| 0.95. Single channels lie more than 0.02 below from about
+|cos| 0.5 with layers 20 or 25 dB apart and 0.6 to 0.7 with layers 15 or
+30 dB apart, and up to 0.13 at |cos| 0.8 and 30 dB apart (256QAM). At
+|cos| 0.971 and 30 dB apart (N = 300, 256QAM) the weaker layer's MI is
+-0.78 against 0.20 (design review, row 40). The figures come from the
+model's probe of correlated layers (run record Release 2.4, section
+Correlated layers of unequal strength). And where the stronger
 column's floor binds, scaling that column alone brings the layers closer
 than they are, so at |cos| 0.97 to 0.99 with layers 15 to 20 dB apart the
 MI can fall by 0.013 to 0.06 as N falls. On one channel at |cos| 0.98 and

@@ -76,7 +76,7 @@ command writes under `--record`, holds the figures it recorded.
 | Draw excess | at most 2% on the RTL and the final netlist | -0.029% on both | met |
 | Own equivalence proof | passes with the reference's unknowns taken strictly; the faulty-input run ends as before | EQUIV PASS under `golden_x: free`; faulty copy names `west_ret_idx[0][18]` (exit 2) | met |
 | Sign-off equiv and four-state check | pass | equiv 6 of 6; four-state 6 of 6 runs (RTL, synthesized and final netlists) | met |
-| MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls, on Rayleigh and full-scale channels and on orthogonal and Rayleigh layers 10, 20 and 30 dB apart; within 0.04 and never falling on columns at \|cos\| 0.95 (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0178 (256QAM, Rayleigh layers 30 dB apart, where no floor binds), 0.0043 on equal Rayleigh layers, 0.034 at \|cos\| 0.95 (64QAM); no fall; with one floor for both columns 10 of the 24 rows of unequal layers fail, up to 0.32; no saturation in 2,048 draws at the edges of the range | met |
+| MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls, on Rayleigh and full-scale channels and on orthogonal and Rayleigh layers 10, 20 and 30 dB apart (8 channels each; the Rayleigh columns 20 and 30 dB apart lie at \|cos\| 0.75 or less at 64QAM and 256QAM, inside the specification's bound on correlated layers of unequal strength); within 0.04 and never falling on columns of equal strength at \|cos\| 0.95 (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0178 (256QAM, Rayleigh layers 30 dB apart, where no floor binds), 0.0043 on equal Rayleigh layers, 0.034 at \|cos\| 0.95 (64QAM); no fall; with one floor for both columns 10 of the 24 rows of unequal layers fail, up to 0.32; no saturation in 2,048 draws at the edges of the range | met |
 | Layers of unequal strength in the testbench | the weaker layer keeps its own SNR | case `unequal` and the unequal-layer sweep pass (on 2.2's RTL: 4 words of `unequal` and 70 of the sweep's reports differ) | met |
 | Framing | no beat after a framing-error beat | `framing`: 62 cases, 0 failed (34 failed on 2.0's RTL) | met |
 | START and TBL_CMD under a core reset | `apb_pslverr` only with no report started | `reset_sweep`: 143 points each for START, table write and read at 625 ps, and 111 START points of 30.048 ns resets at 678 ps around the setup edge, 0 broke the rule (19 of the 111 failed on 2.1's RTL, 14 of the 143 START points on 2.0's) | met |
@@ -263,12 +263,17 @@ row:
   f5d, and both pass (setup +14.0 ps, hold +5.9 ps at FF, port skew 22.2 ps
   against 31.25 ps). A release run of those settings is the next step.
 - Design review rows 40 and 41: on correlated layers of unequal strength
-  the lane's candidate search misses pairs from about |cos| 0.9 with layers
-  20 dB or more apart (a layer MI of 0.295 against 0.432 at |cos| 0.9),
-  and where the stronger column's floor binds at |cos| 0.97 to 0.99,
-  scaling it alone brings the layers closer, so the MI can fall by 0.013 to
-  0.06 as N falls (specification, Range of the estimate). `mi_range` holds
-  orthogonal and Rayleigh layers, not these.
+  the lane's candidate search misses pairs. Over 64 channels a point the
+  mean MI lies more than 0.02 below exhaustive max-log from about |cos| 0.8
+  with layers 25 or 30 dB apart and 0.85 at 20 dB at 256QAM (0.85 at 30 dB
+  and 0.9 at 20 or 25 dB at 64QAM), and single channels from about |cos|
+  0.5 to 0.7, up to 0.13 at |cos| 0.8 (the model's probe of correlated
+  layers, run record Release 2.4). Where the stronger column's floor binds
+  at |cos| 0.97 to 0.99, scaling it alone brings the layers closer, so the
+  MI can fall by 0.013 to 0.06 as N falls (specification, Range of the
+  estimate). `mi_range` holds orthogonal and Rayleigh layers whose columns
+  lie inside that bound (at |cos| 0.75 or less at 20 and 30 dB apart), not
+  these.
 
 - Design review row 35: on strongly correlated columns (|cos| above about
   0.99) at 64QAM and 256QAM the MI can fall as the SNR rises, by up to 0.37;
