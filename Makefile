@@ -92,10 +92,13 @@ $(BUILD)/eco/5_eco.def: $(BUILD)/route/5_route.def $(PROJECT)/flow/eco.tcl $(PRO
 # and its parasitics.
 recovery: $(BUILD)/recovery/5_recovery.def
 
-# At 625 ps the tree switches 8% faster than at 678 ps, and the first routed
-# layout at that period (t625a) left its clock network 1.3% under its power
-# bar with 15 ps of room under the insertion bar, so the leaves may take 7 ps.
-LEAF_RECOVERY_BUDGET_PS ?= 7.0
+# The budget trades mean insertion against clock power along one line: on
+# release 2.3's netlist with the QR gate in four and a leaf slew of 46 ps,
+# 7 ps gave 252.7 ps and 3.73 mW, 4 ps 249.8 ps and 3.79 mW, and 2 ps
+# 247.9 ps and 3.88 mW, against bars of 250 ps and 3.92 mW. Insertion is a
+# property of the layout alone, while power also follows the workload's
+# activity, so the leaves may take 4 ps.
+LEAF_RECOVERY_BUDGET_PS ?= 4.0
 
 $(BUILD)/recovery/5_recovery.def: $(BUILD)/eco/5_eco.def $(PROJECT)/flow/leaf_recovery.tcl $(PROJECT)/constraints/cqi_engine.sdc
 	mkdir -p $(BUILD)/recovery

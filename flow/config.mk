@@ -57,11 +57,17 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
 # Every clock gate becomes an SLVT ICGx4, and a gate with more registers than
-# GATE_CLONE_REGISTERS is split by location (only the QR unit's, in halves).
+# GATE_CLONE_REGISTERS is split by location into groups of at most
+# GATE_CLONE_GROUP. Only the QR unit's gate (2,859 registers) is that large,
+# and it is split in four groups of 714 or 715: in halves of about 1,430, the
+# tree builder hung both halves a level deeper than the lanes' gates of 1,700
+# and padded the rest of the tree to them. The lanes' gates stay whole, since
+# splitting them too cost 0.24 mW of clock power for little insertion.
 # The root is an SLVT BUFx16f. The tree builder's own options, SLVT buffers
 # with a relaxed leaf slew among them, are in the tools' make include.
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export GATE_CLONE_REGISTERS = 2000
+export GATE_CLONE_GROUP = 1000
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
