@@ -7,25 +7,74 @@ notch at the north-east of the block's bounding square and abuts the channel
 sample pins on the notch's two inner edges. Reports and APB leave on the
 south edge towards the DSP fabric.
 
-The figures here come from release 2.3, the layout that ``make signoff``
-built from a clean checkout of commit ``6987e00`` (build rel23). That run
+The figures here come from release 2.4, the layout that ``make signoff``
+built from a clean checkout of commit ``93fc819`` (build rel24). That run
 synthesizes, places and routes the block anew at 625 ps, and its sign-off
 gives SIGNOFF PASS. Outline, pins and supply grid are still those of release
-1.0, so their tables name rel1. The LEF comparison of rel23 finds the outline
+1.0, so their tables name rel1. The LEF comparison of rel24 finds the outline
 and all 242 pins identical to release 1.3's, which kept 1.0's, and the
 obstructions identical on all 20 layers. Each table names the run that made
 it.
+
+Changes for the top against release 2.3
+---------------------------------------
+
+Release 2.4 is release 2.3's RTL with a new clock tree. The clock tree of
+rel23 missed two of the block's own targets (specification, section Power
+and clock targets), although sign-off, which does not hold them, passed. The
+mean insertion of ``clk`` at its registers was 261.3 ps at SS against at
+most 250 ps, and the clock network without the registers' pins took
+4.035 mW at TT against at most 3.92 mW. Release 2.4 splits the QR unit's
+clock gate in four groups of 714 or 715 registers instead of two halves of
+about 1,430, builds the tree's leaves to a slew of 46 ps instead of 42 ps,
+and gives the leaf recovery a budget of 4 ps instead of 7 ps (run record
+Release 2.4, section Clock network). On rel24 both targets are met (section
+Clocks).
+
+The synthesized netlist and the placement of rel24 are byte for byte
+rel23's, and everything from the clock tree on is new. Outline, pins and
+supply grid are those of release 1.3, and the LEF matches release 1.3's
+(``make lef-compare`` on rel24: outline, 242 pins and the obstructions on all
+20 layers identical). Every other view is new, so the top reads the new GDS,
+netlist, SPEF, Liberty at SS and FF and SDC by mode.
+
+No port, register or timing budget changes, and the firmware and the streams
+see no difference.
+
+What the top must take again:
+
+- The ``clk`` insertion at the port registers is lower and more spread out.
+  The late mean falls from 258.8 to 246.2 ps at SS and from 170.6 to
+  163.1 ps at FF, and the spread grows from 13.8 to 26.0 ps at SS and from
+  10.4 to 24.1 ps at FF, inside the 30 ps limit. Eleven registers of
+  ``s_chan_tdata`` take the clock 23.9 to 26.0 ps after the mean at SS
+  (section Clocks). The top's registers that face the block's ports are
+  balanced against the new figures. ``pclk`` arrives 2.7 ps later at SS and
+  1.9 ps later at FF.
+- The scan chains hold the same flops on the same chains, with the same
+  lengths and inversions, but 21 chains begin or end at another flop and 78
+  flops sit at another place in their chain (section Scan). The test program
+  takes rel24's chain description, and its patterns are generated again.
+- The reset outputs fall within 240.4 ps (``s_chan_tready``) and 213.9 ps
+  (``m_rpt_tvalid``) of ``rst_n``, against 247 and 211 ps, and within
+  365.2 ps (``apb_pready``) of ``presetn``, against 409 ps (section Resets).
+- Standby leakage of the cells is 140.41 uW at TT against 133.63 uW, with
+  more SLVT cells (5.13% against 4.60%). Most of the rise lies in the clock
+  tree (12.30 against 7.77 uW), because the smaller recovery budget turns
+  fewer of its leaf buffers from SLVT to LVT (section Power).
+
+On the workload the block takes 71.12 mW against 71.34 mW, and its clock
+6.39 mW against 6.62 mW (section Power).
 
 Changes for the top against release 2.2
 ---------------------------------------
 
 Release 2.3 gives each column of the channel its own noise floor in the QR
 unit (specification, section QR unit), which takes two more dividers and two
-more square roots, and builds the block anew from its RTL with release 2.2's
-flow. Outline, pins and supply grid are those of release 1.3, and the LEF
-matches release 1.3's (``make lef-compare`` on rel23: outline, 242 pins and
-the obstructions on all 20 layers identical). Every other view is new, so the
-top reads the new GDS, netlist, SPEF, Liberty at SS and FF and SDC by mode.
+more square roots. It built the block anew from its RTL with release 2.2's
+flow. Outline, pins and supply grid stayed those of release 1.3 (``make
+lef-compare`` on rel23: outline, 242 pins and the obstructions on all 20
+layers identical), and every other view was new.
 
 No port, register or timing budget changes. Reports change only for
 samples whose stronger column lies above its floor (summed SNR above
@@ -33,30 +82,14 @@ samples whose stronger column lies above its floor (summed SNR above
 now keeps its own SNR, they read higher on every such channel that the
 model's range check and the testbench hold.
 
-What the top must take again:
-
-- The ``clk`` insertion at the port registers is higher: the late mean rises
-  from 230.7 to 258.8 ps at SS and from 152.9 to 170.6 ps at FF (section
-  Clocks), so the top's registers that face the block's ports are balanced
-  against the new figures. ``pclk`` arrives 2.7 ps earlier at SS and 1.8 ps
-  earlier at FF.
-- The scan chains hold 16,253 flops against 15,977, in another order, and
-  20 of the 24 ``clk`` chains now invert (section Scan), so the test program
-  takes rel23's chain description and its patterns are generated again.
-- The reset outputs fall earlier (section Resets): ``s_chan_tready`` 247 ps
-  after ``rst_n`` against 263 ps, ``m_rpt_tvalid`` 211 ps against 239 ps,
-  and ``apb_pready`` 409 ps after ``presetn`` against 437 ps.
-- Standby leakage of the cells is 133.63 uW at TT against 125.66 uW, with
-  more SLVT cells (4.60% against 3.31%).
-
-The clock tree of rel23 misses two of the block's own targets
-(specification, section Power and clock targets). The mean insertion of
-``clk`` at its registers is 261.3 ps at SS against at most 250 ps, and the
-clock network without the registers' pins takes 4.035 mW at TT against at
-most 3.92 mW (section Clocks). The miss stands in the project's list of
-open items, and sign-off, which does not hold these two figures, gives
-SIGNOFF PASS. The
-workload takes 71.34 mW against 70.95 mW, under the speed grade's 72.6 mW.
+For the top, rel23 moved the late mean ``clk`` insertion at the port
+registers from 230.7 to 258.8 ps at SS and from 152.9 to 170.6 ps at FF.
+Its scan chains held 16,253 flops against 15,977, because the QR unit
+gained 308 flops and lost the 32 of its one floor, and 20 of the 24 ``clk``
+chains inverted against 8. The reset outputs fell earlier, and standby
+leakage of the cells rose from 125.66 to 133.63 uW. A top that comes from
+release 2.2 takes all of these again from rel24's figures (sections Clocks,
+Scan, Resets and Power).
 
 Changes for the top against release 2.1
 ---------------------------------------
@@ -392,7 +425,7 @@ Views
 ``make handoff`` builds the views into ``build/<run>/handoff/`` from the
 final database. ``make views`` writes them again from the final database as
 it stands, without remaking the stages before it, which a metal-only ECO
-build needs. The views of rel23 are the ones described here.
+build needs. The views of rel24 are the ones described here.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +444,7 @@ build needs. The views of rel23 are the ones described here.
        the pins, and an obstruction on every layer over the L alone
    * - Netlist
      - ``cqi_engine.v``
-     - final, with the scan chains stitched, 90,485 cells (1,342 of them
+     - final, with the scan chains stitched, 91,583 cells (1,342 of them
        spares, all free) and 9 SRAMs, and no fill, decap or tap cells
    * - Timing
      - ``cqi_engine_ss.lib``, ``cqi_engine_ff.lib``
@@ -430,9 +463,9 @@ back, must have the final DEF's size, pin names, layers and positions, a
 free notch, an obstruction over the L on M1 to M7 and the supplies on M9.
 Every setup, hold and clock-to-output arc of the Liberty views must lie
 within 1 ps or 1% of the block's own timing on the same netlist and
-parasitics. On rel23 the abstract passes all six checks, and the 939 arcs at
-each corner lie within 0.79 ps at SS and 0.45 ps at FF (rel22: 0.64 and
-0.47 ps).
+parasitics. On rel24 the abstract passes all six checks, and the 939 arcs at
+each corner lie within 0.49 ps at SS and 0.40 ps at FF (rel23: 0.79 and
+0.45 ps).
 
 Outline and keep-out
 --------------------
@@ -737,7 +770,7 @@ near the south edge for all ten pairs, at y = 214.929 um near the north edge
 of the west leg, and at y = 96.740 um under the notch for the south leg's
 five pairs. Its own M9 straps continue the block's on the same centres.
 
-.. list-table:: Static drop inside the block, sign-off of rel23
+.. list-table:: Static drop inside the block, sign-off of rel24
    :header-rows: 1
 
    * - Rail
@@ -751,16 +784,16 @@ five pairs. Its own M9 straps continue the block's on the same centres.
      - 3%
      - 1.34% (9.4 mV)
    * - ``VSS``
-     - 11.3 mV
+     - 11.2 mV
      - 1.61%
      - 3%
-     - 1.39% (9.7 mV)
+     - 1.39% (9.8 mV)
 
 The worst ``VDD`` drop lies at the SRAM of ``u_mi.g_table[3]``
-(171.3, 75.2 um), as in release 2.2, and the worst ``VSS`` drop at the SRAM
-of ``u_mi.g_table[2]`` (162.7, 74.8 um), where rel22's lay at the clock leaf
-buffer ``clkbuf_leaf_3_clk_tree3537``. In release 2.2 (rel22) the drops were
-11.5 and 11.4 mV, under 70.95 mW of workload power against 71.34 mW now.
+(171.3, 75.2 um) and the worst ``VSS`` drop at the SRAM of
+``u_mi.g_table[2]`` (162.7, 74.8 um), both as in release 2.3. In release 2.3
+(rel23) the drops were 11.6 and 11.3 mV, under 71.34 mW of workload power
+against 71.12 mW now.
 
 Sign-off's ir check solves the grid statically under the workload's power at
 TT, with ideal supplies at the ten M9 pin shapes of each rail, so the figures
@@ -778,13 +811,13 @@ into and capture from these ports to the arrival at the block's clock pin
 plus the mean insertion delay below. Any difference adds to or takes from
 the budget one for one.
 
-The figures are the project's own skew check on rel23's final layout with
+The figures are the project's own skew check on rel24's final layout with
 its extracted parasitics, over every register that captures from or
 launches to a port (scan ports included). Late arrivals carry the 5% late
 derate of the constraints and early ones the 5% early derate. The 61 spare
 flops have tied clocks and are not counted.
 
-.. list-table:: Clock insertion delay at the port registers, rel23 (ps)
+.. list-table:: Clock insertion delay at the port registers, rel24 (ps)
    :header-rows: 1
 
    * - Clock
@@ -797,42 +830,49 @@ flops have tied clocks and are not counted.
    * - ``clk``
      - SS
      - 159
-     - 258.8
-     - 13.8
-     - 223.7
-     - 12.3
+     - 246.2
+     - 26.0
+     - 212.2
+     - 23.5
    * - ``clk``
      - FF
      - 159
-     - 170.6
-     - 10.4
-     - 148.6
-     - 9.2
+     - 163.1
+     - 24.1
+     - 141.7
+     - 21.4
    * - ``pclk``
      - SS
      - 84
-     - 107.6
-     - 2.5
-     - 91.6
-     - 2.3
+     - 110.3
+     - 3.2
+     - 94.0
+     - 3.1
    * - ``pclk``
      - FF
      - 84
-     - 70.7
-     - 2.2
-     - 61.0
-     - 2.0
+     - 72.6
+     - 3.7
+     - 62.7
+     - 3.3
 
 The spread is the largest distance of one register from the mean, against a
-limit of 30 ps. On ``clk`` at SS the earliest port registers are lane 1's
-registers at ``scan_in[5]`` and ``scan_out[4]``, 13.8 ps before the mean.
-The channel input registers fall into two groups. Of the 64 registers of
-``s_chan_tdata``, 47 take the clock 9.6 to 13.0 ps after the mean, the
-latest being that of ``s_chan_tdata[63]``, and the other 17 (bits 1, 3, 6
-to 12, 17 to 23 and 29) take it 5.0 to 5.6 ps before the mean. The largest spread
-was 12.8 ps at SS and 9.5 ps at FF in rel22. ``clk`` has one port register
-fewer than in rel22, because chain 13 now ends at the register of
-``s_chan_tdata[29]``, which already counts as a port register.
+limit of 30 ps. On ``clk`` the latest port registers are eleven registers of
+``s_chan_tdata`` (bits 51, 53, 54 and 56 to 63), which share one leaf of the
+tree. The clock reaches them at 270.1 to 272.3 ps at SS (late), 23.9 to
+26.0 ps after the mean (22.1 to 24.1 ps after it at FF). In rel23 it reached
+the same registers at 270.3 to 271.8 ps, but the rest of the tree now comes
+earlier. That leaf hangs below one of the buffers that the tree's root
+drives, whose net also carries the clock taps of the R buffer's four
+memories. The taps are added after the tree is built, and their long wires
+slow that net (run record Release 2.4, section Port registers). The other
+53 registers of ``s_chan_tdata`` lie between 1.4 ps before and 2.0 ps after
+the mean at SS. The earliest port register is lane 2's at ``scan_in[11]``,
+10.9 ps before the mean. The largest spread was 13.8 ps at SS and 10.4 ps at
+FF in rel23. ``clk`` keeps 159 port registers. Chain 17 now begins and ends
+at the registers of ``s_chan_tdata[39]`` and ``[52]``, which count as port
+registers already, where in rel23 chain 12 began at the channel input's
+ready register and chain 13 ended at the register of ``s_chan_tdata[29]``.
 
 The Liberty views carry the whole tree as the clock pins' minimum and maximum
 clock tree paths, which include the SRAM clock pins that the tree feeds early
@@ -841,20 +881,20 @@ bounds. The leaf recovery stage leaves the port registers' leaves as the
 tree builder made them, so that it does not move their spread.
 
 Inside the block, the mean insertion of ``clk`` over all 15,678 registers is
-261.3 ps at SS and 172.4 ps at FF (clock network report of rel23; 241.3 and
-158.2 ps in rel22). This misses the block's own target of at most 250 ps at
-SS (specification, section Power and clock targets). The west and corner
-legs are the latest, with means of 272.3 and 265.8 ps at SS, and the south
-leg's 251.2 ps is over the target as well. The clock network without the
-registers' pins misses its target too, with 4.035 mW at TT against at most
-3.92 mW (3.754 mW in rel22), so the project's clock network check
-(``make clock-network``) fails on rel23. Sign-off does not hold either
+249.8 ps at SS and 165.0 ps at FF (clock network report of rel24; 261.3 and
+172.4 ps in rel23). This meets the block's own target of at most 250 ps at
+SS (specification, section Power and clock targets), with 0.2 ps to spare.
+By leg, the mean at SS is 251.9 ps in the corner, 260.8 ps in the west leg
+and 241.2 ps in the south leg. The clock network without the registers' pins
+takes 3.790 mW at TT against its target of at most 3.92 mW (4.035 mW in
+rel23). The project's clock network check (``make clock-network``) therefore
+passes on rel24, where it failed on rel23. Sign-off does not hold either
 figure.
 
-Sign-off's clock check of rel23, which holds the port registers' skew to 5%
-of the period, passed (largest 15.2 ps of 31.25 ps at SS, against
-sign-off's mean arrival of 245.2 ps over 159 port registers; 16.0 ps in
-rel22).
+Sign-off's clock check of rel24, which holds the port registers' skew to 5%
+of the period, passed (largest 22.2 ps of 31.25 ps at SS, against
+sign-off's mean arrival of 235.7 ps over 159 port registers; 15.2 ps in
+rel23).
 
 Resets
 ------
@@ -869,15 +909,15 @@ reset's path from its pin to the synchronizers to one core period itself,
 so the top's reset net carries no port budget.
 
 ``s_chan_tready`` and ``m_rpt_tvalid`` (with ``rst_n``) and ``apb_pready``
-(with ``presetn``) fall through the synchronizer's asynchronous clear and one
-gate, not at a clock edge, so that no port takes a transfer while the logic
-behind it is in reset. These outputs fall within 247 ps
-(``s_chan_tready``) and 211 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
-its pin, and 409 ps (``apb_pready``) of ``presetn``, at no clock edge
-(``make reset-outputs``: static timing at SS with rel23's parasitics, through
-the synchronizers' asynchronous clear). A neighbour that keeps running through the reset
-must be reset with it, or the reset must be asserted from a register on that
-neighbour's clock, with its path through the block timed.
+(with ``presetn``) fall through the synchronizer's asynchronous clear and a
+few gates, not at a clock edge, so that no port takes a transfer while the
+logic behind it is in reset. These outputs fall within 240.4 ps
+(``s_chan_tready``) and 213.9 ps (``m_rpt_tvalid``) of ``rst_n`` falling at
+its pin, and 365.2 ps (``apb_pready``) of ``presetn``, at no clock edge
+(``make reset-outputs``: static timing at SS with rel24's parasitics, through
+the synchronizers' asynchronous clear). A neighbour that keeps running through
+the reset must be reset with it, or the reset must be asserted from a
+register on that neighbour's clock, with its path through the block timed.
 
 Port budgets
 ------------
@@ -934,7 +974,7 @@ it enables the report output register in the same cycle. ``s_chan_tvalid``,
 reach the ``s_chan_tready`` register through a few gates (interface
 specification, section Ports).
 
-In rel23 sign-off's constraint check found these budgets in the block's
+In rel24 sign-off's constraint check found these budgets in the block's
 constraints (21 of 21 items), and its slack check timed them at SS, TT and FF
 in both modes, with the extracted parasitics and 5% OCV. Every port path
 meets its budget.
@@ -945,7 +985,7 @@ Scan
 The block has full muxed scan. In shift the top sets the ports as below
 (specification, section Clocks, resets and modes).
 
-.. list-table:: Shift mode, rel23
+.. list-table:: Shift mode, rel24
    :header-rows: 1
 
    * - Setting
@@ -970,22 +1010,21 @@ The block has full muxed scan. In shift the top sets the ports as below
      - functional timing
 
 The chain lengths and inversions are from the project's scan shift check on
-rel23's final netlist, which passed through all 25 chains at 200 MHz in 754
+rel24's final netlist, which passed through all 25 chains at 200 MHz in 754
 shift cycles. Every stage is an SDFH flop, whose QN inverts, so a chain
 inverts when its length is odd. The build's ``scan/chains.txt`` lists every
 chain's flops in order, and the test program takes its chain description
 from it.
 
-**Against release 2.2** the chains were stitched anew after a new
-synthesis. They hold 16,253 flops against 15,977, because the QR unit has
-308 new flops (the two new dividers and roots and the floor of each column)
-and has lost the 32 of its one floor. Every ``clk`` chain is 11 or 12 flops
-longer. Chains 1, 2, 4, 7, 8, 10, 13, 14, 16, 19, 20 and 22 now have an odd
-length and invert, where they did not before, so 20 of the 24 ``clk``
-chains invert against 8. Chain 24 keeps its 577 flops and its inversion. No
-chain keeps its order, and 8,341 of the 15,945 flops that both releases hold
-sit on another chain. A test program of 2.2 must therefore be generated
-again from rel23's chain description.
+**Against release 2.3** synthesis and stitching are the same, so every flop
+stays on its chain and every chain keeps its length and inversion. The
+flow's step that picks each chain's first and last flops by their clock
+arrival runs after the clock tree, and the new tree made it choose again.
+Comparing the chain descriptions of rel23 and rel24 flop by flop, 16 chains
+begin and 17 end at another flop, in 21 chains in all, and 78 flops sit at
+another place in their own chain. Chains 6, 9, 22 and 24 keep rel23's order.
+A test program of 2.3 must therefore be generated again from rel24's chain
+description.
 
 The Liberty views model the functional mode only (``test_mode`` and
 ``scan_en`` held at 0), so they hold no shift arcs and no shift clocks. The
@@ -993,7 +1032,7 @@ top times scan flat. It reads the block's netlist and parasitics under its
 instance and applies the block's shift constraints as written
 (``cqi_engine_shift.sdc``), at SS and FF. Where the top only needs the
 block's boundary, it meets the shift column of the port budgets above, which
-the block's own shift timing holds (sign-off's slack check of rel23, shift
+the block's own shift timing holds (sign-off's slack check of rel24, shift
 mode at SS, TT and FF). Both test ports are constants in each of
 the block's modes, so the change of ``scan_en`` between shift and capture is
 timed by the top's own test constraints and by nothing in the block.
@@ -1015,22 +1054,22 @@ spare clock gate.
   they draw no clock power and sit on no scan chain.
 - The run record Spare cells of release 1.2 has a picture of the groups, and
   the spare check's table (``make spare-check``, ``checks/spares.tsv``) gives
-  each group's place and the unit round it. In rel23 these are the QR unit
+  each group's place and the unit round it. In rel24 these are the QR unit
   12, lane 0 11, the draw generator 10, lane 1 9, lane 2 9, the MI unit 5,
   the R buffer 3 and the APB block 2.
 - The netlist view holds the spares like any other cell. The top sees no pin
   or arc of theirs, and their leakage is in the power figures below.
-- In rel23 every spare is free: 1,281 cells and the 61 group ties, with no
-  spare flop on a chain. The spare check finds every one of the 89,143
-  cells of the function within 24.00 um of a free spare of each kind
-  (24.03 um in rel22). The farthest is an AND gate of the top level
-  (``_09708_``) from its nearest free spare flop.
+- In rel24 every spare is free: 1,281 cells and the 61 group ties, with no
+  spare flop on a chain. The spare check finds every one of the 90,241
+  cells of the function within 24.00 um of a free spare of each kind, as in
+  rel23. The farthest is an AND gate of the top level (``_09708_``) from
+  its nearest free spare flop.
 - The metal-only ECO rehearsal of ``make signoff`` moved one cell of each
   of 17 kinds to a spare near it and put a spare buffer on one net, on a
-  copy of rel23, and routed the change in metal only (18 edits, 70 nets).
+  copy of rel24, and routed the change in metal only (18 edits, 73 nets).
   Its whole sign-off gives SIGNOFF PASS (29 checks, the frozen check with
-  3 of 3 items), setup +16.2 ps at SS and hold +7.5 ps at FF, and only M2
-  to M7 and V1 to V6 differ from rel23's masks.
+  3 of 3 items), setup +13.9 ps at SS and hold +5.9 ps at FF, and only the
+  masks of M2 to M7 and V1 to V6 differ from rel24's masks.
 
 A change of function after the base layers are frozen is made in metal only:
 
@@ -1061,45 +1100,54 @@ Sign-off's power check takes the activity of the testbench's workload run (a
 the TT libraries in the functional mode. Its total adds the per-macro figures
 of the specification's limits (1.1 mW per 256x128, 0.7 mW per 256x64 and
 0.4 mW per 256x32 macro) to the Liberty power of the cells and SRAMs. In
-rel22 and rel23 the workload runs ``clk`` at exactly 0.625 ns and ``pclk``
-at 10.016 ns. The spare cells never switch, so their share is their leakage
-alone.
+rel22, rel23 and rel24 the workload runs ``clk`` at exactly 0.625 ns and
+``pclk`` at 10.016 ns. The spare cells never switch, so their share is
+their leakage alone.
 
-.. list-table:: Power on the workload at TT, sign-off of rel22 and rel23 (mW)
+.. list-table:: Power on the workload at TT, sign-off of rel22, rel23 and rel24 (mW)
    :header-rows: 1
 
    * - Part
      - rel22 (2.2)
      - rel23 (2.3)
+     - rel24 (2.4)
    * - internal
      - 56.19
      - 56.48
+     - 56.28
    * - switching
      - 6.74
      - 6.83
+     - 6.80
    * - leakage
      - 1.32
      - 1.33
+     - 1.34
    * - cells and SRAMs, from Liberty
      - 64.25
      - 64.64
+     - 64.42
    * - SRAMs, per-macro figures
+     - 6.70
      - 6.70
      - 6.70
    * - total
      - 70.95
      - 71.34
+     - 71.12
    * - of which clock
      - 6.33
      - 6.62
+     - 6.39
    * - of which SRAMs (estimate)
      - 46.62
      - 46.62
+     - 46.62
 
-The check passed in both runs (4 of 4 items), and rel23 stays under the
-speed grade's 72.6 mW. The workload took 107.95 us in both runs, and
-7,702 nJ in rel23 against 7,660 nJ in rel22, 0.5% more energy. Most of the
-0.39 mW added is in the clock (0.29 mW).
+The check passed in all three runs (4 of 4 items), and rel24 stays under the
+speed grade's 72.6 mW. The workload took 107.95 us in each run, and
+7,677 nJ in rel24 against 7,702 nJ in rel23 and 7,660 nJ in rel22. Against
+rel23 the total falls by 0.22 mW, and the clock's share by 0.23 mW.
 
 Standby leakage at TT (0.7 V, 25 C) is computed with the timer on the final
 netlist and parasitics and the platform's TT libraries (``make leakage``),
@@ -1120,6 +1168,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - rel21 (2.1)
      - rel22 (2.2)
      - rel23 (2.3)
+     - rel24 (2.4)
    * - LVT cells
      - 83,228
      - 80,778
@@ -1129,6 +1178,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 91,157
      - 88,081
      - 86,325
+     - 86,881
    * - LVT leakage
      - 92.9
      - 89.0
@@ -1138,6 +1188,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 99.14
      - 96.65
      - 95.29
+     - 95.21
    * - SLVT cells
      - 5,205
      - 6,821
@@ -1147,6 +1198,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 1,548
      - 3,019
      - 4,160
+     - 4,702
    * - SLVT leakage
      - 41.2
      - 60.7
@@ -1156,6 +1208,7 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 17.24
      - 29.01
      - 38.34
+     - 45.20
    * - standard cells
      - 134.2
      - 149.7
@@ -1165,11 +1218,13 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 116.38
      - 125.66
      - 133.63
+     - 140.41
    * - of which spares (LVT)
      - \-
      - \-
      - 1.5
      - 1.46
+     - 1.50
      - 1.50
      - 1.50
      - 1.50
@@ -1183,17 +1238,23 @@ release 1.1 built again from ``90b5d00``, whose layout is rel11b's.
      - 1,160.1
      - 1,160.1
      - 1,160.1
+     - 1,160.1
 
-In rel23 SLVT cells are 4.60% of the cells and 29% of the cells' leakage,
-against 3.31% and 23% in rel22. The spares add 1.1% to the cells' leakage.
+In rel24 SLVT cells are 5.13% of the cells and 32% of the cells' leakage,
+against 4.60% and 29% in rel23. Of the 6.78 uW added, 4.53 uW lie in the
+clock tree (12.30 uW against 7.77 uW). Its SLVT cells rose from 182 to 464
+(the project's SLVT share check), because the leaf recovery, within its
+budget of 4 ps, turned 398 leaf buffers to LVT where rel23's turned 701
+(leaf recovery logs of both runs). The spares add 1.1% to the cells'
+leakage.
 In rel13b the 1.46 uW counts the 1,334 cells that still bore spare names
 after the CQI cap. The SRAM figure is 128.9 uW a macro, the same for all
 three sizes, from their typical-only views.
 
-The same report splits rel23's cells by unit, with the share of each unit's
+The same report splits rel24's cells by unit, with the share of each unit's
 leakage that lies in SLVT cells.
 
-.. list-table:: Standby leakage at TT by unit, rel23
+.. list-table:: Standby leakage at TT by unit, rel24
    :header-rows: 1
 
    * - Unit
@@ -1201,73 +1262,73 @@ leakage that lies in SLVT cells.
      - Leakage (uW)
      - Share in SLVT cells
    * - ``u_qr``
-     - 15,565
-     - 20.44
-     - 23.1%
+     - 15,571
+     - 20.61
+     - 23.9%
    * - ``u_rbuf``
-     - 824
-     - 1.39
-     - 13.5%
+     - 823
+     - 1.41
+     - 15.2%
    * - ``u_draw``
-     - 12,398
-     - 19.86
-     - 33.7%
+     - 12,388
+     - 20.63
+     - 36.8%
    * - ``g_lane[0].u_lane``
-     - 12,047
-     - 18.09
-     - 32.4%
+     - 12,057
+     - 18.00
+     - 32.3%
    * - ``g_lane[1].u_lane``
-     - 12,267
+     - 12,258
      - 17.78
-     - 31.5%
+     - 31.7%
    * - ``g_lane[2].u_lane``
-     - 11,960
-     - 17.09
-     - 29.1%
+     - 11,959
+     - 17.24
+     - 30.0%
    * - ``u_mi``
-     - 5,166
-     - 6.63
-     - 10.6%
+     - 5,177
+     - 6.72
+     - 11.8%
    * - ``u_apb``
-     - 1,859
+     - 1,861
      - 2.41
      - 0%
    * - ``u_ctrl``
-     - 1,741
+     - 1,740
      - 2.40
-     - 0.9%
+     - 1.0%
    * - spares
      - 1,342
      - 1.50
      - 0%
    * - clock tree
-     - 892
-     - 7.77
-     - 80.9%
+     - 871
+     - 12.30
+     - 94.1%
    * - scan enable tree
-     - 366
-     - 0.86
+     - 367
+     - 0.87
      - 0%
    * - hold buffers
-     - 5,698
-     - 4.63
+     - 6,762
+     - 5.64
      - 0%
    * - port buffers
-     - 189
+     - 190
      - 0.16
      - 0%
    * - other repair cells
-     - 3,617
-     - 6.47
-     - 48.6%
+     - 3,664
+     - 6.58
+     - 50.2%
    * - top level
-     - 4,554
-     - 6.16
-     - 2.5%
+     - 4,553
+     - 6.17
+     - 2.6%
    * - total
-     - 90,485
-     - 133.63
-     - 28.7%
+     - 91,583
+     - 140.41
+     - 32.2%
 
 Estimates
 ---------
@@ -1294,10 +1355,10 @@ top must merge the memories' layouts into its GDS under exactly these cell
 names, each with its origin at the south-west corner of the macro's LEF size
 box, as the LEF's foreign origin (0, 0) gives. The GDS database unit is
 0.00025 um, that of the kit's cell libraries. Sign-off's layout checks take
-the memories as black boxes with their LEF pins (LVS of rel23), so the
+the memories as black boxes with their LEF pins (LVS of rel24), so the
 top's checks are the first to see them drawn.
 
-.. list-table:: Memories in rel23, placed as in rel1 (origins at the south-west corner of the placed macro, um)
+.. list-table:: Memories in rel24, placed as in rel1 (origins at the south-west corner of the placed macro, um)
    :header-rows: 1
 
    * - Cell

@@ -1324,13 +1324,21 @@ in the QR unit (section QR unit), synthesized and laid out anew at 625 ps
 with release 2.2's flow, outline and pins (run record Release 2.3). Setup at
 SS has +17.4 ps of slack and hold at FF +7.5 ps, and the workload takes
 71.34 mW. The routed layout has 90,485 cells, 1,342 of them spares. The
-sign-off command gives SIGNOFF PASS. The clock network misses two of the
-targets above: the mean insertion of ``clk`` at its registers is 261.3 ps at
-SS (at most 250 ps), and the clock network without the registers' pins takes
-4.035 mW at TT (at most 3.92 mW). The QR unit's 276 new registers sit below
-its clock gate, the tree builder took that gate one level deeper, and the
-rest of the tree came later with it. A tree built on the same netlist with
-that gate split in four, a leaf slew of 46 ps and a leaf recovery budget of
-4 ps meets both targets in the flow, and sign-off's slack and clocks checks
-pass on it, but it is not yet a release (run record Release 2.3, section
-Clock network).
+sign-off command gives SIGNOFF PASS, but its clock network misses two of
+the targets above (261.3 ps of mean insertion at SS, 4.035 mW at TT),
+which release 2.4 mends.
+
+Release 2.4
+-----------
+
+Release 2.4 is the layout that ``make signoff`` builds from a clean
+checkout of its commit (build rel24): release 2.3's RTL, synthesis and
+placement, with a new clock tree (run record Release 2.4). The QR unit's
+clock gate, which release 2.3's 276 new registers had taken a level deeper
+in the tree, is split in four groups of about 715 registers, the leaves are
+built to a slew of 46 ps, and the leaf recovery may take 4 ps. The mean
+insertion of ``clk`` at its registers is 249.8 ps at SS and the clock
+network takes 3.790 mW at TT, within the targets above. Setup at SS has
++14.0 ps of slack and hold at FF +5.9 ps, and the workload takes 71.12 mW.
+The routed layout has 91,583 cells, 1,342 of them spares. The sign-off
+command gives SIGNOFF PASS, and every own check passes.

@@ -741,6 +741,46 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 90,241 + 1,342
      - -
      - `release-2.3`
+   * - f6a (f5c, leaf recovery budget 2 ps)
+     - final
+     - +9.4
+     - 0
+     - +7.0
+     - -
+     - 136
+     - 90,241 + 1,342
+     - -
+     - `release-2.4`
+   * - f6b (release 2.4's flow, from synthesis)
+     - final
+     - +13.0
+     - 0
+     - +7.0
+     - -
+     - 136
+     - 90,241 + 1,342
+     - -
+     - `release-2.4`
+   * - rel24 (make signoff, 93fc819)
+     - final
+     - +14.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - -
+     - 136
+     - 90,241 + 1,342
+     - 13,770
+     - `release-2.4`
+   * - reh24 (rehearsal on rel24)
+     - metal ECO
+     - +13.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - -
+     - 136
+     - 90,241 + 1,342
+     - 13,770
+     - `release-2.4`
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the
@@ -795,7 +835,11 @@ from a clean checkout (run record Release 2.2). f4 lays out release 2.3's RTL
 with 2.2's flow unchanged, and rel23, the release, builds the same final DEF
 from a clean checkout; f5a to f5d rebuild its clock tree on the same netlist
 and placement for the clock network's targets, which rel23 misses (run
-record Release 2.3, section Clock network). The
+record Release 2.3, section Clock network). f6a tries a smaller leaf
+recovery budget on f5c, and f6b runs release 2.4's flow from synthesis,
+which gives f5d's final DEF and SPEF byte for byte; rel24, the release,
+builds the same final DEF from a clean checkout, and reh24 is its
+rehearsal (run record Release 2.4). The
 global router of these runs, as of rel12, ends with one track of overflow on
 one g-cell edge, which detailed routing clears (sign-off's routing check
 reads 0 violations).
