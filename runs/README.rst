@@ -781,6 +781,7 @@ the worst of the slow and fast corners. Area is the standard-cell area in um2
      - 90,241 + 1,342
      - 13,770
      - `release-2.4`
+
 "Design" area is the flow's own figure after the tree, which counts the
 SRAMs. From int13 on, timing is the flow's own report on the extracted final
 layout, after the ECO stage. The 136 markers of every routed run are the

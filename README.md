@@ -7,16 +7,13 @@ orderings to get max-log LLRs, turns them into bit-level mutual information
 and maps that to subband and wideband CQI. The block is `cqi_engine`, one
 flat ASAP7 hard macro in an L-shaped outline, clocked at 1.6 GHz (625 ps) at
 SS with nine SRAM macros and three candidate lanes.
-This is release 2.3: the QR unit gives each column of the channel its own
-noise floor, so that a strong layer no longer lowers the weaker layer's
-SNR, and the block is synthesized and laid out anew at 625 ps in release
-1.3's outline and pins. `make signoff` on a clean checkout gives SIGNOFF
-PASS at 625 ps (rel23), and every own check passes but one: the clock
-network misses its targets, 261.3 ps of mean insertion at SS against 250 ps
-and 4.035 mW at TT against 3.92 mW. Release 2.3 is therefore not signed off
-by the project's own rule; the miss stands in `signoff/pending`. The top
-takes it in 2.2's place with no change at its ports (integration notes,
-section Changes for the top against release 2.2).
+This is release 2.4: release 2.3's RTL, in which the QR unit gives each
+column of the channel its own noise floor, laid out anew at 625 ps in
+release 1.3's outline and pins with a clock tree that meets the block's
+own targets again. `make signoff` on a clean checkout gives SIGNOFF PASS at
+625 ps and every own check passes (rel24), so release 2.4 is signed off.
+The top takes it in 2.3's place with no change at its ports (integration
+notes, section Changes for the top against release 2.3).
 
 <img src="runs/pictures/cqi_engine_small.png" width="320" alt="routed cqi_engine">
 
@@ -24,6 +21,7 @@ section Changes for the top against release 2.2).
 
 | Release | Commit | Main figures (sign-off, SS unless stated) | Rebuild |
 |---|---|---|---|
+| 2.4 | `93fc819` | 2.3's RTL with a new clock tree (QR gate in four, leaf slew 46 ps); setup +14.0 ps, hold +5.9 ps at FF; clk insertion 249.8 ps (own report); 71.12 mW; clock network 3.79 mW at TT; drop 1.66%; 91,583 cells with 1,342 spares; SLVT 5.1%; leakage 140.4 uW at TT | `git checkout 93fc819 && make signoff` |
 | 2.3 | `6987e00` | a noise floor per column in the QR unit; new layout at 625 ps; setup +17.4 ps, hold +7.5 ps at FF; clk insertion 261.3 ps (own report, target 250 ps missed); 71.34 mW; clock network 4.04 mW at TT (target 3.92 mW missed); drop 1.66%; 90,485 cells with 1,342 spares; SLVT 4.6%; leakage 133.6 uW at TT | `git checkout 6987e00 && make signoff` |
 | 2.2 | `8cd4f97` | START race of a short core reset mended; new layout at 625 ps; setup +14.3 ps, hold +8.3 ps at FF; clk insertion 241.3 ps (own report); 70.95 mW; clock network 3.75 mW at TT; drop 1.65%; 91,100 cells with 1,342 spares; SLVT 3.3%; leakage 125.7 uW at TT | `git checkout 8cd4f97 && make signoff` |
 | 2.1 | `72aa59c` | three mends of function; new layout at 625 ps; setup +14.2 ps, hold +8.8 ps at FF; clk insertion 242.2 ps (own report); 71.0 mW; clock network 3.84 mW at TT; drop 1.66%; 92,705 cells with 1,342 spares; SLVT 1.7%; leakage 116.4 uW at TT | `git checkout 72aa59c && make signoff` |
@@ -36,62 +34,60 @@ section Changes for the top against release 2.2).
 
 Releases 1.0 to 1.3 are judged at 678 ps by their own commits. Their rebuild
 failed only its lock check under release 2.0's lock, which held 2.0's bench;
-it was not run again for 2.0.1, 2.1, 2.2 or 2.3. Releases 2.0 and 2.0.1 are
+it was not run again for 2.0.1, 2.1, 2.2, 2.3 or 2.4. Releases 2.0 and 2.0.1 are
 judged by their own commits too; their cases hold the formats that release
 2.1 mends.
 
 ## Targets and results
 
-Figures are from release 2.3. `make signoff RECORD=1` on a clean checkout
-of commit `6987e00` (build rel23, 163 minutes) passes 28 of its 29 lines.
-The run builds the block from synthesis to its hand-off views, runs the
-whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks pass, 6
-not applicable) and every own check on the final layout, and then the
-metal-only ECO rehearsal on a copy of it. The line that fails is the own
-clock network check. `signoff run --release` on the same build gives
-SIGNOFF PASS (29 checks pass, record 16 of 16) in 37 minutes. Release 2.3 is commit `6987e00`. The commits after it change
-documents, the runs table and run records, pictures, `signoff/pending` and
-`runs/signoff.csv` (recorded by that run), and add an option to
-`flow/gate_clones.tcl` that the flow does not set; none of them changes
-what synthesis, the layout or the sign-off command's checks read. The run
-record is "Release 2.3" in `runs/`. `runs/signoff.csv`, which the sign-off
-command writes under `--record`, holds the figures it recorded.
+Figures are from release 2.4. `make signoff RECORD=1` on a clean checkout
+of commit `93fc819` (build rel24, 167 minutes) passes all 29 of its
+lines. The run builds the block from synthesis to its hand-off views, runs
+the whole `signoff run signoff/cqi_engine.toml` (SIGNOFF PASS, 28 checks
+pass, 6 not applicable) and every own check on the final layout, and then
+the metal-only ECO rehearsal on a copy of it. `signoff run --release` on
+the same build gives SIGNOFF PASS (29 checks pass, record 16 of 16) in 48 minutes. Release 2.4 is commit `93fc819`. The
+commits after it change documents, the runs table and run records,
+pictures and `runs/signoff.csv` (recorded by that run); none of them
+changes what synthesis, the layout or the sign-off command's checks read.
+The run record is "Release 2.4" in `runs/`. `runs/signoff.csv`, which the
+sign-off command writes under `--record`, holds the figures it recorded.
 
-| Target | Required | Measured (rel23) | Status |
+| Target | Required | Measured (rel24) | Status |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, and `--release` | SIGNOFF PASS (28 pass); `--release` SIGNOFF PASS (29 pass, record 16 of 16) | met |
 | Core clock | goal `period_ns` at most 0.625 (the locked 678 ps is the longest allowed) | 0.625 ns | met |
-| Setup at SS in func | at least 0 | +17.4 ps (worst `u_draw.cross_q_a[3]` to `u_draw.product_a[2][17]`, the R' scaling) | met |
-| Hold, every corner and mode | at least 0 | +7.5 ps at FF, +27.1 ps at SS, +16.0 ps at TT | met |
-| Shift mode | passes; scan shift through every chain (own check) | setup +2.11 ns at SS; 25 chains, 16,253 flops, 754 cycles at 200 MHz | met |
+| Setup at SS in func | at least 0 | +14.0 ps (worst `g_lane[0].u_lane.s5_t_i[9]` to `g_lane[0].u_lane.s6_e1_i[0]`, in a lane) | met |
+| Hold, every corner and mode | at least 0 | +5.9 ps at FF, +24.2 ps at SS, +15.3 ps at TT | met |
+| Shift mode | passes; scan shift through every chain (own check) | setup +2.13 ns at SS; 25 chains, 16,253 flops, 754 cycles at 200 MHz | met |
 | Port budgets | 270/340 ps and 4.5 ns, absolute, as locked | met (sign-off slack, sdc and constraint checks) | met |
-| Port register skew | 30 ps (own check); sign-off's clocks check | 13.8 ps at SS, 10.4 ps at FF (own); 15.2 ps (sign-off, 159 port registers); clocks check passes | met |
-| Mean insertion of clk at SS | at most 250 ps (own report) | 261.3 ps (2.2: 241.3 ps); trial f5d on the same netlist 249.8 ps, not a release | missed (`signoff/pending`) |
-| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 4.035 mW (2.2: 3.754 mW); trial f5d 3.790 mW, not a release | missed (`signoff/pending`) |
-| Workload power at 625 ps | goal `power_mw` at most 72.6 | 71.34 mW (56.48 internal, 6.83 switching, 1.33 leakage, 6.70 fixed); SRAM power an estimate | met |
-| Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part and class within 0.001%; gating candidates: memory clocks 34.5 mW, finer register gates 10.8 mW, data gating 0.04 mW | met |
-| SLVT share | at most 25% of cells, by unit (own check) | 4.60% (4,160 of 90,485); per unit 0% to 6.3%, clock tree 20.4% | met |
-| Standby leakage at TT | reported, by unit and by Vt (own report) | 133.63 uW in the cells, 38.34 uW of it in SLVT (2.2: 125.66 uW) | reported |
-| Static IR drop | within 3% per rail | 1.66% (11.6 mV) | met |
+| Port register skew | 30 ps (own check); sign-off's clocks check | 26.0 ps at SS, 24.1 ps at FF (own; 13.8 and 10.4 ps on rel23); 22.2 ps of 31.25 ps (sign-off, 159 port registers); clocks check passes | met |
+| Mean insertion of clk at SS | at most 250 ps (own report) | 249.8 ps (2.3: 261.3 ps, 2.2: 241.3 ps) | met |
+| Clock network power at TT at 625 ps | at most 3.92 mW, without the registers' pins (own report) | 3.790 mW (2.3: 4.035 mW, 2.2: 3.754 mW) | met |
+| Workload power at 625 ps | goal `power_mw` at most 72.6 | 71.12 mW (56.28 internal, 6.80 switching, 1.34 leakage, 6.70 fixed); SRAM power an estimate | met |
+| Power analysis | by unit, class, register group and memory, each part and class within 0.5% of sign-off (own report) | every part, class and the total within 0.5% (total 71.119 mW in both); gating candidates: memory clocks 34.5 mW, finer register gates 10.8 mW, data gating 0.04 mW | met |
+| SLVT share | at most 25% of cells, by unit (own check) | 5.13% (4,702 of 91,583); per unit 0% to 7.4%, clock tree 53.3% | met |
+| Standby leakage at TT | reported, by unit and by Vt (own report) | 140.41 uW in the cells, 45.20 uW of it in SLVT (2.3: 133.63 uW); the clock tree keeps 464 SLVT cells against 182 (+4.5 uW), and 6,762 hold buffers against 5,698 add 1.0 uW | reported |
+| Static IR drop | within 3% per rail | 1.66% (11.6 mV) on VDD, 1.61% on VSS | met |
 | Draw excess | at most 2% on the RTL and the final netlist | -0.029% on both | met |
-| Own equivalence proof | passes with the reference's unknowns taken strictly; the faulty-input run ends as before | EQUIV PASS under `golden_x: free`; faulty copy names `west_ret_idx[0][18]` (exit 2) | met |
+| Own equivalence proof | passes with the reference's unknowns taken strictly; the faulty-input run must fail | EQUIV PASS under `golden_x: free`; faulty copy (fault on `u_apb.prdata_q[1]`) not equivalent, the register named (exit 1) | met |
 | Sign-off equiv and four-state check | pass | equiv 6 of 6; four-state 6 of 6 runs (RTL, synthesized and final netlists) | met |
 | MI over the input range | within 0.02 of exhaustive max-log, never falling as N falls, on Rayleigh and full-scale channels and on orthogonal and Rayleigh layers 10, 20 and 30 dB apart (8 channels each; the Rayleigh columns 20 and 30 dB apart lie at \|cos\| 0.75 or less at 64QAM and 256QAM, inside the specification's bound on correlated layers of unequal strength); within 0.04 and never falling on columns of equal strength at \|cos\| 0.95 (model check `mi_range`); no format saturates (model check `formats`) | largest difference 0.0178 (256QAM, Rayleigh layers 30 dB apart, where no floor binds), 0.0043 on equal Rayleigh layers, 0.034 at \|cos\| 0.95 (64QAM); no fall; with one floor for both columns 10 of the 24 rows of unequal layers fail, up to 0.32; no saturation in 2,048 draws at the edges of the range | met |
 | Layers of unequal strength in the testbench | the weaker layer keeps its own SNR | case `unequal` and the unequal-layer sweep pass (on 2.2's RTL: 4 words of `unequal` and 70 of the sweep's reports differ) | met |
 | Framing | no beat after a framing-error beat | `framing`: 62 cases, 0 failed (34 failed on 2.0's RTL) | met |
 | START and TBL_CMD under a core reset | `apb_pslverr` only with no report started | `reset_sweep`: 143 points each for START, table write and read at 625 ps, and 111 START points of 30.048 ns resets at 678 ps around the setup edge, 0 broke the rule (19 of the 111 failed on 2.1's RTL, 14 of the 143 START points on 2.0's) | met |
 | Testbench clocks | `clk` at the design's period, `pclk` never locked to it | `clk` 625 ps exactly; `pclk` 10.016 ns | met |
-| Bench time | all 12 runs under 40 s | 23.0 s (sign-off's figure on rel23, beside the layout's checks) | met |
+| Bench time | all 12 runs under 40 s | 22.8 s (sign-off's figure on rel24, beside the layout's checks) | met |
 | Mutants | at the check's bars | release draw 30 of 30 design (bar 26), 18 of 20 control (bar 14) | met |
 | Coverage | sign-off's bars | 99.94% of lines, 99.74% of branches (bars 90%) | met |
 | Die goal | locked | 46,656 um2 (goal 46,655 to 46,657) | met |
-| Utilization over the L | reported | 67.5% (own check) | reported |
+| Utilization over the L | reported | 67.7% (own check) | reported |
 | LEF against release 1.3's | outline and pins identical; obstruction differences named | outline and 242 pins identical, obstructions identical on all 20 layers | met |
-| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.48% of 90,494 placed cells with the nine SRAMs, worst reach 24.00 um; planted faults caught | met |
-| 1.2 rehearsal on 2.3's base | sign-off passes with frozen judged | rel23: the change written from rel23 (17 cells moved, one buffer), routed in metal only (18 edits, 70 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, setup +16.2 ps, hold +7.5 ps; masks M2 to M7 and V1 to V6 only | met |
-| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.79 ps (SS) and 0.45 ps (FF) over 939 arcs | met |
-| Router markers | only the notch's, under its `tool:` row | 136, all at the 68 notch pins (flow gate on f4, whose final DEF rel23 repeats) | open (`tool:` row) |
-| Placed cells | about 85,000 | 90,485 without fill and taps, 1,342 of them spares (synthesis 80,217) | met |
+| Spare plan of 1.2 | 1 to 2% of placed cells, complete groups, tied, off chain, 25 um reach of every kind | 1,342 spares in 61 groups, 1.47% of 91,592 placed cells with the nine SRAMs, worst reach 24.00 um; planted faults caught | met |
+| 1.2 rehearsal on 2.4's base | sign-off passes with frozen judged | rel24: the change written from rel24 (17 cells moved, one buffer), routed in metal only (18 edits, 73 nets); SIGNOFF PASS (29 pass), frozen 3 of 3, setup +13.9 ps, hold +5.9 ps; masks M2 to M7 and V1 to V6 only | met |
+| Views | GDS, LEF, netlist, SPEF, Liberty SS/FF, SDC by mode, against the final layout | LEF checks pass; Liberty within 0.49 ps (SS) and 0.40 ps (FF) over 939 arcs | met |
+| Router markers | only the notch's, under its `tool:` row | 136, all at the 68 notch pins (flow gate on ci24b, whose final DEF rel24 repeats) | open (`tool:` row) |
+| Placed cells | about 85,000 | 91,583 without fill and taps, 1,342 of them spares (synthesis 80,217) | met |
 
 Own checks on the final layout (`make signoff`): the clock network report
 against its targets, scan shift through all 25 chains, the four-state reset
@@ -101,14 +97,40 @@ over the L, the floorplan and scan targets, the spare check and its planted
 faults, the leakage report, the LEF and Liberty views against the layout, the
 base's fingerprint and its self-test, the LEF against release 1.3's and its
 self-test, the power report, and the rehearsal's change, metal-only route,
-whole sign-off, spare check and mask comparison with its self-test: 28 of 29 pass
-in rel23, all but the clock network report.
+whole sign-off, spare check and mask comparison with its self-test: all 29
+pass in rel24.
 
 The sign-off command's rtl check leaves part of its compare points, mostly
 the lanes' `s1_*` products, to its random runs; the project's proof of the
 synthesized netlist against the RTL covers them by proof, and the sign-off
 command's equiv check proves the final netlist against the synthesized one
 with no point undecided.
+
+Closed in release 2.4 (run record Release 2.4):
+
+- The clock network of release 2.3 missed its own targets (261.3 ps of mean
+  insertion at SS, 4.035 mW at TT), since the QR unit's 276 new registers
+  sat below its clock gate, whose two halves the tree builder hung a level
+  deeper. The flow now splits that gate, and only it, in four groups of
+  about 715 registers, builds the leaves to a slew of 46 ps and lets the
+  leaf recovery take 4 ps: 249.8 ps and 3.790 mW on rel24. The gates that
+  rel23 had padded a level deeper are back at release 2.2's levels.
+- The specification's bound on correlated layers of unequal strength came
+  from two probed channels and was too high. A model probe of 64 channels
+  a point (`model/probe_correlated.py`) now gives it: the mean MI lies
+  more than 0.02 below exhaustive max-log from about |cos| 0.8 with layers
+  25 or 30 dB apart and 0.85 at 20 dB at 256QAM, and single channels from
+  about |cos| 0.5 to 0.7. The 0.02 of `mi_range` is stated for layers
+  inside that bound (specification, Range of the estimate; design review
+  row 40).
+- The own equivalence proof's self-test planted its fault in a lane
+  register that the prover names only near the end of its time budget, so
+  a loaded machine failed it (ci24). The fault now goes on a register next
+  to an output port (`u_apb.prdata_q[1]`), which the prover finds not
+  equivalent in minutes (run record Release 2.4, section Equivalence
+  self-test).
+- CI: `.ci/run` with an empty HOME on a clean clone of `93fc819` took 29.8
+  minutes beside the release run: 15 passed, 0 pending, 0 failed (ci24b).
 
 Closed in release 2.3 (run record Release 2.3):
 
@@ -250,18 +272,13 @@ Closed in release 2.0:
 What stays open, each in `signoff/pending` with its reason where it has a
 row:
 
-- `clock_network`: the clock network of rel23 misses its own targets, a
-  mean insertion of 261.3 ps at SS (at most 250 ps) and 4.035 mW at TT (at
-  most 3.92 mW), so release 2.3 is not signed off by the project's rule.
-  The QR unit's 276 new registers sit below its clock gate, which the tree
-  builder put a level deeper, and the whole tree came later with it. Four
-  trials on rel23's netlist (run record Release 2.3, section Clock network)
-  ended with f5d: the QR gate split in four, a leaf slew of 46 ps and a leaf
-  recovery budget of 4 ps meet both targets (249.8 ps, 3.790 mW) with setup
-  +13.0 ps in the flow, but the port-register spread grows to 26.0 ps at SS
-  (limit 30 ps). Of sign-off only the slack and clocks checks have run on
-  f5d, and both pass (setup +14.0 ps, hold +5.9 ps at FF, port skew 22.2 ps
-  against 31.25 ps). A release run of those settings is the next step.
+- Port register skew: the spread of `clk` at the 159 port registers is
+  26.0 ps at SS on rel24, against the own limit of 30 ps (13.8 ps on
+  rel23). Eleven `s_chan_tdata` registers share a leaf below the
+  first-level net that also carries the R buffer memories' clock taps,
+  whose wires slow it after the tree is built (design review row 30); the
+  other port registers came about 12 ps earlier with the new tree. Sign-off's
+  clocks check reads 22.2 ps against 31.25 ps.
 - Design review rows 40 and 41: on correlated layers of unequal strength
   the lane's candidate search misses pairs. Over 64 channels a point the
   mean MI lies more than 0.02 below exhaustive max-log from about |cos| 0.8
@@ -286,9 +303,9 @@ row:
   non-rectangular die as an obstruction that each pin on the notch's edge
   touches. Sign-off's routing and drc checks read 0 violations and the kit's
   DRC deck finds none there (run record Routing to GDS, section Router
-  markers at the notch). Tried again on 2.3's new route (f4, whose final DEF
-  rel23 repeats, and the trials f5a to f5d): the router's check still gives
-  136 markers, all at the notch pins.
+  markers at the notch). Tried again on 2.4's new route (rel24, and the
+  trials f5a to f6b): the router's check still gives 136 markers, all at
+  the notch pins.
 - Every SRAM figure rests on typical-only views and is an estimate.
 - Rank-one channels: on exactly parallel columns at 64QAM and 256QAM the
   lane's 16 candidates give an MI below exhaustive max-log, negative from
@@ -312,10 +329,11 @@ row:
 - Design review rows 27 (hold buffers on `m_rpt_tready`'s fanout), 28 (the
   final stage report on the ECO's constraint copy) and 30 (the memories'
   clock lead at FF, and bank 1's tap) change the flow or the layout and were
-  not taken up in 2.1, 2.2 or 2.3: no release takes work beyond its mends
-  and checks.
+  not taken up in 2.1 to 2.4: no release takes work beyond its mends and
+  checks.
 - The setup margin is the Vt recovery's aim of 14 ps in the flow, which
-  sign-off's extraction reads as +17.4 ps on rel23.
+  the flow reads as +13.0 ps and sign-off's extraction as +14.0 ps on
+  rel24.
 
 Files that this layout no longer needs stay in the tree, outside the build
 and CI: `eco/base_rel20.fingerprint`, release 2.0's base, to which
@@ -403,10 +421,12 @@ for release 1.3 (rel13, base and change together), 88 for release 2.0
 release 2.1 (rel21, with two CI runs beside it; the rehearsal's gate-level
 simulation of the longer bench ended 90 minutes into its sign-off) and 167
 for release 2.2 (rel22, with CI and mutant draws beside it) and 163 for
-release 2.3 (rel23, with CI and layout trials beside it), a quarter of an hour
-of it in the equivalence proof's run on a netlist with one fault.
+release 2.3 (rel23, with CI and layout trials beside it), of which a
+quarter of an hour went to the equivalence proof's run on a netlist with one
+fault, and 167 for release 2.4 (rel24, with CI beside it), whose
+self-test fault lies next to an output port and is found in minutes.
 
-An older release is judged by its own commit (`git checkout <commit> && make signoff`); such a rebuild was not run for release 2.1, 2.2 or 2.3.
+An older release is judged by its own commit (`git checkout <commit> && make signoff`); such a rebuild was not run for release 2.1, 2.2, 2.3 or 2.4.
 
 A metal-only change on a finished base is
 
