@@ -367,6 +367,11 @@ platform, and Python 3 with NumPy and, for the view checks, the KLayout module.
 `.ci/run` stops at once, and fails, where `FLOW_HOME` is unset or names no
 folder with the ASAP7 platform (a clean clone run with no environment at all
 failed in 12 of 17 steps on it, ci13c's first attempt).
+A CI run leaves about 8.6 GB in its clone (ci24b), `make signoff` about
+14 GB in its build (rel24) and `signoff run --release` 2.6 GB more. The
+CI run on release 2.4's documents failed in finishing when the disk filled
+(`No space left on device` while copying the filled database), with 1.9 GB
+left beside older builds: leave 20 GB free or more before a run.
 
 The test command, which `.ci/run` calls on every landing, is
 
